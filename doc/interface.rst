@@ -1,0 +1,300 @@
+Mweru-FDB interface
+===================
+
+Mweru-FDB answers one lookup request per pipe per clk_core cycle, learns source addresses into a hashed
+table of ``NUM_BANKS`` banks of 512 entries, ages them out, and takes configuration commands in band on
+clk_mgmt. This note gives everything that can be seen at the ports and in the configuration registers.
+The table's internal layout, the hash and the pipeline are in the plan.
+
+Ports
+-----
+
+============================== ===== ===== ========= =========================================
+port                           dir   width clock     meaning
+============================== ===== ===== ========= =========================================
+clk_core                       in    1               78.125 MHz lookup clock
+rst_core_n                     in    1     async     core reset, active low
+clk_mgmt                       in    1               50 MHz management clock
+rst_mgmt_n                     in    1     async     management reset, active low
+p0_req_valid, p1_req_valid     in    1     clk_core  request present
+p0_req_mac, p1_req_mac         in    48    clk_core  MAC address (bit 47 is the first bit on the wire's first byte)
+p0_req_vid, p1_req_vid         in    12    clk_core  VLAN ID
+p0_req_port, p1_req_port       in    5     clk_core  source port of the frame, 0 to 23
+p0_req_sa, p1_req_sa           in    1     clk_core  1 for a source lookup, 0 for a destination lookup
+p0_res_valid, p1_res_valid     out   1     clk_core  result present
+p0_res_data, p1_res_data       out   24    clk_core  result word
+cfg_rx_data                    in    8     clk_mgmt  command byte
+cfg_rx_valid, cfg_rx_last      in    1     clk_mgmt  byte present, last byte of a command
+cfg_rx_ready                   out   1     clk_mgmt  block takes the byte
+cfg_tx_data                    out   8     clk_mgmt  response or event byte
+cfg_tx_valid, cfg_tx_last      out   1     clk_mgmt  byte present, last byte of a message
+cfg_tx_ready                   in    1     clk_mgmt  host takes the byte
+scan_en, test_mode             in    1               scan shift enable, test mode
+scan_in, scan_out              in/out 8              scan chains
+============================== ===== ===== ========= =========================================
+
+A byte moves on either stream in a cycle where valid and ready are both high at the rising clk_mgmt edge.
+test_mode and scan_en are low in functional operation.
+
+Requests and results
+--------------------
+
+A request is sampled at a rising clk_core edge when its valid is high. Its result is driven with valid high
+so that it is sampled exactly seven rising edges later. Each pipe returns exactly one result for each
+accepted request, in request order, and a result valid never rises for any other reason. A request's
+key is ``{vid, mac}`` (60 bits). Either pipe may carry any port.
+
+Result word
+~~~~~~~~~~~
+
+========= ========= =======================================================================
+bits      field     meaning
+========= ========= =======================================================================
+4:0       port      egress port of the hit entry, else 0
+5         hit       the key was found in a valid entry with good parity
+6         flood     destination lookup that found nothing, or any lookup during the clear
+7         learn     the table will be updated for this source: a learn or a move was queued
+8         trap      the frame goes to the CPU
+9         drop      the frame is dropped
+12:10     reason    reason code, below
+23:13     location  ``{bank, row}`` of the hit entry (bank in bits 23:22, row in 21:13), else 0
+========= ========= =======================================================================
+
+At ``NUM_BANKS`` of 3 or 4 every bit of the word can be set. The layout is fixed for 3 and 4 banks.
+
+====== ============ =============================================================================
+code   name         used when
+====== ============ =============================================================================
+0      none         normal result
+1      init         the request falls in the clear that follows a core reset
+2      unauthorized source lookup from a port that is not authorized, trapped
+3      move         source hit on another port, dynamic entry, move queued
+4      secure       source hit on another port, secure entry, trapped
+5      static       source hit on another port, static entry, dropped
+6      limit        a learn or move into a port at its address limit, dropped
+7      queue full   a learn that found the learn queue full, not learned
+====== ============ =============================================================================
+
+Destination lookup (``sa`` = 0), in order of precedence:
+
+#. In the clear: flood, reason init.
+#. Hit: hit, port and location of the entry, reason none.
+#. Miss: flood, reason none.
+
+Source lookup (``sa`` = 1), in order of precedence:
+
+#. Source port not authorized (ports 24 to 31 never are): trap, reason unauthorized. This holds in the
+   clear too, where every port is unauthorized because the settings are at their defaults.
+#. In the clear (authorized port): flood, reason init. Nothing is learned.
+#. Hit on the same port: hit, port and location, reason none. A dynamic entry with non-zero age also
+   queues a refresh, which may be dropped.
+#. Hit on another port: hit, port and location of the old entry, and
+
+   * secure entry: trap, reason secure;
+   * static entry: drop, reason static;
+   * dynamic entry, new port at its limit: drop, reason limit;
+   * dynamic entry, learn queue full: reason queue full, counted in ``learn_drops``;
+   * dynamic entry otherwise: learn, reason move.
+#. Miss, source port at its limit (count not below limit): drop, reason limit.
+#. Miss with a learn of the same key already pending: nothing set, reason none.
+#. Miss, learn queue full: reason queue full, counted in ``learn_drops``.
+#. Miss otherwise: learn, reason none.
+
+A source lookup that is trapped also sends a trap event on cfg_tx if the response FIFO has room for it
+and one largest response, else the event is dropped and counted in ``trap_drops``. A source lookup never
+floods outside the clear.
+
+Parity
+~~~~~~
+
+An entry with bad parity in either word is a miss for lookups, counts as occupied for learning, is never
+relocated, and is cleared by the aging scanner, which counts it in ``parity_errors``.
+
+Table entries
+-------------
+
+The table holds ``NUM_BANKS`` x 512 entries. A key has one candidate row in each bank, given by the bank's
+hash in the plan. An entry is dynamic (learned), or static (added by command). A static entry may also be
+secure. Dynamic entries carry an age from 0 to 6. Every key is valid in at most one row at any time.
+
+A learn writes the key into the leftmost (lowest-numbered) bank whose candidate row is free. When every
+candidate row is occupied, one dynamic resident may be relocated to its own free candidate row in another
+bank, and the new key takes its place. If that fails the learn is dropped and counted in
+``relocation_fails``. Which bank a key lands in is otherwise free, and a verifier should accept any
+candidate row.
+
+Aging
+~~~~~
+
+The scanner visits every row once per aging period, ``512 * age_tick`` clk_core cycles. It raises the age
+of each valid dynamic entry by one, and removes the entry when the age would reach 7. A source hit on the
+entry's own port sets its age back to 0 through a refresh. So a dynamic entry that sees no traffic is
+removed between 6 and 8 aging periods after its last refresh or learn: the extra period allows for a
+relocation that moves the entry across the scanner's position. ``age_tick`` = 0 stops the scanner.
+
+Address limits
+~~~~~~~~~~~~~~
+
+Each port counts its valid dynamic entries. A learn or a move into a port whose count is not below its
+limit is refused. Lowering a limit below the count removes nothing.
+
+Configuration
+-------------
+
+A command is one packet on cfg_rx, ended by cfg_rx_last. Multi-byte fields are big-endian. A key field is
+eight bytes: the VID in the low 12 bits of two bytes (upper four bits zero), then the six MAC bytes, bit
+47 first. The block takes one command at a time: after the last byte of a command, cfg_rx_ready stays low
+until that command's response has left the response FIFO.
+
+Commands
+~~~~~~~~
+
+====== ================ ======================================================= ========
+opcode command          bytes after the opcode and sequence tag                 length
+====== ================ ======================================================= ========
+0x01   add              key (8), port (1), flags (1: bit 0 secure)              12
+0x02   delete           key (8)                                                 10
+0x03   read by key      key (8)                                                 10
+0x04   read location    bank (1), row (2)                                       5
+0x05   raw write        bank (1), row (2), entry (8, word 1 first)              13
+0x06   set port         port (1), authorized (1: bit 0), limit (2)              6
+0x07   set aging        age_tick (3)                                            5
+0x08   read port        port (1)                                                3
+0x09   read counters    none                                                    2
+====== ================ ======================================================= ========
+
+Byte 0 is the opcode and byte 1 a sequence tag that the response repeats. A packet with an unknown opcode,
+the wrong length, a port above 23, a bank at or above ``NUM_BANKS`` or a row above 511 is answered with
+status bad command and changes nothing.
+
+* add writes a static entry. If the key is present it is made static on the given port in place, and a
+  dynamic entry's count is returned to its port. A pending learn of the key is cancelled.
+  Status table full if no candidate row is free after one relocation attempt.
+* delete removes the key, static or dynamic. Status not found if absent.
+* read by key returns the entry of a valid key. Status not found if absent.
+* read location returns the stored 64 bits of one row as they are, parity included.
+* raw write stores the 64 bits as given, parity included, so that parity faults can be tested. It changes
+  no count.
+* set port sets a port's authorization and address limit.
+
+Responses and events
+~~~~~~~~~~~~~~~~~~~~
+
+A response is ``0x80 + opcode``, the sequence tag and a status byte, then data:
+
+================ ===============================================================================
+command          data after the status byte (only with status ok)
+================ ===============================================================================
+read by key      bank (1), row (2), port (1), flags (1: bit 0 static, bit 1 secure, bits 4:2 age)
+read location    entry (8, word 1 first)
+read port        authorized (1), limit (2), count (2)
+read counters    learn_drops (2), trap_drops (2), parity_errors (2), relocation_fails (2)
+others           none
+================ ===============================================================================
+
+====== ===========
+status meaning
+====== ===========
+0x00   ok
+0x01   not found
+0x02   bad command
+0x03   table full
+0x04   aborted by a core reset
+====== ===========
+
+A trap event is nine bytes: ``0x40 + port``, then ``{secure, 3'b000, vid[11:8]}`` (secure is 1 for reason
+secure), ``vid[7:0]`` and the six MAC bytes. A reset event is two bytes, 0x7f and 0x00, sent once when the
+clear after a core reset ends. Messages are never interleaved. Counters are 16 bits and stop at 0xffff.
+
+Settings and their defaults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ======= ============= ==================================================
+setting         bits    default       meaning
+=============== ======= ============= ==================================================
+authorized[p]   1       0             source lookups from port p are not trapped
+limit[p]        12      4095          address limit of port p
+age_tick        24      6,540,000     clk_core cycles between scanner row visits (300 s aging)
+=============== ======= ============= ==================================================
+
+All settings, counters and table contents live in the clk_core domain and are cleared by a core reset.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a two-stage synchronizer in their own domain.
+In test mode the ports drive the resets directly. Each reset must stay low for at least 8 cycles of
+clk_core and 8 cycles of clk_mgmt, whichever is longer (160 ns with the functional clocks), so that the
+other domain sees it through its synchronizer and both FIFO halves are cleared.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* While rst_core_n is low, requests are ignored, no result is returned, and results in flight are lost at
+  once. Let edge 1 be the first rising clk_core edge after rst_core_n rises. Requests sampled at edges 1 and
+  2 are ignored. The first request accepted is sampled at edge 3.
+* The table is then cleared, one row a cycle for 512 cycles. Requests sampled at edges 3 to 514 get the
+  clear's results above. Requests sampled from edge 515 on are looked up normally.
+* Settings and counters return to their defaults, so every port is unauthorized.
+* A command in flight is lost, and the host receives its response with status aborted. A message already
+  being sent on cfg_tx is completed.
+* When the clear ends, the reset event is sent.
+* cfg_rx_ready is low from the reset until the clear has ended.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The command parser, the transmitter and both FIFOs are cleared. A message being sent is cut short.
+* The lookup pipes, the table and the settings are untouched. A command that was already taken by the
+  core still executes, but its response is discarded.
+* Let edge 1 be the first rising clk_mgmt edge after rst_mgmt_n rises. If the core is out of reset and not
+  clearing, cfg_rx_ready is first high in the cycle sampled at edge 4, and the first byte can be taken
+  there. cfg_tx_valid stays low until a new message is ready.
+
+Both resets
+~~~~~~~~~~~
+
+Each side behaves as above. The first command byte can be taken once both releases have been seen and
+the clear has ended. No aborted response is sent, because the parser holds no command after its own
+reset.
+
+Where requests meet
+-------------------
+
+================================ ==============================================================================
+case                             outcome
+================================ ==============================================================================
+both pipes, one new key, same    one learn. Pipe 0's request gets learn, pipe 1's gets neither learn nor a
+cycle                            reason (the learn is pending).
+one key on both pipes, different a later source lookup of a key whose learn is pending sets nothing (pending
+cycles                           learn), and the key is stored once.
+lookup and table write, one row  a lookup sees every write committed before its read. A write committed in the
+                                 same cycle as the read is seen too, through the bypass. Which lookups fall
+                                 before a learn's commit is free; a verifier accepts a miss or a hit for
+                                 lookups issued while a learn or move of the key is pending.
+learn and static add, one key    the add wins: the pending learn is cancelled, or the learned entry is made
+                                 static in place. The key is stored once, static, on the add's port.
+learn and relocation             a relocation never overwrites a live entry. A pending learn whose free row is
+                                 taken by the relocation picks another free row or relocates in turn.
+refresh and removal              a refresh pending on a row that is written meanwhile (delete, age-out,
+                                 relocation, learn) is dropped. A removed key stays removed.
+move and removal                 a move pending on a row that is written meanwhile is dropped. The next frame
+                                 asks again.
+delete and pending learn         order is free: a learn queued before the delete may commit after it and store
+                                 the key again.
+command and learn                commands and learns share one write path. Their order is free, except that an
+                                 add cancels a pending learn of its key.
+trap events and responses        a response never waits behind trap events, and the core never waits on
+                                 cfg_tx.
+================================ ==============================================================================
+
+Rates and waits
+---------------
+
+* Lookups: one per pipe per cycle, two per cycle in all, with no gaps.
+* Table writes (learns, moves, refreshes, aging, clear and commands) take a cycle in which pipe 1 has no
+  request one stage after S0. While pipe 1 sends a request every cycle, all of them wait. At line rate
+  (12 ports of 64-byte frames a pipe, 0.457 requests a cycle) 54% of the cycles are free.
+* With both pipes at line rate and new sources, one new address is learned at least every 4 cycles, also
+  when the table is nearly full and learns relocate.
+* The learn queue holds 8 learns and moves.

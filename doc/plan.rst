@@ -1,0 +1,184 @@
+Mweru-FDB plan
+==============
+
+Mweru-FDB is the forwarding database of a 24-port Gigabit switch. Two ingress pipes of twelve ports each
+send one lookup request per clk_core cycle. Each request is hashed into ``NUM_BANKS`` d-left banks, the
+stored tags are compared, the source port's 802.1X state is checked, and a 24-bit result returns exactly
+seven cycles later. Source lookups that miss feed an update engine, which is the only writer of the
+table. The engine also relocates entries when a key's candidate rows are full, handles station moves and
+per-port address limits, ages entries out, clears the table after a core reset and executes the
+configuration commands that arrive in band on clk_mgmt. What is seen at the ports is specified in the
+interface note. This note is the specification of the inside, with its floorplan and clocking.
+
+Table
+-----
+
+A bank is two 512x32 macros at one address, so one row holds a 64-bit entry. The key is
+``{vid, mac}``. Its tag is ``{vid, mac[47:9]}`` (51 bits, ``tag[50:39]`` is the VID). Bank ``b`` indexes
+with
+
+``row_b = mac[8:0] ^ F_b(tag)``
+
+where bit ``i`` of ``F_b(tag)`` is the parity of ``tag & HASH_ROWS[b][i]``. The map from the key to
+``{tag, row_b}`` is invertible, so an entry stores only the tag, and the key is recovered as
+``mac[8:0] = row_b ^ F_b(tag)``. Each row of each matrix has 25 ones, so a row bit is a 26-input XOR, five
+levels of two-input gates. The matrices are constants in ``fdb_hash_pkg``, written by
+``scripts/gen_hash.py`` from a fixed seed; bank ``b`` uses entry ``b`` whatever the bank count.
+
+Entry layout
+~~~~~~~~~~~~
+
+========== ===== ========================================================
+word, bits field meaning
+========== ===== ========================================================
+w0 30:0    tag   ``tag[30:0]``
+w0 31      p0    even parity of word 0
+w1 19:0    tag   ``tag[50:31]``
+w1 24:20   port  egress port
+w1 25      v     valid
+w1 26      s     static
+w1 27      sec   secure
+w1 30:28   age   age, 0 to 6
+w1 31      p1    even parity of word 1
+========== ===== ========================================================
+
+Word 0 lives in the low macro and word 1 in the high macro of the bank. Each word compares its part of
+the tag on its own, so the tag match is two partial matches of 31 and 20 bits that meet in one AND.
+Valid, static and port share word 1 and its parity bit, so the scanner can trust the port of an entry
+whose word 1 parity is good even when word 0 is corrupt. A row is free when valid is 0 and both parities
+are good. A row with bad parity in either word is occupied for learning.
+
+Lookup pipeline
+---------------
+
+Each pipe has the same seven stages. A request sampled into S0 at edge ``n`` is sampled by the receiver
+as a result at edge ``n + 7``.
+
+===== ====================================================================================
+stage work
+===== ====================================================================================
+S0    input register, no logic ahead of it
+S1    hash to every bank's row, port-0 write grant, compare of the key against the queued
+      learns and the write granted for S2
+S2    row registers drive the macro address pins, the macros capture
+S3    macro read, data after the falling edge, bank read register at the data pins
+S4    partial tag match per word, parity, read-during-write bypass
+S5    merge across banks, 802.1X and limit checks, learn, move, refresh and trap requests
+S6    result register at the result pins
+===== ====================================================================================
+
+Pipe 0 reads on macro port 1 (read-only) and pipe 1 on port 0 (read-write). A lookup always wins its port.
+A table write is granted in S1 for S2 exactly when pipe 1 has no request in S1. Engine reads use port 1
+when pipe 0 has no request in S1, else port 0 when pipe 1 has none.
+
+When a port-0 write and a port-1 read meet on one row in S2, the macro's read data is undefined. The
+bank keeps the written entry and its row for two cycles and replaces the read data in S4. Everything
+downstream (compare, free vector, relocation data, learn request) uses the replaced entry. A write and a
+read on port 0 cannot meet, because pipe 1 owns port 0 in every cycle in which it reads.
+
+Clear
+~~~~~
+
+For exactly 512 cycles after the core reset is released, the clear owns port 0 of every bank and writes
+row ``r`` to all zeros in every bank, with good parity (the all-zero word has even parity). Pipe 1 does
+not read in that window, and every request carries a clear flag from S0 to S6 that selects the clear's
+result. The window is counted so that the first request after it reads a fully cleared table.
+
+Update engine
+-------------
+
+The engine is the only writer. It commits at most one operation per write slot. A relocation writes two
+banks in one slot. Every pending operation is checked against every later write before it commits.
+
+Learn
+~~~~~
+
+* An SA lookup that misses on an authorized port below its limit sends a learn request from S5 with the
+  key, the source port, the candidate rows and the free vector taken after the S4 bypass. A relocation
+  reads the candidate entries again.
+* Rows written between the lookup's read (S2) and its enqueue are corrected at enqueue from a history of
+  the rows written in the last four write slots. From then on the engine snoops every write and keeps
+  each queued free vector and resident copy current.
+* The learn queue holds 8 learns. At enqueue the request is compared with every queued key, with the
+  other pipe's request of the same cycle (pipe 0 wins) and with the keys written since the read. A match
+  drops the request as a duplicate.
+* A learn writes the leftmost free candidate. Authorization and the port's limit are checked again at
+  commit. A learn that fails there is dropped silently.
+
+Duplicates
+~~~~~~~~~~
+
+No key may ever be valid in two rows. In S1 each pipe's key is compared with every queued learn and with
+the write granted for S2 that leaves that key valid. The match travels with the lookup to S5 and
+suppresses a second learn. The S1 compares of both pipes sit beside the queue, so each pipe sends its key
+there and gets one match bit back within S1. Every write's key is compared with the queued learns, and a
+queued learn of a key that a static add or another learn has just written is cancelled. Writes that
+remove a key match nothing.
+
+Relocation
+~~~~~~~~~~
+
+When a learn finds no free candidate, the engine picks a dynamic resident with good parity in a rotating
+bank, recovers its key from the stored tag and the row, reads its rows in the other banks in one read
+slot and, if one of them is free, writes the resident there and the new entry in the resident's old row
+in one write slot. One attempt is made, and a learn that still finds no room is dropped and counted.
+
+Up to four relocations and learns are in flight at once, so that the dependent reads overlap. Every
+operation in flight holds the rows it has read. A write to a held row, or a second operation that would
+write the same row, sends the later operation back to the queue's head with its free vector corrected,
+and a relocation whose resident was written meanwhile starts again. This keeps one learn every four
+cycles at line rate when the table is nearly full.
+
+Moves, refreshes and limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An SA hit on another port moves a dynamic entry, traps a secure one and drops the frame of a static
+  one. A move into a port at its limit is refused like a learn, the frame is dropped, and the entry stays
+  on its old port. A lowered limit evicts nothing.
+* An SA hit on a dynamic entry with non-zero age queues a refresh, which sets the age to 0.
+* Moves wait in the learn queue. Refreshes wait in their own two-entry queue beside it and are dropped
+  when it is full.
+* Queued refreshes and moves hold the bank and row they read, and any write to that row drops them.
+
+Aging and counts
+~~~~~~~~~~~~~~~~
+
+* The scanner visits one row of every bank every ``age_tick`` cycles, using one engine read slot and,
+  where an entry changes, one write slot. It raises a dynamic entry's age by one and removes the entry
+  at seven, returning the port's count.
+* A row with bad parity is cleared and counted. The port's count is returned only when word 1's parity is
+  good. Otherwise the scanner recounts every port over its next full pass.
+* The recount builds separate counters. During the pass every write's removals and insertions are applied
+  to them for rows that the pass has already visited, a relocation counting as both. The counters replace
+  the live ones when the pass ends, so an entry that moves across the scanner's position is counted once.
+
+Configuration
+~~~~~~~~~~~~~
+
+Commands reach the engine whole. Add and delete look the key up in all banks through an engine read slot,
+then write. Read by key and read location use a read slot only. Raw write writes the given 64 bits in one
+slot. Settings and counters are registers in the engine. The engine takes a command only when the
+response FIFO has room for its response, so it never waits on cfg_tx.
+
+Configuration, crossings and resets
+-----------------------------------
+
+The parser runs on clk_mgmt and collects a whole command packet, which crosses to clk_core through an
+asynchronous FIFO as one word. Responses and events return through a second FIFO as whole messages, and a
+transmitter on clk_mgmt sends them byte by byte from a register that only rst_mgmt_n clears, so a core
+reset never cuts a message short.
+
+A trap event is admitted only while the response FIFO keeps room for one largest response, and is
+otherwise dropped and counted. cfg_tx carries at most about 5.5 million nine-byte messages a second, so a
+trap storm is always cut to that rate.
+
+Each reset asserts asynchronously and is released through a two-stage synchronizer. Each side of a FIFO
+also takes the other domain's reset through a two-stage synchronizer whose both edges are synchronous.
+While that reset is seen, the reading side reports empty and resets its read pointer, and the writing side
+reports full and resets its write pointer. Gray pointers cross with three stages, one more than the reset,
+so a pointer that was reset is never seen before the reset that explains it.
+
+Sizes and margins
+-----------------
+
+To be completed from the trial synthesis.
