@@ -1,0 +1,696 @@
+const
+  FAULT: 0;                       -- 0 none, else the fault number in the Makefile
+  NUM_KEYS: 3;
+  REQUESTS: 3;                    -- source lookups of both pipes together
+  DRAIN_LIMIT: 16;                -- free cycles for the engine to empty
+  QUEUE_DEPTH: 2;
+  HISTORY_DEPTH: 3;
+  DESTINATION: NUM_KEYS + 1;      -- input code of a lookup that never learns
+
+type
+  bank_t: 0..1;
+  row_t: 0..1;
+  key_t: 1..NUM_KEYS;
+  pipe_t: 0..1;
+  input_t: 0..DESTINATION;
+  stage_t: 2..5;
+  slot_t: 0..QUEUE_DEPTH - 1;
+  history_t: 0..HISTORY_DEPTH - 1;
+
+  entry_t: record
+    valid: boolean;
+    key: key_t;
+    static: boolean;
+    aged: boolean;                -- age not zero
+  end;
+
+  lookup_t: record
+    busy: boolean;
+    key: key_t;
+    match: boolean;               -- S1 compare
+    hit: boolean;
+    hit_bank: bank_t;
+    refreshable: boolean;
+    free: array [bank_t] of boolean;
+  end;
+
+  learn_phase_t: enum {
+    LEARN_EMPTY,
+    LEARN_WAIT,
+    LEARN_READ1_NEED, LEARN_READ1_SENT, LEARN_READ1_DATA,
+    LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA,
+    LEARN_MOVE_READY
+  };
+
+  learn_t: record
+    phase: learn_phase_t;
+    key: key_t;
+    free: array [bank_t] of boolean;
+    candidate: array [bank_t] of entry_t;   -- first relocation read
+    victim_bank: bank_t;
+    resident: entry_t;
+    target_free: boolean;                   -- second relocation read
+  end;
+
+  add_phase_t: enum { ADD_IDLE, ADD_READ_NEED, ADD_READ_SENT, ADD_READ_DATA, ADD_READY };
+
+  add_t: record
+    phase: add_phase_t;
+    key: key_t;
+    candidate: array [bank_t] of entry_t;
+    bank: bank_t;
+  end;
+
+  refresh_t: record
+    valid: boolean;
+    bank: bank_t;
+    key: key_t;
+  end;
+
+  write_kind_t: enum { WRITE_NONE, WRITE_LEARN, WRITE_RELOCATE, WRITE_REFRESH, WRITE_ADD };
+
+  write_t: record
+    kind: write_kind_t;
+    key: key_t;
+    bank: bank_t;                 -- relocation: the victim bank
+    resident: entry_t;            -- relocation only
+  end;
+
+  mark_t: record
+    valid: boolean;
+    row: row_t;
+    key: key_t;
+  end;
+
+var
+  table: array [bank_t] of array [row_t] of entry_t;
+  pipe: array [pipe_t] of array [stage_t] of lookup_t;
+  queue: array [slot_t] of learn_t;
+  refresh: refresh_t;
+  command: add_t;
+  granted: write_t;               -- granted in S1, written in this cycle's S2
+  history: array [history_t] of array [bank_t] of mark_t;
+  requests: 0..REQUESTS;
+  drain: 0..DRAIN_LIMIT;          -- idle cycles with the engine still busy
+  commands: 0..1;
+  running: boolean;
+  expected: array [key_t] of boolean;   -- learn enqueued and not dropped
+
+-- CANDIDATE ROWS
+-- Keys 1 and 2 share row 0 of bank 0, keys 2 and 3 share row 1 of bank 1.
+
+function candidate(b: bank_t; k: key_t): row_t;
+begin
+  if b = 0 then
+    if k = 3 then return 1; else return 0; endif;
+  else
+    if k = 1 then return 0; else return 1; endif;
+  endif;
+end;
+
+function holds(b: bank_t; k: key_t): boolean;
+begin
+  return table[b][candidate(b, k)].valid & table[b][candidate(b, k)].key = k;
+end;
+
+function present(k: key_t): boolean;
+begin
+  return holds(0, k) | holds(1, k);
+end;
+
+function queued(k: key_t): boolean;
+begin
+  return exists s: slot_t do queue[s].phase != LEARN_EMPTY & queue[s].key = k end;
+end;
+
+function leaves_valid(w: write_t; k: key_t): boolean;
+begin
+  if w.kind = WRITE_NONE then return false; endif;
+  if w.key = k then return true; endif;
+  return w.kind = WRITE_RELOCATE & w.resident.key = k;
+end;
+
+function written_row(b: bank_t; r: row_t): boolean;
+begin
+  return exists h: history_t do history[h][b].valid & history[h][b].row = r end;
+end;
+
+function written_key(k: key_t): boolean;
+begin
+  return exists h: history_t do exists b: bank_t do
+    history[h][b].valid & history[h][b].key = k
+  end end;
+end;
+
+function engine_idle(): boolean;
+begin
+  return (forall s: slot_t do queue[s].phase = LEARN_EMPTY end)
+       & !refresh.valid
+       & command.phase = ADD_IDLE
+       & granted.kind = WRITE_NONE;
+end;
+
+function pipes_idle(): boolean;
+begin
+  return forall p: pipe_t do forall s: stage_t do !pipe[p][s].busy end end;
+end;
+
+-- QUEUE UPDATES
+
+procedure clear_slot(s: slot_t);
+begin
+  undefine queue[s];
+  queue[s].phase := LEARN_EMPTY;
+end;
+
+procedure drop_learn(s: slot_t);
+begin
+  expected[queue[s].key] := false;
+  clear_slot(s);
+end;
+
+procedure clear_refresh();
+begin
+  undefine refresh;
+  refresh.valid := false;
+end;
+
+procedure clear_command();
+begin
+  undefine command;
+  command.phase := ADD_IDLE;
+end;
+
+-- SNOOP ONE WRITTEN ROW
+-- Every write in this model leaves its row valid.
+
+procedure snoop(b: bank_t; r: row_t; k: key_t);
+var
+  n: key_t;
+  victim_row: row_t;
+  target_row: row_t;
+begin
+  for s: slot_t do
+    if queue[s].phase != LEARN_EMPTY then
+      n := queue[s].key;
+      if n = k & FAULT != 4 then
+        clear_slot(s);
+      else
+        switch queue[s].phase
+        case LEARN_WAIT:
+          if candidate(b, n) = r then
+            queue[s].free[b] := false;
+            if !queue[s].free[0] & !queue[s].free[1] then
+              undefine queue[s].free;
+              queue[s].phase := LEARN_READ1_NEED;
+            endif;
+          endif;
+        case LEARN_READ1_NEED, LEARN_READ1_SENT:
+        case LEARN_READ1_DATA:
+          if candidate(b, n) = r then
+            drop_learn(s);
+          endif;
+        case LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA, LEARN_MOVE_READY:
+          victim_row := candidate(queue[s].victim_bank, n);
+          target_row := candidate(1 - queue[s].victim_bank, queue[s].resident.key);
+          if (b = queue[s].victim_bank & r = victim_row) | (b != queue[s].victim_bank & r = target_row) then
+            drop_learn(s);
+          endif;
+        else
+          error "snoop finds a learn in an unknown phase";
+        endswitch;
+      endif;
+    endif;
+  end;
+
+  if refresh.valid & refresh.bank = b & candidate(b, refresh.key) = r then
+    clear_refresh();
+  endif;
+
+  if (command.phase = ADD_READ_DATA | command.phase = ADD_READY) & candidate(b, command.key) = r then
+    undefine command.candidate;
+    undefine command.bank;
+    command.phase := ADD_READ_NEED;
+  endif;
+
+  if !(FAULT = 3 & granted.kind = WRITE_RELOCATE) then
+    history[0][b].valid := true;
+    history[0][b].row := r;
+    history[0][b].key := k;
+  endif;
+end;
+
+procedure store(b: bank_t; r: row_t; k: key_t; static: boolean; aged: boolean);
+begin
+  table[b][r].valid := true;
+  table[b][r].key := k;
+  table[b][r].static := static;
+  table[b][r].aged := aged;
+end;
+
+-- S2 WRITE
+
+procedure apply_write();
+var
+  b: bank_t;
+  r: row_t;
+  k: key_t;
+  other: bank_t;
+  target_row: row_t;
+begin
+  if granted.kind = WRITE_NONE then return; endif;
+  b := granted.bank;
+  k := granted.key;
+  r := candidate(b, k);
+
+  switch granted.kind
+  case WRITE_LEARN:
+    assert !table[b][r].valid "learn overwrites a live entry";
+    store(b, r, k, false, false);
+    snoop(b, r, k);
+  case WRITE_RELOCATE:
+    other := 1 - b;
+    target_row := candidate(other, granted.resident.key);
+    assert table[b][r].valid & table[b][r].key = granted.resident.key & !table[b][r].static
+           & table[b][r].aged = granted.resident.aged "relocation moves a stale copy";
+    assert !table[other][target_row].valid "relocation overwrites a live entry";
+    store(other, target_row, granted.resident.key, false, granted.resident.aged);
+    store(b, r, k, false, false);
+    snoop(other, target_row, granted.resident.key);
+    snoop(b, r, k);
+  case WRITE_REFRESH:
+    assert table[b][r].valid & table[b][r].key = k & !table[b][r].static "refresh writes a stale copy";
+    store(b, r, k, false, false);
+    snoop(b, r, k);
+  case WRITE_ADD:
+    assert !table[b][r].valid | table[b][r].key = k "static add overwrites a live entry";
+    store(b, r, k, true, false);
+    snoop(b, r, k);
+  else
+    error "unknown write";
+  endswitch;
+end;
+
+-- ENGINE READ DATA
+-- Data captured in S2 is usable one cycle later, in S3.
+
+procedure use_read_data(choice: bank_t);
+var
+  n: key_t;
+  victim: bank_t;
+begin
+  for s: slot_t do
+    switch queue[s].phase
+    case LEARN_READ1_DATA:
+      assert queue[s].candidate[0].valid & queue[s].candidate[1].valid "relocation read finds a free candidate";
+      if queue[s].candidate[0].static & queue[s].candidate[1].static then
+        drop_learn(s);
+      else
+        if queue[s].candidate[0].static then
+          victim := 1;
+        elsif queue[s].candidate[1].static then
+          victim := 0;
+        else
+          victim := choice;
+        endif;
+        queue[s].victim_bank := victim;
+        queue[s].resident := queue[s].candidate[victim];
+        undefine queue[s].candidate;
+        queue[s].phase := LEARN_READ2_NEED;
+      endif;
+    case LEARN_READ2_DATA:
+      if queue[s].target_free then
+        undefine queue[s].target_free;
+        queue[s].phase := LEARN_MOVE_READY;
+      else
+        drop_learn(s);
+      endif;
+    else
+    endswitch;
+  end;
+
+  if command.phase = ADD_READ_DATA then
+    n := command.key;
+    if command.candidate[0].valid & command.candidate[0].key = n then
+      command.bank := 0;
+    elsif command.candidate[1].valid & command.candidate[1].key = n then
+      command.bank := 1;
+    elsif !command.candidate[0].valid then
+      command.bank := 0;
+    elsif !command.candidate[1].valid then
+      command.bank := 1;
+    else
+      clear_command();
+    endif;
+    if command.phase = ADD_READ_DATA then
+      undefine command.candidate;
+      command.phase := ADD_READY;
+    endif;
+  endif;
+end;
+
+procedure capture_read_data();
+var
+  n: key_t;
+  other: bank_t;
+begin
+  for s: slot_t do
+    switch queue[s].phase
+    case LEARN_READ1_SENT:
+      n := queue[s].key;
+      for b: bank_t do
+        queue[s].candidate[b] := table[b][candidate(b, n)];
+      end;
+      queue[s].phase := LEARN_READ1_DATA;
+    case LEARN_READ2_SENT:
+      other := 1 - queue[s].victim_bank;
+      queue[s].target_free := !table[other][candidate(other, queue[s].resident.key)].valid;
+      queue[s].phase := LEARN_READ2_DATA;
+    else
+    endswitch;
+  end;
+
+  if command.phase = ADD_READ_SENT then
+    for b: bank_t do
+      command.candidate[b] := table[b][candidate(b, command.key)];
+    end;
+    command.phase := ADD_READ_DATA;
+  endif;
+end;
+
+-- S1 WRITE GRANT
+
+function write_ready(op: 0..3): boolean;
+begin
+  if op <= 1 then
+    return queue[op].phase = LEARN_WAIT | queue[op].phase = LEARN_MOVE_READY;
+  elsif op = 2 then
+    return refresh.valid;
+  else
+    return command.phase = ADD_READY;
+  endif;
+end;
+
+procedure grant_write(var next: write_t);
+var
+  op: 0..3;
+  s: slot_t;
+begin
+  undefine next;
+  next.kind := WRITE_NONE;
+  if !exists o: 0..3 do write_ready(o) end then return; endif;
+
+  op := 0;
+  while !write_ready(op) do op := op + 1; end;
+
+  if op <= 1 then
+    s := op;
+    next.key := queue[s].key;
+    if queue[s].phase = LEARN_WAIT then
+      next.kind := WRITE_LEARN;
+      if queue[s].free[0] then next.bank := 0; else next.bank := 1; endif;
+    else
+      next.kind := WRITE_RELOCATE;
+      next.bank := queue[s].victim_bank;
+      next.resident := queue[s].resident;
+    endif;
+    clear_slot(s);
+  elsif op = 2 then
+    next.kind := WRITE_REFRESH;
+    next.key := refresh.key;
+    next.bank := refresh.bank;
+    clear_refresh();
+  else
+    next.kind := WRITE_ADD;
+    next.key := command.key;
+    next.bank := command.bank;
+    clear_command();
+  endif;
+end;
+
+-- S1 ENGINE READ
+
+function read_ready(op: 0..2): boolean;
+begin
+  if op <= 1 then
+    return queue[op].phase = LEARN_READ1_NEED | queue[op].phase = LEARN_READ2_NEED;
+  else
+    return command.phase = ADD_READ_NEED;
+  endif;
+end;
+
+procedure issue_read();
+var
+  op: 0..2;
+begin
+  if !exists o: 0..2 do read_ready(o) end then return; endif;
+  op := 0;
+  while !read_ready(op) do op := op + 1; end;
+  if op <= 1 then
+    if queue[op].phase = LEARN_READ1_NEED then
+      queue[op].phase := LEARN_READ1_SENT;
+    else
+      queue[op].phase := LEARN_READ2_SENT;
+    endif;
+  else
+    command.phase := ADD_READ_SENT;
+  endif;
+end;
+
+-- S2 LOOKUP READ
+-- A pipe-0 read of the row that port 0 writes in the same cycle returns the written entry (S4 bypass).
+
+procedure lookup_read(p: pipe_t);
+var
+  k: key_t;
+  r: row_t;
+begin
+  if !pipe[p][2].busy then return; endif;
+  k := pipe[p][2].key;
+  pipe[p][2].hit := present(k);
+  if pipe[p][2].hit then
+    if holds(0, k) then pipe[p][2].hit_bank := 0; else pipe[p][2].hit_bank := 1; endif;
+    r := candidate(pipe[p][2].hit_bank, k);
+    pipe[p][2].refreshable := !table[pipe[p][2].hit_bank][r].static & table[pipe[p][2].hit_bank][r].aged;
+  else
+    for b: bank_t do
+      pipe[p][2].free[b] := !table[b][candidate(b, k)].valid;
+    end;
+  endif;
+end;
+
+-- S5 LEARN AND REFRESH REQUESTS
+
+procedure enqueue(p: pipe_t);
+var
+  k: key_t;
+  b: bank_t;
+  free: array [bank_t] of boolean;
+  found: boolean;
+begin
+  if !pipe[p][5].busy then return; endif;
+  k := pipe[p][5].key;
+
+  if pipe[p][5].hit then
+    b := pipe[p][5].hit_bank;
+    if pipe[p][5].refreshable & !refresh.valid
+       & (FAULT = 2 | !written_row(b, candidate(b, k))) then
+      refresh.valid := true;
+      refresh.bank := b;
+      refresh.key := k;
+    endif;
+    return;
+  endif;
+
+  if pipe[p][5].match | queued(k) | written_key(k) then return; endif;
+  if p = 1 & pipe[0][5].busy & pipe[0][5].key = k & !pipe[0][5].hit then return; endif;
+
+  for c: bank_t do
+    free[c] := pipe[p][5].free[c];
+    if FAULT != 1 & written_row(c, candidate(c, k)) then
+      free[c] := false;
+    endif;
+  end;
+
+  found := false;
+  for s: slot_t do
+    if !found & queue[s].phase = LEARN_EMPTY then
+      found := true;
+      queue[s].key := k;
+      expected[k] := true;
+      if free[0] | free[1] then
+        queue[s].phase := LEARN_WAIT;
+        queue[s].free := free;
+      else
+        queue[s].phase := LEARN_READ1_NEED;
+      endif;
+    endif;
+  end;
+end;
+
+-- PRELOAD
+
+startstate "empty table"
+begin
+  for b: bank_t do
+    for r: row_t do
+      undefine table[b][r];
+      table[b][r].valid := false;
+    end;
+  end;
+  for p: pipe_t do
+    for s: stage_t do
+      undefine pipe[p][s];
+      pipe[p][s].busy := false;
+    end;
+  end;
+  for s: slot_t do
+    clear_slot(s);
+  end;
+  clear_refresh();
+  clear_command();
+  undefine granted;
+  granted.kind := WRITE_NONE;
+  for h: history_t do
+    for b: bank_t do
+      undefine history[h][b];
+      history[h][b].valid := false;
+    end;
+  end;
+  requests := 0;
+  drain := 0;
+  commands := 0;
+  running := false;
+  for k: key_t do
+    expected[k] := false;
+  end;
+end;
+
+-- Preloaded entries are dynamic and aged, so that every hit on one queues a refresh.
+-- Static entries come only from the static add.
+
+ruleset b: bank_t; k: key_t do
+  rule "preload"
+    !running & !table[b][candidate(b, k)].valid & !present(k)
+  ==>
+  begin
+    store(b, candidate(b, k), k, false, true);
+  end;
+end;
+
+rule "start"
+  !running
+==>
+begin
+  running := true;
+end;
+
+-- ONE CLOCK CYCLE
+-- request0 and request1 are the requests in S1, add_key a static add arriving from the decoder.
+-- Pipe 0 carries source lookups only, pipe 1 also lookups that never learn but take the write slot.
+-- victim_choice covers every rotation order.
+
+ruleset request0: 0..NUM_KEYS; request1: input_t; add_key: 0..NUM_KEYS; victim_choice: bank_t do
+  rule "cycle"
+    running
+    & (request0 = 0 | requests < REQUESTS)
+    & (request1 = 0 | request1 = DESTINATION | requests < REQUESTS - (request0 = 0 ? 0 : 1))
+    & (add_key = 0 | (commands = 0 & command.phase = ADD_IDLE))
+    & (victim_choice = 0 | exists s: slot_t do queue[s].phase = LEARN_READ1_DATA end)
+  ==>
+  var
+    next: write_t;
+    request: array [pipe_t] of input_t;
+    k: key_t;
+  begin
+    request[0] := request0;
+    request[1] := request1;
+
+    -- bounded drain
+    if request0 = 0 & request1 = 0 & add_key = 0 & pipes_idle() & !engine_idle() then
+      assert drain < DRAIN_LIMIT "the engine does not drain";
+      drain := drain + 1;
+    else
+      drain := 0;
+    endif;
+
+    -- S2 write, history and snoop
+    for h := HISTORY_DEPTH - 1 to 1 by -1 do
+      history[h] := history[h - 1];
+    end;
+    for b: bank_t do
+      undefine history[0][b];
+      history[0][b].valid := false;
+    end;
+    if FAULT = 5 then
+      for b: bank_t do
+        undefine history[HISTORY_DEPTH - 1][b];
+        history[HISTORY_DEPTH - 1][b].valid := false;
+      end;
+    endif;
+    apply_write();
+
+    -- engine reads
+    use_read_data(victim_choice);
+    capture_read_data();
+
+    -- S1 grant and engine read
+    undefine next;
+    next.kind := WRITE_NONE;
+    if request1 = 0 then
+      grant_write(next);
+    endif;
+    if request0 = 0 | (request1 = 0 & next.kind = WRITE_NONE) then
+      issue_read();
+    endif;
+
+    -- S2 lookup read
+    for p: pipe_t do
+      lookup_read(p);
+    end;
+
+    -- S5 requests, pipe 0 first
+    enqueue(0);
+    enqueue(1);
+
+    -- static add command
+    if add_key != 0 then
+      command.phase := ADD_READ_NEED;
+      command.key := add_key;
+      commands := 1;
+    endif;
+
+    -- advance, with the S1 compare
+    for p: pipe_t do
+      pipe[p][5] := pipe[p][4];
+      pipe[p][4] := pipe[p][3];
+      pipe[p][3] := pipe[p][2];
+      undefine pipe[p][2];
+      pipe[p][2].busy := false;
+      if request[p] != 0 & request[p] != DESTINATION then
+        k := request[p];
+        pipe[p][2].busy := true;
+        pipe[p][2].key := k;
+        pipe[p][2].match := queued(k) | (FAULT != 6 & leaves_valid(next, k));
+        requests := requests + 1;
+      endif;
+    end;
+    granted := next;
+  end;
+end;
+
+-- PROPERTIES
+
+invariant "no key is valid in two rows"
+  forall k: key_t do !(holds(0, k) & holds(1, k)) end;
+
+invariant "no key is queued twice"
+  forall s: slot_t do forall t: slot_t do
+    (s != t & queue[s].phase != LEARN_EMPTY & queue[t].phase != LEARN_EMPTY) -> queue[s].key != queue[t].key
+  end end;
+
+invariant "a learned key is in the table once its learn has left the engine"
+  forall k: key_t do
+    (running & expected[k] & !queued(k) & !leaves_valid(granted, k)) -> present(k)
+  end;
+
