@@ -51,16 +51,25 @@ Result word
 bits      field     meaning
 ========= ========= =======================================================================
 4:0       port      egress port of the hit entry, else 0
-5         hit       the key was found in a valid entry with good parity
-6         flood     destination lookup that found nothing, or any lookup during the clear
-7         learn     the table will be updated for this source: a learn or a move was queued
-8         trap      the frame goes to the CPU
-9         drop      the frame is dropped
-12:10     reason    reason code, below
-23:13     location  ``{bank, row}`` of the hit entry (bank in bits 23:22, row in 21:13), else 0
+5         hit       the key was found in a valid entry with good parity, and the lookup was not
+                    trapped as unauthorized
+8:6       action    what the switch does with the frame, below
+11:9      reason    reason code, below
+23:12     location  ``{bank, row}`` of the hit entry (bank in bits 23:21, row in 20:12), else 0
 ========= ========= =======================================================================
 
-At ``NUM_BANKS`` of 3 or 4 every bit of the word can be set. The layout is fixed for 3 and 4 banks.
+At ``NUM_BANKS`` = 5 every bit of the word can be set. With fewer banks bit 23 stays 0.
+
+====== ====== ===========================================================================
+action name   used when
+====== ====== ===========================================================================
+0      none   forward as usual (a hit, or a source lookup that needs nothing)
+1      flood  destination lookup that found nothing, or a lookup during the clear that is
+              not trapped
+2      learn  the table will be updated for this source: a learn or a move was queued
+3      trap   the frame goes to the CPU
+4      drop   the frame is dropped
+====== ====== ===========================================================================
 
 ====== ============ =============================================================================
 code   name         used when
@@ -77,9 +86,9 @@ code   name         used when
 
 Destination lookup (``sa`` = 0), in order of precedence:
 
-#. In the clear: flood, reason init.
+#. In the clear: action flood, reason init.
 #. Hit: hit, port and location of the entry, reason none.
-#. Miss: flood, reason none.
+#. Miss: action flood, reason none.
 
 Source lookup (``sa`` = 1), in order of precedence:
 
@@ -94,7 +103,8 @@ Source lookup (``sa`` = 1), in order of precedence:
    * static entry: drop, reason static;
    * dynamic entry, new port at its limit: drop, reason limit;
    * dynamic entry, learn queue full: reason queue full, counted in ``learn_drops``;
-   * dynamic entry otherwise: learn, reason move.
+   * dynamic entry otherwise: learn, reason move;
+   * dynamic entry whose move is dropped as a duplicate of a pending one: nothing beyond the hit.
 #. Miss, source port at its limit (count not below limit): drop, reason limit.
 #. Miss with a learn of the same key already pending: nothing set, reason none.
 #. Miss, learn queue full: reason queue full, counted in ``learn_drops``.
@@ -180,7 +190,8 @@ status bad command and changes nothing.
 Responses and events
 ~~~~~~~~~~~~~~~~~~~~
 
-A response is ``0x80 + opcode``, the sequence tag and a status byte, then data:
+A response is ``0x80 | opcode``, the sequence tag and a status byte, then data. A packet too short to
+hold a tag is answered with tag 0x00.
 
 ================ ===============================================================================
 command          data after the status byte (only with status ok)
@@ -239,7 +250,11 @@ Core reset alone
 * A command in flight is lost, and the host receives its response with status aborted. A message already
   being sent on cfg_tx is completed.
 * When the clear ends, the reset event is sent.
-* cfg_rx_ready is low from the reset until the clear has ended.
+* cfg_rx_ready falls by the third rising clk_mgmt edge after rst_core_n falls. A command byte taken in that
+  gap is harmless, because a command completed then is answered as aborted.
+* cfg_rx_ready stays low until the clear has ended. It is first high in the cycle sampled at the fourth
+  rising clk_mgmt edge after the clear ends (the fifth when the end falls in the synchronizer's setup
+  window).
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~

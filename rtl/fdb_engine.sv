@@ -22,7 +22,7 @@ module fdb_engine
   output logic [NUM_BANKS-1:0][63:0]           write_entry,
 
   // TABLE READ, issued in S1, data back in S4 after the bypass
-  input  logic                                 read_slot,         // pipe 0 or pipe 1 has no request in S1
+  input  logic                                 read_slot,         // a macro port is free in S1; depends on write_valid, which wins port 0
   output logic                                 read_valid,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   read_row,
   input  logic                                 read_data_valid,   // S4 of a granted engine read
@@ -59,4 +59,525 @@ module fdb_engine
   input  logic                                 mgmt_in_reset      // management reset as seen in clk_core
 );
 
+  localparam int HISTORY = 3;
+
+  // CLEAR COUNTER
+  logic [ROW_BITS:0] clear_count;
+
+  // WRITE OF THIS CYCLE
+  logic                                 write_taken;
+  logic [NUM_BANKS-1:0]                 write_free;
+  logic                                 write_key_valid;
+  logic [KEY_BITS-1:0]                  write_key;
+  logic                                 cancel_valid;
+
+  // HISTORY
+  logic [HISTORY-1:0][NUM_BANKS-1:0]    history_bank;
+  logic [HISTORY-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] history_row;
+  logic [HISTORY-1:0][NUM_BANKS-1:0]    history_free;
+  logic [HISTORY-1:0]                   history_key_valid;
+  logic [HISTORY-1:0][KEY_BITS-1:0]     history_key;
+
+  // LEARN QUEUE HEAD
+  logic [1:0][PORT_BITS-1:0]            s5_hit_port;
+  logic                                 head_present;
+  logic                                 head_live;
+  logic                                 head_move;
+  logic [KEY_BITS-1:0]                  head_key;
+  logic [PORT_BITS-1:0]                 head_port;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   head_rows;
+  logic [NUM_BANKS-1:0]                 head_free;
+  logic [BANK_BITS-1:0]                 head_bank;
+  logic [PORT_BITS-1:0]                 head_old_port;
+  logic                                 head_port_ok;
+  logic                                 queue_pop;
+
+  // REFRESH QUEUE HEAD
+  logic                                 refresh_valid;
+  logic [BANK_BITS-1:0]                 refresh_bank;
+  logic [ROW_BITS-1:0]                  refresh_row;
+  logic [63:0]                          refresh_entry;
+  logic                                 refresh_pop;
+  logic                                 refresh_turn;
+
+  // SINGLE WRITES
+  logic                                 queue_want;
+  logic                                 queue_drop;
+  logic                                 relocate_request;
+  logic                                 single_allowed;
+  logic                                 grant_queue;
+  logic                                 grant_refresh;
+  logic                                 single_write_taken;
+  logic [NUM_BANKS-1:0]                 queue_bank;
+  logic [ROW_BITS-1:0]                  queue_row;
+  logic [63:0]                          queue_entry;
+  logic                                 queue_visited;
+  logic [31:0]                          authorized_all;
+  logic [31:0]                          at_limit_all;
+
+  // SEQUENCER
+  logic                                 sequencer_busy;
+  logic                                 head_owned;
+  logic                                 sequencer_pop;
+  logic                                 sequencer_write_valid;
+  logic [NUM_BANKS-1:0]                 sequencer_write_bank;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   sequencer_write_row;
+  logic [NUM_BANKS-1:0][63:0]           sequencer_write_entry;
+  logic [NUM_BANKS-1:0]                 sequencer_write_free;
+  logic                                 sequencer_key_valid;
+  logic [KEY_BITS-1:0]                  sequencer_key;
+  logic                                 sequencer_cancel;
+  logic                                 recount_active;
+  logic [ROW_BITS-1:0]                  scan_row;
+
+  // COUNT EVENTS
+  logic                                 sequencer_live_inc_valid;
+  logic [PORT_BITS-1:0]                 sequencer_live_inc_port;
+  logic                                 sequencer_live_dec_valid;
+  logic [PORT_BITS-1:0]                 sequencer_live_dec_port;
+  logic                                 sequencer_recount_inc_valid;
+  logic [PORT_BITS-1:0]                 sequencer_recount_inc_port;
+  logic                                 sequencer_recount_dec_valid;
+  logic [PORT_BITS-1:0]                 sequencer_recount_dec_port;
+  logic                                 live_inc_valid;
+  logic [PORT_BITS-1:0]                 live_inc_port;
+  logic                                 live_dec_valid;
+  logic [PORT_BITS-1:0]                 live_dec_port;
+  logic                                 recount_inc_valid;
+  logic [PORT_BITS-1:0]                 recount_inc_port;
+  logic                                 recount_dec_valid;
+  logic [PORT_BITS-1:0]                 recount_dec_port;
+  logic                                 recount_clear;
+  logic                                 recount_switch;
+
+  // SETTINGS
+  logic                                 set_port_valid;
+  logic [PORT_BITS-1:0]                 set_port;
+  logic                                 set_authorized;
+  logic [COUNT_BITS-1:0]                set_limit;
+  logic [PORT_BITS-1:0]                 read_port;
+  logic                                 read_authorized;
+  logic [COUNT_BITS-1:0]                read_limit;
+  logic [COUNT_BITS-1:0]                read_count;
+
+  // MESSAGES AND COUNTERS
+  logic                                 response_room;
+  logic                                 trap_room;
+  logic                                 response_load;
+  message_t                             response;
+  logic                                 reset_event_pending;
+  logic                                 reset_event_load;
+  logic                                 trap_load;
+  logic                                 trap_pipe;
+  message_t                             trap_message;
+  message_t                             message_next;
+  logic                                 message_load;
+  logic                                 message_clk;
+  logic [15:0]                          learn_drops;
+  logic [15:0]                          trap_drops;
+  logic [15:0]                          parity_errors;
+  logic [15:0]                          relocation_fails;
+  logic                                 parity_error_event;
+  logic                                 relocation_fail_event;
+  logic [1:0]                           trap_drop_count;
+
+  // CLEAR
+  // The clear owns every bank's write port for exactly CLEAR_CYCLES edges after reset, so
+  // the first lookup after it reads a fully cleared table.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+      clearing <= 1'b1;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      clearing <= (clear_count + 1'b1) < (ROW_BITS+1)'(CLEAR_CYCLES);
+    end
+  end
+
+  // PORT STATE OF THE QUEUE HEAD
+  assign authorized_all = 32'(port_authorized);
+  assign at_limit_all = 32'(port_at_limit);
+  assign head_port_ok = authorized_all[head_port] && !at_limit_all[head_port];
+
+  // SINGLE WRITES: LEARNS AND MOVES FROM THE QUEUE HEAD, REFRESHES
+  assign queue_want = head_present && head_live && head_port_ok && (head_move || (|head_free));
+  assign relocate_request = head_present && head_live && !head_move && head_port_ok && !(|head_free);
+  assign queue_drop = head_present && !head_owned && (!head_live || !head_port_ok);
+  assign single_allowed = !clearing && !sequencer_busy;
+  assign grant_queue = single_allowed && queue_want && (!refresh_valid || !refresh_turn);
+  assign grant_refresh = single_allowed && refresh_valid && (!queue_want || refresh_turn);
+  assign single_write_taken = (grant_queue || grant_refresh) && write_slot;
+
+  // leftmost free candidate, or the held row of a move
+  always_comb begin
+    queue_bank = '0;
+    queue_row = '0;
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (head_move ? (head_bank == BANK_BITS'(b)) : head_free[b]) begin
+        queue_bank = '0;
+        queue_bank[b] = 1'b1;
+        queue_row = head_rows[b];
+      end
+    end
+  end
+
+  fdb_entry_make u_queue_entry (
+    .tag       (head_key[KEY_BITS-1:ROW_BITS]),
+    .port      (head_port),
+    .is_static (1'b0),
+    .secure    (1'b0),
+    .entry     (queue_entry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_turn <= 1'b0;
+    end else if (single_write_taken) begin
+      refresh_turn <= grant_queue;
+    end
+  end
+
+  assign queue_pop = (grant_queue && write_slot) || queue_drop || sequencer_pop;
+  assign refresh_pop = grant_refresh && write_slot;
+
+  // TABLE WRITE
+  always_comb begin
+    write_valid = 1'b0;
+    write_bank = '0;
+    write_row = sequencer_write_row;
+    write_entry = sequencer_write_entry;
+    write_free = '0;
+    write_key_valid = 1'b0;
+    write_key = sequencer_key;
+    if (clearing) begin
+      write_valid = 1'b1;
+      write_bank = '1;
+      write_row = {NUM_BANKS{clear_count[ROW_BITS-1:0]}};
+      write_entry = '0;
+      write_free = '1;
+    end else if (sequencer_write_valid) begin
+      write_valid = 1'b1;
+      write_bank = sequencer_write_bank;
+      write_free = sequencer_write_free;
+      write_key_valid = sequencer_key_valid;
+    end else if (grant_queue) begin
+      write_valid = 1'b1;
+      write_bank = queue_bank;
+      write_row = head_rows;
+      write_entry = {NUM_BANKS{queue_entry}};
+      write_key_valid = 1'b1;
+      write_key = head_key;
+    end else if (grant_refresh) begin
+      write_valid = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        write_bank[b] = refresh_bank == BANK_BITS'(b);
+      end
+      write_row = {NUM_BANKS{refresh_row}};
+      write_entry = {NUM_BANKS{refresh_entry}};
+    end
+  end
+
+  // The clear writes whatever the slot, because pipe 1 does not read during it.
+  assign write_taken = clearing || (write_valid && write_slot);
+  assign cancel_valid = (write_taken && write_key_valid) || sequencer_cancel;
+
+  // COUNT EVENTS
+  assign queue_visited = recount_active && (queue_row < scan_row);
+
+  always_comb begin
+    live_inc_valid = sequencer_live_inc_valid;
+    live_inc_port = sequencer_live_inc_port;
+    live_dec_valid = sequencer_live_dec_valid;
+    live_dec_port = sequencer_live_dec_port;
+    recount_inc_valid = sequencer_recount_inc_valid;
+    recount_inc_port = sequencer_recount_inc_port;
+    recount_dec_valid = sequencer_recount_dec_valid;
+    recount_dec_port = sequencer_recount_dec_port;
+    if (grant_queue && write_slot) begin
+      live_inc_valid = 1'b1;
+      live_inc_port = head_port;
+      live_dec_valid = head_move;
+      live_dec_port = head_old_port;
+      recount_inc_valid = queue_visited;
+      recount_inc_port = head_port;
+      recount_dec_valid = head_move && queue_visited;
+      recount_dec_port = head_old_port;
+    end
+  end
+
+  // WRITE HISTORY
+  fdb_write_history #(
+    .DEPTH (HISTORY)
+  ) u_history (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .write_taken       (write_taken),
+    .write_bank        (write_bank),
+    .write_row         (write_row),
+    .write_free        (write_free),
+    .write_key_valid   (write_key_valid),
+    .write_key         (write_key),
+    .history_bank      (history_bank),
+    .history_row       (history_row),
+    .history_free      (history_free),
+    .history_key_valid (history_key_valid),
+    .history_key       (history_key)
+  );
+
+  // LEARN QUEUE
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      s5_hit_port[p] = s5_hit_entry[p][32 + W1_PORT_LSB +: PORT_BITS];
+    end
+  end
+
+  fdb_learn_queue #(
+    .HISTORY (HISTORY)
+  ) u_learn_queue (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .s1_valid          (s1_valid),
+    .s1_key            (s1_key),
+    .s1_match          (s1_match),
+    .s5_learn          (s5_learn),
+    .s5_move           (s5_move),
+    .s5_key            (s5_key),
+    .s5_port           (s5_port),
+    .s5_rows           (s5_rows),
+    .s5_free           (s5_free),
+    .s5_hit_bank       (s5_hit_bank),
+    .s5_hit_port       (s5_hit_port),
+    .s5_accepted       (s5_accepted),
+    .s5_queue_full     (s5_queue_full),
+    .write_taken       (write_taken),
+    .write_bank        (write_bank),
+    .write_row         (write_row),
+    .write_free        (write_free),
+    .write_key_valid   (write_key_valid),
+    .write_key         (write_key),
+    .history_bank      (history_bank),
+    .history_row       (history_row),
+    .history_free      (history_free),
+    .history_key_valid (history_key_valid),
+    .history_key       (history_key),
+    .cancel_valid      (cancel_valid),
+    .pop               (queue_pop),
+    .head_present      (head_present),
+    .head_live         (head_live),
+    .head_move         (head_move),
+    .head_key          (head_key),
+    .head_port         (head_port),
+    .head_rows         (head_rows),
+    .head_free         (head_free),
+    .head_bank         (head_bank),
+    .head_old_port     (head_old_port)
+  );
+
+  // REFRESH QUEUE
+  fdb_refresh_queue #(
+    .HISTORY (HISTORY)
+  ) u_refresh_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .s5_refresh   (s5_refresh),
+    .s5_rows      (s5_rows),
+    .s5_hit_bank  (s5_hit_bank),
+    .s5_hit_entry (s5_hit_entry),
+    .write_taken  (write_taken),
+    .write_bank   (write_bank),
+    .write_row    (write_row),
+    .history_bank (history_bank),
+    .history_row  (history_row),
+    .pop          (refresh_pop),
+    .head_valid   (refresh_valid),
+    .head_bank    (refresh_bank),
+    .head_row     (refresh_row),
+    .head_entry   (refresh_entry)
+  );
+
+  // RELOCATIONS, AGING AND COMMANDS
+  fdb_sequencer u_sequencer (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .clearing              (clearing),
+    .command_valid         (command_valid),
+    .command               (command),
+    .command_take          (command_take),
+    .mgmt_in_reset         (mgmt_in_reset),
+    .response_room         (response_room),
+    .reset_event_pending   (reset_event_pending),
+    .relocate_request      (relocate_request),
+    .single_write_want     (queue_want || refresh_valid),
+    .single_write_taken    (single_write_taken),
+    .busy                  (sequencer_busy),
+    .head_owned            (head_owned),
+    .head_pop              (sequencer_pop),
+    .head_key              (head_key),
+    .head_port             (head_port),
+    .head_rows             (head_rows),
+    .head_port_ok          (head_port_ok),
+    .read_slot             (read_slot),
+    .read_valid            (read_valid),
+    .read_row              (read_row),
+    .read_data_valid       (read_data_valid),
+    .read_entry            (read_entry),
+    .write_slot            (write_slot),
+    .write_valid           (sequencer_write_valid),
+    .write_bank            (sequencer_write_bank),
+    .write_row             (sequencer_write_row),
+    .write_entry           (sequencer_write_entry),
+    .write_free            (sequencer_write_free),
+    .write_key_valid       (sequencer_key_valid),
+    .write_key             (sequencer_key),
+    .cancel_valid          (sequencer_cancel),
+    .live_inc_valid        (sequencer_live_inc_valid),
+    .live_inc_port         (sequencer_live_inc_port),
+    .live_dec_valid        (sequencer_live_dec_valid),
+    .live_dec_port         (sequencer_live_dec_port),
+    .recount_inc_valid     (sequencer_recount_inc_valid),
+    .recount_inc_port      (sequencer_recount_inc_port),
+    .recount_dec_valid     (sequencer_recount_dec_valid),
+    .recount_dec_port      (sequencer_recount_dec_port),
+    .recount_clear         (recount_clear),
+    .recount_switch        (recount_switch),
+    .recount_active        (recount_active),
+    .scan_row              (scan_row),
+    .set_port_valid        (set_port_valid),
+    .set_port              (set_port),
+    .set_authorized        (set_authorized),
+    .set_limit             (set_limit),
+    .read_port             (read_port),
+    .read_authorized       (read_authorized),
+    .read_limit            (read_limit),
+    .read_count            (read_count),
+    .learn_drops           (learn_drops),
+    .trap_drops            (trap_drops),
+    .parity_errors         (parity_errors),
+    .relocation_fails      (relocation_fails),
+    .parity_error_event    (parity_error_event),
+    .relocation_fail_event (relocation_fail_event),
+    .response_load         (response_load),
+    .response              (response)
+  );
+
+  // PORT TABLE
+  fdb_port_table u_port_table (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .set_valid         (set_port_valid),
+    .set_port          (set_port),
+    .set_authorized    (set_authorized),
+    .set_limit         (set_limit),
+    .live_inc_valid    (live_inc_valid),
+    .live_inc_port     (live_inc_port),
+    .live_dec_valid    (live_dec_valid),
+    .live_dec_port     (live_dec_port),
+    .recount_inc_valid (recount_inc_valid),
+    .recount_inc_port  (recount_inc_port),
+    .recount_dec_valid (recount_dec_valid),
+    .recount_dec_port  (recount_dec_port),
+    .recount_clear     (recount_clear),
+    .recount_switch    (recount_switch),
+    .port_authorized   (port_authorized),
+    .port_at_limit     (port_at_limit),
+    .read_port         (read_port),
+    .read_authorized   (read_authorized),
+    .read_limit        (read_limit),
+    .read_count        (read_count)
+  );
+
+  // MESSAGE ROOM
+  // message_free does not yet count the message in the output register, so that one is
+  // taken off before the room is judged.
+  assign response_room = message_free > {2'b00, message_push};
+  assign trap_room = message_free >= (3'd2 + {2'b00, message_push});
+
+  // MESSAGE CHOICE: response, then the reset event, then one trap with pipe 0 first
+  assign reset_event_load = reset_event_pending && !clearing && response_room && !response_load;
+  assign trap_load = (|s5_trap) && trap_room && !response_load && !reset_event_load;
+  assign trap_pipe = !s5_trap[0];
+  assign message_load = response_load || reset_event_load || trap_load;
+
+  always_comb begin
+    logic [MESSAGE_BYTES-1:0][7:0] bytes;
+    logic [KEY_BITS-1:0]           key;
+    key = s5_key[trap_pipe];
+    bytes = '0;
+    bytes[0] = 8'h40 + 8'(s5_port[trap_pipe]);
+    bytes[1] = {s5_trap_secure[trap_pipe], 3'b000, key[59:56]};
+    bytes[2] = key[55:48];
+    for (int i = 0; i < 6; i++) begin
+      bytes[3 + i] = key[47 - 8 * i -: 8];
+    end
+    trap_message.length = 4'd9;
+    trap_message.bytes = bytes;
+  end
+
+  always_comb begin
+    message_next = trap_message;
+    if (response_load) begin
+      message_next = response;
+    end else if (reset_event_load) begin
+      message_next = '0;
+      message_next.length = 4'd2;
+      message_next.bytes[7:0] = 8'h7f;
+    end
+  end
+
+  fdb_clock_gate u_message_gate (
+    .clk     (clk),
+    .enable  (message_load),
+    .scan_en (scan_en),
+    .gclk    (message_clk)
+  );
+
+  always_ff @(posedge message_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message <= '0;
+    end else begin
+      message <= message_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message_push <= 1'b0;
+      reset_event_pending <= 1'b1;
+    end else begin
+      message_push <= message_load;
+      if (reset_event_load) begin
+        reset_event_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ERROR COUNTERS, saturating
+  assign trap_drop_count = 2'(s5_trap[0]) + 2'(s5_trap[1]) - 2'(trap_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      learn_drops <= '0;
+      trap_drops <= '0;
+      parity_errors <= '0;
+      relocation_fails <= '0;
+    end else begin
+      learn_drops <= saturate(learn_drops, 2'(s5_queue_full[0]) + 2'(s5_queue_full[1]));
+      trap_drops <= saturate(trap_drops, trap_drop_count);
+      parity_errors <= saturate(parity_errors, 2'(parity_error_event));
+      relocation_fails <= saturate(relocation_fails, 2'(relocation_fail_event));
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic [15:0] value, input logic [1:0] increment);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {15'd0, increment};
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
 endmodule
+

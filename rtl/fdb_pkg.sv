@@ -1,6 +1,6 @@
 // Sizes, entry layout and configuration message types of the forwarding database.
 `ifndef FDB_NUM_BANKS
-`define FDB_NUM_BANKS 4
+`define FDB_NUM_BANKS 5
 `endif
 
 package fdb_pkg;
@@ -8,6 +8,7 @@ package fdb_pkg;
   // TABLE SIZE
   localparam int NUM_BANKS = `FDB_NUM_BANKS;
   localparam int BANK_BITS = (NUM_BANKS > 4) ? 3 : 2;
+  localparam int LOCATION_BITS = 12;              // {bank, row} in the result, bank in three bits
   localparam int ROWS = 512;
   localparam int ROW_BITS = 9;
   localparam int NUM_PORTS = 24;
@@ -29,6 +30,13 @@ package fdb_pkg;
   localparam int W1_SECURE = 27;
   localparam int W1_AGE_LSB = 28;                 // age in word 1 bits 30:28
   localparam int W_PARITY = 31;                   // even parity over each 32-bit word
+
+  // RESULT ACTION CODES
+  localparam logic [2:0] ACTION_NONE = 3'd0;
+  localparam logic [2:0] ACTION_FLOOD = 3'd1;
+  localparam logic [2:0] ACTION_LEARN = 3'd2;
+  localparam logic [2:0] ACTION_TRAP = 3'd3;
+  localparam logic [2:0] ACTION_DROP = 3'd4;
 
   // RESULT REASON CODES
   localparam logic [2:0] REASON_NONE = 3'd0;

@@ -1,0 +1,185 @@
+Mweru-FDB design review
+=======================
+
+The plan was read against the requirements from three sides before any design work: ordinary operation,
+limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
+the fix now in the plan and the specification, and what covers it. A second reading of the plan added
+rows S1 to S4. Where a row's coverage is a bench check, the bench run that holds it is named.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A core reset is released under pipe-1 traffic. Lookups win port 0, so a clear that takes free slots
+       gets about 278 of its 512 rows at line rate and none at full rate. Stale rows stay valid and later
+       hit with old ports.
+     - serious
+     - The clear owns port 0 for exactly 512 cycles, pipe 1 does not read then, and every result in the
+       window is the clear's.
+     - bench run ``test=reset``: core reset at full pipe-1 rate, then every key from before the reset misses
+   * - R2
+     - Learn A is enqueued with row 40 free, but learn B wrote row 40 between A's read and A's enqueue. A
+       overwrites B.
+     - serious
+     - Free vector taken after the S4 bypass and corrected at enqueue from the history of rows written
+       since the read.
+     - Murphi model; bench run ``test=collide``
+   * - R3
+     - A static add of K while a learn of K is queued. The add writes bank 0, the learn then writes K into
+       bank 1, and K is valid twice.
+     - serious
+     - Every write's key is compared with the queued learns, and a match cancels the learn.
+     - Murphi model; bench run ``test=collide``
+   * - R4
+     - A refresh of R is queued, a relocation moves R and writes N into R's old row, and the refresh writes
+       R back over N. The same follows a delete or an age-out.
+     - serious
+     - Queued refreshes and moves hold their bank and row, and any write to that row drops them.
+     - Murphi model; bench run ``test=collide``
+   * - R5
+     - Trap events fill the response FIFO while cfg_tx_ready is low. A read response finds no room and the
+       host or the engine waits forever.
+     - serious
+     - Whole messages only. A trap is admitted only while room for one largest response remains, and the
+       engine never waits on cfg_tx.
+     - bench run ``test=config``: trap storm with cfg_tx_ready low, then a read completes
+   * - R6
+     - The macro supply rings are fenced on met1 to met4 by the macros' own obstructions. A grid on met1
+       and met4 leaves all macro supply pins open.
+     - serious
+     - The block carries the top's met5 straps as a push-down, stated in the integration notes. No signal
+       uses met5.
+     - power grid stage and its check in CI; sign-off grid and ir
+   * - R7
+     - SRAM address and mask pins have a 0.04 ns transition limit that no kit cell meets, and port 1's
+       address pins lie on three edges of the macro.
+     - serious
+     - A driver placed at every SRAM input pin, the pins listed as macro pins in the sign-off
+       configuration, and pipe 0's row registers split between both channels of a macro.
+     - sign-off timing electrical; floorplan check
+   * - R8
+     - The S1 compares need the queue's eight keys beside both pipes' S1, which crossing row B's gaps
+       cannot carry.
+     - moderate
+     - Both pipes' S1 compares sit beside the queue in channel M2. Each pipe sends its key and gets one
+       match bit back.
+     - placed timing of S1 and global-route overflow (runs/)
+   * - R9
+     - Three or five banks do not fit the three-row arrangement at 46%.
+     - moderate
+     - A floorplan is derived for the count that trial synthesis selects, before the outline is frozen.
+     - trial placement at the selected count (runs/)
+   * - R10
+     - A core reset cuts a trap event in mid-transfer on cfg_tx, and a management reset lets stray
+       responses arrive after it.
+     - moderate
+     - cfg_tx sends from a register that only rst_mgmt_n clears, responses to commands from before a
+       management reset are discarded, and a FIFO side in reset reports full.
+     - bench run ``test=reset_cross``: each reset in every cycle of a transfer
+   * - R11
+     - A core reset alone loses all settings and static entries, and the host is not told.
+     - moderate
+     - A reset event is sent when the clear ends, and ports default to unauthorized.
+     - bench run ``test=reset``
+   * - R12
+     - A bit flip in the word that holds the port. The scanner cannot trust the port, so a port's count
+       leaks and, at its limit, the port never learns again.
+     - moderate
+     - Valid, static and port share one word and its parity. The count is returned only on good parity,
+       else all ports are recounted.
+     - bench run ``test=parity``
+   * - R13
+     - A full-table relocation picks a bad-parity resident and writes a phantom key recovered from a
+       corrupt tag.
+     - moderate
+     - A bad-parity row is never a relocation victim.
+     - bench run ``test=parity``
+   * - R14
+     - A port with limit 1 collects 100 addresses through station moves.
+     - moderate
+     - A move into a port at its limit is refused and the frame dropped. A lowered limit evicts nothing
+       and blocks learns.
+     - bench run ``test=limits``
+   * - R15
+     - The SRAM read estimate used the typical view with a 10% margin, while the kit's cells are about 2.1
+       times slower at ss.
+     - minor
+     - The constraints derate the SRAM arcs by 2.1 at the slow corner, with the reason beside them. Such
+       figures are marked as estimates.
+     - sign-off timing; runs/
+   * - R16
+     - The first outline, 2,240 by 1,660 um, gives 43% and not 46%.
+     - minor
+     - The outline is derived from the synthesized cell area at 46%.
+     - utilization script at trial placement
+   * - R17
+     - A learn queued on a port that is then de-authorized commits.
+     - minor
+     - Authorization is checked again at commit.
+     - bench run ``test=limits``
+   * - R18
+     - The S1 compare matched a removal write, so a removed key was not learned again until its next
+       frame.
+     - minor
+     - Only writes that leave the key valid match.
+     - bench run ``test=collide``
+   * - R19
+     - A relocation across the scanner's position ages an entry once too often or too seldom.
+     - minor
+     - The aging time is specified with a tolerance of one period.
+     - reference model and bench run ``test=aging``
+   * - R20
+     - With pipe 1 at one request a cycle, no write slot is free, so learns and commands wait.
+     - minor
+     - The specification states the wait. Line rate leaves 54% of the slots free.
+     - bench run ``test=workload``
+   * - S1
+     - After every core reset all ports are unauthorized, and during the 512-cycle clear every request
+       returned flood. About nine frames per port from ports that have not passed 802.1X would be
+       forwarded to the whole switch.
+     - serious
+     - The port-state check stays active during the clear. A source lookup from an unauthorized port is
+       trapped. Only the other requests return flood with reason init.
+     - bench run ``test=reset``
+   * - S2
+     - The command FIFO has wrapped and is empty. A management reset clears the write pointer, and the core
+       sees the new pointer a cycle before the reset, reads an old entry and executes an old command. The
+       response FIFO has the same fault on a core reset.
+     - serious
+     - Each FIFO side takes the other domain's reset through a synchronizer with both edges synchronous,
+       and reports empty or full while it is seen. Pointers cross with one more stage than the reset.
+     - bench run ``test=reset_cross``
+   * - S3
+     - A recount after a parity error is wrong when a relocation moves an entry across the scanner's
+       position during the pass. The count can then wrap, and the port refuses every learn.
+     - moderate
+     - The recount builds separate counters, applies every write's removals and insertions to them for rows
+       already visited, and switches to them at the end of the pass.
+     - bench run ``test=parity``
+   * - S4
+     - With the table nearly full, every learn relocates, and each relocation waits for two dependent
+       reads before its write. An engine that handles one relocation at a time misses one learn every four
+       cycles. The workload stopped at half full, so it did not show this.
+     - moderate
+     - Relocations overlap with each other and with other learns, their rows and keys checked against each
+       other. The learn interval is also measured at high fill.
+     - bench run ``test=workload`` (high-fill figure)
+
+Findings not taken
+------------------
+
+* Requests during a core reset return no result. The requirements say that no port accepts a transfer
+  while the logic behind it is in reset, so the specification states that such requests are ignored, and
+  the integration notes ask the top to reset the pipes with the block. The bench checks that no result
+  appears for them and that the first request at the stated edge is answered.
+* The port budgets were said to lose the clock's insertion delay. They count from the mean clock arrival
+  at the registers, so insertion delay does not consume them.
