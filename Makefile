@@ -1,0 +1,116 @@
+NUM_BANKS ?= 5
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD ?= build
+TOOLS_DIR := tools
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include $(TOOLS_DIR)/tools.mk
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+REPORTS := $(FLOW_DIR)/reports
+SDC := constraints/fdb.sdc
+
+# Sessions of the flow time the functional mode at the slow corner, as sign-off names them.
+export SIGNOFF_MODE := func
+export SIGNOFF_CORNER := ss_100C_1v60
+export SIGNOFF_ROLE := slow
+export FDB_NUM_BANKS := $(NUM_BANKS)
+export FDB_SDC := $(abspath $(SDC))
+export FDB_NETLIST := $(abspath $(SYNTH_DIR)/fdb.v)
+export FDB_SRAM_LIB := $(abspath $(FLOW_DIR)/macro/sram.lib)
+export FDB_SRAM_LEF := $(abspath $(FLOW_DIR)/macro/sram.lef)
+export FDB_REPORTS := $(abspath $(REPORTS))
+
+.PHONY: all synth floorplan pdn taps scan place picture early eqcheck check-floorplan check-floorplan-fault FORCE
+all: place
+
+# A stage runs again only when the content of its inputs or settings changes: its stamp holds their hash.
+define run_if_changed
+	@mkdir -p $(dir $@) $(REPORTS)
+	@sum=$$( (cat $(1); echo "$(NUM_BANKS) $(SIGNOFF_MODE) $(SIGNOFF_CORNER)") | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $@.sum 2>/dev/null)" = "$$sum" ]; then echo "$@ is up to date"; else \
+	  rm -f $@.sum; echo "making $@"; start=$$(date +%s); \
+	  $(2) || exit 1; \
+	  echo "$$sum" > $@.sum; echo "$@ took $$(( $$(date +%s) - start )) s"; fi
+endef
+
+# Constraint warnings (a name that matches nothing, a command that fails) stop the flow. The SRAM's
+# 2.1 derate is meant, so its size warning is passed over.
+check_log = ! grep -E "WARNING STA-|Warning: .*(sdc|SDC)" $(1) | grep -v "STA-0469"
+
+# MACRO VIEWS FOR THE FLOW
+# The run-time Liberty drops the SRAM's 0.04 ns input transition limit, which no cell meets; the SDC's
+# limit replaces it. The run-time LEF gives each input pin a gate area, so antenna repair sees them.
+$(FLOW_DIR)/macro/sram.lib: FORCE
+	$(call run_if_changed,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib,\
+	  sed -E '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $@)
+$(FLOW_DIR)/macro/sram.lef: FORCE
+	$(call run_if_changed,$(SRAM_DIR)/lef/$(SRAM).lef,\
+	  awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_DIR)/lef/$(SRAM).lef > $@)
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/fdb.v
+$(SYNTH_DIR)/fdb.v: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call run_if_changed,$(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl flow/settings.tcl,\
+	  $(SYNTHESIZE) $(SYNTH_DIR) $(NUM_BANKS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+
+# LAYOUT STAGES
+stage = $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { grep -E "ERROR|Error" $(FLOW_DIR)/$(2).log | tail -5; exit 1; }; \
+	$(call check_log,$(FLOW_DIR)/$(2).log) || { echo "constraint warnings in $(FLOW_DIR)/$(2).log"; exit 1; }
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC) $(FLOW_DIR)/macro/sram.lib $(FLOW_DIR)/macro/sram.lef
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/fdb.v $(FLOW_DIR)/macro/sram.lib $(FLOW_DIR)/macro/sram.lef FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/floorplan.tcl flow/macro_table.tcl $(SYNTH_DIR)/fdb.v,\
+	  FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/1_floorplan) $(call stage,floorplan,1_floorplan))
+
+pdn: $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/pdn.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/2_pdn) $(call stage,pdn,2_pdn))
+
+taps: $(FLOW_DIR)/3_taps.odb
+$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/taps.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/3_taps) $(call stage,taps,3_taps))
+
+scan: $(FLOW_DIR)/4_scan.odb
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_taps.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/scan_swap.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/4_scan) $(call stage,scan_swap,4_scan))
+
+place: $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/place.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/5_place) $(call stage,place,5_place))
+	@cat $(REPORTS)/placed_timing.txt
+
+# PICTURE
+picture: $(FLOW_DIR)/placed.png
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_place.odb
+	scripts/layout_picture $(FLOW_DIR)/5_place.def $@
+
+# CHECKS
+early: $(FLOW_DIR)/5_place.odb
+	signoff run signoff/fdb.toml --early $(FLOW_DIR)/5_place.def
+
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/5_place.def --floorplan $(FLOW_DIR)/1_floorplan.def --banks $(NUM_BANKS)
+
+# The check must fail on a layout whose first request pin was moved to the west half of the south edge.
+check-floorplan-fault: $(FLOW_DIR)/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --fault-copy $(FLOW_DIR)/5_place.def $(FLOW_DIR)/fault.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/fault.def --floorplan $(FLOW_DIR)/1_floorplan.def --banks $(NUM_BANKS) > $(FLOW_DIR)/fault.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin"; exit 1; else grep FAIL $(FLOW_DIR)/fault.log; echo "check-floorplan failed on the moved pin, as it must"; fi
+
+eqcheck: $(SYNTH_DIR)/fdb.v
+	$(EQUIVALENCE) $(abspath $(BUILD))/eqcheck $(abspath $(SYNTH_DIR)) $(NUM_BANKS) $(RTL_FILES)
+
+FORCE:

@@ -1,0 +1,344 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_table.tcl]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set num_banks $::env(FDB_NUM_BANKS)
+if {![info exists macro_rows($num_banks)]} {
+    error "no macro arrangement for $num_banks banks"
+}
+set rows $macro_rows($num_banks)
+set report [open $::env(FDB_REPORTS)/floorplan.txt w]
+
+# CELL AREA
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set sram [[ord::get_db] findMaster $sram_name]
+set macro_width [expr {[$sram getWidth] / double($dbu)}]
+set macro_height [expr {[$sram getHeight] / double($dbu)}]
+set macro_area [expr {$macro_width * $macro_height}]
+set notch_share [expr {$notch_width_share * $notch_height_share}]
+set outline_area [expr {$cell_area / $target_utilization + [llength $macros] * $macro_area}]
+puts $report [format "cell area %.0f um2, %d macros, L-shaped core %.0f um2" $cell_area [llength $macros] $outline_area]
+
+# MACROS BY NAME
+# Synthesis escapes the generate index, so names are compared without backslashes.
+proc find_macro {bank word} {
+    set wanted "u_core.g_bank\[$bank\].u_bank.u_ram_$word.u_macro"
+    foreach inst $::macros {
+        if {[string map {\\ {}} [$inst getName]] eq $wanted} { return $inst }
+    }
+    error "macro $wanted is not in the netlist"
+}
+
+# PIN EDGES OF THE MACRO
+# Each signal pin of the macro's LEF is given the edge that it lies on in R0.
+set pin_edge [dict create]
+foreach mterm [$sram getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box yMin] == 0} {
+        set edge south
+    } elseif {[$box yMax] == [$sram getHeight]} {
+        set edge north
+    } elseif {[$box xMin] == 0} {
+        set edge west
+    } else {
+        set edge east
+    }
+    dict set pin_edge [$mterm getName] $edge
+}
+
+# Connected signal pins of one macro on each edge in a given orientation, and those of them that are inputs.
+proc macro_pins {inst orient} {
+    set count [dict create south 0 north 0 west 0 east 0 south_in 0 north_in 0]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name [[$iterm getMTerm] getName]
+        if {![dict exists $::pin_edge $name]} continue
+        set edge [dict get $::pin_edge $name]
+        if {$orient eq "MX" && $edge in {south north}} {
+            set edge [expr {$edge eq "south" ? "north" : "south"}]
+        }
+        dict incr count $edge
+        if {[$iterm isInputSignal] && $edge in {south north}} { dict incr count ${edge}_in }
+    }
+    return $count
+}
+
+# ROUTING CAPACITY
+# Tracks per um across a channel (horizontal layers) and across a gap (vertical layers), each layer
+# counted at the share that cells, rails and straps leave to signals.
+set routing_share {met1 0.25 met2 0.5 met3 0.75 met4 0.75}
+set across_channel 0.0
+set across_gap 0.0
+dict for {name share} $routing_share {
+    set layer [$tech findLayer $name]
+    set tracks [expr {$share * $dbu / double([$layer getPitch])}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set across_channel [expr {$across_channel + $tracks}]
+    } else {
+        set across_gap [expr {$across_gap + $tracks}]
+    }
+}
+puts $report [format "signal tracks per um: %.2f along channels, %.2f along gaps" $across_channel $across_gap]
+
+# WIRES IN EACH CHANNEL AND GAP
+# A channel carries the pins of one macro on each side of it, on average over its rows, and the ports
+# at its mouths. A gap carries the side pins of its two macros and half of the inputs on their data
+# edges, whose drivers are fed from the channel of the other port.
+set row_count [llength $rows]
+set channel_wires [lrepeat [expr {$row_count + 1}] 0.0]
+set gap_wires {}
+set row_north {}
+set row_index 0
+foreach row $rows {
+    set orient [lindex $row 1]
+    set row_macros {}
+    foreach slot [lrange $row 2 end] { lappend row_macros [find_macro {*}$slot] }
+    set south 0.0
+    set north 0.0
+    set sides {}
+    foreach inst $row_macros {
+        set pins [macro_pins $inst $orient]
+        set south [expr {$south + [dict get $pins south] / double([llength $row_macros])}]
+        set north [expr {$north + [dict get $pins north] / double([llength $row_macros])}]
+        lappend sides [list [dict get $pins west] [dict get $pins east] \
+            [expr {([dict get $pins south_in] + [dict get $pins north_in]) / 2.0}]]
+    }
+    lappend row_north $north
+    lset channel_wires $row_index [expr {[lindex $channel_wires $row_index] + $south}]
+    lset channel_wires [expr {$row_index + 1}] [expr {[lindex $channel_wires [expr {$row_index + 1}]] + $north}]
+    set wires {}
+    for {set gap 0} {$gap <= [llength $sides]} {incr gap} {
+        set total 0.0
+        if {$gap > 0} {
+            lassign [lindex $sides [expr {$gap - 1}]] west east crossing
+            set total [expr {$total + $east + $crossing}]
+        }
+        if {$gap < [llength $sides]} {
+            lassign [lindex $sides $gap] west east crossing
+            set total [expr {$total + $west + $crossing}]
+        }
+        lappend wires $total
+    }
+    lappend gap_wires $wires
+    incr row_index
+}
+foreach entry $channel_ports {
+    lassign $entry pattern side channel
+    set index [lsearch $channel_names $channel]
+    set bits [llength [get_ports $pattern]]
+    lset channel_wires $index [expr {[lindex $channel_wires $index] + $bits}]
+}
+
+# The last lower row meets the notch across a gap that carries one macro's pins on that side.
+set lower_rows [expr {$row_count - 1}]
+set notch_gap_wires [lindex $row_north [expr {$lower_rows - 1}]]
+set channel_need [lmap wires $channel_wires { expr {$wires / $across_channel} }]
+set notch_gap_need [expr {$notch_gap_wires / $across_channel}]
+set gap_need [lmap wires $gap_wires { lmap one $wires { expr {$one / $across_gap} } }]
+set lower_need [expr {$notch_gap_need + [tcl::mathop::+ {*}[lrange $channel_need 0 [expr {$lower_rows - 1}]]]}]
+
+# OUTLINE
+# The core's width is chosen so that the gaps between macros and the channels below the notch get the
+# same share of the space that their wires ask for; the area follows from the target utilization.
+proc shares {width} {
+    global outline_area notch_share notch_width_share notch_height_share macro_width macro_height
+    global rows lower_rows lower_need gap_need
+    set height [expr {$outline_area / ((1.0 - $notch_share) * $width)}]
+    set vertical [expr {($height * (1.0 - $notch_height_share) - $lower_rows * $macro_height) / $lower_need}]
+    set horizontal 1e9
+    set index 0
+    foreach row $rows gaps $gap_need {
+        set span [expr {$index < $lower_rows ? $width : $width * (1.0 - $notch_width_share)}]
+        set free [expr {$span - ([llength $row] - 2) * $macro_width}]
+        set horizontal [expr {min($horizontal, $free / [tcl::mathop::+ {*}$gaps])}]
+        incr index
+    }
+    return [list $height $vertical $horizontal]
+}
+set low [expr {$macro_width}]
+set high [expr {10.0 * $macro_width}]
+for {set step 0} {$step < 60} {incr step} {
+    set width [expr {($low + $high) / 2.0}]
+    lassign [shares $width] height vertical horizontal
+    if {$horizontal < $vertical} { set low $width } else { set high $width }
+}
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set core_width [expr {ceil($width / $site_width) * $site_width}]
+set core_height [expr {ceil($outline_area / ((1.0 - $notch_share) * $core_width) / $row_height) * $row_height}]
+lassign [shares $core_width] - ratio -
+puts $report [format "core %.2f x %.2f um, space for wires %.0f%% of the estimate" $core_width $core_height [expr {100 * $ratio}]]
+if {$ratio < 0.5} {
+    close $report
+    error [format "the arrangement for %d banks leaves channels %.0f%% of their wires at %.0f%% utilization" $num_banks [expr {100 * $ratio}] [expr {100 * $target_utilization}]]
+}
+
+# DIE, CORE AND ROWS
+# One row of margin all round keeps the pins clear of the rails.
+set margin $row_height
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/make_tracks.tcl
+
+# NOTCH
+set notch_x [expr {$margin_x + round($core_width * (1.0 - $notch_width_share) / $site_width) * $site_width}]
+set notch_y [expr {$margin + round($core_height * (1.0 - $notch_height_share) / $row_height) * $row_height}]
+puts $report [format "die %.2f x %.2f um, notch from x %.2f and y %.2f" $die_width $die_height $notch_x $notch_y]
+set notch [list $notch_x $notch_y $die_width $die_height]
+# The blockages start half a row above the notch's edge, so that the last row below keeps its rail
+# and the rail keeps its spacing to them.
+set blocked [lmap value [lreplace $notch 1 1 [expr {$notch_y + $row_height / 2}]] { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$blocked
+foreach name {met1 met2 met3 met4} {
+    odb::dbObstruction_create $block [$tech findLayer $name] {*}$blocked
+}
+
+# Rows are cut back to the notch's west edge, so that no tap or filler lands in it.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($notch_y * $dbu)} continue
+    set origin [$row getOrigin]
+    set sites [expr {int(round(($notch_x * $dbu - [lindex $origin 0]) / double([[$row getSite] getWidth])))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_master {*}$origin $orient HORIZONTAL $sites [$site_master getWidth]
+}
+
+# MACRO PLACEMENT
+# Channels and gaps get the space that their wires ask for, scaled alike. Every macro's top edge sits
+# just above a multiple of the grid, where the router reaches its pins cleanly.
+proc snap_top {y} {
+    global macro_grid macro_grid_offset macro_height
+    set top [expr {$y + $macro_height - $macro_grid_offset}]
+    return [expr {floor($top / $macro_grid) * $macro_grid + $macro_grid_offset - $macro_height}]
+}
+set placed {}
+set y $margin
+set index 0
+foreach row $rows gaps $gap_need {
+    set orient [lindex $row 1]
+    set slots [lrange $row 2 end]
+    if {$index < $lower_rows} {
+        set y [expr {$y + $ratio * [lindex $channel_need $index]}]
+        set span $core_width
+    } else {
+        set free_height [expr {$margin + $core_height - $y}]
+        set top_need [expr {[lindex $channel_need $index] + [lindex $channel_need [expr {$index + 1}]]}]
+        set top_ratio [expr {($free_height - $macro_height) / $top_need}]
+        set y [expr {$y + $top_ratio * [lindex $channel_need $index]}]
+        set span [expr {$notch_x - $margin_x}]
+    }
+    set y [snap_top $y]
+    set free [expr {$span - [llength $slots] * $macro_width}]
+    set scale [expr {$free / [tcl::mathop::+ {*}$gaps]}]
+    set x $margin_x
+    foreach slot $slots gap [lrange $gaps 0 end-1] {
+        set x [expr {$x + $scale * $gap}]
+        set x [expr {round($x / $site_width) * $site_width}]
+        set inst [find_macro {*}$slot]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        lappend placed [list [lindex $row 0] $slot $x $y $orient]
+        set x [expr {$x + $macro_width}]
+    }
+    puts $report [format "row %s %s at y %.2f, gaps %s um" [lindex $row 0] $orient $y \
+        [join [lmap gap $gaps { format %.1f [expr {$scale * $gap}] }] " "]]
+    set y [expr {$y + $macro_height}]
+    if {$index == $lower_rows - 1 && $y > $notch_y - $ratio * $notch_gap_need} {
+        close $report
+        error [format "row %s reaches %.2f, within the notch gap below %.2f" [lindex $row 0] $y $notch_y]
+    }
+    incr index
+}
+set index 0
+foreach name $channel_names need $channel_need {
+    puts $report [format "channel %-3s %4.0f wires, %5.1f um asked" $name [lindex $channel_wires $index] $need]
+    incr index
+}
+puts $report [format "notch gap %4.0f wires, %5.1f um asked" $notch_gap_wires $notch_gap_need]
+
+# KEEP-OUTS
+# Side pins leave the macro on met3 and turn onto the vertical layers beside it, so the keep-out is the
+# width of their escape; above and below, one row keeps the rails off the data pins.
+set side_pins 0
+foreach inst $macros {
+    set pins [macro_pins $inst R0]
+    set side_pins [expr {max($side_pins, [dict get $pins west], [dict get $pins east])}]
+}
+set halo_x [expr {ceil($side_pins / $across_gap / $site_width) * $site_width}]
+set halo_y $row_height
+puts $report [format "macro keep-out %.2f um beside, %.2f um above and below" $halo_x $halo_y]
+foreach inst $macros {
+    $inst setHalo [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
+        [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] 0
+}
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+# PINS
+# Pins are spread two tracks apart around the middle of their channel or edge segment.
+proc spread_pins {ports layer side from to} {
+    global die_width die_height
+    set names [lsort -dictionary [lmap port $ports { get_full_name $port }]]
+    set pitch [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    set middle [expr {($from + $to) / 2.0}]
+    set start [expr {$middle - $pitch * ([llength $names] - 1) / 2.0}]
+    set position $start
+    set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    foreach name $names {
+        switch $side {
+            west { place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size [list 2.0 $width] -force_to_die_boundary }
+            east { place_pin -pin_name $name -layer $layer -location [list $die_width $position] -pin_size [list 2.0 $width] -force_to_die_boundary }
+            south { place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size [list $width 2.0] -force_to_die_boundary }
+            notch_south { place_pin -pin_name $name -layer $layer -location [list $position [expr {$::notch_y - 1.0}]] -pin_size [list $width 2.0] }
+            notch_west { place_pin -pin_name $name -layer $layer -location [list [expr {$::notch_x - 1.0}] $position] -pin_size [list 2.0 $width] }
+        }
+        set position [expr {$position + $pitch}]
+    }
+}
+
+# Channel bounds from the placed rows, for the pins at the channel mouths.
+set bounds {}
+set bottom $margin
+foreach row $rows {
+    set row_y [lindex [lsearch -inline -index 0 $placed [lindex $row 0]] 3]
+    lappend bounds [list $bottom $row_y]
+    set bottom [expr {$row_y + $macro_height}]
+}
+lappend bounds [list $bottom [expr {$margin + $core_height}]]
+foreach entry $channel_ports {
+    lassign $entry pattern side channel
+    lassign [lindex $bounds [lsearch $channel_names $channel]] from to
+    spread_pins [get_ports $pattern] met3 $side $from $to
+}
+
+# Configuration streams where channel M2 meets the notch, test and core clock on the south edge.
+set half [expr {$die_width / 2.0}]
+spread_pins [get_ports {cfg_rx_* clk_mgmt rst_mgmt_n}] met2 notch_south $notch_x [expr {$notch_x + 0.5 * ($die_width - $notch_x)}]
+spread_pins [get_ports {cfg_tx_*}] met3 notch_west $notch_y [expr {$notch_y + 0.5 * ($die_height - $notch_y)}]
+spread_pins [get_ports {clk_core rst_core_n}] met2 south [expr {$half + 10}] [expr {$half + 20}]
+spread_pins [get_ports {scan_en test_mode scan_in* scan_out*}] met2 south [expr {$half + 0.5 * $half}] [expr {$half + 0.6 * $half}]
+
+close $report
+write_db $::env(FDB_STAGE_OUT).odb
+write_def $::env(FDB_STAGE_OUT).def

@@ -1,0 +1,41 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $cell_lib_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $cell_lib_dir/lef/sky130_fd_sc_hd.lef
+set slow_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
+set site unithd
+
+# CELLS KEPT OUT OF THE NETLIST
+# Flops with an enable pin are barred because their scan twins (sedfxtp) cost twice the setup of the
+# plain scan flop, and scan flops are barred until the layout swaps every flop to its twin.
+set dont_use_cells {
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__einv*
+    sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# FLOORPLAN
+set target_utilization 0.46
+set notch_width_share 0.35
+set notch_height_share 0.40
+set macro_grid 6.9
+set macro_grid_offset 0.8
+set routing_layers met1-met4
+
+# POWER GRID
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 55.2
+set met5_strap_width 3.2
+set met5_strap_pitch 82.8
+
+# TAPS
+set tap_distance 14
+
+# PLACEMENT
+set place_density 0.62
+set conb_padding 1

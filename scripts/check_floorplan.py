@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Hold a placed layout to the floorplan and scan targets."""
+import argparse
+import re
+import sys
+
+TARGET_UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
+NOTCH_WIDTH_SHARE = 0.35
+NOTCH_HEIGHT_SHARE = 0.40
+MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+ROW_ORIENTATION = {"lo": "N", "hi": "FS"}   # R0 and MX in DEF terms, bank 3's row aside
+SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    components = re.findall(r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", section)
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
+    for entry in section.split(";\n"):
+        name = re.search(r"- (\S+) \+ NET", entry)
+        place = re.search(r"(?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
+        layer = re.search(r"LAYER (\S+)", entry)
+        if name and place:
+            pins[name.group(1)] = (int(place.group(1)) / units, int(place.group(2)) / units, layer.group(1) if layer else "")
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", nets.group(1))) if nets else set()
+    blockages = re.findall(r"- PLACEMENT.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    return units, die, components, pins, signal_layers, blockages, text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout")
+    parser.add_argument("--floorplan")
+    parser.add_argument("--banks", type=int, default=4)
+    parser.add_argument("--cell-area", type=float, help="standard-cell area of the floorplan's netlist, um2")
+    parser.add_argument("--fault-copy", nargs=2, metavar=("LAYOUT", "COPY"))
+    args = parser.parse_args()
+
+    if args.fault_copy:
+        source, copy = args.fault_copy
+        text = open(source).read()
+        # Moves the first request pin to the west half of the south edge.
+        text = re.sub(r"(- p0_req_valid \+ NET p0_req_valid.*?(?:PLACED|FIXED) \( )\S+ \S+( \))",
+                      r"\g<1>100000 0\2", text, count=1, flags=re.S)
+        open(copy, "w").write(text)
+        return 0
+
+    failures = []
+    units, die, components, pins, signal_layers, blockages, text = read_def(args.layout)
+    width, height = die[2] - die[0], die[3] - die[1]
+    notch_x, notch_y = width * (1 - NOTCH_WIDTH_SHARE), height * (1 - NOTCH_HEIGHT_SHARE)
+
+    def check(ok, what):
+        print(("PASS " if ok else "FAIL ") + what)
+        if not ok:
+            failures.append(what)
+
+    # UTILIZATION AT THE FLOORPLAN
+    report = open(args.floorplan.replace("1_floorplan.def", "reports/floorplan.txt")).read()
+    cell_area = float(re.search(r"cell area (\d+) um2", report).group(1))
+    _, fdie, fcomponents, _, _, fblockages, ftext = read_def(args.floorplan)
+    core = re.findall(r"ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", ftext)
+    row_height = 2.72
+    macro_count = sum(1 for _, master, *_ in fcomponents if master == MACRO)
+    core_x0 = min(int(x) for x, _, _, _ in core) / units
+    core_y0 = min(int(y) for _, y, _, _ in core) / units
+    core_x1 = max(int(x) + int(count) * int(step) for x, _, count, step in core) / units
+    core_y1 = max(int(y) for _, y, _, _ in core) / units + row_height
+    notch_left = core_x0 + (core_x1 - core_x0) * (1 - NOTCH_WIDTH_SHARE)
+    notch_bottom = core_y0 + (core_y1 - core_y0) * (1 - NOTCH_HEIGHT_SHARE)
+    l_core = (core_x1 - core_x0) * (core_y1 - core_y0) - (core_x1 - notch_left) * (core_y1 - notch_bottom)
+    macro_area = macro_count * 683.1 * 416.54
+    utilization = cell_area / (l_core - macro_area)
+    check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization at the floorplan {100 * utilization:.1f}% (target {100 * TARGET_UTILIZATION:.0f}%)")
+
+    # MACROS
+    macros = [(name.replace("\\", ""), x, y, orient) for name, master, _, x, y, orient in components if master == MACRO]
+    check(len(macros) == 2 * args.banks, f"{len(macros)} macros for {args.banks} banks")
+    boxes = []
+    for name, x, y, orient in macros:
+        x, y = int(x) / units, int(y) / units
+        bank, word = re.search(r"g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)", name).groups()
+        top_row = int(bank) == args.banks - 1
+        wanted = "N" if top_row else ROW_ORIENTATION[word]
+        check(orient == wanted, f"{name} orientation {orient} (wanted {wanted})")
+        box = (x, y, x + 683.1, y + 416.54)
+        check(box[2] <= notch_x + 1 or box[3] <= notch_y + 1, f"{name} clear of the notch")
+        check(round(x * units) % 5 == 0 and round(y * units) % 5 == 0, f"{name} on the manufacturing grid")
+        boxes.append((name, box))
+    for i, (a, p) in enumerate(boxes):
+        for b, q in boxes[i + 1:]:
+            check(p[2] <= q[0] or q[2] <= p[0] or p[3] <= q[1] or q[3] <= p[1], f"{a} and {b} apart")
+
+    # KEEP-OUTS
+    halos = re.findall(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", ftext)
+    check(len(halos) == len(macros) and all(float(v) > 0 for h in halos for v in h), f"{len(halos)} macros with a keep-out")
+    cells = [(name, int(x) / units, int(y) / units) for name, master, _, x, y, _ in components
+             if master != MACRO and not master.startswith("sky130_fd_sc_hd__tap")]
+    inside = 0
+    for _, x, y in cells:
+        for _, (x0, y0, x1, y1) in boxes:
+            if x0 < x < x1 and y0 < y < y1:
+                inside += 1
+    check(inside == 0, f"{inside} cells inside a macro")
+    in_notch = sum(1 for _, x, y in cells if x > notch_x + 1 and y > notch_y + 1)
+    check(in_notch == 0, f"{in_notch} cells in the notch")
+
+    # PINS BY SIDE
+    def side(x, y):
+        if x <= 1:
+            return "west"
+        if x >= width - 1:
+            return "east"
+        if y <= 1:
+            return "south west half" if x < width / 2 else "south east half"
+        if abs(y - notch_y) < 3 and x >= notch_x - 3:
+            return "notch south"
+        if abs(x - notch_x) < 3 and y >= notch_y - 3:
+            return "notch west"
+        return "inside"
+    rules = [(r"p[01]_req_", "west"), (r"p[01]_res_", "east"), (r"cfg_rx_|clk_mgmt$|rst_mgmt_n$", "notch south"),
+             (r"cfg_tx_", "notch west"), (r"clk_core$|rst_core_n$|scan_|test_mode$", "south east half")]
+    for name, (x, y, layer) in sorted(pins.items()):
+        if name in ("VPWR", "VGND"):
+            continue
+        wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
+        got = side(x, y)
+        check(wanted == got, f"pin {name} on {got} (wanted {wanted})")
+    core_pins = [pins[n][0] for n in ("clk_core", "rst_core_n") if n in pins]
+    check(all(width / 2 <= x <= width / 2 + 0.1 * width for x in core_pins), "clk_core and rst_core_n just east of the south midpoint")
+
+    # ROUTING LAYERS
+    check(not (signal_layers - SIGNAL_LAYERS), f"signal wires on {sorted(signal_layers) or 'no layer yet'}, none above met4")
+    check(not re.search(r"\nNETS.*?(?:ROUTED|NEW) met5 .*?END NETS", text, re.S), "nothing but power on met5")
+
+    # SCAN
+    flops = [master for _, master, *_ in components if re.match(r"sky130_fd_sc_hd__df", master)]
+    check(not flops, f"{len(flops)} flops without scan")
+    ties = sum(1 for name, *_ in components if name.startswith("scan_tie_"))
+    if ties:
+        print(f"NOTE scan chains are not stitched yet: {ties} tie cells hold the scan inputs low")
+
+    print(f"{len(failures)} failed" if failures else "floorplan check passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
