@@ -27,7 +27,7 @@ export FDB_SRAM_LIB := $(abspath $(FLOW_DIR)/macro/sram.lib)
 export FDB_SRAM_LEF := $(abspath $(FLOW_DIR)/macro/sram.lef)
 export FDB_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth floorplan pdn taps scan place picture early eqcheck check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan pdn taps scan place groute ci-flow picture early eqcheck check-floorplan check-floorplan-fault FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes: its stamp holds their hash.
@@ -92,10 +92,19 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb FORCE
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/5_place) $(call stage,place,5_place))
 	@cat $(REPORTS)/placed_timing.txt
 
+# GLOBAL ROUTING ON A COPY OF THE PLACEMENT
+groute: $(FLOW_DIR)/6_groute.odb
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_place.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/groute.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_groute) $(call stage,groute,6_groute))
+	@grep -E "^Total|overflow" $(FLOW_DIR)/6_groute.log | tail -3
+	@cat $(REPORTS)/groute_timing.txt
+
 # PICTURE
 picture: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_place.odb
 	scripts/layout_picture $(FLOW_DIR)/5_place.def $@
+	scripts/layout_picture $(FLOW_DIR)/5_place.def $(FLOW_DIR)/placed_small.png 3.6
 
 # CHECKS
 early: $(FLOW_DIR)/5_place.odb
@@ -112,5 +121,15 @@ check-floorplan-fault: $(FLOW_DIR)/5_place.odb
 
 eqcheck: $(SYNTH_DIR)/fdb.v
 	$(EQUIVALENCE) $(abspath $(BUILD))/eqcheck $(abspath $(SYNTH_DIR)) $(NUM_BANKS) $(RTL_FILES)
+
+# CI FLOW
+# The steps run in order and the first failure stops the target; each step's run time is printed.
+CI_STEPS := place eqcheck early check-floorplan check-floorplan-fault
+ci-flow:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci-flow: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 FORCE:

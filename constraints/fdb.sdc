@@ -53,9 +53,9 @@ if {$role eq "slow"} {
 }
 
 # TRANSITION LIMIT
-# No kit cell meets the SRAM's 0.04 ns input transition limit, so its input pins are held to this
-# design-wide limit in its place.
-set_max_transition 0.5 [current_design]
+# No kit cell meets the SRAM's 0.04 ns input transition limit, so its input pins are held to the
+# cells' own 1.5 ns limit in its place. Each of those pins is driven by a register beside it.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -105,15 +105,18 @@ set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
 set first_stages [get_pins -hierarchical *first_stage*/D]
 set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_mgmt] -to $first_stages
 set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
-# Hold between asynchronous clocks has no meaning; metastability is handled by the second stage.
+# Hold between asynchronous clocks has no meaning; metastability is resolved in the later stages.
 set_false_path -hold -from [get_clocks clk_mgmt] -to $first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages
 
 # FIFO words are written at least one source cycle before the pointer that exposes them moves,
-# and are read only after that pointer has passed two synchronizer stages, so a bound equal to the
-# pointer's keeps each word settled before it is used.
-set command_words [get_cells -hierarchical *command_fifo*g_word*word*]
-set message_words [get_cells -hierarchical *message_fifo*g_word*word*]
+# and are read only after that pointer has crossed through three synchronizer stages, so a bound equal
+# to the pointer's keeps each word settled before it is used. Synthesis names the storage flops by
+# hierarchy and the layout by flat path, so each set is looked up in both forms.
+set command_words [get_cells -quiet {u_cfg/u_command_fifo/g_word[*].word[*]*}]
+if {![llength $command_words]} { set command_words [get_cells {u_cfg.u_command_fifo.g_word[*].word[*]*}] }
+set message_words [get_cells -quiet {u_cfg/u_message_fifo/g_word[*].word[*]*}]
+if {![llength $message_words]} { set message_words [get_cells {u_cfg.u_message_fifo.g_word[*].word[*]*}] }
 set_max_delay 12.8 -ignore_clock_latency -from $command_words -to [get_clocks clk_core]
 set_max_delay 12.8 -ignore_clock_latency -from $message_words -to [get_clocks clk_mgmt]
 # Hold is meaningless here for the same reason as at the synchronizers.

@@ -9,6 +9,8 @@ if {![info exists macro_rows($num_banks)]} {
     error "no macro arrangement for $num_banks banks"
 }
 set rows $macro_rows($num_banks)
+set channel_names $row_channels($num_banks)
+set notch_rows $rows_beside_notch($num_banks)
 set report [open $::env(FDB_REPORTS)/floorplan.txt w]
 
 # CELL AREA
@@ -143,21 +145,25 @@ foreach entry $channel_ports {
 }
 
 # The last lower row meets the notch across a gap that carries one macro's pins on that side.
-set lower_rows [expr {$row_count - 1}]
+set lower_rows [expr {$row_count - $notch_rows}]
 set notch_gap_wires [lindex $row_north [expr {$lower_rows - 1}]]
 set channel_need [lmap wires $channel_wires { expr {$wires / $across_channel} }]
 set notch_gap_need [expr {$notch_gap_wires / $across_channel}]
 set gap_need [lmap wires $gap_wires { lmap one $wires { expr {$one / $across_gap} } }]
 set lower_need [expr {$notch_gap_need + [tcl::mathop::+ {*}[lrange $channel_need 0 [expr {$lower_rows - 1}]]]}]
+set column_need [tcl::mathop::+ {*}$channel_need]
 
 # OUTLINE
-# The core's width is chosen so that the gaps between macros and the channels below the notch get the
-# same share of the space that their wires ask for; the area follows from the target utilization.
+# The core's width is chosen so that the gaps between macros and the channels get the same share of
+# the space that their wires ask for; the area follows from the target utilization. Vertically the band
+# below the notch and the full height west of it both bound the share.
 proc shares {width} {
     global outline_area notch_share notch_width_share notch_height_share macro_width macro_height
-    global rows lower_rows lower_need gap_need
+    global rows row_count lower_rows lower_need column_need gap_need
     set height [expr {$outline_area / ((1.0 - $notch_share) * $width)}]
-    set vertical [expr {($height * (1.0 - $notch_height_share) - $lower_rows * $macro_height) / $lower_need}]
+    set lower [expr {($height * (1.0 - $notch_height_share) - $lower_rows * $macro_height) / $lower_need}]
+    set column [expr {($height - $row_count * $macro_height) / $column_need}]
+    set vertical [expr {min($lower, $column)}]
     set horizontal 1e9
     set index 0
     foreach row $rows gaps $gap_need {
@@ -183,7 +189,8 @@ set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($outline_area / ((1.0 - $notch_share) * $core_width) / $row_height) * $row_height}]
-lassign [shares $core_width] - ratio -
+lassign [shares $core_width] - vertical horizontal
+set ratio [expr {min($vertical, $horizontal)}]
 puts $report [format "core %.2f x %.2f um, space for wires %.0f%% of the estimate" $core_width $core_height [expr {100 * $ratio}]]
 if {$ratio < 0.5} {
     close $report
@@ -243,14 +250,26 @@ foreach row $rows gaps $gap_need {
         set y [expr {$y + $ratio * [lindex $channel_need $index]}]
         set span $core_width
     } else {
-        set free_height [expr {$margin + $core_height - $y}]
-        set top_need [expr {[lindex $channel_need $index] + [lindex $channel_need [expr {$index + 1}]]}]
-        set top_ratio [expr {($free_height - $macro_height) / $top_need}]
-        set y [expr {$y + $top_ratio * [lindex $channel_need $index]}]
+        set free_height [expr {$margin + $core_height - $y - ($row_count - $index) * $macro_height}]
+        set top_need [tcl::mathop::+ {*}[lrange $channel_need $index end]]
+        set y [expr {$y + $free_height / $top_need * [lindex $channel_need $index]}]
         set span [expr {$notch_x - $margin_x}]
     }
     set y [snap_top $y]
+
+    # A gap at the core's west or east edge that would hold rows under 14 um gets no tap, so the
+    # macro is pushed flush with the edge and the other gaps share its space. The east end of a row
+    # beside the notch keeps its gap, which the notch's routing blockage borders.
     set free [expr {$span - [llength $slots] * $macro_width}]
+    set edges [list 0]
+    if {$index < $lower_rows} { lappend edges [llength $slots] }
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set scale [expr {$free / [tcl::mathop::+ {*}$gaps]}]
+        foreach edge $edges {
+            set gap [lindex $gaps $edge]
+            if {$gap > 0 && $scale * $gap < 14} { lset gaps $edge 0.0 }
+        }
+    }
     set scale [expr {$free / [tcl::mathop::+ {*}$gaps]}]
     set x $margin_x
     foreach slot $slots gap [lrange $gaps 0 end-1] {
@@ -296,11 +315,13 @@ foreach inst $macros {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 
 # PINS
-# Pins are spread two tracks apart around the middle of their channel or edge segment.
+# Pins are spread two tracks apart around the middle of their channel or edge segment, or one track
+# apart where two would reach past the segment.
 proc spread_pins {ports layer side from to} {
     global die_width die_height
     set names [lsort -dictionary [lmap port $ports { get_full_name $port }]]
     set pitch [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    if {$pitch * [llength $names] > $to - $from} { set pitch [expr {$pitch / 2}] }
     set middle [expr {($from + $to) / 2.0}]
     set start [expr {$middle - $pitch * ([llength $names] - 1) / 2.0}]
     set position $start

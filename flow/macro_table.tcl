@@ -1,25 +1,33 @@
 # MACRO ROWS BY BANK COUNT
 # Each row, from south to north: name, orientation, then bank and word of each macro from west to east.
-# The last row stands west of the notch; the others lie in the band below it.
+# The last rows_beside_notch rows stand west of the notch and may reach up beside it; the others lie
+# in the band below it. Port 0 carries pipe 1 and every write from the engine in M2, so the rows above
+# M2 keep R0 and face their port-0 edge south, towards the engine.
 set macro_rows(3) {
     {A R0 {0 lo} {1 lo}}
     {B MX {0 hi} {1 hi}}
     {C R0 {2 lo} {2 hi}}
 }
+set rows_beside_notch(3) 1
 set macro_rows(4) {
     {A R0 {0 lo} {1 lo} {2 lo}}
     {B MX {0 hi} {1 hi} {2 hi}}
     {C R0 {3 lo} {3 hi}}
 }
+set rows_beside_notch(4) 1
 set macro_rows(5) {
-    {A R0 {0 lo} {1 lo} {2 lo} {3 lo}}
-    {B MX {0 hi} {1 hi} {2 hi} {3 hi}}
-    {C R0 {4 lo} {4 hi}}
+    {A R0 {0 lo} {1 lo} {2 lo}}
+    {B MX {0 hi} {1 hi} {2 hi}}
+    {C R0 {3 lo} {3 hi}}
+    {D R0 {4 lo} {4 hi}}
 }
+set rows_beside_notch(5) 2
 
 # CHANNELS
 # Channel names from south to north: below each row, then above the last.
-set channel_names {S M1 M2 N}
+set row_channels(3) {S M1 M2 N}
+set row_channels(4) {S M1 M2 N}
+set row_channels(5) {S M1 M2 M3 N}
 
 # PORTS AT THE CHANNEL MOUTHS
 # Each pipe's requests enter the channel where its S0 register sits, and results leave the east ends.

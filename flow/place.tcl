@@ -17,32 +17,20 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $loose_paths]} {
     error "unconstrained endpoints"
 }
 
-# CHANNEL MOUTHS
-# The gaps between macros of one row are kept for the wires between channels, so the placer sees
-# soft blockages there; legalization may still use them.
-set macros [lsort -real -index 1 [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-foreach left $macros {
-    lassign $left - x0 y0 x1 y1
-    foreach right $macros {
-        lassign $right - u0 v0 u1 v1
-        if {$v0 != $y0 || $u0 <= $x1} continue
-        set blockage [odb::dbBlockage_create $block $x1 $y0 $u0 $y1]
-        $blockage setSoft
-        break
-    }
-}
-
 # GLOBAL PLACEMENT
+# The placer's own buffering is turned off: left on, it doubled the cell area with inverter pairs and
+# overfilled the channels. Repair follows once the cells have their places.
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # REPAIR AND LEGALIZATION
+# Setup repair runs on the legal placement, so that its fixes are not undone by the moves of
+# legalization in channels that are nearly full.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
@@ -72,6 +60,23 @@ foreach clock {clk_core clk_mgmt} {
 }
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $::env(FDB_REPORTS)/placed_paths.txt
+
+# WORST PATHS BY CLOCK AND UNIT
+# A unit is the module path of the endpoint's register.
+set report [open $::env(FDB_REPORTS)/placed_worst.txt w]
+foreach clock {clk_core clk_mgmt} {
+    puts $report "$clock, 20 worst endpoints"
+    puts $report [format "%-10s %-40s %s" slack_ns unit endpoint]
+    foreach path [find_timing_paths -path_group $clock -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_full_name [get_property $path endpoint]]
+        set parts [split [lindex [split [string map {\\ {}} $pin] /] 0] .]
+        set unit [expr {[llength $parts] > 1 ? [join [lrange $parts 0 end-1] .] : "top"}]
+        puts $report [format "%-10.3f %-40s %s" [get_property $path slack] $unit $pin]
+    }
+    puts $report ""
+    report_checks -path_group $clock -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 > $::env(FDB_REPORTS)/placed_paths_$clock.txt
+}
+close $report
 
 write_db $::env(FDB_STAGE_OUT).odb
 write_def $::env(FDB_STAGE_OUT).def

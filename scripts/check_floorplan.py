@@ -9,7 +9,9 @@ UTILIZATION_TOLERANCE = 0.01
 NOTCH_WIDTH_SHARE = 0.35
 NOTCH_HEIGHT_SHARE = 0.40
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
-ROW_ORIENTATION = {"lo": "N", "hi": "FS"}   # R0 and MX in DEF terms, bank 3's row aside
+ROW_ORIENTATION = {"lo": "N", "hi": "FS"}   # R0 and MX in DEF terms, in the band below the notch
+BANKS_BESIDE_NOTCH = {3: 1, 4: 1, 5: 2}     # banks whose two macros stand side by side in R0
+MACRO_GRID, MACRO_GRID_OFFSET = 6.9, 0.8
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 
 
@@ -37,7 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--floorplan")
-    parser.add_argument("--banks", type=int, default=4)
+    parser.add_argument("--banks", type=int, choices=sorted(BANKS_BESIDE_NOTCH))
     parser.add_argument("--cell-area", type=float, help="standard-cell area of the floorplan's netlist, um2")
     parser.add_argument("--fault-copy", nargs=2, metavar=("LAYOUT", "COPY"))
     args = parser.parse_args()
@@ -51,6 +53,8 @@ def main():
         open(copy, "w").write(text)
         return 0
 
+    if args.banks is None:
+        parser.error("--banks is needed to check a layout")
     failures = []
     units, die, components, pins, signal_layers, blockages, text = read_def(args.layout)
     width, height = die[2] - die[0], die[3] - die[1]
@@ -87,10 +91,13 @@ def main():
     for name, x, y, orient in macros:
         x, y = int(x) / units, int(y) / units
         bank, word = re.search(r"g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)", name).groups()
-        top_row = int(bank) == args.banks - 1
-        wanted = "N" if top_row else ROW_ORIENTATION[word]
+        beside_notch = int(bank) >= args.banks - BANKS_BESIDE_NOTCH[args.banks]
+        wanted = "N" if beside_notch else ROW_ORIENTATION[word]
         check(orient == wanted, f"{name} orientation {orient} (wanted {wanted})")
         box = (x, y, x + 683.1, y + 416.54)
+        above_grid = (box[3] - MACRO_GRID_OFFSET) % MACRO_GRID
+        check(min(above_grid, MACRO_GRID - above_grid) < 0.01,
+              f"{name} top edge {MACRO_GRID_OFFSET} um above a {MACRO_GRID} um grid line")
         check(box[2] <= notch_x + 1 or box[3] <= notch_y + 1, f"{name} clear of the notch")
         check(round(x * units) % 5 == 0 and round(y * units) % 5 == 0, f"{name} on the manufacturing grid")
         boxes.append((name, box))
@@ -143,9 +150,8 @@ def main():
     # SCAN
     flops = [master for _, master, *_ in components if re.match(r"sky130_fd_sc_hd__df", master)]
     check(not flops, f"{len(flops)} flops without scan")
-    ties = sum(1 for name, *_ in components if name.startswith("scan_tie_"))
-    if ties:
-        print(f"NOTE scan chains are not stitched yet: {ties} tie cells hold the scan inputs low")
+    if "scan_out" not in text or re.search(r"\(\s*PIN\s+scan_out\[0\]\s*\)", text) is None:
+        print("NOTE scan chains are not stitched yet: each scan input takes its own flop's output")
 
     print(f"{len(failures)} failed" if failures else "floorplan check passed")
     return 1 if failures else 0

@@ -78,17 +78,63 @@ modes = ["func"]
 reason = "asynchronous reset ports, released through the reset synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.second_stage"]
+to = ["u_cfg.u_core_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized core reset clears the core side of both FIFOs in clk_mgmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_mgmt.second_stage"]
+to = ["u_cfg.u_mgmt_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized management reset clears the management side of both FIFOs in clk_core"
+
+[[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_mgmt_n"]
+from = ["rst_core_n", "rst_mgmt_n", "u_rst_core.second_stage", "u_rst_mgmt.second_stage"]
 modes = ["shift"]
 reason = "in test mode the reset ports drive every register's reset directly, bypassing the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.cmd_wr_gray*", "u_cfg.cmd_rd_gray*", "u_cfg.msg_wr_gray*", "u_cfg.msg_rd_gray*", "u_rst_core.second_stage", "u_rst_mgmt.second_stage", "u_core.clearing"]
-reason = "Gray pointers of the command and message FIFOs, each domain's reset and the clear flag cross through two-stage synchronizers"
+from = ["u_core.u_engine.clearing"]
+to = ["u_cfg.u_clearing_sync.first_stage"]
+stages = 2
+reason = "the table clear flag is a level that holds for 512 clk_core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.write_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.read_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.write_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the message FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.read_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the message FIFO"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.command_fifo*", "u_cfg.message_fifo*"]
-reason = "FIFO words, read only after the Gray pointer that exposes them has passed its synchronizer"
+from = ["u_cfg.u_command_fifo.g_word[*].word", "u_cfg.u_message_fifo.g_word[*].word"]
+reason = "FIFO words, read only after the Gray pointer that exposes them has crossed its synchronizer"
