@@ -69,7 +69,7 @@ module fdb_engine
   logic [NUM_BANKS-1:0]                 write_free;
   logic                                 write_key_valid;
   logic [KEY_BITS-1:0]                  write_key;
-  logic                                 cancel_valid;
+  logic                                 history_cancel;
 
   // HISTORY
   logic [HISTORY-1:0][NUM_BANKS-1:0]    history_bank;
@@ -80,8 +80,6 @@ module fdb_engine
 
   // LEARN QUEUE HEAD
   logic [1:0][PORT_BITS-1:0]            s5_hit_port;
-  logic                                 head_present;
-  logic                                 head_live;
   logic                                 head_move;
   logic [KEY_BITS-1:0]                  head_key;
   logic [PORT_BITS-1:0]                 head_port;
@@ -90,6 +88,9 @@ module fdb_engine
   logic [BANK_BITS-1:0]                 head_bank;
   logic [PORT_BITS-1:0]                 head_old_port;
   logic                                 head_port_ok;
+  logic                                 head_write_want;
+  logic                                 head_relocate_want;
+  logic                                 head_dead;
   logic                                 queue_pop;
 
   // REFRESH QUEUE HEAD
@@ -97,7 +98,6 @@ module fdb_engine
   logic [BANK_BITS-1:0]                 refresh_bank;
   logic [ROW_BITS-1:0]                  refresh_row;
   logic [63:0]                          refresh_entry;
-  logic                                 refresh_pop;
   logic                                 refresh_turn;
 
   // SINGLE WRITES
@@ -108,12 +108,30 @@ module fdb_engine
   logic                                 grant_queue;
   logic                                 grant_refresh;
   logic                                 single_write_taken;
+  logic                                 single_load;
+  logic                                 refresh_first;
+  logic                                 single_valid;
+  logic                                 single_clk;
+  logic                                 single_from_queue;
+  logic [NUM_BANKS-1:0]                 single_bank;
+  logic [ROW_BITS-1:0]                  single_row;
+  logic [63:0]                          single_entry;
+  logic [KEY_BITS-1:0]                  single_key;
+  logic [PORT_BITS-1:0]                 single_inc_port;
+  logic                                 single_dec_valid;
+  logic [PORT_BITS-1:0]                 single_dec_port;
   logic [NUM_BANKS-1:0]                 queue_bank;
   logic [ROW_BITS-1:0]                  queue_row;
   logic [63:0]                          queue_entry;
   logic                                 queue_visited;
-  logic [31:0]                          authorized_all;
-  logic [31:0]                          at_limit_all;
+  logic [NUM_PORTS-1:0]                 port_ok;
+  logic [NUM_PORTS-1:0]                 port_wait;
+  logic [NUM_PORTS-1:0]                 count_pending;
+  logic                                 limits_settling;
+  logic                                 event_inc_valid;
+  logic [PORT_BITS-1:0]                 event_inc_port;
+  logic                                 event_dec_valid;
+  logic [PORT_BITS-1:0]                 event_dec_port;
 
   // SEQUENCER
   logic                                 sequencer_busy;
@@ -127,6 +145,8 @@ module fdb_engine
   logic                                 sequencer_key_valid;
   logic [KEY_BITS-1:0]                  sequencer_key;
   logic                                 sequencer_cancel;
+  logic                                 command_key_written;
+  logic [KEY_BITS-1:0]                  command_key;
   logic                                 recount_active;
   logic [ROW_BITS-1:0]                  scan_row;
 
@@ -164,6 +184,7 @@ module fdb_engine
   logic                                 response_room;
   logic                                 trap_room;
   logic                                 response_load;
+  logic                                 response_wait;
   message_t                             response;
   logic                                 reset_event_pending;
   logic                                 reset_event_load;
@@ -180,6 +201,10 @@ module fdb_engine
   logic                                 parity_error_event;
   logic                                 relocation_fail_event;
   logic [1:0]                           trap_drop_count;
+  logic [1:0]                           learn_drop_events;
+  logic [1:0]                           trap_drop_events;
+  logic                                 parity_error_q;
+  logic                                 relocation_fail_q;
 
   // CLEAR
   // The clear owns every bank's write port for exactly CLEAR_CYCLES edges after reset, so
@@ -194,19 +219,25 @@ module fdb_engine
     end
   end
 
-  // PORT STATE OF THE QUEUE HEAD
-  assign authorized_all = 32'(port_authorized);
-  assign at_limit_all = 32'(port_at_limit);
-  assign head_port_ok = authorized_all[head_port] && !at_limit_all[head_port];
+  // PORT STATE FOR THE COMMIT CHECK
+  // A learn or move waits while its port's limit flag lags a count event or a new limit.
+  assign port_ok = port_authorized & ~port_at_limit;
+  assign port_wait = count_pending | {NUM_PORTS{limits_settling}};
 
   // SINGLE WRITES: LEARNS AND MOVES FROM THE QUEUE HEAD, REFRESHES
-  assign queue_want = head_present && head_live && head_port_ok && (head_move || (|head_free));
-  assign relocate_request = head_present && head_live && !head_move && head_port_ok && !(|head_free);
-  assign queue_drop = head_present && !head_owned && (!head_live || !head_port_ok);
-  assign single_allowed = !clearing && !sequencer_busy;
-  assign grant_queue = single_allowed && queue_want && (!refresh_valid || !refresh_turn);
-  assign grant_refresh = single_allowed && refresh_valid && (!queue_want || refresh_turn);
-  assign single_write_taken = (grant_queue || grant_refresh) && write_slot;
+  // A single write is chosen into a register and offered from there until a slot takes it, so
+  // the table write starts from flops. No other write and no sequencer operation begins while
+  // it waits, so its choice stays valid. A learn or move keeps its queue entry at the head
+  // until it is taken. A refresh needs no pop, because its own write drops it through the snoop.
+  assign queue_want = head_write_want;
+  assign relocate_request = head_relocate_want;
+  assign queue_drop = head_dead && !head_owned && !(single_valid && single_from_queue);
+  assign single_allowed = !clearing && !sequencer_busy && !single_valid;
+  assign refresh_first = refresh_valid && (!queue_want || refresh_turn);
+  assign grant_queue = single_allowed && queue_want && !refresh_first;
+  assign grant_refresh = single_allowed && refresh_first;
+  assign single_load = grant_queue || grant_refresh;
+  assign single_write_taken = single_valid && write_slot && !clearing;
 
   // leftmost free candidate, or the held row of a move
   always_comb begin
@@ -229,18 +260,65 @@ module fdb_engine
     .entry     (queue_entry)
   );
 
+  // The scanner stands still while a single write waits, so its position is compared at take.
+  assign queue_visited = recount_active && (single_row < scan_row);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refresh_turn <= 1'b0;
-    end else if (single_write_taken) begin
-      refresh_turn <= grant_queue;
+      single_valid <= 1'b0;
+    end else begin
+      if (single_load) begin
+        refresh_turn <= grant_queue;
+      end
+      single_valid <= single_load || (single_valid && !single_write_taken);
     end
   end
 
-  assign queue_pop = (grant_queue && write_slot) || queue_drop || sequencer_pop;
-  assign refresh_pop = grant_refresh && write_slot;
+  fdb_clock_gate u_single_gate (
+    .clk     (clk),
+    .enable  (single_load),
+    .scan_en (scan_en),
+    .gclk    (single_clk)
+  );
+
+  always_ff @(posedge single_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_from_queue <= 1'b0;
+      single_bank <= '0;
+      single_row <= '0;
+      single_entry <= '0;
+      single_key <= '0;
+      single_inc_port <= '0;
+      single_dec_valid <= 1'b0;
+      single_dec_port <= '0;
+    end else if (!refresh_first) begin
+      single_from_queue <= 1'b1;
+      single_bank <= queue_bank;
+      single_row <= queue_row;
+      single_entry <= queue_entry;
+      single_key <= head_key;
+      single_inc_port <= head_port;
+      single_dec_valid <= head_move;
+      single_dec_port <= head_old_port;
+    end else begin
+      single_from_queue <= 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        single_bank[b] <= refresh_bank == BANK_BITS'(b);
+      end
+      single_row <= refresh_row;
+      single_entry <= refresh_entry;
+      single_key <= head_key;
+      single_inc_port <= head_port;
+      single_dec_valid <= 1'b0;
+      single_dec_port <= head_old_port;
+    end
+  end
+
+  assign queue_pop = (single_write_taken && single_from_queue) || queue_drop || sequencer_pop;
 
   // TABLE WRITE
+  // The sequencer writes only while no single write waits, and the clear before both.
   always_comb begin
     write_valid = 1'b0;
     write_bank = '0;
@@ -255,35 +333,25 @@ module fdb_engine
       write_row = {NUM_BANKS{clear_count[ROW_BITS-1:0]}};
       write_entry = '0;
       write_free = '1;
+    end else if (single_valid) begin
+      write_valid = 1'b1;
+      write_bank = single_bank;
+      write_row = {NUM_BANKS{single_row}};
+      write_entry = {NUM_BANKS{single_entry}};
+      write_key_valid = single_from_queue;
+      write_key = single_key;
     end else if (sequencer_write_valid) begin
       write_valid = 1'b1;
       write_bank = sequencer_write_bank;
       write_free = sequencer_write_free;
       write_key_valid = sequencer_key_valid;
-    end else if (grant_queue) begin
-      write_valid = 1'b1;
-      write_bank = queue_bank;
-      write_row = head_rows;
-      write_entry = {NUM_BANKS{queue_entry}};
-      write_key_valid = 1'b1;
-      write_key = head_key;
-    end else if (grant_refresh) begin
-      write_valid = 1'b1;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        write_bank[b] = refresh_bank == BANK_BITS'(b);
-      end
-      write_row = {NUM_BANKS{refresh_row}};
-      write_entry = {NUM_BANKS{refresh_entry}};
     end
   end
 
   // The clear writes whatever the slot, because pipe 1 does not read during it.
   assign write_taken = clearing || (write_valid && write_slot);
-  assign cancel_valid = (write_taken && write_key_valid) || sequencer_cancel;
 
   // COUNT EVENTS
-  assign queue_visited = recount_active && (queue_row < scan_row);
-
   always_comb begin
     live_inc_valid = sequencer_live_inc_valid;
     live_inc_port = sequencer_live_inc_port;
@@ -293,15 +361,15 @@ module fdb_engine
     recount_inc_port = sequencer_recount_inc_port;
     recount_dec_valid = sequencer_recount_dec_valid;
     recount_dec_port = sequencer_recount_dec_port;
-    if (grant_queue && write_slot) begin
+    if (single_write_taken && single_from_queue) begin
       live_inc_valid = 1'b1;
-      live_inc_port = head_port;
-      live_dec_valid = head_move;
-      live_dec_port = head_old_port;
+      live_inc_port = single_inc_port;
+      live_dec_valid = single_dec_valid;
+      live_dec_port = single_dec_port;
       recount_inc_valid = queue_visited;
-      recount_inc_port = head_port;
-      recount_dec_valid = head_move && queue_visited;
-      recount_dec_port = head_old_port;
+      recount_inc_port = single_inc_port;
+      recount_dec_valid = single_dec_valid && queue_visited;
+      recount_dec_port = single_dec_port;
     end
   end
 
@@ -318,11 +386,13 @@ module fdb_engine
     .write_free        (write_free),
     .write_key_valid   (write_key_valid),
     .write_key         (write_key),
+    .write_cancel      (sequencer_cancel),             // no write is granted while a command cancels
     .history_bank      (history_bank),
     .history_row       (history_row),
     .history_free      (history_free),
     .history_key_valid (history_key_valid),
-    .history_key       (history_key)
+    .history_key       (history_key),
+    .history_cancel    (history_cancel)
   );
 
   // LEARN QUEUE
@@ -351,28 +421,33 @@ module fdb_engine
     .s5_hit_port       (s5_hit_port),
     .s5_accepted       (s5_accepted),
     .s5_queue_full     (s5_queue_full),
-    .write_taken       (write_taken),
-    .write_bank        (write_bank),
-    .write_row         (write_row),
-    .write_free        (write_free),
-    .write_key_valid   (write_key_valid),
-    .write_key         (write_key),
+    .write_key_taken   (command_key_written),
+    .write_key         (command_key),
     .history_bank      (history_bank),
     .history_row       (history_row),
     .history_free      (history_free),
     .history_key_valid (history_key_valid),
     .history_key       (history_key),
-    .cancel_valid      (cancel_valid),
+    .history_cancel    (history_cancel),
+    .port_ok           (port_ok),
+    .port_wait         (port_wait),
+    .limits_settling   (limits_settling),
+    .event_inc_valid   (event_inc_valid),
+    .event_inc_port    (event_inc_port),
+    .event_dec_valid   (event_dec_valid),
+    .event_dec_port    (event_dec_port),
     .pop               (queue_pop),
-    .head_present      (head_present),
-    .head_live         (head_live),
     .head_move         (head_move),
     .head_key          (head_key),
     .head_port         (head_port),
     .head_rows         (head_rows),
     .head_free         (head_free),
     .head_bank         (head_bank),
-    .head_old_port     (head_old_port)
+    .head_old_port     (head_old_port),
+    .head_port_ok      (head_port_ok),
+    .head_write_want   (head_write_want),
+    .head_relocate_want (head_relocate_want),
+    .head_dead         (head_dead)
   );
 
   // REFRESH QUEUE
@@ -386,12 +461,8 @@ module fdb_engine
     .s5_rows      (s5_rows),
     .s5_hit_bank  (s5_hit_bank),
     .s5_hit_entry (s5_hit_entry),
-    .write_taken  (write_taken),
-    .write_bank   (write_bank),
-    .write_row    (write_row),
     .history_bank (history_bank),
     .history_row  (history_row),
-    .pop          (refresh_pop),
     .head_valid   (refresh_valid),
     .head_bank    (refresh_bank),
     .head_row     (refresh_row),
@@ -413,6 +484,7 @@ module fdb_engine
     .relocate_request      (relocate_request),
     .single_write_want     (queue_want || refresh_valid),
     .single_write_taken    (single_write_taken),
+    .single_pending        (single_valid),
     .busy                  (sequencer_busy),
     .head_owned            (head_owned),
     .head_pop              (sequencer_pop),
@@ -434,6 +506,8 @@ module fdb_engine
     .write_key_valid       (sequencer_key_valid),
     .write_key             (sequencer_key),
     .cancel_valid          (sequencer_cancel),
+    .command_key_written   (command_key_written),
+    .command_key           (command_key),
     .live_inc_valid        (sequencer_live_inc_valid),
     .live_inc_port         (sequencer_live_inc_port),
     .live_dec_valid        (sequencer_live_dec_valid),
@@ -461,6 +535,7 @@ module fdb_engine
     .parity_error_event    (parity_error_event),
     .relocation_fail_event (relocation_fail_event),
     .response_load         (response_load),
+    .response_wait         (response_wait),
     .response              (response)
   );
 
@@ -485,6 +560,12 @@ module fdb_engine
     .recount_switch    (recount_switch),
     .port_authorized   (port_authorized),
     .port_at_limit     (port_at_limit),
+    .limits_settling   (limits_settling),
+    .count_pending     (count_pending),
+    .event_inc_valid   (event_inc_valid),
+    .event_inc_port    (event_inc_port),
+    .event_dec_valid   (event_dec_valid),
+    .event_dec_port    (event_dec_port),
     .read_port         (read_port),
     .read_authorized   (read_authorized),
     .read_limit        (read_limit),
@@ -518,11 +599,14 @@ module fdb_engine
     trap_message.bytes = bytes;
   end
 
+  // The data are chosen by what waits, not by what is loaded, so that the late FIFO room
+  // reaches only the load enable. Whenever a response or the reset event waits and has no
+  // room, no trap has room either.
   always_comb begin
     message_next = trap_message;
-    if (response_load) begin
+    if (response_wait) begin
       message_next = response;
-    end else if (reset_event_load) begin
+    end else if (reset_event_pending && !clearing) begin
       message_next = '0;
       message_next.length = 4'd2;
       message_next.bytes[7:0] = 8'h7f;
@@ -557,19 +641,28 @@ module fdb_engine
   end
 
   // ERROR COUNTERS, saturating
+  // Every event is registered before it is counted, because most of them come late in the cycle.
   assign trap_drop_count = 2'(s5_trap[0]) + 2'(s5_trap[1]) - 2'(trap_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      learn_drop_events <= '0;
+      trap_drop_events <= '0;
+      parity_error_q <= 1'b0;
+      relocation_fail_q <= 1'b0;
       learn_drops <= '0;
       trap_drops <= '0;
       parity_errors <= '0;
       relocation_fails <= '0;
     end else begin
-      learn_drops <= saturate(learn_drops, 2'(s5_queue_full[0]) + 2'(s5_queue_full[1]));
-      trap_drops <= saturate(trap_drops, trap_drop_count);
-      parity_errors <= saturate(parity_errors, 2'(parity_error_event));
-      relocation_fails <= saturate(relocation_fails, 2'(relocation_fail_event));
+      learn_drop_events <= 2'(s5_queue_full[0]) + 2'(s5_queue_full[1]);
+      trap_drop_events <= trap_drop_count;
+      parity_error_q <= parity_error_event;
+      relocation_fail_q <= relocation_fail_event;
+      learn_drops <= saturate(learn_drops, learn_drop_events);
+      trap_drops <= saturate(trap_drops, trap_drop_events);
+      parity_errors <= saturate(parity_errors, 2'(parity_error_q));
+      relocation_fails <= saturate(relocation_fails, 2'(relocation_fail_q));
     end
   end
 

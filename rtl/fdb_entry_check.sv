@@ -1,10 +1,8 @@
-// Fields and parity state of one stored entry.
+// Occupancy and parity state of one stored entry.
 module fdb_entry_check
   import fdb_pkg::*;
 (
   input  logic [63:0]          entry,
-  output logic [TAG_BITS-1:0]  tag,
-  output logic [PORT_BITS-1:0] port,
   output logic                 is_static,
   output logic                 free,             // valid 0 and both parities good
   output logic                 live              // valid and both parities good
@@ -18,8 +16,6 @@ module fdb_entry_check
   assign word0 = entry[31:0];
   assign word1 = entry[63:32];
 
-  assign tag = {word1[W1_TAG_BITS-1:0], word0[W0_TAG_BITS-1:0]};
-  assign port = word1[W1_PORT_LSB +: PORT_BITS];
   assign valid = word1[W1_VALID];
   assign is_static = word1[W1_STATIC];
 

@@ -25,12 +25,10 @@ module fdb_learn_queue
   output logic [1:0]                                     s5_accepted,
   output logic [1:0]                                     s5_queue_full,
 
-  // WRITE OF THIS CYCLE
-  input  logic                                           write_taken,
-  input  logic [NUM_BANKS-1:0]                           write_bank,
-  input  logic [NUM_BANKS-1:0][ROW_BITS-1:0]             write_row,
-  input  logic [NUM_BANKS-1:0]                           write_free,
-  input  logic                                           write_key_valid,
+  // ADD WRITE OF THIS CYCLE, for the duplicate compares
+  // A learn or move written from the queue head needs no compare of its own, because the
+  // head entry is still valid in the cycle of its write.
+  input  logic                                           write_key_taken,
   input  logic [KEY_BITS-1:0]                            write_key,
 
   // WRITES OF THE LAST CYCLES, newest first
@@ -39,21 +37,30 @@ module fdb_learn_queue
   input  logic [HISTORY-1:0][NUM_BANKS-1:0]              history_free,
   input  logic [HISTORY-1:0]                             history_key_valid,
   input  logic [HISTORY-1:0][KEY_BITS-1:0]               history_key,
+  input  logic                                           history_cancel,  // cancel queued learns of history_key[0]
 
-  // CANCEL AND POP
-  input  logic                                           cancel_valid,    // cancel queued learns of write_key
+  // PORT STATE AND POP
+  input  logic [NUM_PORTS-1:0]                           port_ok,         // authorized and below its limit
+  input  logic [NUM_PORTS-1:0]                           port_wait,       // limit flag not yet current
+  input  logic                                           limits_settling,
+  input  logic                                           event_inc_valid, // count event of the last cycle
+  input  logic [PORT_BITS-1:0]                           event_inc_port,
+  input  logic                                           event_dec_valid,
+  input  logic [PORT_BITS-1:0]                           event_dec_port,
   input  logic                                           pop,
 
   // HEAD
-  output logic                                           head_present,
-  output logic                                           head_live,
   output logic                                           head_move,
   output logic [KEY_BITS-1:0]                            head_key,
   output logic [PORT_BITS-1:0]                           head_port,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]             head_rows,
   output logic [NUM_BANKS-1:0]                           head_free,
   output logic [BANK_BITS-1:0]                           head_bank,
-  output logic [PORT_BITS-1:0]                           head_old_port
+  output logic [PORT_BITS-1:0]                           head_old_port,
+  output logic                                           head_port_ok,
+  output logic                                           head_write_want, // learn with a free row, or move
+  output logic                                           head_relocate_want,
+  output logic                                           head_dead        // cancelled, stale or refused
 );
 
   localparam int DEPTH = LEARN_QUEUE_DEPTH;
@@ -70,6 +77,7 @@ module fdb_learn_queue
   logic [DEPTH-1:0][PORT_BITS-1:0]             entry_old_port;
 
   logic [INDEX_BITS:0] head;
+  logic                head_present;
   logic [INDEX_BITS:0] tail;
   logic [INDEX_BITS:0] occupancy;
   logic [INDEX_BITS:0] space;
@@ -82,6 +90,8 @@ module fdb_learn_queue
   logic                take0;
   logic                take1;
   logic                same_key;
+  logic                room_one;                         // one free entry at least
+  logic                room_two;
   logic [1:0]          stale;
   logic [1:0]          want;
   logic [1:0]          take;
@@ -92,10 +102,19 @@ module fdb_learn_queue
   logic [DEPTH-1:0]    load1;
   logic [DEPTH-1:0]    load;
   logic [DEPTH-1:0]    gated_clk;
+  logic [DEPTH-1:0]    entry_live;
+  logic [DEPTH-1:0][NUM_BANKS-1:0] entry_snooped_free;
+  logic [DEPTH-1:0]    entry_port_ok;
+  logic [DEPTH-1:0]    entry_write_want;
+  logic [DEPTH-1:0]    entry_relocate_want;
+  logic [DEPTH-1:0]    entry_dead;
+  logic [31:0]         port_ok_all;
+  logic [31:0]         port_ready_all;                  // authorized, below the limit and current
+  logic [31:0]         port_refused_all;
 
   assign occupancy = tail - head;
   assign space = (INDEX_BITS+1)'(DEPTH) - occupancy;
-  assign current_key_written = write_taken && write_key_valid;
+  assign current_key_written = write_key_taken;
 
   // S1 COMPARE
   always_comb begin
@@ -133,15 +152,14 @@ module fdb_learn_queue
               stale[p] = 1'b1;
             end
           end
-          if (write_taken && write_bank[b] && (write_row[b] == s5_rows[p][b])) begin
-            stale[p] = 1'b1;
-          end
         end
       end
     end
   end
 
   // FREE VECTOR CORRECTION, oldest write first
+  // The write of the enqueue cycle is left out: it reaches the new entry through the snoop of
+  // the next cycle, like every other entry.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       corrected_free[p] = s5_free[p];
@@ -152,23 +170,20 @@ module fdb_learn_queue
           end
         end
       end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (write_taken && write_bank[b] && (write_row[b] == s5_rows[p][b])) begin
-          corrected_free[p][b] = write_free[b];
-        end
-      end
     end
   end
 
   // ADMISSION, pipe 0 first
   // A move whose row was just written still takes a slot but enters dead, so that its
   // result does not depend on the write history. Pipe 0 wins a key that both pipes learn
-  // in one cycle.
+  // in one cycle, and pipe 1's learn is suppressed even when pipe 0 finds the queue full.
+  assign room_one = head[INDEX_BITS-1:0] != tail[INDEX_BITS-1:0] || head[INDEX_BITS] == tail[INDEX_BITS];
+  assign room_two = space > (INDEX_BITS+1)'(1);
   assign want0 = s5_move[0] || (s5_learn[0] && !known[0]);
-  assign take0 = want0 && (space != '0);
-  assign same_key = take0 && s5_learn[0] && (s5_key[0] == s5_key[1]);
+  assign take0 = want0 && room_one;
+  assign same_key = s5_learn[0] && !known[0] && (s5_key[0] == s5_key[1]);
   assign want1 = s5_move[1] || (s5_learn[1] && !known[1] && !same_key);
-  assign take1 = want1 && (space > {{INDEX_BITS{1'b0}}, take0});
+  assign take1 = want1 && (want0 ? room_two : room_one);
   assign take = {take1, take0};
   assign want = {want1, want0};
 
@@ -176,7 +191,7 @@ module fdb_learn_queue
   assign s5_queue_full = want & ~take;
 
   assign slot0 = tail[INDEX_BITS-1:0];
-  assign slot1 = tail[INDEX_BITS-1:0] + INDEX_BITS'(take0);
+  assign slot1 = tail[INDEX_BITS-1:0] + INDEX_BITS'(want0);
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,21 +215,52 @@ module fdb_learn_queue
     assign load1[i] = take[1] && (slot1 == INDEX_BITS'(i));
     assign load[i] = load0[i] || load1[i];
     assign popped = pop && (head[INDEX_BITS-1:0] == INDEX_BITS'(i));
-    assign cancel_hit = cancel_valid && !entry_move[i] && (entry_key[i] == write_key);
+    assign cancel_hit = history_cancel && !entry_move[i] && (entry_key[i] == history_key[0]);
 
-    // snoop every write on the candidate rows
+    // snoop the write of the last cycle on the candidate rows
     always_comb begin
       move_hit = 1'b0;
       snooped_free = entry_free[i];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (write_taken && write_bank[b] && (write_row[b] == entry_rows[i][b])) begin
-          snooped_free[b] = write_free[b];
+        if (history_bank[0][b] && (history_row[0][b] == entry_rows[i][b])) begin
+          snooped_free[b] = history_free[0][b];
           if (entry_move[i] && (entry_bank[i] == BANK_BITS'(b))) begin
             move_hit = 1'b1;
           end
         end
       end
     end
+
+    assign entry_live[i] = entry_valid[i] && !cancel_hit && !move_hit;
+    assign entry_snooped_free[i] = snooped_free;
+    assign entry_port_ok[i] = port_ok_all[entry_port[i]];
+
+    // what the entry asks for once it is the head, formed ahead of the head choice
+    // The port state is looked up into a register, one cycle old. A new entry, a count event
+    // of the last cycle on the entry's port and a new setting make the entry wait instead.
+    logic ready;
+    logic ready_q;
+    logic refused_q;
+    logic port_moving;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ready_q <= 1'b0;
+        refused_q <= 1'b0;
+      end else if (load[i]) begin
+        ready_q <= 1'b0;
+        refused_q <= 1'b0;
+      end else begin
+        ready_q <= port_ready_all[entry_port[i]];
+        refused_q <= port_refused_all[entry_port[i]];
+      end
+    end
+
+    assign port_moving = limits_settling || (event_inc_valid && (event_inc_port == entry_port[i])) || (event_dec_valid && (event_dec_port == entry_port[i]));
+    assign ready = entry_live[i] && ready_q && !port_moving;
+    assign entry_write_want[i] = ready && (entry_move[i] || (|snooped_free));
+    assign entry_relocate_want[i] = ready && !entry_move[i] && !(|snooped_free);
+    assign entry_dead[i] = !entry_live[i] || (refused_q && !port_moving);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -227,7 +273,7 @@ module fdb_learn_queue
         entry_valid[i] <= s5_learn[1] || !stale[1];
         entry_free[i] <= corrected_free[1];
       end else begin
-        entry_valid[i] <= entry_valid[i] && !popped && !cancel_hit && !move_hit;
+        entry_valid[i] <= entry_live[i] && !popped;
         entry_free[i] <= snooped_free;
       end
     end
@@ -280,18 +326,26 @@ module fdb_learn_queue
   end
 
   // HEAD
+  // The head is seen with the last cycle's write applied, so a grant never misses it.
+  assign port_ok_all = 32'(port_ok);
+  assign port_ready_all = 32'(port_ok) & ~32'(port_wait);
+  assign port_refused_all = ~32'(port_ok) & ~32'(port_wait);
+
   always_comb begin
     logic [INDEX_BITS-1:0] index;
     index = head[INDEX_BITS-1:0];
-    head_present = occupancy != '0;
-    head_live = entry_valid[index];
+    head_present = head != tail;
     head_move = entry_move[index];
     head_key = entry_key[index];
     head_port = entry_port[index];
     head_rows = entry_rows[index];
-    head_free = entry_free[index];
+    head_free = entry_snooped_free[index];
     head_bank = entry_bank[index];
     head_old_port = entry_old_port[index];
+    head_port_ok = entry_port_ok[index];
+    head_write_want = head_present && entry_write_want[index];
+    head_relocate_want = head_present && entry_relocate_want[index];
+    head_dead = head_present && entry_dead[index];
   end
 
 endmodule

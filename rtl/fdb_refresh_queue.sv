@@ -1,4 +1,4 @@
-// Two pending refreshes, each dropped by any write to its row.
+// Two pending refreshes, each dropped by any write to its row, its own included.
 module fdb_refresh_queue
   import fdb_pkg::*;
 #(
@@ -14,17 +14,11 @@ module fdb_refresh_queue
   input  logic [1:0][BANK_BITS-1:0]                      s5_hit_bank,
   input  logic [1:0][63:0]                               s5_hit_entry,
 
-  // WRITE OF THIS CYCLE
-  input  logic                                           write_taken,
-  input  logic [NUM_BANKS-1:0]                           write_bank,
-  input  logic [NUM_BANKS-1:0][ROW_BITS-1:0]             write_row,
-
   // WRITES OF THE LAST CYCLES
   input  logic [HISTORY-1:0][NUM_BANKS-1:0]              history_bank,
   input  logic [HISTORY-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] history_row,
 
-  // HEAD
-  input  logic                                           pop,
+  // HEAD, dropped by its own write
   output logic                                           head_valid,
   output logic [BANK_BITS-1:0]                           head_bank,
   output logic [ROW_BITS-1:0]                            head_row,
@@ -39,6 +33,7 @@ module fdb_refresh_queue
   logic [1:0][ROW_BITS-1:0]   request_row;
   logic [1:0]                 stale;
   logic [1:0]                 written;
+  logic [1:0]                 live;
   logic                       head_index;
   logic [1:0]                 load0;
   logic [1:0]                 load1;
@@ -57,23 +52,23 @@ module fdb_refresh_queue
               stale[p] = 1'b1;
             end
           end
-          if (write_taken && write_bank[b] && (write_row[b] == s5_rows[p][b])) begin
-            stale[p] = 1'b1;
-          end
         end
       end
     end
   end
 
   // SNOOP
+  // The write of the last cycle is applied here, and the write of the enqueue cycle reaches a
+  // new entry the same way one cycle later.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       written[i] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (write_taken && write_bank[b] && (entry_bank[i] == BANK_BITS'(b)) && (write_row[b] == entry_row[i])) begin
+        if (history_bank[0][b] && (entry_bank[i] == BANK_BITS'(b)) && (history_row[0][b] == entry_row[i])) begin
           written[i] = 1'b1;
         end
       end
+      live[i] = entry_valid[i] && !written[i];
     end
   end
 
@@ -97,7 +92,7 @@ module fdb_refresh_queue
     end
   end
 
-  assign head_index = !entry_valid[0];
+  assign head_index = !live[0];
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     always_ff @(posedge clk or negedge rst_n) begin
@@ -105,8 +100,8 @@ module fdb_refresh_queue
         entry_valid[i] <= 1'b0;
       end else if (load0[i] || load1[i]) begin
         entry_valid[i] <= 1'b1;
-      end else if ((pop && (head_index == 1'(i))) || written[i]) begin
-        entry_valid[i] <= 1'b0;
+      end else begin
+        entry_valid[i] <= live[i];
       end
     end
 
@@ -145,7 +140,7 @@ module fdb_refresh_queue
   // HEAD
   always_comb begin
     logic [2:0] age;
-    head_valid = |entry_valid;
+    head_valid = |live;
     head_bank = entry_bank[head_index];
     head_row = entry_row[head_index];
     head_entry = entry_data[head_index];

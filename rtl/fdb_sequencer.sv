@@ -17,6 +17,7 @@ module fdb_sequencer
   input  logic                                 relocate_request,   // queue head is a learn with no free candidate
   input  logic                                 single_write_want,  // learn, move or refresh waiting for a slot
   input  logic                                 single_write_taken,
+  input  logic                                 single_pending,     // a chosen single write waits for its slot
   output logic                                 busy,               // no single write in this cycle
   output logic                                 head_owned,         // the queue head is being relocated
   output logic                                 head_pop,
@@ -44,6 +45,8 @@ module fdb_sequencer
   output logic                                 write_key_valid,
   output logic [KEY_BITS-1:0]                  write_key,
   output logic                                 cancel_valid,       // an add that found no room still cancels
+  output logic                                 command_key_written, // an add writes command_key in this slot
+  output logic [KEY_BITS-1:0]                  command_key,
 
   // COUNT EVENTS
   output logic                                 live_inc_valid,
@@ -79,6 +82,7 @@ module fdb_sequencer
 
   // RESPONSE
   output logic                                 response_load,
+  output logic                                 response_wait,      // a response waits for room
   output message_t                             response
 );
 
@@ -128,6 +132,7 @@ module fdb_sequencer
   logic                               old_dynamic;
   logic [PORT_BITS-1:0]               old_port;
   logic [7:0]                         status;
+  logic [PORT_BITS-1:0]               response_port;      // port of a read port command
   command_t                           command_reg;
   logic                               discard;
   logic [BANK_BITS-1:0]               rotate;
@@ -147,7 +152,6 @@ module fdb_sequencer
   logic [7:0]                         opcode;
   logic [7:0]                         sequence_tag;
   logic                               command_bad;
-  logic [KEY_BITS-1:0]                command_key;
   logic [PORT_BITS-1:0]               command_port;
   logic                               command_secure;
   logic [BANK_BITS-1:0]               command_bank;
@@ -163,6 +167,9 @@ module fdb_sequencer
   logic [NUM_BANKS-1:0]               stored_static;
   logic [NUM_BANKS-1:0]               stored_free;
   logic [NUM_BANKS-1:0]               stored_live;
+  logic [NUM_BANKS-1:0]               read_static;
+  logic [NUM_BANKS-1:0]               read_free;
+  logic [NUM_BANKS-1:0]               read_live;
   logic [NUM_BANKS-1:0]               hit;
 
   logic [NUM_BANKS-1:0]               scan_changed;
@@ -179,6 +186,8 @@ module fdb_sequencer
   logic [BANK_BITS-1:0]               free_bank;
   logic                               hit_found;
   logic [BANK_BITS-1:0]               hit_bank;
+  logic                               hit_static;
+  logic [PORT_BITS-1:0]               hit_port;
   logic                               victim_found;
   logic [BANK_BITS-1:0]               victim_choice;
   logic                               place_found;
@@ -203,6 +212,7 @@ module fdb_sequencer
   logic                               idle;
   logic                               start_command;
   logic                               start_scan;
+  logic                               scan_choice;
   logic                               start_relocate;
   logic                               read_done;
   logic                               write_taken;
@@ -215,12 +225,14 @@ module fdb_sequencer
   logic                               command_clk;
   logic                               age_tick_clk;
   logic                               age_tick_load;
+  logic                               age_tick_loaded;
 
   // START
   assign idle = state == STATE_IDLE;
-  assign start_command = idle && !clearing && command_valid && !mgmt_in_reset && response_room && !reset_event_pending;
-  assign start_scan = idle && !clearing && !start_command && scan_due && (scan_turn || !(relocate_request || single_write_want));
-  assign start_relocate = idle && !clearing && !start_command && !start_scan && relocate_request;
+  assign start_command = idle && !single_pending && !clearing && command_valid && !mgmt_in_reset && response_room && !reset_event_pending;
+  assign scan_choice = scan_due && (scan_turn || !(relocate_request || single_write_want));
+  assign start_scan = idle && !single_pending && !clearing && !start_command && scan_choice;
+  assign start_relocate = idle && !single_pending && !clearing && !start_command && !start_scan && relocate_request;
   assign busy = !idle || start_command || start_scan || start_relocate;
   assign head_owned = (!idle && (kind == KIND_RELOCATE)) || start_relocate;
   assign command_take = start_command;
@@ -288,13 +300,14 @@ module fdb_sequencer
   // CAPTURED ROWS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     fdb_entry_check u_check (
-      .entry     (entry_reg[b]),
-      .tag       (stored_tag[b]),
-      .port      (stored_port[b]),
-      .is_static (stored_static[b]),
-      .free      (stored_free[b]),
-      .live      (stored_live[b])
+      .entry     (read_entry[b]),
+      .is_static (read_static[b]),
+      .free      (read_free[b]),
+      .live      (read_live[b])
     );
+
+    assign stored_tag[b] = {entry_reg[b][32 +: W1_TAG_BITS], entry_reg[b][W0_TAG_BITS-1:0]};
+    assign stored_port[b] = entry_reg[b][32 + W1_PORT_LSB +: PORT_BITS];
 
     assign hit[b] = stored_live[b] && (stored_tag[b] == command_key[KEY_BITS-1:ROW_BITS]);
 
@@ -317,6 +330,8 @@ module fdb_sequencer
     free_bank = '0;
     hit_found = 1'b0;
     hit_bank = '0;
+    hit_static = 1'b0;
+    hit_port = '0;
     place_found = 1'b0;
     place_choice = '0;
     for (int b = NUM_BANKS - 1; b >= 0; b--) begin
@@ -327,6 +342,8 @@ module fdb_sequencer
       if (hit[b]) begin
         hit_found = 1'b1;
         hit_bank = BANK_BITS'(b);
+        hit_static = stored_static[b];
+        hit_port = stored_port[b];
       end
       if (stored_free[b] && (victim_bank != BANK_BITS'(b))) begin
         place_found = 1'b1;
@@ -334,13 +351,15 @@ module fdb_sequencer
       end
     end
 
-    victim_found = 1'b0;
+    // first dynamic resident at or after the rotating bank, one encoder per start bank
+    victim_found = |(stored_live & ~stored_static);
     victim_choice = '0;
-    for (int k = 0; k < NUM_BANKS; k++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (((int'(rotate) + k == b) || (int'(rotate) + k == b + NUM_BANKS)) && !victim_found && stored_live[b] && !stored_static[b]) begin
-          victim_found = 1'b1;
-          victim_choice = BANK_BITS'(b);
+    for (int r = 0; r < NUM_BANKS; r++) begin
+      if (rotate == BANK_BITS'(r)) begin
+        for (int k = NUM_BANKS - 1; k >= 0; k--) begin
+          if (stored_live[(r + k) % NUM_BANKS] && !stored_static[(r + k) % NUM_BANKS]) begin
+            victim_choice = BANK_BITS'((r + k) % NUM_BANKS);
+          end
         end
       end
     end
@@ -395,11 +414,19 @@ module fdb_sequencer
     .gclk    (entry_clk)
   );
 
+  // The parity of every captured row is checked before its register, so that the choices
+  // of the next cycle start from flops.
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_reg <= '0;
+      stored_static <= '0;
+      stored_free <= '0;
+      stored_live <= '0;
     end else begin
       entry_reg <= read_entry;
+      stored_static <= read_static;
+      stored_free <= read_free;
+      stored_live <= read_live;
     end
   end
 
@@ -459,6 +486,7 @@ module fdb_sequencer
   end
 
   assign write_key = new_key;
+  assign command_key_written = write_valid && write_key_valid && write_slot && (kind == KIND_COMMAND);
   assign write_taken = write_valid && write_slot;
 
   // COUNT EVENTS
@@ -541,7 +569,7 @@ module fdb_sequencer
   assign set_port = command_port;
   assign set_authorized = command_authorized;
   assign set_limit = command_limit;
-  assign read_port = command_port;
+  assign read_port = response_port;
   assign age_tick_load = (state == STATE_DECODE) && !command_bad && (opcode == OP_SET_AGING);
 
   fdb_clock_gate u_age_tick_gate (
@@ -560,17 +588,24 @@ module fdb_sequencer
   end
 
   // SCAN TIMER
-  assign tick_fire = !clearing && (age_tick != '0) && (tick >= age_tick - 24'd1);
+  // The timer counts down from age_tick to 1 in two halves, so that no carry runs through
+  // all 24 bits in one cycle.
+  assign tick_fire = !clearing && (age_tick != '0) && (tick[23:12] == '0) && (tick[11:0] == 12'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick <= '0;
       scan_due <= 1'b0;
+      age_tick_loaded <= 1'b0;
     end else begin
-      if (clearing || (age_tick == '0) || tick_fire) begin
-        tick <= '0;
+      age_tick_loaded <= age_tick_load;
+      if (clearing || age_tick_loaded || (age_tick == '0) || tick_fire) begin
+        tick <= age_tick;
+      end else if (tick[11:0] == '0) begin
+        tick[23:12] <= tick[23:12] - 12'd1;
+        tick[11:0] <= '1;
       end else begin
-        tick <= tick + 24'd1;
+        tick[11:0] <= tick[11:0] - 12'd1;
       end
       scan_due <= (scan_due && !start_scan && (age_tick != '0)) || tick_fire;
     end
@@ -606,7 +641,8 @@ module fdb_sequencer
 
   // RESPONSE
   assign discard_now = discard || mgmt_in_reset;
-  assign response_load = (state == STATE_RESPOND) && !discard_now && response_room;
+  assign response_wait = (state == STATE_RESPOND) && !discard_now;
+  assign response_load = response_wait && response_room;
 
   always_comb begin
     logic [MESSAGE_BYTES-1:0][7:0] bytes;
@@ -707,6 +743,7 @@ module fdb_sequencer
       old_dynamic <= 1'b0;
       old_port <= '0;
       status <= STATUS_OK;
+      response_port <= '0;
       discard <= 1'b0;
       rotate <= '0;
       count_index <= '0;
@@ -724,6 +761,8 @@ module fdb_sequencer
 
       case (state)
         STATE_IDLE: begin
+          // rows of the scan or the relocation that may start, whatever the command decides
+          op_rows <= scan_choice ? {NUM_BANKS{scan_ptr}} : head_rows;
           if (start_command) begin
             state <= STATE_DECODE;
             kind <= KIND_COMMAND;
@@ -731,17 +770,16 @@ module fdb_sequencer
           end else if (start_scan) begin
             state <= STATE_READ;
             kind <= KIND_SCAN;
-            op_rows <= {NUM_BANKS{scan_ptr}};
             scan_turn <= 1'b0;
           end else if (start_relocate) begin
             state <= STATE_READ;
             kind <= KIND_RELOCATE;
-            op_rows <= head_rows;
           end
         end
 
         STATE_DECODE: begin
           status <= STATUS_OK;
+          response_port <= command_port;
           state <= STATE_RESPOND;
           if (command_bad) begin
             status <= STATUS_BAD_COMMAND;
@@ -815,8 +853,8 @@ module fdb_sequencer
                 end
                 OP_DELETE: begin
                   place_bank <= hit_bank;
-                  old_dynamic <= !stored_static[hit_bank];
-                  old_port <= stored_port[hit_bank];
+                  old_dynamic <= !hit_static;
+                  old_port <= hit_port;
                   write_kind <= WRITE_ZERO;
                   status <= hit_found ? STATUS_OK : STATUS_NOT_FOUND;
                   if (hit_found) begin
@@ -826,8 +864,8 @@ module fdb_sequencer
                 OP_ADD: begin
                   if (hit_found) begin
                     place_bank <= hit_bank;
-                    old_dynamic <= !stored_static[hit_bank];
-                    old_port <= stored_port[hit_bank];
+                    old_dynamic <= !hit_static;
+                    old_port <= hit_port;
                     write_kind <= WRITE_NEW;
                     state <= STATE_WRITE;
                   end else if (free_found) begin

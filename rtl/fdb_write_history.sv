@@ -15,13 +15,15 @@ module fdb_write_history
   input  logic [NUM_BANKS-1:0]                         write_free,
   input  logic                                         write_key_valid,  // the write leaves this key valid
   input  logic [KEY_BITS-1:0]                          write_key,
+  input  logic                                         write_cancel,     // cancel queued learns of write_key without a write
 
   // HISTORY
   output logic [DEPTH-1:0][NUM_BANKS-1:0]              history_bank,
   output logic [DEPTH-1:0][NUM_BANKS-1:0][ROW_BITS-1:0] history_row,
   output logic [DEPTH-1:0][NUM_BANKS-1:0]              history_free,
   output logic [DEPTH-1:0]                             history_key_valid,
-  output logic [DEPTH-1:0][KEY_BITS-1:0]               history_key
+  output logic [DEPTH-1:0][KEY_BITS-1:0]               history_key,
+  output logic                                         history_cancel    // newest slot cancels queued learns of its key
 );
 
   logic [DEPTH-1:0][NUM_BANKS-1:0] bank_in;
@@ -53,15 +55,17 @@ module fdb_write_history
     if (!rst_n) begin
       history_bank <= '0;
       history_key_valid <= '0;
+      history_cancel <= 1'b0;
     end else begin
       history_bank <= bank_in;
       history_key_valid <= key_valid_in;
+      history_cancel <= key_valid_in[0] || write_cancel;
     end
   end
 
   // PAYLOAD, clocked only when a write moves into the slot
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    assign load[i] = (|bank_in[i]) || key_valid_in[i];
+    assign load[i] = (|bank_in[i]) || key_valid_in[i] || ((i == 0) && write_cancel);
 
     fdb_clock_gate u_gate (
       .clk     (clk),
