@@ -19,8 +19,8 @@ module fdb_bank
   input  logic [63:0]                write_entry,
 
   // S4 READ DATA
-  output logic [63:0]                port1_entry,         // after the bypass
-  output logic [63:0]                port0_entry,
+  input  logic                       engine_port1_s4,     // the engine read in S4 used port 1
+  output logic [63:0]                engine_entry,        // after the bypass
 
   // S4 COMPARES
   input  logic                       pipe0_compare,
@@ -38,6 +38,9 @@ module fdb_bank
   output logic [31:W1_PORT_LSB]      pipe1_fields,
   output logic                       pipe1_parity
 );
+
+  logic [63:0] port1_entry;
+  logic [63:0] port0_entry;
 
   logic port1_read;
   logic [ROW_BITS-1:0] port1_row;
@@ -231,6 +234,9 @@ module fdb_bank
   // S4 READ DATA
   assign port1_entry = collide_s4 ? bypass_s4 : read1;
   assign port0_entry = read0;
+
+  // The engine's port is chosen here, so that one entry and not both leaves the bank.
+  assign engine_entry = engine_port1_s4 ? port1_entry : port0_entry;
 
   // S4 MATCHES
   fdb_match u_match_pipe0 (

@@ -121,8 +121,6 @@ module fdb_core
   logic engine_port1_s2;
   logic engine_port1_s3;
   logic engine_port1_s4;
-  logic [NUM_BANKS-1:0][63:0] port1_entry;
-  logic [NUM_BANKS-1:0][63:0] port0_entry;
   logic [NUM_BANKS-1:0][63:0] read_entry;
   logic [NUM_PORTS-1:0] port_authorized;
   logic [NUM_PORTS-1:0] port_at_limit;
@@ -331,8 +329,8 @@ module fdb_core
       .write             (bank_write),
       .write_row         (write_row[b]),
       .write_entry       (write_entry[b]),
-      .port1_entry       (port1_entry[b]),
-      .port0_entry       (port0_entry[b]),
+      .engine_port1_s4   (engine_port1_s4),
+      .engine_entry      (read_entry[b]),
       .pipe0_compare     (s4_compare[0]),
       .pipe0_tag         (s4_key[0][KEY_BITS-1:9]),
       .pipe1_compare     (s4_compare[1]),
@@ -346,8 +344,6 @@ module fdb_core
       .pipe1_fields      (s5_fields[1][b]),
       .pipe1_parity      (s5_parity[1][b])
     );
-
-    assign read_entry[b] = engine_port1_s4 ? port1_entry[b] : port0_entry[b];
   end
 
   // UPDATE ENGINE
