@@ -4,7 +4,7 @@ Mweru-FDB design review
 The plan was read against the requirements from three sides before any design work: ordinary operation,
 limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
 the fix now in the plan and the specification, and what covers it. A second reading of the plan added
-rows S1 to S4. Where a row's coverage is a bench check, the bench run that holds it is named.
+rows S1 to S4, and the implementation rows I1 to I4. Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
 --------
@@ -173,6 +173,48 @@ Findings
      - Relocations overlap with each other and with other learns, their rows and keys checked against each
        other. The learn interval is also measured at high fill.
      - bench run ``test=workload`` (high-fill figure)
+
+Rows from the implementation
+----------------------------
+
+Work on the RTL and the layout showed four more faults of the plan, each shown by a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - Pipe 0 reads and pipe 1 is idle in S1. The plan gives the engine a read on port 0 and a write
+       slot in the same cycle, and port 0 can serve only one of them.
+     - moderate
+     - A write has priority on port 0, and the engine's read slot depends on the write it presents.
+     - Murphi model rule on port 0; bench runs with learning under pipe-0 traffic
+   * - I2
+     - A response byte 0 of ``0x80 + opcode`` wraps for an opcode of 0x80 or above. The parser then
+       never sees a response and holds cfg_rx_ready low for ever.
+     - moderate
+     - The response code is ``0x80 | opcode``.
+     - bench run ``test=config``: unknown opcodes
+   * - I3
+     - At five banks the 46% outline leaves about 128 um of vertical gaps between the macro columns of
+       rows A and B. With the engine in channel M2 and row A's port 0 facing channel S, about 600 wires
+       cross row B's gaps, and global routing needs 111% of the met1 to met4 capacity.
+     - serious
+     - The macros are turned so that the engine's channel faces as many port-0 edges as possible, and
+       the gaps are kept free of cells.
+     - global-route overflow (runs/)
+   * - I4
+     - A design transition limit of 0.5 ns made repair insert 14,264 buffers on long channel wires,
+       which filled the channels and cost 7 ns of slack.
+     - moderate
+     - The design limit is the cells' 1.5 ns. The SRAM input pins are held to it, each driven by a
+       register beside it.
+     - runs place-1 and place-2
 
 Findings not taken
 ------------------

@@ -146,7 +146,10 @@ Address limits
 ~~~~~~~~~~~~~~
 
 Each port counts its valid dynamic entries. A learn or a move into a port whose count is not below its
-limit is refused. Lowering a limit below the count removes nothing.
+limit is refused. Lowering a limit below the count removes nothing. The check of a source lookup sees
+learns committed up to three cycles before it, and the engine checks the limit again, exactly, when it
+commits, so a port never holds more entries than its limit. A read port command may return a count one
+event behind a learn or removal that is committed in the same cycles.
 
 Configuration
 -------------
@@ -178,14 +181,16 @@ the wrong length, a port above 23, a bank at or above ``NUM_BANKS`` or a row abo
 status bad command and changes nothing.
 
 * add writes a static entry. If the key is present it is made static on the given port in place, and a
-  dynamic entry's count is returned to its port. A pending learn of the key is cancelled.
-  Status table full if no candidate row is free after one relocation attempt.
+  dynamic entry's count is returned to its port. Otherwise it takes the leftmost free candidate row, or
+  relocates one dynamic resident as a learn does. A pending learn of the key is cancelled. Status table
+  full if no candidate row is free after that one relocation attempt.
 * delete removes the key, static or dynamic. Status not found if absent.
 * read by key returns the entry of a valid key. Status not found if absent.
 * read location returns the stored 64 bits of one row as they are, parity included.
 * raw write stores the 64 bits as given, parity included, so that parity faults can be tested. It changes
   no count.
-* set port sets a port's authorization and address limit.
+* set port sets a port's authorization and address limit. A setting holds for every request sampled
+  after the first byte of its response leaves on cfg_tx.
 
 Responses and events
 ~~~~~~~~~~~~~~~~~~~~

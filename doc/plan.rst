@@ -123,11 +123,41 @@ bank, recovers its key from the stored tag and the row, reads its rows in the ot
 slot and, if one of them is free, writes the resident there and the new entry in the resident's old row
 in one write slot. One attempt is made, and a learn that still finds no room is dropped and counted.
 
-Up to four relocations and learns are in flight at once, so that the dependent reads overlap. Every
-operation in flight holds the rows it has read. A write to a held row, or a second operation that would
-write the same row, sends the later operation back to the queue's head with its free vector corrected,
-and a relocation whose resident was written meanwhile starts again. This keeps one learn every four
-cycles at line rate when the table is nearly full.
+A second review asked that relocations overlap with each other and with other learns, so that one learn
+every four cycles holds also when the table is nearly full. The engine does not do this yet. It runs one
+relocation, aging visit or command at a time, about 13 cycles each plus the waits for slots, and starts
+no other write meanwhile. Plain learns, moves and refreshes commit one every two cycles at most. At 90%
+fill a learn then takes about 19 cycles, against the 4 that the requirements ask for, and this stays
+open (design review row S4).
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The Murphi model of the update ordering (the model note) needed the rules below. The engine keeps them.
+
+#. When both pipes learn one key in one cycle, pipe 0 enqueues it, and pipe 1's learn is suppressed
+   whether or not pipe 0's was accepted.
+#. The history correction covers the writes of the three cycles in which the lookup is in S3, S4 and
+   S5. The write of the read's own cycle is seen through the bypass, and from the cycle after the
+   enqueue the engine's snoop keeps the entry current.
+#. Every written row enters the history with the key that it leaves valid, both rows of a relocation,
+   refreshes and static adds included.
+#. A refresh or move is dropped at enqueue when the history shows a write to its row.
+#. A write that leaves key K valid, of any kind, cancels a queued learn of K. A cancelled learn is
+   neither counted nor reported, because K is in the table.
+#. The snoop of the write taken in a cycle reaches that cycle's grant, so a learn that is cancelled or
+   filled in that cycle is never granted.
+#. A learn or refresh that finds no free queue entry is dropped and counted. It is learned again at
+   the key's next frame.
+#. A relocation drops its learn when any write reaches its victim row or its target row between its
+   first read and its write. That is its one attempt, counted in ``relocation_fails``. The engine meets
+   this by starting no other write while a relocation runs.
+#. A static add overwrites its own key in place, or takes the leftmost free candidate, or makes one
+   relocation attempt as a learn does, and answers table full when that fails. Because no other write
+   starts while it runs, its candidate rows cannot change between its read and its write. The model
+   makes adds never relocate, which is the simpler case of the same rule.
+#. Engine reads get the same bypass as the lookups.
+#. On port 0 a granted write has priority over an engine read.
 
 Moves, refreshes and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +208,59 @@ While that reset is seen, the reading side reports empty and resets its read poi
 reports full and resets its write pointer. Gray pointers cross with three stages, one more than the reset,
 so a pointer that was reset is never seen before the reset that explains it.
 
+Clocking, scan and clock gating
+-------------------------------
+
+clk_core (12.8 ns) and clk_mgmt (20.0 ns) are asynchronous. Nothing crosses between them but the two
+FIFOs' Gray pointers, their words (read only after the pointer that exposes them), the two resets and the
+clear flag, each through its own synchronizer. In scan shift both clock ports run at 40 ns.
+
+Every register becomes a scan flop in the layout. The chains are split by clock, seven on clk_core and
+one on clk_mgmt, and stitched by location after the first global placement. No chain ends on a
+synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset ports.
+
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``fdb_clock_gate`` wrapper, with scan_en on the
+test enable. They gate the pipeline's data registers by the stage's valid bit, the bank read registers,
+the queue entries, the settings and the FIFO words. Valid bits, chip selects and control state are reset
+asynchronously and never gated.
+
 Sizes and margins
 -----------------
 
-To be completed from the trial synthesis.
+Rates
+~~~~~
+
+* Line rate is 12 ports of 64-byte frames a pipe. With preamble and gap a frame takes 84 bytes, 672 ns,
+  so a pipe sees 17.9 million frames a second. Each frame makes a DA and an SA request, 35.7 million
+  requests a second, which is 0.457 requests a clk_core cycle. 54% of pipe 1's cycles leave port 0 free
+  for writes.
+* One learn every 4 cycles is 19.5 million learns a second. A plain learn takes one write slot. A
+  relocation takes two engine reads and one write slot.
+* cfg_tx moves one byte a clk_mgmt cycle, 50 MB/s, so nine-byte trap events leave at most 5.56 million a
+  second.
+
+Table
+~~~~~
+
+* Five banks of 512 rows hold 2,560 entries.
+* With ``age_tick`` at its default of 6,540,000 cycles the aging period is 512 x 6,540,000 x 12.8 ns =
+  42.9 s, and an idle entry is removed on the seventh visit, 300 s after its last refresh on average.
+
+Timing
+~~~~~~
+
+* Inputs have 12.8 - 0.38 - 4.5 = 7.92 ns from the pin to S0, and outputs 12.8 - 0.38 - 5.1 = 7.32 ns
+  from S6, counted from the mean clock arrival. The ECO's 5.8 and 6.4 ns leave 6.62 and 6.02 ns.
+* S3 has half a cycle, 6.4 ns. The macro's data follow the falling edge by up to 0.53 ns in its typical
+  view, 1.11 ns with the 2.1 derate at ss, so the read register sits at the data pins. This figure rests
+  on the typical view and is an estimate.
+* Each reset lasts at least 8 cycles of both clocks, 160 ns. The configuration side needs 4 clk_mgmt
+  cycles for a core reset and 4 clk_core cycles for a management reset, so the pointers of both FIFO
+  halves are cleared and settled before release.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis of the whole RTL (run synth-1) gave 29,397 cells at 3 banks, 32,617 at 4 and
+35,338 at 5. ``NUM_BANKS`` is 5, the count nearest 37,000. The update engine is about half of the
+cells, and each bank adds about 900.

@@ -148,6 +148,73 @@ foreach entry $channel_ports {
 set lower_rows [expr {$row_count - $notch_rows}]
 set notch_gap_wires [lindex $row_north [expr {$lower_rows - 1}]]
 set channel_need [lmap wires $channel_wires { expr {$wires / $across_channel} }]
+
+# CELLS IN EACH CHANNEL
+# A channel must also hold its logic at the placement density. Each bank's logic is shared out over
+# the four data edges of its macros; logic named in the table goes to its channel; the rest (hashes,
+# grants, buffers) needs no channel of its own.
+set channel_area [lrepeat [expr {$row_count + 1}] 0.0]
+set bank_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_core\.g_bank\[(\d+)\]\.} $name -> bank]} {
+        if {![dict exists $bank_area $bank]} { dict set bank_area $bank 0.0 }
+        dict set bank_area $bank [expr {[dict get $bank_area $bank] + $area}]
+        continue
+    }
+    foreach entry $channel_cells {
+        lassign $entry pattern channel
+        if {[string match $pattern $name]} {
+            set index [lsearch $channel_names $channel]
+            lset channel_area $index [expr {[lindex $channel_area $index] + $area}]
+            break
+        }
+    }
+}
+set row_index 0
+foreach row $rows {
+    foreach slot [lrange $row 2 end] {
+        set share [expr {[dict get $bank_area [lindex $slot 0]] / 4.0}]
+        foreach index [list $row_index [expr {$row_index + 1}]] {
+            lset channel_area $index [expr {[lindex $channel_area $index] + $share}]
+        }
+    }
+    incr row_index
+}
+set widest 0
+foreach row $rows { set widest [expr {max($widest, [llength $row] - 2)}] }
+set channel_span [expr {$widest * $macro_width}]
+set index 0
+foreach area $channel_area {
+    set span [expr {$index <= $row_count - $notch_rows ? $channel_span : $channel_span * (1.0 - $notch_width_share)}]
+    set need [expr {$area / ($span * $place_density)}]
+    if {$need > [lindex $channel_need $index]} { lset channel_need $index $need }
+    incr index
+}
+
+# PORT-0 WIRES ACROSS EACH ROW
+# Port 0's data edge (south in R0, north in MX) faces one channel; its wires cross the gaps of every
+# row between that channel and the engine's.
+set engine_index [lsearch $channel_names $engine_channel]
+set crossing [lrepeat $row_count 0]
+set row_index 0
+foreach row $rows {
+    set orient [lindex $row 1]
+    set port0_edge [expr {$orient eq "MX" ? "north" : "south"}]
+    set port0_channel [expr {$orient eq "MX" ? $row_index + 1 : $row_index}]
+    foreach slot [lrange $row 2 end] {
+        set wires [dict get [macro_pins [find_macro {*}$slot] $orient] $port0_edge]
+        for {set crossed 0} {$crossed < $row_count} {incr crossed} {
+            if {($crossed >= $port0_channel && $crossed < $engine_index) || ($crossed >= $engine_index && $crossed < $port0_channel)} {
+                lset crossing $crossed [expr {[lindex $crossing $crossed] + $wires}]
+            }
+        }
+    }
+    incr row_index
+}
 set notch_gap_need [expr {$notch_gap_wires / $across_channel}]
 set gap_need [lmap wires $gap_wires { lmap one $wires { expr {$one / $across_gap} } }]
 set lower_need [expr {$notch_gap_need + [tcl::mathop::+ {*}[lrange $channel_need 0 [expr {$lower_rows - 1}]]]}]
@@ -292,10 +359,13 @@ foreach row $rows gaps $gap_need {
 }
 set index 0
 foreach name $channel_names need $channel_need {
-    puts $report [format "channel %-3s %4.0f wires, %5.1f um asked" $name [lindex $channel_wires $index] $need]
+    puts $report [format "channel %-3s %4.0f wires, %6.0f um2 of cells, %5.1f um asked" $name [lindex $channel_wires $index] [lindex $channel_area $index] $need]
     incr index
 }
 puts $report [format "notch gap %4.0f wires, %5.1f um asked" $notch_gap_wires $notch_gap_need]
+foreach row $rows wires $crossing {
+    puts $report [format "row %s gaps crossed by %d port-0 wires to the engine in %s" [lindex $row 0] $wires $engine_channel]
+}
 
 # KEEP-OUTS
 # Side pins leave the macro on met3 and turn onto the vertical layers beside it, so the keep-out is the

@@ -19,9 +19,11 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $loose_paths]} {
 
 # GLOBAL PLACEMENT
 # The placer's own buffering is turned off: left on, it doubled the cell area with inverter pairs and
-# overfilled the channels. Repair follows once the cells have their places.
+# overfilled the channels. Placement is not timing-driven, because its net weights added a fifth to the
+# wire length of a die whose routes already overflow; repair closes timing once the cells have their
+# places.
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+global_placement -keep_resize_below_overflow 0 -density $place_density
 
 # REPAIR AND LEGALIZATION
 # Setup repair runs on the legal placement, so that its fixes are not undone by the moves of
