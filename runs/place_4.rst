@@ -1,13 +1,13 @@
-Placement 2: global placement without timing weights
+Placement 4: global placement without timing weights
 ====================================================
 
-Run ``place-2``: the floorplan of ``place-1``, with ``global_placement`` no longer timing-driven. Repair
+Run ``place-4``: the floorplan of ``place-3``, with ``global_placement`` no longer timing-driven. Repair
 (``repair_design``, then ``repair_timing -setup``) is unchanged.
 
 Cause
 -----
 
-In ``place-1`` the total route demand was still above capacity (105.6%), so the overflow was not only a
+In ``place-3`` the total route demand was still above capacity (105.6%), so the overflow was not only a
 matter of where wires cross. The placer's timing weights pulled the engine's late nets together at the
 price of every other net: its final HPWL was 4.36 m.
 
@@ -15,14 +15,14 @@ Fix
 ---
 
 Global placement runs without ``-timing_driven``. Repair closes the placed timing afterwards.
-``-routability_driven`` was tried on top of that (``place-3``) and was not kept: it removed 8% of the
+``-routability_driven`` was tried on top of that (``place-5``) and was not kept: it removed 8% of the
 overflowing tracks but left more edges short and lost 0.7 ns on clk_core.
 
 Results
 -------
 
 ================= ================ ================ ================
-figure            place-1          place-2          place-3
+figure            place-3          place-4          place-5
 ================= ================ ================ ================
 HPWL              4.36 m           3.85 m           3.95 m
 route wire        6.62 m           5.93 m           6.06 m

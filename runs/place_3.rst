@@ -1,9 +1,9 @@
-Placement 1: port 0 of both lower rows towards the engine
+Placement 3: port 0 of both lower rows towards the engine
 =========================================================
 
-Run ``place-1``: ``make place groute`` at 5 banks on the synthesized netlist of the working tree, at
+Run ``place-3``: ``make place groute`` at 5 banks on the synthesized netlist of the working tree, at
 ss_100C_1v60 with the functional constraints, timing-driven global placement as before. The run before
-it (``try2``) had rows A in R0 and B in MX, with the engine in M2 and the wide space below the notch.
+it (``place-2``) had rows A in R0 and B in MX, with the engine in M2 and the wide space below the notch.
 
 Cause
 -----
@@ -37,7 +37,7 @@ Results
 -------
 
 ================= ================ ================ ==========================
-figure            try2             place-1          note
+figure            place-2             place-3          note
 ================= ================ ================ ==========================
 route demand      110.9%           105.6%           of met1 to met4 capacity
 overflow          340,968 tracks   329,495 tracks

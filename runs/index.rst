@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something, with its record. WNS and TNS are setup at ss_100C_1v60,
+on clk_core then clk_mgmt, with ideal clocks, scan flops, clock gates, 5% OCV, the 2.1 SRAM derate and
+the uncertainty. Overflow is the global router's count of gcell edges short of tracks on met1 to met4.
+Area is the standard-cell area of the synthesized netlist. No run has reached the clock tree, so hold
+and DRC have no figure yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 2d97c49
+     - synthesis, 3 to 5 banks
+     - -2.36 (estimate, 5 banks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 353,900
+     - trial_synthesis.rst
+   * - place-1
+     - 2d97c49 with the 5-bank table
+     - global route
+     - -7.41, +3.67
+     - -9,863, 0
+     - \-
+     - 132% demand
+     - \-
+     - 353,900
+     - place_1_2.rst
+   * - place-2
+     - ca5da83, engine work uncommitted
+     - global route
+     - -1.09, +5.81
+     - -135, 0
+     - \-
+     - 180,339 (111% demand)
+     - \-
+     - about 340,000
+     - place_1_2.rst
+   * - place-3
+     - ca5da83, floorplan and engine work uncommitted
+     - global route
+     - +0.44, +7.05
+     - 0, 0
+     - \-
+     - 155,047 (105.6%)
+     - \-
+     - 337,146
+     - place_3.rst
+   * - place-4
+     - as place-3
+     - global route
+     - -0.36, +7.17
+     - -11.0, 0
+     - \-
+     - 141,343 (92.9%)
+     - \-
+     - 337,146
+     - place_4.rst
+   * - place-5
+     - as place-3, routability-driven placement
+     - global route
+     - -1.07, +6.40
+     - -144, 0
+     - \-
+     - 147,214 (94.7%)
+     - \-
+     - 337,146
+     - place_4.rst
+   * - place-6
+     - 10ad42f
+     - global route
+     - +1.19, +6.66
+     - 0, 0
+     - \-
+     - 209,749 (89.1%)
+     - \-
+     - 342,494
+     - place_6.rst
