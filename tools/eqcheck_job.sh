@@ -1,12 +1,13 @@
 #!/bin/sh
-# Usage: tools/eqcheck_job.sh WORK_DIR SYNTH_DIR NUM_BANKS RTL_FILES...
+# Usage: tools/eqcheck_job.sh WORK_DIR SYNTH_DIR NETLIST NUM_BANKS RTL_FILES...
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
 set -e
 work=$(realpath -m "$1")
 synth=$(realpath "$2")
-banks=$3
-shift 3
+netlist=$(realpath "$3")
+banks=$4
+shift 4
 kit=$PDK_ROOT/sky130A/libs.ref
 cell_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -14,7 +15,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 gatesyn ref --top fdb --lib "$cell_lib" --lib "$sram_lib" -D FDB_NUM_BANKS=$banks \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
-cp "$synth/fdb.v" "$work/in/net.v"
+cp "$netlist" "$work/in/net.v"
 cp -r "$synth/stages" "$work/in/stages"
 cat > "$work/job.yaml" <<YAML
 input_paths:
