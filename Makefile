@@ -27,7 +27,7 @@ export FDB_SRAM_LIB := $(abspath $(FLOW_DIR)/macro/sram.lib)
 export FDB_SRAM_LEF := $(abspath $(FLOW_DIR)/macro/sram.lef)
 export FDB_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth floorplan pdn taps scan place groute ci-flow picture early eqcheck check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan pdn taps scan place groute ci ci-flow picture early equivalence check-floorplan check-floorplan-fault model model-fault FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes: its stamp holds their hash.
@@ -119,12 +119,13 @@ check-floorplan-fault: $(FLOW_DIR)/5_place.odb
 	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/fault.def --floorplan $(FLOW_DIR)/1_floorplan.def --banks $(NUM_BANKS) > $(FLOW_DIR)/fault.log 2>&1; then \
 	  echo "check-floorplan passed a moved pin"; exit 1; else grep FAIL $(FLOW_DIR)/fault.log; echo "check-floorplan failed on the moved pin, as it must"; fi
 
-eqcheck: $(SYNTH_DIR)/fdb.v
-	$(EQUIVALENCE) $(abspath $(BUILD))/eqcheck $(abspath $(SYNTH_DIR)) $(NUM_BANKS) $(RTL_FILES)
+# The last netlist of the flow, placed with its scan flops and repair buffers, against the RTL.
+equivalence: $(FLOW_DIR)/5_place.odb
+	$(EQUIVALENCE) $(abspath $(BUILD))/equivalence $(abspath $(SYNTH_DIR)) $(abspath $(FLOW_DIR)/5_place.v) $(NUM_BANKS) $(RTL_FILES)
 
 # CI FLOW
 # The steps run in order and the first failure stops the target; each step's run time is printed.
-CI_STEPS := place eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS := place equivalence early check-floorplan check-floorplan-fault
 ci-flow:
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -133,3 +134,14 @@ ci-flow:
 	done
 
 FORCE:
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
+
+# MODEL OF THE UPDATE ORDERING, OUTSIDE CI
+model:
+	$(MAKE) -C model model
+
+model-fault:
+	$(MAKE) -C model model-fault

@@ -81,4 +81,5 @@ foreach clock {clk_core clk_mgmt} {
 close $report
 
 write_db $::env(FDB_STAGE_OUT).odb
+write_verilog $::env(FDB_STAGE_OUT).v
 write_def $::env(FDB_STAGE_OUT).def
