@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs the landing checks: the sign-off function checks beside the flow through placement.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    local log=$2
+    local status=$3
+    if [ "$status" -eq 0 ]; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (log: $log)"
+        tail -30 "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+# SIGN-OFF FUNCTION CHECKS AND THE FLOW, SIDE BY SIDE
+start=$(date +%s)
+signoff run signoff/fdb.toml -j 6 --only lock,design,bench,mutants --out build/ci/function > build/ci/function.log 2>&1 &
+function_job=$!
+make ci-flow THREADS=8 > build/ci/flow.log 2>&1
+flow_status=$?
+wait $function_job
+function_status=$?
+
+# A verdict of OPEN means that every failure is a listed pending row.
+grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.log > /dev/null || function_status=1
+step "signoff lock, design, bench, mutants" build/ci/function.log $function_status
+step "flow through placement, equivalence, early sign-off, floorplan check" build/ci/flow.log $flow_status
+echo "CI took $(( $(date +%s) - start )) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
