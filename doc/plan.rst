@@ -208,6 +208,67 @@ While that reset is seen, the reading side reports empty and resets its read poi
 reports full and resets its write pointer. Gray pointers cross with three stages, one more than the reset,
 so a pointer that was reset is never seen before the reset that explains it.
 
+Floorplan
+---------
+
+The outline is the L of the requirements: a rectangle whose north-east corner, 35% of the width by 40%
+of the height, is a notch for the management-port block, blocked for placement and for met1 to met4.
+Utilization is the standard-cell area over the core less the macro footprints, and the outline is sized
+for 46% at the floorplan from the synthesized cell area. The ten macros take 79% of the core, so every
+signal runs in channels between macro rows and in the gaps between macros. Signals use met1 to met4,
+and met5 carries only the power straps pushed down from the top.
+
+Each macro has port 0's data on its south edge and port 1's on its north edge in R0, with address pins
+on its side edges. Rows A and B hold the low and high words of banks 0 to 2. They are mirrored, so that
+port 0 of row B faces channel M2 and port 0 of row A faces channel M1. Rows C and D hold banks 3 and 4,
+each bank's two macros side by side, west of the notch.
+
+============ ==================================================================================
+from south   content
+============ ==================================================================================
+channel S    port 1 of row A (pipe 0, low words of banks 0 to 2)
+row A, MX    three macros, low words of banks 0 to 2
+channel M1   port 0 of row A, port 1 of row B
+row B, MX    three macros, high words of banks 0 to 2
+channel M2   port 0 of rows B and C, the update engine, both pipes' S1 and merge, and below the
+             notch the configuration side
+row C, R0    bank 3, low and high words
+channel M3   port 1 of row C, port 0 of row D
+row D, R0    bank 4, low and high words
+channel N    port 1 of row D
+============ ==================================================================================
+
+The floorplan stage derives every channel height from the wires that must run along it (the connected
+macro pins on its edges and the ports at its mouth, at the signal tracks per micrometre that the
+technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
+the heights and gaps together until the core meets 46%. It writes the figures to its report. At the
+netlist of run place-6 (commit 04d564b) they are:
+
+======================== =====================================================
+item                     value
+======================== =====================================================
+core                     2,164.30 by 1,931.20 um, notch from x 1,409.44 and y 1,161.44
+die                      2,169.82 by 1,936.64 um
+L-shaped core area       3,589,949 um2
+macros                   10 x 284,539 um2 = 2,845,390 um2
+standard cells           342,500 um2 at synthesis
+utilization              45.7% at the floorplan, by scripts/check_floorplan.py
+channel heights          S 16, M1 66, M2 115 west of the notch and 237 below it, M3 39, N 21 um
+gaps, rows A and B       20.5, 38.3, 38.3 and 17.9 um from west to east
+gaps, rows C and D       0, 27.6 and 12.9 um (flush with the west core edge)
+keep-out                 5.52 um beside each macro, 2.72 um above and below
+======================== =====================================================
+
+The request pins enter the west ends of channels M1 (pipe 0) and M2 (pipe 1), the results leave the east
+ends of M1 (pipe 0) and S (pipe 1), and the configuration pins sit on the notch's south and west edges.
+clk_core and rst_core_n sit just east of the south edge's midpoint, the test pins further east. The
+west half of the south edge has no pin, because the ECO moves pipe 1's results there.
+
+This arrangement places and meets timing, but global routing still finds 209,749 gcell edges short of
+tracks at 89% of the met1 to met4 capacity (run place-6). Most of the excess lies in the 38 um gap
+between macro columns 0 and 1 over rows A and B and along M2, where the wires between the engine and
+the macros of rows A and B must cross. The outline is not yet frozen.
+
 Clocking, scan and clock gating
 -------------------------------
 
