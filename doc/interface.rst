@@ -285,7 +285,8 @@ Where requests meet
 case                             outcome
 ================================ ==============================================================================
 both pipes, one new key, same    one learn. Pipe 0's request gets learn, pipe 1's gets neither learn nor a
-cycle                            reason (the learn is pending).
+cycle                            reason (the learn is pending). If pipe 0's learn finds the queue full,
+                                 pipe 0's result says queue full and pipe 1's still sets nothing.
 one key on both pipes, different a later source lookup of a key whose learn is pending sets nothing (pending
 cycles                           learn), and the key is stored once.
 lookup and table write, one row  a lookup sees every write committed before its read. A write committed in the
