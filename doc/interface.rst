@@ -140,7 +140,11 @@ The scanner visits every row once per aging period, ``512 * age_tick`` clk_core 
 of each valid dynamic entry by one, and removes the entry when the age would reach 7. A source hit on the
 entry's own port sets its age back to 0 through a refresh. So a dynamic entry that sees no traffic is
 removed between 6 and 8 aging periods after its last refresh or learn: the extra period allows for a
-relocation that moves the entry across the scanner's position. ``age_tick`` = 0 stops the scanner.
+relocation that moves the entry across the scanner's position. ``age_tick`` = 0 stops the scanner. A row visit takes the engine up to about 16 cycles, plus the waits
+for free read and write slots, so the aging period holds only for an ``age_tick`` of 16 or more with
+slots free. A smaller ``age_tick`` makes every pass as fast as the engine can visit the rows, and a pass
+under traffic takes longer. A verifier of aging should wait for passes by time only with an
+``age_tick`` of 64 or more.
 
 Address limits
 ~~~~~~~~~~~~~~

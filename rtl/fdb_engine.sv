@@ -226,9 +226,11 @@ module fdb_engine
 
   // SINGLE WRITES: LEARNS AND MOVES FROM THE QUEUE HEAD, REFRESHES
   // A single write is chosen into a register and offered from there until a slot takes it, so
-  // the table write starts from flops. No other write and no sequencer operation begins while
+  // the table write starts from flops. No other write, relocation or aging visit begins while
   // it waits, so its choice stays valid. A learn or move keeps its queue entry at the head
   // until it is taken. A refresh needs no pop, because its own write drops it through the snoop.
+  // A command that starts withdraws a waiting write, and the head is chosen again after it. A
+  // setting then never waits for a write slot, and the commit sees the new port state.
   assign queue_want = head_write_want;
   assign relocate_request = head_relocate_want;
   assign queue_drop = head_dead && !head_owned && !(single_valid && single_from_queue);
@@ -271,7 +273,7 @@ module fdb_engine
       if (single_load) begin
         refresh_turn <= grant_queue;
       end
-      single_valid <= single_load || (single_valid && !single_write_taken);
+      single_valid <= single_load || (single_valid && !single_write_taken && !command_take);
     end
   end
 

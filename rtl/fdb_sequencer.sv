@@ -229,7 +229,7 @@ module fdb_sequencer
 
   // START
   assign idle = state == STATE_IDLE;
-  assign start_command = idle && !single_pending && !clearing && command_valid && !mgmt_in_reset && response_room && !reset_event_pending;
+  assign start_command = idle && !clearing && command_valid && !mgmt_in_reset && response_room && !reset_event_pending;
   assign scan_choice = scan_due && (scan_turn || !(relocate_request || single_write_want));
   assign start_scan = idle && !single_pending && !clearing && !start_command && scan_choice;
   assign start_relocate = idle && !single_pending && !clearing && !start_command && !start_scan && relocate_request;
