@@ -71,7 +71,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=power_on +order=both",
+      "+test=power_on +order=core_first",
+      "+test=power_on +order=mgmt_first",
+      "+test=directed",
+      "+test=fill",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",

@@ -279,7 +279,7 @@ module fdb_engine
 
   fdb_clock_gate u_single_gate (
     .clk     (clk),
-    .enable  (single_load),
+    .enable  (single_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (single_clk)
   );
@@ -617,7 +617,7 @@ module fdb_engine
 
   fdb_clock_gate u_message_gate (
     .clk     (clk),
-    .enable  (message_load),
+    .enable  (message_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (message_clk)
   );

@@ -102,9 +102,11 @@ module fdb_port_table
     end
   end
 
+  // The gate also opens during reset, so that the settings take their defaults even when the reset
+  // is held from power-up and never shows an edge to the registers behind the gate.
   fdb_clock_gate u_settings_gate (
     .clk     (clk),
-    .enable  (set_valid_q),
+    .enable  (set_valid_q || !rst_n),
     .scan_en (scan_en),
     .gclk    (settings_clk)
   );

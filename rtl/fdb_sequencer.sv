@@ -240,7 +240,7 @@ module fdb_sequencer
   // COMMAND REGISTER
   fdb_clock_gate u_command_gate (
     .clk     (clk),
-    .enable  (start_command),
+    .enable  (start_command || !rst_n),
     .scan_en (scan_en),
     .gclk    (command_clk)
   );
@@ -409,7 +409,7 @@ module fdb_sequencer
 
   fdb_clock_gate u_entry_gate (
     .clk     (clk),
-    .enable  (capture),
+    .enable  (capture || !rst_n),
     .scan_en (scan_en),
     .gclk    (entry_clk)
   );
@@ -574,7 +574,7 @@ module fdb_sequencer
 
   fdb_clock_gate u_age_tick_gate (
     .clk     (clk),
-    .enable  (age_tick_load),
+    .enable  (age_tick_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (age_tick_clk)
   );
@@ -619,7 +619,7 @@ module fdb_sequencer
 
   fdb_clock_gate u_victim_gate (
     .clk     (clk),
-    .enable  (victim_load),
+    .enable  (victim_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (victim_clk)
   );

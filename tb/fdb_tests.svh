@@ -1,0 +1,1359 @@
+// COMMON STEPS
+
+// age_tick of the aging cases, large enough for the scanner's own pace
+localparam int AGING_TICK = 16;
+
+// both resets from the start of the run, then the clear and its event
+task automatic start_clean();
+  int events;
+  check_results = 0;
+  check_tx = 0;
+  rst_core_n = 1'b0;
+  rst_mgmt_n = 1'b0;
+  #1;
+  check_results = 1;
+  check_tx = 1;
+  #(MIN_RESET_NS + 20.0);
+  events = reset_events;
+  rst_core_n = 1'b1;
+  rst_mgmt_n = 1'b1;
+  wait_clear_end(events);
+endtask
+
+// destination lookups of every tracked key on both pipes, with nothing else running
+task automatic sweep_lookups();
+  key_t swept[$];
+  int pipe;
+  // the queue may hold relocating learns, each several write slots long
+  settle_pipes(256);
+  swept = model.key_list();
+  model.quiet = 1;
+  pipe = 0;
+  foreach (swept[i]) begin
+    if (pipe == 0)
+      direct0.push_back(lookup(swept[i], 0, 0));
+    else
+      direct1.push_back(lookup(swept[i], 0, 0));
+    pipe = 1 - pipe;
+  end
+  wait (direct0.size() == 0 && direct1.size() == 0);
+  wait_core(LATENCY + 4);
+  model.quiet = 0;
+endtask
+
+task automatic port_counts(output int total);
+  int count;
+  total = 0;
+  for (int p = 0; p < 24; p++) begin
+    host_read_port(p, 1, count);
+    total += count;
+  end
+endtask
+
+task automatic wait_results(ref longint counter, input longint target, input int timeout);
+  for (int i = 0; i < timeout && counter < target; i++)
+    wait_core(1);
+endtask
+
+function automatic void print_figure(string name, real value);
+  $display("FIGURE %s %0.2f", name, value);
+endfunction
+
+// a key whose candidate row in the given bank is the given row
+function automatic key_t colliding_key(int bank, logic [8:0] row);
+  return key_for_row(51'(random64()), bank, row);
+endfunction
+
+// WORKLOAD
+// Line rate with new sources from an empty table to half full, both pipes at full rate, then the learn
+// interval again with the table nearly full.
+task automatic test_workload();
+  longint start;
+  longint cycles;
+  longint learns_before;
+  int total;
+  int before_full;
+  int after_full;
+  int counters[4];
+  int fails_before;
+  real interval;
+  real full_interval;
+  real lookups;
+  watchdog_edges = 80000;
+  start_clean();
+  authorize_all();
+
+  // line rate, empty to half full
+  alternate = 1;
+  new_key_share = 1000;
+  unknown_da_share = 300;
+  start = core_edge;
+  rate = '{457, 457};
+  wait_results(learn_results, MAX_ENTRIES / 2, 20000);
+  cycles = core_edge - start;
+  idle_pipes();
+  sweep_lookups();
+  port_counts(total);
+  host_read_counters(1, counters);
+  interval = real'(cycles) / real'(total);
+  $display("line rate: %0d entries learned in %0d cycles, %0d relocation fails, %0d queue full", total, cycles,
+           counters[3], counters[0]);
+  print_figure("learn_interval_cycles", interval);
+  if (interval > 4.0)
+    error($sformatf("learn interval %0.2f cycles at line rate, the specification asks for 4 or less", interval));
+
+  // both pipes at full rate
+  new_key_share = 100;
+  unknown_da_share = 100;
+  window_start = core_edge + 1 + LATENCY;
+  window_end = 64'h7fff_ffff_ffff;
+  window_results = 0;
+  window_first = 0;
+  rate = '{1000, 1000};
+  wait_core(3000);
+  idle_pipes();
+  wait_core(LATENCY + 2);
+  // results from the first to the last cycle of the full-rate phase
+  lookups = real'(window_results) / real'(window_last - window_first + 1);
+  print_figure("lookups_per_cycle", lookups);
+  if (lookups < 2.0)
+    error($sformatf("%0.3f lookups per cycle at full rate, expected 2", lookups));
+  $display("FIGURE latency_cycles %0d", max_latency);
+  if (min_latency != LATENCY || max_latency != LATENCY)
+    error($sformatf("latency from %0d to %0d cycles", min_latency, max_latency));
+
+  // line rate up to 80 percent
+  new_key_share = 1000;
+  unknown_da_share = 300;
+  sweep_lookups();
+  port_counts(total);
+  learns_before = learn_results;
+  rate = '{457, 457};
+  wait_results(learn_results, learns_before + (MAX_ENTRIES * 8 / 10 - total) * 11 / 10, 20000);
+  idle_pipes();
+  sweep_lookups();
+  port_counts(before_full);
+  host_read_counters(1, counters);
+  fails_before = counters[3];
+
+  // measured window at high fill, where learns relocate
+  start = core_edge;
+  rate = '{457, 457};
+  wait_core(500);
+  idle_pipes();
+  cycles = core_edge - start;
+  sweep_lookups();
+  port_counts(after_full);
+  host_read_counters(1, counters);
+  $display("high fill: %0d to %0d entries (%0.1f to %0.1f percent) in %0d cycles, %0d relocation fails",
+           before_full, after_full, 100.0 * before_full / MAX_ENTRIES, 100.0 * after_full / MAX_ENTRIES, cycles,
+           counters[3] - fails_before);
+  if (after_full > before_full) begin
+    full_interval = real'(cycles) / real'(after_full - before_full);
+    $display("high fill: %0.2f cycles per learn attempt that left the queue",
+             real'(cycles) / real'(after_full - before_full + counters[3] - fails_before));
+  end else begin
+    full_interval = real'(cycles);
+  end
+  print_figure("learn_interval_full_cycles", full_interval);
+  if (full_interval > 4.0)
+    error($sformatf("learn interval %0.2f cycles with the table nearly full, the specification asks for 4 or less",
+                    full_interval));
+
+  // a sample of the table read back by key
+  for (int i = 0; i < 16; i++) begin
+    bytes_t response;
+    host_read_key(pool_key[random_below(pool_key.size())], 1, response);
+  end
+endtask
+
+// MIXED TRAFFIC
+// Random lookups, learns, moves, aging and commands, checked against the model, with the table read back
+// at quiet points.
+bit commands_stop;
+
+task automatic host_random_commands();
+  logic [7:0] status;
+  bytes_t response;
+  logic [63:0] entry;
+  int count;
+  int counters[4];
+  int index;
+  int choice;
+  key_t key;
+  while (!commands_stop) begin
+    wait_mgmt(4 + random_below(40));
+    if (commands_stop)
+      break;
+    choice = random_below(100);
+    index = pick_pool();
+    if (index < 0)
+      continue;
+    key = pool_key[index];
+    if (choice < 15) begin
+      pool_locked[index] = 1;
+      host_add(key, random_below(24), chance(300), status);
+      pool_locked.delete(index);
+    end else if (choice < 30) begin
+      pool_locked[index] = 1;
+      host_delete(key, status);
+      pool_locked.delete(index);
+    end else if (choice < 45) begin
+      pool_locked[index] = 1;
+      host_read_key(key, 0, response);
+      pool_locked.delete(index);
+    end else if (choice < 55) begin
+      host_read_location(random_below(NUM_BANKS), random_below(512), entry);
+    end else if (choice < 70) begin
+      host_read_port(random_below(24), 0, count);
+    end else if (choice < 78) begin
+      host_read_counters(0, counters);
+    end else if (choice < 86) begin
+      index = random_below(22);
+      host_set_port(index, chance(900), chance(500) ? 4095 : 1 + random_below(6));
+    end else if (choice < 90) begin
+      host_bad_command({8'h0a + 8'(random_below(100)), 8'h00, 8'h00}, "unknown opcode");
+    end else if (choice < 93) begin
+      host_bad_command({OP_READ_PORT, 8'h00, 8'd24 + 8'(random_below(200))}, "port above 23");
+    end else if (choice < 96) begin
+      host_bad_command(packet_location(NUM_BANKS + random_below(3), random_below(512)), "bank out of range");
+    end else begin
+      host_bad_command({OP_READ_COUNTERS, 8'h00, 8'h00}, "wrong length");
+    end
+  end
+endtask
+
+task automatic test_mixed();
+  logic [7:0] status;
+  int rounds;
+  rounds = 4;
+  watchdog_edges = 150000;
+  start_clean();
+  for (int p = 0; p < 24; p++)
+    host_set_port(p, p < 22, 4095);
+  host_set_port(3, 1, 5);
+  host_set_port(7, 1, 2);
+  host_set_aging(4);
+
+  // key pool with home ports
+  for (int i = 0; i < 120; i++) begin
+    pool_key.push_back(random_key());
+    pool_port.push_back(5'(random_below(24)));
+  end
+  for (int i = 0; i < 6; i++)
+    host_add(pool_key[i], pool_port[i], i % 2, status);
+
+  for (int round = 0; round < rounds; round++) begin
+    tx_ready_mode = round % 2;
+    sa_share = 500 + random_below(300);
+    new_key_share = 20;
+    other_port_share = 60 + random_below(80);
+    unknown_da_share = 50;
+    alternate = 0;
+    port_low = '{0, 0};
+    port_count = '{24, 24};
+    rate = '{300 + random_below(700), 300 + random_below(700)};
+    commands_stop = 0;
+    fork
+      host_random_commands();
+    join_none
+    wait_core(2500 + random_below(1500));
+    commands_stop = 1;
+    idle_pipes();
+    wait (pool_locked.size() == 0);
+    wait_mgmt(60);
+    tx_ready_mode = 0;
+    check_table(12, 1);
+    if (round == 1)
+      host_set_aging(2);
+    if (round == 2)
+      host_set_aging(0);
+    if (round != 0) begin
+      bytes_t response;
+      key_queue_t list;
+      list = model.key_list();
+      foreach (list[i]) begin
+        key_state_t s;
+        s = model.get(list[i], core_edge);
+        if (s.presence != ABSENT)
+          host_read_key(list[i], 1, response);
+      end
+    end
+  end
+endtask
+
+// RESETS IN MID-TRAFFIC
+// Core reset alone with a request every cycle on both pipes and a command in flight, then the first
+// accepted request, the clear's results, the defaults and the reset event.
+task automatic core_reset_mid_traffic(real offset_ns);
+  bytes_t response;
+  bit got;
+  int events;
+  int count;
+  int counters[4];
+  key_t prior[$];
+  logic [7:0] status;
+  int responses_seen;
+  authorize_all();
+  pool_key.delete();
+  pool_port.delete();
+  alternate = 0;
+  sa_share = 500;
+  new_key_share = 300;
+  other_port_share = 0;
+  unknown_da_share = 100;
+  port_low = '{0, 12};
+  port_count = '{12, 12};
+  rate = '{600, 600};
+  wait_core(1500);
+  rate = '{1000, 1000};
+  wait_core(50);
+  foreach (pool_key[i])
+    prior.push_back(pool_key[i]);
+
+  // a command in flight when the reset asserts
+  events = reset_events;
+  responses_seen = 0;
+  fork
+    begin
+      transact({OP_READ_COUNTERS, 8'h00}, response, got, 60000);
+      if (got) begin
+        responses_seen++;
+        if (response[2] != STATUS_OK && response[2] != STATUS_ABORTED)
+          error($sformatf("command across a core reset: status %02h", response[2]));
+      end
+    end
+  join_none
+  #(offset_ns);
+  core_reset(MIN_RESET_NS + offset_ns / 3.0);
+
+  // both pipes keep a request every cycle through the release and the clear
+  wait (core_release_count >= CORE_NORMAL_EDGE + 200);
+  idle_pipes();
+  wait_clear_end(events);
+  wait_mgmt(200);
+  if (responses_seen != 1)
+    error($sformatf("%0d responses to the command in flight at the core reset, expected 1", responses_seen));
+
+  // defaults after the clear
+  for (int p = 0; p < 24; p++)
+    host_read_port(p, 1, count);
+  host_read_counters(1, counters);
+
+  // no key from before the reset is found
+  pool_key.delete();
+  pool_port.delete();
+  foreach (prior[i])
+    direct0.push_back(lookup(prior[i], 0, 0));
+  foreach (prior[i])
+    direct1.push_back(lookup(prior[i], 1, 0));
+  settle_pipes(prior.size() + 32);
+endtask
+
+// edges 1 and 2 after the release are ignored, 3 is the first in the clear, the last edge of the clear
+// and the first normal one
+task automatic core_release_edges();
+  int events;
+  key_t known;
+  known = random_key();
+  authorize_all();
+  direct0.push_back(lookup(known, 4, 1));
+  settle_pipes();
+  events = reset_events;
+  @(negedge clk_core);
+  rst_core_n = 1'b0;
+  #(MIN_RESET_NS);
+  @(negedge clk_core);
+  #1;
+  rst_core_n = 1'b1;
+  // requests for edges 1 to 6, one a cycle on both pipes, the unauthorized source lookups being traps
+  for (int i = 0; i < 6; i++) begin
+    direct0.push_back(lookup(known, 4, i % 2));
+    direct1.push_back(lookup(random_key(), 5, (i + 1) % 2));
+  end
+  wait (core_release_count >= CORE_NORMAL_EDGE - 8);
+  @(negedge clk_core);
+  for (int i = 0; i < 16; i++) begin
+    direct0.push_back(lookup(known, 4, i % 2));
+    direct1.push_back(lookup(random_key(), 5, (i + 1) % 2));
+  end
+  wait_clear_end(events);
+  settle_pipes();
+  if (init_results == 0)
+    error("no init result after the core reset");
+endtask
+
+// A read port presented from the management release on must be taken at edge 4, and the rest of the
+// command answered. The release is at a falling clk_mgmt edge plus 1 ns.
+task automatic probe_mgmt_release(int port, output bytes_t response);
+  bit ok;
+  longint release_edge;
+  longint taken_edge;
+  release_edge = mgmt_edge;
+  response = {};
+  cfg_rx_valid <= 1'b1;
+  cfg_rx_data <= OP_READ_PORT;
+  cfg_rx_last <= 1'b0;
+  do
+    @(posedge clk_mgmt);
+  while (!cfg_rx_ready && mgmt_edge < release_edge + 40);
+  taken_edge = mgmt_edge + 1 - release_edge;
+  if (taken_edge != MGMT_FIRST_READY_EDGE)
+    error($sformatf("first command byte after the management reset taken at edge %0d, expected %0d",
+                    taken_edge, MGMT_FIRST_READY_EDGE));
+  if (cfg_tx_valid)
+    error("cfg_tx_valid high prior any new message");
+  @(negedge clk_mgmt);
+  cfg_rx_valid <= 1'b0;
+  send_byte(8'h5a, 0, ok);
+  send_byte(8'(port), 1, ok);
+  for (int i = 0; i < 400 && responses.size() == 0; i++)
+    wait_mgmt(1);
+  if (responses.size() == 0) begin
+    error("no response to the first command after the management reset");
+    return;
+  end
+  response = responses.pop_front();
+  if (response.size() != 8 || response[1] != 8'h5a || response[2] != STATUS_OK)
+    error($sformatf("first response after the management reset: %0d bytes, tag %02h", response.size(),
+                    response[1]));
+endtask
+
+// management reset alone at minimum length, released at a falling clk_mgmt edge plus 1 ns
+task automatic mgmt_reset_aligned();
+  @(negedge clk_mgmt);
+  #1;
+  rst_mgmt_n = 1'b0;
+  #(MIN_RESET_NS);
+  rst_mgmt_n = 1'b1;
+endtask
+
+// management reset alone: traffic goes on, a response in flight is discarded, cfg_rx_ready is first
+// high at edge 4 after the release, and no old command runs again
+task automatic mgmt_reset_mid_traffic(real offset_ns);
+  bytes_t response;
+  bit got;
+  int count;
+  authorize_all();
+  pool_key.delete();
+  pool_port.delete();
+  alternate = 0;
+  sa_share = 500;
+  new_key_share = 300;
+  unknown_da_share = 100;
+  port_low = '{0, 12};
+  port_count = '{12, 12};
+  rate = '{800, 800};
+  wait_core(400);
+
+  // a set port in flight, so its effect is either present or not
+  fork
+    transact(packet_port(21, 1, 77), response, got, 4000);
+  join_none
+  #(offset_ns);
+  mgmt_reset_aligned();
+  probe_mgmt_release(21, response);
+  if (response.size() == 8) begin
+    if ({response[4], response[5]} == 77)
+      model.limit[21] = 77;
+    else if ({response[4], response[5]} != 4095)
+      error($sformatf("port 21 limit %0d after the management reset, expected 4095 or 77",
+                      {response[4], response[5]}));
+  end
+  idle_pipes();
+  settle_pipes();
+  host_read_port(21, 1, count);
+endtask
+
+// a wrapped command FIFO and a management reset: a revoked authorization is not applied again; a wrapped
+// response FIFO and a core reset: no old response is sent again
+task automatic fifo_wrap_resets();
+  int count;
+  int counters[4];
+  int events;
+  int prior;
+  host_set_port(5, 1, 4095);
+  for (int i = 0; i < 9; i++)
+    host_read_counters(0, counters);
+  host_set_port(5, 0, 4095);
+  wait_mgmt(20);
+  mgmt_reset();
+  wait_mgmt(10);
+  host_read_port(5, 1, count);
+  for (int i = 0; i < 9; i++)
+    host_read_port(5, 1, count);
+  direct0.push_back(lookup(random_key(), 5, 1));
+  settle_pipes();
+
+  for (int i = 0; i < 7; i++)
+    host_read_counters(0, counters);
+  wait_mgmt(20);
+  events = reset_events;
+  prior = messages;
+  core_reset();
+  wait_clear_end(events);
+  wait_mgmt(100);
+  if (messages != prior + 1)
+    error($sformatf("%0d messages after a core reset with the response FIFO wrapped, expected the reset event only",
+                    messages - prior));
+  host_read_port(5, 1, count);
+endtask
+
+task automatic test_resets();
+  int count;
+  watchdog_edges = 60000;
+  start_clean();
+  // R11: defaults after both resets, reported once for all ports
+  begin
+    bytes_t response;
+    bit got;
+    int wrong;
+    wrong = 0;
+    for (int p = 0; p < 24; p++) begin
+      transact({OP_READ_PORT, 8'h00, 8'(p)}, response, got);
+      if (!got || response.size() != 8 || response[3] != 0 || {response[4], response[5]} != 4095 ||
+          {response[6], response[7]} != 0)
+        wrong++;
+    end
+    if (wrong != 0)
+      error($sformatf("R11: %0d ports not at their defaults (unauthorized, limit 4095, count 0) after both resets, port 23 reads limit %0d",
+                      wrong, {response[4], response[5]}));
+  end
+  core_reset_mid_traffic(37.3);
+  core_release_edges();
+  mgmt_reset_mid_traffic(13.1);
+  mgmt_reset_mid_traffic(151.7);
+  fifo_wrap_resets();
+endtask
+
+// RESET IN EVERY CYCLE OF A TRANSFER
+// A set port and its response cross both ways; the reset asserts at every step of that transfer.
+typedef enum {RESET_CORE, RESET_MGMT, RESET_BOTH} reset_kind_e;
+
+task automatic sweep_one(reset_kind_e kind, real offset_ns, int limit);
+  bytes_t response;
+  bit got;
+  bit ok;
+  int events;
+  int before_resp;
+  int count;
+  int responses_seen;
+  bit ok_response;
+  bit aborted;
+  real start_ns;
+  events = reset_events;
+  responses_seen = 0;
+  ok_response = 0;
+  aborted = 0;
+  @(negedge clk_mgmt);
+  start_ns = $realtime;
+  fork
+    begin
+      transact(packet_port(9, 1, limit), response, got, 3000);
+      if (got) begin
+        responses_seen++;
+        if (response[2] == STATUS_OK && response.size() == 3)
+          ok_response = 1;
+        else if (response[2] == STATUS_ABORTED && response.size() == 3)
+          aborted = 1;
+        else
+          error($sformatf("set port across a reset: status %02h, %0d bytes", response[2], response.size()));
+      end
+    end
+  join_none
+  #(offset_ns);
+  case (kind)
+    RESET_CORE: core_reset();
+    RESET_MGMT: mgmt_reset();
+    default:    both_resets();
+  endcase
+  if (kind != RESET_MGMT)
+    wait_clear_end(events);
+  wait_mgmt(120);
+
+  // outcome: the core reset answers the command once, a management reset may drop the response
+  if (kind == RESET_CORE && responses_seen != 1)
+    error($sformatf("core reset %0.1f ns into a transfer: %0d responses, expected 1", offset_ns, responses_seen));
+  if (kind == RESET_BOTH && aborted)
+    error($sformatf("both resets %0.1f ns into a transfer: aborted response", offset_ns));
+  if (kind == RESET_MGMT && aborted)
+    error($sformatf("management reset %0.1f ns into a transfer: aborted response", offset_ns));
+  if (responses_seen > 1)
+    error($sformatf("reset %0.1f ns into a transfer: %0d responses", offset_ns, responses_seen));
+
+  // the port holds the new setting or the old one, consistent with what the host saw
+  transact({OP_READ_PORT, 8'h00, 8'd9}, response, got);
+  if (got && response.size() == 8) begin
+    count = {response[4], response[5]};
+    if (count == limit) begin
+      if (aborted)
+        error($sformatf("reset %0.1f ns into a transfer: aborted command took effect", offset_ns));
+      model.limit[9] = limit;
+      model.authorized[9] = 1;
+    end else if (count != model.limit[9] && count != 4095) begin
+      error($sformatf("reset %0.1f ns into a transfer: port 9 limit %0d, expected %0d or %0d", offset_ns, count,
+                      limit, model.limit[9]));
+    end else if (ok_response && kind == RESET_MGMT) begin
+      error($sformatf("management reset %0.1f ns into a transfer: ok response but no effect", offset_ns));
+    end
+  end else begin
+    error($sformatf("reset %0.1f ns into a transfer: no read port response after it", offset_ns));
+  end
+  if (!got || response[2] != STATUS_OK)
+    error("read port after the reset failed");
+endtask
+
+task automatic test_reset_sweep();
+  bytes_t response;
+  bit got;
+  real start_ns;
+  real length_ns;
+  real step;
+  int steps;
+  watchdog_edges = 400000;
+  start_clean();
+
+  // length of one transfer without a reset
+  @(negedge clk_mgmt);
+  start_ns = $realtime;
+  transact(packet_port(9, 1, 5), response, got);
+  length_ns = $realtime - start_ns + 2 * mgmt_period;
+  model.authorized[9] = 1;
+  model.limit[9] = 5;
+  $display("command and response take %0.1f ns", length_ns);
+
+  // one step per clk_core cycle covers every cycle of both clocks
+  step = core_period;
+  steps = int'(length_ns / step) + 2;
+  for (int i = 0; i < steps; i++)
+    sweep_one(RESET_MGMT, i * step + 0.37, 100 + i);
+  for (int i = 0; i < steps; i++)
+    sweep_one(RESET_CORE, i * step + 0.61, 300 + i);
+  for (int i = 0; i < steps; i += 2)
+    sweep_one(RESET_BOTH, i * step + 0.83, 500 + i);
+
+  // A core reset across every cycle of a trap event: once its first byte has left, the event is sent
+  // whole. One still in the response FIFO may be lost with the FIFO.
+  for (int i = 0; i < 24; i++) begin
+    int events;
+    int prior;
+    bit started;
+    events = reset_events;
+    prior = trap_events;
+    direct0.push_back(lookup(random_key(), 22, 1));
+    wait_core(LATENCY + 2);
+    #(i * mgmt_period * 0.5);
+    started = partial.size() != 0;
+    core_reset();
+    wait_clear_end(events);
+    if (started && trap_events != prior + 1)
+      error($sformatf("trap event cut by a core reset %0.1f ns into it", i * mgmt_period * 0.5));
+  end
+endtask
+
+// RESETS AT MINIMUM LENGTH FROM A RANDOM START
+// The design starts from the simulator's random state with no reset prior.
+task automatic check_after_power_on(bit table_known);
+  int count;
+  int counters[4];
+  key_t key;
+  logic [63:0] entry;
+  key = random_key();
+  host_set_port(3, 1, 4095);
+  direct0.push_back(lookup(key, 3, 1));
+  direct1.push_back(lookup(key, 3, 0));
+  settle_pipes();
+  direct1.push_back(lookup(key, 3, 0));
+  settle_pipes();
+  host_read_port(3, 1, count);
+  if (table_known) begin
+    host_read_counters(1, counters);
+    for (int i = 0; i < 8; i++)
+      host_read_location(random_below(NUM_BANKS), random_below(512), entry);
+  end
+endtask
+
+task automatic test_power_on();
+  string order;
+  int events;
+  bytes_t response;
+  order = "both";
+  void'($value$plusargs("order=%s", order));
+  watchdog_edges = 20000;
+  check_results = 0;
+  check_tx = 0;
+  // random requests and stream inputs prior any reset
+  rate = '{700, 700};
+  alternate = 0;
+  new_key_share = 500;
+  sa_share = 500;
+  cfg_rx_valid = 1'b1;
+  cfg_rx_data = 8'(random64());
+  wait_core(5 + random_below(20));
+  cfg_rx_valid = 1'b0;
+  #(random_below(1000) / 100.0);
+  events = reset_events;
+  case (order)
+    "core_first": begin
+      // Core first: its clear is exact. The management side is not reset yet and may still pass on
+      // anything, so the lookups stop prior the clear ends.
+      rst_core_n = 1'b0;
+      #1;
+      check_results = 1;
+      #(MIN_RESET_NS - 1.0);
+      rst_core_n = 1'b1;
+      wait (core_release_count >= CORE_NORMAL_EDGE - 20);
+      idle_pipes();
+      settle_pipes();
+      wait (core_release_count >= CORE_NORMAL_EDGE + 40);
+      @(negedge clk_mgmt);
+      #1;
+      rst_mgmt_n = 1'b0;
+      #1;
+      check_tx = 1;
+      responses.delete();
+      #(MIN_RESET_NS - 1.0);
+      rst_mgmt_n = 1'b1;
+      probe_mgmt_release(3, response);
+      check_after_power_on(0);
+    end
+    "mgmt_first": begin
+      // management first; the core side may send anything until its own reset
+      rst_mgmt_n = 1'b0;
+      #1;
+      check_tx = 1;
+      #(MIN_RESET_NS - 1.0);
+      rst_mgmt_n = 1'b1;
+      check_tx = 0;
+      wait_mgmt(7);
+      events = reset_events;
+      rst_core_n = 1'b0;
+      #1;
+      check_results = 1;
+      #(MIN_RESET_NS - 1.0);
+      rst_core_n = 1'b1;
+      wait_mgmt(30);
+      responses.delete();
+      check_tx = 1;
+      wait (core_release_count >= CORE_NORMAL_EDGE + 40);
+      idle_pipes();
+      wait_clear_end(events);
+      check_after_power_on(1);
+    end
+    default: begin
+      rst_core_n = 1'b0;
+      rst_mgmt_n = 1'b0;
+      #1;
+      check_results = 1;
+      check_tx = 1;
+      #(MIN_RESET_NS - 1.0);
+      rst_core_n = 1'b1;
+      rst_mgmt_n = 1'b1;
+      wait (core_release_count >= CORE_NORMAL_EDGE + 40);
+      idle_pipes();
+      wait_clear_end(events);
+      check_after_power_on(1);
+    end
+  endcase
+
+  // then each reset alone at minimum length from the running state
+  rate = '{500, 500};
+  events = reset_events;
+  core_reset();
+  wait (core_release_count >= CORE_NORMAL_EDGE + 40);
+  idle_pipes();
+  wait_clear_end(events);
+  check_after_power_on(1);
+  rate = '{500, 500};
+  mgmt_reset_aligned();
+  probe_mgmt_release(3, response);
+  idle_pipes();
+  check_after_power_on(1);
+endtask
+
+// DIRECTED CASES OF THE DESIGN REVIEW
+// R6, R7, R9, R15 and R16 are layout and timing items, covered by sign-off's timing, grid and
+// placement checks and the floorplan script, not by this bench.
+
+// R2 and R8: two new keys sharing a bank-0 row, learned on back-to-back cycles of both pipes, and one
+// new key on both pipes in one cycle
+task automatic directed_collisions();
+  key_t first;
+  key_t second;
+  request_t slot;
+  authorize_all();
+  for (int gap = 0; gap < 6; gap++) begin
+    for (int pipes = 0; pipes < 4; pipes++) begin
+      first = random_key();
+      second = colliding_key(0, row_of(first, 0));
+      for (int i = 0; i <= gap; i++) begin
+        direct0.push_back(i == 0 && pipes[0] == 0 ? lookup(first, 1, 1) :
+                          i == gap && pipes[1] == 0 ? lookup(second, 2, 1) : idle_slot());
+        direct1.push_back(i == 0 && pipes[0] == 1 ? lookup(first, 13, 1) :
+                          i == gap && pipes[1] == 1 ? lookup(second, 14, 1) : idle_slot());
+      end
+      if (gap == 0 && pipes[0] == pipes[1]) begin
+        direct0.push_back(idle_slot());
+        direct1.push_back(idle_slot());
+        if (pipes[0] == 0)
+          direct0.push_back(lookup(second, 2, 1));
+        else
+          direct1.push_back(lookup(second, 14, 1));
+      end
+      wait_core(10);
+    end
+  end
+  // one new key on both pipes in one cycle: pipe 0 learns, pipe 1 sets nothing
+  for (int i = 0; i < 8; i++) begin
+    first = random_key();
+    direct0.push_back(lookup(first, 3, 1));
+    direct1.push_back(lookup(first, 15, 1));
+    direct0.push_back(lookup(first, 3, 1));
+    direct1.push_back(lookup(first, 3, 0));
+  end
+  check_table(24, 1);
+endtask
+
+// R3: a static add of a key whose learn is queued, with the write path held by pipe 1
+task automatic directed_static_add();
+  key_t key;
+  logic [7:0] status;
+  bytes_t response;
+  authorize_all();
+  for (int i = 0; i < 4; i++) begin
+    key = random_key();
+    blocker[1] = 1;
+    wait_core(4);
+    direct0.push_back(lookup(key, 2, 1));
+    wait_core(20 + 7 * i);
+    fork
+      begin
+        wait_core(300);
+        blocker[1] = 0;
+      end
+    join_none
+    host_add(key, 5, i % 2, status);
+    wait (!blocker[1]);
+    settle_pipes();
+    host_read_key(key, 1, response);
+    if (response.size() != 8 || response[2] != STATUS_OK || response[6] != 8'd5 || response[7][0] != 1'b1)
+      error($sformatf("R3: %s not static on port 5 after the add", key_text(key)));
+  end
+  check_table(16, 1);
+endtask
+
+// R4: a refresh racing a delete and an age-out
+task automatic directed_refresh_race();
+  key_t key;
+  key_t keys[$];
+  logic [7:0] status;
+  bytes_t response;
+  authorize_all();
+  host_set_aging(1);
+  for (int i = 0; i < 4; i++) begin
+    key = random_key();
+    direct0.push_back(lookup(key, 3, 1));
+    settle_pipes();
+    direct0.push_back(lookup(key, 3, 0));
+    wait_core(700);
+    // refresh queued while pipe 1 holds the write path, then a delete
+    blocker[1] = 1;
+    wait_core(4);
+    direct0.push_back(lookup(key, 3, 1));
+    wait_core(12 + i);
+    fork
+      begin
+        wait_core(200);
+        blocker[1] = 0;
+      end
+    join_none
+    host_delete(key, status);
+    wait (!blocker[1]);
+    settle_pipes();
+    host_read_key(key, 1, response);
+    if (response.size() != 3 || response[2] != STATUS_NOT_FOUND)
+      error($sformatf("R4: %s found again after a delete raced its refresh", key_text(key)));
+    direct1.push_back(lookup(key, 3, 0));
+  end
+
+  // refreshes arriving around the age-out of each key
+  for (int i = 0; i < 24; i++) begin
+    keys.push_back(random_key());
+    direct0.push_back(lookup(keys[i], 4 + i % 8, 1));
+  end
+  settle_pipes();
+  model.ages_zero(core_edge);
+  wait_core(5 * 512);
+  for (int step = 0; step < 24; step++) begin
+    wait_core(64 + random_below(40));
+    for (int i = step; i < 24; i += 3)
+      direct0.push_back(lookup(keys[i], 4 + i % 8, 1));
+  end
+  host_set_aging(0);
+  check_table(16, 1);
+endtask
+
+// R5: a trap storm with cfg_tx_ready held low, then a read completes
+task automatic directed_trap_storm();
+  bytes_t response;
+  bit got;
+  int counters[4];
+  for (int p = 0; p < 24; p++)
+    host_set_port(p, p < 12, 4095);
+  tx_ready_mode = 2;
+  alternate = 0;
+  sa_share = 900;
+  new_key_share = 500;
+  port_low = '{12, 12};
+  port_count = '{12, 12};
+  rate = '{1000, 1000};
+  wait_core(600);
+  fork
+    begin
+      wait_core(1500);
+      tx_ready_mode = 0;
+    end
+  join_none
+  transact({OP_READ_COUNTERS, 8'h00}, response, got, 4000);
+  if (!got)
+    error("R5: no response to a read during a trap storm");
+  else if (response.size() != 11 || response[2] != STATUS_OK)
+    error("R5: bad response to a read during a trap storm");
+  rate = '{0, 0};
+  settle_pipes();
+  wait_mgmt(400);
+  host_read_counters(1, counters);
+  if (counters[1] == 0)
+    error("R5: no trap was dropped during the storm");
+  port_low = '{0, 12};
+endtask
+
+// R12: a bad-parity entry on a port at its limit, with the port field corrupt too
+task automatic directed_parity_limit();
+  key_t first;
+  key_t second;
+  key_t third;
+  key_t other;
+  bytes_t response;
+  logic [63:0] entry;
+  int count;
+  int counters[4];
+  int bank;
+  int row;
+  authorize_all();
+  host_set_port(6, 1, 2);
+  first = random_key();
+  second = random_key();
+  third = random_key();
+  other = random_key();
+  direct0.push_back(lookup(first, 6, 1));
+  direct0.push_back(lookup(second, 6, 1));
+  direct0.push_back(lookup(other, 7, 1));
+  settle_pipes();
+  host_read_key(first, 1, response);
+  bank = response[3];
+  row = {response[4], response[5]};
+
+  // word 1 bad and its port field pointing at port 8, which has no entries
+  entry = make_entry(first, 5'd8, 1, 0, 0, 3'd1);
+  entry[63] = ~entry[63];
+  host_raw_write(bank, row, entry);
+  model.keys[first].presence = ABSENT;
+  model.keys[first].loc_known = 0;
+  model.count_offset[6] = 1;
+
+  // word 0 bad on the other port's entry: its port can be trusted
+  host_read_key(other, 1, response);
+  entry = make_entry(other, 5'd7, 1, 0, 0, 3'd0);
+  entry[31] = ~entry[31];
+  host_raw_write(response[3], {response[4], response[5]}, entry);
+  model.keys[other].presence = ABSENT;
+  model.keys[other].loc_known = 0;
+  model.count_offset[7] = 1;
+
+  // still at the limit until the scanner has recounted
+  direct0.push_back(lookup(third, 6, 1));
+  settle_pipes();
+  host_read_port(6, 1, count);
+  model.offset_maybe[6] = 1;
+  model.offset_maybe[7] = 1;
+  host_set_aging(AGING_TICK);
+  model.ages_zero(core_edge);
+  wait_core(3 * 512 * AGING_TICK + 512);
+  host_set_aging(0);
+  model.count_offset[6] = 0;
+  model.count_offset[7] = 0;
+  model.offset_maybe[6] = 0;
+  model.offset_maybe[7] = 0;
+  model.parity_errors = 2;
+  model.raw_at.delete();
+  host_read_port(6, 1, count);
+  host_read_port(7, 1, count);
+  host_read_port(8, 1, count);
+  direct0.push_back(lookup(third, 6, 1));
+  settle_pipes();
+  direct0.push_back(lookup(random_key(), 6, 1));
+  check_table(8, 1);
+endtask
+
+// R13: a bad-parity row among full candidate rows is never the relocation victim
+task automatic directed_relocation_victim();
+  key_t key;
+  key_t resident;
+  logic [63:0] bad;
+  logic [63:0] entry;
+  bytes_t response;
+  int counters[4];
+  authorize_all();
+  for (int trial = 0; trial < NUM_BANKS + 1; trial++) begin
+    key = random_key();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b == trial % NUM_BANKS || trial == NUM_BANKS) begin
+        bad = make_entry(colliding_key(b, row_of(key, b)), 5'd19, 1, 0, 0, 3'd0);
+        bad[63] = ~bad[63];
+        host_raw_write(b, row_of(key, b), bad);
+      end else begin
+        key_state_t s;
+        resident = colliding_key(b, row_of(key, b));
+        host_raw_write(b, row_of(key, b), make_entry(resident, 5'd20, 1, 0, 0, 3'd0));
+        model.raw_at.delete(b * ROWS + int'(row_of(key, b)));
+        s = model.fresh();
+        s.presence = PRESENT;
+        s.ports = 32'd1 << 20;
+        s.uncounted = 1;
+        s.loc_known = 1;
+        s.bank = b;
+        s.row = row_of(key, b);
+        model.put(resident, s);
+      end
+    end
+    direct0.push_back(lookup(key, 1, 1));
+    settle_pipes();
+    host_read_key(key, 1, response);
+    if (trial < NUM_BANKS && (response.size() != 8 || response[3] == 8'(trial)))
+      error($sformatf("R13: trial %0d: new key not learned around the bad-parity row", trial));
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (b == trial % NUM_BANKS || trial == NUM_BANKS)
+        host_read_location(b, row_of(key, b), entry);
+  end
+  check_table(0, 1);
+endtask
+
+// R14: a port with limit 1 gets no addresses through moves, and a lowered limit evicts nothing
+task automatic directed_move_limit();
+  key_t keys[$];
+  logic [7:0] status;
+  int count;
+  authorize_all();
+  host_set_port(10, 1, 1);
+  for (int i = 0; i < 6; i++)
+    keys.push_back(random_key());
+  direct0.push_back(lookup(keys[0], 10, 1));
+  for (int i = 1; i < 6; i++)
+    direct0.push_back(lookup(keys[i], 11, 1));
+  settle_pipes();
+  for (int i = 1; i < 6; i++)
+    direct0.push_back(lookup(keys[i], 10, 1));
+  settle_pipes();
+  host_read_port(10, 1, count);
+  host_read_port(11, 1, count);
+
+  // lowered below the count: nothing evicted, learns and moves refused
+  host_set_port(11, 1, 2);
+  host_read_port(11, 1, count);
+  direct0.push_back(lookup(random_key(), 11, 1));
+  direct0.push_back(lookup(keys[0], 11, 1));
+  settle_pipes();
+  for (int i = 1; i < 5; i++)
+    host_delete(keys[i], status);
+  direct0.push_back(lookup(random_key(), 11, 1));
+  settle_pipes();
+  check_table(8, 1);
+endtask
+
+// R17: a learn queued on a port that is then de-authorized does not commit
+task automatic directed_deauthorize();
+  key_t key;
+  bytes_t response;
+  bit got;
+  authorize_all();
+  for (int i = 0; i < 3; i++) begin
+    key = random_key();
+    blocker[1] = 1;
+    wait_core(4);
+    direct0.push_back(lookup(key, 9, 1));
+    wait_core(12);
+    // Commands wait for a write slot too, so which of the two goes first is free once pipe 1 stops.
+    fork
+      begin
+        wait_core(300);
+        blocker[1] = 0;
+      end
+    join_none
+    mark_silent_drops(9);
+    transact(packet_port(9, 0, 4095), response, got, 4000);
+    model.authorized[9] = 0;
+    wait (!blocker[1]);
+    settle_pipes();
+    host_read_key(key, 1, response);
+    host_set_port(9, 1, 4095);
+  end
+  check_table(0, 1);
+endtask
+
+// R18: lookups of a key around its delete; the first miss learns it again
+task automatic directed_removal_relearn();
+  key_t key;
+  logic [7:0] status;
+  authorize_all();
+  for (int i = 0; i < 3; i++) begin
+    key = random_key();
+    direct0.push_back(lookup(key, 4, 1));
+    settle_pipes();
+    direct1.push_back(lookup(key, 4, 0));
+    settle_pipes();
+    for (int j = 0; j < 400; j++)
+      direct0.push_back(lookup(key, 4, 1));
+    wait_core(30);
+    host_delete(key, status);
+    wait (direct0.size() == 0);
+    settle_pipes();
+  end
+  check_table(8, 1);
+endtask
+
+// R19: entries relocated while the scanner runs are removed between 6 and 8 periods after their learn
+
+task automatic directed_aging_relocation();
+  longint start;
+  int total;
+  authorize_all();
+  host_set_aging(0);
+  alternate = 1;
+  new_key_share = 1000;
+  unknown_da_share = 0;
+  port_low = '{0, 12};
+  port_count = '{12, 12};
+  rate = '{457, 457};
+  wait_results(learn_results, learn_results + MAX_ENTRIES * 7 / 10, 20000);
+  idle_pipes();
+  sweep_lookups();
+  host_set_aging(AGING_TICK);
+  model.ages_zero(core_edge);
+  start = core_edge;
+  // learns that relocate while the scanner passes
+  rate = '{457, 457};
+  wait_core(1200);
+  idle_pipes();
+  sweep_lookups();
+  port_counts(total);
+  // all present until 6 periods after the scanner started
+  wait (core_edge >= start + 6 * 512 * AGING_TICK - 1600);
+  sweep_lookups();
+  // all removed 8 periods after the last learn
+  model.strict_aging = 1;
+  wait (core_edge >= start + 1200 + 8 * 512 * AGING_TICK + COMMIT_SLACK);
+  sweep_lookups();
+  port_counts(total);
+  if (total != 0)
+    error($sformatf("R19: %0d entries left after 8 aging periods", total));
+  host_set_aging(0);
+  pool_key.delete();
+  pool_port.delete();
+endtask
+
+// R20: with pipe 1 sending every cycle, a command waits for the traffic to stop
+task automatic directed_write_wait();
+  logic [7:0] status;
+  longint stop_edge;
+  longint done_edge;
+  key_t key;
+  authorize_all();
+  key = random_key();
+  blocker[1] = 1;
+  wait_core(4);
+  stop_edge = 0;
+  fork
+    begin
+      wait_core(1500);
+      stop_edge = core_edge;
+      blocker[1] = 0;
+    end
+  join_none
+  host_add(key, 12, 0, status);
+  done_edge = core_edge;
+  if (stop_edge == 0 || done_edge < stop_edge)
+    error("R20: a table write completed while pipe 1 sent a request every cycle");
+  settle_pipes();
+endtask
+
+// review case 3: a recount after a parity error while relocations cross the scanner
+task automatic directed_recount_relocation();
+  key_t victim;
+  bytes_t response;
+  logic [63:0] entry;
+  int total;
+  int count;
+  authorize_all();
+  host_set_aging(0);
+  alternate = 1;
+  new_key_share = 1000;
+  unknown_da_share = 0;
+  port_low = '{0, 12};
+  port_count = '{12, 12};
+  rate = '{457, 457};
+  wait_results(learn_results, learn_results + MAX_ENTRIES * 7 / 10, 20000);
+  idle_pipes();
+  sweep_lookups();
+  port_counts(total);
+
+  // bad word 1 on a known entry forces the recount
+  victim = pool_key[0];
+  host_read_key(victim, 1, response);
+  entry = make_entry(victim, response[6][4:0], 1, 0, 0, 3'd0);
+  entry[63] = ~entry[63];
+  host_raw_write(response[3], {response[4], response[5]}, entry);
+  model.keys[victim].presence = ABSENT;
+  model.keys[victim].loc_known = 0;
+  model.count_offset[response[6][4:0]] = 1;
+  model.offset_maybe[response[6][4:0]] = 1;
+  host_set_aging(AGING_TICK);
+  model.ages_zero(core_edge);
+
+  // relocations through the detection pass and the recount pass
+  rate = '{50, 50};
+  wait_core(2 * 512 * AGING_TICK);
+  idle_pipes();
+  wait_core(512 * AGING_TICK + 512);
+  idle_pipes();
+  host_set_aging(0);
+  model.count_offset[response[6][4:0]] = 0;
+  model.offset_maybe[response[6][4:0]] = 0;
+  model.parity_errors = 1;
+  model.raw_at.delete();
+  sweep_lookups();
+  port_counts(total);
+  host_read_port(response[6][4:0], 1, count);
+
+  // the limit behaves on the recounted count
+  host_set_port(response[6][4:0], 1, count + 1);
+  direct0.push_back(lookup(random_key(), response[6][4:0], 1));
+  settle_pipes();
+  direct0.push_back(lookup(random_key(), response[6][4:0], 1));
+  settle_pipes();
+  pool_key.delete();
+  pool_port.delete();
+endtask
+
+// R1 and R11 run in the resets test, R10 in the reset sweep, R19 also in the mixed runs and R20 in the
+// workload.
+task automatic test_directed();
+  string only;
+  only = "";
+  void'($value$plusargs("case=%s", only));
+  watchdog_edges = 300000;
+  if (only == "" || only == "collisions") begin
+    start_clean();
+    directed_collisions();
+  end
+  if (only == "" || only == "static_add") begin
+    start_clean();
+    directed_static_add();
+  end
+  if (only == "" || only == "refresh_race") begin
+    start_clean();
+    directed_refresh_race();
+  end
+  if (only == "" || only == "trap_storm") begin
+    start_clean();
+    directed_trap_storm();
+  end
+  if (only == "" || only == "parity_limit") begin
+    start_clean();
+    directed_parity_limit();
+  end
+  if (only == "" || only == "victim") begin
+    start_clean();
+    directed_relocation_victim();
+  end
+  if (only == "" || only == "move_limit") begin
+    start_clean();
+    directed_move_limit();
+  end
+  if (only == "" || only == "deauthorize") begin
+    start_clean();
+    directed_deauthorize();
+  end
+  if (only == "" || only == "removal") begin
+    start_clean();
+    directed_removal_relearn();
+  end
+  if (only == "" || only == "write_wait") begin
+    start_clean();
+    directed_write_wait();
+  end
+endtask
+
+task automatic test_fill();
+  string only;
+  only = "";
+  void'($value$plusargs("case=%s", only));
+  watchdog_edges = 300000;
+  if (only == "" || only == "aging") begin
+    start_clean();
+    directed_aging_relocation();
+  end
+  if (only == "" || only == "recount") begin
+    start_clean();
+    directed_recount_relocation();
+  end
+
+endtask
+
+// ORDERING CASES OF THE INTERFACE NOTE
+task automatic test_ordering();
+  key_t key;
+  logic [7:0] status;
+  bytes_t response;
+  watchdog_edges = 100000;
+  start_clean();
+  authorize_all();
+
+  // delete and pending learn: the learn may store the key again after the delete
+  for (int i = 0; i < 4; i++) begin
+    key = random_key();
+    direct0.push_back(lookup(key, 2, 1));
+    settle_pipes();
+    blocker[1] = 1;
+    wait_core(4);
+    direct0.push_back(lookup(key, 6, 1));
+    wait_core(10);
+    fork
+      begin
+        wait_core(150 + 50 * i);
+        blocker[1] = 0;
+      end
+    join_none
+    host_delete(key, status);
+    wait (!blocker[1]);
+    settle_pipes();
+    host_read_key(key, 1, response);
+  end
+
+  // learn and static add on both pipes in one cycle, then lookups of the key
+  for (int i = 0; i < 4; i++) begin
+    key = random_key();
+    direct0.push_back(lookup(key, 2, 1));
+    direct1.push_back(lookup(key, 14, 1));
+    fork
+      host_add(key, 9, 0, status);
+    join_none
+    for (int j = 0; j < 30; j++)
+      direct1.push_back(lookup(random_key(), 14, 0));
+    wait_mgmt(80);
+    settle_pipes();
+    host_read_key(key, 1, response);
+  end
+  check_table(16, 1);
+endtask
+
