@@ -4,7 +4,7 @@ Mweru-FDB design review
 The plan was read against the requirements from three sides before any design work: ordinary operation,
 limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
 the fix now in the plan and the specification, and what covers it. A second reading of the plan added
-rows S1 to S4, and the implementation rows I1 to I4. Where a row's coverage is a bench check, the bench run that holds it is named.
+rows S1 to S4, and the implementation rows I1 to I5. Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
 --------
@@ -25,33 +25,33 @@ Findings
      - serious
      - The clear owns port 0 for exactly 512 cycles, pipe 1 does not read then, and every result in the
        window is the clear's.
-     - bench run ``test=reset``: core reset at full pipe-1 rate, then every key from before the reset misses
+     - bench run ``test=resets``: core reset at full pipe-1 rate, then every key from before the reset misses
    * - R2
      - Learn A is enqueued with row 40 free, but learn B wrote row 40 between A's read and A's enqueue. A
        overwrites B.
      - serious
      - Free vector taken after the S4 bypass and corrected at enqueue from the history of rows written
        since the read.
-     - Murphi model; bench run ``test=collide``
+     - Murphi model; bench run ``test=directed``
    * - R3
      - A static add of K while a learn of K is queued. The add writes bank 0, the learn then writes K into
        bank 1, and K is valid twice.
      - serious
      - Every write's key is compared with the queued learns, and a match cancels the learn.
-     - Murphi model; bench run ``test=collide``
+     - Murphi model; bench run ``test=directed``
    * - R4
      - A refresh of R is queued, a relocation moves R and writes N into R's old row, and the refresh writes
        R back over N. The same follows a delete or an age-out.
      - serious
      - Queued refreshes and moves hold their bank and row, and any write to that row drops them.
-     - Murphi model; bench run ``test=collide``
+     - Murphi model; bench run ``test=directed``
    * - R5
      - Trap events fill the response FIFO while cfg_tx_ready is low. A read response finds no room and the
        host or the engine waits forever.
      - serious
      - Whole messages only. A trap is admitted only while room for one largest response remains, and the
        engine never waits on cfg_tx.
-     - bench run ``test=config``: trap storm with cfg_tx_ready low, then a read completes
+     - bench run ``test=directed``: trap storm with cfg_tx_ready low, then a read completes
    * - R6
      - The macro supply rings are fenced on met1 to met4 by the macros' own obstructions. A grid on met1
        and met4 leaves all macro supply pins open.
@@ -84,31 +84,31 @@ Findings
      - moderate
      - cfg_tx sends from a register that only rst_mgmt_n clears, responses to commands from before a
        management reset are discarded, and a FIFO side in reset reports full.
-     - bench run ``test=reset_cross``: each reset in every cycle of a transfer
+     - bench run ``test=reset_sweep``: a minimum-length reset in every cycle of a command and its response
    * - R11
      - A core reset alone loses all settings and static entries, and the host is not told.
      - moderate
      - A reset event is sent when the clear ends, and ports default to unauthorized.
-     - bench run ``test=reset``
+     - bench run ``test=resets``
    * - R12
      - A bit flip in the word that holds the port. The scanner cannot trust the port, so a port's count
        leaks and, at its limit, the port never learns again.
      - moderate
      - Valid, static and port share one word and its parity. The count is returned only on good parity,
        else all ports are recounted.
-     - bench run ``test=parity``
+     - bench run ``test=directed``
    * - R13
      - A full-table relocation picks a bad-parity resident and writes a phantom key recovered from a
        corrupt tag.
      - moderate
      - A bad-parity row is never a relocation victim.
-     - bench run ``test=parity``
+     - bench run ``test=directed``
    * - R14
      - A port with limit 1 collects 100 addresses through station moves.
      - moderate
      - A move into a port at its limit is refused and the frame dropped. A lowered limit evicts nothing
        and blocks learns.
-     - bench run ``test=limits``
+     - bench run ``test=directed``
    * - R15
      - The SRAM read estimate used the typical view with a 10% margin, while the kit's cells are about 2.1
        times slower at ss.
@@ -125,18 +125,18 @@ Findings
      - A learn queued on a port that is then de-authorized commits.
      - minor
      - Authorization is checked again at commit.
-     - bench run ``test=limits``
+     - bench run ``test=directed``
    * - R18
      - The S1 compare matched a removal write, so a removed key was not learned again until its next
        frame.
      - minor
      - Only writes that leave the key valid match.
-     - bench run ``test=collide``
+     - bench run ``test=directed``
    * - R19
      - A relocation across the scanner's position ages an entry once too often or too seldom.
      - minor
      - The aging time is specified with a tolerance of one period.
-     - reference model and bench run ``test=aging``
+     - reference model and bench run ``test=fill``
    * - R20
      - With pipe 1 at one request a cycle, no write slot is free, so learns and commands wait.
      - minor
@@ -149,7 +149,7 @@ Findings
      - serious
      - The port-state check stays active during the clear. A source lookup from an unauthorized port is
        trapped. Only the other requests return flood with reason init.
-     - bench run ``test=reset``
+     - bench run ``test=resets``
    * - S2
      - The command FIFO has wrapped and is empty. A management reset clears the write pointer, and the core
        sees the new pointer a cycle before the reset, reads an old entry and executes an old command. The
@@ -157,14 +157,14 @@ Findings
      - serious
      - Each FIFO side takes the other domain's reset through a synchronizer with both edges synchronous,
        and reports empty or full while it is seen. Pointers cross with one more stage than the reset.
-     - bench run ``test=reset_cross``
+     - bench run ``test=resets``: both FIFOs wrapped, then each domain reset alone
    * - S3
      - A recount after a parity error is wrong when a relocation moves an entry across the scanner's
        position during the pass. The count can then wrap, and the port refuses every learn.
      - moderate
      - The recount builds separate counters, applies every write's removals and insertions to them for rows
        already visited, and switches to them at the end of the pass.
-     - bench run ``test=parity``
+     - bench run ``test=fill``
    * - S4
      - With the table nearly full, every learn relocates, and each relocation waits for two dependent
        reads before its write. An engine that handles one relocation at a time misses one learn every four
@@ -172,12 +172,12 @@ Findings
      - moderate
      - Relocations overlap with each other and with other learns, their rows and keys checked against each
        other. The learn interval is also measured at high fill.
-     - bench run ``test=workload`` (high-fill figure)
+     - bench run ``test=workload``, figure learn_interval_full_cycles: 8.46, still open
 
 Rows from the implementation
 ----------------------------
 
-Work on the RTL and the layout showed four more faults of the plan, each shown by a concrete case.
+Work on the RTL and the layout showed five more faults of the plan, each shown by a concrete case.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ Work on the RTL and the layout showed four more faults of the plan, each shown b
        slot in the same cycle, and port 0 can serve only one of them.
      - moderate
      - A write has priority on port 0, and the engine's read slot depends on the write it presents.
-     - Murphi model rule on port 0; bench runs with learning under pipe-0 traffic
+     - Murphi model rule on port 0; bench runs ``test=mixed``
    * - I2
      - A response byte 0 of ``0x80 + opcode`` wraps for an opcode of 0x80 or above. The parser then
        never sees a response and holds cfg_rx_ready low for ever.
      - moderate
      - The response code is ``0x80 | opcode``.
-     - bench run ``test=config``: unknown opcodes
+     - bench runs ``test=mixed``: random commands, bad ones included
    * - I3
      - At five banks the 46% outline leaves about 128 um of vertical gaps between the macro columns of
        rows A and B. With the engine in channel M2 and row A's port 0 facing channel S, about 600 wires
@@ -215,6 +215,14 @@ Work on the RTL and the layout showed four more faults of the plan, each shown b
      - The design limit is the cells' 1.5 ns. The SRAM input pins are held to it, each driven by a
        register beside it.
      - runs place-1 and place-2
+
+   * - I5
+     - Both resets are held from power-up, so the reset never shows an edge. Registers with a reset
+       behind a closed clock gate keep their power-up state in simulation, and every port read
+       limit 0 after both resets.
+     - moderate
+     - Each clock gate in front of registers with a reset also opens while the reset is asserted.
+     - bench run ``test=resets`` (R11 defaults), from a start of zeros
 
 Findings not taken
 ------------------

@@ -90,3 +90,13 @@ and DRC have no figure yet.
      - \-
      - 342,494
      - place_6.rst
+   * - place-7
+     - 917d233
+     - global route
+     - +0.47, +7.39
+     - 0, 0
+     - \-
+     - 235,391 (91.5%)
+     - \-
+     - 341,795
+     - place_7.rst
