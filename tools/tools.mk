@@ -6,3 +6,6 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 
 # EQUIVALENCE
 EQUIVALENCE = $(TOOLS_DIR)/eqcheck_job.sh
+
+# SIMULATION
+SIMULATE = poppy sim --timescale 1ns/1ps --threads 1 -nospecify
