@@ -4,6 +4,7 @@ DESIGN_JSON ?= design.json
 BUILD ?= build
 TOOLS_DIR := tools
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 include $(TOOLS_DIR)/tools.mk
@@ -145,3 +146,72 @@ model:
 
 model-fault:
 	$(MAKE) -C model model-fault
+
+# CLOCK TREE
+cts: $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/cts.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_cts) $(call stage,cts,6_cts))
+	@cat $(REPORTS)/cts_timing.txt
+
+# CLOCK TREE CHECK
+# Insertion delay and skew of clk_core at every corner. CLOCK_SPEF names a folder of extracted
+# parasitics (CORNER.spef) for a routed database; without it the placement's estimates are used.
+CLOCK_DB ?= $(FLOW_DIR)/6_cts.odb
+CLOCK_SPEF ?=
+clock-check: $(CLOCK_DB)
+	CLOCK_CHECK_DB=$(abspath $(CLOCK_DB)) CLOCK_CHECK_SPEF=$(CLOCK_SPEF) $(LAYOUT) scripts/clock_check.tcl
+
+# The check must fail on a copy of the tree in which one macro clock pin is reached through added delay cells.
+clock-check-fault: $(FLOW_DIR)/6_cts.odb
+	CLOCK_FAULT_IN=$(abspath $<) CLOCK_FAULT_OUT=$(abspath $(FLOW_DIR)/clock_fault.odb) $(LAYOUT) scripts/clock_fault.tcl > $(FLOW_DIR)/clock_fault.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_fault.log; exit 1; }
+	@if CLOCK_CHECK_DB=$(abspath $(FLOW_DIR)/clock_fault.odb) $(LAYOUT) scripts/clock_check.tcl > $(FLOW_DIR)/clock_fault_check.log 2>&1; then \
+	  echo "clock-check passed a delayed sink"; exit 1; \
+	elif grep -q "^FAIL .* skew .*u_ram_lo.u_macro/clk1" $(FLOW_DIR)/clock_fault_check.log; then \
+	  grep "^FAIL" $(FLOW_DIR)/clock_fault_check.log; echo "clock-check failed on the delayed sink, as it must"; \
+	else echo "clock-check failed for another reason"; tail -5 $(FLOW_DIR)/clock_fault_check.log; exit 1; fi
+.PHONY: cts clock-check clock-check-fault
+
+# FOUR-STATE SIMULATION
+# The RTL and the clock tree's netlist start unknown; no control output may stay unknown after reset.
+four-state: $(FLOW_DIR)/6_cts.odb
+	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(BUILD)/four_state rtl $(RTL_FILES)
+	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(BUILD)/four_state netlist $(FLOW_DIR)/6_cts.v
+
+# Both runs must fail once the transmitter's byte count loses its reset.
+four-state-fault: $(FLOW_DIR)/6_cts.odb
+	@for kind in rtl netlist; do \
+	  if [ $$kind = rtl ]; then files="$(RTL_FILES)"; else files=$(FLOW_DIR)/6_cts.v; fi; \
+	  if FAULT=1 SIMULATE="$(SIMULATE)" scripts/four_state.sh $(BUILD)/four_state $$kind $$files > $(BUILD)/four_state/$$kind.fault.out 2>&1; then \
+	    cat $(BUILD)/four_state/$$kind.fault.out; echo "four-state passed the $$kind copy without its reset"; exit 1; \
+	  elif grep -q "cfg_tx_valid is" $(BUILD)/four_state/$$kind.fault.out; then \
+	    head -4 $(BUILD)/four_state/$$kind.fault.out; echo "four-state failed on the $$kind copy without its reset, as it must"; \
+	  else cat $(BUILD)/four_state/$$kind.fault.out; echo "four-state failed on the $$kind copy for another reason"; exit 1; fi; \
+	done
+.PHONY: four-state four-state-fault
+
+# ROUTING
+# Global routing must finish without overflow before the detailed router starts.
+route: $(FLOW_DIR)/8_route.odb
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/8_route) $(call stage,route,8_route))
+
+# FILL, DECAP AND THE FINAL VIEWS
+final: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_route.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/final.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/final) $(call stage,final,final))
+
+# GDS
+# The routed DEF is merged with the kit's cell and macro layouts by the layout viewer's Python module.
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FLOW_DIR)/final.def --top fdb \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
+.PHONY: route final gds

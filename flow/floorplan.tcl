@@ -14,15 +14,23 @@ set notch_rows $rows_beside_notch($num_banks)
 set report [open $::env(FDB_REPORTS)/floorplan.txt w]
 
 # CELL AREA
+# Every flop is counted at the size of the scan flop that replaces it after the floorplan, so that the
+# starting utilization holds for the netlist as it is placed.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } else {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
     }
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d+)$} [$master getName] -> kind size]} {
+        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_$size]
+        if {$twin eq "NULL"} { set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_1] }
+        if {$twin eq "NULL"} { error "[$master getName] has no scan twin" }
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set sram [[ord::get_db] findMaster $sram_name]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
@@ -195,9 +203,9 @@ foreach area $channel_area {
     incr index
 }
 
-# PORT-0 WIRES ACROSS EACH ROW
-# Port 0's data edge (south in R0, north in MX) faces one channel; its wires cross the gaps of every
-# row between that channel and the engine's.
+# WIRES ACROSS EACH ROW
+# A macro's data edge (south in R0, north in MX) faces one channel; its wires cross the gaps of every
+# row between that channel and the engine's, and are shared out over those gaps.
 set engine_index [lsearch $channel_names $engine_channel]
 set crossing [lrepeat $row_count 0]
 set row_index 0
@@ -215,6 +223,13 @@ foreach row $rows {
     }
     incr row_index
 }
+set row_index 0
+foreach wires $gap_wires {
+    set share [expr {[lindex $crossing $row_index] / double([llength $wires])}]
+    lset gap_wires $row_index [lmap one $wires { expr {$one + $share} }]
+    incr row_index
+}
+
 set notch_gap_need [expr {$notch_gap_wires / $across_channel}]
 set gap_need [lmap wires $gap_wires { lmap one $wires { expr {$one / $across_gap} } }]
 set lower_need [expr {$notch_gap_need + [tcl::mathop::+ {*}[lrange $channel_need 0 [expr {$lower_rows - 1}]]]}]
@@ -364,7 +379,7 @@ foreach name $channel_names need $channel_need {
 }
 puts $report [format "notch gap %4.0f wires, %5.1f um asked" $notch_gap_wires $notch_gap_need]
 foreach row $rows wires $crossing {
-    puts $report [format "row %s gaps crossed by %d port-0 wires to the engine in %s" [lindex $row 0] $wires $engine_channel]
+    puts $report [format "row %s gaps crossed by %d wires to the engine in %s" [lindex $row 0] $wires $engine_channel]
 }
 
 # KEEP-OUTS
@@ -383,6 +398,29 @@ foreach inst $macros {
         [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] 0
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+# GAPS KEPT FOR ROUTING
+# The gaps of a row that wires cross to reach the engine's channel carry them on met2 and met4. Soft
+# blockages keep the placer's cells out of them, and repair may still put buffers there.
+set gap_area 0.0
+foreach row $rows wires $crossing {
+    if {$wires == 0} continue
+    set row_slots [lsearch -all -inline -index 0 $placed [lindex $row 0]]
+    set row_y [lindex [lindex $row_slots 0] 3]
+    set west $margin_x
+    set row_east [expr {$row_y + $macro_height > $notch_y ? $notch_x : $margin_x + $core_width}]
+    foreach slot [concat $row_slots [list [list - - $row_east]]] {
+        set east [lindex $slot 2]
+        if {$east - $west > 0.5} {
+            set gap [odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($row_y * $dbu)}] \
+                [expr {round($east * $dbu)}] [expr {round(($row_y + $macro_height) * $dbu)}]]
+            $gap setSoft
+            set gap_area [expr {$gap_area + ($east - $west) * $macro_height}]
+        }
+        set west [expr {$east + $macro_width}]
+    }
+}
+puts $report [format "gaps kept free of cells: %.0f um2" $gap_area]
 
 # PINS
 # Pins are spread two tracks apart around the middle of their channel or edge segment, or one track

@@ -39,3 +39,23 @@ set tap_distance 14
 # PLACEMENT
 set place_density 0.62
 set conb_padding 1
+
+# CLOCK TREE
+set fast_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.25
+set clock_max_slew 0.17              ;# slow corner, for 150 ps at the clock pins at typical
+set clock_buffer_distance 1000
+set hold_margin 0.1
+set clock_latency_limit 3.5
+set clock_skew_limit 0.6
+
+# ROUTING
+set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}
+set antenna_margin 30
+set route_iterations 64
+set fill_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
