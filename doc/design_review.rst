@@ -4,7 +4,7 @@ Mweru-FDB design review
 The plan was read against the requirements from three sides before any design work: ordinary operation,
 limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
 the fix now in the plan and the specification, and what covers it. A second reading of the plan added
-rows S1 to S4, and the implementation rows I1 to I5. Where a row's coverage is a bench check, the bench run that holds it is named.
+rows S1 to S4, and the implementation rows I1 to I7. Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
 --------
@@ -177,7 +177,7 @@ Findings
 Rows from the implementation
 ----------------------------
 
-Work on the RTL and the layout showed five more faults of the plan, each shown by a concrete case.
+Work on the RTL and the layout showed seven more faults of the plan, each shown by a concrete case.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,24 @@ Work on the RTL and the layout showed five more faults of the plan, each shown b
      - moderate
      - Each clock gate in front of registers with a reset also opens while the reset is asserted.
      - bench run ``test=resets`` (R11 defaults), from a start of zeros
+
+   * - I6
+     - The plan puts port 0 and port 1 of a macro on opposite edges, facing two channels. The kit's
+       macro has every signal pin on one long edge and blocks met1 to met4 over its whole area. At five
+       banks and 46% the wires of rows A and D must cross rows B and C through their gaps, and the
+       global router finds 2,513 nets crossing an edge that holds 1,048 tracks.
+     - serious
+     - Not fixed. Gaps sized for the crossing wires and flops counted at their scan size cut the
+       overflow from 235,391 to 189,055 gcell edges; four banks still leave 88,072. Fewer wires per bank
+       between the macros and the engine's channel are needed.
+     - runs place-8 to place-11, route-1
+   * - I7
+     - Registers behind one clock gate are spread over the die (a learn-queue entry's 119 flops span
+       2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
+       against 3.5 ns.
+     - serious
+     - Not fixed. A trunk along channel M2 with the gates copied per region is planned.
+     - run cts-1, clock tree check
 
 Findings not taken
 ------------------

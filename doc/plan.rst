@@ -214,48 +214,52 @@ Floorplan
 The outline is the L of the requirements: a rectangle whose north-east corner, 35% of the width by 40%
 of the height, is a notch for the management-port block, blocked for placement and for met1 to met4.
 Utilization is the standard-cell area over the core less the macro footprints, and the outline is sized
-for 46% at the floorplan from the synthesized cell area. The ten macros take 79% of the core, so every
+for 46% at the floorplan from the synthesized cell area, with every flop counted at the size of the scan
+flop that replaces it before placement. The ten macros take 79% of the core, so every
 signal runs in channels between macro rows and in the gaps between macros. Signals use met1 to met4,
 and met5 carries only the power straps pushed down from the top.
 
-Each macro has port 0's data on its south edge and port 1's on its north edge in R0, with address pins
-on its side edges. Rows A and B hold the low and high words of banks 0 to 2. They are mirrored, so that
-port 0 of row B faces channel M2 and port 0 of row A faces channel M1. Rows C and D hold banks 3 and 4,
+Every signal pin of the macro lies on its south edge in R0: port 0's controls and address at the west
+end, both ports' data in the middle and port 1's address at the east end. The macro blocks met1 to met4
+over its whole area. Rows A and B hold the low and high words of banks 0 to 2. They are mirrored, so
+that row B's pins face channel M2 and row A's face channel M1. Rows C and D hold banks 3 and 4,
 each bank's two macros side by side, west of the notch.
 
 ============ ==================================================================================
 from south   content
 ============ ==================================================================================
-channel S    port 1 of row A (pipe 0, low words of banks 0 to 2)
+channel S    pipe 1's results
 row A, MX    three macros, low words of banks 0 to 2
-channel M1   port 0 of row A, port 1 of row B
+channel M1   the pins of row A, pipe 0's requests and results
 row B, MX    three macros, high words of banks 0 to 2
-channel M2   port 0 of rows B and C, the update engine, both pipes' S1 and merge, and below the
+channel M2   the pins of rows B and C, the update engine, both pipes' S1 and merge, and below the
              notch the configuration side
 row C, R0    bank 3, low and high words
-channel M3   port 1 of row C, port 0 of row D
+channel M3   the pins of row D
 row D, R0    bank 4, low and high words
-channel N    port 1 of row D
+channel N    no pins
 ============ ==================================================================================
 
 The floorplan stage derives every channel height from the wires that must run along it (the connected
 macro pins on its edges and the ports at its mouth, at the signal tracks per micrometre that the
 technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
-the heights and gaps together until the core meets 46%. It writes the figures to its report. At the
-netlist of run place-6 (commit 04d564b) they are:
+the heights and gaps together until the core meets 46%. The wires of rows A and D that cross rows B
+and C to reach the engine are shared out over those rows' gaps, and soft blockages keep the placer's
+cells out of the crossed gaps. It writes the figures to its report. At the netlist of commit 917d233,
+run place-8 (commit e00a852), they are:
 
 ======================== =====================================================
 item                     value
 ======================== =====================================================
-core                     2,164.30 by 1,931.20 um, notch from x 1,409.44 and y 1,161.44
-die                      2,169.82 by 1,936.64 um
-L-shaped core area       3,589,949 um2
+core                     2,236.06 by 1,923.04 um, notch from x 1,456.36 and y 1,156.00
+die                      2,241.58 by 1,928.48 um
+L-shaped core area       3,692,801 um2
 macros                   10 x 284,539 um2 = 2,845,390 um2
-standard cells           342,500 um2 at synthesis
-utilization              45.7% at the floorplan, by scripts/check_floorplan.py
-channel heights          S 16, M1 66, M2 115 west of the notch and 237 below it, M3 39, N 21 um
-gaps, rows A and B       20.5, 38.3, 38.3 and 17.9 um from west to east
-gaps, rows C and D       0, 27.6 and 12.9 um (flush with the west core edge)
+standard cells           389,811 um2 with scan flops (341,800 um2 at synthesis)
+utilization              46.0% at the floorplan, by scripts/check_floorplan.py
+channel heights          S 16, M1 67, M2 122 west of the notch and 238 below it, M3 39, N 13 um
+gaps, rows A and B       33.2, 62.3, 62.3, 29.0 um (A) and 40.6, 53.7, 53.7, 38.7 um (B), west to east
+gaps, rows C and D       26.5, 35.7, 25.2 um (C) and 23.3, 43.7, 20.4 um (D)
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================
 
@@ -264,10 +268,11 @@ ends of M1 (pipe 0) and S (pipe 1), and the configuration pins sit on the notch'
 clk_core and rst_core_n sit just east of the south edge's midpoint, the test pins further east. The
 west half of the south edge has no pin, because the ECO moves pipe 1's results there.
 
-This arrangement places and meets timing, but global routing still finds 209,749 gcell edges short of
-tracks at 89% of the met1 to met4 capacity (run place-6). Most of the excess lies in the 38 um gap
-between macro columns 0 and 1 over rows A and B and along M2, where the wires between the engine and
-the macros of rows A and B must cross. The outline is not yet frozen.
+This arrangement places and meets timing, but global routing still finds 189,055 gcell edges short of
+tracks at 85% of the met1 to met4 capacity (run place-8). The global router finds 2,513 nets that must
+cross the edge of the area around the middle macro column, which holds 1,048 tracks, so the block
+cannot route at 46% with the present wires between the banks and the engine (design review row I6).
+The outline is not yet frozen.
 
 Clocking, scan and clock gating
 -------------------------------
@@ -284,6 +289,20 @@ Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``fdb_clock_gate`` wra
 test enable. They gate the pipeline's data registers by the stage's valid bit, the bank read registers,
 the queue entries, the settings and the FIFO words. Valid bits, chip selects and control state are reset
 asynchronously and never gated.
+
+Each clock gets its own tree of clkbuf_4, clkbuf_8 and clkbuf_16 cells, built for balance alone with
+the skew bounded, so that no skew is spent on data paths. The clock gates are cells of the tree, and
+their branches are balanced against the ungated registers. The SRAM's view gives its clock pins no
+internal delay, so clk0 and clk1 of every macro are balanced with the register clock pins as plain
+sinks. Once the tree is built the constraints are read again, so that the port budgets count from the
+tree's mean arrival. Setup is then repaired at ss and hold at ff, with a hold margin of 0.1 ns.
+
+``make clock-check`` measures clk_core's insertion delay and skew over all its sinks, macro clock pins
+included, at ss, tt and ff, on estimated parasitics after the tree and on extracted ones once the block
+is routed. At run cts-1 the skew is within 0.6 ns at every corner (0.31 ns at ss), but the insertion
+delay is 5.52 ns at ss against 3.5 ns. Most registers sit behind clock gates whose loads spread over the
+die, so every gate needs a die-wide subtree (design review row I7). The figures rest on placement
+estimates and on the SRAM's typical view, so they are estimates.
 
 Sizes and margins
 -----------------

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something, with its record. WNS and TNS are setup at ss_100C_1v60,
 on clk_core then clk_mgmt, with ideal clocks, scan flops, clock gates, 5% OCV, the 2.1 SRAM derate and
 the uncertainty. Overflow is the global router's count of gcell edges short of tracks on met1 to met4.
-Area is the standard-cell area of the synthesized netlist. No run has reached the clock tree, so hold
-and DRC have no figure yet.
+Area is the standard-cell area of the synthesized netlist. Hold is given once a clock tree is built
+(WNS at ff_n40C_1v95). No run has reached detailed routing, so DRC has no figure yet.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +100,63 @@ and DRC have no figure yet.
      - \-
      - 341,795
      - place_7.rst
+   * - place-8
+     - e00a852
+     - global route
+     - +0.77, +5.29
+     - 0, 0
+     - \-
+     - 189,055 (85.3%)
+     - \-
+     - 341,800
+     - place_8.rst
+   * - place-9
+     - e00a852 with an engine region
+     - global route
+     - +0.09, +4.07
+     - 0, 0
+     - \-
+     - 582,797 (137.2%)
+     - \-
+     - 341,800
+     - place_8.rst
+   * - place-10
+     - e00a852 at four banks
+     - global route
+     - \-
+     - \-
+     - \-
+     - 88,072 (75.8%)
+     - \-
+     - \-
+     - place_8.rst
+   * - place-11
+     - e00a852 with narrow outer channels
+     - global route
+     - +0.29, +6.12
+     - 0, 0
+     - \-
+     - 198,741 (90.1%)
+     - \-
+     - 341,800
+     - place_8.rst
+   * - cts-1
+     - e00a852
+     - clock tree
+     - -0.24, +4.30
+     - -0.24, 0
+     - +0.10
+     - \-
+     - \-
+     - 341,800
+     - cts_1.rst
+   * - route-1
+     - e00a852
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 289,227 (123.1%, adjusted)
+     - \-
+     - 341,800
+     - place_8.rst
