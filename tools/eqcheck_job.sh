@@ -13,9 +13,15 @@ cell_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 rm -rf "$work"
 mkdir -p "$work/in"
-gatesyn ref --top fdb --lib "$cell_lib" --lib "$sram_lib" -D FDB_NUM_BANKS=$banks \
+# The scan chains are stitched in the layout and the RTL ties scan_out low, so the scan outputs are
+# taken off the reference and off the copy of the netlist.
+gatesyn ref --top fdb --lib "$cell_lib" --lib "$sram_lib" -D FDB_NUM_BANKS=$banks --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
-cp "$netlist" "$work/in/net.v"
+perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+(\[7:0\]\s+)?scan_out\s*;/wire \1scan_out;/' "$netlist" > "$work/in/net.v"
+if grep -q "output.*scan_out" "$work/in/net.v"; then
+    echo "scan_out is still a port of the netlist copy" >&2
+    exit 1
+fi
 cp -r "$synth/stages" "$work/in/stages"
 cat > "$work/job.yaml" <<YAML
 input_paths:

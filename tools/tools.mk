@@ -8,4 +8,5 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 EQUIVALENCE = $(TOOLS_DIR)/eqcheck_job.sh
 
 # SIMULATION
-SIMULATE = poppy sim --timescale 1ns/1ps --threads 1 -nospecify
+# The hook takes the testbench's top module and a file list.
+SIMULATE = $(TOOLS_DIR)/simulate
