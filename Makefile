@@ -89,7 +89,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_taps.odb FORCE
 
 place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/place.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/macro_table.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/5_place) $(call stage,place,5_place))
 	@cat $(REPORTS)/placed_timing.txt
 
@@ -126,7 +126,7 @@ equivalence: $(FLOW_DIR)/5_place.odb
 
 # CI FLOW
 # The steps run in order and the first failure stops the target; each step's run time is printed.
-CI_STEPS := place equivalence early check-floorplan check-floorplan-fault
+CI_STEPS := place equivalence early check-floorplan check-floorplan-fault check-floorplan-chain-fault scan-sim scan-sim-fault
 ci-flow:
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -150,7 +150,7 @@ model-fault:
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/cts.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/cts.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_cts) $(call stage,cts,6_cts))
 	@cat $(REPORTS)/cts_timing.txt
 
@@ -215,3 +215,38 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
 .PHONY: route final gds
+
+# SCAN CHAINS
+.PHONY: scan-timing scan-sim scan-sim-fault check-floorplan-chain-fault
+
+# Shift mode at the slow corner on the placed layout, with the fanout and slew of the scan_en tree.
+scan-timing: $(FLOW_DIR)/5_place.odb
+	SIGNOFF_MODE=shift FDB_STAGE_IN=$(abspath $<) $(call stage,scan_timing,shift_timing)
+	@cat $(REPORTS)/shift_timing.txt
+
+# Every chain shifts a pattern of its length and more through the kit's functional cell models, with
+# the SRAMs as stubs outside the chains. SCAN_NETLIST=FILE runs it on a later netlist of the flow.
+SCAN_NETLIST ?= $(FLOW_DIR)/5_place.v
+SCAN_SIM := $(BUILD)/scan_sim
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+scan_run = $(PYTHON) scripts/scan_sim.py run --chains $(REPORTS)/scan_chains.txt --sram-lef $(FLOW_DIR)/macro/sram.lef \
+	--cell-models $(CELL_MODELS) --simulator $(SIMULATE)
+
+scan-sim: $(FLOW_DIR)/5_place.odb
+	$(scan_run) --netlist $(SCAN_NETLIST) --out $(SCAN_SIM)/shift
+
+# The same run on a copy of the netlist in which chain 3 skips one flop must fail on chain 3 alone.
+scan-sim-fault: $(FLOW_DIR)/5_place.odb
+	@mkdir -p $(SCAN_SIM)/fault
+	$(PYTHON) scripts/scan_sim.py break --order $(REPORTS)/scan_order.txt --netlist $(SCAN_NETLIST) --chain 3 \
+	  --copy $(SCAN_SIM)/fault/netlist.v
+	$(scan_run) --netlist $(SCAN_SIM)/fault/netlist.v --out $(SCAN_SIM)/fault --expect-broken 3
+
+# The floorplan check must fail on a layout in which chain 2 lost the driver of its scan output.
+check-floorplan-chain-fault: $(FLOW_DIR)/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --chain-fault-copy $(FLOW_DIR)/5_place.def $(FLOW_DIR)/chain_fault.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/chain_fault.def --floorplan $(FLOW_DIR)/1_floorplan.def --banks $(NUM_BANKS) > $(FLOW_DIR)/chain_fault.log 2>&1; then \
+	  echo "check-floorplan passed an open chain"; exit 1; \
+	elif grep -q "^FAIL chain 2 connected" $(FLOW_DIR)/chain_fault.log; then \
+	  grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed on the open chain, as it must"; \
+	else grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed, but not on the open chain"; exit 1; fi

@@ -1,6 +1,10 @@
 set clock_tree_built 0
 source [file join [file dirname [info script]] load_corners.tcl]
 
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+global_connect
+detailed_placement
+
 # CLOCK TREES
 # The tree is built for balance alone, since a tree that spends skew on the data paths came out 0.3 to
 # 0.5 ns deeper. The SRAM view gives its clock pins no internal delay, so they are balanced with the

@@ -25,6 +25,9 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $loose_paths]} {
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 global_placement -keep_resize_below_overflow 0 -density $place_density
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # REPAIR AND LEGALIZATION
 # Setup repair runs on the legal placement, so that its fixes are not undone by the moves of
 # legalization in channels that are nearly full.

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 # SCAN FLOPS
 # Every flop becomes its scan twin with the test enable on scan_en. Until the chains are stitched by
 # location after placement, each scan data input takes its own flop's output, which needs no wire
-# beyond the cell; scan_en is buffered by design repair.
+# beyond the cell. scan_en gets its buffer tree when the chains are stitched.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -50,6 +50,9 @@ set clock_buffer_distance 1000
 set hold_margin 0.1
 set clock_latency_limit 3.5
 set clock_skew_limit 0.6
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_span 500
+set clock_gate_min_sinks 16
 
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}

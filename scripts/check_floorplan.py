@@ -13,6 +13,8 @@ ROW_ORIENTATION = {"lo": "FS", "hi": "FS"}  # MX in DEF terms, port 0 north, in 
 BANKS_BESIDE_NOTCH = {3: 1, 4: 1, 5: 2}     # banks whose two macros stand side by side in R0
 MACRO_GRID, MACRO_GRID_OFFSET = 6.9, 0.8
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
+CHAIN_CLOCKS = ["clk_core"] * 7 + ["clk_mgmt"]
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 
 
 def read_def(path):
@@ -35,14 +37,159 @@ def read_def(path):
     return units, die, components, pins, signal_layers, blockages, text
 
 
+def read_nets(text):
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    nets, net_of = {}, {}
+    for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+        name = entry.split(None, 1)[0]
+        head = entry.split("+", 1)[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", head)
+        nets[name] = pins
+        for pin in pins:
+            net_of[pin] = name
+    return nets, net_of
+
+
+def read_chain_report(path):
+    rows = {}
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split()[:3] != ["chain", "clock", "length"]:
+        raise ValueError(f"{path} has no chain table")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 8:
+            raise ValueError(f"unparsed line in {path}: {line}")
+        rows[int(fields[0])] = {"clock": fields[1], "length": int(fields[2]), "first": fields[6], "last": fields[7]}
+    return rows
+
+
+def check_chains(text, components, report_path, check):
+    masters = {name: master for name, master, *_ in components}
+    nets, net_of = read_nets(text)
+
+    def loads(net):
+        # Scan data pins and ports reached from a net through buffers and inverter pairs.
+        found, inversions, queue, seen = [], {net: 0}, [net], {net}
+        while queue:
+            current = queue.pop()
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    found.append((inst, pin, inversions[current]))
+                    continue
+                master = masters.get(inst, "")
+                if pin == "SCD":
+                    found.append((inst, pin, inversions[current]))
+                elif pin == "A" and re.search(r"__(clk)?(buf|inv)_\d+$", master):
+                    output = net_of.get((inst, "Y" if "inv" in master else "X"))
+                    if output and output not in seen:
+                        seen.add(output)
+                        inversions[output] = inversions[current] + ("inv" in master)
+                        queue.append(output)
+        return found
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            drivers = [(i, p) for i, p in nets[net] if i == "PIN" or p in OUTPUT_PINS]
+            if len(drivers) != 1:
+                return None
+            driver, pin = drivers[0]
+            if driver == "PIN":
+                return pin
+            master = masters.get(driver, "")
+            if "__sdlclkp_" in master:
+                net = net_of.get((driver, "CLK"))
+            elif re.search(r"__(clk)?buf_\d+$", master):
+                net = net_of.get((driver, "A"))
+            else:
+                return None
+        return None
+
+    try:
+        report = read_chain_report(report_path)
+    except (OSError, ValueError) as error:
+        check(False, f"scan chain report: {error}")
+        return
+    check(sorted(report) == list(range(len(CHAIN_CLOCKS))), f"{len(report)} scan chains in the report (wanted {len(CHAIN_CLOCKS)})")
+    scan_flops = {name for name, master in masters.items() if re.search(r"__sdf\w+_\d+$", master)}
+    core_lengths = []
+    in_chains = set()
+    for chain, clock in enumerate(CHAIN_CLOCKS):
+        row = report.get(chain)
+        if row is None:
+            continue
+        check(row["clock"] == clock, f"chain {chain} on {row['clock']} (wanted {clock})")
+        if clock == "clk_core":
+            core_lengths.append(row["length"])
+
+        # Walk the chain from its scan input to its scan output.
+        members, clocks, fault = [], set(), None
+        start = net_of.get(("PIN", f"scan_in[{chain}]")) or net_of.get(("PIN", f"scan_in\\[{chain}\\]"))
+        net, parity = start, 0
+        while net is not None and fault is None:
+            reached = loads(net)
+            steps = [(inst, pin, odd) for inst, pin, odd in reached if inst != "PIN" or pin.startswith("scan_out")]
+            if len(steps) != 1:
+                fault = f"{len(steps)} scan loads after {members[-1] if members else 'the scan input'}"
+                break
+            inst, pin, odd = steps[0]
+            parity += odd
+            if inst == "PIN":
+                if pin.replace("\\", "") != f"scan_out[{chain}]":
+                    fault = f"ends on {pin}"
+                break
+            if inst in in_chains or len(members) > len(scan_flops):
+                fault = f"{inst} is reached twice"
+                break
+            members.append(inst)
+            in_chains.add(inst)
+            clocks.add(clock_of(inst))
+            net = net_of.get((inst, "Q"))
+        if start is None:
+            fault = "no net on the scan input"
+        check(fault is None, f"chain {chain} connected from scan_in[{chain}] to scan_out[{chain}]" + (f": {fault}" if fault else ""))
+        if fault:
+            continue
+        check(parity % 2 == 0, f"chain {chain} shifts its data without inversion")
+        check(len(members) == row["length"], f"chain {chain} holds {len(members)} flops in the layout (report {row['length']})")
+        check(members[0] == row["first"] and members[-1] == row["last"], f"chain {chain} first and last flops as reported")
+        check(clocks == {clock}, f"chain {chain} flops clocked by {sorted(c or 'unknown' for c in clocks)} (wanted {clock})")
+        ends = [name for name in (members[0], members[-1]) if ".first_stage$" in name]
+        check(not ends, f"chain {chain} neither starts nor ends on a synchronizer first stage" + (f": {ends}" if ends else ""))
+    if core_lengths:
+        check(max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, balanced")
+    missing = scan_flops - in_chains
+    check(not missing, f"{len(scan_flops)} scan flops, {len(missing)} outside the chains")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--floorplan")
     parser.add_argument("--banks", type=int, choices=sorted(BANKS_BESIDE_NOTCH))
     parser.add_argument("--cell-area", type=float, help="standard-cell area of the floorplan's netlist, um2")
+    parser.add_argument("--chains", help="scan chain report, by default reports/scan_chains.txt beside the floorplan")
     parser.add_argument("--fault-copy", nargs=2, metavar=("LAYOUT", "COPY"))
+    parser.add_argument("--chain-fault-copy", nargs=2, metavar=("LAYOUT", "COPY"))
     args = parser.parse_args()
+
+    if args.chain_fault_copy:
+        source, copy = args.chain_fault_copy
+        text = open(source).read()
+        # The scan output of chain 2 loses its buffer, which opens the chain at its end.
+        net = re.search(r"\n\s*- \S+ [^;]*?\( PIN scan_out\\?\[2\\?\] \)[^;]*;", text)
+        if not net:
+            print("FAIL no net on scan_out[2] to cut")
+            return 1
+        entry = net.group(0)
+        cut = re.sub(r"\( \S+ X \) ?", "", entry, count=1)
+        if cut == entry:
+            print("FAIL the net of scan_out[2] has no buffer output to cut")
+            return 1
+        open(copy, "w").write(text.replace(entry, cut, 1))
+        return 0
 
     if args.fault_copy:
         source, copy = args.fault_copy
@@ -150,8 +297,7 @@ def main():
     # SCAN
     flops = [master for _, master, *_ in components if re.match(r"sky130_fd_sc_hd__df", master)]
     check(not flops, f"{len(flops)} flops without scan")
-    if "scan_out" not in text or re.search(r"\(\s*PIN\s+scan_out\[0\]\s*\)", text) is None:
-        print("NOTE scan chains are not stitched yet: each scan input takes its own flop's output")
+    check_chains(text, components, args.chains or args.floorplan.replace("1_floorplan.def", "reports/scan_chains.txt"), check)
 
     print(f"{len(failures)} failed" if failures else "floorplan check passed")
     return 1 if failures else 0

@@ -39,8 +39,10 @@ fi
 # The kit's cell models run without timing; each register's output moves 1 ns after its clock, so the
 # clock tree's cells, which have no delay here, cause no race.
 status=0
-timeout 600 $SIMULATE --top fdb_four_state_tb -DFDB_NUM_BANKS="${FDB_NUM_BANKS:-5}" -DFUNCTIONAL -DUNIT_DELAY=#1 \
-    "${files[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$bench" > "$log" 2>&1 || status=$?
+list=$out/$kind${FAULT:+_fault}.f
+printf '%s\n' -DFDB_NUM_BANKS="${FDB_NUM_BANKS:-5}" -DFUNCTIONAL -DUNIT_DELAY=#1 \
+    "${files[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$bench" > "$list"
+timeout 600 $SIMULATE fdb_four_state_tb "$list" > "$log" 2>&1 || status=$?
 grep -E "^four-state:|ERROR|FAIL|PASS four-state" "$log" | grep -v "^ *Time:" | head -12 || true
 if [ "$status" -eq 0 ] && grep -q "^PASS four-state" "$log"; then
     echo "four-state $kind passed"

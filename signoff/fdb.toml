@@ -45,15 +45,17 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# SCAN PORTS IN SHIFT MODE
+# SCAN PORTS
+# The chains are timed in both modes, since the timer can't see that scan_en deselects them in
+# functional mode.
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 8.0]
 
 # SRAM INPUT PINS
