@@ -1,7 +1,9 @@
 # CLOCK GATE COPIES
 # A gate whose registers spread over a large part of the die would need a subtree of its own across
-# it. Such a gate is copied once for each group of its registers, the groups found by location, and
-# each copy is put at the middle of its group, so that the tree reaches every copy on its trunk.
+# it, and one that drives many registers a buffer level behind it. Each gate is copied once for each
+# group of its registers, the groups found by location and no larger than a strong gate drives
+# alone, and each copy is put at the middle of its group, so that the tree reaches every copy on its
+# trunk and no buffer follows a gate.
 proc sink_groups {points count} {
     set step [expr {max(1, [llength $points] / $count)}]
     set centers {}
@@ -65,7 +67,9 @@ foreach gate [$block getInsts] {
     set ys [lmap point $points { lindex $point 1 }]
     if {![llength $xs]} continue
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set count [expr {min(int(ceil($span / double($split_span_dbu))), [llength $sinks] / $clock_gate_min_sinks)}]
+    set count [expr {max(int(ceil($span / double($split_span_dbu))), int(ceil([llength $sinks] / double($clock_gate_max_sinks))))}]
+    set count [expr {min($count, max(1, [llength $sinks] / $clock_gate_min_sinks))}]
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
     if {$count < 2} continue
 
     lassign [sink_groups $points $count] centers members

@@ -329,7 +329,9 @@ foreach row $rows gaps $gap_need {
     set orient [lindex $row 1]
     set slots [lrange $row 2 end]
     if {$index < $lower_rows} {
-        set y [expr {$y + $ratio * [lindex $channel_need $index]}]
+        set height [expr {$ratio * [lindex $channel_need $index]}]
+        if {$index == 0} { set height [expr {max($height, $south_channel_height)}] }
+        set y [expr {$y + $height}]
         set span $core_width
     } else {
         set free_height [expr {$margin + $core_height - $y - ($row_count - $index) * $macro_height}]

@@ -17,6 +17,10 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $loose_paths]} {
     error "unconstrained endpoints"
 }
 
+# ECO PROVISIONS
+source [file join [file dirname [info script]] result_region.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # GLOBAL PLACEMENT
 # The placer's own buffering is turned off: left on, it doubled the cell area with inverter pairs and
 # overfilled the channels. Placement is not timing-driven, because its net weights added a fifth to the

@@ -41,6 +41,8 @@ foreach inst [$block getInsts] {
         error "$master [$inst getName] has no place in a rising-edge scan chain"
     }
     if {![regexp {__sdf[a-z]+_\d+$} $master]} continue
+    # Spare flops wait for the ECO that uses them.
+    if {[string match spare_* [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![info exists flops($clock)]} { error "[$inst getName] is clocked from $clock" }
     set box [$inst getBBox]

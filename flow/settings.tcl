@@ -25,6 +25,7 @@ set notch_height_share 0.40
 set macro_grid 6.9
 set macro_grid_offset 0.8
 set routing_layers met1-met4
+set south_channel_height 30           ;# rows for the ECO's spare cells and pipe 1's result register
 
 # POWER GRID
 set rail_width 0.48
@@ -40,6 +41,16 @@ set tap_distance 14
 set place_density 0.62
 set conb_padding 1
 
+# ECO PROVISIONS
+set result_region_width 120
+set spare_groups 10
+set spare_stretch 50
+set spare_cells {
+    sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2
+    sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__a21oi_2
+}
+
 # CLOCK TREE
 set fast_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -52,7 +63,9 @@ set clock_latency_limit 3.5
 set clock_skew_limit 0.6
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_span 500
-set clock_gate_min_sinks 16
+set clock_gate_min_sinks 8
+set clock_gate_max_sinks 24
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}

@@ -79,7 +79,7 @@ def check_chains(text, components, report_path, check):
                 master = masters.get(inst, "")
                 if pin == "SCD":
                     found.append((inst, pin, inversions[current]))
-                elif pin == "A" and re.search(r"__(clk)?(buf|inv)_\d+$", master):
+                elif pin == "A" and re.search(r"__(clk)?(buf|inv|bufinv)_\d+$", master):
                     output = net_of.get((inst, "Y" if "inv" in master else "X"))
                     if output and output not in seen:
                         seen.add(output)
@@ -160,8 +160,11 @@ def check_chains(text, components, report_path, check):
         check(not ends, f"chain {chain} neither starts nor ends on a synchronizer first stage" + (f": {ends}" if ends else ""))
     if core_lengths:
         check(max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, balanced")
-    missing = scan_flops - in_chains
-    check(not missing, f"{len(scan_flops)} scan flops, {len(missing)} outside the chains")
+    # Spare flops for the ECO join a chain only when the ECO uses them.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    missing = scan_flops - spares - in_chains
+    check(not missing, f"{len(scan_flops) - len(spares)} scan flops, {len(missing)} outside the chains, {len(spares)} spare")
+    check(0 < len(spares) and not (spares & in_chains), f"{len(spares)} spare scan flops, none in a chain")
 
 
 def main():
@@ -178,15 +181,15 @@ def main():
     if args.chain_fault_copy:
         source, copy = args.chain_fault_copy
         text = open(source).read()
-        # The scan output of chain 2 loses its buffer, which opens the chain at its end.
+        # The scan output of chain 2 loses its driver, which opens the chain at its end.
         net = re.search(r"\n\s*- \S+ [^;]*?\( PIN scan_out\\?\[2\\?\] \)[^;]*;", text)
         if not net:
             print("FAIL no net on scan_out[2] to cut")
             return 1
         entry = net.group(0)
-        cut = re.sub(r"\( \S+ X \) ?", "", entry, count=1)
+        cut = re.sub(r"\( \S+ [XY] \) ?", "", entry, count=1)
         if cut == entry:
-            print("FAIL the net of scan_out[2] has no buffer output to cut")
+            print("FAIL the net of scan_out[2] has no driver to cut")
             return 1
         open(copy, "w").write(text.replace(entry, cut, 1))
         return 0
@@ -289,6 +292,17 @@ def main():
         check(wanted == got, f"pin {name} on {got} (wanted {wanted})")
     core_pins = [pins[n][0] for n in ("clk_core", "rst_core_n") if n in pins]
     check(all(width / 2 <= x <= width / 2 + 0.1 * width for x in core_pins), "clk_core and rst_core_n just east of the south midpoint")
+
+    # ECO PROVISIONS
+    # Spare cells and pipe 1's result register lie in channel S, below row A; the register near the
+    # middle of the die, within reach of the east edge and the west half of the south edge.
+    row_a_bottom = min(box[1] for _, box in boxes)
+    spares = [(x, y) for name, x, y in cells if name.startswith("spare_")]
+    check(len(spares) > 0 and all(y < row_a_bottom for _, y in spares),
+          f"{len(spares)} spare cells, all in channel S below y {row_a_bottom:.1f}")
+    result = [(x, y) for name, x, y in cells if re.match(r"u_core\.g_pipe\\?\[1\\?\]\.u_result\.", name)]
+    check(len(result) > 0 and all(y < row_a_bottom and abs(x - width / 2) < 0.1 * width for x, y in result),
+          f"{len(result)} cells of pipe 1's result register in channel S within a tenth of the width of the middle")
 
     # ROUTING LAYERS
     check(not (signal_layers - SIGNAL_LAYERS), f"signal wires on {sorted(signal_layers) or 'no layer yet'}, none above met4")
