@@ -160,3 +160,33 @@ Area is the standard-cell area of the synthesized netlist. Hold is given once a 
      - \-
      - 341,800
      - place_8.rst
+   * - place-12
+     - d71b202 with bank regions
+     - global route
+     - +0.39, +6.35
+     - 0, 0
+     - \-
+     - 352,651 (104.5%)
+     - \-
+     - 341,800
+     - place_8.rst
+   * - place-13
+     - d71b202 with word registers held
+     - global route
+     - -1.12, +6.28
+     - -36.6, 0
+     - \-
+     - 266,553 (98.6%)
+     - \-
+     - 341,800
+     - place_8.rst
+   * - place-14
+     - d71b202 at 35% (measurement)
+     - global route
+     - \-
+     - \-
+     - \-
+     - 143,210 (65.1%)
+     - \-
+     - 341,800
+     - place_8.rst

@@ -61,10 +61,30 @@ The middle macro column of rows A and B and the east macro of row C bound that a
 macros for most of its length, and the channels and gaps that it does cross hold less than half the
 tracks that the nets need.
 
+Later runs
+----------
+
+Three more runs, at commit d71b202 with the chains stitched (``place-8`` itself reads 197,469 edges
+once they are), tested whether the placer's freedom is the cause. (The 30 um of channel S that the ECO provisions
+need, taken from channel M2, raise the count to 237,117 at commit d3ac478.)
+
+* ``place-12``: every bank's cells held to strips along its macros' data edges. 352,651 edges short.
+* ``place-13``: only the pin and read registers of each word held beside their macro. 266,553 edges
+  short, and clk_core missed by 1.12 ns at placement.
+* ``place-14``: the whole flow at 35% starting utilization, as a measurement of how far the outline is
+  from routable. The core grows by a third, and 143,210 edges are still short at 65% demand. The
+  router's tightest area (622% of what detailed routing can fill) lies at the mouth of channel M2 by
+  the notch, where the engine's part under the notch joins the rest of the channel.
+
+Holding cells to their macros lengthens the wires between the banks and the engine more than it
+shortens the banks' own, and a larger outline leaves the crowding at M2's mouth. Placement settings
+and outline size alone will not route this netlist.
+
 What stays open
 ---------------
 
 At 46% starting utilization the ten macros leave 0.85 mm2 for cells and wires, and no arrangement of
 the rows tried here brings the crossings within the gaps' tracks. Even four banks overflow. Detailed
 routing was not started. The next step is in the RTL: fewer wires per bank between the macros and the
-channel of the engine (the design review's row I6).
+channel of the engine, and fewer between the engine's part under the notch and the rest of channel M2
+(the design review's row I6).
