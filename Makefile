@@ -94,11 +94,11 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb FORCE
 	@cat $(REPORTS)/placed_timing.txt
 
 # GLOBAL ROUTING ON A COPY OF THE PLACEMENT
-groute: $(FLOW_DIR)/6_groute.odb
-$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_place.odb FORCE
+groute: $(FLOW_DIR)/5_groute.odb
+$(FLOW_DIR)/5_groute.odb: $(FLOW_DIR)/5_place.odb FORCE
 	$(call run_if_changed,$(FLOW_COMMON) flow/groute.tcl $<,\
-	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_groute) $(call stage,groute,6_groute))
-	@grep -E "^Total|overflow" $(FLOW_DIR)/6_groute.log | tail -3
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/5_groute) $(call stage,groute,5_groute))
+	@grep -E "^Total|overflow" $(FLOW_DIR)/5_groute.log | tail -3
 	@cat $(REPORTS)/groute_timing.txt
 
 # PICTURE
@@ -192,14 +192,14 @@ four-state-fault: $(FLOW_DIR)/6_cts.odb
 
 # ROUTING
 # Global routing must finish without overflow before the detailed router starts.
-route: $(FLOW_DIR)/8_route.odb
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+route: $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl $<,\
-	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/8_route) $(call stage,route,8_route))
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/7_route) $(call stage,route,7_route))
 
 # FILL, DECAP AND THE FINAL VIEWS
 final: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_route.odb FORCE
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb FORCE
 	$(call run_if_changed,$(FLOW_COMMON) flow/final.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/final) $(call stage,final,final))
 
@@ -215,6 +215,23 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
 .PHONY: route final gds
+
+# SIGN-OFF, OUTSIDE CI
+# Every result is built again from the sources, then the sign-off command runs whole and records its
+# figures, and the project's own checks run on the final views. Each step runs even when one before it
+# failed, and the target fails when any did.
+SIGNOFF_OUT := $(BUILD)/signoff/fdb
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state
+	@failed=""; \
+	$(MAKE) --no-print-directory gds || failed="$$failed gds"; \
+	signoff run signoff/fdb.toml -j $(THREADS) --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics || failed="$$failed clock-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+.PHONY: signoff
 
 # SCAN CHAINS
 .PHONY: scan-timing scan-sim scan-sim-fault check-floorplan-chain-fault
