@@ -47,7 +47,9 @@ Pins are on met2 and met3 only.
 
 The ECO revision moves pipe 1's result bus (p1_res_valid, p1_res_data) from the east edge to the west
 half of the south edge, which is kept free for it. Pipe 1's result register is placed in channel S near
-the middle of the die, within reach of both edges, so that the move needs no new register.
+the middle of the die, within reach of both edges, so that the move needs no new register. Ten groups of
+spare cells (two scan flops, two each of nand2, nor2, inverter and buffer, a mux2 and an a21oi, with
+their own tie cell) lie along channel S for the ECO's logic changes.
 
 Resets
 ------

@@ -9,29 +9,29 @@ The table's internal layout, the hash and the pipeline are in the plan.
 Ports
 -----
 
-============================== ===== ===== ========= =========================================
-port                           dir   width clock     meaning
-============================== ===== ===== ========= =========================================
-clk_core                       in    1               78.125 MHz lookup clock
-rst_core_n                     in    1     async     core reset, active low
-clk_mgmt                       in    1               50 MHz management clock
-rst_mgmt_n                     in    1     async     management reset, active low
-p0_req_valid, p1_req_valid     in    1     clk_core  request present
-p0_req_mac, p1_req_mac         in    48    clk_core  MAC address (bit 47 is the first bit on the wire's first byte)
-p0_req_vid, p1_req_vid         in    12    clk_core  VLAN ID
-p0_req_port, p1_req_port       in    5     clk_core  source port of the frame, 0 to 23
-p0_req_sa, p1_req_sa           in    1     clk_core  1 for a source lookup, 0 for a destination lookup
-p0_res_valid, p1_res_valid     out   1     clk_core  result present
-p0_res_data, p1_res_data       out   24    clk_core  result word
-cfg_rx_data                    in    8     clk_mgmt  command byte
-cfg_rx_valid, cfg_rx_last      in    1     clk_mgmt  byte present, last byte of a command
-cfg_rx_ready                   out   1     clk_mgmt  block takes the byte
-cfg_tx_data                    out   8     clk_mgmt  response or event byte
-cfg_tx_valid, cfg_tx_last      out   1     clk_mgmt  byte present, last byte of a message
-cfg_tx_ready                   in    1     clk_mgmt  host takes the byte
-scan_en, test_mode             in    1               scan shift enable, test mode
-scan_in, scan_out              in/out 8              scan chains
-============================== ===== ===== ========= =========================================
+============================== ====== ===== ========= =========================================
+port                           dir    width clock     meaning
+============================== ====== ===== ========= =========================================
+clk_core                       in     1               78.125 MHz lookup clock
+rst_core_n                     in     1     async     core reset, active low
+clk_mgmt                       in     1               50 MHz management clock
+rst_mgmt_n                     in     1     async     management reset, active low
+p0_req_valid, p1_req_valid     in     1     clk_core  request present
+p0_req_mac, p1_req_mac         in     48    clk_core  MAC address (bit 47 is the first bit on the wire's first byte)
+p0_req_vid, p1_req_vid         in     12    clk_core  VLAN ID
+p0_req_port, p1_req_port       in     5     clk_core  source port of the frame, 0 to 23
+p0_req_sa, p1_req_sa           in     1     clk_core  1 for a source lookup, 0 for a destination lookup
+p0_res_valid, p1_res_valid     out    1     clk_core  result present
+p0_res_data, p1_res_data       out    24    clk_core  result word
+cfg_rx_data                    in     8     clk_mgmt  command byte
+cfg_rx_valid, cfg_rx_last      in     1     clk_mgmt  byte present, last byte of a command
+cfg_rx_ready                   out    1     clk_mgmt  block takes the byte
+cfg_tx_data                    out    8     clk_mgmt  response or event byte
+cfg_tx_valid, cfg_tx_last      out    1     clk_mgmt  byte present, last byte of a message
+cfg_tx_ready                   in     1     clk_mgmt  host takes the byte
+scan_en, test_mode             in     1               scan shift enable, test mode
+scan_in, scan_out              in/out 8               scan chains
+============================== ====== ===== ========= =========================================
 
 A byte moves on either stream in a cycle where valid and ready are both high at the rising clk_mgmt edge.
 test_mode and scan_en are low in functional operation.

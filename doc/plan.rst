@@ -281,9 +281,27 @@ clk_core (12.8 ns) and clk_mgmt (20.0 ns) are asynchronous. Nothing crosses betw
 FIFOs' Gray pointers, their words (read only after the pointer that exposes them), the two resets and the
 clear flag, each through its own synchronizer. In scan shift both clock ports run at 40 ns.
 
-Every register becomes a scan flop in the layout. The chains are split by clock, seven on clk_core and
-one on clk_mgmt, and stitched by location after the first global placement. No chain ends on a
-synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset ports.
+Every register becomes a scan flop in the layout, 7,148 on clk_core and 462 on clk_mgmt at five banks.
+The chains are stitched by location after the first global placement. The clk_core flops are ordered
+along a serpentine of ten-row bands that starts at the south-east corner, next to the scan pins, and the
+order is cut into seven chains of equal length. The clk_mgmt flops form chain 7. Within a chain the flops
+are linked nearest first, and long steps are shortened by exchanging pairs. A synchronizer's first stage
+is never the first or the last flop of a chain. The buffer on each scan output is driven by the chain's
+last flop. The SRAMs, the clock gates and the spare flops are not in the chains. In test mode the reset
+synchronizers are bypassed by the reset ports.
+
+======== ========= ================== ================== ======
+chain    clock     scan input         scan output        flops
+======== ========= ================== ================== ======
+0 to 5   clk_core  scan_in[0] to [5]  scan_out[0] to [5] 1,021
+6        clk_core  scan_in[6]         scan_out[6]        1,022
+7        clk_mgmt  scan_in[7]         scan_out[7]        462
+======== ========= ================== ================== ======
+
+scan_en reaches its 7,734 enable pins through a buffer tree of three levels, built by location when the
+chains are stitched, because repair sees no slew on a net that case analysis holds constant. The scan
+shift simulation (``make scan-sim``) holds scan_en and test_mode high and shifts every chain at 25 MHz
+through the kit's cell models; each scan output must return the pattern after exactly the chain's length.
 
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``fdb_clock_gate`` wrapper, with scan_en on the
 test enable. They gate the pipeline's data registers by the stage's valid bit, the bank read registers,

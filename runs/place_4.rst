@@ -41,13 +41,13 @@ clk_mgmt WNS      +7.050 ns        +7.168 ns        +6.398 ns
 
 Where the overflow lies (share of overflowing tracks in the congestion report, 200 um squares):
 
-==================================================== =======
-place                                                share
-==================================================== =======
-gap between columns 0 and 1, rows A to C (x 600-800)  35%
-M2 and its mouth west of the notch (x 600-1000)       28%
-gap between columns 1 and 2, rows A and B (x 1400-1600) 8%
-==================================================== =======
+======================================================== =======
+place                                                    share
+======================================================== =======
+gap between columns 0 and 1, rows A to C (x 600-800)     35%
+M2 and its mouth west of the notch (x 600-1000)          28%
+gap between columns 1 and 2, rows A and B (x 1400-1600)  8%
+======================================================== =======
 
 Still open
 ----------

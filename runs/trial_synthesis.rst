@@ -8,19 +8,18 @@ the synthesized netlist, buffers and ties included.
 Cells per unit
 --------------
 
-================================ ======== ======== ========
-unit                             3 banks  4 banks  5 banks
-================================ ======== ======== ========
-u_core.u_engine (update engine)  15,557   16,939   18,220
+================================ ========= ========= =========
+unit                             3 banks   4 banks   5 banks
+================================ ========= ========= =========
+u_core.u_engine (update engine)  15,557    16,939    18,220
 u_core.g_bank[b], each           about 970 about 940 about 905
-u_core.g_pipe[0] (pipe 0)        1,284    1,305    1,339
-u_core.g_pipe[1] (pipe 1)        1,208    1,233    1,272
-u_core (hashes, grants, glue)    6,564    7,562    8,138
-u_cfg (parser, transmitter,      1,809    1,759    1,777
-FIFOs and synchronizers)
-reset synchronizers and top      60       64       58
-total                            29,397   32,617   35,338
-================================ ======== ======== ========
+u_core.g_pipe[0] (pipe 0)        1,284     1,305     1,339
+u_core.g_pipe[1] (pipe 1)        1,208     1,233     1,272
+u_core (hashes, grants, glue)    6,564     7,562     8,138
+u_cfg (parser, FIFOs and more)   1,809     1,759     1,777
+reset synchronizers and top      60        64        58
+total                            29,397    32,617    35,338
+================================ ========= ========= =========
 
 Standard-cell area at 5 banks is 353,900 um2 (3,199,285 um2 less ten macros of 284,539 um2). The
 synthesis estimate of the worst slack on clk_core is -2.36 ns at 5 banks, all in the update engine's
