@@ -13,6 +13,7 @@
     "rtl/fdb_write_history.sv",
     "rtl/fdb_learn_queue.sv",
     "rtl/fdb_refresh_queue.sv",
+    "rtl/fdb_relocation.sv",
     "rtl/fdb_port_table.sv",
     "rtl/fdb_scan_update.sv",
     "rtl/fdb_command_decode.sv",

@@ -170,9 +170,13 @@ Findings
        reads before its write. An engine that handles one relocation at a time misses one learn every four
        cycles. The workload stopped at half full, so it did not show this.
      - moderate
-     - Relocations overlap with each other and with other learns, their rows and keys checked against each
-       other. The learn interval is also measured at high fill.
-     - bench run ``test=workload``, figure learn_interval_full_cycles: 8.46, still open
+     - Up to four relocations run in contexts of their own beside the learn queue and overlap every other
+       write. Each one snoops every write from its first read and drops its learn when its victim row or
+       target row is written. The single-write register is refilled in the cycle in which its write is
+       taken, and a choice that shares a row or a port with that write waits a cycle. The learn interval
+       is also measured at high fill.
+     - bench run ``test=workload``, figure learn_interval_full_cycles: 3.21 (8.46 before); Murphi model at
+       the size with two relocations
 
 Rows from the implementation
 ----------------------------

@@ -300,7 +300,15 @@ lookup and table write, one row  a lookup sees every write committed before its 
 learn and static add, one key    the add wins: the pending learn is cancelled, or the learned entry is made
                                  static in place. The key is stored once, static, on the add's port.
 learn and relocation             a relocation never overwrites a live entry. A pending learn whose free row is
-                                 taken by the relocation picks another free row or relocates in turn.
+                                 taken by the relocation picks another free row or relocates in turn. A
+                                 relocation whose victim row or target row is written by anything else before
+                                 its own write drops its learn and counts it in ``relocation_fails``. Which of
+                                 two such writes comes first is free.
+two relocations                  relocations run side by side. When two of them pick one victim or one target
+                                 row, the first to commit wins and the other drops its learn and counts it.
+relocation and its own key       a relocation whose key is written meanwhile (by an add, or by a learn of the
+                                 key) ends without a count. A relocation refused at the port's limit or
+                                 authorization at commit ends without a count.
 refresh and removal              a refresh pending on a row that is written meanwhile (delete, age-out,
                                  relocation, learn) is dropped. A removed key stays removed.
 move and removal                 a move pending on a row that is written meanwhile is dropped. The next frame
@@ -321,5 +329,9 @@ Rates and waits
   request one stage after S0. While pipe 1 sends a request every cycle, all of them wait. At line rate
   (12 ports of 64-byte frames a pipe, 0.457 requests a cycle) 54% of the cycles are free.
 * With both pipes at line rate and new sources, one new address is learned at least every 4 cycles, also
-  when the table is nearly full and learns relocate.
-* The learn queue holds 8 learns and moves.
+  when the table is nearly full and learns relocate. Up to four relocations are in flight at once, and
+  learns, moves and refreshes keep committing meanwhile.
+* A single write can take every free write slot. An aging visit or a command runs alone: a command waits
+  for no write, and while it runs no learn, move, relocation or refresh commits.
+* The learn queue holds 8 learns and moves. A learn that relocates leaves the queue for a relocation and
+  counts as pending there until its write.

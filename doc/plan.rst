@@ -118,17 +118,42 @@ remove a key match nothing.
 Relocation
 ~~~~~~~~~~
 
-When a learn finds no free candidate, the engine picks a dynamic resident with good parity in a rotating
-bank, recovers its key from the stored tag and the row, reads its rows in the other banks in one read
-slot and, if one of them is free, writes the resident there and the new entry in the resident's old row
-in one write slot. One attempt is made, and a learn that still finds no room is dropped and counted.
+When the queue head is a learn with no free candidate, it leaves the queue for one of four relocation
+contexts, and the entries behind it go on. A context reads the candidate rows in one engine read slot.
+If one of them has become free, it writes the new entry there. Otherwise it picks a dynamic resident
+with good parity in a rotating bank, recovers the resident's key from the stored tag and the row in
+one cycle of the shared hash, reads the resident's rows in the other banks in a second read slot and,
+if one of them is free, writes the resident there and the new entry in the resident's old row in one
+write slot. One attempt is made, and a learn that finds no room is dropped and counted in
+``relocation_fails``.
 
-A second review asked that relocations overlap with each other and with other learns, so that one learn
-every four cycles holds also when the table is nearly full. The engine does not do this yet. It runs one
-relocation, aging visit or command at a time, about 13 cycles each plus the waits for slots, and starts
-no other write meanwhile. Plain learns, moves and refreshes commit one every two cycles at most. At 90%
-fill a learn then takes about 19 cycles, against the 4 that the requirements ask for, and this stays
-open (design review row S4).
+Contexts run side by side and overlap every other write. Each one snoops every write from its first
+read to its own write:
+
+* A write of any row that the context has read, from the cycle after its read was granted, drops the
+  learn and counts it. The read sees the write of its own grant cycle through the bypass.
+* A write of the resident's row drops the learn in every cycle after the first read, the grant cycle
+  of the second read included, because the resident was taken from the first read.
+* A write that leaves the context's key valid ends the learn without a count.
+* The port's authorization and limit are checked again before the write, as for a queued learn. A
+  refusal ends the learn without a count.
+
+A context keeps its key until its write is taken. The S1 and S5 duplicate compares include the
+context keys, so a key is pending from its enqueue to its write whether it waits in the queue or in a
+context.
+
+The single writes (learns, moves, relocations, refreshes) reach the table through one write register.
+The next write is chosen in the cycle in which the last one is taken, so a write can take every free
+slot. That last write reaches the snoop only one cycle later. A choice that shares a row with it (any
+candidate row for a learn, any row of a relocation) or whose port it counts is therefore held back for
+one cycle. A waiting relocation goes first, then refreshes and queue entries take turns. While the head
+waits in the write register, the entry behind it is offered.
+
+Aging visits and configuration commands stay exclusive. A command that starts withdraws the waiting
+write, and no single write is chosen until the command has answered. An aging visit in its turn stops
+new choices until the waiting write drains. Contexts keep reading while either runs and snoop its
+writes. Engine reads go to the sequencer first, then to the lowest-numbered context. The sequencer also
+goes first on the shared hash.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -149,13 +174,16 @@ The Murphi model of the update ordering (the model note) needed the rules below.
    filled in that cycle is never granted.
 #. A learn or refresh that finds no free queue entry is dropped and counted. It is learned again at
    the key's next frame.
-#. A relocation drops its learn when any write reaches its victim row or its target row between its
-   first read and its write. That is its one attempt, counted in ``relocation_fails``. The engine meets
-   this by starting no other write while a relocation runs.
-#. A static add overwrites its own key in place, or takes the leftmost free candidate, or makes one
-   relocation attempt as a learn does, and answers table full when that fails. Because no other write
-   starts while it runs, its candidate rows cannot change between its read and its write. The model
-   makes adds never relocate, which is the simpler case of the same rule.
+#. A relocation drops its learn, and counts it, when another write reaches its victim row or its
+   target row between its first read and its write. Relocations overlap each other and every other
+   write, and each one snoops every write (Relocation above). The write taken in a cycle reaches the
+   snoop in the next one, so a write chosen in the same cycle is held back when it shares a row or a
+   port with it.
+#. A static add runs alone. It withdraws the waiting single write, and no single write is chosen
+   until it has answered, so its candidate rows cannot change between its read and its write. It
+   overwrites its own key in place, or takes the leftmost free candidate, or makes one relocation
+   attempt as a learn does, and answers table full when that fails. The model makes adds never
+   relocate, which is the simpler case of the same rule.
 #. Engine reads get the same bypass as the lookups.
 #. On port 0 a granted write has priority over an engine read.
 
@@ -297,6 +325,18 @@ Rates
   for writes.
 * One learn every 4 cycles is 19.5 million learns a second. A plain learn takes one write slot. A
   relocation takes two engine reads and one write slot.
+* At high fill many learns relocate and many relocations fail. In the workload window at 82 to 88%
+  fill, 156 learns committed and 57 relocations failed, so 1.37 attempts leave the queue for each
+  learn that commits. A failed attempt takes one or two reads and no write. A committed learn takes
+  exactly one write slot and at most two reads. One learn in 4 cycles therefore needs at most 1 write
+  slot and about 2.7 read slots in 4 cycles. Pipe 1 at line rate leaves 2.2 write slots in 4 cycles,
+  and pipe 0 leaves 2.2 read slots on port 1, plus the port-0 slots that no write takes. The slots
+  suffice only when the next write can be chosen in the cycle in which the last one is taken, because
+  a write register that is refilled one cycle after each write gives at most one write in 2.85 cycles.
+* A relocation holds its context for at least 11 cycles: the candidate read returns three cycles after
+  its grant, then the hash, the second read, its return and the wait for the write register. At about
+  one relocation attempt in 5 cycles, two to three contexts are busy on average, and four cover the
+  bursts.
 * cfg_tx moves one byte a clk_mgmt cycle, 50 MB/s, so nine-byte trap events leave at most 5.56 million a
   second.
 

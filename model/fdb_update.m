@@ -1,11 +1,14 @@
 const
   FAULT: 0;                       -- 0 none, else the fault number in the Makefile
-  NUM_KEYS: 3;
+  NUM_KEYS: 3;                    -- 3, or 5 for two relocations at once
+  LOOKUP_KEYS: 3;                 -- keys that lookups and the static add may carry
   REQUESTS: 3;                    -- source lookups of both pipes together
-  DRAIN_LIMIT: 16;                -- free cycles for the engine to empty
+  ADDS: 1;                        -- static adds in a run
+  DRAIN_LIMIT: 24;                -- free cycles for the engine to empty
   QUEUE_DEPTH: 2;
   HISTORY_DEPTH: 3;
-  DESTINATION: NUM_KEYS + 1;      -- input code of a lookup that never learns
+  SOURCES: 3;                     -- queue slots and the refresh
+  DESTINATION: LOOKUP_KEYS + 1;   -- input code of a lookup that never learns
 
 type
   bank_t: 0..1;
@@ -13,9 +16,11 @@ type
   key_t: 1..NUM_KEYS;
   pipe_t: 0..1;
   input_t: 0..DESTINATION;
+  lookup_key_t: 0..LOOKUP_KEYS;
   stage_t: 2..5;
   slot_t: 0..QUEUE_DEPTH - 1;
   history_t: 0..HISTORY_DEPTH - 1;
+  source_t: 0..SOURCES - 1;       -- slot 0, slot 1, refresh
 
   entry_t: record
     valid: boolean;
@@ -38,8 +43,10 @@ type
     LEARN_EMPTY,
     LEARN_WAIT,
     LEARN_READ1_NEED, LEARN_READ1_SENT, LEARN_READ1_DATA,
+    LEARN_HASH,
     LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA,
-    LEARN_MOVE_READY
+    LEARN_MOVE_READY,
+    LEARN_HELD                              -- in the write register
   };
 
   learn_t: record
@@ -63,6 +70,7 @@ type
 
   refresh_t: record
     valid: boolean;
+    held: boolean;
     bank: bank_t;
     key: key_t;
   end;
@@ -71,6 +79,7 @@ type
 
   write_t: record
     kind: write_kind_t;
+    source: source_t;
     key: key_t;
     bank: bank_t;                 -- relocation: the victim bank
     resident: entry_t;            -- relocation only
@@ -88,23 +97,30 @@ var
   queue: array [slot_t] of learn_t;
   refresh: refresh_t;
   command: add_t;
-  granted: write_t;               -- granted in S1, written in this cycle's S2
+  chosen: write_t;                -- the write register
+  granted: write_t;               -- taken from it in S1, written in this cycle's S2
   history: array [history_t] of array [bank_t] of mark_t;
   requests: 0..REQUESTS;
   drain: 0..DRAIN_LIMIT;          -- idle cycles with the engine still busy
-  commands: 0..1;
+  commands: 0..ADDS;
   running: boolean;
   expected: array [key_t] of boolean;   -- learn enqueued and not dropped
 
 -- CANDIDATE ROWS
--- Keys 1 and 2 share row 0 of bank 0, keys 2 and 3 share row 1 of bank 1.
+-- Keys 1 and 2 share row 0 of bank 0, keys 2 and 3 share row 1 of bank 1. With five keys,
+-- key 4 takes the remaining pair and key 5 repeats the pair of key 1, so that keys 1 and 2
+-- can both find their candidates full while row 1 of bank 0 is free.
 
 function candidate(b: bank_t; k: key_t): row_t;
 begin
-  if b = 0 then
-    if k = 3 then return 1; else return 0; endif;
+  if k = 2 then
+    return b;
+  elsif k = 3 then
+    return 1;
+  elsif k = 4 then
+    return 1 - b;
   else
-    if k = 1 then return 0; else return 1; endif;
+    return 0;
   endif;
 end;
 
@@ -142,11 +158,29 @@ begin
   end end;
 end;
 
+-- row that a write leaves in bank b, if it writes that bank
+function writes_row(w: write_t; b: bank_t; r: row_t): boolean;
+begin
+  switch w.kind
+  case WRITE_NONE:
+    return false;
+  case WRITE_RELOCATE:
+    if b = w.bank then
+      return candidate(b, w.key) = r;
+    else
+      return candidate(b, w.resident.key) = r;
+    endif;
+  else
+    return b = w.bank & candidate(b, w.key) = r;
+  endswitch;
+end;
+
 function engine_idle(): boolean;
 begin
   return (forall s: slot_t do queue[s].phase = LEARN_EMPTY end)
        & !refresh.valid
        & command.phase = ADD_IDLE
+       & chosen.kind = WRITE_NONE
        & granted.kind = WRITE_NONE;
 end;
 
@@ -173,6 +207,7 @@ procedure clear_refresh();
 begin
   undefine refresh;
   refresh.valid := false;
+  refresh.held := false;
 end;
 
 procedure clear_command();
@@ -182,7 +217,8 @@ begin
 end;
 
 -- SNOOP ONE WRITTEN ROW
--- Every write in this model leaves its row valid.
+-- Every write in this model leaves its row valid. A write in the register is the only one
+-- until it is taken or withdrawn, so no write reaches a held source.
 
 procedure snoop(b: bank_t; r: row_t; k: key_t);
 var
@@ -193,7 +229,9 @@ begin
   for s: slot_t do
     if queue[s].phase != LEARN_EMPTY then
       n := queue[s].key;
-      if n = k & FAULT != 4 then
+      if queue[s].phase = LEARN_HELD then
+        assert n != k & !writes_row(chosen, b, r) "a write reaches a held learn";
+      elsif n = k & FAULT != 4 then
         clear_slot(s);
       else
         switch queue[s].phase
@@ -210,6 +248,10 @@ begin
           if candidate(b, n) = r then
             drop_learn(s);
           endif;
+        case LEARN_HASH:
+          if b = queue[s].victim_bank & r = candidate(b, n) then
+            drop_learn(s);
+          endif;
         case LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA, LEARN_MOVE_READY:
           victim_row := candidate(queue[s].victim_bank, n);
           target_row := candidate(1 - queue[s].victim_bank, queue[s].resident.key);
@@ -224,6 +266,7 @@ begin
   end;
 
   if refresh.valid & refresh.bank = b & candidate(b, refresh.key) = r then
+    assert !refresh.held "a write reaches a held refresh";
     clear_refresh();
   endif;
 
@@ -291,6 +334,18 @@ begin
   endswitch;
 end;
 
+-- VICTIM HASH
+-- The cycle after the first relocation read is used, the resident's other rows follow.
+
+procedure hash_victims();
+begin
+  for s: slot_t do
+    if queue[s].phase = LEARN_HASH then
+      queue[s].phase := LEARN_READ2_NEED;
+    endif;
+  end;
+end;
+
 -- ENGINE READ DATA
 -- Data captured in S2 is usable one cycle later, in S3.
 
@@ -316,7 +371,7 @@ begin
         queue[s].victim_bank := victim;
         queue[s].resident := queue[s].candidate[victim];
         undefine queue[s].candidate;
-        queue[s].phase := LEARN_READ2_NEED;
+        queue[s].phase := LEARN_HASH;
       endif;
     case LEARN_READ2_DATA:
       if queue[s].target_free then
@@ -378,64 +433,105 @@ begin
   endif;
 end;
 
--- S1 WRITE GRANT
+-- WRITE REGISTER
+-- The write taken in this cycle reaches the snoop only in the next one, so a source that
+-- shares a row with it is not loaded in this cycle.
 
-function write_ready(op: 0..3): boolean;
+function source_write(src: source_t): write_t;
+var
+  w: write_t;
 begin
-  if op <= 1 then
-    return queue[op].phase = LEARN_WAIT | queue[op].phase = LEARN_MOVE_READY;
-  elsif op = 2 then
-    return refresh.valid;
+  undefine w;
+  w.kind := WRITE_NONE;
+  w.source := src;
+  if src <= 1 then
+    if queue[src].phase = LEARN_WAIT then
+      w.kind := WRITE_LEARN;
+      w.key := queue[src].key;
+      if queue[src].free[0] then w.bank := 0; else w.bank := 1; endif;
+    elsif queue[src].phase = LEARN_MOVE_READY then
+      w.kind := WRITE_RELOCATE;
+      w.key := queue[src].key;
+      w.bank := queue[src].victim_bank;
+      w.resident := queue[src].resident;
+    endif;
+  elsif refresh.valid & !refresh.held then
+    w.kind := WRITE_REFRESH;
+    w.key := refresh.key;
+    w.bank := refresh.bank;
+  endif;
+  return w;
+end;
+
+-- A learn compares all its candidate rows, because its free vector may change with either.
+function shares_row(w: write_t; taken: write_t): boolean;
+begin
+  if taken.kind = WRITE_NONE | FAULT = 7 then return false; endif;
+  if w.kind = WRITE_LEARN then
+    return exists b: bank_t do writes_row(taken, b, candidate(b, w.key)) end;
+  endif;
+  return exists b: bank_t do exists r: row_t do writes_row(w, b, r) & writes_row(taken, b, r) end end;
+end;
+
+procedure load_write(first: source_t; taken: write_t);
+var
+  w: write_t;
+  src: source_t;
+  done: boolean;
+begin
+  done := false;
+  for i: source_t do
+    src := (first + i) % SOURCES;
+    if !done then
+      w := source_write(src);
+      if w.kind != WRITE_NONE & !shares_row(w, taken) then
+        done := true;
+        chosen := w;
+        if src <= 1 then
+          queue[src].phase := LEARN_HELD;
+        else
+          refresh.held := true;
+        endif;
+      endif;
+    endif;
+  end;
+end;
+
+procedure release_source(w: write_t);
+begin
+  if w.source <= 1 then
+    clear_slot(w.source);
   else
-    return command.phase = ADD_READY;
+    clear_refresh();
   endif;
 end;
 
-procedure grant_write(var next: write_t);
-var
-  op: 0..3;
-  s: slot_t;
+-- A static add that starts withdraws the waiting write, which is chosen again after the add.
+procedure withdraw();
 begin
-  undefine next;
-  next.kind := WRITE_NONE;
-  if !exists o: 0..3 do write_ready(o) end then return; endif;
-
-  op := 0;
-  while !write_ready(op) do op := op + 1; end;
-
-  if op <= 1 then
-    s := op;
-    next.key := queue[s].key;
-    if queue[s].phase = LEARN_WAIT then
-      next.kind := WRITE_LEARN;
-      if queue[s].free[0] then next.bank := 0; else next.bank := 1; endif;
+  if chosen.kind = WRITE_NONE then return; endif;
+  if chosen.source <= 1 then
+    if chosen.kind = WRITE_LEARN then
+      queue[chosen.source].phase := LEARN_WAIT;
     else
-      next.kind := WRITE_RELOCATE;
-      next.bank := queue[s].victim_bank;
-      next.resident := queue[s].resident;
+      queue[chosen.source].phase := LEARN_MOVE_READY;
     endif;
-    clear_slot(s);
-  elsif op = 2 then
-    next.kind := WRITE_REFRESH;
-    next.key := refresh.key;
-    next.bank := refresh.bank;
-    clear_refresh();
   else
-    next.kind := WRITE_ADD;
-    next.key := command.key;
-    next.bank := command.bank;
-    clear_command();
+    refresh.held := false;
   endif;
+  undefine chosen;
+  chosen.kind := WRITE_NONE;
 end;
 
 -- S1 ENGINE READ
+-- The static add goes first, then the queue slots in order.
 
 function read_ready(op: 0..2): boolean;
 begin
-  if op <= 1 then
-    return queue[op].phase = LEARN_READ1_NEED | queue[op].phase = LEARN_READ2_NEED;
-  else
+  if op = 0 then
     return command.phase = ADD_READ_NEED;
+  else
+    return queue[op - 1].phase = LEARN_READ1_NEED | queue[op - 1].phase = LEARN_READ2_NEED;
   endif;
 end;
 
@@ -446,14 +542,12 @@ begin
   if !exists o: 0..2 do read_ready(o) end then return; endif;
   op := 0;
   while !read_ready(op) do op := op + 1; end;
-  if op <= 1 then
-    if queue[op].phase = LEARN_READ1_NEED then
-      queue[op].phase := LEARN_READ1_SENT;
-    else
-      queue[op].phase := LEARN_READ2_SENT;
-    endif;
-  else
+  if op = 0 then
     command.phase := ADD_READ_SENT;
+  elsif queue[op - 1].phase = LEARN_READ1_NEED then
+    queue[op - 1].phase := LEARN_READ1_SENT;
+  else
+    queue[op - 1].phase := LEARN_READ2_SENT;
   endif;
 end;
 
@@ -496,6 +590,7 @@ begin
     if pipe[p][5].refreshable & !refresh.valid
        & (FAULT = 2 | !written_row(b, candidate(b, k))) then
       refresh.valid := true;
+      refresh.held := false;
       refresh.bank := b;
       refresh.key := k;
     endif;
@@ -549,6 +644,8 @@ begin
   end;
   clear_refresh();
   clear_command();
+  undefine chosen;
+  chosen.kind := WRITE_NONE;
   undefine granted;
   granted.kind := WRITE_NONE;
   for h: history_t do
@@ -588,20 +685,22 @@ end;
 -- ONE CLOCK CYCLE
 -- request0 and request1 are the requests in S1, add_key a static add arriving from the decoder.
 -- Pipe 0 carries source lookups only, pipe 1 also lookups that never learn but take the write slot.
--- victim_choice covers every rotation order.
+-- victim_choice covers every rotation order, and first every order of the sources into the write register.
 
-ruleset request0: 0..NUM_KEYS; request1: input_t; add_key: 0..NUM_KEYS; victim_choice: bank_t do
+ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim_choice: bank_t; first: source_t do
   rule "cycle"
     running
     & (request0 = 0 | requests < REQUESTS)
     & (request1 = 0 | request1 = DESTINATION | requests < REQUESTS - (request0 = 0 ? 0 : 1))
-    & (add_key = 0 | (commands = 0 & command.phase = ADD_IDLE))
+    & (add_key = 0 | (commands < ADDS & command.phase = ADD_IDLE))
     & (victim_choice = 0 | exists s: slot_t do queue[s].phase = LEARN_READ1_DATA end)
+    & (first = 0 | ((chosen.kind = WRITE_NONE | request1 = 0) & command.phase = ADD_IDLE & add_key = 0))
   ==>
   var
     next: write_t;
     request: array [pipe_t] of input_t;
     k: key_t;
+    port0_free: boolean;
   begin
     request[0] := request0;
     request[1] := request1;
@@ -630,17 +729,36 @@ ruleset request0: 0..NUM_KEYS; request1: input_t; add_key: 0..NUM_KEYS; victim_c
     endif;
     apply_write();
 
-    -- engine reads
+    -- engine reads and the victim hash
+    hash_victims();
     use_read_data(victim_choice);
     capture_read_data();
 
-    -- S1 grant and engine read
+    -- S1 take from the write register or the static add, and the next load
+    -- The add writes alone: no load starts while it runs.
+    port0_free := request1 = 0 & chosen.kind = WRITE_NONE & command.phase != ADD_READY;
     undefine next;
     next.kind := WRITE_NONE;
-    if request1 = 0 then
-      grant_write(next);
+    if request1 = 0 & chosen.kind != WRITE_NONE then
+      next := chosen;
+      release_source(next);
+      undefine chosen;
+      chosen.kind := WRITE_NONE;
+    elsif request1 = 0 & command.phase = ADD_READY then
+      next.kind := WRITE_ADD;
+      next.source := 0;
+      next.key := command.key;
+      next.bank := command.bank;
+      clear_command();
     endif;
-    if request0 = 0 | (request1 = 0 & next.kind = WRITE_NONE) then
+    if add_key != 0 then
+      withdraw();
+    elsif chosen.kind = WRITE_NONE & command.phase = ADD_IDLE & next.kind != WRITE_ADD then
+      load_write(first, next);
+    endif;
+
+    -- S1 engine read, port 0 only while the write register was empty
+    if request0 = 0 | port0_free then
       issue_read();
     endif;
 
@@ -657,7 +775,7 @@ ruleset request0: 0..NUM_KEYS; request1: input_t; add_key: 0..NUM_KEYS; victim_c
     if add_key != 0 then
       command.phase := ADD_READ_NEED;
       command.key := add_key;
-      commands := 1;
+      commands := commands + 1;
     endif;
 
     -- advance, with the S1 compare
@@ -693,4 +811,3 @@ invariant "a learned key is in the table once its learn has left the engine"
   forall k: key_t do
     (running & expected[k] & !queued(k) & !leaves_valid(granted, k)) -> present(k)
   end;
-

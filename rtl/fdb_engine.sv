@@ -60,6 +60,7 @@ module fdb_engine
 );
 
   localparam int HISTORY = 3;
+  localparam int RELOCATIONS = 4;
 
   // CLEAR COUNTER
   logic [ROW_BITS:0] clear_count;
@@ -78,20 +79,53 @@ module fdb_engine
   logic [HISTORY-1:0]                   history_key_valid;
   logic [HISTORY-1:0][KEY_BITS-1:0]     history_key;
 
-  // LEARN QUEUE HEAD
+  // OFFERED LEARN QUEUE ENTRY
   logic [1:0][PORT_BITS-1:0]            s5_hit_port;
-  logic                                 head_move;
-  logic [KEY_BITS-1:0]                  head_key;
-  logic [PORT_BITS-1:0]                 head_port;
-  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   head_rows;
-  logic [NUM_BANKS-1:0]                 head_free;
-  logic [BANK_BITS-1:0]                 head_bank;
-  logic [PORT_BITS-1:0]                 head_old_port;
-  logic                                 head_port_ok;
-  logic                                 head_write_want;
-  logic                                 head_relocate_want;
-  logic                                 head_dead;
+  logic [1:0]                           queue_s1_match;
+  logic                                 offer_move;
+  logic [KEY_BITS-1:0]                  offer_key;
+  logic [PORT_BITS-1:0]                 offer_port;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   offer_rows;
+  logic [NUM_BANKS-1:0]                 offer_free;
+  logic [BANK_BITS-1:0]                 offer_bank;
+  logic [PORT_BITS-1:0]                 offer_old_port;
+  logic                                 offer_write_want;
+  logic                                 offer_relocate_want;
+  logic                                 offer_dead;
   logic                                 queue_pop;
+  logic                                 queue_skip;
+
+  // RELOCATIONS
+  logic                                 relocation_start;
+  logic                                 relocation_room;
+  logic [1:0]                           relocation_s1_match;
+  logic [1:0]                           relocation_s5_match;
+  logic                                 relocation_read_valid;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   relocation_read_row;
+  logic [TAG_BITS-1:0]                  relocation_hash_tag;
+  logic [RELOCATIONS-1:0]               relocation_held;
+  logic [RELOCATIONS-1:0]               relocation_written;
+  logic                                 relocation_offer_present;
+  logic                                 relocation_offer_valid;
+  logic [RELOCATIONS-1:0]               relocation_offer_context;
+  logic [NUM_BANKS-1:0]                 relocation_offer_bank;
+  logic [NUM_BANKS-1:0]                 relocation_offer_moved_bank;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   relocation_offer_rows;
+  logic [KEY_BITS-1:0]                  relocation_offer_key;
+  logic [PORT_BITS-1:0]                 relocation_offer_port;
+  logic [63:0]                          relocation_offer_moved_entry;
+  logic [63:0]                          relocation_entry;
+  logic [2:0]                           relocation_fail_count;
+
+  // SHARED HASH
+  logic                                 sequencer_hash_use;
+  logic [TAG_BITS-1:0]                  sequencer_hash_tag;
+  logic [TAG_BITS-1:0]                  hash_tag;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   tag_hash;
+
+  // ENGINE READS
+  logic                                 sequencer_read_valid;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   sequencer_read_row;
 
   // REFRESH QUEUE HEAD
   logic                                 refresh_valid;
@@ -101,29 +135,36 @@ module fdb_engine
   logic                                 refresh_turn;
 
   // SINGLE WRITES
-  logic                                 queue_want;
   logic                                 queue_drop;
-  logic                                 relocate_request;
-  logic                                 single_allowed;
+  logic                                 single_room;
+  logic                                 relocation_pick;
+  logic                                 grant_relocation;
   logic                                 grant_queue;
   logic                                 grant_refresh;
   logic                                 single_write_taken;
   logic                                 single_load;
   logic                                 refresh_first;
+  logic                                 queue_conflict;
+  logic                                 refresh_conflict;
   logic                                 single_valid;
   logic                                 single_clk;
   logic                                 single_from_queue;
+  logic [RELOCATIONS-1:0]               single_context;
   logic [NUM_BANKS-1:0]                 single_bank;
-  logic [ROW_BITS-1:0]                  single_row;
+  logic [NUM_BANKS-1:0]                 single_moved_bank;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   single_rows;
   logic [63:0]                          single_entry;
+  logic [63:0]                          single_moved;
   logic [KEY_BITS-1:0]                  single_key;
+  logic                                 single_counts;
   logic [PORT_BITS-1:0]                 single_inc_port;
   logic                                 single_dec_valid;
   logic [PORT_BITS-1:0]                 single_dec_port;
+  logic [NUM_BANKS-1:0]                 taken_bank;
+  logic                                 taken_inc_valid;
+  logic                                 taken_dec_valid;
   logic [NUM_BANKS-1:0]                 queue_bank;
-  logic [ROW_BITS-1:0]                  queue_row;
   logic [63:0]                          queue_entry;
-  logic                                 queue_visited;
   logic [NUM_PORTS-1:0]                 port_ok;
   logic [NUM_PORTS-1:0]                 port_wait;
   logic [NUM_PORTS-1:0]                 count_pending;
@@ -135,8 +176,7 @@ module fdb_engine
 
   // SEQUENCER
   logic                                 sequencer_busy;
-  logic                                 head_owned;
-  logic                                 sequencer_pop;
+  logic                                 scan_waiting;
   logic                                 sequencer_write_valid;
   logic [NUM_BANKS-1:0]                 sequencer_write_bank;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]   sequencer_write_row;
@@ -151,8 +191,6 @@ module fdb_engine
   logic [ROW_BITS-1:0]                  scan_row;
 
   // COUNT EVENTS
-  logic                                 sequencer_live_inc_valid;
-  logic [PORT_BITS-1:0]                 sequencer_live_inc_port;
   logic                                 sequencer_live_dec_valid;
   logic [PORT_BITS-1:0]                 sequencer_live_dec_port;
   logic                                 sequencer_recount_inc_valid;
@@ -199,12 +237,11 @@ module fdb_engine
   logic [15:0]                          parity_errors;
   logic [15:0]                          relocation_fails;
   logic                                 parity_error_event;
-  logic                                 relocation_fail_event;
   logic [1:0]                           trap_drop_count;
   logic [1:0]                           learn_drop_events;
   logic [1:0]                           trap_drop_events;
   logic                                 parity_error_q;
-  logic                                 relocation_fail_q;
+  logic [2:0]                           relocation_fail_q;
 
   // CLEAR
   // The clear owns every bank's write port for exactly CLEAR_CYCLES edges after reset, so
@@ -224,62 +261,89 @@ module fdb_engine
   assign port_ok = port_authorized & ~port_at_limit;
   assign port_wait = count_pending | {NUM_PORTS{limits_settling}};
 
-  // SINGLE WRITES: LEARNS AND MOVES FROM THE QUEUE HEAD, REFRESHES
+  // SINGLE WRITES: LEARNS, MOVES, RELOCATIONS AND REFRESHES
   // A single write is chosen into a register and offered from there until a slot takes it, so
-  // the table write starts from flops. No other write, relocation or aging visit begins while
-  // it waits, so its choice stays valid. A learn or move keeps its queue entry at the head
-  // until it is taken. A refresh needs no pop, because its own write drops it through the snoop.
-  // A command that starts withdraws a waiting write, and the head is chosen again after it. A
-  // setting then never waits for a write slot, and the commit sees the new port state.
-  assign queue_want = head_write_want;
-  assign relocate_request = head_relocate_want;
-  assign queue_drop = head_dead && !head_owned && !(single_valid && single_from_queue);
-  assign single_allowed = !clearing && !sequencer_busy && !single_valid;
-  assign refresh_first = refresh_valid && (!queue_want || refresh_turn);
-  assign grant_queue = single_allowed && queue_want && !refresh_first;
-  assign grant_refresh = single_allowed && refresh_first;
-  assign single_load = grant_queue || grant_refresh;
+  // the table write starts from flops. It is the only write while it waits, so its choice stays
+  // valid. A learn or move keeps its queue entry until it is taken, and a relocation its
+  // context. A refresh needs no pop, because its own write drops it through the snoop. A
+  // command that starts withdraws a waiting write, which is chosen again after it. A setting
+  // then never waits for a write slot, and the commit sees the new port state.
   assign single_write_taken = single_valid && write_slot && !clearing;
+  assign single_room = !clearing && !sequencer_busy && !scan_waiting && (!single_valid || single_write_taken);
+  assign queue_skip = single_valid && single_from_queue;
+
+  // The next write is chosen in the cycle in which the last one is taken. That write reaches the
+  // snoop only in the next cycle, so a choice that shares a row or a port with it waits a cycle.
+  assign taken_bank = single_write_taken ? single_bank : '0;
+  assign taken_inc_valid = single_write_taken && single_counts;
+  assign taken_dec_valid = single_write_taken && single_dec_valid;
+
+  always_comb begin
+    queue_conflict = (taken_inc_valid && (offer_port == single_inc_port)) || (taken_dec_valid && (offer_port == single_dec_port));
+    refresh_conflict = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (taken_bank[b] && (offer_rows[b] == single_rows[b])) begin
+        queue_conflict = 1'b1;
+      end
+      if (taken_bank[b] && (refresh_bank == BANK_BITS'(b)) && (refresh_row == single_rows[b])) begin
+        refresh_conflict = 1'b1;
+      end
+    end
+  end
+
+  // A waiting relocation goes first and is picked from early signals, so that its snoop of
+  // this cycle reaches only the load.
+  assign relocation_pick = relocation_offer_present;
+  assign refresh_first = refresh_valid && (!offer_write_want || refresh_turn);
+  assign grant_relocation = single_room && relocation_pick && relocation_offer_valid;
+  assign grant_queue = single_room && !relocation_pick && offer_write_want && !refresh_first && !queue_conflict;
+  assign grant_refresh = single_room && !relocation_pick && refresh_first && !refresh_conflict;
+  assign single_load = grant_relocation || grant_queue || grant_refresh;
 
   // leftmost free candidate, or the held row of a move
   always_comb begin
     queue_bank = '0;
-    queue_row = '0;
     for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (head_move ? (head_bank == BANK_BITS'(b)) : head_free[b]) begin
+      if (offer_move ? (offer_bank == BANK_BITS'(b)) : offer_free[b]) begin
         queue_bank = '0;
         queue_bank[b] = 1'b1;
-        queue_row = head_rows[b];
       end
     end
   end
 
   fdb_entry_make u_queue_entry (
-    .tag       (head_key[KEY_BITS-1:ROW_BITS]),
-    .port      (head_port),
+    .tag       (offer_key[KEY_BITS-1:ROW_BITS]),
+    .port      (offer_port),
     .is_static (1'b0),
     .secure    (1'b0),
     .entry     (queue_entry)
   );
 
-  // The scanner stands still while a single write waits, so its position is compared at take.
-  assign queue_visited = recount_active && (single_row < scan_row);
+  fdb_entry_make u_relocation_entry (
+    .tag       (relocation_offer_key[KEY_BITS-1:ROW_BITS]),
+    .port      (relocation_offer_port),
+    .is_static (1'b0),
+    .secure    (1'b0),
+    .entry     (relocation_entry)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refresh_turn <= 1'b0;
       single_valid <= 1'b0;
     end else begin
-      if (single_load) begin
+      if (grant_queue || grant_refresh) begin
         refresh_turn <= grant_queue;
       end
       single_valid <= single_load || (single_valid && !single_write_taken && !command_take);
     end
   end
 
+  // The payload loads in every cycle with room, chosen or not, because only single_valid says
+  // that it holds a write.
   fdb_clock_gate u_single_gate (
     .clk     (clk),
-    .enable  (single_load || !rst_n),
+    .enable  (single_room || !rst_n),
     .scan_en (scan_en),
     .gclk    (single_clk)
   );
@@ -287,37 +351,66 @@ module fdb_engine
   always_ff @(posedge single_clk or negedge rst_n) begin
     if (!rst_n) begin
       single_from_queue <= 1'b0;
+      single_context <= '0;
       single_bank <= '0;
-      single_row <= '0;
+      single_moved_bank <= '0;
+      single_rows <= '0;
       single_entry <= '0;
+      single_moved <= '0;
       single_key <= '0;
+      single_counts <= 1'b0;
       single_inc_port <= '0;
       single_dec_valid <= 1'b0;
       single_dec_port <= '0;
-    end else if (!refresh_first) begin
-      single_from_queue <= 1'b1;
-      single_bank <= queue_bank;
-      single_row <= queue_row;
-      single_entry <= queue_entry;
-      single_key <= head_key;
-      single_inc_port <= head_port;
-      single_dec_valid <= head_move;
-      single_dec_port <= head_old_port;
     end else begin
-      single_from_queue <= 1'b0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        single_bank[b] <= refresh_bank == BANK_BITS'(b);
+      single_moved <= relocation_offer_moved_entry;
+      if (relocation_pick) begin
+        single_from_queue <= 1'b0;
+        single_context <= relocation_offer_context;
+        single_bank <= relocation_offer_bank;
+        single_moved_bank <= relocation_offer_moved_bank;
+        single_rows <= relocation_offer_rows;
+        single_entry <= relocation_entry;
+        single_key <= relocation_offer_key;
+        single_counts <= 1'b1;
+        single_inc_port <= relocation_offer_port;
+        single_dec_valid <= 1'b0;
+        single_dec_port <= relocation_offer_port;
+      end else if (!refresh_first) begin
+        single_from_queue <= 1'b1;
+        single_context <= '0;
+        single_bank <= queue_bank;
+        single_moved_bank <= '0;
+        single_rows <= offer_rows;
+        single_entry <= queue_entry;
+        single_key <= offer_key;
+        single_counts <= 1'b1;
+        single_inc_port <= offer_port;
+        single_dec_valid <= offer_move;
+        single_dec_port <= offer_old_port;
+      end else begin
+        single_from_queue <= 1'b0;
+        single_context <= '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          single_bank[b] <= refresh_bank == BANK_BITS'(b);
+        end
+        single_moved_bank <= '0;
+        single_rows <= {NUM_BANKS{refresh_row}};
+        single_entry <= refresh_entry;
+        single_key <= offer_key;
+        single_counts <= 1'b0;
+        single_inc_port <= offer_port;
+        single_dec_valid <= 1'b0;
+        single_dec_port <= offer_old_port;
       end
-      single_row <= refresh_row;
-      single_entry <= refresh_entry;
-      single_key <= head_key;
-      single_inc_port <= head_port;
-      single_dec_valid <= 1'b0;
-      single_dec_port <= head_old_port;
     end
   end
 
-  assign queue_pop = (single_write_taken && single_from_queue) || queue_drop || sequencer_pop;
+  assign queue_drop = offer_dead && !queue_skip;
+  assign relocation_start = offer_relocate_want && !queue_skip && relocation_room && !clearing;
+  assign queue_pop = (single_write_taken && single_from_queue) || queue_drop || relocation_start;
+  assign relocation_held = single_valid ? single_context : '0;
+  assign relocation_written = single_write_taken ? single_context : '0;
 
   // TABLE WRITE
   // The sequencer writes only while no single write waits, and the clear before both.
@@ -338,9 +431,11 @@ module fdb_engine
     end else if (single_valid) begin
       write_valid = 1'b1;
       write_bank = single_bank;
-      write_row = {NUM_BANKS{single_row}};
-      write_entry = {NUM_BANKS{single_entry}};
-      write_key_valid = single_from_queue;
+      write_row = single_rows;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        write_entry[b] = single_moved_bank[b] ? single_moved : single_entry;
+      end
+      write_key_valid = single_counts;
       write_key = single_key;
     end else if (sequencer_write_valid) begin
       write_valid = 1'b1;
@@ -354,24 +449,52 @@ module fdb_engine
   assign write_taken = clearing || (write_valid && write_slot);
 
   // COUNT EVENTS
+  // The scanner stands still while a single write waits, so its position is compared at take.
+  // A relocation counts in the recount as a removal from the resident's old row and an insertion
+  // in its new one, as the sequencer's own do.
   always_comb begin
-    live_inc_valid = sequencer_live_inc_valid;
-    live_inc_port = sequencer_live_inc_port;
+    logic [ROW_BITS-1:0] new_row;
+    logic [ROW_BITS-1:0] moved_row;
+    logic                new_visited;
+    logic                moved_visited;
+    new_row = '0;
+    moved_row = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (single_bank[b] && !single_moved_bank[b]) begin
+        new_row = single_rows[b];
+      end
+      if (single_moved_bank[b]) begin
+        moved_row = single_rows[b];
+      end
+    end
+    new_visited = recount_active && (new_row < scan_row);
+    moved_visited = recount_active && (moved_row < scan_row);
+
+    live_inc_valid = 1'b0;
+    live_inc_port = single_inc_port;
     live_dec_valid = sequencer_live_dec_valid;
     live_dec_port = sequencer_live_dec_port;
     recount_inc_valid = sequencer_recount_inc_valid;
     recount_inc_port = sequencer_recount_inc_port;
     recount_dec_valid = sequencer_recount_dec_valid;
     recount_dec_port = sequencer_recount_dec_port;
-    if (single_write_taken && single_from_queue) begin
+    if (single_write_taken && single_counts) begin
       live_inc_valid = 1'b1;
-      live_inc_port = single_inc_port;
       live_dec_valid = single_dec_valid;
       live_dec_port = single_dec_port;
-      recount_inc_valid = queue_visited;
       recount_inc_port = single_inc_port;
-      recount_dec_valid = single_dec_valid && queue_visited;
       recount_dec_port = single_dec_port;
+      if (|single_moved_bank) begin
+        recount_inc_valid = new_visited || moved_visited;
+        recount_dec_valid = new_visited && !moved_visited;
+        recount_dec_port = single_moved[32 + W1_PORT_LSB +: PORT_BITS];
+        if (!new_visited) begin
+          recount_inc_port = single_moved[32 + W1_PORT_LSB +: PORT_BITS];
+        end
+      end else begin
+        recount_inc_valid = new_visited;
+        recount_dec_valid = single_dec_valid && new_visited;
+      end
     end
   end
 
@@ -412,7 +535,7 @@ module fdb_engine
     .scan_en           (scan_en),
     .s1_valid          (s1_valid),
     .s1_key            (s1_key),
-    .s1_match          (s1_match),
+    .s1_match          (queue_s1_match),
     .s5_learn          (s5_learn),
     .s5_move           (s5_move),
     .s5_key            (s5_key),
@@ -421,6 +544,7 @@ module fdb_engine
     .s5_free           (s5_free),
     .s5_hit_bank       (s5_hit_bank),
     .s5_hit_port       (s5_hit_port),
+    .s5_pending        (relocation_s5_match),
     .s5_accepted       (s5_accepted),
     .s5_queue_full     (s5_queue_full),
     .write_key_taken   (command_key_written),
@@ -438,18 +562,76 @@ module fdb_engine
     .event_inc_port    (event_inc_port),
     .event_dec_valid   (event_dec_valid),
     .event_dec_port    (event_dec_port),
-    .pop               (queue_pop),
-    .head_move         (head_move),
-    .head_key          (head_key),
-    .head_port         (head_port),
-    .head_rows         (head_rows),
-    .head_free         (head_free),
-    .head_bank         (head_bank),
-    .head_old_port     (head_old_port),
-    .head_port_ok      (head_port_ok),
-    .head_write_want   (head_write_want),
-    .head_relocate_want (head_relocate_want),
-    .head_dead         (head_dead)
+    .pop                 (queue_pop),
+    .skip                (queue_skip),
+    .offer_move          (offer_move),
+    .offer_key           (offer_key),
+    .offer_port          (offer_port),
+    .offer_rows          (offer_rows),
+    .offer_free          (offer_free),
+    .offer_bank          (offer_bank),
+    .offer_old_port      (offer_old_port),
+    .offer_write_want    (offer_write_want),
+    .offer_relocate_want (offer_relocate_want),
+    .offer_dead          (offer_dead)
+  );
+
+  assign s1_match = queue_s1_match | relocation_s1_match;
+
+  // RELOCATIONS IN FLIGHT
+  fdb_relocation #(
+    .CONTEXTS (RELOCATIONS)
+  ) u_relocation (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .start             (relocation_start),
+    .start_key         (offer_key),
+    .start_port        (offer_port),
+    .start_rows        (offer_rows),
+    .room              (relocation_room),
+    .s1_valid          (s1_valid),
+    .s1_key            (s1_key),
+    .s1_match          (relocation_s1_match),
+    .s5_key            (s5_key),
+    .s5_match          (relocation_s5_match),
+    .snoop_bank        (history_bank[0]),
+    .snoop_row         (history_row[0]),
+    .snoop_cancel      (history_cancel),
+    .snoop_key         (history_key[0]),
+    .read_slot         (read_slot && !sequencer_read_valid),
+    .read_valid        (relocation_read_valid),
+    .read_row          (relocation_read_row),
+    .read_data_valid   (read_data_valid),
+    .read_entry        (read_entry),
+    .hash_free         (!sequencer_hash_use),
+    .hash_tag          (relocation_hash_tag),
+    .tag_hash          (tag_hash),
+    .port_ok           (port_ok),
+    .port_wait         (port_wait),
+    .limits_settling   (limits_settling),
+    .event_inc_valid   (event_inc_valid),
+    .event_inc_port    (event_inc_port),
+    .event_dec_valid   (event_dec_valid),
+    .event_dec_port    (event_dec_port),
+    .held              (relocation_held),
+    .written           (relocation_written),
+    .taken_bank        (taken_bank),
+    .taken_row         (single_rows),
+    .taken_inc_valid   (taken_inc_valid),
+    .taken_inc_port    (single_inc_port),
+    .taken_dec_valid   (taken_dec_valid),
+    .taken_dec_port    (single_dec_port),
+    .offer_present     (relocation_offer_present),
+    .offer_valid       (relocation_offer_valid),
+    .offer_context     (relocation_offer_context),
+    .offer_bank        (relocation_offer_bank),
+    .offer_moved_bank  (relocation_offer_moved_bank),
+    .offer_rows        (relocation_offer_rows),
+    .offer_key         (relocation_offer_key),
+    .offer_port        (relocation_offer_port),
+    .offer_moved_entry (relocation_offer_moved_entry),
+    .fail_count        (relocation_fail_count)
   );
 
   // REFRESH QUEUE
@@ -471,7 +653,23 @@ module fdb_engine
     .head_entry   (refresh_entry)
   );
 
-  // RELOCATIONS, AGING AND COMMANDS
+  // ENGINE READS, the sequencer first
+  assign read_valid = sequencer_read_valid || relocation_read_valid;
+  assign read_row = sequencer_read_valid ? sequencer_read_row : relocation_read_row;
+
+  // SHARED HASH, the sequencer first
+  assign hash_tag = sequencer_hash_use ? sequencer_hash_tag : relocation_hash_tag;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_hash
+    fdb_hash #(
+      .BANK (b)
+    ) u_hash (
+      .key ({hash_tag, {ROW_BITS{1'b0}}}),
+      .row (tag_hash[b])
+    );
+  end
+
+  // AGING AND COMMANDS
   fdb_sequencer u_sequencer (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -483,20 +681,17 @@ module fdb_engine
     .mgmt_in_reset         (mgmt_in_reset),
     .response_room         (response_room),
     .reset_event_pending   (reset_event_pending),
-    .relocate_request      (relocate_request),
-    .single_write_want     (queue_want || refresh_valid),
+    .single_write_want     (offer_write_want || refresh_valid || relocation_offer_present),
     .single_write_taken    (single_write_taken),
     .single_pending        (single_valid),
     .busy                  (sequencer_busy),
-    .head_owned            (head_owned),
-    .head_pop              (sequencer_pop),
-    .head_key              (head_key),
-    .head_port             (head_port),
-    .head_rows             (head_rows),
-    .head_port_ok          (head_port_ok),
+    .scan_waiting          (scan_waiting),
+    .hash_use              (sequencer_hash_use),
+    .hash_tag              (sequencer_hash_tag),
+    .tag_hash              (tag_hash),
     .read_slot             (read_slot),
-    .read_valid            (read_valid),
-    .read_row              (read_row),
+    .read_valid            (sequencer_read_valid),
+    .read_row              (sequencer_read_row),
     .read_data_valid       (read_data_valid),
     .read_entry            (read_entry),
     .write_slot            (write_slot),
@@ -510,8 +705,6 @@ module fdb_engine
     .cancel_valid          (sequencer_cancel),
     .command_key_written   (command_key_written),
     .command_key           (command_key),
-    .live_inc_valid        (sequencer_live_inc_valid),
-    .live_inc_port         (sequencer_live_inc_port),
     .live_dec_valid        (sequencer_live_dec_valid),
     .live_dec_port         (sequencer_live_dec_port),
     .recount_inc_valid     (sequencer_recount_inc_valid),
@@ -535,7 +728,6 @@ module fdb_engine
     .parity_errors         (parity_errors),
     .relocation_fails      (relocation_fails),
     .parity_error_event    (parity_error_event),
-    .relocation_fail_event (relocation_fail_event),
     .response_load         (response_load),
     .response_wait         (response_wait),
     .response              (response)
@@ -651,7 +843,7 @@ module fdb_engine
       learn_drop_events <= '0;
       trap_drop_events <= '0;
       parity_error_q <= 1'b0;
-      relocation_fail_q <= 1'b0;
+      relocation_fail_q <= '0;
       learn_drops <= '0;
       trap_drops <= '0;
       parity_errors <= '0;
@@ -660,17 +852,17 @@ module fdb_engine
       learn_drop_events <= 2'(s5_queue_full[0]) + 2'(s5_queue_full[1]);
       trap_drop_events <= trap_drop_count;
       parity_error_q <= parity_error_event;
-      relocation_fail_q <= relocation_fail_event;
-      learn_drops <= saturate(learn_drops, learn_drop_events);
-      trap_drops <= saturate(trap_drops, trap_drop_events);
-      parity_errors <= saturate(parity_errors, 2'(parity_error_q));
-      relocation_fails <= saturate(relocation_fails, 2'(relocation_fail_q));
+      relocation_fail_q <= relocation_fail_count;
+      learn_drops <= saturate(learn_drops, 3'(learn_drop_events));
+      trap_drops <= saturate(trap_drops, 3'(trap_drop_events));
+      parity_errors <= saturate(parity_errors, 3'(parity_error_q));
+      relocation_fails <= saturate(relocation_fails, relocation_fail_q);
     end
   end
 
-  function automatic logic [15:0] saturate(input logic [15:0] value, input logic [1:0] increment);
+  function automatic logic [15:0] saturate(input logic [15:0] value, input logic [2:0] increment);
     logic [16:0] sum;
-    sum = {1'b0, value} + {15'd0, increment};
+    sum = {1'b0, value} + {14'd0, increment};
     return sum[16] ? 16'hffff : sum[15:0];
   endfunction
 

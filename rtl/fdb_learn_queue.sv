@@ -22,6 +22,7 @@ module fdb_learn_queue
   input  logic [1:0][NUM_BANKS-1:0]                      s5_free,
   input  logic [1:0][BANK_BITS-1:0]                      s5_hit_bank,
   input  logic [1:0][PORT_BITS-1:0]                      s5_hit_port,
+  input  logic [1:0]                                     s5_pending,      // a relocation of the key is in flight
   output logic [1:0]                                     s5_accepted,
   output logic [1:0]                                     s5_queue_full,
 
@@ -48,19 +49,19 @@ module fdb_learn_queue
   input  logic                                           event_dec_valid,
   input  logic [PORT_BITS-1:0]                           event_dec_port,
   input  logic                                           pop,
+  input  logic                                           skip,            // the head waits in the write register
 
-  // HEAD
-  output logic                                           head_move,
-  output logic [KEY_BITS-1:0]                            head_key,
-  output logic [PORT_BITS-1:0]                           head_port,
-  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]             head_rows,
-  output logic [NUM_BANKS-1:0]                           head_free,
-  output logic [BANK_BITS-1:0]                           head_bank,
-  output logic [PORT_BITS-1:0]                           head_old_port,
-  output logic                                           head_port_ok,
-  output logic                                           head_write_want, // learn with a free row, or move
-  output logic                                           head_relocate_want,
-  output logic                                           head_dead        // cancelled, stale or refused
+  // OFFERED ENTRY, the head or the one behind it
+  output logic                                           offer_move,
+  output logic [KEY_BITS-1:0]                            offer_key,
+  output logic [PORT_BITS-1:0]                           offer_port,
+  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]             offer_rows,
+  output logic [NUM_BANKS-1:0]                           offer_free,
+  output logic [BANK_BITS-1:0]                           offer_bank,
+  output logic [PORT_BITS-1:0]                           offer_old_port,
+  output logic                                           offer_write_want, // learn with a free row, or move
+  output logic                                           offer_relocate_want,
+  output logic                                           offer_dead        // cancelled, stale or refused
 );
 
   localparam int DEPTH = LEARN_QUEUE_DEPTH;
@@ -77,7 +78,8 @@ module fdb_learn_queue
   logic [DEPTH-1:0][PORT_BITS-1:0]             entry_old_port;
 
   logic [INDEX_BITS:0] head;
-  logic                head_present;
+  logic [INDEX_BITS:0] offered;
+  logic                offer_present;
   logic [INDEX_BITS:0] tail;
   logic [INDEX_BITS:0] occupancy;
   logic [INDEX_BITS:0] space;
@@ -104,11 +106,9 @@ module fdb_learn_queue
   logic [DEPTH-1:0]    gated_clk;
   logic [DEPTH-1:0]    entry_live;
   logic [DEPTH-1:0][NUM_BANKS-1:0] entry_snooped_free;
-  logic [DEPTH-1:0]    entry_port_ok;
   logic [DEPTH-1:0]    entry_write_want;
   logic [DEPTH-1:0]    entry_relocate_want;
   logic [DEPTH-1:0]    entry_dead;
-  logic [31:0]         port_ok_all;
   logic [31:0]         port_ready_all;                  // authorized, below the limit and current
   logic [31:0]         port_refused_all;
 
@@ -132,7 +132,7 @@ module fdb_learn_queue
   // S5 DUPLICATES AND STALE MOVES
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      known[p] = current_key_written && (write_key == s5_key[p]);
+      known[p] = s5_pending[p] || (current_key_written && (write_key == s5_key[p]));
       for (int i = 0; i < DEPTH; i++) begin
         if (entry_valid[i] && !entry_move[i] && (entry_key[i] == s5_key[p])) begin
           known[p] = 1'b1;
@@ -176,13 +176,14 @@ module fdb_learn_queue
   // ADMISSION, pipe 0 first
   // A move whose row was just written still takes a slot but enters dead, so that its
   // result does not depend on the write history. Pipe 0 wins a key that both pipes learn
-  // in one cycle, and pipe 1's learn is suppressed even when pipe 0 finds the queue full.
+  // or move in one cycle, and pipe 1's request is suppressed even when pipe 0 finds the
+  // queue full.
   assign room_one = head[INDEX_BITS-1:0] != tail[INDEX_BITS-1:0] || head[INDEX_BITS] == tail[INDEX_BITS];
   assign room_two = space > (INDEX_BITS+1)'(1);
   assign want0 = s5_move[0] || (s5_learn[0] && !known[0]);
   assign take0 = want0 && room_one;
-  assign same_key = s5_learn[0] && !known[0] && (s5_key[0] == s5_key[1]);
-  assign want1 = s5_move[1] || (s5_learn[1] && !known[1] && !same_key);
+  assign same_key = want0 && (s5_key[0] == s5_key[1]);
+  assign want1 = (s5_move[1] || (s5_learn[1] && !known[1])) && !same_key;
   assign take1 = want1 && (want0 ? room_two : room_one);
   assign take = {take1, take0};
   assign want = {want1, want0};
@@ -233,7 +234,6 @@ module fdb_learn_queue
 
     assign entry_live[i] = entry_valid[i] && !cancel_hit && !move_hit;
     assign entry_snooped_free[i] = snooped_free;
-    assign entry_port_ok[i] = port_ok_all[entry_port[i]];
 
     // what the entry asks for once it is the head, formed ahead of the head choice
     // The port state is looked up into a register, one cycle old. A new entry, a count event
@@ -325,27 +325,28 @@ module fdb_learn_queue
     assign entry_old_port[i] = old_port_q;
   end
 
-  // HEAD
-  // The head is seen with the last cycle's write applied, so a grant never misses it.
-  assign port_ok_all = 32'(port_ok);
+  // OFFERED ENTRY
+  // The entry is seen with the last cycle's write applied, so a grant never misses it. While
+  // the head waits in the write register, the entry behind it is offered, so that it can be
+  // loaded in the cycle in which the head is written.
   assign port_ready_all = 32'(port_ok) & ~32'(port_wait);
   assign port_refused_all = ~32'(port_ok) & ~32'(port_wait);
+  assign offered = head + (INDEX_BITS+1)'(skip);
 
   always_comb begin
     logic [INDEX_BITS-1:0] index;
-    index = head[INDEX_BITS-1:0];
-    head_present = head != tail;
-    head_move = entry_move[index];
-    head_key = entry_key[index];
-    head_port = entry_port[index];
-    head_rows = entry_rows[index];
-    head_free = entry_snooped_free[index];
-    head_bank = entry_bank[index];
-    head_old_port = entry_old_port[index];
-    head_port_ok = entry_port_ok[index];
-    head_write_want = head_present && entry_write_want[index];
-    head_relocate_want = head_present && entry_relocate_want[index];
-    head_dead = head_present && entry_dead[index];
+    index = offered[INDEX_BITS-1:0];
+    offer_present = offered != tail;
+    offer_move = entry_move[index];
+    offer_key = entry_key[index];
+    offer_port = entry_port[index];
+    offer_rows = entry_rows[index];
+    offer_free = entry_snooped_free[index];
+    offer_bank = entry_bank[index];
+    offer_old_port = entry_old_port[index];
+    offer_write_want = offer_present && entry_write_want[index];
+    offer_relocate_want = offer_present && entry_relocate_want[index];
+    offer_dead = offer_present && entry_dead[index];
   end
 
 endmodule

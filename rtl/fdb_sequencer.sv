@@ -1,4 +1,4 @@
-// Relocations, aging visits and configuration commands, one operation at a time.
+// Aging visits and configuration commands, one at a time and alone among the writes.
 module fdb_sequencer
   import fdb_pkg::*;
 (
@@ -14,19 +14,16 @@ module fdb_sequencer
   input  logic                                 mgmt_in_reset,
   input  logic                                 response_room,      // the response FIFO takes one more message
   input  logic                                 reset_event_pending,
-  input  logic                                 relocate_request,   // queue head is a learn with no free candidate
-  input  logic                                 single_write_want,  // learn, move or refresh waiting for a slot
+  input  logic                                 single_write_want,  // learn, move, relocation or refresh waiting for a slot
   input  logic                                 single_write_taken,
   input  logic                                 single_pending,     // a chosen single write waits for its slot
   output logic                                 busy,               // no single write in this cycle
-  output logic                                 head_owned,         // the queue head is being relocated
-  output logic                                 head_pop,
+  output logic                                 scan_waiting,       // an aging visit waits for the single writes to stop
 
-  // QUEUE HEAD
-  input  logic [KEY_BITS-1:0]                  head_key,
-  input  logic [PORT_BITS-1:0]                 head_port,
-  input  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   head_rows,
-  input  logic                                 head_port_ok,       // authorized and below its limit
+  // HASH, shared with the relocations
+  output logic                                 hash_use,
+  output logic [TAG_BITS-1:0]                  hash_tag,
+  input  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   tag_hash,
 
   // TABLE READ
   input  logic                                 read_slot,
@@ -49,8 +46,6 @@ module fdb_sequencer
   output logic [KEY_BITS-1:0]                  command_key,
 
   // COUNT EVENTS
-  output logic                                 live_inc_valid,
-  output logic [PORT_BITS-1:0]                 live_inc_port,
   output logic                                 live_dec_valid,
   output logic [PORT_BITS-1:0]                 live_dec_port,
   output logic                                 recount_inc_valid,
@@ -78,7 +73,6 @@ module fdb_sequencer
   input  logic [15:0]                          parity_errors,
   input  logic [15:0]                          relocation_fails,
   output logic                                 parity_error_event,
-  output logic                                 relocation_fail_event,
 
   // RESPONSE
   output logic                                 response_load,
@@ -101,8 +95,7 @@ module fdb_sequencer
     STATE_RESPOND
   } state_t;
 
-  typedef enum logic [1:0] {
-    KIND_RELOCATE,
+  typedef enum logic {
     KIND_SCAN,
     KIND_COMMAND
   } kind_t;
@@ -195,15 +188,9 @@ module fdb_sequencer
   logic [BANK_BITS-1:0]               rotate_next;
 
   // NEW ENTRY
-  logic [KEY_BITS-1:0]                new_key;
-  logic [PORT_BITS-1:0]               new_port;
-  logic                               new_static;
-  logic                               new_secure;
   logic [63:0]                        new_entry;
 
   // HASH
-  logic [TAG_BITS-1:0]                hash_tag;
-  logic [NUM_BANKS-1:0][ROW_BITS-1:0] tag_hash;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] command_rows;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] victim_rows_next;
   logic [ROW_BITS-1:0]                victim_low;
@@ -213,7 +200,6 @@ module fdb_sequencer
   logic                               start_command;
   logic                               start_scan;
   logic                               scan_choice;
-  logic                               start_relocate;
   logic                               read_done;
   logic                               write_taken;
   logic                               discard_now;
@@ -230,12 +216,15 @@ module fdb_sequencer
   // START
   assign idle = state == STATE_IDLE;
   assign start_command = idle && !clearing && command_valid && !mgmt_in_reset && response_room && !reset_event_pending;
-  assign scan_choice = scan_due && (scan_turn || !(relocate_request || single_write_want));
+  assign scan_choice = scan_due && (scan_turn || !single_write_want);
   assign start_scan = idle && !single_pending && !clearing && !start_command && scan_choice;
-  assign start_relocate = idle && !single_pending && !clearing && !start_command && !start_scan && relocate_request;
-  assign busy = !idle || start_command || start_scan || start_relocate;
-  assign head_owned = (!idle && (kind == KIND_RELOCATE)) || start_relocate;
   assign command_take = start_command;
+
+  // A due visit in its turn stops new single writes, so that the one waiting drains and the
+  // visit starts. Out of its turn it starts only when no single write is wanted, so busy needs
+  // no term for it.
+  assign scan_waiting = idle && !clearing && scan_due && scan_turn;
+  assign busy = !idle || start_command;
 
   // COMMAND REGISTER
   fdb_clock_gate u_command_gate (
@@ -270,16 +259,10 @@ module fdb_sequencer
   );
 
   // HASH OF THE COMMAND KEY OR THE VICTIM TAG
+  assign hash_use = (state == STATE_DECODE) || (state == STATE_VICTIM);
   assign hash_tag = (state == STATE_VICTIM) ? {victim_entry[32 +: W1_TAG_BITS], victim_entry[W0_TAG_BITS-1:0]} : command_key[KEY_BITS-1:ROW_BITS];
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_hash
-    fdb_hash #(
-      .BANK (b)
-    ) u_hash (
-      .key ({hash_tag, {ROW_BITS{1'b0}}}),
-      .row (tag_hash[b])
-    );
-
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_rows
     assign command_rows[b] = command_key[ROW_BITS-1:0] ^ tag_hash[b];
   end
 
@@ -370,26 +353,12 @@ module fdb_sequencer
     end
   end
 
-  // NEW ENTRY OF A LEARN OR AN ADD
-  always_comb begin
-    if (kind == KIND_COMMAND) begin
-      new_key = command_key;
-      new_port = command_port;
-      new_static = 1'b1;
-      new_secure = command_secure;
-    end else begin
-      new_key = head_key;
-      new_port = head_port;
-      new_static = 1'b0;
-      new_secure = 1'b0;
-    end
-  end
-
+  // NEW ENTRY OF AN ADD
   fdb_entry_make u_make (
-    .tag       (new_key[KEY_BITS-1:ROW_BITS]),
-    .port      (new_port),
-    .is_static (new_static),
-    .secure    (new_secure),
+    .tag       (command_key[KEY_BITS-1:ROW_BITS]),
+    .port      (command_port),
+    .is_static (1'b1),
+    .secure    (command_secure),
     .entry     (new_entry)
   );
 
@@ -439,7 +408,7 @@ module fdb_sequencer
     write_free = '0;
     write_key_valid = 1'b0;
     if (state == STATE_WRITE) begin
-      write_valid = (kind != KIND_RELOCATE) || head_port_ok;
+      write_valid = 1'b1;
       case (write_kind)
         WRITE_SCAN: begin
           write_bank = scan_changed;
@@ -485,13 +454,14 @@ module fdb_sequencer
     end
   end
 
-  assign write_key = new_key;
-  assign command_key_written = write_valid && write_key_valid && write_slot && (kind == KIND_COMMAND);
+  assign write_key = command_key;
+  assign command_key_written = write_valid && write_key_valid && write_slot;
   assign write_taken = write_valid && write_slot;
 
   // COUNT EVENTS
-  // A write in a row that the recount has already passed is applied to the recount too.
-  // A relocation counts as a removal from the victim's old row and an insertion in its new one.
+  // An add leaves a static entry, which no count holds. A write in a row that the recount has
+  // already passed is applied to the recount too, and there a relocation counts as a removal
+  // from the resident's old row and an insertion in its new one.
   always_comb begin
     logic [ROW_BITS-1:0] new_row;
     logic [ROW_BITS-1:0] moved_row;
@@ -513,12 +483,10 @@ module fdb_sequencer
     new_visited = recount_active && (new_row < scan_ptr);
     moved_visited = recount_active && (moved_row < scan_ptr);
 
-    live_inc_valid = 1'b0;
-    live_inc_port = new_port;
     live_dec_valid = 1'b0;
     live_dec_port = old_port;
     recount_inc_valid = 1'b0;
-    recount_inc_port = new_port;
+    recount_inc_port = victim_entry[32 + W1_PORT_LSB +: PORT_BITS];
     recount_dec_valid = 1'b0;
     recount_dec_port = old_port;
     parity_error_event = 1'b0;
@@ -526,23 +494,11 @@ module fdb_sequencer
     if ((state == STATE_WRITE) && write_taken) begin
       case (write_kind)
         WRITE_RELOCATE: begin
-          live_inc_valid = !new_static;
-          if (new_visited) begin
-            recount_inc_valid = !new_static;
-            recount_dec_valid = !moved_visited;
-            recount_dec_port = victim_entry[32 + W1_PORT_LSB +: PORT_BITS];
-          end else begin
-            recount_inc_valid = moved_visited;
-            recount_inc_port = victim_entry[32 + W1_PORT_LSB +: PORT_BITS];
-          end
+          recount_inc_valid = !new_visited && moved_visited;
+          recount_dec_valid = new_visited && !moved_visited;
+          recount_dec_port = victim_entry[32 + W1_PORT_LSB +: PORT_BITS];
         end
-        WRITE_NEW: begin
-          live_inc_valid = !new_static;
-          recount_inc_valid = !new_static && new_visited;
-          live_dec_valid = old_dynamic;
-          recount_dec_valid = old_dynamic && new_visited;
-        end
-        WRITE_ZERO: begin
+        WRITE_NEW, WRITE_ZERO: begin
           live_dec_valid = old_dynamic;
           recount_dec_valid = old_dynamic && new_visited;
         end
@@ -614,7 +570,7 @@ module fdb_sequencer
   assign scan_row = scan_ptr;
 
   // VICTIM REGISTERS
-  assign relocating = (kind == KIND_RELOCATE) || ((kind == KIND_COMMAND) && (opcode == OP_ADD) && !hit_found);
+  assign relocating = (kind == KIND_COMMAND) && (opcode == OP_ADD) && !hit_found;
   assign victim_load = ((state == STATE_EVALUATE) && relocating && !free_found && victim_found) || (state == STATE_VICTIM);
 
   fdb_clock_gate u_victim_gate (
@@ -705,26 +661,16 @@ module fdb_sequencer
   end
 
   // SEQUENCE
+  // An add that finds no room still cancels a pending learn of its key.
   always_comb begin
-    head_pop = 1'b0;
-    relocation_fail_event = 1'b0;
     cancel_valid = 1'b0;
     recount_clear = 1'b0;
     recount_switch = 1'b0;
-    if ((state == STATE_EVALUATE) && (kind == KIND_RELOCATE) && !free_found && !victim_found) begin
-      head_pop = 1'b1;
-      relocation_fail_event = 1'b1;
-    end
     if ((state == STATE_PLACE) && !place_found) begin
-      head_pop = kind == KIND_RELOCATE;
-      relocation_fail_event = kind == KIND_RELOCATE;
-      cancel_valid = kind == KIND_COMMAND;
+      cancel_valid = 1'b1;
     end
     if ((state == STATE_EVALUATE) && (kind == KIND_COMMAND) && (opcode == OP_ADD) && !hit_found && !free_found && !victim_found) begin
       cancel_valid = 1'b1;
-    end
-    if ((state == STATE_WRITE) && (kind == KIND_RELOCATE) && (!head_port_ok || write_slot)) begin
-      head_pop = 1'b1;
     end
     if ((state == STATE_COUNT) && (count_index == BANK_BITS'(NUM_BANKS - 1)) && (scan_ptr == LAST_ROW)) begin
       recount_switch = recount_active;
@@ -735,7 +681,7 @@ module fdb_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      kind <= KIND_RELOCATE;
+      kind <= KIND_SCAN;
       write_kind <= WRITE_SCAN;
       op_rows <= '0;
       place_bank <= '0;
@@ -761,8 +707,8 @@ module fdb_sequencer
 
       case (state)
         STATE_IDLE: begin
-          // rows of the scan or the relocation that may start, whatever the command decides
-          op_rows <= scan_choice ? {NUM_BANKS{scan_ptr}} : head_rows;
+          // rows of the visit that may start, whatever the command decides
+          op_rows <= {NUM_BANKS{scan_ptr}};
           if (start_command) begin
             state <= STATE_DECODE;
             kind <= KIND_COMMAND;
@@ -771,9 +717,6 @@ module fdb_sequencer
             state <= STATE_READ;
             kind <= KIND_SCAN;
             scan_turn <= 1'b0;
-          end else if (start_relocate) begin
-            state <= STATE_READ;
-            kind <= KIND_RELOCATE;
           end
         end
 
@@ -828,19 +771,6 @@ module fdb_sequencer
                 state <= STATE_WRITE;
               end else begin
                 state <= STATE_COUNT;
-              end
-            end
-
-            KIND_RELOCATE: begin
-              if (free_found) begin
-                place_bank <= free_bank;
-                old_dynamic <= 1'b0;
-                write_kind <= WRITE_NEW;
-                state <= STATE_WRITE;
-              end else begin
-                rotate <= rotate_next;
-                victim_bank <= victim_choice;
-                state <= victim_found ? STATE_VICTIM : STATE_IDLE;
               end
             end
 
@@ -913,22 +843,13 @@ module fdb_sequencer
             write_kind <= WRITE_RELOCATE;
             state <= STATE_WRITE;
           end else begin
-            state <= (kind == KIND_COMMAND) ? STATE_RESPOND : STATE_IDLE;
+            state <= STATE_RESPOND;
           end
         end
 
         STATE_WRITE: begin
-          if ((kind == KIND_RELOCATE) && !head_port_ok) begin
-            state <= STATE_IDLE;
-          end else if (write_slot) begin
-            case (kind)
-              KIND_SCAN: state <= STATE_COUNT;
-              KIND_RELOCATE: begin
-                state <= STATE_IDLE;
-                scan_turn <= 1'b1;
-              end
-              default: state <= STATE_RESPOND;
-            endcase
+          if (write_slot) begin
+            state <= (kind == KIND_SCAN) ? STATE_COUNT : STATE_RESPOND;
           end
         end
 
