@@ -140,6 +140,12 @@ package fdb_model_pkg;
     string      last_error;
 
     function new();
+      quiet = 0;
+      strict_aging = 0;
+      errors = 0;
+      last_error = "";
+      full_key = '1;
+      full_cycle = -1;
       reset();
     endfunction
 

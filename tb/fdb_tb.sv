@@ -177,6 +177,19 @@ module fdb_tb;
     mgmt_release_count <= rst_mgmt_n ? mgmt_release_count + 1 : 0;
   end
 
+  // A reset has acted once a clock edge has sampled it low. A reset port that starts low gives the
+  // simulator no falling edge, so the registers take their reset values only at that clock edge.
+  bit core_reset_acted = 0;
+  bit mgmt_reset_acted = 0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      core_reset_acted <= 1'b1;
+
+  always @(posedge clk_mgmt)
+    if (!rst_mgmt_n)
+      mgmt_reset_acted <= 1'b1;
+
   always @(posedge clk_core)
     if (core_edge > watchdog_edges && !finishing) begin
       error($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_edges));
@@ -202,8 +215,8 @@ module fdb_tb;
   request_t direct1[$];
   request_t expect0[$];                         // accepted requests waiting for their result
   request_t expect1[$];
-  request_t driven0;
-  request_t driven1;
+  request_t driven0 = '{0, '0, '0, 0, 0};
+  request_t driven1 = '{0, '0, '0, 0, 0};
   bit driven_valid0 = 0;
   bit driven_valid1 = 0;
 
@@ -218,7 +231,7 @@ module fdb_tb;
   key_t pool_key[$];                            // keys of the traffic with their home ports
   logic [4:0] pool_port[$];
   bit pool_locked[int];                         // pool index of keys with a command in flight
-  bit port_locked[32];
+  bit port_locked[32] = '{default: 0};
   int port_low[2] = '{0, 12};                   // ports of each pipe's new sources
   int port_count[2] = '{12, 12};
 
@@ -358,19 +371,31 @@ module fdb_tb;
   longint trap_results = 0;
   longint hit_results = 0;
 
+  // results kept for the replays of model traces
+  typedef struct {
+    int          pipe;
+    longint      cycle;
+    key_t        key;
+    bit          sa;
+    logic [23:0] word;
+  } seen_t;
+  seen_t seen[$];
+  bit keep_seen = 0;
+
   function automatic void take_result(int pipe, bit valid, logic [23:0] word, longint at_edge);
     request_t r;
     string e;
     result_t res;
     bit have;
+    if (!check_results || !core_reset_acted)
+      return;
     have = pipe == 0 ? expect0.size() != 0 : expect1.size() != 0;
     if (have)
       r = pipe == 0 ? expect0[0] : expect1[0];
     if (!valid) begin
-      if (have && r.cycle + LATENCY < at_edge)
+      if (have && r.cycle + LATENCY <= at_edge) begin
         error($sformatf("pipe %0d: no result for the request of edge %0d (%s port %0d sa %0d)", pipe,
                         r.cycle, key_text(r.key), r.port, r.sa));
-      if (have && r.cycle + LATENCY <= at_edge) begin
         if (pipe == 0)
           void'(expect0.pop_front());
         else
@@ -401,6 +426,8 @@ module fdb_tb;
       window_last = at_edge;
     end
     res = word;
+    if (keep_seen)
+      seen.push_back('{pipe, r.cycle, r.key, r.sa, word});
     if (res.reason == REASON_INIT)
       init_results++;
     if (res.action == ACTION_LEARN)
@@ -415,8 +442,6 @@ module fdb_tb;
       trap_results++;
     if (res.hit)
       hit_results++;
-    if (!check_results)
-      return;
     if (trace_mac != 0 && r.key[47:0] == trace_mac)
       $display("%0.1f ns trace: pipe %0d edge %0d port %0d sa %0d result %s", $realtime, pipe, r.cycle, r.port,
                r.sa, result_text(word));
@@ -440,15 +465,15 @@ module fdb_tb;
     since = rst_core_n ? core_release_count + 1 : 0;
 
     // results sampled at this edge
-    if (!rst_core_n && (p0_res_valid || p1_res_valid) && check_results)
+    if (!rst_core_n && (p0_res_valid || p1_res_valid) && check_results && core_reset_acted)
       error("result valid while rst_core_n is low");
     if (rst_core_n) begin
       take_result(0, p0_res_valid, p0_res_data, at_edge);
       take_result(1, p1_res_valid, p1_res_data, at_edge);
     end
 
-    // requests sampled at this edge
-    if (since >= CORE_FIRST_ACCEPT_EDGE) begin
+    // requests sampled at this edge, once a core reset has set the design to a known state
+    if (since >= CORE_FIRST_ACCEPT_EDGE && check_results && core_reset_acted) begin
       if (driven_valid0 && p0_req_valid) begin
         r = driven0;
         r.cycle = at_edge;
@@ -500,11 +525,11 @@ module fdb_tb;
     if (message[0] >= 8'h40 && message[0] <= 8'h57) begin
       trap_events++;
       e = model.check_trap_event(message);
-      if (e != "" && check_tx)
+      if (e != "" && check_tx && mgmt_reset_acted)
         error($sformatf("cfg_tx: %s", e));
       return;
     end
-    if (!check_tx)
+    if (!check_tx || !mgmt_reset_acted)
       return;
     if (0) begin
     end else if (message[0] == 8'h7f) begin
@@ -535,14 +560,14 @@ module fdb_tb;
 
   always @(posedge clk_mgmt) begin
     if (!rst_mgmt_n) begin
-      if (cfg_tx_valid && check_tx)
+      if (cfg_tx_valid && check_tx && mgmt_reset_acted)
         error("cfg_tx_valid while rst_mgmt_n is low");
-      if (cfg_rx_ready && check_tx)
+      if (cfg_rx_ready && check_tx && mgmt_reset_acted)
         error("cfg_rx_ready while rst_mgmt_n is low");
       partial.delete();
     end else if (cfg_tx_valid && cfg_tx_ready) begin
       partial.push_back(cfg_tx_data);
-      if (partial.size() > 13 && check_tx)
+      if (partial.size() > 13 && check_tx && mgmt_reset_acted)
         error("cfg_tx: message longer than 13 bytes");
       if (cfg_tx_last) begin
         take_message(partial);
@@ -561,11 +586,11 @@ module fdb_tb;
   // cfg_rx_ready stays low while the core is in reset or clearing
   int core_low_mgmt_edges = 0;
   always @(posedge clk_mgmt) begin
-    if (!rst_core_n || (core_release_count > 0 && core_release_count < CORE_NORMAL_EDGE - 1))
+    if (!rst_core_n || (core_reset_acted && core_release_count > 0 && core_release_count < CORE_NORMAL_EDGE - 1))
       core_low_mgmt_edges <= core_low_mgmt_edges + 1;
     else
       core_low_mgmt_edges <= 0;
-    if (core_low_mgmt_edges >= CORE_RESET_READY_EDGES && cfg_rx_ready && check_tx && rst_mgmt_n)
+    if (core_low_mgmt_edges >= CORE_RESET_READY_EDGES && cfg_rx_ready && check_tx && mgmt_reset_acted && rst_mgmt_n)
       error($sformatf("cfg_rx_ready high at clk_mgmt edge %0d after rst_core_n fell (%0d clk_core edges after its release)",
                       core_low_mgmt_edges + 1, core_release_count));
   end

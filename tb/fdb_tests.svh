@@ -8,6 +8,8 @@ task automatic start_clean();
   int events;
   check_results = 0;
   check_tx = 0;
+  // Assert after time 0, so that the simulator sees a falling edge whatever the start state.
+  #1;
   rst_core_n = 1'b0;
   rst_mgmt_n = 1'b0;
   #1;
@@ -170,7 +172,7 @@ endtask
 // MIXED TRAFFIC
 // Random lookups, learns, moves, aging and commands, checked against the model, with the table read back
 // at quiet points.
-bit commands_stop;
+bit commands_stop = 0;
 
 task automatic host_random_commands();
   logic [7:0] status;
@@ -925,6 +927,18 @@ task automatic directed_trap_storm();
   host_read_counters(1, counters);
   if (counters[1] == 0)
     error("R5: no trap was dropped during the storm");
+
+  // a storm long enough to take trap_drops to its ceiling
+  tx_ready_mode = 2;
+  rate = '{1000, 1000};
+  wait_core(38000);
+  rate = '{0, 0};
+  settle_pipes();
+  tx_ready_mode = 0;
+  wait_mgmt(400);
+  host_read_counters(1, counters);
+  if (counters[1] != 16'hffff)
+    error($sformatf("trap_drops %0d after more than 65535 dropped traps, expected it to stop at 65535", counters[1]));
   port_low = '{0, 12};
 endtask
 
@@ -1036,6 +1050,74 @@ task automatic directed_relocation_victim();
       if (b == trial % NUM_BANKS || trial == NUM_BANKS)
         host_read_location(b, row_of(key, b), entry);
   end
+  check_table(0, 1);
+endtask
+
+// static adds into full candidate rows: one relocation attempt, else table full
+task automatic directed_add_full();
+  key_t key;
+  key_t resident;
+  logic [7:0] status;
+  int copies;
+  int bank;
+  authorize_all();
+  replay_rows.delete();
+
+  // all candidates static: no victim
+  key = replay_key(-1, 0);
+  for (int b = 0; b < NUM_BANKS; b++)
+    fill_static(b, row_of(key, b));
+  host_add(key, 6, 0, status);
+  if (status != STATUS_TABLE_FULL)
+    error($sformatf("add with every candidate row static: status %02h, expected table full", status));
+  find_copies(key, copies, bank);
+  if (copies != 0)
+    error("add answered table full but stored the key");
+
+  // all candidates dynamic, each resident with its other rows full: the attempt fails
+  key = replay_key(-1, 0);
+  for (int b = 0; b < NUM_BANKS; b++) begin
+    key_state_t s;
+    resident = replay_key(b, row_of(key, b));
+    host_raw_write(b, row_of(key, b), make_entry(resident, 5'd20, 1, 0, 0, 3'd0));
+    model.raw_at.delete(b * ROWS + int'(row_of(key, b)));
+    s = model.fresh();
+    s.presence = PRESENT;
+    s.ports = 32'd1 << 20;
+    s.uncounted = 1;
+    s.loc_known = 1;
+    s.bank = b;
+    s.row = row_of(key, b);
+    model.put(resident, s);
+    for (int other = 0; other < NUM_BANKS; other++)
+      if (other != b)
+        fill_static(other, row_of(resident, other));
+  end
+  host_add(key, 6, 0, status);
+  if (status != STATUS_TABLE_FULL)
+    error($sformatf("add with no room for any victim: status %02h, expected table full", status));
+
+  // all candidates dynamic with room elsewhere: the add relocates one of them
+  key = replay_key(-1, 0);
+  for (int b = 0; b < NUM_BANKS; b++) begin
+    key_state_t s;
+    resident = replay_key(b, row_of(key, b));
+    host_raw_write(b, row_of(key, b), make_entry(resident, 5'd20, 1, 0, 0, 3'd0));
+    model.raw_at.delete(b * ROWS + int'(row_of(key, b)));
+    s = model.fresh();
+    s.presence = PRESENT;
+    s.ports = 32'd1 << 20;
+    s.uncounted = 1;
+    s.loc_known = 1;
+    s.bank = b;
+    s.row = row_of(key, b);
+    model.put(resident, s);
+  end
+  host_add(key, 6, 1, status);
+  if (status != STATUS_OK)
+    error($sformatf("add with a movable resident: status %02h, expected ok", status));
+  check_static(key, 6, "add relocation");
+  check_once(key, -1, "add relocation");
   check_table(0, 1);
 endtask
 
@@ -1276,6 +1358,10 @@ task automatic test_directed();
     start_clean();
     directed_relocation_victim();
   end
+  if (only == "" || only == "add_full") begin
+    start_clean();
+    directed_add_full();
+  end
   if (only == "" || only == "move_limit") begin
     start_clean();
     directed_move_limit();
@@ -1310,12 +1396,467 @@ task automatic test_fill();
 
 endtask
 
+// MODEL COUNTEREXAMPLES
+// Cycles are those of the model's traces, in which a request is in S1 one cycle after the port. The
+// ports do not show when a static add or a relocation is ready to write, so pipe 1 holds the write slot
+// with destination lookups of unknown keys until the cycle before the trace's write, and the write
+// takes the first free slot. Destination lookups on pipe 0 then show the cycle of each write.
+
+bit replay_rows[int];                           // bank * ROWS + row taken by a replay's keys
+request_t trace0[$];
+request_t trace1[$];
+longint trace_base = 0;                         // edge before the one that samples the cycle-1 request
+bit replay_add_done = 0;
+logic [7:0] replay_add_status = '0;
+
+// unicast key with given rows, its others unused
+function automatic key_t replay_key(int bank, int row, int other_bank = -1, int other_row = 0);
+  key_t key;
+  logic [50:0] tag;
+  bit fits;
+  for (int attempt = 0; attempt < 100000; attempt++) begin
+    tag = 51'(random64());
+    tag[31] = 1'b0;                             // key bit 40, unicast
+    key = (bank < 0) ? {tag, 9'(random64())} : key_for_row(tag, bank, 9'(row));
+    fits = 1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b == bank)
+        continue;
+      if (b == other_bank)
+        fits = fits && row_of(key, b) == 9'(other_row);
+      else
+        fits = fits && !replay_rows.exists(b * ROWS + int'(row_of(key, b)));
+    end
+    if (fits) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        replay_rows[b * ROWS + int'(row_of(key, b))] = 1;
+      return key;
+    end
+  end
+  error("replay: no key fits the rows asked for");
+  return key;
+endfunction
+
+// static filler of a candidate row
+task automatic fill_static(int bank, int row);
+  key_t key;
+  key_state_t s;
+  key = replay_key(bank, row);
+  host_raw_write(bank, row, make_entry(key, 5'd23, 1, 1, 0, 3'd0));
+  model.raw_at.delete(bank * ROWS + row);
+  s = model.fresh();
+  s.presence = PRESENT;
+  s.ports = 32'd1 << 23;
+  s.is_static = 1;
+  s.loc_known = 1;
+  s.bank = bank;
+  s.row = row;
+  model.put(key, s);
+  model.static_at[bank * ROWS + row] = key;
+endtask
+
+// learn into a given bank
+task automatic learn_into(key_t key, int port, int bank, string name);
+  bytes_t response;
+  direct0.push_back(lookup(key, port, 1));
+  settle_pipes();
+  host_read_key(key, 1, response);
+  if (response.size() != 8 || response[3] != 8'(bank))
+    error($sformatf("%s: %s not learned into bank %0d as the trace needs", name, key_text(key), bank));
+endtask
+
+// one scanner pass, ages above zero
+task automatic age_once(key_t keys[$], string name);
+  bytes_t response;
+  host_set_aging(AGING_TICK);
+  model.ages_zero(core_edge);
+  wait_core(512 * AGING_TICK + 256);
+  host_set_aging(0);
+  foreach (keys[i]) begin
+    host_read_key(keys[i], 1, response);
+    if (response.size() != 8 || response[7][4:2] == 3'd0)
+      error($sformatf("%s: %s not aged, so it queues no refresh", name, key_text(keys[i])));
+  end
+endtask
+
+// static add left waiting for a write slot
+task automatic held_add(key_t key, int port);
+  key_state_t s;
+  longint sent;
+  s = model.get(key, core_edge);
+  if (s.presence == ABSENT) begin
+    s.presence = MAYBE;
+    s.ports = 0;
+    s.pending_move = 0;
+  end else begin
+    s.pending_move = 1;
+  end
+  s.ports = s.ports | (32'd1 << port);
+  s.pending = 1;
+  s.pending_port = 5'(port);
+  s.pending_cycle = 0;
+  model.put(key, s);
+  blocker[1] = 1;
+  wait_core(4);
+  replay_add_done = 0;
+  sent = last_byte_edge;
+  fork
+    begin
+      host_add(key, port, 0, replay_add_status);
+      replay_add_done = 1;
+    end
+  join_none
+  wait (last_byte_edge != sent);
+  wait_core(200);
+endtask
+
+function automatic void trace_set(int pipe, int cycle, request_t r);
+  while (trace0.size() < cycle) begin
+    trace0.push_back(idle_slot());
+    trace1.push_back(idle_slot());
+  end
+  if (pipe == 0)
+    trace0[cycle - 1] = r;
+  else
+    trace1[cycle - 1] = r;
+endfunction
+
+function automatic void trace_hold(int first, int last);
+  for (int c = first; c <= last; c++)
+    trace_set(1, c, lookup(random_key(), 0, 0));
+endfunction
+
+// both traces from the next cycle
+task automatic trace_run();
+  if (direct0.size() != 0 || direct1.size() != 0)
+    error("replay: requests still queued at the start of a trace");
+  @(posedge clk_core);
+  #1;
+  trace_base = core_edge;
+  seen.delete();
+  keep_seen = 1;
+  foreach (trace0[i]) begin
+    direct0.push_back(trace0[i]);
+    direct1.push_back(trace1[i]);
+  end
+  blocker[1] = 0;
+  trace0.delete();
+  trace1.delete();
+  wait (direct0.size() == 0 && direct1.size() == 0);
+endtask
+
+// read cycle of the first probe that finds the key
+function automatic int first_read(key_t key, int port = -1);
+  result_t r;
+  foreach (seen[i]) begin
+    r = seen[i].word;
+    if (seen[i].pipe == 0 && !seen[i].sa && seen[i].key == key && r.hit && (port < 0 || r.port == 5'(port)))
+      return int'(seen[i].cycle - trace_base) + 1;
+  end
+  return -1;
+endfunction
+
+// result of a traced source lookup
+function automatic result_t result_of(int pipe, key_t key, int cycle);
+  foreach (seen[i])
+    if (seen[i].pipe == pipe && seen[i].sa && seen[i].key == key && seen[i].cycle - trace_base == cycle)
+      return seen[i].word;
+  error($sformatf("replay: no result for the pipe %0d lookup of cycle %0d", pipe, cycle));
+  return '0;
+endfunction
+
+// candidate rows that hold the key
+task automatic find_copies(key_t key, output int copies, output int bank);
+  logic [63:0] entry;
+  copies = 0;
+  bank = -1;
+  for (int b = 0; b < NUM_BANKS; b++) begin
+    host_read_location(b, row_of(key, b), entry);
+    if (entry[57] && key_at({entry[51:32], entry[30:0]}, b, row_of(key, b)) == key) begin
+      copies++;
+      bank = b;
+    end
+  end
+endtask
+
+// key valid in exactly one row
+task automatic check_once(key_t key, int bank, string name);
+  int copies;
+  int found;
+  find_copies(key, copies, found);
+  if (copies != 1)
+    error($sformatf("%s: %s valid in %0d rows", name, key_text(key), copies));
+  else if (bank >= 0 && found != bank)
+    error($sformatf("%s: %s in bank %0d, expected bank %0d", name, key_text(key), found, bank));
+endtask
+
+task automatic check_static(key_t key, int port, string name);
+  bytes_t response;
+  host_read_key(key, 1, response);
+  if (response.size() != 8 || response[2] != STATUS_OK || response[6] != 8'(port) || response[7][0] != 1'b1)
+    error($sformatf("%s: %s is not static on port %0d", name, key_text(key), port));
+endtask
+
+function automatic void check_write(string name, string what, int cycle, int expected);
+  if (cycle != expected)
+    error($sformatf("%s: %s written in cycle %0d, the trace has %0d", name, what, cycle, expected));
+endfunction
+
+// R2: a learn enqueued with a free row that a static add wrote after the lookup's read
+task automatic replay_no_history();
+  key_t key1;
+  key_t key2;
+  key_t key3;
+  string name;
+  name = "no_history";
+  $display("replaying model counterexample %s", name);
+  replay_rows.delete();
+  key2 = replay_key(-1, 0);
+  key1 = replay_key(0, row_of(key2, 0));
+  key3 = replay_key(1, row_of(key2, 1));
+  learn_into(key3, 3, 0, name);
+
+  // add written in cycle 5, key 2 read in cycle 4
+  held_add(key1, 5);
+  trace_hold(1, 2);
+  trace_set(1, 3, lookup(key2, 4, 1));
+  for (int c = 2; c <= 6; c++)
+    trace_set(0, c, lookup(key1, 0, 0));
+  trace_set(1, 16, idle_slot());
+  trace_run();
+  wait (replay_add_done);
+  settle_pipes();
+  check_write(name, "the add of key 1", first_read(key1, 5), 5);
+
+  // outcome
+  check_static(key1, 5, name);
+  check_once(key1, 0, name);
+  check_once(key2, -1, name);
+  check_once(key3, 0, name);
+  keep_seen = 0;
+endtask
+
+// R2: the add's write falls in the third cycle after the lookup's read
+task automatic replay_short_history();
+  key_t key1;
+  string name;
+  name = "short_history";
+  $display("replaying model counterexample %s", name);
+  replay_rows.delete();
+  key1 = replay_key(-1, 0);
+  held_add(key1, 5);
+  trace_hold(1, 2);
+  trace_set(1, 3, lookup(key1, 4, 1));
+  for (int c = 2; c <= 10; c++)
+    trace_set(0, c, lookup(key1, 0, 0));
+  trace_set(1, 16, idle_slot());
+  trace_run();
+  wait (replay_add_done);
+  settle_pipes();
+  check_write(name, "the add of key 1", first_read(key1, 5), 5);
+  check_static(key1, 5, name);
+  check_once(key1, 0, name);
+  keep_seen = 0;
+endtask
+
+// R4: a refresh read before a static add of its key and queued after it
+task automatic replay_refresh_no_history();
+  key_t key1;
+  key_t key2;
+  key_t aged[$];
+  string name;
+  name = "refresh_no_history";
+  $display("replaying model counterexample %s", name);
+  replay_rows.delete();
+  key1 = replay_key(-1, 0);
+  key2 = replay_key(0, row_of(key1, 0));
+  learn_into(key1, 1, 0, name);
+  learn_into(key2, 2, 1, name);
+  aged = {key1};
+  age_once(aged, name);
+
+  // hit in cycle 2, add written in cycle 5
+  held_add(key1, 5);
+  trace_hold(1, 1);
+  trace_set(1, 2, lookup(key1, 1, 1));
+  trace_hold(3, 3);
+  for (int c = 2; c <= 12; c++)
+    trace_set(0, c, lookup(key1, 0, 0));
+  trace_set(1, 16, idle_slot());
+  trace_run();
+  wait (replay_add_done);
+  settle_pipes();
+  check_write(name, "the add of key 1", first_read(key1, 5), 5);
+  check_static(key1, 5, name);
+  check_once(key1, 0, name);
+  check_once(key2, 1, name);
+  keep_seen = 0;
+endtask
+
+// rule 3: a refresh read before a relocation wrote its row
+task automatic replay_relocation_no_history();
+  localparam int WRITE_CYCLE = 40;
+  key_t key1[$];
+  key_t key2[$];
+  key_t key3[$];
+  key_t aged[$];
+  key_t temporary;
+  logic [7:0] status;
+  bit replayed;
+  int write_cycle;
+  int copies;
+  int bank;
+  string name;
+  name = "relocation_no_history";
+  $display("replaying model counterexample %s", name);
+  replay_rows.delete();
+
+  // The victim bank rotates, so the trace is repeated on new rows until it takes key 3's bank.
+  for (int set = 0; set < NUM_BANKS; set++) begin
+    key2.push_back(replay_key(-1, 0));
+    key1.push_back(replay_key(0, row_of(key2[set], 0)));
+    key3.push_back(replay_key(1, row_of(key2[set], 1)));
+    temporary = replay_key(0, row_of(key3[set], 0));
+    for (int b = 2; b < NUM_BANKS; b++)
+      fill_static(b, row_of(key2[set], b));
+    learn_into(key1[set], 1, 0, name);
+    learn_into(temporary, 2, 0, name);
+    learn_into(key3[set], 3, 1, name);
+    host_delete(temporary, status);
+    aged.push_back(key1[set]);
+    aged.push_back(key3[set]);
+  end
+  age_once(aged, name);
+
+  replayed = 0;
+  for (int set = 0; set < NUM_BANKS && !replayed; set++) begin
+    // relocation held until WRITE_CYCLE
+    trace_set(0, 1, lookup(key1[set], 1, 1));
+    trace_set(1, 1, lookup(key2[set], 4, 1));
+    trace_hold(8, WRITE_CYCLE - 2);
+    trace_set(0, WRITE_CYCLE - 3, lookup(key3[set], 3, 1));
+    for (int c = WRITE_CYCLE - 2; c <= WRITE_CYCLE + 1; c++)
+      trace_set(0, c, lookup(key2[set], 0, 0));
+    trace_set(1, WRITE_CYCLE + 16, idle_slot());
+    trace_run();
+    settle_pipes();
+    write_cycle = first_read(key2[set]);
+    check_once(key1[set], -1, name);
+    check_once(key2[set], -1, name);
+    find_copies(key3[set], copies, bank);
+    if (copies != 1)
+      error($sformatf("%s: %s valid in %0d rows", name, key_text(key3[set]), copies));
+    if (bank == 0) begin
+      check_write(name, "the relocation", write_cycle, WRITE_CYCLE);
+      check_once(key2[set], 1, name);
+      replayed = 1;
+    end
+    $display("%s: attempt %0d, relocation written in cycle %0d, key 3 in bank %0d", name, set, write_cycle, bank);
+  end
+  if (!replayed)
+    error($sformatf("%s: no attempt took its victim from bank 1", name));
+  keep_seen = 0;
+endtask
+
+// R3: a learn enqueued in the cycle in which the first learn of its key leaves the queue
+task automatic replay_no_cancel();
+  key_t key1[$];
+  key_t key2[$];
+  key_t key3[$];
+  key_t aged[$];
+  result_t second;
+  int learn_write;
+  string name;
+  name = "no_cancel";
+  $display("replaying model counterexample %s", name);
+  replay_rows.delete();
+  for (int set = 0; set < 4; set++) begin
+    key2.push_back(replay_key(-1, 0));
+    key1.push_back(replay_key(0, row_of(key2[set], 0)));
+    key3.push_back(replay_key(1, row_of(key2[set], 1)));
+    for (int b = 2; b < NUM_BANKS; b++)
+      fill_static(b, row_of(key2[set], b));
+    learn_into(key1[set], 1, 0, name);
+    learn_into(key3[set], 3, 0, name);
+    aged.push_back(key1[set]);
+    aged.push_back(key3[set]);
+  end
+  age_once(aged, name);
+
+  // The engine takes longer than the model from an enqueue to the grant, so pipe 1 leaves cycles 12
+  // and 13 to key 1's refresh and then holds the first learn until its grant. Case 0 is the trace:
+  // the second lookup is in S1 in the cycle of the first enqueue, and its own enqueue meets the
+  // first learn's grant. Case 1 grants the first learn as early as the engine can, so that the second
+  // enqueue meets its write. Cases 2 and 3 move the second lookup after the first enqueue.
+  for (int index = 0; index < 4; index++) begin
+    int second_cycle;
+    int grant_cycle;
+    second_cycle = (index < 2) ? 15 : 14 + index;
+    grant_cycle = (index == 1) ? 18 : 19;
+    held_add(key3[index], 5);
+    trace_hold(1, 3);
+    trace_set(1, 6, lookup(key1[index], 1, 1));
+    for (int c = 2; c <= 6; c++)
+      trace_set(0, c, lookup(key3[index], 0, 0));
+    trace_set(0, 11, lookup(key2[index], 2, 1));
+    trace_hold(14, grant_cycle - 1);
+    trace_set(1, second_cycle, lookup(key2[index], 2, 1));
+    for (int c = 16; c <= 22; c++)
+      trace_set(0, c, lookup(key2[index], 0, 0));
+    trace_set(1, 40, idle_slot());
+    trace_run();
+    wait (replay_add_done);
+    settle_pipes();
+    check_write(name, "the add of key 3", first_read(key3[index], 5), 5);
+    learn_write = first_read(key2[index]);
+    check_write(name, "the first learn of key 2", learn_write, grant_cycle + 1);
+    second = result_of(1, key2[index], second_cycle);
+    $display("%s: case %0d, second lookup in cycle %0d, first learn written in cycle %0d, second lookup's action %0d",
+             name, index, second_cycle, learn_write, second.action);
+    check_static(key3[index], 5, name);
+    check_once(key1[index], -1, name);
+    check_once(key2[index], -1, name);
+    check_once(key3[index], 0, name);
+  end
+  keep_seen = 0;
+endtask
+
 // ORDERING CASES OF THE INTERFACE NOTE
 task automatic test_ordering();
   key_t key;
   logic [7:0] status;
   bytes_t response;
-  watchdog_edges = 100000;
+  string only;
+  only = "";
+  void'($value$plusargs("case=%s", only));
+  watchdog_edges = 120000;
+  if (only == "" || only == "no_history") begin
+    start_clean();
+    authorize_all();
+    replay_no_history();
+  end
+  if (only == "" || only == "short_history") begin
+    start_clean();
+    authorize_all();
+    replay_short_history();
+  end
+  if (only == "" || only == "refresh_no_history") begin
+    start_clean();
+    authorize_all();
+    replay_refresh_no_history();
+  end
+  if (only == "" || only == "relocation_no_history") begin
+    start_clean();
+    authorize_all();
+    replay_relocation_no_history();
+  end
+  if (only == "" || only == "no_cancel") begin
+    start_clean();
+    authorize_all();
+    replay_no_cancel();
+  end
+  if (only != "")
+    return;
   start_clean();
   authorize_all();
 
