@@ -190,3 +190,13 @@ Area is the standard-cell area of the synthesized netlist. Hold is given once a 
      - \-
      - 341,800
      - place_8.rst
+   * - place-15
+     - 87fedb6 (relocation contexts, chains, ECO provisions)
+     - clock tree
+     - +0.21, +4.52 placed; +0.03 after the tree
+     - 0, 0
+     - +0.10
+     - 286,996 (96.7%)
+     - \-
+     - 401,600 (39,793 cells)
+     - engine_s4.rst
