@@ -200,3 +200,13 @@ Area is the standard-cell area of the synthesized netlist. Hold is given once a 
      - \-
      - 401,600 (39,793 cells)
      - engine_s4.rst
+   * - mutants-1
+     - 87fedb6
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_1.rst
