@@ -1,4 +1,4 @@
-NUM_BANKS ?= 5
+NUM_BANKS ?= 4
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build

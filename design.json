@@ -35,7 +35,7 @@
   ],
   "inc": [],
   "defines": {
-    "FDB_NUM_BANKS": "5"
+    "FDB_NUM_BANKS": "4"
   },
   "clocks": [
     {

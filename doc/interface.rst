@@ -55,10 +55,13 @@ bits      field     meaning
                     trapped as unauthorized
 8:6       action    what the switch does with the frame, below
 11:9      reason    reason code, below
-23:12     location  ``{bank, row}`` of the hit entry (bank in bits 23:21, row in 20:12), else 0
+20:12     row       row of the hit entry, else 0
+22:21     bank      bank of the hit entry, else 0
+23        static    the hit entry is static, else 0
 ========= ========= =======================================================================
 
-At ``NUM_BANKS`` = 5 every bit of the word can be set. With fewer banks bit 23 stays 0.
+This is the layout at the chosen ``NUM_BANKS`` of 4, at which every bit of the word can be set. At five
+banks the bank takes bits 23:21 and there is no static bit.
 
 ====== ====== ===========================================================================
 action name   used when
@@ -152,7 +155,8 @@ Address limits
 Each port counts its valid dynamic entries. A learn or a move into a port whose count is not below its
 limit is refused. Lowering a limit below the count removes nothing. The check of a source lookup sees
 learns committed up to three cycles before it, and the engine checks the limit again, exactly, when it
-commits, so a port never holds more entries than its limit. A read port command may return a count one
+commits, so a port never holds more entries than its limit. A read port command takes the count in one
+cycle between its last byte on cfg_rx and the first byte of its response on cfg_tx, and may return it one
 event behind a learn or removal that is committed in the same cycles.
 
 Configuration

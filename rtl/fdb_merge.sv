@@ -153,7 +153,13 @@ module fdb_merge
   assign result_learn = queued;
   assign result_trap = unauthorized || other_secure;
   assign result_drop = other_static || other_limit || miss_limit;
-  assign result_location = show_hit ? {3'(hit_bank), hit_row} : 12'd0;
+
+  // Below five banks the bank needs two bits, and the top bit of the word shows a static entry instead.
+  if (BANK_BITS == 3) begin : g_location_wide
+    assign result_location = show_hit ? {hit_bank, hit_row} : 12'd0;
+  end else begin : g_location_static
+    assign result_location = show_hit ? {hit_word1[W1_STATIC], 2'(hit_bank), hit_row} : 12'd0;
+  end
 
   // The four actions exclude each other, so they are coded in three bits.
   always_comb begin

@@ -96,6 +96,7 @@ package fdb_model_pkg;
     longint      pending_cycle;
     bit          silent_drop;  // the pending learn may be refused at commit without a count
     bit          deleting;     // a delete is in flight
+    bit          adding;       // a static add is in flight
     longint      remove_lo;    // no age-out before this cycle
     longint      remove_hi;    // removed by this cycle unless touched
   } key_state_t;
@@ -233,6 +234,7 @@ package fdb_model_pkg;
       s.pending_cycle = 0;
       s.silent_drop = 0;
       s.deleting = 0;
+      s.adding = 0;
       s.remove_lo = NEVER;
       s.remove_hi = NEVER;
       return s;
@@ -476,8 +478,11 @@ package fdb_model_pkg;
         return "";
       end
 
+      // below five banks the top bit shows a static entry and the bank takes two bits
+      if (r.hit && NUM_BANKS <= 4 && r.bank[2] != s.is_static && !s.adding)
+        return $sformatf("static bit %0d for an entry whose static flag is %0d", r.bank[2], s.is_static);
       if (r.hit)
-        e = observe_hit(key, s, r.bank, r.row, r.port, cycle);
+        e = observe_hit(key, s, NUM_BANKS <= 4 ? int'(r.bank[1:0]) : int'(r.bank), r.row, r.port, cycle);
       else
         e = observe_miss(key, s);
       if (e != "")
@@ -648,7 +653,9 @@ package fdb_model_pkg;
     function string check_add(key_t key, logic [4:0] port, bit secure, logic [7:0] status, longint cycle);
       key_state_t s;
       s = get(key, cycle);
+      s.adding = 0;
       if (status == STATUS_TABLE_FULL) begin
+        put(key, s);
         if (s.presence == PRESENT)
           return "add answered table full for a present key";
         if (!candidates_may_be_full(key, cycle))
@@ -815,7 +822,7 @@ package fdb_model_pkg;
       return "";
     endfunction
 
-    function string check_read_port(int port, logic [7:0] bytes[$], longint cycle, bit quiet);
+    function string check_read_port(int port, logic [7:0] bytes[$], longint cycle, bit quiet, range_t sent);
       range_t range;
       int count;
       if (bytes.size() != 8)
@@ -826,6 +833,12 @@ package fdb_model_pkg;
         return $sformatf("port %0d limit %0d, expected %0d", port, {bytes[4], bytes[5]}, limit[port]);
       count = {bytes[6], bytes[7]};
       range = count_range(port, cycle);
+      // The count is taken while the command runs, and its response can wait long on cfg_tx, so the range
+      // when the command was sent is accepted too.
+      if (sent.low < range.low)
+        range.low = sent.low;
+      if (sent.high > range.high)
+        range.high = sent.high;
       // between quiet points the count may be one event behind
       if (!quiet) begin
         range.low--;

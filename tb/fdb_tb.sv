@@ -721,6 +721,10 @@ module fdb_tb;
     bytes_t response;
     bit got;
     string e;
+    key_state_t s;
+    s = model.get(key, core_edge);
+    s.adding = 1;
+    model.put(key, s);
     transact(packet_add(key, port, secure), response, got);
     status = 8'hff;
     if (!got)
@@ -842,7 +846,9 @@ module fdb_tb;
     bytes_t response;
     bit got;
     string e;
+    fdb_model::range_t sent;
     count = -1;
+    sent = model.count_range(port, core_edge);
     transact({OP_READ_PORT, 8'h00, 8'(port)}, response, got);
     if (!got)
       return;
@@ -850,7 +856,7 @@ module fdb_tb;
       error($sformatf("read port %0d status %02h", port, response[2]));
       return;
     end
-    e = model.check_read_port(port, response, core_edge, quiet);
+    e = model.check_read_port(port, response, core_edge, quiet, sent);
     if (e != "")
       error($sformatf("read port: %s", e));
     if (response.size() == 8)
