@@ -91,11 +91,12 @@ set_output_delay {*}$mgmt -max 8.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$mgmt -min 0.0 [get_ports {scan_out[7]}]
 
 # RESET PORTS
-# The resets are asynchronous to both clocks. Each is bounded to one clk_core period, which keeps
-# its spread across the registers that it clears in shift mode within one shift cycle as well.
+# The resets are asynchronous to both clocks. Each is bounded to one clk_core period of the mode: in
+# functional mode it reaches only its synchronizers, and in shift mode, where it drives every
+# register's reset directly, its spread must stay within one shift cycle.
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$mgmt 0.0 [get_ports rst_mgmt_n]
-set_max_delay 12.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
 # A removal check against an asynchronous edge has no meaning; the synchronizers make the release safe.
 set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
 

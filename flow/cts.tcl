@@ -5,6 +5,18 @@ source [file join [file dirname [info script]] clock_gate_split.tcl]
 global_connect
 detailed_placement
 
+# The gate copies joined the scan_en nets of their originals and stretch them across their regions,
+# so the scan_en tree is opened to repair here.
+foreach net [$block getNets] {
+    if {[string match scan_enable_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # CLOCK TREES
 # The tree is built for balance alone, since a tree that spends skew on the data paths came out 0.3 to
 # 0.5 ns deeper. The SRAM view gives its clock pins no internal delay, so they are balanced with the

@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 set num_banks $::env(FDB_NUM_BANKS)
+if {[info exists ::env(FDB_UTILIZATION)] && $::env(FDB_UTILIZATION) ne ""} {
+    set target_utilization $::env(FDB_UTILIZATION)
+}
 if {![info exists macro_rows($num_banks)]} {
     error "no macro arrangement for $num_banks banks"
 }
@@ -298,8 +301,12 @@ set notch [list $notch_x $notch_y $die_width $die_height]
 # and the rail keeps its spacing to them.
 set blocked [lmap value [lreplace $notch 1 1 [expr {$notch_y + $row_height / 2}]] { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$blocked
+
+# The routing blockages stand 1 um east of the west edge, which the configuration pins and the last
+# cells of each row touch, so that their metal keeps its spacing to them.
+set routing_blocked [lreplace $blocked 0 0 [expr {[lindex $blocked 0] + round(1.0 * $dbu)}]]
 foreach name {met1 met2 met3 met4} {
-    odb::dbObstruction_create $block [$tech findLayer $name] {*}$blocked
+    odb::dbObstruction_create $block [$tech findLayer $name] {*}$routing_blocked
 }
 
 # Rows are cut back to the notch's west edge, so that no tap or filler lands in it.

@@ -4,7 +4,11 @@ set_routing_layers -signal $routing_layers
 
 # GLOBAL ROUTING
 # Routing runs on a copy of the placed database and goes on through congestion, so that the overflow
-# and where it lies can be judged.
+# and where it lies can be judged. The layers are held back as in the routing stage, so that the figure
+# predicts that stage.
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 global_route -allow_congestion -verbose -congestion_report_file $::env(FDB_REPORTS)/congestion.rpt
 
 # TIMING ON GLOBAL ROUTES

@@ -16,7 +16,6 @@ read_liberty -corner fast $::env(FDB_SRAM_LIB)
 
 # DESIGN
 read_db $::env(FDB_STAGE_IN)
-if {$clock_tree_built} { set_propagated_clock [all_clocks] }
 read_sdc $::env(FDB_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -26,8 +26,17 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 # overfilled the channels. Placement is not timing-driven, because its net weights added a fifth to the
 # wire length of a die whose routes already overflow; repair closes timing once the cells have their
 # places.
+# PORT BUFFERS
+# Every port has one buffer placed at its pin: no long wire hangs on an input, where no diode protects
+# it, and each output is driven by a buffer and not by logic.
+buffer_ports -inputs -outputs
+
+# Below the starting utilization of the settings the cells are spread to twice the utilization at most.
+set utilization $target_utilization
+if {[info exists ::env(FDB_UTILIZATION)] && $::env(FDB_UTILIZATION) ne ""} { set utilization $::env(FDB_UTILIZATION) }
+set density [expr {min($place_density, 2.0 * $utilization)}]
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-global_placement -keep_resize_below_overflow 0 -density $place_density
+global_placement -keep_resize_below_overflow 0 -density $density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -30,6 +30,23 @@ check_placement -verbose
 detailed_route -output_drc $::env(FDB_REPORTS)/route_drc.rpt -droute_end_iter $route_iterations \
     -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \
     -verbose 1
+
+# ANTENNAS ON THE ROUTED WIRES
+# The detailed routes are longer than the global ones that the first repair saw, mostly on met3. One
+# round of repair with the margin always runs on the routed wires, since sign-off's check found nets
+# just over the limit that this one passed; more rounds follow while faults are left, three at most.
+for {set round 0} {$round < 3 && ($round == 0 || [check_antennas] > 0)} {incr round} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $::env(FDB_REPORTS)/route_drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \
+        -verbose 1
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# The routed wires bring slew, load and setup misses that the estimates did not show. The repair works
+# on extracted parasitics, routes what it changes and keeps the antennas clean.
+repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+    -hold_margin $routed_hold_margin -more_rounds -all_gains
 check_antennas -report_file $::env(FDB_REPORTS)/antenna.rpt
 
 write_db $::env(FDB_STAGE_OUT).odb

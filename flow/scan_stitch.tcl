@@ -131,18 +131,27 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [list 7 clk_mgmt [shorten_long_steps [nearest_first [lsort -integer -index 0 $flops(clk_mgmt)]] $step_limit]]
 
-# SYNCHRONIZER FIRST STAGES
-# A first stage may go metastable in capture, so it is kept off both ends of a chain: it never drives a
-# scan output and never takes its scan data from a scan input. Where the order puts one at an end, the
-# nearest other flop of the chain takes that end.
+# SYNCHRONIZER STAGES AT THE CHAIN ENDS
+# A first stage may go metastable in capture, so it never takes its scan data from a scan input. No
+# stage but a synchronizer's last may drive a scan output either, since each inner stage must feed its
+# next stage alone. Where the order puts one at an end, the nearest other flop of the chain takes that end.
 proc first_stage {member} {
     return [string match {*.first_stage$*} [[lindex $member 3] getName]]
+}
+set synchronizer_outputs [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\.q\$} [$inst getName] -> scope]} { dict set synchronizer_outputs $scope 1 }
+}
+proc inner_stage {member} {
+    set name [[lindex $member 3] getName]
+    if {[string match {*.first_stage$*} $name]} { return 1 }
+    return [expr {[regexp {^(.*)\.second_stage\$} $name -> scope] && [dict exists $::synchronizer_outputs $scope]}]
 }
 set placed_chains {}
 foreach entry $chains {
     lassign $entry chain clock members
     set end [expr {[llength $members] - 1}]
-    for {set index $end} {$index > 0 && [first_stage [lindex $members $index]]} {incr index -1} {}
+    for {set index $end} {$index > 0 && [inner_stage [lindex $members $index]]} {incr index -1} {}
     if {$index != $end} {
         set members [linsert [lreplace $members $index $index] end [lindex $members $index]]
     }
@@ -150,8 +159,8 @@ foreach entry $chains {
     if {$index != 0} {
         set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
     }
-    if {[first_stage [lindex $members 0]] || [first_stage [lindex $members end]]} {
-        error "chain $chain has only synchronizer first stages"
+    if {[first_stage [lindex $members 0]] || [inner_stage [lindex $members end]]} {
+        error "chain $chain has only synchronizer stages at its ends"
     }
     lappend placed_chains [list $chain $clock $members]
 }

@@ -9,11 +9,13 @@ set site unithd
 
 # CELLS KEPT OUT OF THE NETLIST
 # Flops with an enable pin are barred because their scan twins (sedfxtp) cost twice the setup of the
-# plain scan flop, and scan flops are barred until the layout swaps every flop to its twin.
+# plain scan flop, and scan flops are barred until the layout swaps every flop to its twin. and2_0
+# breaks the kit's npc.2 rule below a decap cell of the next row (sign-off DRC, run signoff-1).
 set dont_use_cells {
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__einv*
     sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__and2_0
 }
 set tie_cell sky130_fd_sc_hd__conb_1
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -70,6 +72,8 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}
 set antenna_margin 30
+set routed_hold_margin 0.05
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre   ;# slow corner's, which binds setup, slew and load
 set route_iterations 64
 set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4

@@ -157,7 +157,10 @@ def check_chains(text, components, report_path, check):
         check(members[0] == row["first"] and members[-1] == row["last"], f"chain {chain} first and last flops as reported")
         check(clocks == {clock}, f"chain {chain} flops clocked by {sorted(c or 'unknown' for c in clocks)} (wanted {clock})")
         ends = [name for name in (members[0], members[-1]) if ".first_stage$" in name]
-        check(not ends, f"chain {chain} neither starts nor ends on a synchronizer first stage" + (f": {ends}" if ends else ""))
+        last_scope = members[-1].split(".second_stage$")[0]
+        if ".second_stage$" in members[-1] and any(name.startswith(last_scope + ".q$") for name in scan_flops):
+            ends.append(members[-1])
+        check(not ends, f"chain {chain} neither starts on a synchronizer first stage nor ends on an inner stage" + (f": {ends}" if ends else ""))
     if core_lengths:
         check(max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops, balanced")
     # Spare flops for the ECO join a chain only when the ECO uses them.

@@ -97,7 +97,7 @@ reason = "the synchronized management reset clears the management side of both F
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_mgmt_n", "u_rst_core.second_stage", "u_rst_mgmt.second_stage"]
+from = ["rst_core_n", "rst_mgmt_n"]
 modes = ["shift"]
 reason = "in test mode the reset ports drive every register's reset directly, bypassing the synchronizers"
 
