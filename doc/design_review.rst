@@ -4,7 +4,7 @@ Mweru-FDB design review
 The plan was read against the requirements from three sides before any design work: ordinary operation,
 limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
 the fix now in the plan and the specification, and what covers it. A second reading of the plan added
-rows S1 to S4, and the implementation rows I1 to I7. Where a row's coverage is a bench check, the bench run that holds it is named.
+rows S1 to S4, and the implementation rows I1 to I9. Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
 --------
@@ -230,14 +230,19 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
 
    * - I6
      - The plan puts port 0 and port 1 of a macro on opposite edges, facing two channels. The kit's
-       macro has every signal pin on one long edge and blocks met1 to met4 over its whole area. At five
-       banks and 46% the wires of rows A and D must cross rows B and C through their gaps, and the
-       global router finds 2,513 nets crossing an edge that holds 1,048 tracks.
+       macro has every signal pin on one long edge and blocks met1 to met4 over its whole area, so one
+       macro row always stands between a bank's data edge and the engine's channel. At four banks and
+       46%, 787 placed nets cross row B, whose gaps hold about 460 tracks, most of them the banks'
+       interface (210 inputs and 94 outputs a bank), and the logic other than the banks needs more room
+       than channel M2 has. Global routing finds 224,072 gcell edges short at the routing stage's layer
+       adjustments.
      - serious
-     - Not fixed. Gaps sized for the crossing wires and flops counted at their scan size cut the
-       overflow from 235,391 to 189,055 gcell edges; four banks still leave 88,072. Fewer wires per bank
-       between the macros and the engine's channel are needed.
-     - runs place-8 to place-11, route-1
+     - Not fixed at 46%. Tried: gap sizing, regions for the engine, the banks and each macro word, four
+       banks, other row orientations and bank pairings (place-8 to place-16). The arrangement routes only
+       from an outline sized for 10%, which closes with no router or antenna violation; the routed build
+       for sign-off uses it, and the 46% outline stays open. Closing it needs a narrower bank interface or
+       a larger outline from the top.
+     - runs place-8 to place-16, route-1, route-2
    * - I7
      - Registers behind one clock gate are spread over the die (a learn-queue entry's 119 flops span
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
@@ -245,6 +250,19 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - serious
      - Not fixed. A trunk along channel M2 with the gates copied per region is planned.
      - run cts-1, clock tree check
+   * - I8
+     - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also
+       drove scan_out[7], so the stage fed more than its next stage.
+     - moderate
+     - No stage of a synchronizer but its last ends a chain; the floorplan check holds the chain ends.
+     - sign-off crossings check, run signoff-1; make check-floorplan
+   * - I9
+     - The notch's routing blockages began exactly at its west edge, which the configuration pins and
+       the last cell of each row touch: 31 router violations stayed (met3 shorts at the pins, met1
+       spacing at the cells).
+     - moderate
+     - The routing blockages start 1 um east of the edge; the placement blockage stays on it.
+     - run route-2, no router violation left
 
 Findings not taken
 ------------------

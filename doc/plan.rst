@@ -243,51 +243,48 @@ The outline is the L of the requirements: a rectangle whose north-east corner, 3
 of the height, is a notch for the management-port block, blocked for placement and for met1 to met4.
 Utilization is the standard-cell area over the core less the macro footprints, and the outline is sized
 for 46% at the floorplan from the synthesized cell area, with every flop counted at the size of the scan
-flop that replaces it before placement. The ten macros take 79% of the core, so every
+flop that replaces it before placement. The eight macros take 72% of the core, so every
 signal runs in channels between macro rows and in the gaps between macros. Signals use met1 to met4,
 and met5 carries only the power straps pushed down from the top.
 
 Every signal pin of the macro lies on its south edge in R0: port 0's controls and address at the west
 end, both ports' data in the middle and port 1's address at the east end. The macro blocks met1 to met4
 over its whole area. Rows A and B hold the low and high words of banks 0 to 2. They are mirrored, so
-that row B's pins face channel M2 and row A's face channel M1. Rows C and D hold banks 3 and 4,
-each bank's two macros side by side, west of the notch.
+that row B's pins face channel M2 and row A's face channel M1. Row C holds bank 3, its two macros side by
+side, west of the notch.
 
 ============ ==================================================================================
 from south   content
 ============ ==================================================================================
-channel S    pipe 1's results
+channel S    pipe 1's results, the ECO's spare cells
 row A, MX    three macros, low words of banks 0 to 2
 channel M1   the pins of row A, pipe 0's requests and results
 row B, MX    three macros, high words of banks 0 to 2
 channel M2   the pins of rows B and C, the update engine, both pipes' S1 and merge, and below the
              notch the configuration side
 row C, R0    bank 3, low and high words
-channel M3   the pins of row D
-row D, R0    bank 4, low and high words
 channel N    no pins
 ============ ==================================================================================
 
 The floorplan stage derives every channel height from the wires that must run along it (the connected
 macro pins on its edges and the ports at its mouth, at the signal tracks per micrometre that the
 technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
-the heights and gaps together until the core meets 46%. The wires of rows A and D that cross rows B
-and C to reach the engine are shared out over those rows' gaps, and soft blockages keep the placer's
-cells out of the crossed gaps. It writes the figures to its report. At the netlist of commit 917d233,
-run place-8 (commit e00a852), they are:
+the heights and gaps together until the core meets 46%. The wires of row A that cross row B
+to reach the engine are shared out over row B's gaps, and soft blockages keep the placer's cells out of
+the crossed gaps. It writes the figures to its report. At four banks, run place-16, they are:
 
 ======================== =====================================================
 item                     value
 ======================== =====================================================
-core                     2,236.06 by 1,923.04 um, notch from x 1,456.36 and y 1,156.00
-die                      2,241.58 by 1,928.48 um
-L-shaped core area       3,692,801 um2
-macros                   10 x 284,539 um2 = 2,845,390 um2
-standard cells           389,811 um2 with scan flops (341,800 um2 at synthesis)
+core                     2,232.84 by 1,656.48 um, notch from x 1,454.06 and y 995.52
+die                      2,238.36 by 1,661.92 um
+L-shaped core area       3,176,514 um2
+macros                   8 x 284,539 um2 = 2,276,312 um2
+standard cells           414,095 um2 with scan flops
 utilization              46.0% at the floorplan, by scripts/check_floorplan.py
-channel heights          S 16, M1 67, M2 122 west of the notch and 238 below it, M3 39, N 13 um
-gaps, rows A and B       33.2, 62.3, 62.3, 29.0 um (A) and 40.6, 53.7, 53.7, 38.7 um (B), west to east
-gaps, rows C and D       26.5, 35.7, 25.2 um (C) and 23.3, 43.7, 20.4 um (D)
+channels, keep-outs in   S 23, M1 94, M2 260 west of the notch, N 30 um
+gaps, rows A, B and C    32.7, 61.2, 61.2, 28.5 um (A), 39.9, 52.8, 52.8, 38.1 um (B) and 22.7,
+                         42.5, 19.8 um (C), west to east
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================
 
@@ -296,11 +293,16 @@ ends of M1 (pipe 0) and S (pipe 1), and the configuration pins sit on the notch'
 clk_core and rst_core_n sit just east of the south edge's midpoint, the test pins further east. The
 west half of the south edge has no pin, because the ECO moves pipe 1's results there.
 
-This arrangement places and meets timing, but global routing still finds 189,055 gcell edges short of
-tracks at 85% of the met1 to met4 capacity (run place-8). The global router finds 2,513 nets that must
-cross the edge of the area around the middle macro column, which holds 1,048 tracks, so the block
-cannot route at 46% with the present wires between the banks and the engine (design review row I6).
-The outline is not yet frozen.
+This arrangement places and meets timing, but its routes do not fit. At 46% the global router finds
+94,225 gcell edges short of tracks, and 224,072 with the layers held back as the routing stage holds
+them (run place-16). 787 placed nets cross row B, whose gaps hold about 460 tracks, and most of them are
+the banks' own interface: 210 inputs and 94 outputs a bank. The arrangement routes only when the outline
+is sized for about 10% (place_16.rst, design review row I6), so the 46% outline is a miss and is not
+frozen. The routed layout that goes to sign-off is built from the same scripts at 10%
+(``UTILIZATION=0.10``, core 2,821 by 2,649 um), and its figures are marked as such.
+
+The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
+differ from it.
 
 Clocking, scan and clock gating
 -------------------------------
@@ -309,12 +311,12 @@ clk_core (12.8 ns) and clk_mgmt (20.0 ns) are asynchronous. Nothing crosses betw
 FIFOs' Gray pointers, their words (read only after the pointer that exposes them), the two resets and the
 clear flag, each through its own synchronizer. In scan shift both clock ports run at 40 ns.
 
-Every register becomes a scan flop in the layout, 7,148 on clk_core and 462 on clk_mgmt at five banks.
+Every register becomes a scan flop in the layout, 7,287 on clk_core and 462 on clk_mgmt at four banks.
 The chains are stitched by location after the first global placement. The clk_core flops are ordered
 along a serpentine of ten-row bands that starts at the south-east corner, next to the scan pins, and the
 order is cut into seven chains of equal length. The clk_mgmt flops form chain 7. Within a chain the flops
 are linked nearest first, and long steps are shortened by exchanging pairs. A synchronizer's first stage
-is never the first or the last flop of a chain. The buffer on each scan output is driven by the chain's
+never starts a chain, and no stage of a synchronizer but its last ends one. The buffer on each scan output is driven by the chain's
 last flop. The SRAMs, the clock gates and the spare flops are not in the chains. In test mode the reset
 synchronizers are bypassed by the reset ports.
 
@@ -380,7 +382,7 @@ Rates
 Table
 ~~~~~
 
-* Five banks of 512 rows hold 2,560 entries.
+* Four banks of 512 rows hold 2,048 entries.
 * With ``age_tick`` at its default of 6,540,000 cycles the aging period is 512 x 6,540,000 x 12.8 ns =
   42.9 s, and an idle entry is removed on the seventh visit, 300 s after its last refresh on average.
 
@@ -400,5 +402,7 @@ Trial synthesis
 ~~~~~~~~~~~~~~~
 
 The first synthesis of the whole RTL (run synth-1) gave 29,397 cells at 3 banks, 32,617 at 4 and
-35,338 at 5. ``NUM_BANKS`` is 5, the count nearest 37,000. The update engine is about half of the
-cells, and each bank adds about 900.
+35,338 at 5, and ``NUM_BANKS`` was set to 5, the count nearest 37,000. The relocation contexts of review
+row S4 then added about 3,500 cells to the engine: at that RTL four banks give 36,311 cells and five
+give 39,793 (place_16.rst), so ``NUM_BANKS`` is now 4, nearest 37,000 again and the eight macros of the
+requirements. The update engine is more than half of the cells, and each bank adds about 1,000.

@@ -5,7 +5,9 @@ One row for each run that decided something, with its record. WNS and TNS are se
 on clk_core then clk_mgmt, with ideal clocks, scan flops, clock gates, 5% OCV, the 2.1 SRAM derate and
 the uncertainty. Overflow is the global router's count of gcell edges short of tracks on met1 to met4.
 Area is the standard-cell area of the synthesized netlist. Hold is given once a clock tree is built
-(WNS at ff_n40C_1v95). No run has reached detailed routing, so DRC has no figure yet.
+(WNS at ff_n40C_1v95). DRC is the router's count of violations left, or the kit's deck where named.
+Routed runs are built at 10% starting utilization (place_16.rst); their WNS is sign-off's, on
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +212,43 @@ Area is the standard-cell area of the synthesized netlist. Hold is given once a 
      - \-
      - \-
      - mutants_1.rst
+   * - place-16
+     - 97bd7ed at four banks
+     - global route
+     - +1.17, +4.58 placed
+     - 0, 0
+     - \-
+     - 94,225 (75.3%); 224,072 with the routing stage's adjustments
+     - \-
+     - 414,095 with scan flops (36,311 cells)
+     - place_16.rst
+   * - route-2
+     - f0db504 and the routing fixes, at 10%
+     - GDS
+     - \-
+     - \-
+     - \-
+     - 0 at the routing stage
+     - 0 (router), 0 antenna by the router's check
+     - 414,953 with scan flops
+     - place_16.rst
+   * - signoff-1
+     - f0db504 before its last fixes, at 10%
+     - whole sign-off
+     - +0.29 func ss; -4.07 shift ss (reset bound)
+     - \-
+     - +0.089
+     - \-
+     - 21 (router), 4 npc.2 (deck), LVS clean
+     - 533,761 placed
+     - signoff_1.rst
+   * - signoff-2
+     - 047dcfb, make signoff at 10%
+     - whole sign-off, GDS
+     - +0.430 func ss; +9.07 shift ss
+     - 0
+     - +0.098
+     - 0 at the routing stage
+     - 0 (router), 0 (deck), LVS clean; 29 antenna nets
+     - 537,897 placed (36,325 cells)
+     - signoff_2.rst
