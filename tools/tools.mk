@@ -3,6 +3,8 @@ SYNTHESIZE = gatesyn $(TOOLS_DIR)/synth.tcl
 
 # LAYOUT
 LAYOUT = laypnr -threads $(THREADS) -exit
+# The routing stage sources this hook for the repair on extracted parasitics, a command of the tool's own.
+export FDB_ROUTED_REPAIR := $(abspath $(TOOLS_DIR)/routed_repair.tcl)
 
 # EQUIVALENCE
 EQUIVALENCE = $(TOOLS_DIR)/eqcheck_job.sh
