@@ -197,7 +197,7 @@ four-state-fault: $(FLOW_DIR)/6_cts.odb
 # Global routing must finish without overflow before the detailed router starts.
 route: $(FLOW_DIR)/7_route.odb
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/7_route) $(call stage,route,7_route))
 
 # FILL, DECAP AND THE FINAL VIEWS

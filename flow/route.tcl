@@ -43,10 +43,9 @@ for {set round 0} {$round < 3 && ($round == 0 || [check_antennas] > 0)} {incr ro
 }
 
 # REPAIR ON EXTRACTED PARASITICS
-# The routed wires bring slew, load and setup misses that the estimates did not show. The repair works
-# on extracted parasitics, routes what it changes and keeps the antennas clean.
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-    -hold_margin $routed_hold_margin -more_rounds -all_gains
+# The routed wires bring slew, load and setup misses that the estimates did not show, so the build's
+# repair on parasitics extracted with the slow corner's rules runs here.
+source $::env(FDB_ROUTED_REPAIR)
 check_antennas -report_file $::env(FDB_REPORTS)/antenna.rpt
 
 write_db $::env(FDB_STAGE_OUT).odb
