@@ -1,0 +1,3 @@
+# WIRING CHECK
+# The layout tool's own trace of the routed wires: opens, loops and wires above the top layer.
+check_wiring
