@@ -203,7 +203,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 # FILL, DECAP AND THE FINAL VIEWS
 final: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/final.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/final.tcl $(TOOLS_DIR)/final_checks.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/final) $(call stage,final,final))
 
 # GDS

@@ -8,7 +8,7 @@ global_connect
 check_placement -verbose
 
 # WIRING CHECKS
-check_wiring
+source $::env(FDB_FINAL_CHECKS)
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
