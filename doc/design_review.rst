@@ -202,8 +202,9 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - A response byte 0 of ``0x80 + opcode`` wraps for an opcode of 0x80 or above. The parser then
        never sees a response and holds cfg_rx_ready low for ever.
      - moderate
-     - The response code is ``0x80 | opcode``.
-     - bench runs ``test=mixed``: random commands, bad ones included
+     - The response code is ``0x80 | opcode``. The sequencer still added the code until the bench's
+       unknown opcodes 0x80 and 0xff showed it (run mutants-3); it now sets the bit.
+     - bench runs ``test=directed`` (bad_commands, opcodes 0x80 and 0xff) and ``test=mixed``
    * - I3
      - At five banks the 46% outline leaves about 128 um of vertical gaps between the macro columns of
        rows A and B. With the engine in channel M2 and row A's port 0 facing channel S, about 600 wires

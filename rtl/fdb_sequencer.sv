@@ -614,7 +614,7 @@ module fdb_sequencer
     end
 
     bytes = '0;
-    bytes[0] = 8'h80 + opcode;
+    bytes[0] = 8'h80 | opcode;
     bytes[1] = sequence_tag;
     bytes[2] = status;
     response.length = 4'd3;

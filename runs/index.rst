@@ -252,3 +252,33 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean; 29 antenna nets
      - 537,897 placed (36,325 cells)
      - signoff_2.rst
+   * - mutants-2b
+     - 97bd7ed at 4 banks, bench fix
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_2.rst
+   * - coverage-2
+     - 97bd7ed at 4 banks, new tests
+     - coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - coverage_1.rst
+   * - mutants-3
+     - this commit, four banks
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_2.rst

@@ -784,6 +784,15 @@ task automatic directed_collisions();
   key_t second;
   request_t slot;
   authorize_all();
+
+  // the all-zero key and the largest unicast key are learned like any other
+  direct0.push_back(lookup('0, 1, 1));
+  direct1.push_back(lookup({12'hfff, 48'hfeff_ffff_ffff}, 13, 1));
+  settle_pipes();
+  direct0.push_back(lookup({12'hfff, 48'hfeff_ffff_ffff}, 2, 0));
+  direct1.push_back(lookup('0, 14, 0));
+  settle_pipes();
+
   for (int gap = 0; gap < 6; gap++) begin
     for (int pipes = 0; pipes < 4; pipes++) begin
       first = random_key();
@@ -814,6 +823,396 @@ task automatic directed_collisions();
     direct1.push_back(lookup(first, 3, 0));
   end
   check_table(24, 1);
+endtask
+
+// R2 in every bank: a learn reads its candidate rows in the cycles before another learn writes one of
+// them. Static fillers hold the lower banks, so that both keys want the same row. Each row is also
+// tried with its complement, so that every row bit is seen at 0 and at 1.
+task automatic directed_history();
+  key_t first;
+  key_t second;
+  bytes_t response;
+  int rows[10];
+  authorize_all();
+  replay_rows.delete();
+  for (int trial = 0; trial < NUM_BANKS * 20; trial++) begin
+    int bank;
+    int gap;
+    int pipe;
+    int row;
+    bank = trial / 20;
+    gap = 3 + trial % 5;
+    pipe = (trial / 5) % 2;
+
+    // a fresh table for each bank, since the fillers take many rows
+    if (trial % 20 == 0 && bank > 0) begin
+      check_table(0, 1);
+      start_clean();
+      authorize_all();
+      replay_rows.delete();
+    end
+
+    // a row pair still free in this bank
+    if (trial % 20 < 10)
+      do
+        rows[trial % 10] = random_below(ROWS);
+      while (replay_rows.exists(bank * ROWS + rows[trial % 10]) ||
+             replay_rows.exists(bank * ROWS + ROWS - 1 - rows[trial % 10]));
+    row = (trial % 20 < 10) ? rows[trial % 10] : ROWS - 1 - rows[trial % 10];
+    first = replay_key(bank, row);
+    second = replay_key(bank, row);
+    for (int b = 0; b < bank; b++) begin
+      fill_static(b, row_of(first, b));
+      fill_static(b, row_of(second, b));
+    end
+
+    // the second lookup reads before the first learn's write and enqueues after it
+    direct0.push_back(lookup(first, 1, 1));
+    direct1.push_back(idle_slot());
+    for (int i = 1; i < gap; i++) begin
+      direct0.push_back(idle_slot());
+      direct1.push_back(idle_slot());
+    end
+    if (pipe == 0)
+      direct0.push_back(lookup(second, 2, 1));
+    else
+      direct1.push_back(lookup(second, 14, 1));
+    settle_pipes();
+
+    // the first key stays where it was learned, and the second is stored once beside it
+    host_read_key(first, 1, response);
+    if (response.size() != 8 || response[3] != 8'(bank))
+      error($sformatf("R2: bank %0d gap %0d pipe %0d: %s not kept in bank %0d after a learn of %s on its row",
+                      bank, gap, pipe, key_text(first), bank, key_text(second)));
+    host_read_key(second, 1, response);
+    if (bank < NUM_BANKS - 1 && (response.size() != 8 || response[3] == 8'(bank)))
+      error($sformatf("R2: bank %0d gap %0d pipe %0d: %s not learned beside %s", bank, gap, pipe,
+                      key_text(second), key_text(first)));
+  end
+  check_table(0, 1);
+endtask
+
+// a packet too short for a tag, answered bad command with tag 0x00
+task automatic host_short_packet(logic [7:0] opcode);
+  bytes_t response;
+  bit ok;
+  send_packet({opcode}, ok);
+  for (int i = 0; i < 400 && responses.size() == 0; i++)
+    wait_mgmt(1);
+  if (responses.size() == 0) begin
+    error($sformatf("no response to the one-byte packet %02h", opcode));
+    return;
+  end
+  response = responses.pop_front();
+  if (response.size() != 3 || response[1] != 8'h00 || response[2] != STATUS_BAD_COMMAND)
+    error($sformatf("one-byte packet %02h: response of %0d bytes, tag %02h, status %02h", opcode, response.size(),
+                    response[1], response[2]));
+endtask
+
+// fields out of range, unknown opcodes and wrong lengths: bad command, and nothing changes
+task automatic directed_bad_commands();
+  key_t key;
+  bytes_t response;
+  bytes_t packet;
+  bytes_t good[$];
+  logic [63:0] entry;
+  int count;
+  int counters[4];
+  int rows[5] = '{512, 513, 1023, 4096, 65535};
+  logic [7:0] opcodes[7] = '{8'h00, 8'h0a, 8'h0f, 8'h41, 8'h7f, 8'h80, 8'hff};
+  authorize_all();
+  key = random_key();
+
+  // ports above 23
+  for (int port = 24; port < 32; port++) begin
+    host_bad_command(packet_add(key, port, port % 2), "add on a port above 23");
+    host_bad_command(packet_port(port, 1, 3), "set port above 23");
+    host_bad_command({OP_READ_PORT, 8'h00, 8'(port)}, "read port above 23");
+  end
+  host_bad_command(packet_add(key, 255, 0), "add on port 255");
+  host_bad_command(packet_port(255, 0, 0), "set port 255");
+  host_read_key(key, 1, response);
+
+  // banks and rows out of range
+  for (int bank = NUM_BANKS; bank < 8; bank++) begin
+    host_bad_command(packet_location(bank, 3), "read location in a bank out of range");
+    host_bad_command(packet_raw(bank, 3, make_entry(key, 5'd2, 1, 1, 0, 3'd0)), "raw write in a bank out of range");
+  end
+  host_bad_command(packet_location(255, 0), "read location in bank 255");
+  foreach (rows[i]) begin
+    host_bad_command(packet_location(0, rows[i]), "read location of a row above 511");
+    host_bad_command(packet_raw(NUM_BANKS - 1, rows[i], make_entry(key, 5'd2, 1, 1, 0, 3'd0)), "raw write of a row above 511");
+  end
+
+  // unknown opcodes
+  foreach (opcodes[i])
+    host_bad_command({opcodes[i], 8'h00, 8'h00}, "unknown opcode");
+
+  // each command one byte short and one byte long, and packets longer than any command
+  good.push_back(packet_add(key, 3, 0));
+  good.push_back(packet_key(OP_DELETE, key));
+  good.push_back(packet_key(OP_READ_KEY, key));
+  good.push_back(packet_location(1, 7));
+  good.push_back(packet_raw(1, 7, make_entry(key, 5'd2, 1, 1, 0, 3'd0)));
+  good.push_back(packet_port(3, 1, 9));
+  good.push_back({OP_SET_AGING, 8'h00, 8'h00, 8'h00, 8'h07});
+  good.push_back({OP_READ_PORT, 8'h00, 8'd3});
+  good.push_back({OP_READ_COUNTERS, 8'h00});
+  foreach (good[i]) begin
+    packet = good[i];
+    if (packet.size() > 2) begin
+      packet.pop_back();
+      host_bad_command(packet, "command one byte short");
+    end
+    packet = good[i];
+    packet.push_back(8'h00);
+    host_bad_command(packet, "command one byte long");
+    for (int extra = 0; extra < 6; extra++)
+      packet.push_back(8'(random64()));
+    host_bad_command(packet, "packet longer than any command");
+  end
+  host_short_packet(OP_READ_COUNTERS);
+  host_short_packet(OP_ADD);
+
+  // nothing changed: the key is absent, the settings and counters are as before
+  host_read_key(key, 1, response);
+  host_read_location(1, 7, entry);
+  for (int port = 0; port < 24; port++)
+    host_read_port(port, 1, count);
+  host_read_counters(1, counters);
+
+  // set aging takes all 24 bits of age_tick
+  host_set_aging(6540000);
+  host_set_aging(24'hffffff);
+  host_set_aging(24'h180000);
+  host_set_aging(0);
+endtask
+
+// Moves in bursts on rows of one bank, so that each move finds the writes of the moves before it in its
+// bank. A move is dropped only when its own row is written meanwhile, so every move queued here commits.
+task automatic directed_move_burst();
+  key_t by_bank[NUM_BANKS][$];
+  logic [4:0] home[NUM_BANKS][$];
+  bit row_taken[int];
+  key_t moved[$];
+  logic [4:0] target[$];
+  result_t r;
+  authorize_all();
+
+  // a table about 60 percent full
+  alternate = 1;
+  new_key_share = 1000;
+  unknown_da_share = 0;
+  port_low = '{0, 12};
+  port_count = '{12, 12};
+  rate = '{457, 457};
+  wait_results(learn_results, learn_results + MAX_ENTRIES * 6 / 10, 20000);
+  idle_pipes();
+  settle_pipes(256);
+
+  // banks of the learned keys, one key a row
+  seen.delete();
+  keep_seen = 1;
+  foreach (pool_key[i])
+    direct0.push_back(lookup(pool_key[i], 0, 0));
+  settle_pipes();
+  keep_seen = 0;
+  foreach (seen[i]) begin
+    r = seen[i].word;
+    if (!r.hit || by_bank[r.bank].size() >= 24 || row_taken.exists(int'(r.row)))
+      continue;
+    row_taken[int'(r.row)] = 1;
+    by_bank[r.bank].push_back(seen[i].key);
+    home[r.bank].push_back(r.port);
+  end
+
+  // moves every cycle on pipe 0, then every other cycle on pipe 1
+  seen.delete();
+  keep_seen = 1;
+  for (int b = 0; b < NUM_BANKS; b++) begin
+    foreach (by_bank[b][i]) begin
+      logic [4:0] port;
+      port = 5'((home[b][i] + 1 + b) % 24);
+      moved.push_back(by_bank[b][i]);
+      target.push_back(port);
+      if (i < 12) begin
+        direct0.push_back(lookup(by_bank[b][i], port, 1));
+        direct1.push_back(idle_slot());
+      end else begin
+        direct0.push_back(idle_slot());
+        direct1.push_back(lookup(by_bank[b][i], port, 1));
+        direct0.push_back(idle_slot());
+        direct1.push_back(idle_slot());
+      end
+    end
+    settle_pipes();
+  end
+  keep_seen = 0;
+
+  // each queued move is on its new port
+  foreach (moved[i]) begin
+    bit queued;
+    queued = 0;
+    foreach (seen[j]) begin
+      r = seen[j].word;
+      if (seen[j].key == moved[i] && seen[j].sa && r.action == ACTION_LEARN && r.reason == REASON_MOVE)
+        queued = 1;
+    end
+    if (queued)
+      direct0.push_back(lookup(moved[i], 0, 0));
+  end
+  $display("move burst: %0d of %0d moves queued", direct0.size(), moved.size());
+  seen.delete();
+  keep_seen = 1;
+  settle_pipes();
+  keep_seen = 0;
+  foreach (seen[j]) begin
+    r = seen[j].word;
+    foreach (moved[i])
+      if (moved[i] == seen[j].key && (!r.hit || r.port != target[i]))
+        error($sformatf("move burst: %s on port %0d, its move to port %0d was queued", key_text(moved[i]), r.port,
+                        target[i]));
+  end
+  pool_key.delete();
+  pool_port.delete();
+endtask
+
+// A management reset while an add waits in the core for a write slot: the add still executes and its
+// response is discarded, and the next command, which starts as soon as the add ends, is answered.
+task automatic directed_discarded_response();
+  key_t key;
+  bytes_t response;
+  bit got;
+  longint sent;
+  string e;
+  authorize_all();
+  for (int i = 0; i < 3; i++) begin
+    key = random_key();
+    blocker[1] = 1;
+    wait_core(4);
+    sent = last_byte_edge;
+    fork
+      transact(packet_add(key, 5, 0), response, got, 4000);
+    join_none
+    wait (last_byte_edge != sent);
+    wait_mgmt(12 + 4 * i);
+    mgmt_reset_aligned();
+    fork
+      begin
+        wait_core(300);
+        blocker[1] = 0;
+      end
+    join_none
+    transact({OP_READ_COUNTERS, 8'h00}, response, got, 2000);
+    if (!got)
+      error("no response to the first command after a management reset that discarded a response");
+    wait (!blocker[1]);
+    settle_pipes();
+    e = model.check_add(key, 5'd5, 0, STATUS_OK, core_edge);
+    if (e != "")
+      error($sformatf("discarded add: %s", e));
+    check_static(key, 5, "discarded add");
+  end
+endtask
+
+// Learns that relocate, four at a time so that every context is used, each followed a few cycles later
+// by a second source lookup of its key, on either pipe. The second lookup finds the learn pending in
+// the queue or in its relocation, so each key is learned once and stored once.
+task automatic directed_relocation_pending();
+  key_t keys[4];
+  key_t resident;
+  result_t r;
+  int learns;
+  authorize_all();
+  replay_rows.delete();
+  for (int round = 0; round < 8; round++) begin
+    int gap;
+    int pipe;
+    gap = 1 + round % 4;
+    pipe = round / 4;
+
+    // every candidate row dynamic, each resident with room elsewhere
+    for (int k = 0; k < 4; k++) begin
+      keys[k] = replay_key(-1, 0);
+      for (int b = 0; b < NUM_BANKS; b++)
+        fill_dynamic(b, row_of(keys[k], b), resident);
+    end
+
+    // a learn every fifth cycle, each followed by a second lookup of its key
+    seen.delete();
+    keep_seen = 1;
+    for (int c = 0; c < 24; c++) begin
+      request_t slot0;
+      request_t slot1;
+      slot0 = idle_slot();
+      slot1 = idle_slot();
+      if (c % 5 == 0 && c < 20)
+        slot0 = lookup(keys[c / 5], 2 + c / 5, 1);
+      if (c >= gap && (c - gap) % 5 == 0 && c - gap < 20) begin
+        if (pipe == 0)
+          slot0 = lookup(keys[(c - gap) / 5], 2 + (c - gap) / 5, 1);
+        else
+          slot1 = lookup(keys[(c - gap) / 5], 2 + (c - gap) / 5, 1);
+      end
+      direct0.push_back(slot0);
+      direct1.push_back(slot1);
+    end
+    settle_pipes(256);
+    keep_seen = 0;
+    for (int k = 0; k < 4; k++) begin
+      learns = 0;
+      foreach (seen[i]) begin
+        r = seen[i].word;
+        if (seen[i].key == keys[k] && seen[i].sa && r.action == ACTION_LEARN)
+          learns++;
+      end
+      if (learns != 1)
+        error($sformatf("relocating learn, second lookup %0d cycles later on pipe %0d: %s learned %0d times", gap,
+                        pipe, key_text(keys[k]), learns));
+      check_once(keys[k], -1, "relocating learn");
+    end
+  end
+  check_table(0, 1);
+endtask
+
+// A learn writes the free row of a relocating resident while the resident's rows are read. The
+// relocation then drops its learn and counts it, and never overwrites the learned entry. A first
+// relocation runs alongside, so that the raced one takes a second context.
+task automatic directed_relocation_race();
+  key_t first;
+  key_t second;
+  key_t victim;
+  key_t other;
+  key_t resident;
+  bytes_t response;
+  authorize_all();
+  replay_rows.delete();
+  for (int offset = 4; offset < 24; offset++) begin
+    first = replay_key(-1, 0);
+    for (int b = 0; b < NUM_BANKS; b++)
+      fill_dynamic(b, row_of(first, b), resident);
+
+    // the second key's only dynamic resident is in bank 1, with its bank-0 row free
+    second = replay_key(-1, 0);
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (b != 1)
+        fill_static(b, row_of(second, b));
+    fill_dynamic(1, row_of(second, 1), victim);
+    other = replay_key(0, row_of(victim, 0));
+
+    direct0.push_back(lookup(first, 2, 1));
+    direct0.push_back(lookup(second, 3, 1));
+    for (int c = 0; c < offset; c++)
+      direct0.push_back(idle_slot());
+    direct0.push_back(lookup(other, 4, 1));
+    settle_pipes();
+    host_read_key(other, 1, response);
+    if (response.size() != 8)
+      error($sformatf("relocation race, learn %0d cycles after the relocating one: %s lost", offset,
+                      key_text(other)));
+    check_once(victim, -1, "relocation race");
+  end
+  check_table(0, 1);
 endtask
 
 // R3: a static add of a key whose learn is queued, with the write path held by pipe 1
@@ -1019,26 +1418,16 @@ task automatic directed_relocation_victim();
   bytes_t response;
   int counters[4];
   authorize_all();
+  replay_rows.delete();
   for (int trial = 0; trial < NUM_BANKS + 1; trial++) begin
-    key = random_key();
+    key = replay_key(-1, 0);
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (b == trial % NUM_BANKS || trial == NUM_BANKS) begin
-        bad = make_entry(colliding_key(b, row_of(key, b)), 5'd19, 1, 0, 0, 3'd0);
+        bad = make_entry(replay_key(b, row_of(key, b)), 5'd19, 1, 0, 0, 3'd0);
         bad[63] = ~bad[63];
         host_raw_write(b, row_of(key, b), bad);
       end else begin
-        key_state_t s;
-        resident = colliding_key(b, row_of(key, b));
-        host_raw_write(b, row_of(key, b), make_entry(resident, 5'd20, 1, 0, 0, 3'd0));
-        model.raw_at.delete(b * ROWS + int'(row_of(key, b)));
-        s = model.fresh();
-        s.presence = PRESENT;
-        s.ports = 32'd1 << 20;
-        s.uncounted = 1;
-        s.loc_known = 1;
-        s.bank = b;
-        s.row = row_of(key, b);
-        model.put(resident, s);
+        fill_dynamic(b, row_of(key, b), resident);
       end
     end
     direct0.push_back(lookup(key, 1, 1));
@@ -1327,6 +1716,56 @@ task automatic directed_recount_relocation();
   pool_port.delete();
 endtask
 
+// A recount after a parity error while entries move off a port, before and behind the scanner
+task automatic directed_recount_moves();
+  key_t keys[$];
+  key_t victim;
+  bytes_t response;
+  logic [63:0] entry;
+  int total;
+  int counters[4];
+  authorize_all();
+  host_set_aging(0);
+  for (int i = 0; i < 64; i++) begin
+    keys.push_back(random_key());
+    direct0.push_back(lookup(keys[i], 6, 1));
+    for (int c = 0; c < 3; c++)
+      direct0.push_back(idle_slot());
+  end
+  victim = random_key();
+  direct0.push_back(lookup(victim, 8, 1));
+  direct0.push_back(lookup(random_key(), 8, 1));
+  settle_pipes();
+  sweep_lookups();
+
+  // bad word 1 on a port-8 entry forces the recount
+  host_read_key(victim, 1, response);
+  entry = make_entry(victim, 5'd8, 1, 0, 0, 3'd0);
+  entry[63] = ~entry[63];
+  host_raw_write(response[3], {response[4], response[5]}, entry);
+  model.keys[victim].presence = ABSENT;
+  model.keys[victim].loc_known = 0;
+  model.count_offset[8] = 1;
+  model.offset_maybe[8] = 1;
+  host_set_aging(AGING_TICK);
+  model.ages_zero(core_edge);
+
+  // one move off port 6 every 384 cycles through the detection pass and the recount pass
+  foreach (keys[i]) begin
+    wait_core(384);
+    direct0.push_back(lookup(keys[i], 9 + i % 2, 1));
+  end
+  wait_core(512 * AGING_TICK);
+  host_set_aging(0);
+  model.count_offset[8] = 0;
+  model.offset_maybe[8] = 0;
+  model.parity_errors = 1;
+  model.raw_at.delete();
+  sweep_lookups();
+  port_counts(total);
+  host_read_counters(1, counters);
+endtask
+
 // R1 and R11 run in the resets test, R10 in the reset sweep, R19 also in the mixed runs and R20 in the
 // workload.
 task automatic test_directed();
@@ -1337,6 +1776,30 @@ task automatic test_directed();
   if (only == "" || only == "collisions") begin
     start_clean();
     directed_collisions();
+  end
+  if (only == "" || only == "history") begin
+    start_clean();
+    directed_history();
+  end
+  if (only == "" || only == "bad_commands") begin
+    start_clean();
+    directed_bad_commands();
+  end
+  if (only == "" || only == "move_burst") begin
+    start_clean();
+    directed_move_burst();
+  end
+  if (only == "" || only == "discard") begin
+    start_clean();
+    directed_discarded_response();
+  end
+  if (only == "" || only == "relocation_pending") begin
+    start_clean();
+    directed_relocation_pending();
+  end
+  if (only == "" || only == "relocation_race") begin
+    start_clean();
+    directed_relocation_race();
   end
   if (only == "" || only == "static_add") begin
     start_clean();
@@ -1392,6 +1855,10 @@ task automatic test_fill();
   if (only == "" || only == "recount") begin
     start_clean();
     directed_recount_relocation();
+  end
+  if (only == "" || only == "recount_moves") begin
+    start_clean();
+    directed_recount_moves();
   end
 
 endtask
@@ -1453,6 +1920,22 @@ task automatic fill_static(int bank, int row);
   s.row = row;
   model.put(key, s);
   model.static_at[bank * ROWS + row] = key;
+endtask
+
+// dynamic resident of a candidate row, uncounted since a raw write changes no count
+task automatic fill_dynamic(int bank, int row, output key_t resident);
+  key_state_t s;
+  resident = replay_key(bank, row);
+  host_raw_write(bank, row, make_entry(resident, 5'd20, 1, 0, 0, 3'd0));
+  model.raw_at.delete(bank * ROWS + row);
+  s = model.fresh();
+  s.presence = PRESENT;
+  s.ports = 32'd1 << 20;
+  s.uncounted = 1;
+  s.loc_known = 1;
+  s.bank = bank;
+  s.row = row;
+  model.put(resident, s);
 endtask
 
 // learn into a given bank
