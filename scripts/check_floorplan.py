@@ -79,7 +79,7 @@ def check_chains(text, components, report_path, check):
                 master = masters.get(inst, "")
                 if pin == "SCD":
                     found.append((inst, pin, inversions[current]))
-                elif pin == "A" and re.search(r"__(clk)?(buf|inv|bufinv)_\d+$", master):
+                elif pin == "A" and re.search(r"__((clk)?(buf|inv|bufinv|bufbuf)|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$", master):
                     output = net_of.get((inst, "Y" if "inv" in master else "X"))
                     if output and output not in seen:
                         seen.add(output)
