@@ -273,7 +273,7 @@ extracted parasitics.
      - \-
      - coverage_1.rst
    * - mutants-3
-     - this commit, four banks
+     - 43f6ba9, four banks
      - bench and mutants
      - \-
      - \-
