@@ -2,4 +2,4 @@
 # The router's own repair extracts, repairs setup, hold, slew and load, routes what it changed and keeps
 # the antennas clean, round after round.
 repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-    -hold_margin $routed_hold_margin -more_rounds -all_gains
+    -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -more_rounds -all_gains
