@@ -30,6 +30,7 @@ export FDB_NETLIST := $(abspath $(SYNTH_DIR)/fdb.v)
 export FDB_SRAM_LIB := $(abspath $(FLOW_DIR)/macro/sram.lib)
 export FDB_SRAM_LEF := $(abspath $(FLOW_DIR)/macro/sram.lef)
 export FDB_REPORTS := $(abspath $(REPORTS))
+export FDB_OPENROAD := $(OPENROAD)
 
 .PHONY: all synth floorplan pdn taps scan place groute ci ci-flow picture early equivalence check-floorplan check-floorplan-fault model model-fault FORCE
 all: place
@@ -153,7 +154,7 @@ model-fault:
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/cts.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/clock_trunk.tcl flow/cts.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_cts) $(call stage,cts,6_cts))
 	@cat $(REPORTS)/cts_timing.txt
 
@@ -197,7 +198,7 @@ four-state-fault: $(FLOW_DIR)/6_cts.odb
 # Global routing must finish without overflow before the detailed router starts.
 route: $(FLOW_DIR)/7_route.odb
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl flow/antenna_check.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/7_route) $(call stage,route,7_route))
 
 # FILL, DECAP AND THE FINAL VIEWS

@@ -226,10 +226,28 @@ foreach row $rows {
     }
     incr row_index
 }
+# The crossing wires take the gaps between macros, not those at the core's edges, and the more so the
+# nearer a gap lies to the engine in the west half of its channel: the n-th inner gap from the west gets
+# a weight of 1/n cubed (run route-3: the first inner gap of row B carried most of the 856 nets that cross it).
 set row_index 0
 foreach wires $gap_wires {
-    set share [expr {[lindex $crossing $row_index] / double([llength $wires])}]
-    lset gap_wires $row_index [lmap one $wires { expr {$one + $share} }]
+    set count [llength $wires]
+    set weights {}
+    for {set gap 0} {$gap < $count} {incr gap} {
+        if {$count <= 2} {
+            lappend weights 1.0
+        } elseif {$gap == 0 || $gap == $count - 1} {
+            lappend weights 0.0
+        } else {
+            lappend weights [expr {1.0 / pow($gap, 3)}]
+        }
+    }
+    set total [tcl::mathop::+ {*}$weights]
+    set gap 0
+    foreach one $wires weight $weights {
+        lset gap_wires $row_index $gap [expr {$one + [lindex $crossing $row_index] * $weight / $total}]
+        incr gap
+    }
     incr row_index
 }
 

@@ -21,15 +21,16 @@ if {[regexp -line {^\S+\s+\S+\s+\S+\s+\(unconstrained\)} $loose_paths]} {
 source [file join [file dirname [info script]] result_region.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 
+# PORT BUFFERS
+# Every port has one buffer placed at its pin: no long wire hangs on an input, where no diode protects
+# it, and each output is driven by a buffer and not by logic.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 # The placer's own buffering is turned off: left on, it doubled the cell area with inverter pairs and
 # overfilled the channels. Placement is not timing-driven, because its net weights added a fifth to the
 # wire length of a die whose routes already overflow; repair closes timing once the cells have their
 # places.
-# PORT BUFFERS
-# Every port has one buffer placed at its pin: no long wire hangs on an input, where no diode protects
-# it, and each output is driven by a buffer and not by logic.
-buffer_ports -inputs -outputs
 
 # Below the starting utilization of the settings the cells are spread to twice the utilization at most.
 set utilization $target_utilization

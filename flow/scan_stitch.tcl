@@ -186,6 +186,15 @@ foreach entry $placed_chains {
     set pin_box [$input_port getBBox]
     set last_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set last_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # The port buffers were placed before the chains existed, so each scan input gets its own here
+    # (sign-off found scan_in[7] driving a flop directly in run route-3).
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$port_buffer findITerm X] connect $previous
+    $port_buffer setLocation [expr {$last_x - [[$port_buffer getMaster] getWidth] / 2}] [expr {$last_y + $row_height}]
+    $port_buffer setPlacementStatus PLACED
     set wire 0
     set position 0
     foreach member $members {

@@ -39,6 +39,9 @@ set met5_strap_pitch 82.8
 # TAPS
 set tap_distance 14
 
+# SCAN
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+
 # PLACEMENT
 set place_density 0.62
 set conb_padding 1
@@ -55,24 +58,28 @@ set spare_cells {
 
 # CLOCK TREE
 set fast_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.25
-set clock_max_slew 0.17              ;# slow corner, for 150 ps at the clock pins at typical
-set clock_buffer_distance 1000
 set hold_margin 0.1
 set clock_latency_limit 3.5
 set clock_skew_limit 0.6
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set clock_gate_span 500
-set clock_gate_min_sinks 8
-set clock_gate_max_sinks 24
+set clock_gate_span 250
+set clock_gate_min_sinks 1
+set clock_gate_max_sinks 16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
+set clock_leaf_sinks 12
+set clock_tree_fanout 14
+set clock_halving_levels 2
 
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}
-set antenna_margin 30
+set antenna_margin 70
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_buffer sky130_fd_sc_hd__buf_8
 set routed_hold_margin 0.05
+set routed_setup_margin 0.3            ;# the repair's own extraction read 0.45 ns better than sign-off's (run route-3)
 set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre   ;# slow corner's, which binds setup, slew and load
 set route_iterations 64
 set fill_cells {
