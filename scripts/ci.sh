@@ -24,7 +24,7 @@ step() {
 # The sign-off configuration names the run-time macro views, so they are made first.
 start=$(date +%s)
 make build/flow/macro/sram.lib build/flow/macro/sram.lef > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
-signoff run signoff/fdb.toml -j 6 --only lock,design,bench,mutants --out build/ci/function > build/ci/function.log 2>&1 &
+signoff run signoff/fdb.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function > build/ci/function.log 2>&1 &
 function_job=$!
 make ci-flow THREADS=8 > build/ci/flow.log 2>&1
 flow_status=$?

@@ -999,6 +999,10 @@ module fdb_tb;
   `include "fdb_tests.svh"
 
   // TEST SELECTION
+  // Each test runs from an initial block of its own. With all of them in one block the simulator's
+  // C++ held the whole test set in one function of 324,000 lines, which took 30 minutes to compile.
+  bit test_selected;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1006,18 +1010,75 @@ module fdb_tb;
     void'(random64());
     wait (clocks_on);
     $display("test %s seed %0d clk_core %0.2f ns clk_mgmt %0.2f ns", test_name, seed, core_period, mgmt_period);
-    case (test_name)
-      "workload":    test_workload();
-      "mixed":       test_mixed();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      "power_on":    test_power_on();
-      "directed":    test_directed();
-      "fill":        test_fill();
-      "ordering":    test_ordering();
-      default:       error($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "mixed", "resets", "reset_sweep", "power_on", "directed", "fill", "ordering"})) begin
+      error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_selected = 1;
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "mixed") begin
+      test_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "power_on") begin
+      test_power_on();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "directed") begin
+      test_directed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "fill") begin
+      test_fill();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
   end
 
 endmodule
