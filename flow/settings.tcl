@@ -79,6 +79,7 @@ set antenna_margin 70
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set routed_hold_margin 0.05
+set routed_limit_margin 5             ;# percent; sign-off found one pin 0.06% over its capacitance limit (run route-4)
 set routed_setup_margin 0.3            ;# the repair's own extraction read 0.45 ns better than sign-off's (run route-3)
 set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre   ;# slow corner's, which binds setup, slew and load
 set route_iterations 64
