@@ -70,16 +70,10 @@ foreach gate [$block getInsts] {
     set count [expr {max(int(ceil($span / double($split_span_dbu))), int(ceil([llength $sinks] / double($clock_gate_max_sinks))))}]
     set count [expr {min($count, max(1, [llength $sinks] / $clock_gate_min_sinks))}]
     $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    if {$count < 2} continue
 
-    # Groups come out uneven, so more are made until none is over the limit. A gate that keeps all its
-    # registers still moves to their middle, since the tree reaches it there.
-    while {1} {
-        lassign [sink_groups $points $count] centers members
-        set largest [tcl::mathfunc::max {*}[lmap group $members { llength $group }]]
-        if {$largest <= $clock_gate_max_sinks || $count >= [llength $sinks]} break
-        incr count
-    }
-    if {$count > 1} { incr split_gates }
+    lassign [sink_groups $points $count] centers members
+    incr split_gates
     set inputs {}
     foreach pin {CLK GATE SCE} { lappend inputs $pin [[$gate findITerm $pin] getNet] }
     for {set i 0} {$i < $count} {incr i} {

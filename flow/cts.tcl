@@ -19,12 +19,25 @@ repair_design
 detailed_placement
 
 # CLOCK TREES
-# Both trees are built by clock_trunk.tcl. The tree builder is then told to keep them, so that the
-# later steps treat their cells as the clock network.
+# The tree is built for balance alone, since a tree that spends skew on the data paths came out 0.3 to
+# 0.5 ns deeper. The SRAM view gives its clock pins no internal delay, so they are balanced with the
+# register pins as plain sinks. Clock gates are cells of the tree, and their branches are balanced
+# against the ungated ones.
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-source [file join [file dirname [info script]] clock_trunk.tcl]
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -no_timing \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr root_only
 set_propagated_clock [all_clocks]
+
+# A clock of a few registers may be left without a tree, which sign-off fails, so its port gets a
+# root buffer here.
+foreach clock {clk_core clk_mgmt} {
+    set root [$block findNet $clock]
+    set driven [lmap iterm [$root getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[lsearch -not -glob -all $driven sky130_fd_sc_hd__clkbuf_*] ne ""} {
+        insert_buffer -buffer_cell $clock_root_buffer -net $clock -buffer_name ${clock}_root -net_name ${clock}_root
+    }
+}
 
 # PORT BUDGETS FROM THE TREE
 # The constraints are read again, so that the port delays refer to the tree's mean arrival.

@@ -53,7 +53,7 @@ source $::env(FDB_ROUTED_REPAIR)
 
 # ANTENNAS BY OPENROAD'S CHECK
 # The router's own check reads some met3 and met4 wires at about a third of the ratio that OpenROAD's
-# check_antennas gives them (run route-4: 1,083 against 2,985 on one net), and sign-off runs the
+# check_antennas gives them (run route-3: 1,083 against 2,985 on one net), and sign-off runs the
 # latter. The routed layout is checked by it as well, and every gate pin that it finds over a limit
 # gets one more diode beside it, after which the net is routed again. A pin still over the limit is
 # far over it (6,474 against 3,126 in run route-4), and gets a buffer beside it, whose larger gate

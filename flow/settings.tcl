@@ -58,20 +58,19 @@ set spare_cells {
 
 # CLOCK TREE
 set fast_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.25
+set clock_max_slew 0.17              ;# slow corner, for 150 ps at the clock pins at typical
+set clock_buffer_distance 1000
 set hold_margin 0.1
 set clock_latency_limit 3.5
 set clock_skew_limit 0.6
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set clock_gate_span 250
-set clock_gate_min_sinks 1
-set clock_gate_max_sinks 16
+set clock_gate_span 500
+set clock_gate_min_sinks 8
+set clock_gate_max_sinks 24
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
-set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
-set clock_leaf_sinks 12
-set clock_tree_fanout 14
-set clock_halving_levels 2
 
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}
@@ -80,7 +79,7 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_buffer sky130_fd_sc_hd__buf_8
 set routed_hold_margin 0.05
 set routed_limit_margin 5             ;# percent; sign-off found one pin 0.06% over its capacitance limit (run route-4)
-set routed_setup_margin 0.3            ;# the repair's own extraction read 0.45 ns better than sign-off's (run route-3)
+set routed_setup_margin 0.5            ;# the repair's own extraction read 0.44 ns better than sign-off's (runs route-3, signoff-3)
 set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre   ;# slow corner's, which binds setup, slew and load
 set route_iterations 64
 set fill_cells {
