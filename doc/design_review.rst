@@ -230,13 +230,12 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - bench run ``test=resets`` (R11 defaults), from a start of zeros
 
    * - I6
-     - The plan puts port 0 and port 1 of a macro on opposite edges, facing two channels. The kit's
-       macro has every signal pin on one long edge and blocks met1 to met4 over its whole area, so one
-       macro row always stands between a bank's data edge and the engine's channel. At four banks and
-       46%, 787 placed nets cross row B, whose gaps hold about 460 tracks, most of them the banks'
-       interface (210 inputs and 94 outputs a bank), and the logic other than the banks needs more room
-       than channel M2 has. Global routing finds 224,072 gcell edges short at the routing stage's layer
-       adjustments.
+     - The macro blocks met1 to met4 over its whole area and has port 0's data on one long edge and
+       port 1's on the other, so a bank's logic sits at four data edges, three of which face channels
+       S and M1 below row B, while the engine and the merges sit in M2. At four banks and 46%, 787 placed
+       nets cross row B, whose gaps hold about 460 tracks, most of them the banks' interface (210 inputs
+       and 94 outputs a bank), and the logic other than the banks needs more room than channel M2 has.
+       Global routing finds 224,072 gcell edges short at the routing stage's layer adjustments.
      - serious
      - Not fixed at 46%. Tried: gap sizing, regions for the engine, the banks and each macro word, four
        banks, other row orientations and bank pairings (place-8 to place-16). The arrangement routes only
@@ -249,8 +248,10 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
        against 3.5 ns.
      - serious
-     - Not fixed. A trunk along channel M2 with the gates copied per region is planned.
-     - run cts-1, clock tree check
+     - Not fixed after three attempts: the tree builder's settings, gate copies by region, and a tree
+       of the flow's own with inverter levels (4.18 ns on extracted wires, and it failed sign-off's
+       clock slew and port skew). The tree builder's tree stays, since it passes sign-off's clock check.
+     - runs cts-1, signoff-2, cts-2 to cts-20, route-5; clock tree check
    * - I8
      - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also
        drove scan_out[7], so the stage fed more than its next stage.

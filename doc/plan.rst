@@ -270,8 +270,9 @@ The floorplan stage derives every channel height from the wires that must run al
 macro pins on its edges and the ports at its mouth, at the signal tracks per micrometre that the
 technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
 the heights and gaps together until the core meets 46%. The wires of row A that cross row B
-to reach the engine are shared out over row B's gaps, and soft blockages keep the placer's cells out of
-the crossed gaps. It writes the figures to its report. At four banks, run place-16, they are:
+to reach the engine are shared out over row B's inner gaps, the n-th from the west with a weight of
+1/n cubed, because they take the gaps nearest the engine in the west half of M2 (route_3.rst). Soft
+blockages keep the placer's cells out of the crossed gaps. It writes the figures to its report. At four banks, run place-16, they are:
 
 ======================== =====================================================
 item                     value
@@ -304,6 +305,29 @@ frozen. The routed layout that goes to sign-off is built from the same scripts a
 The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
 differ from it.
 
+RTL freeze and the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 43f6ba9, the last change to rtl/. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded with that reason.
+
+The outline is frozen with it. Because the 46% outline does not route, the frozen outline is the one
+that the floorplan stage derives at 10% from the frozen netlist's 414,033 um2 of cells with scan flops,
+and the one that every routed build since signoff-2 has used:
+
+==================== =========================================================
+item                 value
+==================== =========================================================
+die                  2,826.24 by 2,652.00 um
+core                 2,820.72 by 2,646.56 um, one row and site of margin all round
+notch                from x 1,836.32 um and y 1,591.20 um to the die's north-east corner
+L-shaped core area   6,416,641 um2
+starting utilization 10.0%, against the specification's 46%
+==================== =========================================================
+
+The scripts still size the outline from ``UTILIZATION``, so CI can keep placing the 46% outline, and the
+frozen figures are what ``make signoff`` builds; a change in them is an RTL change.
+
 Clocking, scan and clock gating
 -------------------------------
 
@@ -316,8 +340,8 @@ The chains are stitched by location after the first global placement. The clk_co
 along a serpentine of ten-row bands that starts at the south-east corner, next to the scan pins, and the
 order is cut into seven chains of equal length. The clk_mgmt flops form chain 7. Within a chain the flops
 are linked nearest first, and long steps are shortened by exchanging pairs. A synchronizer's first stage
-never starts a chain, and no stage of a synchronizer but its last ends one. The buffer on each scan output is driven by the chain's
-last flop. The SRAMs, the clock gates and the spare flops are not in the chains. In test mode the reset
+never starts a chain, and no stage of a synchronizer but its last ends one. Each scan input drives its
+chain through a buffer at its pin, and the buffer on each scan output is driven by the chain's last flop. The SRAMs, the clock gates and the spare flops are not in the chains. In test mode the reset
 synchronizers are bypassed by the reset ports.
 
 ======== ========= ================== ================== ======
@@ -329,7 +353,9 @@ chain    clock     scan input         scan output        flops
 ======== ========= ================== ================== ======
 
 scan_en reaches its 7,734 enable pins through a buffer tree of three levels, built by location when the
-chains are stitched, because repair sees no slew on a net that case analysis holds constant. The scan
+chains are stitched. Case analysis holds scan_en constant in both modes, so the timer gives its tree no
+slew; the stages after placement lift that case analysis before they repair, since sign-off checks the
+tree's slew all the same. The scan
 shift simulation (``make scan-sim``) holds scan_en and test_mode high and shifts every chain at 25 MHz
 through the kit's cell models; each scan output must return the pattern after exactly the chain's length.
 
@@ -339,18 +365,21 @@ the queue entries, the settings and the FIFO words. Valid bits, chip selects and
 asynchronously and never gated.
 
 Each clock gets its own tree of clkbuf_4, clkbuf_8 and clkbuf_16 cells, built for balance alone with
-the skew bounded, so that no skew is spent on data paths. The clock gates are cells of the tree, and
-their branches are balanced against the ungated registers. The SRAM's view gives its clock pins no
+the skew bounded, so that no skew is spent on data paths. Before the tree is built each clock gate is
+copied once for every group of its registers, the groups found by location and no larger than one
+gate drives, and each copy stands at the middle of its group. The clock gates are cells of the tree,
+and their branches are balanced against the ungated registers. The SRAM's view gives its clock pins no
 internal delay, so clk0 and clk1 of every macro are balanced with the register clock pins as plain
 sinks. Once the tree is built the constraints are read again, so that the port budgets count from the
 tree's mean arrival. Setup is then repaired at ss and hold at ff, with a hold margin of 0.1 ns.
 
 ``make clock-check`` measures clk_core's insertion delay and skew over all its sinks, macro clock pins
 included, at ss, tt and ff, on estimated parasitics after the tree and on extracted ones once the block
-is routed. At run cts-1 the skew is within 0.6 ns at every corner (0.31 ns at ss), but the insertion
-delay is 5.52 ns at ss against 3.5 ns. Most registers sit behind clock gates whose loads spread over the
-die, so every gate needs a die-wide subtree (design review row I7). The figures rest on placement
-estimates and on the SRAM's typical view, so they are estimates.
+is routed. The skew is within 0.6 ns at every corner, but the insertion delay at ss is over 3.5 ns: the
+tree is 12 to 16 levels deep, at 0.25 to 0.6 ns a level (design review row I7). A tree of the flow's
+own, built from the leaves up with inverter levels, reached 4.18 ns on extracted wires and failed
+sign-off's clock slew and port skew, so it was not kept (cts_2.rst). The figures of the macro clock pins
+rest on the SRAM's typical view and are estimates.
 
 Sizes and margins
 -----------------

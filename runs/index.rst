@@ -282,3 +282,33 @@ extracted parasitics.
      - \-
      - \-
      - mutants_2.rst
+   * - cts-2 to cts-20
+     - 2c045fc placement at 10%, flow work uncommitted
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - cts_2.rst
+   * - route-3
+     - 2c045fc at 10%, then the flow of 9950808 uncommitted
+     - detailed route, sign-off's antenna, electrical, slack and clock checks
+     - -1.626 func ss (2c045fc); -0.406 (last build)
+     - -3.02 (last build)
+     - +0.041
+     - 12,617 tracks over, 598 edges short (2c045fc); 933 tracks over, 0 short (last build)
+     - 0 (router); 23 then 7 antenna nets
+     - \-
+     - route_3.rst
+   * - route-4
+     - 9950808 before its antenna rounds, at 10%
+     - GDS, sign-off's antenna, electrical, slack and clock checks
+     - met in 45 of 45 slack items
+     - 0
+     - met
+     - 672 tracks over, 0 edges short
+     - 0 (router); 10 antenna nets, then 0 by the new rounds
+     - \-
+     - route_3.rst

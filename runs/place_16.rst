@@ -86,8 +86,9 @@ Decision
 
 The 46% outline is not reached: at least three well-founded attempts (gap sizing and regions in
 place_8.rst, four banks and the arrangements above, the outline sweep) missed it, and the cause is
-structural. Every signal pin of the kit's macro lies on one edge, so one macro row always stands
-between a bank's data edge and the engine's channel, and at 46% the gaps of that row carry about half of
-the bank interface's wires. It stays open in signoff/pending and design review row I6. The routed build
+structural. A bank's two macros lie in rows A and B, three of their four data edges face the channels
+below row B, and the engine's channel lies above it, so at 46% the gaps of row B carry about half of the
+bank interface's wires. (An earlier version of this record said that every signal pin of the macro lies
+on one edge; the macro's LEF puts port 0's data on one long edge and port 1's on the other.) It stays open in signoff/pending and design review row I6. The routed build
 that goes on to sign-off is made at 10% (``make signoff``, ``UTILIZATION=0.10``); CI keeps holding the
 placement at 46%.
