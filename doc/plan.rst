@@ -375,8 +375,10 @@ tree's mean arrival. Setup is then repaired at ss and hold at ff, with a hold ma
 
 ``make clock-check`` measures clk_core's insertion delay and skew over all its sinks, macro clock pins
 included, at ss, tt and ff, on estimated parasitics after the tree and on extracted ones once the block
-is routed. The skew is within 0.6 ns at every corner, but the insertion delay at ss is over 3.5 ns: the
-tree is 12 to 16 levels deep, at 0.25 to 0.6 ns a level (design review row I7). A tree of the flow's
+is routed. On the routed build of run signoff-4 it reads 6.07 ns of insertion delay and 0.69 ns of skew
+at ss, both over the specification's 3.5 and 0.6 ns, and 0.39 and 0.24 ns of skew at tt and ff: the
+tree is 12 to 16 levels deep, at 0.25 to 0.6 ns a level (design review row I7). Sign-off's own clock
+check passes it (clock slew 110 ps at tt, port registers within 0.26 ns of the mean). A tree of the flow's
 own, built from the leaves up with inverter levels, reached 4.18 ns on extracted wires and failed
 sign-off's clock slew and port skew, so it was not kept (cts_2.rst). The figures of the macro clock pins
 rest on the SRAM's typical view and are estimates.

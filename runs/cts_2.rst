@@ -23,7 +23,7 @@ Each level costs 0.25 to 0.6 ns at ss, so the depth has to come down to about se
 What was built
 --------------
 
-A script of the flow, ``flow/clock_trunk.tcl`` (commit 9950808, removed again before signoff-4),
+A script of the flow, ``flow/clock_trunk.tcl`` (commit 4ca2006, removed again before signoff-4),
 built both trees from the leaves up, by query and by location:
 
 * every register behind a clock gate hangs on a clkbuf_16 behind its gate copy, and the other

@@ -293,7 +293,7 @@ extracted parasitics.
      - \-
      - cts_2.rst
    * - route-3
-     - 2c045fc at 10%, then the flow of 9950808 uncommitted
+     - 2c045fc at 10%, then the flow of 4ca2006 uncommitted
      - detailed route, sign-off's antenna, electrical, slack and clock checks
      - -1.626 func ss (2c045fc); -0.406 (last build)
      - -3.02 (last build)
@@ -303,7 +303,7 @@ extracted parasitics.
      - \-
      - route_3.rst
    * - route-4
-     - 9950808 before its antenna rounds, at 10%
+     - 4ca2006 before its antenna rounds, at 10%
      - GDS, sign-off's antenna, electrical, slack and clock checks
      - met in 45 of 45 slack items
      - 0
@@ -312,3 +312,33 @@ extracted parasitics.
      - 0 (router); 10 antenna nets, then 0 by the new rounds
      - \-
      - route_3.rst
+   * - route-5
+     - a9358d1 before commit, at 10%
+     - GDS, sign-off's parasitics, antenna, electrical, slack and clock checks
+     - +0.507 (own tree); +0.477 (tree builder's)
+     - 0
+     - +0.115; +0.108
+     - 933; 597 tracks over, 0 edges short
+     - 0 (router), 0 antenna nets
+     - \-
+     - route_3.rst, cts_2.rst
+   * - signoff-3
+     - b0f9800, make signoff at 10%
+     - whole sign-off, GDS; void (nets named like cells)
+     - -0.094 on partial parasitics
+     - -0.10
+     - \-
+     - 672 tracks over, 0 edges short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - \-
+     - signoff_3.rst
+   * - signoff-4
+     - 9866040, make signoff at 10% in a fresh clone
+     - whole sign-off, GDS: SIGNOFF PASS; own floorplan and clock checks fail
+     - +0.477 func ss; +8.991 shift ss
+     - 0
+     - +0.108
+     - 597 tracks over, 0 edges short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 554,103 placed (36,277 cells)
+     - signoff_4.rst

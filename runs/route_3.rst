@@ -30,8 +30,8 @@ The same sign-off run also found:
 * 23 nets over antenna limits that the router's own check passes. On one of them the router's check
   reads the met4 side-area ratio as 1,083 where OpenROAD's check_antennas reads 2,985.
 
-The flow was changed as commit 9950808 then records, and route-3 went on with these steps, each judged at global
-routing:
+The flow was changed as commit 4ca2006 then records, and route-3 went on with these steps, each
+judged at global routing:
 
 =================================================== =================== ==================== =========
 row B gaps, west to east (um)                       tracks over at the  setup at ss, router's note
@@ -92,5 +92,7 @@ Route 5
 
 ``route-5`` renamed the tree's nets and routed again with a setup margin of 0.5 ns; sign-off passed
 parasitics, slack (+0.507 ns at ss, hold +0.115 ns), electrical and antenna, and failed the clock
-check on the own tree (cts_2.rst). The same layout with the tree builder's tree and the gate copies of
-signoff-2 went on to signoff-4.
+check on the own tree (cts_2.rst). The same flow with the tree builder's tree and the gate copies of
+signoff-2 passed all five of these checks: setup +0.477 ns and hold +0.108 ns, clock latency 5.43 ns,
+skew 0.66 ns, 110 ps of clock slew at tt and 0.26 ns of port-register skew, with 597 tracks over at the
+routing stage and none short. That flow went on to signoff-4.
