@@ -34,8 +34,8 @@ The flow was changed as commit 4ca2006 then records, and route-3 went on with th
 judged at global routing:
 
 =================================================== =================== ==================== =========
-row B gaps, west to east (um)                       tracks over at the  setup at ss, router's note
-                                                    routing stage       own extraction (ns)
+row B gaps, west to east (um)                       tracks over at the  setup at ss (ns),    note
+                                                    routing stage       router's extraction
 =================================================== =================== ==================== =========
 167.8, 221.8, 221.8, 160.0 (2c045fc, own tree)      15,044              -0.254
 61.8, 327.8, 327.8, 54.0 (no share to edge gaps)    4,887               +0.104
