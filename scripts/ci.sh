@@ -33,7 +33,7 @@ function_status=$?
 
 # A verdict of OPEN means that every failure is a listed pending row.
 grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.log > /dev/null || function_status=1
-step "signoff lock, design, bench, mutants" build/ci/function.log $function_status
+step "signoff lock, design, bench, coverage, mutants" build/ci/function.log $function_status
 step "flow through placement, equivalence, early sign-off, floorplan check" build/ci/flow.log $flow_status
 echo "CI took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
