@@ -71,5 +71,16 @@ figure = "bench_learn_interval_cycles"   # both pipes at line rate
 max = 4.0
 
 [[goal]]
+figure = "bench_learn_interval_full_cycles"   # the same at high table fill
+max = 4.0
+
+[[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# OUTLINE
+# The L at 46% starting utilization of the netlist frozen at RTL freeze: 414,033 um2 of cells with
+# scan flops over the core less eight macros of 284,539 um2, one row and site of margin round the core.
+[[goal]]
+figure = "die_area_um2"
+max = 3720000
