@@ -93,7 +93,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_taps.odb FORCE
 
 place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/result_region.tcl flow/spare_cells.tcl flow/macro_table.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/place.tcl flow/crossings.tcl flow/scan_stitch.tcl flow/result_region.tcl flow/spare_cells.tcl flow/macro_table.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/5_place) $(call stage,place,5_place))
 	@cat $(REPORTS)/placed_timing.txt
 

@@ -38,6 +38,7 @@ if {[info exists ::env(FDB_UTILIZATION)] && $::env(FDB_UTILIZATION) ne ""} { set
 set density [expr {min($place_density, 2.0 * $utilization)}]
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 global_placement -keep_resize_below_overflow 0 -density $density
+source [file join [file dirname [info script]] crossings.tcl]
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
