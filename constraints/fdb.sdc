@@ -91,14 +91,20 @@ set_output_delay {*}$mgmt -max 8.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$mgmt -min 0.0 [get_ports {scan_out[7]}]
 
 # RESET PORTS
-# The resets are asynchronous to both clocks. Each is bounded to one clk_core period of the mode: in
-# functional mode it reaches only its synchronizers, and in shift mode, where it drives every
-# register's reset directly, its spread must stay within one shift cycle.
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
-set_input_delay {*}$mgmt 0.0 [get_ports rst_mgmt_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
-# A removal check against an asynchronous edge has no meaning; the synchronizers make the release safe.
-set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
+# In functional mode the resets are asynchronous to both clocks and reach only their synchronizers,
+# which make the release safe, so removal is not checked and each path is bounded to one clk_core period.
+# In shift mode each reset port drives the reset pin of every register of its clock directly. The tester
+# changes it half a shift period after the rising edge of that clock, so recovery and removal are
+# timed from there like any other input.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core [expr {$core_period / 2}] [get_ports rst_core_n]
+    set_input_delay {*}$mgmt [expr {$mgmt_period / 2}] [get_ports rst_mgmt_n]
+} else {
+    set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$mgmt 0.0 [get_ports rst_mgmt_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}]
+    set_false_path -hold -from [get_ports {rst_core_n rst_mgmt_n}]
+}
 
 # CROSSINGS BETWEEN CLK_CORE AND CLK_MGMT
 # Gray pointers, reset and clear flags enter the other domain only through synchronizer first stages.
