@@ -222,8 +222,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 
 # SIGN-OFF, OUTSIDE CI
 # Every result is built again from the sources, then the sign-off command runs whole and records its
-# figures, and the project's own checks run on the final views. Each step runs even when one before it
-# failed, and the target fails when any did.
+# figures, the project's own checks run on the final views, and the hand-off views are written and read
+# back. Each step runs even when one before it failed, and the target fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
 # goes to sign-off is built at the utilization below, the highest tried whose routes closed.
 ROUTED_UTILIZATION := 0.10
@@ -237,6 +237,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory four-state UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 .PHONY: signoff
 
@@ -274,3 +275,5 @@ check-floorplan-chain-fault: $(FLOW_DIR)/5_place.odb
 	elif grep -q "^FAIL chain 2 connected" $(FLOW_DIR)/chain_fault.log; then \
 	  grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed on the open chain, as it must"; \
 	else grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed, but not on the open chain"; exit 1; fi
+
+include flow/views.mk
