@@ -1,70 +1,230 @@
 Mweru-FDB integration notes
 ===========================
 
-Mweru-FDB is delivered as a flat hard block for the top of the switch chip. These notes give what the top
-must provide and what it may assume. Port timing is in the sign-off configuration, and the ports
-themselves in the interface note.
+Mweru-FDB is delivered as a flat hard block for the top of the switch chip, an L-shaped outline in
+sky130hd whose north-east notch holds the management-port block. These notes tell the top what it gets
+with each revision, what it must provide and what it may assume. The ports and their behaviour are
+specified in the interface note. Figures of the layout are those of the routed build of run signoff-4
+(commit 9866040, 10% starting utilization) and of the views written from it in run views-1. The base
+will be rebuilt at another outline, so its coordinates will change, but the arrangement below will not.
 
-Power
------
+Hand-off views
+--------------
 
-The block's standard cells are fed by met1 rails and met4 straps of its own. Its SRAM macros close their
-supply rings on met1 to met4 behind their own obstructions, so the rings can be reached only by via4 from
-met5. met5 belongs to the top. The block therefore carries the top's met5 power straps over its whole
-area as a push-down of the top grid, and those straps are the block's power pins.
+Each revision is handed off as one folder of views, written from that revision's routed database,
+netlist, GDS, extracted parasitics and constraints. ``make views`` writes the base revision's into
+``build/views/base`` once ``make signoff`` has built and signed it off. ``make views-eco`` writes the
+ECO revision's into ``build/views/eco`` from the ECO script's database in ``build/eco`` and the
+parasitics of the ECO's own sign-off run. Both targets end by reading every view back
+(``make views-check``). The variables ``VIEWS_DB``, ``VIEWS_NETLIST``, ``VIEWS_GDS``,
+``VIEWS_SPEF_DIR`` and ``VIEWS_SDC`` name another layout, and ``VIEWS_REVISION`` its folder.
+
+========================== =================================================================
+file                       content
+========================== =================================================================
+fdb.gds                    the routed layout as signed off, top cell ``fdb``
+fdb.lef                    abstract: pins, obstructions on li1 to met4, met5 open
+fdb.v, fdb_power.v         final netlist, without and with supply connections
+lib/fdb_CORNER.lib         timing model of the functional mode at ss_100C_1v60, tt_025C_1v80
+                           and ff_n40C_1v95, library ``fdb_CORNER``, cell ``fdb``
+spef/fdb_CORNER.spef       sign-off's extraction at the corner (max, nom and min calibre rules
+                           for ss, tt and ff)
+sdc/fdb_MODE_CORNER.sdc    the block's constraints for ``func`` and ``shift`` at each corner, as
+                           sign-off times them, with every helper resolved to plain SDC
+logs/                      the sessions that wrote the views, and the SDC of the models
+========================== =================================================================
+
+The SDC files differ between corners only in the SRAM derate and in the register that each port budget
+counts from. Besides ``fdb``, the GDS holds the cell library's unused cells as further top cells, which
+the GDS merge leaves in. Its pin shapes are drawn on datatypes 16 and 20.
+
+Pins
+----
+
+Signal pins are on met2 and met3 only, at the die's edges and at the notch's edges.
+
+================================== =================== ===== ===============================================
+pins                               edge                layer place in views-1
+================================== =================== ===== ===============================================
+p0_req_*                           west                met3  y 693 to 783 um, the mouth of channel M1
+p1_req_*                           west                met3  y 1,711 to 1,800 um, the mouth of channel M2
+p0_res_*                           east                met3  y 722 to 754 um, channel M1
+p1_res_*                           east                met3  y 47 to 79 um, channel S
+cfg_rx_*, clk_mgmt, rst_mgmt_n     notch, south edge   met2  x 2,078 to 2,089 um
+cfg_tx_*                           notch, west edge    met3  y 1,850 to 1,863 um
+clk_core, rst_core_n               south               met2  x 1,428 um, east of the midpoint
+scan_en, scan_in, scan_out,        south               met2  x 2,182 to 2,198 um
+test_mode
+none                               south, west half          kept free for the ECO revision
+================================== =================== ===== ===============================================
+
+Abstract and met5
+-----------------
+
+The abstract blocks li1 to met4 over the whole L. The notch is left open on every layer from 1 um east
+of its west edge and half a row (1.36 um) north of its south edge, which is where the block's routing
+blockage starts. The block's own wires and straps run in that margin, so it is part of the obstruction,
+and the configuration pins on the notch's edges lie 1 um and 1.36 um inside it. The top reaches them on
+the pin's layer across that margin. The SIZE of the macro is the bounding box of the L, so the
+management-port block overlaps it in the notch. Note that the placer of the top must allow that
+overlap, because sky130's technology LEF has no OVERLAP layer to describe the L.
+
+met5 belongs to the top. The SRAM macros close their supply rings on met1 to met4 behind their own
+obstructions, so the rings can be reached only by via4 from met5. The block therefore carries the
+top's met5 straps over its area as a push-down of the top grid, and those straps are the block's supply
+pins, the only shapes that it puts on met5.
 
 ============== ===================================================================
 item           value
 ============== ===================================================================
-met5 straps    horizontal, 3.2 um wide, 82.8 um pitch, VPWR and VGND alternating
+met5 straps    horizontal, 3.2 um wide, VPWR and VGND alternating every 41.4 um,
+               so 82.8 um from one VPWR strap to the next
 met4 straps    vertical, 1.6 um wide, 55.2 um pitch, block-owned
 met1 rails     0.48 um, on every row
 supplies       VPWR and VGND for cells, macro vccd1 and vssd1 on the same nets
 ============== ===================================================================
 
-* The top owns met5. It must continue these straps at the same pitch, width and track positions across
-  the block, and put no other shape on met5 over it. The block puts nothing else on met5.
-* The straps stop at the notch, which is left to the management-port block.
-* The static IR-drop limit of 3% per rail is the block's share. The top's own drop adds to it.
-* Each macro is taken at 5 mW for IR analysis.
+* The top must continue these straps at the same pitch, width and track positions across the block,
+  and put no other shape on met5 over it.
+* The straps stop at the notch, which is left to the management-port block, and 2.76 um inside the
+  die's west and east edges.
 
-Pins
-----
+Power and IR drop
+-----------------
 
-============================== ==================================================================
-edge                           pins
-============================== ==================================================================
-west                           p0_req_*, p1_req_* at the mouths of the channels they feed
-east                           p0_res_*, p1_res_*
-notch south edge               cfg_rx_data, cfg_rx_valid, cfg_rx_last, cfg_rx_ready, clk_mgmt,
-                               rst_mgmt_n
-notch west edge                cfg_tx_data, cfg_tx_valid, cfg_tx_last, cfg_tx_ready
-south edge, east of midpoint   clk_core, rst_core_n, then scan_en, test_mode, scan_in, scan_out
-south edge, west half          none in the base revision
-============================== ==================================================================
+On the testbench's sustained workload the block takes 119.6 mW at tt, of which the macros take 74.9 mW
+and the clock 15.9 mW (run signoff-4). That is about 66 mA on each rail at 1.8 V. These figures rest on
+the SRAM's typical view and on 5 mW a macro, so they are estimates.
 
-Pins are on met2 and met3 only.
+The specification allows 3% of static IR drop on each rail, and the block's drop and the top's add up.
+We share it as follows:
 
-The ECO revision moves pipe 1's result bus (p1_res_valid, p1_res_data) from the east edge to the west
-half of the south edge, which is kept free for it. Pipe 1's result register is placed in channel S near
-the middle of the die, within reach of both edges, so that the move needs no new register. Ten groups of
-spare cells (two scan flops, two each of nand2, nor2, inverter and buffer, a mux2 and an a21oi, with
-their own tie cell) lie along channel S for the ECO's logic changes.
+================================== ========= ===================================================
+part                               share     measured
+================================== ========= ===================================================
+block, from its met5 straps down   0.5%      0.093% (1.68 mV) on each rail, signoff-4, estimate
+top, from its bumps to the straps  2.5%      not measured here
+================================== ========= ===================================================
 
-Resets
-------
+* The block's figure holds every met5 strap at the supply along its whole length, as sign-off does.
+  The top's share therefore covers the straps' own resistance over the block, which is 2.8 mm across.
+  We expect the top to feed them from both ends and from its own grid along the block.
+* The block's sign-off bar stays at the specification's 3% in its limits. Its measured 0.093% leaves
+  the 0.5% share with ample room.
 
-The block's pipes discard requests while rst_core_n is low, and return no result for them. The top must
-reset the ingress pipes that feed the block, and the queue manager that takes its results, together with
-the block, so that no frame waits for a result that never comes. Each reset must stay low for at least
-8 cycles of both clocks, as the interface note says. rst_mgmt_n may be asserted alone, for example by the
-management port's own reset, and leaves the table and the lookups running.
+Timing models
+-------------
+
+Each model is written in a session of its own with one corner loaded: the cells' Liberty of that
+corner, the SRAM's view, the routed database and sign-off's parasitics of that corner. With several
+corners loaded, the fast model would take the slow corner's clock-to-output delays and hide hold misses
+at the top. The models are of the functional mode. Their SDC is the block's own without
+``set_driving_cell``, because the model would count the port driver into every arc, so every arc is a
+table over the input slew and the output load that the top provides.
+
+The models give, for each port, the setup and hold constraints against its clock, the clock-to-output
+delay, and the clock tree's delay from the clock port to the registers. The table gives their range at
+the first table entry (smallest slew and load), from run views-1.
+
+=============================================== ============= ============= =============
+figure (ns)                                     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=============================================== ============= ============= =============
+clk_core clock tree, shortest to longest        4.93 to 5.68  2.77 to 3.18  1.86 to 2.10
+clk_mgmt clock tree, shortest to longest        1.56 to 1.68  0.86 to 0.93  0.58 to 0.63
+request inputs, setup, worst bit                -2.77         -1.53         -1.04
+request inputs, hold, worst bit                 4.65          2.60          1.75
+results, clock-to-output, slowest bit           8.87          4.81          3.11
+configuration inputs, setup, worst bit          2.95          1.53          0.95
+configuration inputs, hold, worst bit           0.94          0.55          0.39
+configuration outputs, clock-to-output          4.60          2.41          1.56
+clk_core minimum period                         12.33         6.79          4.50
+=============================================== ============= ============= =============
+
+* The port budgets of the block's SDC count from the mean clock arrival at the block's registers, not
+  from the clock pin. The top must therefore clock the registers that drive the requests and take the
+  results about as late as the block clocks its own, which the models' clock tree delays give. At ff
+  a request must hold for up to 1.75 ns after the clock edge at the block's pin, which a register
+  clocked at that edge will not give by its own clock-to-output delay.
+* Clock-to-output and clock tree delays are nominal. The SDC's 5% derates do not enter them (at ss,
+  p0_res_valid reads 6.77 ns with or without them), so the top must apply its own derates to the
+  block's arcs. The setup and hold constraints already include the block's derates (setup at
+  p0_req_valid, ss: -3.03 ns with them, -3.27 ns without).
+* No port path passes through an SRAM. The minimum period does, and the clock tree delays include the
+  macros' clock pins as plain sinks, so those figures rest on the SRAM's typical view and its 2.1 derate
+  at ss and are estimates.
+* The model writer leaves out path exceptions given with ``-through`` or ``-to``. In the block these
+  are the bounds on clock-domain crossings to synchronizers and from FIFO words, which join no port, so
+  no port arc is changed by them.
+* In scan shift the ports are timed by the shift SDC on the netlist and its parasitics, since the
+  models hold only the functional mode. scan_en and test_mode have no arcs in the models, because the
+  functional mode holds them low.
+* clk_core's insertion delay at ss is 6.07 ns by the project's own check (run signoff-4), over the
+  specification's 3.5 ns, so the top's tree must allow for it.
 
 Port drivers and loads
 ----------------------
 
 Sign-off assumes a sky130_fd_sc_hd__buf_4 driving every input and a 10 fF load on every output, and the
-block's budgets (request inputs 4.5 ns, results 5.1 ns, configuration streams 8 ns, from the mean clock
-arrival at the block's registers). The ECO revision tightens the request inputs to 5.8 ns and pipe 1's
-results to 6.4 ns. The top must keep the driver's strength, and the wire from its register to the pin
-within those budgets.
+block's budgets from the mean clock arrival: request inputs 4.5 ns, results 5.1 ns, configuration
+streams 8 ns, scan ports 8 ns. The top must keep the driver's strength, and the wire from its register
+to the pin within those budgets.
+
+Scan
+----
+
+Every register is a scan flop in one of eight chains. In functional operation scan_en and test_mode
+must be held low. In shift mode both clock ports run at 25 MHz, scan_en and test_mode are high, and the
+reset ports drive every register's reset directly.
+
+======== ========= ================== ================== ======
+chain    clock     scan input         scan output        flops
+======== ========= ================== ================== ======
+0 to 6   clk_core  scan_in[0] to [6]  scan_out[0] to [6] 1,041
+7        clk_mgmt  scan_in[7]         scan_out[7]        462
+======== ========= ================== ================== ======
+
+Each scan input drives its chain through a buffer at its pin, and each scan output is driven by a
+buffer after the chain's last flop. The SRAMs, the clock gates and the spare cells are not in the
+chains. The lengths are those of run signoff-4, whose scan shift simulation shifted every chain of the
+final netlist.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a two-stage synchronizer in their own
+domain. Each must stay low for at least 8 cycles of both clocks, 160 ns with the functional clocks. No
+port takes a transfer while the logic behind it is in reset.
+
+* While rst_core_n is low the pipes discard requests and return no result for them, and results in
+  flight are lost. The first request is taken at the third rising clk_core edge after the release, and
+  lookups during the 512-cycle table clear that follows get the clear's results. The top must therefore
+  reset the ingress pipes that feed the block, and the queue manager that takes its results, together
+  with the block, so that no frame waits for a result that never comes.
+* cfg_rx_ready falls within three clk_mgmt cycles of rst_core_n falling, and stays low until the clear
+  after the core reset has ended.
+* rst_mgmt_n may be asserted alone, for example by the management port's own reset. It clears the
+  configuration side and leaves the table and the lookups running.
+
+ECO revision
+------------
+
+The ECO revision takes up the two neighbour changes of the specification. It is built by the ECO script
+in ``eco/`` on the base's routed database, with the clock tree and the macros frozen, and it is handed
+off with its own views (``make views-eco``).
+
+=================================== ======================== =========================================
+item                                base revision            ECO revision
+=================================== ======================== =========================================
+request input delay (p0_req_*,      4.5 ns                   5.8 ns, since the ingress parser drops
+p1_req_*)                                                    its output register
+result output delay (p0_res_*,      5.1 ns                   6.4 ns, since the queue manager moves its
+p1_res_*)                                                    pipe-1 input
+p1_res_valid, p1_res_data           east edge, channel S     west half of the south edge
+every other pin                     as above                 unchanged
+=================================== ======================== =========================================
+
+Pipe 1's result register is placed in channel S near the middle of the die, within reach of both
+edges, so that the move needs no new register. Ten groups of spare cells (two scan flops, two each of
+nand2, nor2, inverter and buffer, a mux2 and an a21oi, with their own tie cell) lie along channel S for
+the ECO's logic changes. Latency stays exactly seven cycles. Note that the ECO's views are not built
+yet: no run of the ECO script is recorded in runs/.

@@ -342,3 +342,13 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 554,103 placed (36,277 cells)
      - signoff_4.rst
+   * - views-1
+     - 40474b6 on the build of signoff-4 (9866040)
+     - hand-off views of the base, read back
+     - +0.35 func ss, +8.99 shift ss (layout tool's timer)
+     - \-
+     - +0.11
+     - \-
+     - \-
+     - \-
+     - views_1.rst

@@ -1,0 +1,86 @@
+Views 1: hand-off views of the base revision
+============================================
+
+Run ``views-1``: ``make views THREADS=3`` and ``make views-check-fault`` at commit 40474b6, in a build
+folder that held a copy of run signoff-4's build (commit 9866040): ``flow/final.odb``, ``final.v``,
+``final_power.v``, ``final.gds`` and sign-off's parasitics in ``signoff/fdb/parasitics``. The views are
+therefore those of the layout that passed sign-off. Writing them took 38 s, ten sessions of the layout
+tool of a few seconds each, and the read-back check passed::
+
+  LEF: 228 signal pins, shapes by layer: met2 33 met3 195
+  LEF: met1 obstructed over 86.0% of the macro          (the same for met2, met3 and met4)
+  netlist: 228 ports
+  Liberty: p0_res_valid ^ ^ from clk_core, ss 6.7797, tt 3.7740, ff 2.4933 ns
+  Liberty: 276 clock-to-output arcs compared across corners
+  PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
+
+On a copy whose LEF blocks met5 and whose ff model is the ss model under the ff library's name, the
+check failed as it must::
+
+  FAIL met5 obstructed over 100.0 um2
+  FAIL cfg_rx_ready ^ ^ from clk_mgmt: clock-to-output not faster at each faster corner, ss 2.6789, tt 1.4418, ff 2.6789 ns
+
+Obstructions of the abstract
+----------------------------
+
+The abstract writer's own obstructions did not fit the block. With ``-bloat_occupied_layers`` it blocked
+every layer in use over the whole die, met5 included because of the pushed-down straps, and the notch
+included. With its default bloat it wrote 806,749 pwell rectangles (a 38 MB LEF) and merged the met5
+straps into one obstruction over most of the die. We keep the writer's pins, with their shapes and
+antenna figures, and replace its obstructions by the L on li1 to met4: the die less the notch's routing
+blockage, found by query in the database.
+
+The margin between the notch's edges and that blockage (1 um on the west edge, 1.36 um on the south
+edge) stays obstructed, because the block's metal runs in it. KLayout found there, in the GDS, drawn
+shapes on met1 (7), met2 (29), met3 (23) and met4 (18), and none on met5. It found no drawn shape on
+met1 to met5 inside the open part of the notch.
+
+Derates in the models
+---------------------
+
+The model writer does not apply the SDC's 5% derates to delays, but its setup and hold constraints
+include them. We compared the ss model written from the models' SDC with one written after
+``set_timing_derate -early 1.0`` and ``-late 1.0``:
+
+=================================================== ================= ================
+figure at ss, first table entry                     SDC's derates     no derates
+=================================================== ================= ================
+p0_res_valid clock-to-output, rise                  6.7744 ns         6.7744 ns
+clk_core clock tree, longest                        5.6807 ns         5.6807 ns
+p0_req_valid setup, rise                            -3.0252 ns        -3.2658 ns
+=================================================== ================= ================
+
+The top must therefore derate the block's delay arcs itself, as the integration notes say under
+Timing models.
+
+SDC read back
+-------------
+
+Each SDC view is written by the timer after it has read the block's SDC on the routed layout and
+sign-off's parasitics, so the helper that places port budgets at the mean clock arrival is resolved to
+plain ``-reference_pin`` options. A session that read the written SDC in place of the source gave the
+same slack at every group, and the figures that sign-off measures with its own reader and timer are
+beside them:
+
+=========================== ================== ================== ==================
+figure                      source SDC         written SDC        sign-off, signoff-4
+=========================== ================== ================== ==================
+setup, func, ss             +0.35 ns           +0.35 ns           +0.477 ns
+setup, shift, ss            +8.99 ns           +8.99 ns           +8.991 ns
+hold, func, ff              +0.11 ns           +0.11 ns           +0.108 ns
+=========================== ================== ================== ==================
+
+The worst setup path of the layout tool's timer at func ss ends at scan_out[5]. We did not find why it
+reads 0.13 ns less there than sign-off.
+
+What went unchecked
+-------------------
+
+* No top has read the abstract or the models yet. Whether a router reaches the configuration pins on
+  the notch's edges through the obstructed margin is untested.
+* The models were not compared with flat timing of the block inside a top.
+* The GDS was read back once by hand in KLayout: top cell ``fdb``, 2,826.24 by 2,652.00 um as the LEF's
+  SIZE, 33 met2 and 195 met3 pin shapes as in the LEF. It also holds 199 unused library cells as further
+  top cells, which the GDS merge leaves in.
+* The ECO revision's views were not built, since no ECO database existed in this build.
+* There is no model of the shift mode.
