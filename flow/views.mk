@@ -15,9 +15,9 @@ VIEW_MODES := func shift
 
 # The ECO revision's layout comes from its script in eco/, its parasitics from its own sign-off run, and
 # its constraints are the base's with the ECO's budgets read after them.
-VIEWS_ECO_DB ?= $(BUILD)/eco/final.odb
-VIEWS_ECO_NETLIST ?= $(BUILD)/eco/final.v
-VIEWS_ECO_GDS ?= $(BUILD)/eco/final.gds
+VIEWS_ECO_DB ?= $(BUILD)/eco/eco.odb
+VIEWS_ECO_NETLIST ?= $(BUILD)/eco/eco.v
+VIEWS_ECO_GDS ?= $(BUILD)/eco/eco.gds
 VIEWS_ECO_SPEF_DIR ?= $(BUILD)/signoff/eco/parasitics
 VIEWS_ECO_SDC ?= constraints/fdb.sdc constraints/fdb_eco.sdc
 

@@ -352,3 +352,13 @@ extracted parasitics.
      - \-
      - \-
      - views_1.rst
+   * - views-2
+     - 40474b6, ECO database in progress
+     - trial of the ECO revision's views, read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views_1.rst

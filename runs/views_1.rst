@@ -73,6 +73,23 @@ hold, func, ff              +0.11 ns           +0.11 ns           +0.108 ns
 The worst setup path of the layout tool's timer at func ss ends at scan_out[5]. We did not find why it
 reads 0.13 ns less there than sign-off.
 
+Trial of the ECO rule
+---------------------
+
+Run ``views-2`` tried ``make views-eco`` at commit 40474b6, with the defaults of the ECO's files changed
+to the names that the ECO script writes (``build/eco/eco.odb``, ``eco.v``, ``eco.gds``). Its inputs were
+copies of an ECO database still in progress, with the parasitics of a partial sign-off run of it and the
+ECO's constraints, none of them committed, so its figures are not those of the ECO revision. The rule
+read both SDC files in order and wrote the ECO's budgets::
+
+  set_input_delay 5.800000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin ...
+  set_output_delay 6.400000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin ...
+  LEF: 228 signal pins, shapes by layer: met2 58 met3 170
+  PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
+
+The 25 pins of p1_res_* moved from met3 on the east edge to met2 on the south edge, x 1,367 to 1,389 um,
+west of the midpoint.
+
 What went unchecked
 -------------------
 
@@ -82,5 +99,5 @@ What went unchecked
 * The GDS was read back once by hand in KLayout: top cell ``fdb``, 2,826.24 by 2,652.00 um as the LEF's
   SIZE, 33 met2 and 195 met3 pin shapes as in the LEF. It also holds 199 unused library cells as further
   top cells, which the GDS merge leaves in.
-* The ECO revision's views were not built, since no ECO database existed in this build.
+* The ECO revision's views were not built from a signed-off ECO database, since none existed yet.
 * There is no model of the shift mode.
