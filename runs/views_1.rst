@@ -76,8 +76,9 @@ reads 0.13 ns less there than sign-off.
 Trial of the ECO rule
 ---------------------
 
-Run ``views-2`` tried ``make views-eco`` at commit 40474b6, with the defaults of the ECO's files changed
-to the names that the ECO script writes (``build/eco/eco.odb``, ``eco.v``, ``eco.gds``). Its inputs were
+Run ``views-2`` tried ``make views-eco`` at commit 40474b6, with the ECO's files named on the command
+line by the ``VIEWS_ECO_*`` variables; the next commit made the ECO script's names (``build/eco/eco.odb``,
+``eco.v``, ``eco.gds``) their defaults. Its inputs were
 copies of an ECO database still in progress, with the parasitics of a partial sign-off run of it and the
 ECO's constraints, none of them committed, so its figures are not those of the ECO revision. The rule
 read both SDC files in order and wrote the ECO's budgets::
