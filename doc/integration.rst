@@ -146,10 +146,10 @@ clk_core minimum period                         12.33         6.79          4.50
   a request must hold for up to 1.75 ns after the clock edge at the block's pin, which a register
   clocked at that edge will not give by its own clock-to-output delay.
 * Clock-to-output and clock tree delays are nominal. The SDC's 5% derates do not enter them (at ss,
-  p0_res_valid reads 6.77 ns with or without them), so the top must apply its own derates to the
+  p0_res_valid reads 6.77 ns with or without them, run views-1), so the top must apply its own derates to the
   block's arcs. The setup and hold constraints already include the block's derates (setup at
   p0_req_valid, ss: -3.03 ns with them, -3.27 ns without).
-* No port path passes through an SRAM. The minimum period does, and the clock tree delays include the
+* No port path passes through an SRAM (run views-1). The minimum period does, and the clock tree delays include the
   macros' clock pins as plain sinks, so those figures rest on the SRAM's typical view and its 2.1 derate
   at ss and are estimates.
 * The model writer leaves out path exceptions given with ``-through`` or ``-to``. In the block these

@@ -53,6 +53,10 @@ p0_req_valid setup, rise                            -3.0252 ns        -3.2658 ns
 The top must therefore derate the block's delay arcs itself, as the integration notes say under
 Timing models.
 
+No port's path runs through an SRAM, so the port arcs do not rest on the SRAM's typical view. At ss on
+the routed layout, the timer found no timed path from an input to any pin of the eight macros, nor from
+a macro pin to an output.
+
 SDC read back
 -------------
 
