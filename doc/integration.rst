@@ -149,9 +149,9 @@ clk_core minimum period                         12.33         6.79          4.50
   p0_res_valid reads 6.77 ns with or without them, run views-1), so the top must apply its own derates to the
   block's arcs. The setup and hold constraints already include the block's derates (setup at
   p0_req_valid, ss: -3.03 ns with them, -3.27 ns without).
-* No port path passes through an SRAM (run views-1). The minimum period does, and the clock tree delays include the
-  macros' clock pins as plain sinks, so those figures rest on the SRAM's typical view and its 2.1 derate
-  at ss and are estimates.
+* No port path passes through an SRAM (run views-1), so the port arcs do not rest on the SRAM's view.
+  The minimum period covers every internal path, the SRAMs' among them, so it rests on the SRAM's
+  typical view and its 2.1 derate at ss and is an estimate.
 * The model writer leaves out path exceptions given with ``-through`` or ``-to``. In the block these
   are the bounds on clock-domain crossings to synchronizers and from FIFO words, which join no port, so
   no port arc is changed by them.
