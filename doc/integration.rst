@@ -64,8 +64,9 @@ Abstract and met5
 The abstract blocks li1 to met4 over the whole L. The notch is left open on every layer from 1 um east
 of its west edge and half a row (1.36 um) north of its south edge, which is where the block's routing
 blockage starts. The block's own wires and straps run in that margin, so it is part of the obstruction,
-and the configuration pins on the notch's edges lie 1 um and 1.36 um inside it. The top reaches them on
-the pin's layer across that margin. The SIZE of the macro is the bounding box of the L, so the
+and the configuration pins on the notch's edges lie 1 um and 1.36 um inside it. The top must reach them
+across that margin, where the block's own wires also run, so each of those routes must be checked
+against the block's GDS. No top has routed to them yet. The SIZE of the macro is the bounding box of the L, so the
 management-port block overlaps it in the notch. Note that the placer of the top must allow that
 overlap, because sky130's technology LEF has no OVERLAP layer to describe the L.
 
@@ -92,9 +93,9 @@ supplies       VPWR and VGND for cells, macro vccd1 and vssd1 on the same nets
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload the block takes 119.6 mW at tt, of which the macros take 74.9 mW
-and the clock 15.9 mW (run signoff-4). That is about 66 mA on each rail at 1.8 V. These figures rest on
-the SRAM's typical view and on 5 mW a macro, so they are estimates.
+On the testbench's sustained workload the block takes 119.6 mW at tt, 15.9 mW of it in the clock
+network (run signoff-4). That is about 66 mA on each rail at 1.8 V. These figures rest on the SRAM's
+typical view and on the specification's 5 mW a macro, so they are estimates.
 
 The specification allows 3% of static IR drop on each rail, and the block's drop and the top's add up.
 We share it as follows:
@@ -146,8 +147,8 @@ clk_core minimum period                         12.33         6.79          4.50
   a request must hold for up to 1.75 ns after the clock edge at the block's pin, which a register
   clocked at that edge will not give by its own clock-to-output delay.
 * Clock-to-output and clock tree delays are nominal. The SDC's 5% derates do not enter them (at ss,
-  p0_res_valid reads 6.77 ns with or without them, run views-1), so the top must apply its own derates to the
-  block's arcs. The setup and hold constraints already include the block's derates (setup at
+  p0_res_valid reads 6.77 ns with or without them, run views-1), so the top must apply its own derates
+  to the block's arcs. The setup and hold constraints already include the block's derates (setup at
   p0_req_valid, ss: -3.03 ns with them, -3.27 ns without).
 * No port path passes through an SRAM (run views-1), so the port arcs do not rest on the SRAM's view.
   The minimum period covers every internal path, the SRAMs' among them, so it rests on the SRAM's
@@ -226,5 +227,6 @@ every other pin                     as above                 unchanged
 Pipe 1's result register is placed in channel S near the middle of the die, within reach of both
 edges, so that the move needs no new register. Ten groups of spare cells (two scan flops, two each of
 nand2, nor2, inverter and buffer, a mux2 and an a21oi, with their own tie cell) lie along channel S for
-the ECO's logic changes. Latency stays exactly seven cycles. Note that the ECO's views are not built
-yet: no run of the ECO script is recorded in runs/.
+the ECO's logic changes. Latency stays exactly seven cycles. The ECO's views have so far been written
+only in a trial on a database still in progress (run views-2), where the 25 pins of p1_res_* came out on
+met2 just west of the south edge's midpoint.
