@@ -53,8 +53,10 @@ if {$nx1 < $x1} { lappend outline [list $nx1 $ny0 $x1 $ny1] }
 # The blockage stands a little inside the notch's edges, and the margin between them stays obstructed,
 # since the block's wires may run there. That would close in the pins on the notch's edges. Where a
 # pin's layer is free of other metal from the pin to the open notch, with the layer's spacing either
-# side, that column is left open.
+# side, that column is left open. The spacing is that of wide metal, because the router takes an
+# obstruction as wide as its rectangle.
 set reach [[[lindex [$block getRows] 0] getSite] getHeight]
+set wide [expr {max($x1 - $x0, $y1 - $y0)}]
 set columns {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -62,7 +64,7 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
             if {$layer eq "NULL" || [$layer getName] ni {li1 met1 met2 met3 met4}} continue
-            set space [$layer getSpacing]
+            set space [$layer findV55Spacing $wide 0]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] px0 py0 px1 py1
             set column {}
             if {$py1 <= $ny0 && $ny0 - $py1 <= $reach && $px0 >= $nx0 && $px1 <= $nx1} {
