@@ -64,9 +64,10 @@ Abstract and met5
 The abstract blocks li1 to met4 over the whole L. The notch is left open on every layer from 1 um east
 of its west edge and half a row (1.36 um) north of its south edge, which is where the block's routing
 blockage starts. The block's own wires and straps run in that margin, so it is part of the obstruction,
-and the configuration pins on the notch's edges lie 1 um and 1.36 um inside it. The top must reach them
-across that margin, where the block's own wires also run, so each of those routes must be checked
-against the block's GDS. No top has routed to them yet. The SIZE of the macro is the bounding box of the L, so the
+and the configuration pins on the notch's edges lie 1 um and 1.36 um inside it. Each of those pins gets
+a column open on its layer across the margin, as wide as the pin and the wide-metal spacing either
+side, where no metal of another net lies. All 24 have one (run views-3), and in a routing trial the
+detailed router reached pins on both notch edges and on the die's edges without a violation. The SIZE of the macro is the bounding box of the L, so the
 management-port block overlaps it in the notch. Note that the placer of the top must allow that
 overlap, because sky130's technology LEF has no OVERLAP layer to describe the L.
 

@@ -362,3 +362,13 @@ extracted parasitics.
      - \-
      - \-
      - views_1.rst
+   * - views-3
+     - 299cee6 on the build of signoff-4 (9866040)
+     - hand-off views with notch pin columns, read back; routing trial of the abstract
+     - \-
+     - \-
+     - \-
+     - 0 (trial top)
+     - 0 (trial top)
+     - \-
+     - views_1.rst

@@ -95,11 +95,45 @@ read both SDC files in order and wrote the ECO's budgets::
 The 25 pins of p1_res_* moved from met3 on the east edge to met2 on the south edge, x 1,367 to 1,389 um,
 west of the midpoint.
 
+Access to the notch pins
+------------------------
+
+The obstructed margin closed in the 24 configuration pins on the notch's edges. Commit 2c39166 opened a
+column on each pin's layer from the pin to the open notch, as wide as the pin and the layer's least
+spacing either side, where no metal of another net lies in it. Commit 299cee6 widened the columns to the
+wide-metal spacing (0.28 um on met2, 0.4 um on met3), after a routing trial showed why. Run ``views-3``
+is ``make views THREADS=3`` at 299cee6 on the same copy of signoff-4's build::
+
+  build/views/base/fdb.lef: 230 pins, obstructions on li1 to met4, 24 of 24 notch pins with an open column
+  PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
+
+KLayout found each of the 24 columns clear of drawn metal of other nets in the GDS, at the wide-metal
+spacing too.
+
+The routing trial, run by hand in OpenROAD and not kept, placed the abstract in a small top with six
+cells, four of them in the notch, and routed five nets to the block: cfg_rx_data[0] (notch, south edge,
+met2), cfg_tx_ready and cfg_tx_data[5] (notch, west edge, met3), p0_req_valid (west edge) and
+p0_res_data[7] (east edge). With the wide columns the five nets routed without a violation both with
+the block on the top's track grid and half a met2 pitch off it.
+
+================================================ ========================= =========================
+abstract                                         global routing overflow   detailed routing
+================================================ ========================= =========================
+margin obstructed whole                          \-                        not tried
+columns at the least spacing (2c39166)           3                         no access point for
+                                                                           cfg_rx_data[0] (DRT-0073)
+columns at the wide-metal spacing (299cee6)      0                         5 nets, 0 violations
+================================================ ========================= =========================
+
+The router applies the spacing of wide metal to an obstruction rectangle, since it can't know the width
+of the metal behind it, so a column at the least spacing had no legal access point. Pins on the die's
+edges routed in every trial.
+
 What went unchecked
 -------------------
 
-* No top has read the abstract or the models yet. Whether a router reaches the configuration pins on
-  the notch's edges through the obstructed margin is untested.
+* No top has read the models yet, and the abstract only in the routing trial above, with one block
+  offset and five nets.
 * The models were not compared with flat timing of the block inside a top.
 * The GDS was read back once by hand in KLayout: top cell ``fdb``, 2,826.24 by 2,652.00 um as the LEF's
   SIZE, 33 met2 and 195 met3 pin shapes as in the LEF. It also holds 199 unused library cells as further
