@@ -45,10 +45,13 @@ set channel_cells {
 }
 
 # PORTS AT THE CHANNEL MOUTHS
-# Each pipe's requests enter the channel where its S0 register sits, and results leave the east ends.
+# Both pipes' requests enter channel M2, where their S1 and merges sit with the engine, and pipe 0's
+# results leave it at its east end below the notch. With pipe 0's ports on M1 its S0 and result
+# registers sat below row B and 141 more nets crossed the row (runs place-17 and place-22). Pipe 1's
+# results leave channel S, where its result register is held for the ECO.
 set channel_ports {
-    {p0_req_* west M1}
+    {p0_req_* west M2}
     {p1_req_* west M2}
-    {p0_res_* east M1}
+    {p0_res_* east M2}
     {p1_res_* east S}
 }
