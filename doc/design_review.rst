@@ -231,18 +231,20 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
 
    * - I6
      - The macro blocks met1 to met4 over its whole area and has port 0's data on one long edge and
-       port 1's on the other, so a bank's logic sits at four data edges, three of which face channels
-       S and M1 below row B, while the engine and the merges sit in M2. At four banks and 46%, 787 placed
-       nets cross row B, whose gaps hold about 460 tracks, most of them the banks' interface (210 inputs
-       and 94 outputs a bank), and the logic other than the banks needs more room than channel M2 has.
-       Global routing finds 224,072 gcell edges short at the routing stage's layer adjustments.
+       port 1's on the other, so a bank's logic sits at four data edges in three channels. At 46% the
+       logic other than the banks (323,568 um2) fits no channel, so the engine spreads over two of them,
+       and rows A and B both lie under the notch, so channel M1 can hold about 110 tracks against the
+       412 nets that must run along it. 1,203 placed nets cross row B against 562 tracks, and global
+       routing finds 203,630 gcell edges over at the routing stage's layer adjustments.
      - serious
-     - Not fixed at 46%. Tried: gap sizing, regions for the engine, the banks and each macro word, four
-       banks, other row orientations and bank pairings (place-8 to place-16). The arrangement routes only
-       from an outline sized for 10%, which closes with no router or antenna violation; the routed build
-       for sign-off uses it, and the 46% outline stays open. Closing it needs a narrower bank interface or
-       a larger outline from the top.
-     - runs place-8 to place-16, route-1, route-2
+     - Not fixed at 46%. Tried at the cause (the wire budget in the plan): port-0 edges of rows A and B
+       facing the engine's channel with the engine in it, the core logic or the engine held in one
+       channel, channels sized for the measured crossing, and pipe 0's ports moved to its own channel,
+       which is kept (1,247 to 856 nets across row B at 10%). Earlier: gap sizing, word regions, four
+       banks, bank pairings. A narrowed bank interface would remove about 300 of the crossings, too few.
+       The routed build is drawn at 10%, whose detailed routing closes; its global routing keeps 1,046
+       tracks over the adjusted capacity, none beyond the real one.
+     - runs place-8 to place-25, route-1, route-2, route-5
    * - I7
      - Registers behind one clock gate are spread over the die (a learn-queue entry's 119 flops span
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss

@@ -247,63 +247,128 @@ flop that replaces it before placement. The eight macros take 72% of the core, s
 signal runs in channels between macro rows and in the gaps between macros. Signals use met1 to met4,
 and met5 carries only the power straps pushed down from the top.
 
-Every signal pin of the macro lies on its south edge in R0: port 0's controls and address at the west
-end, both ports' data in the middle and port 1's address at the east end. The macro blocks met1 to met4
-over its whole area. Rows A and B hold the low and high words of banks 0 to 2. They are mirrored, so
-that row B's pins face channel M2 and row A's face channel M1. Row C holds bank 3, its two macros side by
-side, west of the notch.
+The macro blocks met1 to met4 over its whole area, and its LEF puts its signal pins on all four edges.
+In R0 they lie as follows:
+
+========== ================================================================
+edge (R0)  pins
+========== ================================================================
+south      port 0's data in and out, write mask, addr0[1:0], addr1[8:7]
+west       addr0[8:2], csb0, web0, clk0
+north      port 1's data out, addr1[1:0], clk1
+east       addr1[6:2], csb1
+========== ================================================================
+
+Pipe 1 and the update engine use port 0, and pipe 0 uses port 1, so each word's logic sits at two long
+edges: pipe 1's compare, the engine's read data and the write data at the port-0 edge, and pipe 0's
+compare at the port-1 edge. The side pins face the gaps. Rows A and B hold the low and high words of
+banks 0 to 2 and are mirrored (MX), and row C holds bank 3, its two macros side by side, west of the
+notch:
 
 ============ ==================================================================================
 from south   content
 ============ ==================================================================================
-channel S    pipe 1's results, the ECO's spare cells
+channel S    port-1 edges of row A (pipe 0, low words), pipe 1's result register, the ECO's spare
+             cells, pipe 1's result pins at the east end
 row A, MX    three macros, low words of banks 0 to 2
-channel M1   the pins of row A, pipe 0's requests and results
+channel M1   port-0 edges of row A (pipe 1 and engine, low words), port-1 edges of row B (pipe 0,
+             high words)
 row B, MX    three macros, high words of banks 0 to 2
-channel M2   the pins of rows B and C, the update engine, both pipes' S1 and merge, and below the
+channel M2   port-0 edges of rows B and C, the update engine, both pipes' S1 and merge with their
+             request pins at the west end and pipe 0's result pins at the east end, and below the
              notch the configuration side
 row C, R0    bank 3, low and high words
-channel N    no pins
+channel N    port-1 edges of row C (pipe 0, bank 3)
 ============ ==================================================================================
 
 The floorplan stage derives every channel height from the wires that must run along it (the connected
-macro pins on its edges and the ports at its mouth, at the signal tracks per micrometre that the
+macro pins on its edges and the ports at its mouths, at the signal tracks per micrometre that the
 technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
-the heights and gaps together until the core meets 46%. The wires of row A that cross row B
-to reach the engine are shared out over row B's inner gaps, the n-th from the west with a weight of
-1/n cubed, because they take the gaps nearest the engine in the west half of M2 (route_3.rst). Soft
-blockages keep the placer's cells out of the crossed gaps. It writes the figures to its report. At four banks, run place-16, they are:
+the heights and gaps together until the core meets the starting utilization. The wires that cross row
+B are shared out over its inner gaps, the n-th from the west with a weight of 1/n cubed, because they
+take the gaps nearest the engine in the west half of M2 (route_3.rst; equal shares gave 10,787 edges
+over at 10% against 801, run place-20). Soft blockages keep the placer's cells out of the crossed
+gaps. The stage writes its figures to its report. At 46%, run place-25, they are:
 
 ======================== =====================================================
 item                     value
 ======================== =====================================================
-core                     2,232.84 by 1,656.48 um, notch from x 1,454.06 and y 995.52
-die                      2,238.36 by 1,661.92 um
-L-shaped core area       3,176,514 um2
+core                     2,274.24 by 1,626.56 um, notch from x 1,481.20 and y 979.20
+die                      2,279.76 by 1,632.00 um
+L-shaped core area       3,176,380 um2
 macros                   8 x 284,539 um2 = 2,276,312 um2
-standard cells           414,095 um2 with scan flops
-utilization              46.0% at the floorplan, by scripts/check_floorplan.py
-channels, keep-outs in   S 23, M1 94, M2 260 west of the notch, N 30 um
-gaps, rows A, B and C    32.7, 61.2, 61.2, 28.5 um (A), 39.9, 52.8, 52.8, 38.1 um (B) and 22.7,
-                         42.5, 19.8 um (C), west to east
+standard cells           414,033 um2 with scan flops
+channels                 S 33, M1 60, M2 260 west of the notch, N 30 um, keep-outs included
+gaps, rows A, B and C    40.0, 75.0, 75.0, 34.9 um (A), 18.0, 143.7, 47.5, 15.7 um (B) and 30.0,
+                         56.1, 26.2 um (C), west to east
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================
 
-The request pins enter the west ends of channels M1 (pipe 0) and M2 (pipe 1), the results leave the east
-ends of M1 (pipe 0) and S (pipe 1), and the configuration pins sit on the notch's south and west edges.
-clk_core and rst_core_n sit just east of the south edge's midpoint, the test pins further east. The
-west half of the south edge has no pin, because the ECO moves pipe 1's results there.
-
-This arrangement places and meets timing, but its routes do not fit. At 46% the global router finds
-94,225 gcell edges short of tracks, and 224,072 with the layers held back as the routing stage holds
-them (run place-16). 787 placed nets cross row B, whose gaps hold about 460 tracks, and most of them are
-the banks' own interface: 210 inputs and 94 outputs a bank. The arrangement routes only when the outline
-is sized for about 10% (place_16.rst, design review row I6), so the 46% outline is a miss and is not
-frozen. The routed layout that goes to sign-off is built from the same scripts at 10%
-(``UTILIZATION=0.10``, core 2,821 by 2,649 um), and its figures are marked as such.
+Both pipes' request pins enter the west end of channel M2, pipe 0's results leave its east end below
+the notch and pipe 1's results leave the east end of channel S. The configuration pins sit on the
+notch's south and west edges. clk_core and rst_core_n sit just east of the south edge's midpoint, the
+test pins further east. The west half of the south edge has no pin, because the ECO moves pipe 1's
+results there.
 
 The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
 differ from it.
+
+Wire budget
+~~~~~~~~~~~
+
+The table gives, for each channel and for the gaps of each row, the nets that must run along or across
+it in this arrangement, by interface. "Must" counts a net once where its ends are fixed by the macro
+edges and by the channel of the engine and the pipes: a bank's row address and its word's share of the
+tag, write data, read data and match results. Broadcast nets (the pipes' tags, the write data) count
+once for all banks.
+
+================================ ====== ====== ====== ====== ====== ====== ======
+interface                        row A  row B  row C  S      M1     M2     N
+================================ ====== ====== ====== ====== ====== ====== ======
+pipe 0 rows and tags             58     78     60     58     78     138    60
+pipe 1 rows and tags             0      58     0      0      58     87     0
+engine read and write rows       27     63     9      27     63     84     9
+engine write data                0      32     0      0      32     64     0
+engine read data                 0      96     0      0      96     256    0
+bank results to pipe 0           6      45     15     6      45     60     15
+bank results to pipe 1           0      6      0      0      6      60     0
+requests and results at ports    24     24     0      24     24     156    0
+configuration                    0      0      0      0      0      40     0
+clocks and scan                  10     10     5      10     10     10     5
+total that must run              125    412    89     125    412    955    89
+================================ ====== ====== ====== ====== ====== ====== ======
+
+Against it stand the routing stage's tracks: vertical tracks in a row's gaps at 2.50 a micrometre
+(met2 and met4 after the layer adjustments of 0.3 and 0.1), and horizontal tracks along a channel at
+about 1.84 a micrometre (met1 and met3 after rails and pin access). At 46% (run place-25) row B's gaps
+give 225 um, 562 tracks, for the 412 nets that must cross it, but channel M1 is 60 um high, about 110
+tracks, for the 412 that must run along it to the low words' edges, and channel M2 about 480 tracks
+for 955. The channels below the notch cannot be made higher, because rows A and B must both fit under
+it.
+
+Placement adds what the budget cannot fix: the logic other than the banks (30,637 cells, 323,568 um2 by
+run place-19) needs more room than any one channel has at 46% (M2 west of the notch about 300,000 um2,
+M1 about 140,000 um2), so the engine spreads over two channels and its own nets cross row B as well.
+Measured after global placement (crossings.txt), row B was crossed by:
+
+=========================================== =========== ============== ===================
+arrangement (run)                           46%         12%            10%
+=========================================== =========== ============== ===================
+pipe 0 at M1, engine in M2 (place-17)       1,280       1,192          1,247
+port-0 edges facing M1, engine in M1        1,285       1,073          \-
+(place-18)
+core logic held in M1 (place-19)            placer      1,908          \-
+                                            stops
+engine held in M2 (place-21)                \-          3,907          4,021
+pipe 0 at M2 (place-22, this arrangement)   1,203       851            856
+=========================================== =========== ============== ===================
+
+Of the 856 nets at 10%, 219 join only engine cells and 229 only one bank's cells. The banks' interface,
+narrowed as far as the relocation allows (it reads all four banks' candidates in one cycle, so the
+engine cannot share one read bus), would remove at most the bank-only nets and two thirds of the read
+data, about 300 nets, and row B would still need about 900 tracks at 46% against 562. So the 46% L
+does not route with this netlist in any arrangement of three macro rows, and the routed build is drawn
+at the densest outline whose routes close (runs/place_17.rst).
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,22 +376,26 @@ RTL freeze and the frozen outline
 The RTL is frozen as of commit 43f6ba9, the last change to rtl/. Later RTL changes need a reason from a
 report, a review or a failing test, and each is recorded with that reason.
 
-The outline is frozen with it. Because the 46% outline does not route, the frozen outline is the one
-that the floorplan stage derives at 10% from the frozen netlist's 414,033 um2 of cells with scan flops,
-and the one that every routed build since signoff-2 has used:
+The outline is frozen with it, and it is the specification's: the L at 46% starting utilization of the
+frozen netlist's 414,033 um2 of cells with scan flops, with one row and one site of margin round the
+core. The limits hold its die area to 3,720,000 um2 at most; the aspect ratio may change within that,
+and the notch keeps its proportions.
 
 ==================== =========================================================
-item                 value
+item                 value (run place-16)
 ==================== =========================================================
-die                  2,826.24 by 2,652.00 um
-core                 2,820.72 by 2,646.56 um, one row and site of margin all round
-notch                from x 1,836.32 um and y 1,591.20 um to the die's north-east corner
-L-shaped core area   6,416,641 um2
-starting utilization 10.0%, against the specification's 46%
+die                  2,238.36 by 1,661.92 um, 3,719,976 um2
+core                 2,232.84 by 1,656.48 um
+notch                from x 1,454.06 um and y 995.52 um to the die's north-east corner
+L-shaped core area   3,176,514 um2
+starting utilization 46.0%
 ==================== =========================================================
 
-The scripts still size the outline from ``UTILIZATION``, so CI can keep placing the 46% outline, and the
-frozen figures are what ``make signoff`` builds; a change in them is an RTL change.
+This outline does not route (Floorplan, above, and the wire budget below), so the routed build that
+goes to sign-off is drawn at a lower starting utilization by the same scripts (``UTILIZATION`` in
+``make signoff``). Its die is larger than the frozen one, and sign-off's die-area goal fails on it; the
+miss stands in signoff/pending with its figure. Every layout figure of the routed build names its
+utilization.
 
 Clocking, scan and clock gating
 -------------------------------

@@ -372,3 +372,73 @@ extracted parasitics.
      - 0 (trial top)
      - \-
      - views_1.rst
+   * - place-17
+     - 41daf82
+     - global route, 46% to 10%, committed arrangement
+     - \-
+     - \-
+     - \-
+     - 219,644 (46%); 801 (10%); 1,280 nets cross row B at 46%
+     - \-
+     - 414,033
+     - place_17.rst
+   * - place-18 to place-21
+     - 41daf82 with each arrangement uncommitted
+     - global route: port-0 edges facing M1, logic held by regions, equal gap shares
+     - \-
+     - \-
+     - \-
+     - 29,422 to 273,955
+     - \-
+     - 414,033
+     - place_17.rst
+   * - place-22
+     - 41daf82 with the M2 port change
+     - global route at 12% and 10%
+     - \-
+     - \-
+     - \-
+     - 2,257 (12%); 676 (10%); 856 nets cross row B
+     - \-
+     - 414,033
+     - place_17.rst
+   * - place-23, place-24
+     - 41daf82 with the M2 port change and channel or mouth sizing
+     - global route at 12% to 9%
+     - \-
+     - \-
+     - \-
+     - 363 to 4,449
+     - \-
+     - 414,033
+     - place_17.rst
+   * - place-25
+     - 28b1938 (M2 port change), 46%
+     - global route
+     - -3.11 (global route)
+     - \-
+     - \-
+     - 203,630; 1,203 nets cross row B against 562 tracks
+     - \-
+     - 414,033
+     - place_17.rst
+   * - route-5
+     - 41daf82 with the M2 port change
+     - detailed route at 10%, 9%, 8%
+     - \-
+     - \-
+     - \-
+     - 1,046, 228, 93 tracks over, 0 edges short
+     - 0 (router) at each
+     - \-
+     - place_17.rst
+   * - route-6
+     - route-5 at 10% with cell padding
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 2,223 tracks over, 0 edges short
+     - \-
+     - \-
+     - place_17.rst
