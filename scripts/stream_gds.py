@@ -51,5 +51,8 @@ for layer_number in (68, 69, 70, 71, 72):
 if copied == 0:
     sys.exit("no pin shapes found on datatype 16")
 
-layout.write(args.out)
+# The kit's library brings every one of its cells as a top cell; only the block's tree is written.
+save = db.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(args.out, save)
 print(f"{args.out}: {len(abstracts)} cell kinds, {copied} pin shapes copied to datatype 20")
