@@ -416,8 +416,7 @@ synchronizers are bypassed by the reset ports.
 ======== ========= ================== ================== ======
 chain    clock     scan input         scan output        flops
 ======== ========= ================== ================== ======
-0 to 5   clk_core  scan_in[0] to [5]  scan_out[0] to [5] 1,021
-6        clk_core  scan_in[6]         scan_out[6]        1,022
+0 to 6   clk_core  scan_in[0] to [6]  scan_out[0] to [6] 1,041
 7        clk_mgmt  scan_in[7]         scan_out[7]        462
 ======== ========= ================== ================== ======
 
