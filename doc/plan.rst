@@ -344,7 +344,10 @@ about 1.84 a micrometre (met1 and met3 after rails and pin access). At 46% (run 
 give 225 um, 562 tracks, for the 412 nets that must cross it, but channel M1 is 60 um high, about 110
 tracks, for the 412 that must run along it to the low words' edges, and channel M2 about 480 tracks
 for 955. The channels below the notch cannot be made higher, because rows A and B must both fit under
-it.
+it. Even with every net inside a bank removed, M1 must carry the low words' rows, tags, write data and
+read data, about 330 nets, for which it needs about 180 um. Rows A and B with such a channel put the
+notch's edge at y 1,084 um or more, so the die must be at least 1,807 um high and, within 3,720,000 um2,
+at most 2,058 um wide, less than three macros and their gaps need (about 2,250 um).
 
 Placement adds what the budget cannot fix: the logic other than the banks (30,637 cells, 323,568 um2 by
 run place-19) needs more room than any one channel has at 46% (M2 west of the notch about 300,000 um2,
