@@ -82,7 +82,8 @@
       "+test=power_on +order=mgmt_first",
       "+test=directed",
       "+test=fill",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=aging"
     ]
   },
   "spec": "doc/interface.rst",

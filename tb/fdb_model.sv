@@ -13,6 +13,9 @@ package fdb_model_pkg;
   // Lookups and writes may wait this long for a write slot before the model treats them as late.
   localparam longint COMMIT_SLACK = 4096;
 
+  // A row visit ends this long after its age_tick at most, with write slots free.
+  localparam longint VISIT_CYCLES = 64;
+
   // RESULT WORD
   typedef struct packed {
     logic [2:0] bank;
@@ -120,6 +123,8 @@ package fdb_model_pkg;
     int         limit[32];
     longint     age_tick;
     longint     period;                // aging period in clk_core cycles, NEVER when stopped
+    longint     tick_sent;             // the last age_tick was sent at this cycle
+    longint     tick_set;              // and answered at this one
 
     int         learn_drops;
     int         trap_drops;
@@ -175,10 +180,12 @@ package fdb_model_pkg;
         traps[i].optional = 1;
     endfunction
 
-    function void set_age_tick(longint tick, longint cycle);
+    function void set_age_tick(longint tick, longint cycle, longint sent = -1);
       key_queue_t list;
       age_tick = tick;
       period = (tick == 0) ? NEVER : 512 * tick;
+      tick_sent = (sent < 0) ? cycle : sent;
+      tick_set = cycle;
       list = key_list();
       foreach (list[i]) begin
         key_t k;
@@ -302,6 +309,32 @@ package fdb_model_pkg;
       range.low = sure;
       range.high = possible;
       return range;
+    endfunction
+
+    // ROW VISITS
+    // Row visits since the last setting that a lookup or count at this cycle sees, for an age_tick of
+    // 16 or more with write slots free. Visit n ends no earlier than n age_ticks after the command was
+    // sent, and no later than VISIT_CYCLES beyond n age_ticks after its response.
+    function range_t visits(longint cycle);
+      range_t range;
+      range.low = 0;
+      range.high = 0;
+      if (period == NEVER)
+        return range;
+      if (cycle > tick_set + VISIT_CYCLES)
+        range.low = int'((cycle - tick_set - VISIT_CYCLES) / age_tick);
+      if (cycle > tick_sent)
+        range.high = int'((cycle - tick_sent) / age_tick);
+      return range;
+    endfunction
+
+    // A dynamic entry of known age when the setting took effect is removed at the visit of its row that
+    // would take it to 7: after at least (6 - age) * 512 + 1 visits, and by (7 - age) * 512.
+    function void age_known(key_t key, int age);
+      if (period == NEVER || !keys.exists(key) || keys[key].is_static)
+        return;
+      keys[key].remove_lo = tick_sent + longint'((6 - age) * ROWS + 1) * age_tick - 1;
+      keys[key].remove_hi = tick_set + longint'((7 - age) * ROWS) * (age_tick + VISIT_CYCLES);
     endfunction
 
     // entries whose ages are known to be 0, as when the scanner starts for the first time

@@ -832,6 +832,8 @@ module fdb_tb;
   task automatic host_set_aging(int tick);
     bytes_t response;
     bit got;
+    longint sent;
+    sent = core_edge;
     transact({OP_SET_AGING, 8'h00, 8'(tick >> 16), 8'(tick >> 8), 8'(tick)}, response, got);
     if (!got)
       return;
@@ -839,7 +841,7 @@ module fdb_tb;
       error($sformatf("set aging status %02h", response[2]));
       return;
     end
-    model.set_age_tick(tick, core_edge);
+    model.set_age_tick(tick, core_edge, sent);
   endtask
 
   task automatic host_read_port(int port, bit quiet, output int count);
@@ -1010,7 +1012,7 @@ module fdb_tb;
     void'(random64());
     wait (clocks_on);
     $display("test %s seed %0d clk_core %0.2f ns clk_mgmt %0.2f ns", test_name, seed, core_period, mgmt_period);
-    if (!(test_name inside {"workload", "mixed", "resets", "reset_sweep", "power_on", "directed", "fill", "ordering"})) begin
+    if (!(test_name inside {"workload", "mixed", "resets", "reset_sweep", "power_on", "directed", "fill", "ordering", "aging"})) begin
       error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1077,6 +1079,14 @@ module fdb_tb;
     wait (test_selected);
     if (test_name == "ordering") begin
       test_ordering();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "aging") begin
+      test_aging();
       finish_run();
     end
   end

@@ -2381,3 +2381,135 @@ task automatic test_ordering();
   check_table(16, 1);
 endtask
 
+
+// AGING PERIODS OF 4096 CYCLES OR MORE
+// Every row of bank 0 holds a learned entry of port 9 raised to age 6 by raw write, so that each row
+// visit removes exactly one entry wherever the scanner stands. Half an age_tick after each visit that the
+// model predicts, port 9's count and a lookup of every key must show exactly that many removals.
+
+localparam int AGING_PORT = 9;
+localparam int AGING_VISITS = 3;                // visits watched at each age_tick
+
+key_t aging_keys[$];
+
+// learns the keys that are absent into their free rows and raises them to age 6
+task automatic aging_refill();
+  key_state_t s;
+  key_t learned[$];
+  int count;
+  logic [63:0] entry;
+  foreach (aging_keys[i]) begin
+    s = model.get(aging_keys[i], core_edge);
+    if (s.presence != ABSENT)
+      continue;
+    learned.push_back(aging_keys[i]);
+    direct0.push_back(lookup(aging_keys[i], AGING_PORT, 1));
+    // one learn every eight cycles, so the learn queue never fills
+    repeat (7)
+      direct0.push_back(idle_slot());
+  end
+  sweep_lookups();
+  host_read_port(AGING_PORT, 1, count);
+  if (count != ROWS)
+    error($sformatf("aging: port %0d count %0d after the learns, expected %0d", AGING_PORT, count, ROWS));
+
+  // A row that the scanner has not visited since the last raw write still holds age 6.
+  foreach (learned[i]) begin
+    s = model.get(learned[i], core_edge);
+    if (s.presence != PRESENT || !s.loc_known || s.bank != 0) begin
+      error($sformatf("aging: %s not learned into bank 0", key_text(learned[i])));
+      continue;
+    end
+    host_raw_write(s.bank, s.row, make_entry(learned[i], 5'(AGING_PORT), 1, 0, 0, 3'd6));
+    model.raw_at.delete(s.bank * ROWS + s.row);
+  end
+
+  // the raw writes keep the count and store age 6
+  host_read_port(AGING_PORT, 1, count);
+  if (learned.size() == 0)
+    return;
+  s = model.get(learned[0], core_edge);
+  host_read_location(s.bank, s.row, entry);
+  if (entry[32 + W1_AGE_LSB +: 3] != 3'd6)
+    error($sformatf("aging: row %0d/%0d has age %0d after the raw write, expected 6", s.bank, s.row,
+                    entry[32 + W1_AGE_LSB +: 3]));
+endtask
+
+// port 9's count and a lookup of every key, against the visits that the model predicts
+task automatic aging_observe(int tick, int step);
+  fdb_model::range_t early;
+  fdb_model::range_t late;
+  longint start;
+  longint first;
+  longint hits;
+  int count;
+  int pipe;
+
+  start = core_edge;
+  host_read_port(AGING_PORT, 1, count);
+  early = model.visits(start);
+  late = model.visits(core_edge);
+  if (count < ROWS - late.high || count > ROWS - early.low)
+    error($sformatf("aging: age_tick %0d, step %0d: port %0d count %0d, expected %0d to %0d", tick, step,
+                    AGING_PORT, count, ROWS - late.high, ROWS - early.low));
+
+  // destination lookups refresh nothing
+  hits = hit_results;
+  first = core_edge + 1;
+  pipe = 0;
+  foreach (aging_keys[i]) begin
+    if (pipe == 0)
+      direct0.push_back(lookup(aging_keys[i], 0, 0));
+    else
+      direct1.push_back(lookup(aging_keys[i], 0, 0));
+    pipe = 1 - pipe;
+  end
+  wait (direct0.size() == 0 && direct1.size() == 0);
+  wait_core(LATENCY + 4);
+  hits = hit_results - hits;
+  early = model.visits(first);
+  late = model.visits(core_edge - LATENCY - 4);
+  if (ROWS - hits < early.low || ROWS - hits > late.high)
+    error($sformatf("aging: age_tick %0d, step %0d: %0d keys removed, expected %0d to %0d", tick, step,
+                    ROWS - hits, early.low, late.high));
+
+  // Each step lies between two predicted visits, so both checks above expect a single number.
+  early = model.visits(start);
+  if (early.low != late.high)
+    error($sformatf("aging: age_tick %0d, step %0d: the step spans a predicted visit", tick, step));
+  $display("aging: age_tick %0d, step %0d: count %0d, %0d keys removed, %0d visits predicted", tick, step,
+           count, ROWS - hits, early.low);
+endtask
+
+// one age_tick: no removal before the first visit, then exactly one removal a visit
+task automatic aging_period(int tick);
+  host_set_aging(tick);
+  foreach (aging_keys[i])
+    model.age_known(aging_keys[i], 6);
+  for (int step = 0; step <= AGING_VISITS; step++) begin
+    wait (core_edge >= model.tick_sent + longint'(step) * tick + tick / 2);
+    aging_observe(tick, step);
+  end
+  host_set_aging(0);
+  sweep_lookups();
+endtask
+
+task automatic test_aging();
+  logic [50:0] tag;
+  int counters[4];
+  watchdog_edges = 100000;
+  start_clean();
+  host_set_port(AGING_PORT, 1, 4095);
+  for (int row = 0; row < ROWS; row++) begin
+    tag = 51'(random64());
+    tag[31] = 1'b0;                             // key bit 40, unicast
+    aging_keys.push_back(key_for_row(tag, 0, 9'(row)));
+  end
+
+  // 4096 has an empty low half, 5000 needs both halves of the timer
+  aging_refill();
+  aging_period(4096);
+  aging_refill();
+  aging_period(5000);
+  host_read_counters(1, counters);
+endtask
