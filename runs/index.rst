@@ -342,3 +342,13 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 554,103 placed (36,277 cells)
      - signoff_4.rst
+   * - mutants-4
+     - 76defe4, four banks, aging run added
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_3.rst

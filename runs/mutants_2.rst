@@ -90,8 +90,8 @@ fdb_cfg.sv:89 (22, all)      room only with both command FIFO entries free. The 
                              ready never waits longer.
 fdb_sequencer.sv:560         the aging timer's low half never borrows, so age_tick of 4096 or more never
 (102, control)               fires. This is seen at the ports, but only with entries of known age in
-                             every row that the scanner may visit next, at 4096 cycles a visit. No test
-                             was written for it yet.
+                             every row that the scanner may visit next, at 4096 cycles a visit. Caught
+                             since by the aging run in ``mutants-4`` (record Mutants 3).
 fdb_relocation.sv:417        context 3's written-bank update taken in every state. The update needs
 (104, control)               the context's own read to return, three cycles after its grant, when the
                              context waits, or is empty or reading again, whose items come first.
@@ -112,5 +112,5 @@ Not run
 
 The eleven runs took 12.5 s in Verilator in ``mutants-2b``, before the new cases. With them the
 directed run took about twice as long in an unoptimized build, which puts the total near 15 s, an
-estimate until ``mutants-2d`` reports it. Mutant 102 has no test. Gate-level runs of the new cases were
-not made.
+estimate until ``mutants-2d`` reports it. Mutant 102 had no test then (record Mutants 3). Gate-level
+runs of the new cases were not made.
