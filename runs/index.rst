@@ -352,3 +352,13 @@ extracted parasitics.
      - \-
      - \-
      - mutants_3.rst
+   * - coverage-3
+     - 0a71664, four banks, aging run added
+     - coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_3.rst

@@ -73,6 +73,8 @@ record Mutants 2, section Survivors left, gives for each why no port shows it.
 Not run
 -------
 
-Coverage and the gate-level runs of the bench were not run again, so the aging run has not yet run on
-the synthesized and final netlists. The model's visit prediction holds only for an ``age_tick`` of 16
+The gate-level runs of the bench were not made again, so the aging run has not yet run on the
+synthesized and final netlists. Coverage was run again at commit 0a71664 (run ``coverage-3``,
+``signoff run signoff/fdb.toml -j 4 --only coverage``) and gave the figures of signoff-4, lines 98.679%
+and branches 96.115%. The model's visit prediction holds only for an ``age_tick`` of 16
 or more with write slots free, and only the aging run uses it.
