@@ -442,3 +442,23 @@ extracted parasitics.
      - \-
      - \-
      - place_17.rst
+   * - mutants-4
+     - 76defe4, four banks, aging run added
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_3.rst
+   * - coverage-3
+     - 0a71664, four banks, aging run added
+     - coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_3.rst
