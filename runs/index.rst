@@ -343,7 +343,7 @@ extracted parasitics.
      - 554,103 placed (36,277 cells)
      - signoff_4.rst
    * - views-1
-     - 40474b6 on the build of signoff-4 (9866040)
+     - b3cc273 on the build of signoff-4 (9866040)
      - hand-off views of the base, read back
      - +0.35 func ss, +8.99 shift ss (layout tool's timer)
      - \-
@@ -353,7 +353,7 @@ extracted parasitics.
      - \-
      - views_1.rst
    * - views-2
-     - 40474b6, ECO database in progress
+     - b3cc273, ECO database in progress
      - trial of the ECO revision's views, read back
      - \-
      - \-
@@ -363,7 +363,7 @@ extracted parasitics.
      - \-
      - views_1.rst
    * - views-3
-     - 299cee6 on the build of signoff-4 (9866040)
+     - f30216c on the build of signoff-4 (9866040)
      - hand-off views with notch pin columns, read back; routing trial of the abstract
      - \-
      - \-

@@ -1,7 +1,7 @@
 Views 1: hand-off views of the base revision
 ============================================
 
-Run ``views-1``: ``make views THREADS=3`` and ``make views-check-fault`` at commit 40474b6, in a build
+Run ``views-1``: ``make views THREADS=3`` and ``make views-check-fault`` at commit b3cc273, in a build
 folder that held a copy of run signoff-4's build (commit 9866040): ``flow/final.odb``, ``final.v``,
 ``final_power.v``, ``final.gds`` and sign-off's parasitics in ``signoff/fdb/parasitics``. The views are
 therefore those of the layout that passed sign-off. Writing them took 38 s, ten sessions of the layout
@@ -80,7 +80,7 @@ reads 0.13 ns less there than sign-off.
 Trial of the ECO rule
 ---------------------
 
-Run ``views-2`` tried ``make views-eco`` at commit 40474b6, with the ECO's files named on the command
+Run ``views-2`` tried ``make views-eco`` at commit b3cc273, with the ECO's files named on the command
 line by the ``VIEWS_ECO_*`` variables; the next commit made the ECO script's names (``build/eco/eco.odb``,
 ``eco.v``, ``eco.gds``) their defaults. Its inputs were
 copies of an ECO database still in progress, with the parasitics of a partial sign-off run of it and the
@@ -98,11 +98,11 @@ west of the midpoint.
 Access to the notch pins
 ------------------------
 
-The obstructed margin closed in the 24 configuration pins on the notch's edges. Commit 2c39166 opened a
+The obstructed margin closed in the 24 configuration pins on the notch's edges. Commit 4d136fe opened a
 column on each pin's layer from the pin to the open notch, as wide as the pin and the layer's least
-spacing either side, where no metal of another net lies in it. Commit 299cee6 widened the columns to the
+spacing either side, where no metal of another net lies in it. Commit f30216c widened the columns to the
 wide-metal spacing (0.28 um on met2, 0.4 um on met3), after a routing trial showed why. Run ``views-3``
-is ``make views THREADS=3`` at 299cee6 on the same copy of signoff-4's build::
+is ``make views THREADS=3`` at f30216c on the same copy of signoff-4's build::
 
   build/views/base/fdb.lef: 230 pins, obstructions on li1 to met4, 24 of 24 notch pins with an open column
   PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
@@ -120,9 +120,9 @@ the block on the top's track grid and half a met2 pitch off it.
 abstract                                         global routing overflow   detailed routing
 ================================================ ========================= =========================
 margin obstructed whole                          \-                        not tried
-columns at the least spacing (2c39166)           3                         no access point for
+columns at the least spacing (4d136fe)           3                         no access point for
                                                                            cfg_rx_data[0] (DRT-0073)
-columns at the wide-metal spacing (299cee6)      0                         5 nets, 0 violations
+columns at the wide-metal spacing (f30216c)      0                         5 nets, 0 violations
 ================================================ ========================= =========================
 
 The router applies the spacing of wide metal to an obstruction rectangle, since it can't know the width
