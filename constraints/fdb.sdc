@@ -115,6 +115,11 @@ set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to $first_
 # Hold between asynchronous clocks has no meaning; metastability is resolved in the later stages.
 set_false_path -hold -from [get_clocks clk_mgmt] -to $first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages
+# In shift mode each reset port also reaches the other domain's reset synchronizer directly, from the
+# tester's reset edge half a shift period into the cycle, so that path is bounded by the shift period.
+if {$mode eq "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}] -to $first_stages
+}
 
 # FIFO words are written at least one source cycle before the pointer that exposes them moves,
 # and are read only after that pointer has crossed through three synchronizer stages, so a bound equal
