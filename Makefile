@@ -24,6 +24,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_CORNER := ss_100C_1v60
 export SIGNOFF_ROLE := slow
 export FDB_NUM_BANKS := $(NUM_BANKS)
+export FDB_THREADS := $(THREADS)
 export FDB_UTILIZATION := $(UTILIZATION)
 export FDB_SDC := $(abspath $(SDC))
 export FDB_NETLIST := $(abspath $(SYNTH_DIR)/fdb.v)
