@@ -39,7 +39,7 @@ constants: {scan_en: 0, test_mode: 0}
 reset: {rst_core_n: 0, rst_mgmt_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
-threads: 8
+threads: $FDB_THREADS
 budget_wall_s: 1200
 report_json: report.json
 log_file: eqcheck.log

@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram_name}_TT_1p8V_25C.lib
 set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_name.lef
 
-set_thread_count 8
+set_thread_count $::env(FDB_THREADS)
 
 # LIBRARIES
 read_liberty $slow_lib
