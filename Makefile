@@ -155,7 +155,7 @@ model-fault:
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/cts.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/clock_distribution.tcl flow/cts.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_cts) $(call stage,cts,6_cts))
 	@cat $(REPORTS)/cts_timing.txt
 

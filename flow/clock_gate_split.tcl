@@ -1,90 +1,84 @@
 # CLOCK GATE COPIES
 # A gate whose registers spread over a large part of the die would need a subtree of its own across
-# it, and one that drives many registers a buffer level behind it. Each gate is copied once for each
-# group of its registers, the groups found by location and no larger than a strong gate drives
-# alone, and each copy is put at the middle of its group, so that the tree reaches every copy on its
-# trunk and no buffer follows a gate.
-proc sink_groups {points count} {
-    set step [expr {max(1, [llength $points] / $count)}]
-    set centers {}
-    for {set i 0} {$i < $count} {incr i} { lappend centers [lindex $points [expr {$i * $step}]] }
-    for {set round 0} {$round < 20} {incr round} {
-        set members [lrepeat $count {}]
-        set index 0
-        foreach point $points {
-            lassign $point x y
-            set best 0
-            set best_distance 1e18
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centers $i] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] $index]
-            incr index
-        }
-        set moved 0
-        for {set i 0} {$i < $count} {incr i} {
-            set group [lindex $members $i]
-            if {![llength $group]} continue
-            set sx 0.0
-            set sy 0.0
-            foreach member $group {
-                lassign [lindex $points $member] x y
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-            }
-            set center [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-            if {$center ne [lindex $centers $i]} { set moved 1 }
-            lset centers $i $center
-        }
-        if {!$moved} break
-    }
-    return [list $centers $members]
+# it. Each gate is copied once for each group of its registers that the cuts below give, no more than
+# clock_gate_max_sinks within clock_gate_span, and each copy is put at the middle of its group, so
+# that it stands next to the registers that it gates.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# GROUPS OF SINKS
+# A sink is a list of x, y, weight and pin. A group is cut in two at the median of its weight across
+# its longer side, so that both halves carry the same load of registers.
+proc spread {group} {
+    set xs [lmap sink $group { lindex $sink 0 }]
+    set ys [lmap sink $group { lindex $sink 1 }]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set split_span_dbu [expr {round($clock_gate_span * $dbu)}]
+proc split_sinks {group} {
+    lassign [spread $group] width height
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $group]
+    set half [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / 2.0}]
+    set sum 0
+    set cut 0
+    foreach sink $sorted {
+        if {$cut > 0 && $sum + [lindex $sink 2] / 2.0 > $half} break
+        incr sum [lindex $sink 2]
+        incr cut
+    }
+    set cut [expr {min($cut, [llength $sorted] - 1)}]
+    return [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]]
+}
+
+proc centre {group} {
+    set sx 0.0
+    set sy 0.0
+    set sum 0
+    foreach sink $group {
+        lassign $sink x y weight
+        set sx [expr {$sx + $x * $weight}]
+        set sy [expr {$sy + $y * $weight}]
+        incr sum $weight
+    }
+    return [list [expr {$sx / $sum}] [expr {$sy / $sum}]]
+}
+
+# Cuts a group until each part has at most count sinks within span um, the sum of its sides.
+proc small_groups {group count span} {
+    global dbu
+    if {[llength $group] <= $count && [tcl::mathop::+ {*}[spread $group]] <= $span * $dbu} { return [list $group] }
+    set parts {}
+    foreach half [split_sinks $group] { lappend parts {*}[small_groups $half $count $span] }
+    return $parts
+}
+
 set copies 0
 set split_gates 0
 foreach gate [$block getInsts] {
     if {![string match $clock_gate_cells [[$gate getMaster] getName]]} continue
-    set output [$gate findITerm GCLK]
-    set gated [$output getNet]
+    set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     set sinks {}
-    set points {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] ok x y
-        lappend sinks $iterm
-        lappend points [list $x $y]
+        lappend sinks [list $x $y 1 $iterm]
     }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    if {![llength $xs]} continue
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set count [expr {max(int(ceil($span / double($split_span_dbu))), int(ceil([llength $sinks] / double($clock_gate_max_sinks))))}]
-    set count [expr {min($count, max(1, [llength $sinks] / $clock_gate_min_sinks))}]
+    if {![llength $sinks]} continue
     $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
-    if {$count < 2} continue
-
-    lassign [sink_groups $points $count] centers members
-    incr split_gates
+    set groups [small_groups $sinks $clock_gate_max_sinks $clock_gate_span]
+    if {[llength $groups] > 1} { incr split_gates }
     set inputs {}
     foreach pin {CLK GATE SCE} { lappend inputs $pin [[$gate findITerm $pin] getNet] }
-    for {set i 0} {$i < $count} {incr i} {
-        set group [lindex $members $i]
-        if {![llength $group]} continue
-        lassign [lindex $centers $i] cx cy
-        if {$i == 0} {
+    set index 0
+    foreach group $groups {
+        lassign [centre $group] cx cy
+        if {$index == 0} {
             $gate setLocation [expr {round($cx)}] [expr {round($cy)}]
+            incr index
             continue
         }
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$i"]
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
         # The scan_en tree is untouchable after stitching, so each input net is opened for the copy.
         foreach {pin net} $inputs {
             set untouchable [$net isDoNotTouch]
@@ -92,17 +86,18 @@ foreach gate [$block getInsts] {
             [$copy findITerm $pin] connect $net
             $net setDoNotTouch $untouchable
         }
-        set net [odb::dbNet_create $block "[$gated getName]_copy$i"]
+        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
-        foreach member $group {
-            set iterm [lindex $sinks $member]
+        foreach sink $group {
+            set iterm [lindex $sink 3]
             $iterm disconnect
             $iterm connect $net
         }
         $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
         $copy setPlacementStatus PLACED
         incr copies
+        incr index
     }
 }
 puts "clock gates copied: $split_gates gates, $copies copies"

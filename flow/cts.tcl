@@ -19,19 +19,21 @@ repair_design
 detailed_placement
 
 # CLOCK TREES
-# The tree is built for balance alone, since a tree that spends skew on the data paths came out 0.3 to
-# 0.5 ns deeper. The SRAM view gives its clock pins no internal delay, so they are balanced with the
-# register pins as plain sinks. Clock gates are cells of the tree, and their branches are balanced
-# against the ungated ones.
+# clk_core's tree is built by the flow, from the port to every register. The tree builder builds only
+# clk_mgmt's, for balance alone, since a tree that spends skew on the data paths came out 0.3 to 0.5 ns
+# deeper. clk_mgmt's gate copies drive their registers themselves, as clk_core's do.
+source [file join [file dirname [info script]] clock_distribution.tcl]
+detailed_placement
+
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -no_timing \
+clock_tree_synthesis -clk_nets clk_mgmt -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters -no_timing \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance \
-    -apply_ndr root_only
+    -sink_clustering_size $clock_gate_max_sinks -sink_clustering_max_diameter $clock_gate_span -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # A clock of a few registers may be left without a tree, which sign-off fails, so its port gets a
 # root buffer here.
-foreach clock {clk_core clk_mgmt} {
+foreach clock {clk_mgmt} {
     set root [$block findNet $clock]
     set driven [lmap iterm [$root getITerms] { [[$iterm getInst] getMaster] getName }]
     if {[lsearch -not -glob -all $driven sky130_fd_sc_hd__clkbuf_*] ne ""} {

@@ -67,10 +67,25 @@ set hold_margin 0.1
 set clock_latency_limit 3.5
 set clock_skew_limit 0.6
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set clock_gate_span 500
-set clock_gate_min_sinks 8
-set clock_gate_max_sinks 24
+set clock_gate_span 100               ;# um, with six sinks a gate copy's clock pin slew stays near 120 ps at tt
+set clock_gate_max_sinks 6
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_distribution_cell sky130_fd_sc_hd__clkinv_16
+set clock_wire_capacitance 0.00018     ;# pF/um, as the placement estimate prices clock nets
+# Loads in pF at which each size gives about 0.25 ns of output slew at ss
+set clock_distribution_sizes {
+    sky130_fd_sc_hd__clkinv_2 0.045 sky130_fd_sc_hd__clkinv_4 0.08 sky130_fd_sc_hd__clkinv_8 0.135
+    sky130_fd_sc_hd__clkinv_16 0.23
+}
+set clock_grid_step 10
+set clock_tap_sinks 16
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+# Loads in pF at which each size gives about 0.2 ns of slew at ss, about 0.1 ns at tt
+set clock_leaf_sizes {
+    sky130_fd_sc_hd__clkbuf_4 0.035 sky130_fd_sc_hd__clkbuf_8 0.065 sky130_fd_sc_hd__clkbuf_16 0.11
+}
+set clock_trunk_length 1200            ;# um that a clkinv_16 drives within its load limit
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 
 # ROUTING
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1}

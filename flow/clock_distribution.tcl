@@ -1,0 +1,223 @@
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set clock_net [$block findNet clk_core]
+
+# FREE SPACE
+# Cells of the distribution may stand wherever a placement row lies, so a grid of the rows, which are
+# cut around the macros and their keep-outs, tells where they can go.
+set grid_step [expr {round($clock_grid_step * $dbu)}]
+set die [$block getDieArea]
+set columns [expr {[$die xMax] / $grid_step + 1}]
+set lines [expr {[$die yMax] / $grid_step + 1}]
+array unset free
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set j [expr {([$box yMin] + $grid_step - 1) / $grid_step}]} {$j * $grid_step <= [$box yMax]} {incr j} {
+        for {set i [expr {([$box xMin] + $grid_step - 1) / $grid_step}]} {$i * $grid_step <= [$box xMax]} {incr i} {
+            set free($i,$j) 1
+        }
+    }
+}
+
+# Nearest grid point that lies in a row, searched ring by ring.
+proc free_point {x y} {
+    global free grid_step columns lines
+    set i0 [expr {round(double($x) / $grid_step)}]
+    set j0 [expr {round(double($y) / $grid_step)}]
+    for {set ring 0} {$ring < max($columns, $lines)} {incr ring} {
+        set best {}
+        set best_distance 1e18
+        for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+            foreach j [list [expr {$j0 - $ring + abs($i - $i0)}] [expr {$j0 + $ring - abs($i - $i0)}]] {
+                if {![info exists free($i,$j)]} continue
+                set distance [expr {abs($i * $grid_step - $x) + abs($j * $grid_step - $y)}]
+                if {$distance < $best_distance} {
+                    set best [list [expr {$i * $grid_step}] [expr {$j * $grid_step}]]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {[llength $best]} { return $best }
+    }
+    error "no free place for a clock cell near $x $y"
+}
+
+# CELLS AND NETS
+# Nets take names that differ from their cells', since an extracted net's inner nodes are written
+# as NET:INDEX, which the timer would read as pins of a cell of that name.
+proc add_cell {name master x y} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [free_point $x $y] px py
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc add_net {name driver loads} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [output_pin $driver] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# LEAF DRIVERS
+# A gate copy drives its few registers itself. The registers without a gate are grouped like the gate
+# copies, each group under a leaf buffer at its centre, and each macro clock pin gets a leaf buffer of
+# its own. Every sink then lies exactly one cell below a tap.
+array unset level_cells
+proc add_leaf {name x y loads} {
+    global clock_leaf_cell level_cells clock_net
+    set leaf [add_cell ${name}_leaf_cell $clock_leaf_cell $x $y]
+    add_net ${name}_leaf_net $leaf $loads
+    [$leaf findITerm A] connect $clock_net
+    lappend level_cells(leaf) $leaf
+}
+
+set plain_sinks {}
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {![string match $clock_gate_cells [$master getName]]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend plain_sinks [list $x $y 1 $iterm]
+    }
+}
+set index 0
+foreach group [small_groups $plain_sinks $clock_gate_max_sinks $clock_gate_span] {
+    add_leaf clk_core_plain_$index {*}[centre $group] [lmap sink $group { lindex $sink 3 }]
+    incr index
+}
+set index 0
+foreach iterm $macro_pins {
+    add_leaf clk_core_macro_$index {*}[lrange [$iterm getAvgXY] 1 2] [list $iterm]
+    incr index
+}
+
+# SINKS OF THE DISTRIBUTION
+# Each gate copy and leaf buffer counts as one load, so that every tap drives about as many.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $x $y 1 $iterm]
+}
+
+# DISTRIBUTION
+# Each node drives the four nodes of the next level, at the centres of the quarters of its sinks that
+# two cuts give, and the last level two where the count of cuts is odd. The last level's nodes are the
+# taps, which drive the gate copies and leaf buffers.
+set cuts [expr {max(0, int(ceil(log(double([llength $sinks]) / $clock_tap_sinks) / log(2))))}]
+set ways [lrepeat [expr {$cuts / 2}] 4]
+if {$cuts % 2} { lappend ways 2 }
+set levels [expr {[llength $ways] + 1}]
+proc build_node {group level index} {
+    global levels level_cells clock_distribution_cell ways
+    set cell [add_cell clk_core_level${level}_cell_$index $clock_distribution_cell {*}[centre $group]]
+    lappend level_cells($level) $cell
+    if {$level == $levels || [llength $group] < 4} {
+        add_net clk_core_level${level}_net_$index $cell [lmap sink $group { lindex $sink 3 }]
+        return $cell
+    }
+    set parts [split_sinks $group]
+    if {[lindex $ways $level-1] == 4} { set parts [concat {*}[lmap half $parts { split_sinks $half }]] }
+    set inputs {}
+    set child 0
+    foreach part $parts {
+        lappend inputs [[build_node $part [expr {$level + 1}] [expr {4 * $index + $child}]] findITerm A]
+        incr child
+    }
+    add_net clk_core_level${level}_net_$index $cell $inputs
+    return $cell
+}
+set root [build_node $sinks 1 0]
+
+# TRUNK
+# The trunk runs from the port to the root, first along the port's edge and then straight to the
+# root, with a cell at most clock_trunk_length apart. Where the path from the port to the taps would
+# invert an odd number of times, the cell at the port is a buffer.
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+lassign [$root getLocation] root_x root_y
+set trunk_length [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / double($dbu)}]
+set trunk_cells [expr {max(1, int(ceil($trunk_length / $clock_trunk_length)))}]
+set trunk_input [$root findITerm A]
+set trunk_cells_placed {}
+for {set k $trunk_cells} {$k >= 1} {incr k -1} {
+    set share [expr {($k - 1) / double($trunk_cells)}]
+    set x [expr {$port_x + ($root_x - $port_x) * min(1.0, 2 * $share)}]
+    set y [expr {$port_y + ($root_y - $port_y) * max(0.0, 2 * $share - 1)}]
+    set master $clock_distribution_cell
+    if {$k == 1 && ($trunk_cells + $levels) % 2} { set master $clock_port_buffer }
+    set cell [add_cell clk_core_trunk_cell_$k $master $x $y]
+    if {$master eq $clock_distribution_cell} { lappend level_cells(trunk) $cell }
+    lappend trunk_cells_placed $cell
+    add_net clk_core_trunk_net_$k $cell [list $trunk_input]
+    set trunk_input [$cell findITerm A]
+}
+$trunk_input connect $clock_net
+
+# SIZES BY LOAD
+# From the taps up, each cell gets the smallest inverter whose load limit covers the capacitance of
+# its pins and wire, so that every level switches with about the same slew and delay. A net's wire is
+# its half perimeter, 5% longer for each pin beyond three.
+proc net_length {net} {
+    global dbu
+    set points [lmap iterm [$net getITerms] { lrange [$iterm getAvgXY] 1 2 }]
+    lassign [spread [lmap point $points { concat $point 1 }]] width height
+    return [expr {($width + $height) / double($dbu) * (1.0 + 0.05 * max(0, [llength $points] - 3))}]
+}
+
+set size_order [lsort -integer -decreasing [array names level_cells -regexp {^[0-9]+$}]]
+lappend size_order trunk
+set report [open $::env(FDB_REPORTS)/clock_distribution.txt w]
+puts $report [format "%-6s %5s %9s %9s %9s %9s  %s" level cells wire_um wire_um load_pf load_pf cells]
+foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size_order { list $level $clock_distribution_sizes }]] {
+    if {![info exists level_cells($level)]} continue
+    set lengths {}
+    set loads {}
+    set masters {}
+    foreach cell $level_cells($level) {
+        set net [[output_pin $cell] getNet]
+        with_output_to_variable text { report_net -digits 4 [$net getName] }
+        if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
+        set length [net_length $net]
+        set load [expr {$pins + $length * $clock_wire_capacitance}]
+        set chosen ""
+        foreach {master limit} $sizes {
+            set chosen $master
+            if {$load <= $limit} break
+        }
+        $cell swapMaster [[ord::get_db] findMaster $chosen]
+        lappend lengths $length
+        lappend loads $load
+        lappend masters [string map {sky130_fd_sc_hd__ {}} $chosen]
+    }
+    puts $report [format "%-6s %5d %9.0f %9.0f %9.3f %9.3f  %s" $level [llength $loads] \
+        [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$loads] \
+        [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
+}
+close $report
+
+set distribution_cells [concat $trunk_cells_placed {*}[lmap level [array names level_cells] { set level_cells($level) }]]
+foreach cell $distribution_cells {
+    $cell setDoNotTouch 1
+    [[output_pin $cell] getNet] setDoNotTouch 1
+}
+puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps" \
+    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)]]
