@@ -81,6 +81,76 @@ foreach corner $corners {
     }
 }
 
+# DELAY BY LEVEL
+# Each cell of the clock network gets its level, counted in cells from the port, by tracing every sink
+# back to the port. A level's delay runs from the rising edge of the clock at the output of the cell
+# before to that at its own output, wire included.
+proc late_arrival {pin corner} {
+    global clock
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+|---):(\[-0-9.\]+|---) f (\[-0-9.\]+|---):(\[-0-9.\]+|---)" $text -> rise_early rise fall_early fall]} {
+        return ""
+    }
+    return [expr {$rise ne "---" ? $rise : $fall}]
+}
+
+set block [ord::get_db_block]
+set port_net [[$block findBTerm $clock] getNet]
+array unset level_of
+foreach pin $sinks {
+    set chain {}
+    set parent ""
+    set level 0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne $port_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            puts "FAIL no path from $clock to [get_full_name $pin]"
+            exit 1
+        }
+        if {[info exists level_of([$driver getName])]} {
+            set parent [$driver getName]
+            set level [lindex $level_of($parent) 0]
+            break
+        }
+        set chain [linsert $chain 0 $driver]
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { error "no clock input on [$driver getName]" }
+        set net [$input getNet]
+    }
+    foreach cell $chain {
+        incr level
+        set level_of([$cell getName]) [list $level [[$cell getMaster] getName] $parent]
+        set parent [$cell getName]
+    }
+}
+set corner [lindex $corners 0]
+array unset levels
+foreach name [array names level_of] {
+    lassign $level_of($name) level master parent
+    set output [late_arrival [get_pins -of_objects [get_cells $name] -filter "direction == output"] $corner]
+    set before [expr {$parent ne "" ? [late_arrival [get_pins -of_objects [get_cells $parent] -filter "direction == output"] $corner] : 0.0}]
+    if {$output eq "" || $before eq ""} {
+        puts "FAIL no arrival of $clock at $name in $corner"
+        exit 1
+    }
+    lappend levels($level) [list [expr {$output - $before}] $output [string map {sky130_fd_sc_hd__ {}} $master]]
+}
+puts "\n$clock delay by level at $corner"
+puts [format "%-5s %5s %9s %9s %9s %9s  %s" level cells min_ns max_ns first_ns last_ns cells]
+foreach level [lsort -integer [array names levels]] {
+    set delays [lmap entry $levels($level) { lindex $entry 0 }]
+    set arrivals [lmap entry $levels($level) { lindex $entry 1 }]
+    set masters [lsort -unique [lmap entry $levels($level) { lindex $entry 2 }]]
+    puts [format "%-5d %5d %9.3f %9.3f %9.3f %9.3f  %s" $level [llength $delays] [tcl::mathfunc::min {*}$delays] \
+        [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [join $masters " "]]
+}
+puts ""
+
 # VERDICT
 if {[llength $failures]} {
     puts [join $failures \n]
