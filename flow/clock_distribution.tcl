@@ -125,20 +125,32 @@ set cuts [expr {max(0, int(ceil(log(double([llength $sinks]) / $clock_tap_sinks)
 set ways [lrepeat [expr {$cuts / 2}] 4]
 if {$cuts % 2} { lappend ways 2 }
 set levels [expr {[llength $ways] + 1}]
-proc build_node {group level index} {
-    global levels level_cells clock_distribution_cell ways
-    set cell [add_cell clk_core_level${level}_cell_$index $clock_distribution_cell {*}[centre $group]]
+proc build_node {group level index {parent {}}} {
+    global levels level_cells clock_distribution_cell ways clock_channel_levels clock_cut_window clock_node_pull
+    lassign [centre $group] x y
+    if {[llength $parent] && $level < $levels} {
+        lassign $parent px py
+        set x [expr {$px + $clock_node_pull * ($x - $px)}]
+        set y [expr {$py + $clock_node_pull * ($y - $py)}]
+    }
+    set cell [add_cell clk_core_level${level}_cell_$index $clock_distribution_cell $x $y]
     lappend level_cells($level) $cell
-    if {$level == $levels || [llength $group] < 4} {
+    if {$level == $levels} {
         add_net clk_core_level${level}_net_$index $cell [lmap sink $group { lindex $sink 3 }]
         return $cell
     }
-    set parts [split_sinks $group]
-    if {[lindex $ways $level-1] == 4} { set parts [concat {*}[lmap half $parts { split_sinks $half }]] }
+
+    # A group too small to cut still gets a node on every level, so that every path has the same cells.
+    set window [expr {$level <= $clock_channel_levels ? $clock_cut_window : 0.0}]
+    set parts [expr {[llength $group] > 1 ? [split_sinks $group $window] : [list $group]}]
+    if {[lindex $ways $level-1] == 4} {
+        set parts [concat {*}[lmap half $parts { expr {[llength $half] > 1 ? [split_sinks $half $window] : [list $half]} }]]
+    }
     set inputs {}
     set child 0
     foreach part $parts {
-        lappend inputs [[build_node $part [expr {$level + 1}] [expr {4 * $index + $child}]] findITerm A]
+        set below [build_node $part [expr {$level + 1}] [expr {4 * $index + $child}] [$cell getLocation]]
+        lappend inputs [$below findITerm A]
         incr child
     }
     add_net clk_core_level${level}_net_$index $cell $inputs
@@ -213,6 +225,68 @@ foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size
         [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
 }
 close $report
+
+# BALANCE
+# Taps whose registers all switch more than clock_balance_margin before the latest register of the
+# clock are made one size smaller, which slows their branch, round by round. A tap that this makes
+# the latest goes back one size and keeps it.
+proc late_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(clk_core \^\) r (---|[-0-9.]+):(---|[-0-9.]+) f (---|[-0-9.]+):(---|[-0-9.]+)} $text -> rise_early rise fall_early fall]} {
+        error "no arrival of clk_core at [get_full_name $pin]"
+    }
+    return [expr {$rise ne "---" ? $rise : $fall}]
+}
+
+# Clock pins of the registers and macros below a tap, behind its gate copies and leaf buffers.
+proc sink_pins {tap} {
+    set pins {}
+    foreach iterm [[[output_pin $tap] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        foreach sink [[[output_pin [$iterm getInst]] getNet] getITerms] {
+            if {![$sink isOutputSignal]} { lappend pins [sta::db_to_sta_pin $sink] }
+        }
+    }
+    return $pins
+}
+
+proc latest_sink {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { late_arrival $pin }]]
+}
+
+set_propagated_clock [get_clocks clk_core]
+set taps $level_cells($levels)
+set tap_sinks [lmap tap $taps { sink_pins $tap }]
+set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
+estimate_parasitics -placement
+set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set settled {}
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set smaller {}
+    foreach tap $taps arrival $arrivals {
+        set size [lsearch -exact $sizes [[$tap getMaster] getName]]
+        if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
+        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
+        lappend smaller $tap
+    }
+    if {![llength $smaller]} break
+    estimate_parasitics -placement
+    set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+    set back 0
+    foreach tap $taps arrival $arrivals {
+        if {$tap ni $smaller || $arrival <= $latest} continue
+        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes [lsearch -exact $sizes [[$tap getMaster] getName]]+1]]
+        lappend settled $tap
+        incr back
+    }
+    if {$back} {
+        estimate_parasitics -placement
+        set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+    }
+    puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
+        $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
+}
 
 set distribution_cells [concat $trunk_cells_placed {*}[lmap level [array names level_cells] { set level_cells($level) }]]
 foreach cell $distribution_cells {
