@@ -62,8 +62,8 @@ foreach corner $corners {
     foreach pin $sinks {
         set name [get_full_name $pin]
         with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-        if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival]} {
-            puts "FAIL no arrival of $clock at $name in $corner"
+        if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival] || ![string is double -strict $arrival]} {
+            puts "FAIL no rising arrival of $clock at $name in $corner"
             exit 1
         }
         if {$first eq "" || $arrival < [lindex $first 0]} { set first [list $arrival $name] }
