@@ -126,7 +126,7 @@ set ways [lrepeat [expr {$cuts / 2}] 4]
 if {$cuts % 2} { lappend ways 2 }
 set levels [expr {[llength $ways] + 1}]
 proc build_node {group level index {parent {}}} {
-    global levels level_cells clock_distribution_cell ways clock_channel_levels clock_cut_window clock_node_pull
+    global levels level_cells clock_distribution_cell ways clock_node_pull
     lassign [centre $group] x y
     if {[llength $parent] && $level < $levels} {
         lassign $parent px py
@@ -141,10 +141,9 @@ proc build_node {group level index {parent {}}} {
     }
 
     # A group too small to cut still gets a node on every level, so that every path has the same cells.
-    set window [expr {$level <= $clock_channel_levels ? $clock_cut_window : 0.0}]
-    set parts [expr {[llength $group] > 1 ? [split_sinks $group $window] : [list $group]}]
+    set parts [expr {[llength $group] > 1 ? [split_sinks $group] : [list $group]}]
     if {[lindex $ways $level-1] == 4} {
-        set parts [concat {*}[lmap half $parts { expr {[llength $half] > 1 ? [split_sinks $half $window] : [list $half]} }]]
+        set parts [concat {*}[lmap half $parts { expr {[llength $half] > 1 ? [split_sinks $half] : [list $half]} }]]
     }
     set inputs {}
     set child 0

@@ -6,9 +6,8 @@
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # GROUPS OF SINKS
-# A sink is a list of x, y, weight and pin. A group is cut in two across its longer side, at the median
-# of its weight, or, given a window, at the widest space between sinks that leaves each half within
-# that share of half the weight.
+# A sink is a list of x, y, weight and pin. A group is cut in two at the median of its weight across
+# its longer side.
 proc spread {group} {
     set xs [lmap sink $group { lindex $sink 0 }]
     set ys [lmap sink $group { lindex $sink 1 }]
@@ -16,25 +15,19 @@ proc spread {group} {
         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-proc split_sinks {group {window 0.0}} {
+proc split_sinks {group} {
     lassign [spread $group] width height
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $group]
-    set total [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]
+    set half [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / 2.0}]
     set sum 0
     set cut 0
-    set nearest 1e18
-    set widest -1
-    for {set k 1} {$k < [llength $sorted]} {incr k} {
-        incr sum [lindex $sorted $k-1 2]
-        set off [expr {abs(double($sum) / $total - 0.5)}]
-        set gap [expr {$off <= $window ? [lindex $sorted $k $axis] - [lindex $sorted $k-1 $axis] : -1}]
-        if {$gap > $widest || ($gap == $widest && $off < $nearest)} {
-            set cut $k
-            set widest $gap
-            set nearest $off
-        }
+    foreach sink $sorted {
+        if {$cut > 0 && $sum + [lindex $sink 2] / 2.0 > $half} break
+        incr sum [lindex $sink 2]
+        incr cut
     }
+    set cut [expr {min($cut, [llength $sorted] - 1)}]
     return [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]]
 }
 

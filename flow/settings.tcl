@@ -86,8 +86,6 @@ set clock_leaf_sizes {
 }
 set clock_trunk_length 1200            ;# um that a clkinv_16 drives within its load limit
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_cut_window 0.1
-set clock_channel_levels 0
 set clock_node_pull 0.5
 set clock_balance_margin 0.15
 set clock_balance_cell sky130_fd_sc_hd__clkinv_1
