@@ -86,7 +86,7 @@ set clock_leaf_sizes {
 }
 set clock_trunk_length 1200            ;# um that a clkinv_16 drives within its load limit
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_node_pull 0.5
+set clock_node_pull 0.35
 set clock_balance_margin 0.15
 set clock_balance_cell sky130_fd_sc_hd__clkinv_1
 set clock_balance_rounds 6
