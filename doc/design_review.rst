@@ -248,10 +248,13 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
        against 3.5 ns.
      - serious
-     - Not fixed after three attempts: the tree builder's settings, gate copies by region, and a tree
-       of the flow's own with inverter levels (4.18 ns on extracted wires, and it failed sign-off's
-       clock slew and port skew). The tree builder's tree stays, since it passes sign-off's clock check.
-     - runs cts-1, signoff-2, cts-2 to cts-20, route-5; clock tree check
+     - Three attempts missed it: the tree builder's settings, gate copies by region, and a tree of the
+       flow's own with inverter levels (4.18 ns on extracted wires, and it failed sign-off's clock slew
+       and port skew). clk_core's tree is now a structure of the flow: a trunk, four-way inverter levels
+       whose nodes stand a third of the way towards their sinks, and gate copies of six registers that
+       drive them. At 46% it reads 2.98 ns and 0.41 ns of skew at ss on placement estimates; routed
+       figures wait for an outline that routes.
+     - runs cts-1, signoff-2, cts-2 to cts-20, route-5, cts-21 to cts-28; clock tree check
    * - I8
      - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also
        drove scan_out[7], so the stage fed more than its next stage.

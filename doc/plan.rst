@@ -364,24 +364,78 @@ test enable. They gate the pipeline's data registers by the stage's valid bit, t
 the queue entries, the settings and the FIFO words. Valid bits, chip selects and control state are reset
 asynchronously and never gated.
 
-Each clock gets its own tree of clkbuf_4, clkbuf_8 and clkbuf_16 cells, built for balance alone with
-the skew bounded, so that no skew is spent on data paths. Before the tree is built each clock gate is
-copied once for every group of its registers, the groups found by location and no larger than one
-gate drives, and each copy stands at the middle of its group. The clock gates are cells of the tree,
-and their branches are balanced against the ungated registers. The SRAM's view gives its clock pins no
-internal delay, so clk0 and clk1 of every macro are balanced with the register clock pins as plain
-sinks. Once the tree is built the constraints are read again, so that the port budgets count from the
-tree's mean arrival. Setup is then repaired at ss and hold at ff, with a hold margin of 0.1 ns.
+clk_core's tree is a structure of the flow's own (``flow/clock_distribution.tcl``), built by query on
+the placed cells, so it follows any outline. Every register is seven cells from the clk_core pin:
+
+* a trunk cell at the pin, which drives the trunk up to the centre of the sinks;
+* the root at that centre and four levels of inverters, each node feeding four nodes below it at the
+  centres of the quarters of its sinks that two median cuts give, down to 256 taps;
+* at each tap, gate copies and leaf buffers, and behind each of them at most six registers within
+  100 um.
+
+Each clock gate is copied before the tree is built, once for every group of at most six of its
+registers within a half perimeter of 100 um, and each copy stands at the middle of its group, so that it
+drives its registers itself. Registers without a gate are grouped the same way under a clkbuf_4 leaf
+buffer, and every macro clock pin (clk0 and clk1 of each of the eight macros) gets a leaf buffer of its
+own. The SRAM's view gives its clock pins no internal delay, so they are balanced with the register
+clock pins as plain sinks. clk_mgmt keeps the tree builder's tree, with its gate copies formed the same
+way.
+
+The levels and sizes follow from the wire lengths of the floorplan, at the 0.18 fF/um that the placement
+estimate gives clock nets and the cells' ss view:
+
+================================ ============================================================
+item                             derivation
+================================ ============================================================
+sinks                            7,287 flops and 16 macro pins; 2,145 gate copies of 122 gates
+                                 and 353 leaf buffers give the distribution 2,506 loads
+leaf                             6 registers (11 fF) and about 110 um of wire (20 fF): 0.17 ns of
+                                 slew at ss from sdlclkp_4; run cts-28 reads at most 119 ps at tt
+                                 on estimates, against sign-off's 150 ps
+taps                             2,506 loads at 16 a tap need 157 taps, so 8 median cuts, four
+                                 four-way levels and 256 taps
+cell load limits                 0.25 ns of output slew at ss: clkinv_16 0.23 pF, clkinv_8 0.135,
+                                 clkinv_4 0.08, clkinv_2 0.045; each cell gets the smallest that
+                                 covers its pins and wire
+trunk                            the pin sits at the middle of the south edge and the sinks'
+                                 centre 1,133 um away: one clkinv_16 (0.24 pF)
+root                             driving the centres of its four quarters, it carries 2,046 um of
+                                 wire (0.51 pF, twice its limit, 0.69 ns in run cts-26); each node
+                                 therefore stands a third of the way from its parent to its sinks'
+                                 centre, which leaves the root 869 um (0.30 pF) and the next level
+                                 at most 462 um (0.22 pF)
+polarity                         six inverters from the pin to every gate copy and leaf buffer
+================================ ============================================================
+
+The taps absorb what the wires leave unbalanced: a tap whose registers all switch more than 0.15 ns
+before the latest register is made one size smaller, round by round, down to clkinv_1, and one that this
+makes the latest goes back a size. The cells and nets of the tree are held against later repairs. Once
+the tree is built the constraints are read again, so that the port budgets count from the tree's mean
+arrival. Setup is then repaired at ss and hold at ff, with a hold margin of 0.1 ns.
 
 ``make clock-check`` measures clk_core's insertion delay and skew over all its sinks, macro clock pins
 included, at ss, tt and ff, on estimated parasitics after the tree and on extracted ones once the block
-is routed. On the routed build of run signoff-4 it reads 6.07 ns of insertion delay and 0.69 ns of skew
-at ss, both over the specification's 3.5 and 0.6 ns, and 0.39 and 0.24 ns of skew at tt and ff: the
-tree is 12 to 16 levels deep, at 0.25 to 0.6 ns a level (design review row I7). Sign-off's own clock
-check passes it (clock slew 110 ps at tt, port registers within 0.26 ns of the mean). A tree of the flow's
-own, built from the leaves up with inverter levels, reached 4.18 ns on extracted wires and failed
-sign-off's clock slew and port skew, so it was not kept (cts_2.rst). The figures of the macro clock pins
-rest on the SRAM's typical view and are estimates.
+is routed, and gives the delay of each level at ss. At 46% after the tree (run cts-28, placement
+estimates) it reads:
+
+===== ====== ============== ============= ========================================
+level cells  delay (ns)     arrival (ns)  cells
+===== ====== ============== ============= ========================================
+1     1      0.55           0.55          trunk, clkinv_16
+2     1      0.46           1.01          root, clkinv_16
+3     4      0.30 to 0.37   1.31 to 1.38  clkinv_16
+4     16     0.24 to 0.34   1.55 to 1.69  clkinv_4 to clkinv_16
+5     64     0.18 to 0.41   1.73 to 2.10  clkinv_4 to clkinv_16
+6     256    0.33 to 0.56   2.15 to 2.50  taps, clkinv_1 to clkinv_16
+7     2,506  0.32 to 0.62   2.57 to 2.98  gate copies (sdlclkp_4), leaf buffers (clkbuf_4)
+===== ====== ============== ============= ========================================
+
+That is 2.98 ns of insertion delay and 0.41 ns of skew at ss, 1.78 and 0.26 ns at tt, 1.28 and 0.21 ns
+at ff, against the specification's 3.5 and 0.6 ns. The tree builder's tree on the same placement read
+4.34 and 0.30 ns at ss (run cts-21), and on the routed build of run signoff-4 6.07 and 0.69 ns
+(design review row I7). The routed figures of the new tree are still to come, since the 46% outline does
+not route, and the routed wires will add to the estimates. The figures of the macro clock pins rest on
+the SRAM's typical view and are estimates.
 
 Sizes and margins
 -----------------

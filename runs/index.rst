@@ -332,6 +332,26 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - \-
      - signoff_3.rst
+   * - cts-21
+     - 5251a2f at 46%
+     - clock tree (tree builder's), clk_core 4.34 ns, skew 0.30 ns (estimates)
+     - +0.477, +6.635 (after the tree)
+     - 0, 0
+     - +0.100
+     - \-
+     - \-
+     - 365,154 (36,285 cells)
+     - cts_3.rst
+   * - cts-28
+     - 37313c3 at 46%
+     - clock tree (the flow's), clk_core 2.98 ns, skew 0.41 ns (estimates)
+     - +0.412, +6.981 (after the tree)
+     - 0, 0
+     - +0.100
+     - \-
+     - \-
+     - 365,154 (36,285 cells)
+     - cts_3.rst
    * - signoff-4
      - 9866040, make signoff at 10% in a fresh clone
      - whole sign-off, GDS: SIGNOFF PASS; own floorplan and clock checks fail
