@@ -60,6 +60,10 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+# The tree's nets are held only against the repairs above, since the routing stage's antenna repair
+# puts diodes on them.
+foreach cell $distribution_cells { [[output_pin $cell] getNet] setDoNotTouch 0 }
+
 # SUPPLIES
 global_connect
 check_power_grid -net VPWR

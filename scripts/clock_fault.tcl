@@ -11,8 +11,6 @@ read_db $::env(CLOCK_FAULT_IN)
 # Three delay cells go in front of one macro clock pin, about 1.5 ns at the slow corner, which the
 # check must see as skew.
 set pin [get_pins {u_core.g_bank[0].u_bank.u_ram_lo.u_macro/clk1}]
-# The distribution's nets are held against repair, so the leaf net of this pin is opened here.
-[[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 0
 foreach step {1 2 3} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins $pin \
         -buffer_name clock_fault_$step -net_name clock_fault_$step
