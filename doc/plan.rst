@@ -433,9 +433,11 @@ level cells  delay (ns)     arrival (ns)  cells
 That is 2.98 ns of insertion delay and 0.41 ns of skew at ss, 1.78 and 0.26 ns at tt, 1.28 and 0.21 ns
 at ff, against the specification's 3.5 and 0.6 ns. The tree builder's tree on the same placement read
 4.34 and 0.30 ns at ss (run cts-21), and on the routed build of run signoff-4 6.07 and 0.69 ns
-(design review row I7). The routed figures of the new tree are still to come, since the 46% outline does
-not route, and the routed wires will add to the estimates. The figures of the macro clock pins rest on
-the SRAM's typical view and are estimates.
+(design review row I7). The 46% outline does not route, so the new tree has been routed only at 10%
+(run route-6), where the trunk takes two cells. On sign-off's parasitics it reads 3.45 ns of insertion
+delay and 0.64 ns of skew at ss, still 36 ps over the skew limit, and sign-off's clock check passes it
+(113 ps of clock slew at tt, port registers within 0.19 ns of the mean). The figures of the macro clock
+pins rest on the SRAM's typical view and are estimates.
 
 Sizes and margins
 -----------------

@@ -115,6 +115,60 @@ Setup and hold are the stage's own figures after its repair (``cts_timing.txt``)
 for both clocks; none fails. clk_mgmt's tree, from the tree builder, reports 1.95 to 2.11 ns and 165 ps of
 skew at ss in run cts-28.
 
+Routed at 10%
+-------------
+
+The 46% outline does not route, so run route-6 built the same scripts at 10% (``make gds
+UTILIZATION=0.10`` at commit 8021bbb, the tree of cts-28 with its nets released for the antenna repair),
+ran ``signoff run signoff/fdb.toml --only parasitics,clocks,slack,electrical -j 4`` into a folder of its
+own and then ``make clock-check`` on sign-off's parasitics. The larger die gives the trunk two cells, so
+every register is eight cells from the port. The first try stopped in the routing stage, because the
+antenna repair could not put a diode on a held tap net::
+
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clk_core_level5_net_157
+
+Sign-off's checks all pass on it::
+
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  port_skew/func/ss_100C_1v60/clk_core: 0.1884 ns (at most 0.5) ... 0 of 197 port registers over
+  slew/func/tt_025C_1v80: 112.58 ps (at most 150) ... 0 of 7749 pins over
+  figures: period_ns=12.8 setup_slack_ns=0.37104 hold_slack_ns=0.10101
+
+The clock check on the extracted wires meets the insertion delay and misses the skew by 36 ps::
+
+  ss_100C_1v60     7303     16     2.813     3.449    0.636  u_core.g_bank[1].u_bank.bypass_s3[37]$_DFF_P_/CLK
+  tt_025C_1v80     7303     16     1.620     1.947    0.327  u_core.u_engine.u_sequencer.command_reg[42]$_DFF_PP0_/CLK
+  ff_n40C_1v95     7303     16     1.101     1.313    0.212  u_core.g_pipe[0].u_stage4.out_key[24]$_DFF_P_/CLK
+  FAIL ss_100C_1v60 skew 0.636 ns over 0.6 ns, from u_cfg.u_message_fifo.write_gray[0]$_DFFE_PP0P_/CLK to u_core.g_bank[1].u_bank.bypass_s3[37]$_DFF_P_/CLK
+
+  level cells    min_ns    max_ns  first_ns   last_ns  cells
+  1         1     0.392     0.392     0.392     0.392  clkbuf_16
+  2         1     0.283     0.283     0.674     0.674  clkinv_16
+  3         1     0.467     0.467     1.141     1.141  clkinv_16
+  4         4     0.372     0.407     1.513     1.548  clkinv_16
+  5        16     0.283     0.405     1.818     1.953  clkinv_16 clkinv_8
+  6        64     0.204     0.430     2.035     2.364  clkinv_16 clkinv_4 clkinv_8
+  7       256     0.318     0.681     2.453     2.872  clkinv_1 clkinv_16 clkinv_2 clkinv_4 clkinv_8
+  8      2800     0.334     0.634     2.813     3.448  clkbuf_4 sdlclkp_4
+
+======================================= ======================= =======================
+routed at 10%, sign-off's parasitics    signoff-4, tree builder route-6, the flow's tree
+======================================= ======================= =======================
+clk_core insertion delay, ss            6.07 ns                 3.45 ns
+clk_core skew, ss, tt, ff               0.69, 0.39, 0.24 ns     0.64, 0.33, 0.21 ns
+sign-off clock slew at tt               110 ps                  113 ps
+sign-off port register skew, ss         0.26 ns                 0.19 ns
+setup, hold (sign-off)                  +0.477, +0.108 ns       +0.371, +0.101 ns
+global routes                           597 tracks over         764 tracks over
+router violations                       0                       0
+======================================= ======================= =======================
+
+The taps are balanced on placement estimates, and the routed wires shift the branches by up to a tenth
+of a nanosecond against each other. Two refinements were tried at 46% to leave more room and gave
+nothing: a balance margin of 0.1 ns (0.401 ns of skew on estimates) and low-power inverters as steps
+between the sizes (0.573 ns).
+
 What failed
 -----------
 
@@ -131,10 +185,11 @@ What failed
 What is unchecked
 -----------------
 
-* Every figure rests on placement estimates. The 46% outline does not route (design review row I6), so
-  no routed or extracted figure of this tree exists at 46%, and sign-off's clock check (clock pin slew
-  at tt, port registers near the mean) has not judged it. The largest clock pin slew at tt was 119 ps on
-  estimates in an ad hoc timing session of cts-27.
+* The 46% figures rest on placement estimates. The 46% outline does not route (design review row I6),
+  so the tree has been routed and judged by sign-off's clock check only at 10% (route-6). The largest
+  clock pin slew at tt at 46% was 119 ps on estimates, in an ad hoc timing session of cts-28.
+* route-6 ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole sign-off, and
+  not ``make signoff``.
 * The 2,145 gate copies load the enable nets: the stage's first repair inserts 371 buffers on 127 nets
   before the tree. Their area and the enables' setup are covered by the stage's repair and timing table
   only.

@@ -352,6 +352,16 @@ extracted parasitics.
      - \-
      - 365,154 (36,285 cells)
      - cts_3.rst
+   * - route-6
+     - 8021bbb at 10%
+     - GDS, sign-off's parasitics, clocks, slack and electrical checks; clk_core 3.45 ns, skew 0.64 ns
+     - +0.371 (all modes and clocks)
+     - 0
+     - +0.101
+     - 764 tracks over, 0 edges short
+     - 0 (router)
+     - 365,154 (36,285 cells)
+     - cts_3.rst
    * - signoff-4
      - 9866040, make signoff at 10% in a fresh clone
      - whole sign-off, GDS: SIGNOFF PASS; own floorplan and clock checks fail
