@@ -184,8 +184,8 @@ for {set k $trunk_cells} {$k >= 1} {incr k -1} {
 $trunk_input connect $clock_net
 
 # SIZES BY LOAD
-# From the taps up, each cell gets the smallest inverter whose load limit covers the capacitance of
-# its pins and wire, so that every level switches with about the same slew and delay. A net's wire is
+# From the leaf buffers up, each cell gets the smallest cell whose load limit covers the capacitance
+# of its pins and wire, so that every level switches with about the same slew and delay. A net's wire is
 # its half perimeter, 5% longer for each pin beyond three.
 proc net_length {net} {
     global dbu
