@@ -170,12 +170,14 @@ carries 0.31 pF. Over all the tree's nets the routed capacitance per
 micrometre of the sizing's wire estimate is 0.17 fF at the taps (median) and 0.25 to 0.28 fF on the
 two upper levels, against the 0.18 fF that the sizing takes.
 
-Three refinements were tried to leave more room, and none was kept:
+Four refinements were tried to leave more room, and none was kept:
 
 * a balance margin of 0.1 ns at 46%: 0.401 ns of skew on estimates, no gain;
 * low-power inverters as steps between the sizes at 46%: 0.573 ns;
 * sizing with 0.23 fF/um, from route-6's routed nets, routed again at 10% like route-6: 3.58 ns and
   0.71 ns at ss on sign-off's parasitics, with sign-off's clock check still passing, so worse on both.
+* no tap made smaller past 1.5 times its size's load limit, so that no weak tap drives a long wire:
+  at 46% the early taps then stayed early, 0.658 ns of skew on estimates.
 
 What failed
 -----------
