@@ -3,7 +3,7 @@ Clock tree 3: clk_core's tree as a structure of the flow
 
 Runs ``cts-21`` to ``cts-28`` rebuilt the clock tree stage at the specification's 46% (the settings'
 utilization, the outline of run place-16) with ``make cts`` and ``make clock-check``, four threads each,
-from commit 5251a2f up to commit 37313c3. Their figures are the clock check's, on placement estimates,
+from commit 5251a2f up to commit e5e1465. Their figures are the clock check's, on placement estimates,
 for clk_core at ss_100C_1v60 unless marked. Runs between commits were made on the working tree of the
 commit before them.
 
@@ -53,8 +53,8 @@ cts-23  four-way levels sized by load, tree builder behind the gates   4.234    
 cts-24  whole tree own: gate copies of 12, a leaf buffer behind each   3.873     0.893
 cts-25  gate copies of six drive their registers; 256 taps             3.634     0.778
 cts-26  taps made smaller where their registers are early              3.634     0.559
-cts-27  each node halfway from its parent to its sinks (86468fb)       3.065     0.396
-cts-28  a third of the way (37313c3)                                   2.976     0.406
+cts-27  each node halfway from its parent to its sinks (c6af31d)       3.065     0.396
+cts-28  a third of the way (e5e1465)                                   2.976     0.406
 ======= ============================================================== ========= =========
 
 In cts-22 and cts-23 the tree builder, given the tap and gated nets with ``-clk_nets``, built one level
@@ -119,7 +119,7 @@ Routed at 10%
 -------------
 
 The 46% outline does not route, so run route-6 built the same scripts at 10% (``make gds
-UTILIZATION=0.10`` at commit 8021bbb, the tree of cts-28 with its nets released for the antenna repair),
+UTILIZATION=0.10`` at commit 3f9764d, the tree of cts-28 with its nets released for the antenna repair),
 ran ``signoff run signoff/fdb.toml --only parasitics,clocks,slack,electrical -j 4`` into a folder of its
 own and then ``make clock-check`` on sign-off's parasitics. The larger die gives the trunk two cells, so
 every register is eight cells from the port. The first try stopped in the routing stage, because the

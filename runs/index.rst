@@ -343,7 +343,7 @@ extracted parasitics.
      - 365,154 (36,285 cells)
      - cts_3.rst
    * - cts-28
-     - 37313c3 at 46%
+     - e5e1465 at 46%
      - clock tree (the flow's), clk_core 2.98 ns, skew 0.41 ns (estimates)
      - +0.412, +6.981 (after the tree)
      - 0, 0
@@ -353,7 +353,7 @@ extracted parasitics.
      - 365,154 (36,285 cells)
      - cts_3.rst
    * - route-6
-     - 8021bbb at 10%
+     - 3f9764d at 10%
      - GDS, sign-off's parasitics, clocks, slack and electrical checks; clk_core 3.45 ns, skew 0.64 ns
      - +0.371 (all modes and clocks)
      - 0
