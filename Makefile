@@ -24,6 +24,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_CORNER := ss_100C_1v60
 export SIGNOFF_ROLE := slow
 export FDB_NUM_BANKS := $(NUM_BANKS)
+export FDB_THREADS := $(THREADS)
 export FDB_UTILIZATION := $(UTILIZATION)
 export FDB_SDC := $(abspath $(SDC))
 export FDB_NETLIST := $(abspath $(SYNTH_DIR)/fdb.v)
@@ -154,7 +155,7 @@ model-fault:
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/cts.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/clock_gate_split.tcl flow/clock_distribution.tcl flow/cts.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/6_cts) $(call stage,cts,6_cts))
 	@cat $(REPORTS)/cts_timing.txt
 
