@@ -5,6 +5,8 @@ SYNTHESIZE = gatesyn $(TOOLS_DIR)/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
 # The routing stage sources this hook for the repair on extracted parasitics, a command of the tool's own.
 export FDB_ROUTED_REPAIR := $(abspath $(TOOLS_DIR)/routed_repair.tcl)
+# The ECO sources this hook for the same repair, aimed only at what the ECO breaks.
+export FDB_ECO_REPAIR := $(abspath $(TOOLS_DIR)/eco_repair.tcl)
 # The final stage sources this hook for the tool's own trace of the routed wires.
 export FDB_FINAL_CHECKS := $(abspath $(TOOLS_DIR)/final_checks.tcl)
 
