@@ -222,14 +222,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 
 # SIGN-OFF, OUTSIDE CI
 # Every result is built again from the sources, then the sign-off command runs whole and records its
-# figures, and the project's own checks run on the final views. Each step runs even when one before it
+# figures, and the project's own checks run on the final views. The ECO revision follows on the
+# routed base, with its own sign-off and checks. Each step runs even when one before it
 # failed, and the target fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
 # goes to sign-off is built at the utilization below, the highest tried whose routes closed.
 ROUTED_UTILIZATION := 0.10
 SIGNOFF_OUT := $(BUILD)/signoff/fdb
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
 	@failed=""; \
 	$(MAKE) --no-print-directory gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed gds"; \
 	signoff run signoff/fdb.toml -j $(THREADS) --record || failed="$$failed signoff"; \
@@ -237,6 +238,11 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory four-state UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory eco-gds || failed="$$failed eco"; \
+	signoff run signoff/fdb_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory eco-report || failed="$$failed eco-report"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/eco.v SCAN_SIM=$(BUILD)/scan_sim_eco UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-scan-sim"; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-clock-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 .PHONY: signoff
 
@@ -274,3 +280,6 @@ check-floorplan-chain-fault: $(FLOW_DIR)/5_place.odb
 	elif grep -q "^FAIL chain 2 connected" $(FLOW_DIR)/chain_fault.log; then \
 	  grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed on the open chain, as it must"; \
 	else grep FAIL $(FLOW_DIR)/chain_fault.log; echo "check-floorplan failed, but not on the open chain"; exit 1; fi
+
+# ECO REVISION
+include eco/eco.mk

@@ -1,0 +1,60 @@
+# ECO REVISION
+# The ECO works on the routed base at the routed build's utilization, with the parasitics that the
+# base's sign-off extracted. Its database, views and reports go to $(ECO_DIR).
+ECO_DIR := $(BUILD)/eco
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_BASE := $(FLOW_DIR)/final.odb
+ECO_SDC := constraints/fdb_eco.sdc
+ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl $(ECO_SDC) \
+	$(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/final_checks.tcl $(ECO_BASE) $(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef
+
+.PHONY: eco eco-base eco-gds eco-report eco-report-fault eco-signoff
+
+# The base is made, or found up to date, at the routed build's utilization.
+eco-base:
+	$(MAKE) --no-print-directory $(ECO_BASE) UTILIZATION=$(ROUTED_UTILIZATION)
+	@test -f $(ECO_SPEF)/ss_100C_1v60.spef -a -f $(ECO_SPEF)/ff_n40C_1v95.spef || \
+	  { echo "no base parasitics in $(ECO_SPEF): sign off the base first"; exit 1; }
+
+eco: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: eco-base
+	$(call run_if_changed,$(ECO_INPUTS),\
+	  FDB_STAGE_IN=$(abspath $(ECO_BASE)) FDB_STAGE_OUT=$(abspath $(ECO_DIR)/eco) FDB_ECO_SDC=$(abspath $(ECO_SDC)) \
+	  FDB_ECO_SPEF=$(abspath $(ECO_SPEF)) FDB_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
+	  { grep -E "ERROR|Error" $(ECO_DIR)/eco.log | tail -5; exit 1; }; \
+	  $(call check_log,$(ECO_DIR)/eco.log) || { echo "constraint warnings in $(ECO_DIR)/eco.log"; exit 1; })
+	@head -6 $(ECO_REPORTS)/timing_after.txt
+
+# GDS
+eco-gds: $(ECO_DIR)/eco.gds
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_DIR)/eco.def --top fdb \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
+
+# DISTURBANCE AGAINST THE LIMITS
+# Cells moved, resized, added and removed, new flops with their clock leaf and chain, and moved pins.
+eco_report = $(PYTHON) scripts/eco_report.py --base-def $(FLOW_DIR)/final.def --base-netlist $(FLOW_DIR)/final.v \
+	--scan-order $(REPORTS)/scan_order.txt --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	--moved-pins 'p1_res_*'
+
+eco-report: $(ECO_DIR)/eco.odb
+	$(eco_report) --eco-def $(ECO_DIR)/eco.def --eco-netlist $(ECO_DIR)/eco.v | tee $(ECO_REPORTS)/disturbance.txt
+
+# The report must fail on a copy of the ECO in which one request pin moved too.
+eco-report-fault: $(ECO_DIR)/eco.odb
+	$(PYTHON) scripts/eco_report.py --fault-copy $(ECO_DIR)/eco.def $(ECO_DIR)/fault.def --fault-pin 'p0_req_valid'
+	@if $(eco_report) --eco-def $(ECO_DIR)/fault.def --eco-netlist $(ECO_DIR)/eco.v > $(ECO_DIR)/fault.log 2>&1; then \
+	  echo "eco-report passed a moved request pin"; exit 1; \
+	elif grep -q "^FAIL pin p0_req_valid" $(ECO_DIR)/fault.log; then \
+	  grep "^FAIL" $(ECO_DIR)/fault.log; echo "eco-report failed on the moved request pin, as it must"; \
+	else cat $(ECO_DIR)/fault.log; echo "eco-report failed for another reason"; exit 1; fi
+
+# SIGN-OFF OF THE ECO
+eco-signoff: $(ECO_DIR)/eco.gds
+	signoff run signoff/fdb_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
