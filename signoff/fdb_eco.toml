@@ -1,0 +1,167 @@
+include = "signoff/fdb_eco.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/fdb.v"
+def = "build/eco/eco.def"
+gds = "build/eco/eco.gds"
+
+# FROZEN BASE
+# The ECO starts from the base's final layout. Its clock tree, macros, logic, outline and every pin but
+# pipe 1's result bus stay as they are.
+[frozen]
+start = "build/flow/final.def"
+# Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
+# keeps its shape under "pins". The cells listed are the buffers and inverters of pipe 1's result paths,
+# which move along with the pins. Their names are the base's, as the ECO's disturbance report lists them.
+keep = ["logic", "clock_tree", "placement", "pins", "outline"]
+except = [
+    "p1_res_*",
+    "load_slew2094", "load_slew2098", "load_slew2100", "load_slew2101", "load_slew2102", "load_slew2103",
+    "load_slew2105", "load_slew2106", "load_slew2108", "load_slew2109", "load_slew2114", "output184",
+    "output185", "output186", "output187", "output188", "output189", "output190", "output191", "output192",
+    "output193", "output194", "output195", "output196", "output197", "output198", "output199", "output200",
+    "output201", "output202", "output203", "output204", "output205", "output206", "output207", "output208",
+    "rebuffer5715", "rebuffer5716", "rebuffer7925", "rebuffer7926", "rebuffer7927", "rebuffer7928",
+    "rebuffer7929", "rebuffer7930", "rebuffer7931", "rebuffer7932", "rebuffer7933", "rebuffer7934",
+    "rebuffer7935", "rebuffer7936", "rebuffer7937", "rebuffer7938", "rebuffer7939", "rebuffer7940",
+    "rebuffer7941", "rebuffer7942", "rebuffer7943", "rebuffer7944", "rebuffer7945", "rebuffer7946",
+    "rebuffer7947", "rebuffer7948", "rebuffer7949", "rebuffer7950"
+]
+reason = "pipe 1's result bus moves to the south edge's west half, and the cells on its paths follow it"
+
+# MODES
+# The ECO's constraints follow the base's and replace the request and result budgets.
+[[mode]]
+name = "func"
+sdc = ["constraints/fdb.sdc", "constraints/fdb_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdb.sdc", "constraints/fdb_eco.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macro/sram.lef"
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+# Shift mode keeps the functional budgets, so that the ports stay timed while the chains run.
+[[timing.port]]
+name = ["p0_req_*", "p1_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["p0_res_*", "p1_res_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["cfg_rx_*", "cfg_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# SCAN PORTS
+# The chains are timed in both modes, since the timer can't see that scan_en deselects them in
+# functional mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+# SRAM INPUT PINS
+[[timing.macro_pin]]
+name = ["u_core.g_bank*.u_bank.u_ram_*.u_macro/addr*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/din0*",
+        "u_core.g_bank*.u_bank.u_ram_*.u_macro/csb*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/web0",
+        "u_core.g_bank*.u_bank.u_ram_*.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns input transition limit is met by no kit cell; the SDC's design limit holds these pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout; functional mode holds scan_en low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.second_stage"]
+to = ["u_cfg.u_core_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized core reset clears the core side of both FIFOs in clk_mgmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_mgmt.second_stage"]
+to = ["u_cfg.u_mgmt_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized management reset clears the management side of both FIFOs in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive every register's reset directly, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_engine.clearing"]
+to = ["u_cfg.u_clearing_sync.first_stage"]
+stages = 2
+reason = "the table clear flag is a level that holds for 512 clk_core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.write_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.read_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.write_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the message FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.read_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the message FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_command_fifo.g_word[*].word", "u_cfg.u_message_fifo.g_word[*].word"]
+reason = "FIFO words, read only after the Gray pointer that exposes them has crossed its synchronizer"
