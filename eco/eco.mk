@@ -18,7 +18,9 @@ eco-base:
 	@test -f $(ECO_SPEF)/ss_100C_1v60.spef -a -f $(ECO_SPEF)/ff_n40C_1v95.spef || \
 	  { echo "no base parasitics in $(ECO_SPEF): sign off the base first"; exit 1; }
 
+# The stamp counts the routed build's utilization, whatever the caller's, so that the ECO is made once.
 eco: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: UTILIZATION := $(ROUTED_UTILIZATION)
 $(ECO_DIR)/eco.odb: eco-base
 	$(call run_if_changed,$(ECO_INPUTS),\
 	  FDB_STAGE_IN=$(abspath $(ECO_BASE)) FDB_STAGE_OUT=$(abspath $(ECO_DIR)/eco) FDB_ECO_SDC=$(abspath $(ECO_SDC)) \
