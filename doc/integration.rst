@@ -40,7 +40,7 @@ notch south edge               cfg_rx_data, cfg_rx_valid, cfg_rx_last, cfg_rx_re
                                rst_mgmt_n
 notch west edge                cfg_tx_data, cfg_tx_valid, cfg_tx_last, cfg_tx_ready
 south edge, east of midpoint   clk_core, rst_core_n, then scan_en, test_mode, scan_in, scan_out
-south edge, west half          none in the base revision
+south edge, west half          none in the base revision; p1_res_* in the ECO revision
 ============================== ==================================================================
 
 Pins are on met2 and met3 only.
@@ -50,6 +50,11 @@ half of the south edge, which is kept free for it. Pipe 1's result register is p
 the middle of the die, within reach of both edges, so that the move needs no new register. Ten groups of
 spare cells (two scan flops, two each of nand2, nor2, inverter and buffer, a mux2 and an a21oi, with
 their own tie cell) lie along channel S for the ECO's logic changes.
+
+In the ECO revision the 25 pins of pipe 1's result bus stand on met2 at two-track pitch, in sorted
+order from p1_res_data[0] to p1_res_valid, just west of the die's midpoint below pipe 1's result register
+(x 1,366.8 to 1,389.0 um of 2,826.24 um in the routed build of run eco-1). Every other pin keeps its place,
+and the latency stays 7 cycles.
 
 Resets
 ------

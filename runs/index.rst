@@ -342,3 +342,13 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 554,103 placed (36,277 cells)
      - signoff_4.rst
+   * - eco-1
+     - dbca7d5, make eco on the routed base of signoff-4
+     - ECO to GDS, whole sign-off of fdb_eco: SIGNOFF OPEN (outline goal pending); own clock check fails
+     - +0.477 func ss; +8.991 shift ss
+     - 0
+     - +0.108
+     - 89 nets routed again (incremental, no overflow reported)
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 554,103 placed; 64 cells moved, none added
+     - eco_1.rst

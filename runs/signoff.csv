@@ -16,3 +16,20 @@ fdb,setup_slack_ns,0.476708
 fdb,synth_cells,36277
 fdb,timed_endpoints,41212
 fdb,wire_length_um,6.06987e+06
+fdb_eco,bench_latency_cycles,7
+fdb_eco,bench_learn_interval_cycles,2.28
+fdb_eco,bench_learn_interval_full_cycles,3.76
+fdb_eco,bench_lookups_per_cycle,2
+fdb_eco,cell_area_um2,554103
+fdb_eco,core_area_um2,7.4652e+06
+fdb_eco,die_area_um2,7.49519e+06
+fdb_eco,excepted_endpoints,9704
+fdb_eco,exceptions,14
+fdb_eco,hold_slack_ns,0.107501
+fdb_eco,max_delays_ns,52.8
+fdb_eco,period_ns,12.8
+fdb_eco,power_mw,119.529
+fdb_eco,setup_slack_ns,0.476708
+fdb_eco,synth_cells,36277
+fdb_eco,timed_endpoints,41212
+fdb_eco,wire_length_um,6.03838e+06
