@@ -8,28 +8,17 @@ def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
 # FROZEN BASE
-# The ECO starts from the base's final layout. Its clock tree, macros, logic, outline and every pin but
-# pipe 1's result bus stay as they are.
+# The ECO starts from the base's final layout. Its clock tree, logic, outline and every pin but pipe 1's
+# result bus stay as they are. Standard-cell placement is not held here: the specification lets up to 3%
+# of the cells move, and the cells that the ECO moves along pipe 1's result paths get new names in every
+# build of the base. The project's disturbance report (make eco-report) holds the moved cells to that
+# limit and the macros to their places. Pin order is left out because the pins beside the moved bus get
+# new neighbours, while every other pin keeps its shape under "pins".
 [frozen]
 start = "build/flow/final.def"
-# Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
-# keeps its shape under "pins". The cells listed are the buffers and inverters of pipe 1's result paths,
-# which move along with the pins. Their names are the base's, as the ECO's disturbance report lists them.
-keep = ["logic", "clock_tree", "placement", "pins", "outline"]
-except = [
-    "p1_res_*",
-    "load_slew2094", "load_slew2098", "load_slew2100", "load_slew2101", "load_slew2102", "load_slew2103",
-    "load_slew2105", "load_slew2106", "load_slew2108", "load_slew2109", "load_slew2114", "output184",
-    "output185", "output186", "output187", "output188", "output189", "output190", "output191", "output192",
-    "output193", "output194", "output195", "output196", "output197", "output198", "output199", "output200",
-    "output201", "output202", "output203", "output204", "output205", "output206", "output207", "output208",
-    "rebuffer5715", "rebuffer5716", "rebuffer7925", "rebuffer7926", "rebuffer7927", "rebuffer7928",
-    "rebuffer7929", "rebuffer7930", "rebuffer7931", "rebuffer7932", "rebuffer7933", "rebuffer7934",
-    "rebuffer7935", "rebuffer7936", "rebuffer7937", "rebuffer7938", "rebuffer7939", "rebuffer7940",
-    "rebuffer7941", "rebuffer7942", "rebuffer7943", "rebuffer7944", "rebuffer7945", "rebuffer7946",
-    "rebuffer7947", "rebuffer7948", "rebuffer7949", "rebuffer7950"
-]
-reason = "pipe 1's result bus moves to the south edge's west half, and the cells on its paths follow it"
+keep = ["logic", "clock_tree", "pins", "outline"]
+except = ["p1_res_*"]
+reason = "pipe 1's result bus moves to the south edge's west half"
 
 # MODES
 # The ECO's constraints follow the base's and replace the request and result budgets.
