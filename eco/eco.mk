@@ -24,7 +24,7 @@ $(ECO_DIR)/eco.odb: UTILIZATION := $(ROUTED_UTILIZATION)
 $(ECO_DIR)/eco.odb: eco-base
 	$(call run_if_changed,$(ECO_INPUTS),\
 	  FDB_STAGE_IN=$(abspath $(ECO_BASE)) FDB_STAGE_OUT=$(abspath $(ECO_DIR)/eco) FDB_ECO_SDC=$(abspath $(ECO_SDC)) \
-	  FDB_ECO_SPEF=$(abspath $(ECO_SPEF)) FDB_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  FDB_ECO_SPEF=$(abspath $(ECO_SPEF)) FDB_ECO_REPORTS=$(abspath $(ECO_REPORTS)) FDB_ECO_FROZEN=$(abspath $(ECO_DIR)/frozen.toml) \
 	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 	  { grep -E "ERROR|Error" $(ECO_DIR)/eco.log | tail -5; exit 1; }; \
 	  $(call check_log,$(ECO_DIR)/eco.log) || { echo "constraint warnings in $(ECO_DIR)/eco.log"; exit 1; })

@@ -110,6 +110,20 @@ foreach name $names {
 }
 puts "result paths: [llength $moved] cells moved toward the south pins"
 
+# FROZEN EXCEPTIONS
+# Sign-off's frozen check must pass the moved pins and exactly these cells, whose names differ from
+# one base build to the next, so the list is written here for the ECO's sign-off configuration.
+set frozen [open $::env(FDB_ECO_FROZEN) w]
+puts $frozen "# Written by eco/eco.tcl: pipe 1's result pins and the cells on their paths, which the ECO moved."
+puts $frozen {[frozen]}
+puts $frozen {except = [}
+puts $frozen {    "p1_res_*",}
+foreach cell $moved {
+    puts $frozen "    \"[string map {\\ {}} [$cell getName]]\","
+}
+puts $frozen {]}
+close $frozen
+
 # LEGAL PLACEMENT
 # The tie cells keep their padding, as in every legalization of the flow.
 proc lock_base_cells {} {

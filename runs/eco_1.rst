@@ -154,8 +154,10 @@ What failed or went unchecked
   disturbance report checks the ECO's pins in its place.
 * The four-state simulation was not run again: the ECO's netlist has the base's cells and connections,
   which sign-off's frozen and equivalence checks confirm.
-* The [frozen] table names the 64 moved cells by their names in this base. A base rebuilt at another
-  outline names its repair buffers afresh, so the list must then be taken again from the disturbance
-  report.
+* The whole sign-off run read the 64 moved cells as a list typed into signoff/fdb_eco.toml. Since a
+  base built again at another outline names its repair buffers afresh, the ECO script now writes that
+  list itself (build/eco/frozen.toml, which the configuration includes), from the cells it moved. Only
+  the frozen check was run again with it (``--only lock,frozen``: frozen 6 of 6 items passed,
+  placement: frozen.except allows 64 changes, pins 25), and the ECO's DEF was unchanged.
 * The GDS is streamed again on each build, and two streams of one DEF differ only in the dates of their
   library and cell records. The DEF of a second ECO build was identical to the signed-off one.

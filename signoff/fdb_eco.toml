@@ -1,4 +1,5 @@
-include = "signoff/fdb_eco.limits.toml"
+# The ECO script writes the frozen table's exceptions with the layout (see below).
+include = ["signoff/fdb_eco.limits.toml", "build/eco/frozen.toml"]
 design = "design.json"
 patience = 2
 
@@ -13,22 +14,10 @@ gds = "build/eco/eco.gds"
 [frozen]
 start = "build/flow/final.def"
 # Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
-# keeps its shape under "pins". The cells listed are the buffers and inverters of pipe 1's result paths,
-# which move along with the pins. Their names are the base's, as the ECO's disturbance report lists them.
+# keeps its shape under "pins". The exceptions, in build/eco/frozen.toml, are p1_res_* and the buffers and
+# inverters of pipe 1's result paths, which move with the pins. The script finds those cells by query
+# and lists them by name, since their names change whenever the base is built again.
 keep = ["logic", "clock_tree", "placement", "pins", "outline"]
-except = [
-    "p1_res_*",
-    "load_slew2094", "load_slew2098", "load_slew2100", "load_slew2101", "load_slew2102", "load_slew2103",
-    "load_slew2105", "load_slew2106", "load_slew2108", "load_slew2109", "load_slew2114", "output184",
-    "output185", "output186", "output187", "output188", "output189", "output190", "output191", "output192",
-    "output193", "output194", "output195", "output196", "output197", "output198", "output199", "output200",
-    "output201", "output202", "output203", "output204", "output205", "output206", "output207", "output208",
-    "rebuffer5715", "rebuffer5716", "rebuffer7925", "rebuffer7926", "rebuffer7927", "rebuffer7928",
-    "rebuffer7929", "rebuffer7930", "rebuffer7931", "rebuffer7932", "rebuffer7933", "rebuffer7934",
-    "rebuffer7935", "rebuffer7936", "rebuffer7937", "rebuffer7938", "rebuffer7939", "rebuffer7940",
-    "rebuffer7941", "rebuffer7942", "rebuffer7943", "rebuffer7944", "rebuffer7945", "rebuffer7946",
-    "rebuffer7947", "rebuffer7948", "rebuffer7949", "rebuffer7950"
-]
 reason = "pipe 1's result bus moves to the south edge's west half, and the cells on its paths follow it"
 
 # MODES
