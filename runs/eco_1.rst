@@ -52,12 +52,12 @@ each port back to its register, spreads those cells along the line to the new pi
 with every other cell locked. The router then routed the 89 nets whose ends moved::
 
   result paths: 64 cells moved toward the south pins
-  [WARNING DPL-9537] On the routed layout 24 cell(s) moved over 12 rows, rebuffer5716 by 50.2 um
   [INFO DRT-0199]   Number of violations = 0.
-  [INFO RCX-0910] Routed: setup slack 0.445, total 0.000, hold slack 0.117, pins at or over limits 0.
 
-The repair on extracted parasitics, at zero setup margin and the routing stage's 0.05 ns hold margin,
-found nothing to mend. Pipe 1's result paths gained 1.04 ns of setup from the shorter wires, and lost
+The legalizer found no free site near the target for 24 of the cells, in the crowded rows round the
+result register, and moved them up to 50 um further. The repair on extracted parasitics, at zero setup
+margin and the routing stage's 0.05 ns hold margin, read +0.445 ns of setup, +0.117 ns of hold and no
+pin at a slew or load limit, and found nothing to mend. Pipe 1's result paths gained 1.04 ns of setup from the shorter wires, and lost
 0.2 ns of hold.
 
 The spare cells and the result region were the provisions for this ECO. The region served as planned,
