@@ -52,12 +52,12 @@ each port back to its register, spreads those cells along the line to the new pi
 with every other cell locked. The router then routed the 89 nets whose ends moved::
 
   result paths: 64 cells moved toward the south pins
-  [WARNING DPL-9537] On the routed layout 24 cell(s) moved over 12 rows, rebuffer5716 by 50.2 um
   [INFO DRT-0199]   Number of violations = 0.
-  [INFO RCX-0910] Routed: setup slack 0.445, total 0.000, hold slack 0.117, pins at or over limits 0.
 
-The repair on extracted parasitics, at zero setup margin and the routing stage's 0.05 ns hold margin,
-found nothing to mend. Pipe 1's result paths gained 1.04 ns of setup from the shorter wires, and lost
+The legalizer found no free site near the target for 24 of the cells, in the crowded rows round the
+result register, and moved them up to 50 um further. The repair on extracted parasitics, at zero setup
+margin and the routing stage's 0.05 ns hold margin, read +0.445 ns of setup, +0.117 ns of hold and no
+pin at a slew or load limit, and found nothing to mend. Pipe 1's result paths gained 1.04 ns of setup from the shorter wires, and lost
 0.2 ns of hold.
 
 The spare cells and the result region were the provisions for this ECO. The region served as planned,
@@ -154,8 +154,10 @@ What failed or went unchecked
   disturbance report checks the ECO's pins in its place.
 * The four-state simulation was not run again: the ECO's netlist has the base's cells and connections,
   which sign-off's frozen and equivalence checks confirm.
-* The [frozen] table names the 64 moved cells by their names in this base. A base rebuilt at another
-  outline names its repair buffers afresh, so the list must then be taken again from the disturbance
-  report.
+* The whole sign-off run read the 64 moved cells as a list typed into signoff/fdb_eco.toml. Since a
+  base built again at another outline names its repair buffers afresh, the ECO script now writes that
+  list itself (build/eco/frozen.toml, which the configuration includes), from the cells it moved. Only
+  the frozen check was run again with it (``--only lock,frozen``: frozen 6 of 6 items passed,
+  placement: frozen.except allows 64 changes, pins 25), and the ECO's DEF was unchanged.
 * The GDS is streamed again on each build, and two streams of one DEF differ only in the dates of their
   library and cell records. The DEF of a second ECO build was identical to the signed-off one.

@@ -1,4 +1,5 @@
-include = "signoff/fdb_eco.limits.toml"
+# The ECO script writes the frozen table's exceptions with the layout (see below).
+include = ["signoff/fdb_eco.limits.toml", "build/eco/frozen.toml"]
 design = "design.json"
 patience = 2
 
@@ -8,17 +9,16 @@ def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
 # FROZEN BASE
-# The ECO starts from the base's final layout. Its clock tree, logic, outline and every pin but pipe 1's
-# result bus stay as they are. Standard-cell placement is not held here: the specification lets up to 3%
-# of the cells move, and the cells that the ECO moves along pipe 1's result paths get new names in every
-# build of the base. The project's disturbance report (make eco-report) holds the moved cells to that
-# limit and the macros to their places. Pin order is left out because the pins beside the moved bus get
-# new neighbours, while every other pin keeps its shape under "pins".
+# The ECO starts from the base's final layout. Its clock tree, macros, logic, outline and every pin but
+# pipe 1's result bus stay as they are.
 [frozen]
 start = "build/flow/final.def"
-keep = ["logic", "clock_tree", "pins", "outline"]
-except = ["p1_res_*"]
-reason = "pipe 1's result bus moves to the south edge's west half"
+# Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
+# keeps its shape under "pins". The exceptions, in build/eco/frozen.toml, are p1_res_* and the buffers and
+# inverters of pipe 1's result paths, which move with the pins. The script finds those cells by query
+# and lists them by name, since their names change whenever the base is built again.
+keep = ["logic", "clock_tree", "placement", "pins", "outline"]
+reason = "pipe 1's result bus moves to the south edge's west half, and the cells on its paths follow it"
 
 # MODES
 # The ECO's constraints follow the base's and replace the request and result budgets.
