@@ -209,6 +209,7 @@ foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size
         if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
         set length [net_length $net]
         set load [expr {$pins + $length * $clock_wire_capacitance}]
+        set routed_load($cell) [expr {$pins + $length * $clock_routed_wire_capacitance}]
         set chosen ""
         foreach {master limit} $sizes {
             set chosen $master
@@ -266,6 +267,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     foreach tap $taps arrival $arrivals {
         set size [lsearch -exact $sizes [[$tap getMaster] getName]]
         if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
+        if {$routed_load($tap) > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
         $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
         lappend smaller $tap
     }
