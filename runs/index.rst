@@ -462,7 +462,7 @@ extracted parasitics.
      - 0 (router) at each
      - \-
      - place_17.rst
-   * - route-6
+   * - route-7
      - route-5 at 10% with cell padding
      - detailed route
      - \-

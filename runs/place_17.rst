@@ -89,7 +89,7 @@ utilization     tracks over, edges    edges short       detailed routing
 Every outline tried ends its global routing with some tracks over the adjusted capacity, none beyond the
 real one, mostly on met1 near the mouths of row B's first inner gap and the north-west corner of
 macro 1 in row B, where the crossing wires turn and repair buffers gather. More congestion iterations
-(150 and 400) stop at 962 at 10%; global cell padding of two sites made it 2,223 (route-6). The detailed
+(150 and 400) stop at 962 at 10%; global cell padding of two sites made it 2,223 (route-7). The detailed
 router clears all of them. No outline tried is free of global-routing overflow, so that target stays
 open (signoff/pending) and the routed build stays at 10%, the densest outline whose detailed routing
 closes with every other check passing.
