@@ -59,6 +59,13 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# RESET PORTS IN SHIFT MODE
+# The tester changes each reset half a shift period after the rising edge of its clock.
+[[timing.port]]
+name = ["rst_core_n", "rst_mgmt_n"]
+modes = ["shift"]
+input_ns = [20.0, 20.0]
+
 # SCAN PORTS
 # The chains are timed in both modes, since the timer can't see that scan_en deselects them in
 # functional mode.
