@@ -244,7 +244,7 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        banks, bank pairings. A narrowed bank interface would remove about 300 of the crossings, too few.
        The routed build is drawn at 10%, whose detailed routing closes; its global routing keeps 1,046
        tracks over the adjusted capacity, none beyond the real one.
-     - runs place-8 to place-25, route-1, route-2, route-5
+     - runs place-8 to place-25, route-1, route-2, route-8
    * - I7
      - Registers behind one clock gate are spread over the die (a learn-queue entry's 119 flops span
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
@@ -254,9 +254,11 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        flow's own with inverter levels (4.18 ns on extracted wires, and it failed sign-off's clock slew
        and port skew). clk_core's tree is now a structure of the flow: a trunk, four-way inverter levels
        whose nodes stand a third of the way towards their sinks, and gate copies of six registers that
-       drive them. At 46% it reads 2.98 ns and 0.41 ns of skew at ss on placement estimates; routed
-       figures wait for an outline that routes.
-     - runs cts-1, signoff-2, cts-2 to cts-20, route-5, cts-21 to cts-28; clock tree check
+       drive them. At 46% it reads 2.98 ns and 0.41 ns of skew at ss on placement estimates. Routed at
+       10% it reads 3.61 ns and 0.78 ns on sign-off's parasitics (signoff-7), against 6.07 and 0.69 ns
+       for the tree builder's tree, and passes sign-off's clock check; still missed, because the taps
+       are balanced on estimates and routed clock wires carry half as much capacitance again.
+     - runs cts-1, signoff-2, cts-2 to cts-20, cts-21 to cts-28, route-6, signoff-7; clock tree check
    * - I8
      - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also
        drove scan_out[7], so the stage fed more than its next stage.

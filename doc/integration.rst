@@ -4,9 +4,10 @@ Mweru-FDB integration notes
 Mweru-FDB is delivered as a flat hard block for the top of the switch chip, an L-shaped outline in
 sky130hd whose north-east notch holds the management-port block. These notes tell the top what it gets
 with each revision, what it must provide and what it may assume. The ports and their behaviour are
-specified in the interface note. Figures of the layout are those of the routed build of run signoff-4
-(commit 9866040, 10% starting utilization) and of the views written from it in run views-1. The base
-will be rebuilt at another outline, so its coordinates will change, but the arrangement below will not.
+specified in the interface note. Figures of the layout are those of the routed build of run signoff-7
+(commit 22cbdfd, 10% starting utilization) and of the views written from it. The frozen outline is the
+specification's 46% L, which does not route yet, so the coordinates below will change when the block
+is drawn at it; the arrangement will not.
 
 Hand-off views
 --------------
@@ -35,8 +36,8 @@ logs/                      the sessions that wrote the views, and the SDC of the
 ========================== =================================================================
 
 The SDC files differ between corners only in the SRAM derate and in the register that each port budget
-counts from. Besides ``fdb``, the GDS holds the cell library's unused cells as further top cells, which
-the GDS merge leaves in. Its pin shapes are drawn on datatypes 16 and 20.
+counts from. The GDS holds the one top cell ``fdb`` and its cells. Its pin shapes are drawn on datatypes 16 and
+20.
 
 Pins
 ----
@@ -44,19 +45,24 @@ Pins
 Signal pins are on met2 and met3 only, at the die's edges and at the notch's edges.
 
 ================================== =================== ===== ===============================================
-pins                               edge                layer place in views-1
+pins                               edge                layer place in signoff-7
 ================================== =================== ===== ===============================================
-p0_req_*                           west                met3  y 693 to 783 um, the mouth of channel M1
-p1_req_*                           west                met3  y 1,711 to 1,800 um, the mouth of channel M2
-p0_res_*                           east                met3  y 722 to 754 um, channel M1
-p1_res_*                           east                met3  y 47 to 79 um, channel S
-cfg_rx_*, clk_mgmt, rst_mgmt_n     notch, south edge   met2  x 2,078 to 2,089 um
-cfg_tx_*                           notch, west edge    met3  y 1,850 to 1,863 um
-clk_core, rst_core_n               south               met2  x 1,428 um, east of the midpoint
-scan_en, scan_in, scan_out,        south               met2  x 2,182 to 2,198 um
+p0_req_*, p1_req_*                 west                met3  y 1,597 to 1,687 um, one track apart and
+                                                             interleaved, the mouth of channel M2
+p0_res_*                           east                met3  y 1,534 to 1,551 um, channel M2 just below
+                                                             the notch
+p1_res_*                           east                met3  y 53 to 86 um, channel S
+cfg_rx_*, clk_mgmt, rst_mgmt_n     notch, south edge   met2  x 2,134 to 2,145 um
+cfg_tx_*                           notch, west edge    met3  y 1,802 to 1,816 um
+clk_core, rst_core_n               south               met2  x 1,465 to 1,466 um, east of the midpoint
+scan_en, scan_in, scan_out,        south               met2  x 2,241 to 2,257 um
 test_mode
 none                               south, west half          kept free for the ECO revision
 ================================== =================== ===== ===============================================
+
+Pipe 0's result pins are spread about the middle of channel M2's full height and so sit packed against
+the notch's corner, at the top of the part of the east edge that M2 reaches. They route and sign off
+there, but a spread over that part alone would give the top more room.
 
 Abstract and met5
 -----------------
@@ -94,8 +100,8 @@ supplies       VPWR and VGND for cells, macro vccd1 and vssd1 on the same nets
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload the block takes 119.6 mW at tt, 15.9 mW of it in the clock
-network (run signoff-4). That is about 66 mA on each rail at 1.8 V. These figures rest on the SRAM's
+On the testbench's sustained workload the block takes 124.1 mW at tt, 21.4 mW of it in the clock
+network and 74.9 mW in the macros (run signoff-7). That is about 69 mA on each rail at 1.8 V. These figures rest on the SRAM's
 typical view and on the specification's 5 mW a macro, so they are estimates.
 
 The specification allows 3% of static IR drop on each rail, and the block's drop and the top's add up.
@@ -104,7 +110,7 @@ We share it as follows:
 ================================== ========= ===================================================
 part                               share     measured
 ================================== ========= ===================================================
-block, from its met5 straps down   0.5%      0.093% (1.68 mV) on each rail, signoff-4, estimate
+block, from its met5 straps down   0.5%      0.093% (1.68 mV) on each rail, signoff-7, estimate
 top, from its bumps to the straps  2.5%      not measured here
 ================================== ========= ===================================================
 
@@ -126,7 +132,10 @@ table over the input slew and the output load that the top provides.
 
 The models give, for each port, the setup and hold constraints against its clock, the clock-to-output
 delay, and the clock tree's delay from the clock port to the registers. The table gives their range at
-the first table entry (smallest slew and load), from run views-1.
+the first table entry (smallest slew and load), from run views-1 on the build of signoff-4, whose clock
+tree was the tree builder's. The build of signoff-7 has the flow's own tree, 3.0 ns from the pin to the
+registers' mean at ss by sign-off's clock check, so its models (``make views``) give shorter clock
+tree delays; they were written and read back in that run but not tabulated here.
 
 =============================================== ============= ============= =============
 figure (ns)                                     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
@@ -160,7 +169,7 @@ clk_core minimum period                         12.33         6.79          4.50
 * In scan shift the ports are timed by the shift SDC on the netlist and its parasitics, since the
   models hold only the functional mode. scan_en and test_mode have no arcs in the models, because the
   functional mode holds them low.
-* clk_core's insertion delay at ss is 6.07 ns by the project's own check (run signoff-4), over the
+* clk_core's insertion delay at ss is 3.61 ns by the project's own check (run signoff-7), over the
   specification's 3.5 ns, so the top's tree must allow for it.
 
 Port drivers and loads
@@ -187,8 +196,8 @@ chain    clock     scan input         scan output        flops
 
 Each scan input drives its chain through a buffer at its pin, and each scan output is driven by a
 buffer after the chain's last flop. The SRAMs, the clock gates and the spare cells are not in the
-chains. The lengths are those of run signoff-4, whose scan shift simulation shifted every chain of the
-final netlist.
+chains. The lengths are those of run signoff-7, whose scan shift simulation shifted every chain of the
+final netlist of both revisions.
 
 Resets
 ------
@@ -228,6 +237,8 @@ every other pin                     as above                 unchanged
 Pipe 1's result register is placed in channel S near the middle of the die, within reach of both
 edges, so that the move needs no new register. Ten groups of spare cells (two scan flops, two each of
 nand2, nor2, inverter and buffer, a mux2 and an a21oi, with their own tie cell) lie along channel S for
-the ECO's logic changes. Latency stays exactly seven cycles. The ECO's views have so far been written
-only in a trial on a database still in progress (run views-2), where the 25 pins of p1_res_* came out on
-met2 just west of the south edge's midpoint.
+the ECO's logic changes; the ECO needed none, because no logic changed. Latency stays exactly seven
+cycles. In run signoff-7 the 25 pins of p1_res_* stand on met2 at two-track pitch in sorted order, at x
+1,405 to 1,427 um of the die's 2,902 um on the south edge, just west of its midpoint and below the result
+register, and every other pin keeps its place. The ECO's views are written and read back by ``make
+views-eco`` in the same run.

@@ -396,8 +396,9 @@ starting utilization 46.0%
 
 This outline does not route (Floorplan, above, and the wire budget below), so the routed build that
 goes to sign-off is drawn at a lower starting utilization by the same scripts (``UTILIZATION`` in
-``make signoff``). Its die is larger than the frozen one, and sign-off's die-area goal fails on it; the
-miss stands in signoff/pending with its figure. Every layout figure of the routed build names its
+``make signoff``), 10%, with a die of 2,901.68 by 2,584.00 um and the notch from x 1,885.08 and
+y 1,550.40 um (run signoff-7). Its die is twice the frozen one, and sign-off's die-area goal fails on
+it; the miss stands in signoff/pending with its figure. Every layout figure of the routed build names its
 utilization.
 
 Clocking, scan and clock gating
@@ -505,9 +506,11 @@ That is 2.98 ns of insertion delay and 0.41 ns of skew at ss, 1.78 and 0.26 ns a
 at ff, against the specification's 3.5 and 0.6 ns. The tree builder's tree on the same placement read
 4.34 and 0.30 ns at ss (run cts-21), and on the routed build of run signoff-4 6.07 and 0.69 ns
 (design review row I7). The 46% outline does not route, so the new tree has been routed only at 10%
-(run route-6), where the trunk takes two cells. On sign-off's parasitics it reads 3.45 ns of insertion
-delay and 0.64 ns of skew at ss, still 36 ps over the skew limit, and sign-off's clock check passes it
-(113 ps of clock slew at tt, port registers within 0.19 ns of the mean). The figures of the macro clock
+(run route-6), where the trunk takes two cells. On sign-off's parasitics it read 3.45 ns of insertion
+delay and 0.64 ns of skew at ss there. In the routed build of run signoff-7, with pipe 0's ports moved
+to channel M2 and the taps held to their max_capacitance on routed wires, it reads 3.61 ns and 0.78 ns
+at ss, 0.41 and 0.28 ns of skew at tt and ff, over both limits, while sign-off's clock check passes it
+(131 ps of clock slew at tt, port registers within 0.32 ns of the mean). The figures of the macro clock
 pins rest on the SRAM's typical view and are estimates.
 
 Sizes and margins

@@ -452,7 +452,7 @@ extracted parasitics.
      - \-
      - 414,033
      - place_17.rst
-   * - route-5
+   * - route-8
      - 41daf82 with the M2 port change
      - detailed route at 10%, 9%, 8%
      - \-
@@ -463,7 +463,7 @@ extracted parasitics.
      - \-
      - place_17.rst
    * - route-7
-     - route-5 at 10% with cell padding
+     - route-8 at 10% with cell padding
      - detailed route
      - \-
      - \-
@@ -502,3 +502,43 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 554,103 placed; 64 cells moved, none added
      - eco_1.rst
+   * - signoff-5
+     - 9619512, make signoff at 10% in a fresh clone
+     - whole sign-off: SIGNOFF FAIL on shift-mode setup (reset into the other domain's synchronizer)
+     - +0.378 func ss; -18.302 shift ss
+     - -31.19 (shift)
+     - +0.099
+     - 1,046 tracks over, 0 edges short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 541,908 placed
+     - signoff_7.rst
+   * - signoff-6
+     - a1caeb6, make signoff at 10%, stopped before the ECO
+     - sign-off of the base: capacitance of one clock tap over its limit
+     - slack passed
+     - 0
+     - \-
+     - 1,086 tracks over, 0 edges short
+     - 0 (router)
+     - \-
+     - signoff_7.rst
+   * - signoff-7
+     - 22cbdfd, make signoff at 10% in a fresh clone
+     - both revisions to GDS and sign-off: SIGNOFF OPEN (die area pending) for each; own floorplan and clock checks fail
+     - +0.602 func ss; +5.984 shift ss
+     - 0
+     - +0.108
+     - 1,112 tracks over, 0 edges short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 565,454 placed (36,277 cells)
+     - signoff_7.rst
+   * - eco-2
+     - 22cbdfd on the base of signoff-7; sign-off again at 76d3c2f
+     - ECO to GDS, whole sign-off of fdb_eco: SIGNOFF OPEN (die area pending); own clock check fails
+     - +0.602 func ss; +5.984 shift ss
+     - 0
+     - +0.108
+     - 82 nets routed again
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 565,454; 56 cells moved, none added
+     - signoff_7.rst

@@ -1,5 +1,5 @@
-Placements 17 to 25 and route 5: the wire budget, arrangements at the cause, and the routed outline
-=================================================================================================
+Placements 17 to 25 and route 8: the wire budget, arrangements at the cause, and the routed outline
+===================================================================================================
 
 Runs at commit 41daf82 (the crossing report in the placement stage) with each arrangement as a
 working-tree change of its own, three or four threads, every one from synthesis to global routing with
@@ -71,7 +71,7 @@ narrowed interface removes about 300; at 46% row B would still be crossed by abo
 tracks, and channel M1 would still hold 110 tracks against 412 nets that must run along it (the wire
 budget in doc/plan.rst).
 
-Routing stage (route-5)
+Routing stage (route-8)
 -----------------------
 
 The kept arrangement through the clock tree and the routing stage, whose global route runs 50

@@ -3,33 +3,33 @@ fdb,bench_latency_cycles,7
 fdb,bench_learn_interval_cycles,2.28
 fdb,bench_learn_interval_full_cycles,3.76
 fdb,bench_lookups_per_cycle,2
-fdb,cell_area_um2,554103
-fdb,core_area_um2,7.4652e+06
-fdb,die_area_um2,7.49519e+06
-fdb,excepted_endpoints,9704
-fdb,exceptions,14
-fdb,hold_slack_ns,0.107501
+fdb,cell_area_um2,565454
+fdb,core_area_um2,7.46792e+06
+fdb,die_area_um2,7.49794e+06
+fdb,excepted_endpoints,944
+fdb,exceptions,15
+fdb,hold_slack_ns,0.10763
 fdb,max_delays_ns,52.8
 fdb,period_ns,12.8
-fdb,power_mw,119.633
-fdb,setup_slack_ns,0.476708
+fdb,power_mw,124.127
+fdb,setup_slack_ns,0.602164
 fdb,synth_cells,36277
-fdb,timed_endpoints,41212
-fdb,wire_length_um,6.06987e+06
+fdb,timed_endpoints,45539
+fdb,wire_length_um,5.75021e+06
 fdb_eco,bench_latency_cycles,7
 fdb_eco,bench_learn_interval_cycles,2.28
 fdb_eco,bench_learn_interval_full_cycles,3.76
 fdb_eco,bench_lookups_per_cycle,2
-fdb_eco,cell_area_um2,554103
-fdb_eco,core_area_um2,7.4652e+06
-fdb_eco,die_area_um2,7.49519e+06
-fdb_eco,excepted_endpoints,9704
-fdb_eco,exceptions,14
-fdb_eco,hold_slack_ns,0.107501
+fdb_eco,cell_area_um2,565454
+fdb_eco,core_area_um2,7.46792e+06
+fdb_eco,die_area_um2,7.49794e+06
+fdb_eco,excepted_endpoints,944
+fdb_eco,exceptions,15
+fdb_eco,hold_slack_ns,0.10763
 fdb_eco,max_delays_ns,52.8
 fdb_eco,period_ns,12.8
-fdb_eco,power_mw,119.529
-fdb_eco,setup_slack_ns,0.476708
+fdb_eco,power_mw,124.026
+fdb_eco,setup_slack_ns,0.602164
 fdb_eco,synth_cells,36277
-fdb_eco,timed_endpoints,41212
-fdb_eco,wire_length_um,6.03838e+06
+fdb_eco,timed_endpoints,45539
+fdb_eco,wire_length_um,5.71774e+06
