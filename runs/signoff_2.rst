@@ -3,7 +3,7 @@ Sign-off 2: make signoff at commit 047dcfb
 
 Run ``signoff-2``: ``make signoff THREADS=8`` at commit 047dcfb, which removes the build, synthesizes,
 builds the layout to GDS at ``UTILIZATION=0.10``, runs ``signoff run signoff/fdb.toml -j 8 --record``
-and then the project's own checks. It took 67 minutes, with two helpers' bench runs beside it. The
+and then the project's own checks. It took 67 minutes, with two other bench runs beside it. The
 figures went into runs/signoff.csv.
 
 Verdict::

@@ -61,7 +61,7 @@ SDC read back
 -------------
 
 Each SDC view is written by the timer after it has read the block's SDC on the routed layout and
-sign-off's parasitics, so the helper that places port budgets at the mean clock arrival is resolved to
+sign-off's parasitics, so the SDC procedure that places port budgets at the mean clock arrival is resolved to
 plain ``-reference_pin`` options. A session that read the written SDC in place of the source gave the
 same slack at every group, and the figures that sign-off measures with its own reader and timer are
 beside them:
