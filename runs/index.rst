@@ -542,3 +542,103 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 565,454; 56 cells moved, none added
      - signoff_7.rst
+   * - equiv-1
+     - 7da9b74, signoff-7's synthesized netlist
+     - sign-off's rtl check: pass, 4 of 23,780 compare points on random cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
+   * - equiv-2
+     - 7da9b74, signoff-7's final netlist
+     - sign-off's rtl check: pass, 6 of 23,780 compare points on random cycles, as in signoff-7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
+   * - equiv-3
+     - 7da9b74, signoff-7's final netlist, patience 8
+     - sign-off's rtl check: pass, the same 6 points; conflict limit still 3,000
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
+   * - equiv-4
+     - 7da9b74, signoff-7's synthesized netlist
+     - equivalence job against the RTL: equivalent, 899 compare points, 0 differences
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
+   * - synth-2
+     - 7da9b74, synthesis without hard-to-prove rewrites
+     - synthesis, rtl check: 4 points on random cycles, other ones
+     - +0.02 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 367,858 (36,599 cells)
+     - equiv_1.rst
+   * - synth-3
+     - 7da9b74, hash and entry modules kept whole
+     - synthesis, rtl check: 270 points on random cycles
+     - +0.01 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 379,723 (38,386 cells)
+     - equiv_1.rst
+   * - synth-4
+     - 7da9b74, no rebuilding of late chains
+     - synthesis, rtl check: the release's netlist, 4 points
+     - +0.07 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
+   * - synth-5
+     - 7da9b74, low synthesis effort
+     - synthesis, rtl check: 12 points on random cycles
+     - +0.09 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 368,403 (36,517 cells)
+     - equiv_1.rst
+   * - synth-6
+     - 7da9b74, another synthesis seed
+     - synthesis, rtl check: 8 points on random cycles
+     - +0.04 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 371,251 (37,707 cells)
+     - equiv_1.rst
+   * - equiv-6
+     - 7da9b74, hash rows and entry parities held as nets in synthesis
+     - synthesis, rtl check: 4 points on random cycles
+     - +0.05 (synthesis estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 373,503 (38,024 cells)
+     - equiv_1.rst
