@@ -94,7 +94,12 @@ netlist of release 1.0 in place of the placed one (run equiv-4). It proves the o
 macro input pins equal to the RTL from reset, with scan_en and test_mode held at 0, in 17 s on one
 thread: 899 compare points, 0 differences. With the equiv check's full proof of the final netlist
 against the synthesized one, what the six registers feed is proved on that chain, from reset, at the
-outputs and macro pins. The job on the final netlist itself is run equiv-5.
+outputs and macro pins.
+
+The same job on the final netlist itself (run equiv-5) gave no answer. It stopped at its 1,200 s
+budget after finding no relation between the registers of the two designs: the clock tree's copies of
+the clock gates (``u_cell_copy1`` and so on) are registers without a partner in the RTL, 2,427 of them
+by its count.
 
 What failed or went unchecked
 -----------------------------
@@ -104,4 +109,7 @@ What failed or went unchecked
 * The equivalence job proves behaviour from reset at the outputs and macro pins, with registers
   matched by their function. It does not prove each register's next state over all states, as the rtl
   check does.
+* The equivalence job on the final netlist (equiv-5) ended without an answer, which counts as a
+  failure. The flow's own equivalence step runs on the placed netlist, before the clock tree, and is
+  not affected.
 * The synthesis variants were not laid out. Their slack is synthesis's estimate.

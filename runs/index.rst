@@ -582,6 +582,16 @@ extracted parasitics.
      - \-
      - 365,158 (36,277 cells)
      - equiv_1.rst
+   * - equiv-5
+     - 7da9b74, signoff-7's final netlist
+     - equivalence job against the RTL: no answer in 1,200 s, clock-gate copies of the tree unpaired
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 365,158 (36,277 cells)
+     - equiv_1.rst
    * - synth-2
      - 7da9b74, synthesis without hard-to-prove rewrites
      - synthesis, rtl check: 4 points on random cycles, other ones
