@@ -29,16 +29,16 @@ Cause
 -----
 
 The check builds one AIG of the RTL and the netlist and proves each point with ABC's ``&fraig`` and then
-``&sat``, both at a limit of 3,000 conflicts (the command line in the check's log folder). SAT
-sweeping proves a wide parity quickly where the two XOR trees share inner nodes, and needs many
-conflicts where they do not. The RTL's tree pairs the
-key bits by position. Synthesis builds the rows of a pipe as one network that shares pairs of key bits
-across rows and banks, and the entry parity through the selection of the source. For bank 1, row 3,
-the synthesized netlist pairs key bits (43, 44), (9, 10), (12, 13), (27, 28) and (57, 58) as the RTL
-does, but puts key bit 3 beside key bit 22 at the bottom of the tree, where the RTL adds it last.
-None of the points is a real difference: the random runs find none, and the equivalence job proves
-the behaviour that they feed (run equiv-4). Their proofs lie near the limit, so a few of the hundreds
-of parity points land on the far side of it, and a new seed or the layout's buffers move which ones.
+``&sat``, both at a limit of 3,000 conflicts (the command line in the check's log folder). SAT sweeping
+proves a wide parity quickly where the two XOR trees share inner nodes, and needs many conflicts where
+they do not. The RTL's tree pairs the key bits by position. Synthesis builds the rows of a pipe as one
+network that shares pairs of key bits across rows and banks, and each entry parity as a tree of its own
+order over the selected key bits. For bank 1, row 3, the synthesized netlist pairs key bits (43, 44),
+(9, 10), (12, 13), (27, 28) and (57, 58) as the RTL does, but puts key bit 3 beside key bit 22 at the
+bottom of the tree, where the RTL adds it last. None of the points is a real difference: the random runs
+find none, and the equivalence job proves the behaviour that they feed (run equiv-4). Their proofs lie
+near the limit, so a few of the hundreds of parity points land on the far side of it, and a new seed or
+the layout's buffers move which ones.
 
 The layout is not the cause. In the final netlist ``out_row[12]`` has the synthesized XOR tree, pair
 for pair, and the layout adds nothing to these cones but buffers, other sizes and the scan flops'
@@ -79,12 +79,12 @@ equiv-6      hash rows, engine hashes and entry parities held  38,024   373,503 
 
 Synth-2 decided both entry parity bits and bank 2's ``addr0_pin[2]``, but three other hash points took
 their place (``addr0_pin[3]`` of bank 1, ``addr0_pin[6]`` of bank 2, ``out_row[12]`` of pipe 1), and
-bank 2's ``collide_s2`` stayed. Synth-4 gave
-the same netlist as the release. Keeping the modules whole (synth-3) built each bank's rows alone, in
-trees that share even fewer nodes with the RTL's, and left 270 hash points undecided. Holding the
-outputs (equiv-6) kept the compares and selections out of the parities but not the parities apart
-from each other, for 1,747 more cells. The count and the set of points move with the seed alone
-(synth-6). No setting gives the RTL's XOR trees, and none was kept: ``tools/synth.tcl`` is unchanged.
+bank 2's ``collide_s2`` stayed. Synth-4 gave the same netlist as the release. Keeping the modules whole
+(synth-3) built each bank's rows alone, in trees that share even fewer nodes with the RTL's, and left
+270 hash points undecided. Holding the outputs (equiv-6) kept the compares and selections out of the
+parities but not the parities apart from each other, for 1,747 more cells. The count and the set of
+points move with the seed alone (synth-6). No setting gives the RTL's XOR trees, and none was kept:
+``tools/synth.tcl`` is unchanged.
 
 Proof by another route
 ----------------------
@@ -97,9 +97,9 @@ against the synthesized one, what the six registers feed is proved on that chain
 outputs and macro pins.
 
 The same job on the final netlist itself (run equiv-5) gave no answer. It stopped at its 1,200 s
-budget after finding no relation between the registers of the two designs: the clock tree's copies of
-the clock gates (``u_cell_copy1`` and so on) are registers without a partner in the RTL, 2,427 of them
-by its count.
+budget after finding no relation between the registers of the two designs. It left 2,427 registers
+of the final netlist without a partner, among them the clock tree's copies of the clock gates
+(``u_cell_copy1`` and so on), which the RTL does not have.
 
 What failed or went unchecked
 -----------------------------
