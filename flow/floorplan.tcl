@@ -12,14 +12,22 @@ if {![info exists macro_rows($num_banks)]} {
     error "no macro arrangement for $num_banks banks"
 }
 set rows $macro_rows($num_banks)
-set channel_names $row_channels($num_banks)
-set notch_rows $rows_beside_notch($num_banks)
 set report [open $::env(FDB_REPORTS)/floorplan.txt w]
 
 # CELL AREA
 # Every flop is counted at the size of the scan flop that replaces it after the floorplan, so that the
 # starting utilization holds for the netlist as it is placed.
+proc placed_area {master} {
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d+)$} [$master getName] -> kind size]} {
+        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_$size]
+        if {$twin eq "NULL"} { set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_1] }
+        if {$twin eq "NULL"} { error "[$master getName] has no scan twin" }
+        set master $twin
+    }
+    return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
 set cell_area 0.0
+set bank_area [dict create]
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,14 +35,14 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
-    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d+)$} [$master getName] -> kind size]} {
-        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_$size]
-        if {$twin eq "NULL"} { set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_1] }
-        if {$twin eq "NULL"} { error "[$master getName] has no scan twin" }
-        set master $twin
+    set area [placed_area $master]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^u_core\.g_bank\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bank]} {
+        if {![dict exists $bank_area $bank]} { dict set bank_area $bank 0.0 }
+        dict set bank_area $bank [expr {[dict get $bank_area $bank] + $area}]
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set band_cell_area [expr {$cell_area - [tcl::mathop::+ {*}[dict values $bank_area]]}]
 set sram [[ord::get_db] findMaster $sram_name]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
@@ -42,6 +50,19 @@ set macro_area [expr {$macro_width * $macro_height}]
 set notch_share [expr {$notch_width_share * $notch_height_share}]
 set outline_area [expr {$cell_area / $target_utilization + [llength $macros] * $macro_area}]
 puts $report [format "cell area %.0f um2, %d macros, L-shaped core %.0f um2" $cell_area [llength $macros] $outline_area]
+puts $report [format "banks' cells %.0f um2, other cells %.0f um2" [expr {$cell_area - $band_cell_area}] $band_cell_area]
+
+# The macros stand rotated, so a row is as high as the macro is wide.
+set rotated_width $macro_height
+set rotated_height $macro_width
+
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set row_min_width 14                  ;# um, rows below it get no tap
 
 # MACROS BY NAME
 # Synthesis escapes the generate index, so names are compared without backslashes.
@@ -54,7 +75,8 @@ proc find_macro {bank word} {
 }
 
 # PIN EDGES OF THE MACRO
-# Each signal pin of the macro's LEF is given the edge that it lies on in R0.
+# Each signal pin of the macro's LEF is given the edge that it lies on in R0: port 0's data on the
+# south edge and port 1's on the north edge.
 set pin_edge [dict create]
 foreach mterm [$sram getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -71,233 +93,111 @@ foreach mterm [$sram getMTerms] {
     dict set pin_edge [$mterm getName] $edge
 }
 
-# Connected signal pins of one macro on each edge in a given orientation, and those of them that are inputs.
-proc macro_pins {inst orient} {
-    set count [dict create south 0 north 0 west 0 east 0 south_in 0 north_in 0]
+# Connected signal pins of one macro on each R0 edge, and the outputs among them.
+proc macro_pins {inst} {
+    set count [dict create south 0 north 0 west 0 east 0 south_out 0 north_out 0]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set name [[$iterm getMTerm] getName]
         if {![dict exists $::pin_edge $name]} continue
         set edge [dict get $::pin_edge $name]
-        if {$orient eq "MX" && $edge in {south north}} {
-            set edge [expr {$edge eq "south" ? "north" : "south"}]
-        }
         dict incr count $edge
-        if {[$iterm isInputSignal] && $edge in {south north}} { dict incr count ${edge}_in }
+        if {[$iterm isOutputSignal] && $edge in {south north}} { dict incr count ${edge}_out }
     }
     return $count
 }
 
 # ROUTING CAPACITY
-# Tracks per um across a channel (horizontal layers) and across a gap (vertical layers), each layer
+# Tracks per um along a gap (vertical layers) and along the band (horizontal layers), each layer
 # counted at the share that cells, rails and straps leave to signals.
 set routing_share {met1 0.25 met2 0.5 met3 0.75 met4 0.75}
-set across_channel 0.0
-set across_gap 0.0
+set along_band 0.0
+set along_gap 0.0
 dict for {name share} $routing_share {
     set layer [$tech findLayer $name]
     set tracks [expr {$share * $dbu / double([$layer getPitch])}]
     if {[$layer getDirection] eq "HORIZONTAL"} {
-        set across_channel [expr {$across_channel + $tracks}]
+        set along_band [expr {$along_band + $tracks}]
     } else {
-        set across_gap [expr {$across_gap + $tracks}]
+        set along_gap [expr {$along_gap + $tracks}]
     }
 }
-puts $report [format "signal tracks per um: %.2f along channels, %.2f along gaps" $across_channel $across_gap]
+puts $report [format "signal tracks per um: %.2f along the band, %.2f along gaps" $along_band $along_gap]
 
-# WIRES IN EACH CHANNEL AND GAP
-# A channel carries the pins of one macro on each side of it, on average over its rows, and the ports
-# at its mouths. A gap carries the side pins of its two macros and half of the inputs on their data
-# edges, whose drivers are fed from the channel of the other port.
-set row_count [llength $rows]
-set channel_wires [lrepeat [expr {$row_count + 1}] 0.0]
+# WIRES THROUGH EACH GAP
+# Every net on a data edge runs out of the gap that the edge faces and into the band, where the banks'
+# logic sits with the rest. Nets that two facing edges share (a bank's address) count once.
+proc edge_nets {bank word port} {
+    set edge [expr {$port == 0 ? "south" : "north"}]
+    set nets {}
+    foreach iterm [[find_macro $bank $word] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set name [[$iterm getMTerm] getName]
+        if {[dict exists $::pin_edge $name] && [dict get $::pin_edge $name] eq $edge} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+# Each row's gaps from west to east, as the edges that face them.
+set halo_x [expr {ceil(2 * $row_height / $site_width) * $site_width}]
+set halo_y $row_height
 set gap_wires {}
-set row_north {}
-set row_index 0
+set gap_need {}
 foreach row $rows {
-    set orient [lindex $row 1]
-    set row_macros {}
-    foreach slot [lrange $row 2 end] { lappend row_macros [find_macro {*}$slot] }
-    set south 0.0
-    set north 0.0
-    set sides {}
-    foreach inst $row_macros {
-        set pins [macro_pins $inst $orient]
-        set south [expr {$south + [dict get $pins south] / double([llength $row_macros])}]
-        set north [expr {$north + [dict get $pins north] / double([llength $row_macros])}]
-        lappend sides [list [dict get $pins west] [dict get $pins east] \
-            [expr {([dict get $pins south_in] + [dict get $pins north_in]) / 2.0}]]
-    }
-    lappend row_north $north
-    lset channel_wires $row_index [expr {[lindex $channel_wires $row_index] + $south}]
-    lset channel_wires [expr {$row_index + 1}] [expr {[lindex $channel_wires [expr {$row_index + 1}]] + $north}]
-    set wires {}
-    for {set gap 0} {$gap <= [llength $sides]} {incr gap} {
-        set total 0.0
-        if {$gap > 0} {
-            lassign [lindex $sides [expr {$gap - 1}]] west east crossing
-            set total [expr {$total + $east + $crossing}]
-        }
-        if {$gap < [llength $sides]} {
-            lassign [lindex $sides $gap] west east crossing
-            set total [expr {$total + $west + $crossing}]
-        }
-        lappend wires $total
-    }
-    lappend gap_wires $wires
-    incr row_index
-}
-foreach entry $channel_ports {
-    lassign $entry pattern side channel
-    set index [lsearch $channel_names $channel]
-    set bits [llength [get_ports $pattern]]
-    lset channel_wires $index [expr {[lindex $channel_wires $index] + $bits}]
-}
-
-# The last lower row meets the notch across a gap that carries one macro's pins on that side.
-set lower_rows [expr {$row_count - $notch_rows}]
-set notch_gap_wires [lindex $row_north [expr {$lower_rows - 1}]]
-set channel_need [lmap wires $channel_wires { expr {$wires / $across_channel} }]
-
-# CELLS IN EACH CHANNEL
-# A channel must also hold its logic at the placement density. Each bank's logic is shared out over
-# the four data edges of its macros; logic named in the table goes to its channel; the rest (hashes,
-# grants, buffers) needs no channel of its own.
-set channel_area [lrepeat [expr {$row_count + 1}] 0.0]
-set bank_area [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_core\.g_bank\[(\d+)\]\.} $name -> bank]} {
-        if {![dict exists $bank_area $bank]} { dict set bank_area $bank 0.0 }
-        dict set bank_area $bank [expr {[dict get $bank_area $bank] + $area}]
-        continue
-    }
-    foreach entry $channel_cells {
-        lassign $entry pattern channel
-        if {[string match $pattern $name]} {
-            set index [lsearch $channel_names $channel]
-            lset channel_area $index [expr {[lindex $channel_area $index] + $area}]
-            break
-        }
-    }
-}
-set row_index 0
-foreach row $rows {
-    foreach slot [lrange $row 2 end] {
-        set share [expr {[dict get $bank_area [lindex $slot 0]] / 4.0}]
-        foreach index [list $row_index [expr {$row_index + 1}]] {
-            lset channel_area $index [expr {[lindex $channel_area $index] + $share}]
-        }
-    }
-    incr row_index
-}
-set widest 0
-foreach row $rows { set widest [expr {max($widest, [llength $row] - 2)}] }
-set channel_span [expr {$widest * $macro_width}]
-set index 0
-foreach area $channel_area {
-    set span [expr {$index <= $row_count - $notch_rows ? $channel_span : $channel_span * (1.0 - $notch_width_share)}]
-    set need [expr {$area / ($span * $place_density)}]
-    if {$need > [lindex $channel_need $index]} { lset channel_need $index $need }
-    incr index
-}
-
-# WIRES ACROSS EACH ROW
-# A macro's data edge (south in R0, north in MX) faces one channel; its wires cross the gaps of every
-# row between that channel and the engine's, and are shared out over those gaps.
-set engine_index [lsearch $channel_names $engine_channel]
-set crossing [lrepeat $row_count 0]
-set row_index 0
-foreach row $rows {
-    set orient [lindex $row 1]
-    set port0_edge [expr {$orient eq "MX" ? "north" : "south"}]
-    set port0_channel [expr {$orient eq "MX" ? $row_index + 1 : $row_index}]
-    foreach slot [lrange $row 2 end] {
-        set wires [dict get [macro_pins [find_macro {*}$slot] $orient] $port0_edge]
-        for {set crossed 0} {$crossed < $row_count} {incr crossed} {
-            if {($crossed >= $port0_channel && $crossed < $engine_index) || ($crossed >= $engine_index && $crossed < $port0_channel)} {
-                lset crossing $crossed [expr {[lindex $crossing $crossed] + $wires}]
-            }
-        }
-    }
-    incr row_index
-}
-# The crossing wires take the gaps between macros, not those at the core's edges, and the more so the
-# nearer a gap lies to the engine in the west half of its channel: the n-th inner gap from the west gets
-# a weight of 1/n cubed (run route-3: the first inner gap of row B carried most of the 856 nets that cross it).
-set row_index 0
-foreach wires $gap_wires {
-    set count [llength $wires]
-    set weights {}
-    for {set gap 0} {$gap < $count} {incr gap} {
-        if {$count <= 2} {
-            lappend weights 1.0
-        } elseif {$gap == 0 || $gap == $count - 1} {
-            lappend weights 0.0
-        } else {
-            lappend weights [expr {1.0 / pow($gap, 3)}]
-        }
-    }
-    set total [tcl::mathop::+ {*}$weights]
-    set gap 0
-    foreach one $wires weight $weights {
-        lset gap_wires $row_index $gap [expr {$one + [lindex $crossing $row_index] * $weight / $total}]
-        incr gap
-    }
-    incr row_index
-}
-
-set notch_gap_need [expr {$notch_gap_wires / $across_channel}]
-set gap_need [lmap wires $gap_wires { lmap one $wires { expr {$one / $across_gap} } }]
-set lower_need [expr {$notch_gap_need + [tcl::mathop::+ {*}[lrange $channel_need 0 [expr {$lower_rows - 1}]]]}]
-set column_need [tcl::mathop::+ {*}$channel_need]
-
-# OUTLINE
-# The core's width is chosen so that the gaps between macros and the channels get the same share of
-# the space that their wires ask for; the area follows from the target utilization. Vertically the band
-# below the notch and the full height west of it both bound the share.
-proc shares {width} {
-    global outline_area notch_share notch_width_share notch_height_share macro_width macro_height
-    global rows row_count lower_rows lower_need column_need gap_need
-    set height [expr {$outline_area / ((1.0 - $notch_share) * $width)}]
-    set lower [expr {($height * (1.0 - $notch_height_share) - $lower_rows * $macro_height) / $lower_need}]
-    set column [expr {($height - $row_count * $macro_height) / $column_need}]
-    set vertical [expr {min($lower, $column)}]
-    set horizontal 1e9
+    set slots [lrange $row 1 end]
+    set facing [lrepeat [expr {[llength $slots] + 1}] {}]
     set index 0
-    foreach row $rows gaps $gap_need {
-        set span [expr {$index < $lower_rows ? $width : $width * (1.0 - $notch_width_share)}]
-        set free [expr {$span - ([llength $row] - 2) * $macro_width}]
-        set horizontal [expr {min($horizontal, $free / [tcl::mathop::+ {*}$gaps])}]
+    foreach slot $slots {
+        lassign $slot bank word side
+        set west_port [expr {$side eq "east" ? 1 : 0}]
+        lset facing $index [concat [lindex $facing $index] [edge_nets $bank $word $west_port]]
+        lset facing [expr {$index + 1}] [concat [lindex $facing [expr {$index + 1}]] [edge_nets $bank $word [expr {1 - $west_port}]]]
         incr index
     }
-    return [list $height $vertical $horizontal]
+    set wires [lmap nets $facing { llength [lsort -unique $nets] }]
+    lappend gap_wires $wires
+    lappend gap_need [lmap count $wires { expr {max($count / $along_gap, $row_min_width) + 2 * $halo_x} }]
 }
-set low [expr {$macro_width}]
-set high [expr {10.0 * $macro_width}]
+
+# OUTLINE
+# The width is chosen so that the gaps of the tighter row and the band get the same share of what they
+# ask for: the gaps their wires, the band every cell at the placement density. A wider core widens
+# the gaps and lowers the band, since the area follows from the target utilization.
+set south_channel [expr {ceil($south_channel_height / $row_height) * $row_height}]
+set band_need [expr {$cell_area / $place_density}]
+proc shares {width} {
+    global outline_area notch_share notch_width_share notch_height_share rotated_width rotated_height
+    global rows gap_need south_channel band_need halo_y
+    set height [expr {$outline_area / ((1.0 - $notch_share) * $width)}]
+    set gaps 1e9
+    foreach row $rows needs $gap_need {
+        set span [expr {[lindex $row 0] eq "south" ? $width : $width * (1.0 - $notch_width_share)}]
+        set free [expr {$span - ([llength $row] - 1) * $rotated_width}]
+        set gaps [expr {min($gaps, $free / [tcl::mathop::+ {*}$needs])}]
+    }
+    set band_bottom [expr {$south_channel + $rotated_height + $halo_y}]
+    set west [expr {$height - $rotated_height - $halo_y - $band_bottom}]
+    set east [expr {$height * (1.0 - $notch_height_share) - $band_bottom}]
+    set band [expr {$width * ((1.0 - $notch_width_share) * $west + $notch_width_share * $east)}]
+    return [list $height $gaps [expr {$band / $band_need}] $west $east]
+}
+set low [expr {([llength [lindex $rows 0]] - 1) * $rotated_width}]
+set high [expr {$outline_area / (2 * $rotated_height)}]
 for {set step 0} {$step < 60} {incr step} {
     set width [expr {($low + $high) / 2.0}]
-    lassign [shares $width] height vertical horizontal
-    if {$horizontal < $vertical} { set low $width } else { set high $width }
+    lassign [shares $width] height gaps band
+    if {$gaps < $band} { set low $width } else { set high $width }
 }
-foreach lib [[ord::get_db] getLibs] {
-    set site_master [$lib findSite $site]
-    if {$site_master ne "NULL"} break
-}
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($outline_area / ((1.0 - $notch_share) * $core_width) / $row_height) * $row_height}]
-lassign [shares $core_width] - vertical horizontal
-set ratio [expr {min($vertical, $horizontal)}]
-puts $report [format "core %.2f x %.2f um, space for wires %.0f%% of the estimate" $core_width $core_height [expr {100 * $ratio}]]
-if {$ratio < 0.5} {
+lassign [shares $core_width] - gaps band band_west band_east
+puts $report [format "core %.2f x %.2f um: gaps %.0f%% and band %.0f%% of their estimate" $core_width $core_height [expr {100 * $gaps}] [expr {100 * $band}]]
+puts $report [format "band %.1f um high west of the notch, %.1f um below it" $band_west $band_east]
+if {min($gaps, $band) < 0.5} {
     close $report
-    error [format "the arrangement for %d banks leaves channels %.0f%% of their wires at %.0f%% utilization" $num_banks [expr {100 * $ratio}] [expr {100 * $target_utilization}]]
+    error [format "the arrangement for %d banks leaves gaps %.0f%% and the band %.0f%% of their estimate at %.0f%% utilization" $num_banks [expr {100 * $gaps}] [expr {100 * $band}] [expr {100 * $target_utilization}]]
 }
 
 # DIE, CORE AND ROWS
@@ -340,114 +240,154 @@ foreach row [$block getRows] {
 }
 
 # MACRO PLACEMENT
-# Channels and gaps get the space that their wires ask for, scaled alike. Every macro's top edge sits
-# just above a multiple of the grid, where the router reaches its pins cleanly.
-proc snap_top {y} {
-    global macro_grid macro_grid_offset macro_height
-    set top [expr {$y + $macro_height - $macro_grid_offset}]
-    return [expr {floor($top / $macro_grid) * $macro_grid + $macro_grid_offset - $macro_height}]
-}
-set placed {}
-set y $margin
-set index 0
-foreach row $rows gaps $gap_need {
-    set orient [lindex $row 1]
-    set slots [lrange $row 2 end]
-    if {$index < $lower_rows} {
-        set height [expr {$ratio * [lindex $channel_need $index]}]
-        if {$index == 0} { set height [expr {max($height, $south_channel_height)}] }
-        set y [expr {$y + $height}]
-        set span $core_width
-    } else {
-        set free_height [expr {$margin + $core_height - $y - ($row_count - $index) * $macro_height}]
-        set top_need [tcl::mathop::+ {*}[lrange $channel_need $index end]]
-        set y [expr {$y + $free_height / $top_need * [lindex $channel_need $index]}]
-        set span [expr {$notch_x - $margin_x}]
+# Each macro takes the orientation of the R90 family that turns its port-0 edge to the side given in
+# the table and its port-0 address pins towards the band.
+proc macro_orientation {inst port0_side band_side} {
+    foreach orient {R90 R270 MXR90 MYR90} {
+        $inst setOrient $orient
+        $inst setLocation 0 0
+        set box [$inst getBBox]
+        set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set data_x 0.0
+        set address_y 0.0
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![dict exists $::pin_edge $name]} continue
+            set pin [$iterm getBBox]
+            switch [dict get $::pin_edge $name] {
+                south { set data_x [expr {$data_x + ([$pin xMin] + [$pin xMax]) / 2.0 - $middle_x}] }
+                west { set address_y [expr {$address_y + ([$pin yMin] + [$pin yMax]) / 2.0 - $middle_y}] }
+            }
+        }
+        set data_side [expr {$data_x > 0 ? "east" : "west"}]
+        set address_side [expr {$address_y > 0 ? "north" : "south"}]
+        if {$data_side eq $port0_side && $address_side eq $band_side} { return $orient }
     }
-    set y [snap_top $y]
+    error "no orientation turns port 0 of [$inst getName] $port0_side"
+}
 
-    # A gap at the core's west or east edge that would hold rows under 14 um gets no tap, so the
-    # macro is pushed flush with the edge and the other gaps share its space. The east end of a row
-    # beside the notch keeps its gap, which the notch's routing blockage borders.
-    set free [expr {$span - [llength $slots] * $macro_width}]
-    set edges [list 0]
-    if {$index < $lower_rows} { lappend edges [llength $slots] }
-    for {set pass 0} {$pass < 2} {incr pass} {
-        set scale [expr {$free / [tcl::mathop::+ {*}$gaps]}]
-        foreach edge $edges {
-            set gap [lindex $gaps $edge]
-            if {$gap > 0 && $scale * $gap < 14} { lset gaps $edge 0.0 }
+# Met4 ring sides of a macro in its orientation, as spans in y from its bottom edge, and the offset of
+# its first data pin.
+proc ring_spans {inst} {
+    set bottom [[$inst getBBox] yMin]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "met4" || [$rect dx] < [$rect dy]} continue
+            lappend spans [list [expr {[$rect yMin] - $bottom}] [expr {[$rect yMax] - $bottom}]]
         }
     }
-    set scale [expr {$free / [tcl::mathop::+ {*}$gaps]}]
-    set x $margin_x
-    foreach slot $slots gap [lrange $gaps 0 end-1] {
-        set x [expr {$x + $scale * $gap}]
-        set x [expr {round($x / $site_width) * $site_width}]
-        set inst [find_macro {*}$slot]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-        $inst setPlacementStatus FIRM
-        lappend placed [list [lindex $row 0] $slot $x $y $orient]
-        set x [expr {$x + $macro_width}]
-    }
-    puts $report [format "row %s %s at y %.2f, gaps %s um" [lindex $row 0] $orient $y \
-        [join [lmap gap $gaps { format %.1f [expr {$scale * $gap}] }] " "]]
-    set y [expr {$y + $macro_height}]
-    if {$index == $lower_rows - 1 && $y > $notch_y - $ratio * $notch_gap_need} {
-        close $report
-        error [format "row %s reaches %.2f, within the notch gap below %.2f" [lindex $row 0] $y $notch_y]
-    }
-    incr index
+    return $spans
 }
-set index 0
-foreach name $channel_names need $channel_need {
-    puts $report [format "channel %-3s %4.0f wires, %6.0f um2 of cells, %5.1f um asked" $name [lindex $channel_wires $index] [lindex $channel_area $index] $need]
-    incr index
-}
-puts $report [format "notch gap %4.0f wires, %5.1f um asked" $notch_gap_wires $notch_gap_need]
-foreach row $rows wires $crossing {
-    puts $report [format "row %s gaps crossed by %d wires to the engine in %s" [lindex $row 0] $wires $engine_channel]
+proc data_pin_offset {inst} {
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[dict exists $::pin_edge $name] && [dict get $::pin_edge $name] eq "south"} {
+            set box [$iterm getBBox]
+            return [expr {([$box yMin] + [$box yMax]) / 2 - [[$inst getBBox] yMin]}]
+        }
+    }
+    error "[$inst getName] has no data pin"
 }
 
-# KEEP-OUTS
-# Side pins leave the macro on met3 and turn onto the vertical layers beside it, so the keep-out is the
-# width of their escape; above and below, one row keeps the rails off the data pins.
-set side_pins 0
-foreach inst $macros {
-    set pins [macro_pins $inst R0]
-    set side_pins [expr {max($side_pins, [dict get $pins west], [dict get $pins east])}]
+# Rotated, the rings run parallel to the met5 straps and never cross them, so the power grid lays a
+# met5 strap over each ring side along the row. A row therefore stands where those straps keep their
+# spacing to the top's straps, with its data pins on met3 tracks. It starts at the lowest (south) or
+# highest (north) place allowed and moves one track at a time towards the band.
+set met3_grid [$block findTrackGrid [$tech findLayer met3]]
+set met3_tracks [$met3_grid getGridY]
+set met3_pitch [expr {[lindex $met3_tracks 1] - [lindex $met3_tracks 0]}]
+set strap_clearance [expr {round(($met5_strap_width / 2 + [[$tech findLayer met5] getSpacing] / double($dbu)) * $dbu)}]
+set strap_step [expr {round($met5_strap_pitch / 2 * $dbu)}]
+set core_bottom [expr {round($margin * $dbu)}]
+set core_top [expr {round(($margin + $core_height) * $dbu)}]
+proc row_fits {y slots} {
+    global strap_clearance strap_step core_bottom core_top met3_tracks met3_pitch
+    foreach inst $slots {
+        set pin [expr {$y + [data_pin_offset $inst]}]
+        if {($pin - [lindex $met3_tracks 0]) % $met3_pitch != 0} { return 0 }
+        foreach span [ring_spans $inst] {
+            lassign $span low high
+            for {set strap [expr {$core_bottom + $strap_step}]} {$strap < $core_top} {incr strap $strap_step} {
+                if {$strap + $strap_clearance > $y + $low && $strap - $strap_clearance < $y + $high} { return 0 }
+            }
+        }
+    }
+    return 1
 }
-set halo_x [expr {ceil($side_pins / $across_gap / $site_width) * $site_width}]
-set halo_y $row_height
+proc row_place {start direction slots} {
+    global met3_pitch dbu
+    set pin [expr {$start + [data_pin_offset [lindex $slots 0]]}]
+    set y [expr {$start - ($pin - [lindex $::met3_tracks 0]) % $met3_pitch}]
+    if {$direction > 0 && $y < $start} { incr y $met3_pitch }
+    for {set step 0} {$step < 200} {incr step} {
+        if {[row_fits $y $slots]} { return [expr {$y / double($dbu)}] }
+        incr y [expr {$direction * $met3_pitch}]
+    }
+    error "no place for a macro row near [expr {$start / double($dbu)}] um"
+}
+
+# Orientations first, at the origin, then the rows' heights and the macros along them. The south row
+# stands on channel S, the north row against the core's north edge; the gaps of a row share its free
+# width in proportion to what they ask for.
+set row_macros {}
+foreach row $rows {
+    set band_side [expr {[lindex $row 0] eq "south" ? "north" : "south"}]
+    set slots {}
+    foreach slot [lrange $row 1 end] {
+        lassign $slot bank word side
+        set inst [find_macro $bank $word]
+        set orient [macro_orientation $inst $side $band_side]
+        lappend slots $inst
+    }
+    lappend row_macros $slots
+}
+set south_y [row_place [expr {round(($margin + $south_channel) * $dbu)}] 1 [lindex $row_macros 0]]
+set north_y [row_place [expr {round(($margin + $core_height - $rotated_height) * $dbu)}] -1 [lindex $row_macros 1]]
+set placed {}
+foreach row $rows needs $gap_need slots $row_macros {
+    set name [lindex $row 0]
+    if {$name eq "south"} {
+        set y $south_y
+        set span $core_width
+    } else {
+        set y $north_y
+        set span [expr {$notch_x - $margin_x}]
+    }
+    set scale [expr {($span - [llength $slots] * $rotated_width) / [tcl::mathop::+ {*}$needs]}]
+    set x $margin_x
+    foreach inst $slots slot [lrange $row 1 end] need [lrange $needs 0 end-1] {
+        set x [expr {round(($x + $scale * $need) / $site_width) * $site_width}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
+        $inst setPlacementStatus FIRM
+        lappend placed [list $name {*}[lrange $slot 0 1] $x $y [$inst getOrient]]
+        set x [expr {$x + $rotated_width}]
+    }
+    puts $report [format "row %s at y %.2f: %s" $name $y [join [lmap slot [lrange $row 1 end] { join [lrange $slot 0 1] " " }] ", "]]
+    puts $report [format "  gaps %s um" [join [lmap need $needs { format %.1f [expr {$scale * $need}] }] " "]]
+    puts $report [format "  asked %s um" [join [lmap need $needs { format %.1f $need }] " "]]
+    puts $report [format "  wires %s" [join [lindex $gap_wires [lsearch -index 0 $rows $name]] " "]]
+}
+set band_bottom [expr {$south_y + $rotated_height}]
+set band_top $north_y
+if {$band_top - $band_bottom < 2 * $halo_y + $row_min_width} {
+    close $report
+    error [format "no band between the rows: %.2f to %.2f um" $band_bottom $band_top]
+}
+puts $report [format "band from y %.2f to %.2f um, below the notch to %.2f um" $band_bottom $band_top $notch_y]
+
+# KEEP-OUTS
+# Beside a macro the keep-out leaves room for its data pins to turn onto met3; above and below, one row
+# keeps the rails off the address pins.
 puts $report [format "macro keep-out %.2f um beside, %.2f um above and below" $halo_x $halo_y]
 foreach inst $macros {
     $inst setHalo [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
         [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] 0
 }
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
-
-# GAPS KEPT FOR ROUTING
-# The gaps of a row that wires cross to reach the engine's channel carry them on met2 and met4. Soft
-# blockages keep the placer's cells out of them, and repair may still put buffers there.
-set gap_area 0.0
-foreach row $rows wires $crossing {
-    if {$wires == 0} continue
-    set row_slots [lsearch -all -inline -index 0 $placed [lindex $row 0]]
-    set row_y [lindex [lindex $row_slots 0] 3]
-    set west $margin_x
-    set row_east [expr {$row_y + $macro_height > $notch_y ? $notch_x : $margin_x + $core_width}]
-    foreach slot [concat $row_slots [list [list - - $row_east]]] {
-        set east [lindex $slot 2]
-        if {$east - $west > 0.5} {
-            set gap [odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($row_y * $dbu)}] \
-                [expr {round($east * $dbu)}] [expr {round(($row_y + $macro_height) * $dbu)}]]
-            $gap setSoft
-            set gap_area [expr {$gap_area + ($east - $west) * $macro_height}]
-        }
-        set west [expr {$east + $macro_width}]
-    }
-}
-puts $report [format "gaps kept free of cells: %.0f um2" $gap_area]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 
 # PINS
 # Pins are spread two tracks apart around the middle of their channel or edge segment, or one track
@@ -473,22 +413,18 @@ proc spread_pins {ports layer side from to} {
     }
 }
 
-# Channel bounds from the placed rows, for the pins at the channel mouths.
-set bounds {}
-set bottom $margin
-foreach row $rows {
-    set row_y [lindex [lsearch -inline -index 0 $placed [lindex $row 0]] 3]
-    lappend bounds [list $bottom $row_y]
-    set bottom [expr {$row_y + $macro_height}]
-}
-lappend bounds [list $bottom [expr {$margin + $core_height}]]
-foreach entry $channel_ports {
-    lassign $entry pattern side channel
-    lassign [lindex $bounds [lsearch $channel_names $channel]] from to
-    spread_pins [get_ports $pattern] met3 $side $from $to
+# Mouths of the band and of channel S on the west and east edges.
+set mouths [dict create \
+    {west band} [list [expr {$band_bottom + $halo_y}] [expr {$band_top - $halo_y}]] \
+    {east band} [list [expr {$band_bottom + $halo_y}] [expr {$notch_y - $halo_y}]] \
+    {west S} [list $margin [expr {$south_y - $halo_y}]] \
+    {east S} [list $margin [expr {$south_y - $halo_y}]]]
+foreach entry $band_ports {
+    lassign $entry pattern side mouth
+    spread_pins [get_ports $pattern] met3 $side {*}[dict get $mouths [list $side $mouth]]
 }
 
-# Configuration streams where channel M2 meets the notch, test and core clock on the south edge.
+# Configuration streams where the band meets the notch, test and core clock on the south edge.
 set half [expr {$die_width / 2.0}]
 spread_pins [get_ports {cfg_rx_* clk_mgmt rst_mgmt_n}] met2 notch_south $notch_x [expr {$notch_x + 0.5 * ($die_width - $notch_x)}]
 spread_pins [get_ports {cfg_tx_*}] met3 notch_west $notch_y [expr {$notch_y + 0.5 * ($die_height - $notch_y)}]

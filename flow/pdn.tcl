@@ -23,15 +23,80 @@ add_pdn_connect -layers {met1 met4}
 add_pdn_connect -layers {met4 met5}
 
 # MACRO RINGS
-define_pdn_grid -name sram -macro -cells $sram_name -grid_over_boundary
-add_pdn_connect -grid sram -layers {met4 met5}
+# In R0 or mirrored, the met4 ring sides cross the met5 straps. Rotated macros are joined below.
+set upright [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq $sram_name ? [$inst getOrient] : "-"} }] -]
+if {[llength [lsearch -all -inline -not -regexp $upright {R90|R270}]] > 0} {
+    define_pdn_grid -name sram -macro -cells $sram_name -orient {R0 R180 MX MY} -grid_over_boundary
+    add_pdn_connect -grid sram -layers {met4 met5}
+}
 
 pdngen
 
+# ROTATED MACRO RINGS
+# A rotated macro's met4 ring sides run along its row, parallel to the met5 straps, so no strap crosses
+# them. Each side gets a met5 strap of its own along the whole row, which the floorplan keeps clear of
+# the top's straps, with vias down to the ring and to every met4 strap of its net that it crosses.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set met5 [$tech findLayer met5]
+set via [$tech findVia M4M5_PR]
+set via_pitch [expr {round(10.0 * $dbu)}]
+set met4_straps {}
+set shape_type {}
+foreach net_name {VPWR VGND} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            if {[$layer getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                lappend met4_straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+            if {[$layer getName] eq "met5" && $shape_type eq ""} {
+                set shape_type [$box getWireShapeType]
+                set direction [$box getDirection]
+            }
+        }
+    }
+}
+set ring_straps {}
+set ring_vias 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        set net_name [$net getName]
+        set swire [lindex [$net getSWires] 0]
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "met4" || [$rect dx] < [$rect dy]} continue
+            set low [$rect yMin]
+            set high [$rect yMax]
+            set middle [expr {($low + $high) / 2}]
+            if {[list $net_name $low $high] ni $ring_straps} {
+                lappend ring_straps [list $net_name $low $high]
+                odb::dbSBox_create $swire $met5 [$core xMin] $low [$core xMax] $high $shape_type $direction
+                foreach strap $met4_straps {
+                    lassign $strap strap_net x0 x1 y0 y1
+                    if {$strap_net ne $net_name || $y0 > $low || $y1 < $high} continue
+                    odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $middle $shape_type
+                    incr ring_vias
+                }
+            }
+            for {set x [expr {[$rect xMin] + $via_pitch / 2}]} {$x < [$rect xMax]} {incr x $via_pitch} {
+                odb::dbSBox_create $swire $via $x $middle $shape_type
+                incr ring_vias
+            }
+        }
+    }
+}
+puts "rotated macro rings: [llength $ring_straps] met5 straps, $ring_vias vias"
+
 # NOTCH
 # The grid is cut back at the notch, which belongs to the top.
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set notch_box [lindex [lmap blockage [$block getBlockages] { $blockage getBBox }] 0]
 set notch [list [$notch_box xMin] [$notch_box yMin] [$notch_box xMax] [$notch_box yMax]]
 lassign $notch nx0 ny0 nx1 ny1
