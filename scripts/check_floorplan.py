@@ -9,9 +9,12 @@ UTILIZATION_TOLERANCE = 0.01
 NOTCH_WIDTH_SHARE = 0.35
 NOTCH_HEIGHT_SHARE = 0.40
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
-ROW_ORIENTATION = {"lo": "FS", "hi": "FS"}  # MX in DEF terms, port 0 north, in the band below the notch
-BANKS_BESIDE_NOTCH = {3: 1, 4: 1, 5: 2}     # banks whose two macros stand side by side in R0
-MACRO_GRID, MACRO_GRID_OFFSET = 6.9, 0.8
+MACRO_SIZE = (683.1, 416.54)                # R0, data pins on the long edges
+ROTATED = {"E", "W", "FE", "FW"}            # the R90 family in DEF terms
+BANK_COUNTS = (3, 4, 5)
+# Rotated, every data pin's centre lies 0.19 um above a multiple of 0.68 um from the macro's bottom
+# edge (the LEF's pin pitch), and met3 tracks lie at 0.34 plus multiples of 0.68 um.
+DATA_PIN_RESIDUE, MET3_PITCH, MET3_OFFSET = 0.19, 0.68, 0.34
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 CHAIN_CLOCKS = ["clk_core"] * 7 + ["clk_mgmt"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
@@ -174,7 +177,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--floorplan")
-    parser.add_argument("--banks", type=int, choices=sorted(BANKS_BESIDE_NOTCH))
+    parser.add_argument("--banks", type=int, choices=BANK_COUNTS)
     parser.add_argument("--cell-area", type=float, help="standard-cell area of the floorplan's netlist, um2")
     parser.add_argument("--chains", help="scan chain report, by default reports/scan_chains.txt beside the floorplan")
     parser.add_argument("--fault-copy", nargs=2, metavar=("LAYOUT", "COPY"))
@@ -232,7 +235,7 @@ def main():
     notch_left = core_x0 + (core_x1 - core_x0) * (1 - NOTCH_WIDTH_SHARE)
     notch_bottom = core_y0 + (core_y1 - core_y0) * (1 - NOTCH_HEIGHT_SHARE)
     l_core = (core_x1 - core_x0) * (core_y1 - core_y0) - (core_x1 - notch_left) * (core_y1 - notch_bottom)
-    macro_area = macro_count * 683.1 * 416.54
+    macro_area = macro_count * MACRO_SIZE[0] * MACRO_SIZE[1]
     utilization = cell_area / (l_core - macro_area)
     check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"utilization at the floorplan {100 * utilization:.1f}% (target {100 * TARGET_UTILIZATION:.0f}%)")
@@ -243,20 +246,32 @@ def main():
     boxes = []
     for name, x, y, orient in macros:
         x, y = int(x) / units, int(y) / units
-        bank, word = re.search(r"g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)", name).groups()
-        beside_notch = int(bank) >= args.banks - BANKS_BESIDE_NOTCH[args.banks]
-        wanted = "N" if beside_notch else ROW_ORIENTATION[word]
-        check(orient == wanted, f"{name} orientation {orient} (wanted {wanted})")
-        box = (x, y, x + 683.1, y + 416.54)
-        above_grid = (box[3] - MACRO_GRID_OFFSET) % MACRO_GRID
-        check(min(above_grid, MACRO_GRID - above_grid) < 0.01,
-              f"{name} top edge {MACRO_GRID_OFFSET} um above a {MACRO_GRID} um grid line")
+        check(orient in ROTATED, f"{name} orientation {orient} (wanted one of {sorted(ROTATED)})")
+        macro_width, macro_height = (MACRO_SIZE[1], MACRO_SIZE[0]) if orient in ROTATED else MACRO_SIZE
+        box = (x, y, x + macro_width, y + macro_height)
+        track = (y + DATA_PIN_RESIDUE - MET3_OFFSET) % MET3_PITCH
+        check(min(track, MET3_PITCH - track) < 0.003, f"{name} data pins on met3 tracks")
         check(box[2] <= notch_x + 1 or box[3] <= notch_y + 1, f"{name} clear of the notch")
         check(round(x * units) % 5 == 0 and round(y * units) % 5 == 0, f"{name} on the manufacturing grid")
         boxes.append((name, box))
     for i, (a, p) in enumerate(boxes):
         for b, q in boxes[i + 1:]:
             check(p[2] <= q[0] or q[2] <= p[0] or p[3] <= q[1] or q[3] <= p[1], f"{a} and {b} apart")
+
+    # ONE BAND
+    # The band lies between the tops of the macros in the south half and the bottoms of those in the
+    # north half; no macro may stand between another and the band.
+    middle = height / 2
+    south = [box for _, box in boxes if (box[1] + box[3]) / 2 < middle]
+    north = [box for _, box in boxes if (box[1] + box[3]) / 2 >= middle]
+    band_low = max((box[3] for box in south), default=0.0)
+    band_high = min((box[1] for box in north), default=height)
+    check(band_high - band_low > 0, f"band from y {band_low:.1f} to {band_high:.1f} um")
+    for name, box in boxes:
+        low, high = (box[3], band_low) if box in south else (band_high, box[1])
+        between = [other for other, q in boxes
+                   if other != name and q[0] < box[2] and box[0] < q[2] and q[1] < high and low < q[3]]
+        check(not between, f"{name} faces the band with no macro between" + (f": {between}" if between else ""))
 
     # KEEP-OUTS
     halos = re.findall(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", ftext)
