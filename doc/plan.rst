@@ -244,8 +244,8 @@ of the height, is a notch for the management-port block, blocked for placement a
 Utilization is the standard-cell area over the core less the macro footprints, and the outline is sized
 for 46% at the floorplan from the synthesized cell area, with every flop counted at the size of the scan
 flop that replaces it before placement. The eight macros take 72% of the core, so every
-signal runs in channels between macro rows and in the gaps between macros. Signals use met1 to met4,
-and met5 carries only the power straps pushed down from the top.
+signal runs in the gaps between macros and in the one band of logic between the macro rows. Signals
+use met1 to met4, and met5 carries only the power straps pushed down from the top.
 
 The macro blocks met1 to met4 over its whole area, and its LEF puts its signal pins on all four edges.
 In R0 they lie as follows:
@@ -259,56 +259,64 @@ north      port 1's data out, addr1[1:0], clk1
 east       addr1[6:2], csb1
 ========== ================================================================
 
-Pipe 1 and the update engine use port 0, and pipe 0 uses port 1, so each word's logic sits at two long
-edges: pipe 1's compare, the engine's read data and the write data at the port-0 edge, and pipe 0's
-compare at the port-1 edge. The side pins face the gaps. Rows A and B hold the low and high words of
-banks 0 to 2 and are mirrored (MX), and row C holds bank 3, its two macros side by side, west of the
-notch:
+Pipe 1 and the update engine use port 0, and pipe 0 uses port 1. The macros stand rotated (R90, R270,
+MXR90 or MYR90), 416.54 um wide and 683.1 um high, so that their data edges face the gaps beside them
+and every gap opens straight into the band. Five stand in a row along the south edge and three in a
+row along the north edge west of the notch. No macro lies between another macro and the band, so no
+wire crosses a macro row. Where a bank's two words share a row, their port-0 edges face one gap, and
+the port-1 edges of neighbouring banks share the other gaps. Each macro turns its port-0 address pins
+(west in R0) towards the band.
 
 ============ ==================================================================================
-from south   content
+row          macros from west to east, with the side that port 0 faces
 ============ ==================================================================================
-channel S    port-1 edges of row A (pipe 0, low words), pipe 1's result register, the ECO's spare
-             cells, pipe 1's result pins at the east end
-row A, MX    three macros, low words of banks 0 to 2
-channel M1   port-0 edges of row A (pipe 1 and engine, low words), port-1 edges of row B (pipe 0,
-             high words)
-row B, MX    three macros, high words of banks 0 to 2
-channel M2   port-0 edges of rows B and C, the update engine, both pipes' S1 and merge with their
-             request pins at the west end and pipe 0's result pins at the east end, and below the
-             notch the configuration side
-row C, R0    bank 3, low and high words
-channel N    port-1 edges of row C (pipe 0, bank 3)
+north        bank 3 low (east), bank 3 high (west), bank 2 high (east)
+band         both pipes, the update engine, the merges, the banks' logic and the configuration
+             side; requests at its west end, pipe 0's results at its east end below the notch
+south        bank 0 low (east), bank 0 high (west), bank 1 high (east), bank 1 low (west), bank 2
+             low (east)
+channel S    pipe 1's result register, the ECO's spare cells, pipe 1's result pins at the east end
 ============ ==================================================================================
 
-The floorplan stage derives every channel height from the wires that must run along it (the connected
-macro pins on its edges and the ports at its mouths, at the signal tracks per micrometre that the
-technology LEF gives after rails and straps) and from the cells that must sit in it, and then scales
-the heights and gaps together until the core meets the starting utilization. The wires that cross row
-B are shared out over its inner gaps, the n-th from the west with a weight of 1/n cubed, because they
-take the gaps nearest the engine in the west half of M2 (route_3.rst; equal shares gave 10,787 edges
-over at 10% against 801, run place-20). Soft blockages keep the placer's cells out of the crossed
-gaps. The stage writes its figures to its report. At 46%, run place-25, they are:
+The floorplan stage counts, for each gap, the distinct nets on the macro edges that face it (a bank's
+address counts once where its two words face one gap) and asks for the gap width that carries them at
+the signal tracks per micrometre of the vertical layers, at least the 14 um that a row with taps needs,
+plus the keep-outs. The band asks for every cell at the placement density. A wider core widens the
+gaps and lowers the band, so the core's width is chosen where the gaps of the tighter row and the band
+get the same share of their estimate, and the height follows from the utilization. The gaps of a row
+then share its free width in proportion to what they ask for. A row stands where its data pins lie on
+met3 tracks and the met5 straps over its rings (below) keep their spacing to the top's
+straps, as near channel S or the core's north edge as that allows. The stage writes its figures to its
+report. At 46%, run place-26, they are:
 
 ======================== =====================================================
 item                     value
 ======================== =====================================================
-core                     2,274.24 by 1,626.56 um, notch from x 1,481.20 and y 979.20
-die                      2,279.76 by 1,632.00 um
+core                     2,322.08 by 1,591.20 um, notch from x 1,512.02 and y 957.44
+die                      2,327.60 by 1,596.64 um, 3,716,351 um2
 L-shaped core area       3,176,380 um2
 macros                   8 x 284,539 um2 = 2,276,312 um2
-standard cells           414,033 um2 with scan flops
-channels                 S 33, M1 60, M2 260 west of the notch, N 30 um, keep-outs included
-gaps, rows A, B and C    40.0, 75.0, 75.0, 34.9 um (A), 18.0, 143.7, 47.5, 15.7 um (B) and 30.0,
-                         56.1, 26.2 um (C), west to east
+standard cells           414,033 um2 with scan flops (60,780 in the banks)
+share of the estimate    71% for the gaps and for the band
+south row                y 46.39 um, gaps 20.9, 58.9, 33.6, 58.9, 33.6, 33.6 um, for 35, 137, 69,
+                         137, 69 and 69 nets
+north row                y 903.19 um, gaps 36.9, 104.1, 59.3, 59.3 um, for 35, 137, 69 and 69 nets
+band                     y 729.49 to 903.19 um west of the notch, to 957.44 um below it
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================
 
-Both pipes' request pins enter the west end of channel M2, pipe 0's results leave its east end below
-the notch and pipe 1's results leave the east end of channel S. The configuration pins sit on the
-notch's south and west edges. clk_core and rst_core_n sit just east of the south edge's midpoint, the
-test pins further east. The west half of the south edge has no pin, because the ECO moves pipe 1's
-results there.
+Both pipes' request pins enter the west end of the band and pipe 0's results leave its east end below
+the notch. Pipe 1's results leave the east end of channel S, below the south row. The configuration
+pins sit on the notch's south and west edges. clk_core and rst_core_n sit just east of the south
+edge's midpoint, the test pins further east, and they reach the band through channel S and the south
+row's gaps. The west half of the south edge has no pin, because the ECO moves pipe 1's results there,
+into channel S, whose gaps lead up into the band.
+
+The power grid's met4 straps cross the macros' met4 ring sides in R0, but a rotated macro's met4 ring
+sides run east to west, parallel to the met5 straps. The grid therefore lays a met5 strap of its own
+over each ring side, along the whole row, with vias down to the ring and to every met4 strap of its net
+in the gaps. Those straps must keep the met5 spacing to the top's straps, which fixes where a row may
+stand within each 41.4 um of height.
 
 The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
 differ from it.
@@ -316,11 +324,11 @@ differ from it.
 Wire budget
 ~~~~~~~~~~~
 
-The table gives, for each channel and for the gaps of each row, the nets that must run along or across
-it in this arrangement, by interface. "Must" counts a net once where its ends are fixed by the macro
-edges and by the channel of the engine and the pipes: a bank's row address and its word's share of the
-tag, write data, read data and match results. Broadcast nets (the pipes' tags, the write data) count
-once for all banks.
+Release 1.0 placed the macros upright in three rows, A and B in the band below the notch and C beside
+it. Row A's traffic then had to cross row B to reach the engine's channel M2, and the budget of that
+family counted, for each channel and for the gaps of each row, the nets that must run along or across
+it. "Must" counts a net once where its ends are fixed by the macro edges and by the channel of the
+engine and the pipes. Broadcast nets (the pipes' tags, the write data) count once for all banks.
 
 ================================ ====== ====== ====== ====== ====== ====== ======
 interface                        row A  row B  row C  S      M1     M2     N
@@ -338,40 +346,44 @@ clocks and scan                  10     10     5      10     10     10     5
 total that must run              125    412    89     125    412    955    89
 ================================ ====== ====== ====== ====== ====== ====== ======
 
-Against it stand the routing stage's tracks: vertical tracks in a row's gaps at 2.50 a micrometre
-(met2 and met4 after the layer adjustments of 0.3 and 0.1), and horizontal tracks along a channel at
-about 1.84 a micrometre (met1 and met3 after rails and pin access). At 46% (run place-25) row B's gaps
-give 225 um, 562 tracks, for the 412 nets that must cross it, but channel M1 is 60 um high, about 110
-tracks, for the 412 that must run along it to the low words' edges, and channel M2 about 480 tracks
-for 955. The channels below the notch cannot be made higher, because rows A and B must both fit under
-it. Even with every net inside a bank removed, M1 must carry the low words' rows, tags, write data and
-read data, about 330 nets, for which it needs about 180 um. Rows A and B with such a channel put the
-notch's edge at y 1,084 um or more, so the die must be at least 1,807 um high and, within 3,720,000 um2,
-at most 2,058 um wide, less than three macros and their gaps need (about 2,250 um).
+Row B's gaps gave 562 vertical tracks at 46% (run place-25) for the 412 nets that must cross it, but
+channel M1 was 60 um high, about 110 tracks, for the 412 that must run along it, and the rows below the
+notch left no room to raise it. Rows A and B with a channel that carries them put the notch's edge at
+y 1,084 um or more, so the die had to be at least 1,807 um high and, within 3,720,000 um2, at most
+2,058 um wide, less than three upright macros and their gaps need. After global placement 1,203 nets
+crossed row B at 46% and 856 at 10%, and no arrangement of three rows closed the budget. That is the
+reason for the one band.
 
-Placement adds what the budget cannot fix: the logic other than the banks (30,637 cells, 323,568 um2 by
-run place-19) needs more room than any one channel has at 46% (M2 west of the notch about 300,000 um2,
-M1 about 140,000 um2), so the engine spreads over two channels and its own nets cross row B as well.
-Measured after global placement (crossings.txt), row B was crossed by:
+In the rotated arrangement no net crosses a macro row. Its budget is the gaps against the band, since
+the die's area is fixed:
 
-=========================================== =========== ============== ===================
-arrangement (run)                           46%         12%            10%
-=========================================== =========== ============== ===================
-pipe 0 at M1, engine in M2 (place-17)       1,280       1,192          1,247
-port-0 edges facing M1, engine in M1        1,285       1,073          \-
-(place-18)
-core logic held in M1 (place-19)            placer      1,908          \-
-                                            stops
-engine held in M2 (place-21)                \-          3,907          4,021
-pipe 0 at M2 (place-22, this arrangement)   1,203       851            856
-=========================================== =========== ============== ===================
+* A port-0 edge carries 72 pins and a port-1 edge 35. A bank's two port-0 edges in one gap give 137
+  distinct nets, two port-1 edges of neighbouring banks 69, an edge alone 35 or 69. At the 1.90
+  vertical tracks a micrometre that the floorplan stage counts on met2 and met4 after rails, straps
+  and pin access, with the keep-outs and taps, the south row asks for 338 um of gaps and the north row
+  for 207 um.
+* The five macros of the south row are 2,083 um wide, so the core's width sets the trade. The core
+  area at 46% is 3,693,000 um2. At a width of 2,300 um the south row's gaps get 217 um and the band is
+  210 um high west of the notch. At 2,400 um they get 317 um and the band is 143 um high.
+* The band must hold the logic. At the placement density of 0.62, the 414,033 um2 of cells ask for
+  668,000 um2, and the band west of the notch and below it gives 515,000 um2 at a width of 2,300 um and
+  399,000 um2 at 2,400 um. Cells that the band cannot hold go into the gaps, and their nets then run up
+  the gaps as well.
 
-Of the 856 nets at 10%, 219 join only engine cells and 229 only one bank's cells. The banks' interface,
-narrowed as far as the relocation allows (it reads all four banks' candidates in one cycle, so the
-engine cannot share one read bus), would remove at most the bank-only nets and two thirds of the read
-data, about 300 nets, and row B would still need about 900 tracks at 46% against 562. So the 46% L
-does not route with this netlist in any arrangement of three macro rows, and the routed build is drawn
-at the densest outline whose routes close (runs/place_17.rst).
+Both sides get about 71% of their estimate at the width that the floorplan stage chooses, 2,322 um, so
+by the budget the band does not fit at 46%, though it comes nearer than the three rows (channel M1 at
+3.7 times its tracks). No other one-band arrangement of eight macros fits the L at
+46%: four and four or six and two rotated macros leave no height for a band, upright rows hold only
+three and two macros, and mixing upright rows with rotated columns places seven.
+
+Measured at global routing with the routing stage's layer adjustments (runs place-25 to place-27), the
+placer fills the gaps as densely as the band (175,000 um2 of the placed cells lie in gaps in run
+place-26), and the band's horizontal demand does not fall as the band grows. About 1,100 to 1,200 nets
+cross the band at x 900 to 1,200 um in both run place-26 and run place-27, against about 485 horizontal
+tracks in 174 um at the routing stage's adjustments. Carrying them would take a band about 420 um high,
+so a core about 1,830 um high and, within the die area, about 2,020 um wide, less than the five macros
+of the south row. So the 46% L does not route with this netlist in one band either, and release 1.0's
+three-row arrangement remains the better of the two at 46% (runs/place_26.rst).
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +406,7 @@ L-shaped core area   3,176,514 um2
 starting utilization 46.0%
 ==================== =========================================================
 
-This outline does not route (Floorplan, above, and the wire budget below), so the routed build that
+This outline does not route (Floorplan and Wire budget, above), so the routed build that
 goes to sign-off is drawn at a lower starting utilization by the same scripts (``UTILIZATION`` in
 ``make signoff``), 10%, with a die of 2,901.68 by 2,584.00 um and the notch from x 1,885.08 and
 y 1,550.40 um (run signoff-7). Its die is twice the frozen one, and sign-off's die-area goal fails on
