@@ -542,3 +542,33 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 565,454; 56 cells moved, none added
      - signoff_7.rst
+   * - place-26
+     - 48da598, 46%
+     - global route, one band between rotated macro rows
+     - +0.736 placed; -4.293 (global route)
+     - 0 placed
+     - \-
+     - 240,249; 95,744 edges short; 126 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-27
+     - 48da598 with the band's estimate times 1.3, not kept
+     - global route at 46%
+     - +1.172 placed; -3.786 (global route)
+     - 0 placed
+     - \-
+     - 212,859; 90,881 edges short
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-28
+     - 7da9b74, 46%, release arrangement run again
+     - global route
+     - +0.817 placed; -3.109 (global route)
+     - 0 placed
+     - \-
+     - 203,630; 85,691 edges short; 1,203 nets cross row B
+     - \-
+     - 414,033
+     - place_26.rst

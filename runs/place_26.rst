@@ -1,0 +1,99 @@
+Placements 26 to 28: one logic band between rotated macro rows
+==============================================================
+
+Runs on branch fp46 at 46% starting utilization, four threads, each from synthesis to global routing
+with the routing stage's layer adjustments (``make groute``: met1 0.5, met2 0.3, met3 0.1, met4 0.1).
+place-26 is commit 48da598. place-27 is the same with the band's estimate raised by a factor of 1.3, a
+working-tree change that was not kept. place-28 is release 1.0's three-row arrangement (commit 7da9b74)
+run again on the same machine for comparison. It gives the figures of place-25 exactly.
+
+Cause
+-----
+
+In every three-row arrangement row A's traffic crosses row B to reach the engine's channel, and the
+engine has no channel large enough to sit in (place_17.rst). place-26 stands the macros rotated in a
+row of five on channel S and a row of three west of the notch, with the data edges facing the gaps and
+every gap opening into one band (doc/plan.rst, Floorplan and Wire budget). No net crosses a macro row
+any more::
+
+  row 0 (y 46.4 to 729.5 um): 126 nets cross, 239 um of gaps, 598 tracks (21%)
+       90  engine
+  row 1 (y 903.2 to 1586.3 um): 3 nets cross, 260 um of gaps, 649 tracks (0%)
+
+The 126 nets across the south row reach channel S and the pins on the south edge, and the three
+across the north row reach the strip above it. The budget had already shown that the gaps and the band each get about 71% of their estimate
+at 46%, and global routing confirms it::
+
+  met1            127555        182588          143.14%            22 /  0 / 88842
+  met2            174043        190445          109.42%             0 / 23 / 57746
+  met3            162884        175075          107.48%            11 /  0 / 55420
+  met4            158886        138604           87.23%             0 /  9 / 38241
+  Total           623368        686712          110.16%            33 / 32 / 240249
+  [WARNING GRT-9012] 49% of the die asks for more than detailed routing can fill, up to 1823% near
+  (1421.4, 910.8) um. With 203811 tracks over 115% and 95744 gcell edges short of free tracks ...
+
+.. image:: place_26_congestion.png
+   :alt: gcell edges over capacity in run place-26
+
+The picture (``scripts/congestion_picture.py`` on run place-26's placed DEF and its router report,
+which lists the 20,000 worst gcell edges) shows the overflow of horizontal layers along the whole band
+west of the notch, worst at its east end, where the north row's last macro meets the notch corner. The
+gaps below the band overflow vertically for most of their height. The band below the notch is nearly
+clear. The placer fills the gaps as densely as the band, because the band can hold only 275,000 of the
+464,000 um2 of placed cells. The gaps then hold 175,000 um2 (68,000 of it engine cells), whose nets run
+up the gaps too. On the placed DEF, nets with a pin in the band's height and pins on both sides of a
+vertical line were counted by a one-off script that is not in the repository: 1,095 cross x 900 um and
+1,162 cross x 1,200 um, mostly the engine's own nets and the repair buffers on them, against about 485
+horizontal tracks in the band's 174 um.
+
+Fix tried
+---------
+
+The layer usage showed horizontal demand 23% over capacity and vertical demand at capacity, so
+place-27 gave the band 1.3 times its cell estimate. The band grew from 174 to 202 um west of the
+notch, and the south row's gaps shrank from 239 to 201 um. The total fell by 11% and the vertical
+layers gained as well, because fewer cells went into the gaps. The horizontal demand did not fall:
+1,076 nets cross x 900 um and 1,218 cross x 1,200 um. Carrying them would need a band of about 420 um,
+hence a core about 1,830 um high and, within the die area, about 2,020 um wide, which is narrower than
+the five macros of the south row (2,083 um). A factor of 1.7 leaves the gaps and the band 49% of their
+estimate, and the floorplan stage stops below 50%. The factor has no derivation and was not kept.
+
+========================================= ============ ============ ============
+figure at 46%, global routing             place-28     place-26     place-27
+                                          (release)    (one band)   (band x 1.3)
+========================================= ============ ============ ============
+gcell edges short                         85,691       95,744       90,881
+tracks over 115%                          156,590      203,811      176,546
+router's total overflow                   203,630      240,249      212,859
+met1 / met2 / met3 / met4 usage (%)       146 / 110 /  143 / 109 /  138 / 105 /
+                                          104 / 83     107 / 87     103 / 83
+nets across a macro row                   1,203 (B)    126 (S)      84 (S)
+WNS clk_core after placement (ns)         +0.817       +0.736       +1.172
+WNS clk_core after global routing (ns)    -3.109       -4.293       -3.786
+die (um)                                  2,279.76 by  2,327.60 by  2,289.42 by
+                                          1,632.00     1,596.64     1,623.84
+========================================= ============ ============ ============
+
+The worst placed endpoints of place-26 are the relocation contexts' candidate rows and the engine's
+single write entry, as in place-28. The 46% L therefore routes in neither topology with this netlist,
+and release 1.0's three-row arrangement (commit 7da9b74) stays the better one at 46% global routing.
+The one-band topology stays on branch fp46 with its floorplan check.
+
+Checks
+------
+
+* The power grid joins every rotated macro: ``check_power_grid`` reports all shapes connected on VPWR
+  and VGND after the grid stage and after placement. Before the rotated rings are strapped, the grid
+  generator's own check warns that the rings are open (PSM-0038 and PSM-0039); these warnings stay in
+  the stage's log.
+* ``make ci-flow`` passes at 46% on commit 0b2837c: placement, equivalence, early sign-off (SIGNOFF
+  PARTIAL, 5 passed), the floorplan check and both of its fault targets, and the scan shift simulation
+  with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
+  floorplan check on its orientation, its overlap and the band rule.
+* Three and five banks reach the power grid stage with every ring connected. Three banks give a core of
+  1,839.08 by 1,599.36 um at 63% of the estimate. Five banks give 2,808.30 by 1,588.48 um, where the
+  north row of four binds and the gaps get 58%. Neither was placed.
+
+Not run: the routing stage, because no run leaves the gcell edges without shortage. Sign-off's grid and
+IR checks on the new rings were not run either, since they need a routed layout. The macro rings' met5
+straps were not checked against the kit's DRC deck.
