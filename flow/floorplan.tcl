@@ -93,21 +93,6 @@ foreach mterm [$sram getMTerms] {
     dict set pin_edge [$mterm getName] $edge
 }
 
-# Connected signal pins of one macro on each R0 edge, and the outputs among them.
-proc macro_pins {inst} {
-    set count [dict create south 0 north 0 west 0 east 0 south_out 0 north_out 0]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        set name [[$iterm getMTerm] getName]
-        if {![dict exists $::pin_edge $name]} continue
-        set edge [dict get $::pin_edge $name]
-        dict incr count $edge
-        if {[$iterm isOutputSignal] && $edge in {south north}} { dict incr count ${edge}_out }
-    }
-    return $count
-}
-
 # ROUTING CAPACITY
 # Tracks per um along a gap (vertical layers) and along the band (horizontal layers), each layer
 # counted at the share that cells, rails and straps leave to signals.
@@ -163,8 +148,8 @@ foreach row $rows {
 
 # OUTLINE
 # The width is chosen so that the gaps of the tighter row and the band get the same share of what they
-# ask for: the gaps their wires, the band every cell at the placement density. A wider core widens
-# the gaps and lowers the band, since the area follows from the target utilization.
+# ask for, the gaps for their wires and the band for every cell at the placement density. A wider
+# core widens the gaps and lowers the band, since the area follows from the target utilization.
 set south_channel [expr {ceil($south_channel_height / $row_height) * $row_height}]
 set band_need [expr {$cell_area / $place_density}]
 proc shares {width} {
@@ -331,8 +316,8 @@ proc row_place {start direction slots} {
 }
 
 # Orientations first, at the origin, then the rows' heights and the macros along them. The south row
-# stands on channel S, the north row against the core's north edge; the gaps of a row share its free
-# width in proportion to what they ask for.
+# stands on channel S and the north row against the core's north edge. The gaps of a row share its
+# free width in proportion to what they ask for.
 set row_macros {}
 foreach row $rows {
     set band_side [expr {[lindex $row 0] eq "south" ? "north" : "south"}]
@@ -340,14 +325,13 @@ foreach row $rows {
     foreach slot [lrange $row 1 end] {
         lassign $slot bank word side
         set inst [find_macro $bank $word]
-        set orient [macro_orientation $inst $side $band_side]
+        $inst setOrient [macro_orientation $inst $side $band_side]
         lappend slots $inst
     }
     lappend row_macros $slots
 }
 set south_y [row_place [expr {round(($margin + $south_channel) * $dbu)}] 1 [lindex $row_macros 0]]
 set north_y [row_place [expr {round(($margin + $core_height - $rotated_height) * $dbu)}] -1 [lindex $row_macros 1]]
-set placed {}
 foreach row $rows needs $gap_need slots $row_macros {
     set name [lindex $row 0]
     if {$name eq "south"} {
@@ -359,11 +343,10 @@ foreach row $rows needs $gap_need slots $row_macros {
     }
     set scale [expr {($span - [llength $slots] * $rotated_width) / [tcl::mathop::+ {*}$needs]}]
     set x $margin_x
-    foreach inst $slots slot [lrange $row 1 end] need [lrange $needs 0 end-1] {
+    foreach inst $slots need [lrange $needs 0 end-1] {
         set x [expr {round(($x + $scale * $need) / $site_width) * $site_width}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
         $inst setPlacementStatus FIRM
-        lappend placed [list $name {*}[lrange $slot 0 1] $x $y [$inst getOrient]]
         set x [expr {$x + $rotated_width}]
     }
     puts $report [format "row %s at y %.2f: %s" $name $y [join [lmap slot [lrange $row 1 end] { join [lrange $slot 0 1] " " }] ", "]]
@@ -380,7 +363,7 @@ if {$band_top - $band_bottom < 2 * $halo_y + $row_min_width} {
 puts $report [format "band from y %.2f to %.2f um, below the notch to %.2f um" $band_bottom $band_top $notch_y]
 
 # KEEP-OUTS
-# Beside a macro the keep-out leaves room for its data pins to turn onto met3; above and below, one row
+# Beside a macro the keep-out leaves room for its data pins to turn onto met3. Above and below, one row
 # keeps the rails off the address pins.
 puts $report [format "macro keep-out %.2f um beside, %.2f um above and below" $halo_x $halo_y]
 foreach inst $macros {

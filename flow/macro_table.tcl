@@ -2,8 +2,8 @@
 # The macros stand rotated, 683.1 um high, in a row along the south edge and a row along the north edge
 # west of the notch, with the one logic band between them. Each macro is given as bank, word and the
 # side (east or west) that its port-0 edge faces. Where a bank's two words share a row their port-0
-# edges face one gap, so that the bank's row, write and pipe 1 logic sits between them; the port-1
-# edges of neighbouring banks share the other gaps.
+# edges face one gap, which then carries the bank's address once. The port-1 edges of neighbouring
+# banks share the other gaps.
 set macro_rows(3) {
     {south {0 lo east} {0 hi west} {1 hi east} {1 lo west}}
     {north {2 lo east} {2 hi west}}

@@ -260,7 +260,7 @@ def main():
 
     # ONE BAND
     # The band lies between the tops of the macros in the south half and the bottoms of those in the
-    # north half; no macro may stand between another and the band.
+    # north half, and no macro may stand between another and the band.
     middle = height / 2
     south = [box for _, box in boxes if (box[1] + box[3]) / 2 < middle]
     north = [box for _, box in boxes if (box[1] + box[3]) / 2 >= middle]
