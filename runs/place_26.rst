@@ -90,6 +90,14 @@ Checks
   PARTIAL, 5 passed), the floorplan check and both of its fault targets, and the scan shift simulation
   with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
   floorplan check on its orientation, its overlap and the band rule.
+* The kit's KLayout deck (sky130A_mr.drc, back end only) on the power grid stage's GDS of place-26
+  gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's straps, and their
+  vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so the vias onto the rings
+  inside the macros were not checked.
+* place-26 was carried through the clock tree stage and its check (``make cts``, ``make
+  clock-check``, placement estimates): 2.84 ns of insertion delay and 0.46 ns of skew at ss, 1.71 and
+  0.31 ns at tt, setup +0.685 ns at ss and hold +0.100 ns at ff after repair, against cts-28's 2.98
+  and 0.41 ns at ss in the release arrangement.
 * Three and five banks reach the power grid stage with every ring connected. Three banks give a core of
   1,839.08 by 1,599.36 um at 63% of the estimate. Five banks give 2,808.30 by 1,588.48 um, where the
   north row of four binds and the gaps get 58%. Neither was placed.
