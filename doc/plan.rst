@@ -270,7 +270,7 @@ the port-1 edges of neighbouring banks share the other gaps. Each macro turns it
 ============ ==================================================================================
 row          macros from west to east, with the side that port 0 faces
 ============ ==================================================================================
-north        bank 3 low (east), bank 3 high (west), bank 2 high (east)
+north        bank 3 low (east), bank 3 high (west), bank 2 high (west)
 band         both pipes, the update engine, the merges, the banks' logic and the configuration
              side; requests at its west end, pipe 0's results at its east end below the notch
 south        bank 0 low (east), bank 0 high (west), bank 1 high (east), bank 1 low (west), bank 2
@@ -284,10 +284,12 @@ the signal tracks per micrometre of the vertical layers, at least the 14 um that
 plus the keep-outs. The band asks for every cell at the placement density. A wider core widens the
 gaps and lowers the band, so the core's width is chosen where the gaps of the tighter row and the band
 get the same share of their estimate, and the height follows from the utilization. The gaps of a row
-then share its free width in proportion to what they ask for. A row stands where its data pins lie on
-met3 tracks and the met5 straps over its rings (below) keep their spacing to the top's
-straps, as near channel S or the core's north edge as that allows. The stage writes its figures to its
-report. At 46%, run place-26, they are:
+then share its free width in proportion to what they ask for. The north row is wider than its gaps
+ask, and it gives the rest to the gap at the notch, where the band west of the notch meets the taller
+band below it and the router found its tightest spot (run place-26). A row stands where its data pins
+lie on met3 tracks and the met5 straps over its rings (below) keep their spacing to the top's straps,
+as near channel S or the core's north edge as that allows. The stage writes its figures to its
+report. At 46%, run place-29, they are:
 
 ======================== =====================================================
 item                     value
@@ -300,7 +302,7 @@ standard cells           414,033 um2 with scan flops (60,780 in the banks)
 share of the estimate    71% for the gaps and for the band
 south row                y 46.39 um, gaps 20.9, 58.9, 33.6, 58.9, 33.6, 33.6 um, for 35, 137, 69,
                          137, 69 and 69 nets
-north row                y 903.19 um, gaps 36.9, 104.1, 59.3, 59.3 um, for 35, 137, 69 and 69 nets
+north row                y 903.19 um, gaps 29.4, 83.1, 65.7, 81.4 um, for 35, 137, 104 and 35 nets
 band                     y 729.49 to 903.19 um west of the notch, to 957.44 um below it
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================

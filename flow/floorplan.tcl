@@ -341,16 +341,24 @@ foreach row $rows needs $gap_need slots $row_macros {
         set y $north_y
         set span [expr {$notch_x - $margin_x}]
     }
-    set scale [expr {($span - [llength $slots] * $rotated_width) / [tcl::mathop::+ {*}$needs]}]
+    set free [expr {$span - [llength $slots] * $rotated_width}]
+    set widths [lmap need $needs { expr {$free * $need / [tcl::mathop::+ {*}$needs]} }]
+
+    # A north row wider than its gaps ask for gives the rest to the gap at the notch, where the band
+    # west of the notch meets the taller band below it and the router found its tightest spot (run
+    # place-26).
+    if {$name eq "north" && $free > [tcl::mathop::+ {*}$needs]} {
+        set widths [lreplace $needs end end [expr {[lindex $needs end] + $free - [tcl::mathop::+ {*}$needs]}]]
+    }
     set x $margin_x
-    foreach inst $slots need [lrange $needs 0 end-1] {
-        set x [expr {round(($x + $scale * $need) / $site_width) * $site_width}]
+    foreach inst $slots width [lrange $widths 0 end-1] {
+        set x [expr {round(($x + $width) / $site_width) * $site_width}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
         $inst setPlacementStatus FIRM
         set x [expr {$x + $rotated_width}]
     }
     puts $report [format "row %s at y %.2f: %s" $name $y [join [lmap slot [lrange $row 1 end] { join [lrange $slot 0 1] " " }] ", "]]
-    puts $report [format "  gaps %s um" [join [lmap need $needs { format %.1f [expr {$scale * $need}] }] " "]]
+    puts $report [format "  gaps %s um" [join [lmap width $widths { format %.1f $width }] " "]]
     puts $report [format "  asked %s um" [join [lmap need $needs { format %.1f $need }] " "]]
     puts $report [format "  wires %s" [join [lindex $gap_wires [lsearch -index 0 $rows $name]] " "]]
 }

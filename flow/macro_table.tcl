@@ -10,7 +10,7 @@ set macro_rows(3) {
 }
 set macro_rows(4) {
     {south {0 lo east} {0 hi west} {1 hi east} {1 lo west} {2 lo east}}
-    {north {3 lo east} {3 hi west} {2 hi east}}
+    {north {3 lo east} {3 hi west} {2 hi west}}
 }
 set macro_rows(5) {
     {south {0 lo east} {0 hi west} {1 hi east} {1 lo west} {2 lo east} {2 hi west}}
