@@ -378,7 +378,7 @@ by the budget the band does not fit at 46%, though it comes nearer than the thre
 46%: four and four or six and two rotated macros leave no height for a band, upright rows hold only
 three and two macros, and mixing upright rows with rotated columns places seven.
 
-Measured at global routing with the routing stage's layer adjustments (runs place-25 to place-27), the
+Measured at global routing with the routing stage's layer adjustments (runs place-26 to place-29), the
 placer fills the gaps as densely as the band (175,000 um2 of the placed cells lie in gaps in run
 place-26), and the band's horizontal demand does not fall as the band grows. About 1,100 to 1,200 nets
 cross the band at x 900 to 1,200 um in both run place-26 and run place-27, against about 485 horizontal

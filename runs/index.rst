@@ -572,3 +572,13 @@ extracted parasitics.
      - \-
      - 414,033
      - place_26.rst
+   * - place-29
+     - 21dc5a4, 46%
+     - global route, one band, north row's spare width to the gap at the notch
+     - +1.084 placed; -3.538 (global route)
+     - 0 placed
+     - \-
+     - 236,316; 94,147 edges short; 162 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst

@@ -1,11 +1,12 @@
-Placements 26 to 28: one logic band between rotated macro rows
-==============================================================
+Placements 26 to 29: one logic band between rotated macro rows
+===============================================================
 
 Runs on branch fp46 at 46% starting utilization, four threads, each from synthesis to global routing
 with the routing stage's layer adjustments (``make groute``: met1 0.5, met2 0.3, met3 0.1, met4 0.1).
 place-26 is commit 48da598. place-27 is the same with the band's estimate raised by a factor of 1.3, a
 working-tree change that was not kept. place-28 is release 1.0's three-row arrangement (commit 7da9b74)
-run again on the same machine for comparison. It gives the figures of place-25 exactly.
+run again on the same machine for comparison. It gives the figures of place-25 exactly. place-29 is
+commit 21dc5a4, the fix that was kept.
 
 Cause
 -----
@@ -58,21 +59,29 @@ hence a core about 1,830 um high and, within the die area, about 2,020 um wide, 
 the five macros of the south row (2,083 um). A factor of 1.7 leaves the gaps and the band 49% of their
 estimate, and the floorplan stage stops below 50%. The factor has no derivation and was not kept.
 
-========================================= ============ ============ ============
-figure at 46%, global routing             place-28     place-26     place-27
-                                          (release)    (one band)   (band x 1.3)
-========================================= ============ ============ ============
-gcell edges short                         85,691       95,744       90,881
-tracks over 115%                          156,590      203,811      176,546
-router's total overflow                   203,630      240,249      212,859
-met1 / met2 / met3 / met4 usage (%)       146 / 110 /  143 / 109 /  138 / 105 /
-                                          104 / 83     107 / 87     103 / 83
-nets across a macro row                   1,203 (B)    126 (S)      84 (S)
-WNS clk_core after placement (ns)         +0.817       +0.736       +1.172
-WNS clk_core after global routing (ns)    -3.109       -4.293       -3.786
-die (um)                                  2,279.76 by  2,327.60 by  2,289.42 by
-                                          1,632.00     1,596.64     1,623.84
-========================================= ============ ============ ============
+place-29 mends the tightest spot instead. The north row is wider than its gaps ask, so it now gives the
+rest to the gap at the notch (81.4 um instead of 59.3), and bank 2's high word turns its port-1 edge
+into that gap (35 nets instead of 69). Every figure improves a little, and the tightest gcells move
+28 um west, still in the band at the north row's east end. Its map shows the same pattern as
+place-26's.
+
+==================================== ============ ============ ============ ============
+figure at 46%, global routing        place-28     place-26     place-27     place-29
+                                     (release)    (one band)   (band x 1.3) (kept)
+==================================== ============ ============ ============ ============
+gcell edges short                    85,691       95,744       90,881       94,147
+tracks over 115%                     156,590      203,811      176,546      201,861
+router's total overflow              203,630      240,249      212,859      236,316
+met1 / met2 / met3 / met4 usage (%)  146 / 110 /  143 / 109 /  138 / 105 /  142 / 105 /
+                                     104 / 83     107 / 87     103 / 83     105 / 83
+nets across a macro row              1,203 (B)    126 (S)      84 (S)       162 (S)
+nets across x 1,200 um in the band   \-           1,162        1,218        1,203
+WNS clk_core after placement (ns)    +0.817       +0.736       +1.172       +1.084
+WNS clk_core after global routing    -3.109       -4.293       -3.786       -3.538
+(ns)
+die (um)                             2,279.76 by  2,327.60 by  2,289.42 by  2,327.60 by
+                                     1,632.00     1,596.64     1,623.84     1,596.64
+==================================== ============ ============ ============ ============
 
 The worst placed endpoints of place-26 are the relocation contexts' candidate rows and the engine's
 single write entry, as in place-28. The 46% L therefore routes in neither topology with this netlist,
@@ -86,7 +95,7 @@ Checks
   and VGND after the grid stage and after placement. Before the rotated rings are strapped, the grid
   generator's own check warns that the rings are open (PSM-0038 and PSM-0039); these warnings stay in
   the stage's log.
-* ``make ci-flow`` passes at 46% on commit 0b2837c: placement, equivalence, early sign-off (SIGNOFF
+* ``make ci-flow`` passes at 46% on commits 0b2837c and 21dc5a4: placement, equivalence, early sign-off (SIGNOFF
   PARTIAL, 5 passed), the floorplan check and both of its fault targets, and the scan shift simulation
   with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
   floorplan check on its orientation, its overlap and the band rule.
