@@ -24,9 +24,11 @@ add_pdn_connect -layers {met4 met5}
 
 # MACRO RINGS
 # In R0 or mirrored, the met4 ring sides cross the met5 straps. Rotated macros are joined below.
-set upright [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[[$inst getMaster] getName] eq $sram_name ? [$inst getOrient] : "-"} }] -]
-if {[llength [lsearch -all -inline -not -regexp $upright {R90|R270}]] > 0} {
+set upright 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_name && [$inst getOrient] in {R0 R180 MX MY}} { incr upright }
+}
+if {$upright > 0} {
     define_pdn_grid -name sram -macro -cells $sram_name -orient {R0 R180 MX MY} -grid_over_boundary
     add_pdn_connect -grid sram -layers {met4 met5}
 }
