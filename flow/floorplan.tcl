@@ -27,7 +27,7 @@ proc placed_area {master} {
     return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
 set cell_area 0.0
-set bank_area [dict create]
+set bank_cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -37,12 +37,10 @@ foreach inst [$block getInsts] {
     }
     set area [placed_area $master]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^u_core\.g_bank\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> bank]} {
-        if {![dict exists $bank_area $bank]} { dict set bank_area $bank 0.0 }
-        dict set bank_area $bank [expr {[dict get $bank_area $bank] + $area}]
+    if {[regexp {^u_core\.g_bank\[\d+\]\.} [string map {\\ {}} [$inst getName]]]} {
+        set bank_cell_area [expr {$bank_cell_area + $area}]
     }
 }
-set band_cell_area [expr {$cell_area - [tcl::mathop::+ {*}[dict values $bank_area]]}]
 set sram [[ord::get_db] findMaster $sram_name]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
@@ -50,12 +48,13 @@ set macro_area [expr {$macro_width * $macro_height}]
 set notch_share [expr {$notch_width_share * $notch_height_share}]
 set outline_area [expr {$cell_area / $target_utilization + [llength $macros] * $macro_area}]
 puts $report [format "cell area %.0f um2, %d macros, L-shaped core %.0f um2" $cell_area [llength $macros] $outline_area]
-puts $report [format "banks' cells %.0f um2, other cells %.0f um2" [expr {$cell_area - $band_cell_area}] $band_cell_area]
+puts $report [format "banks' cells %.0f um2, other cells %.0f um2" $bank_cell_area [expr {$cell_area - $bank_cell_area}]]
 
 # The macros stand rotated, so a row is as high as the macro is wide.
 set rotated_width $macro_height
 set rotated_height $macro_width
 
+# SITE
 foreach lib [[ord::get_db] getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
@@ -179,7 +178,7 @@ set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($outline_area / ((1.0 - $notch_share) * $core_width) / $row_height) * $row_height}]
 lassign [shares $core_width] - gaps band band_west band_east
 puts $report [format "core %.2f x %.2f um: gaps %.0f%% and band %.0f%% of their estimate" $core_width $core_height [expr {100 * $gaps}] [expr {100 * $band}]]
-puts $report [format "band %.1f um high west of the notch, %.1f um below it" $band_west $band_east]
+puts $report [format "band about %.1f um high west of the notch and %.1f um below it, before the rows are placed" $band_west $band_east]
 if {min($gaps, $band) < 0.5} {
     close $report
     error [format "the arrangement for %d banks leaves gaps %.0f%% and the band %.0f%% of their estimate at %.0f%% utilization" $num_banks [expr {100 * $gaps}] [expr {100 * $band}] [expr {100 * $target_utilization}]]
