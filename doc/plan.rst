@@ -272,7 +272,7 @@ row          macros from west to east, with the side that port 0 faces
 ============ ==================================================================================
 north        bank 3 low (east), bank 3 high (west), bank 2 high (west)
 band         both pipes, the update engine, the merges, the banks' logic and the configuration
-             side; requests at its west end, pipe 0's results at its east end below the notch
+             side, with the requests at its west end and pipe 0's results at its east end
 south        bank 0 low (east), bank 0 high (west), bank 1 high (east), bank 1 low (west), bank 2
              low (east)
 channel S    pipe 1's result register, the ECO's spare cells, pipe 1's result pins at the east end
