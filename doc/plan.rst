@@ -61,9 +61,11 @@ S0    input register, no logic ahead of it
 S1    hash to every bank's row, port-0 write grant, compare of the key against the queued
       learns and the write granted for S2
 S2    row registers drive the macro address pins, the macros capture
-S3    macro read, data after the falling edge, bank read register at the data pins
-S4    partial tag match per word, parity, read-during-write bypass
-S5    merge across banks, 802.1X and limit checks, learn, move, refresh and trap requests
+S3    macro read, data after the falling edge, read register of each word at its data pins
+S4    read-during-write bypass, partial tag match and parity of each word, registered at the
+      word's data edge
+S5    merge of the words' match bits across banks, 802.1X and limit checks, learn, move,
+      refresh and trap requests
 S6    result register at the result pins
 ===== ====================================================================================
 
@@ -73,8 +75,67 @@ when pipe 0 has no request in S1, else port 0 when pipe 1 has none.
 
 When a port-0 write and a port-1 read meet on one row in S2, the macro's read data is undefined. The
 bank keeps the written entry and its row for two cycles and replaces the read data in S4. Everything
-downstream (compare, free vector, relocation data, learn request) uses the replaced entry. A write and a
-read on port 0 cannot meet, because pipe 1 owns port 0 in every cycle in which it reads.
+downstream (compare, free vector, engine flags and read bus, learn request) uses the replaced entry. A
+write and a read on port 0 cannot meet, because pipe 1 owns port 0 in every cycle in which it reads.
+
+Bank interface
+~~~~~~~~~~~~~~
+
+The two words of a bank sit in different macro rows, so each word is a unit of its own beside its macro:
+pin registers, read registers, bypass, the partial match of each pipe and the engine's read register. No
+data pass between the two words of a bank. Each word compares its share of the tag (``tag[30:0]`` in word
+0, ``tag[50:31]`` with valid in word 1) and registers the match at its data edge, so a pipe receives
+match bits and word 1's fields, never read data. The merge forms the hit from both words' match bits and
+the free flag from both parity flags and valid.
+
+The engine reads through one 64-bit bus that a select picks from one bank. Every engine read reads the
+given row of every bank, as before, and returns in two steps:
+
+* In S4 each bank sends two flags of the engine's entry: free (valid 0, both parities good) and movable
+  (valid, not static, both parities good).
+* Each word registers the engine's entry in S4. In S5 the bank chosen by the select drives the bus and
+  every other bank drives zeros. The select is registered by the engine in S4: the sequencer's own bank
+  for its reads, the chosen resident's bank for a relocation's candidate read.
+
+These are all that the engine's reads need. A relocation's first read needs the free and movable flags
+of every bank and one resident's entry, and its second read only the free flags. Moves and refreshes
+take their entry from the lookup. The scanner and the configuration commands read one bank's entry at a
+time.
+
+The engine writes through one write bus that every bank sees. It carries two entries with their rows,
+because a relocation writes the new entry and the moved resident into two banks in one slot. Each bank
+gets a write enable and a select between the two.
+
+The pipes keep their hash at the centre and send each bank its rows in S1 and the tag in S4, one tag for
+all banks. Sending each pipe's key to the banks instead would need a hash of every bank at the bank as
+well as the centre's (the engine needs the rows), about 1,800 gates, and a three-stage tag register per
+word and pipe, 1,224 flops, to save 16 of the nets that cross the middle macro row.
+
+============================== ========= ======================= ==========================
+signals of one bank            now       narrowed                kind
+============================== ========= ======================= ==========================
+pipe reads and rows, S1        20 in     20 in                   per bank
+pipe compares and tags, S4     104 in    104 in                  shared by all banks
+engine read grants and row     11 in     11 in                   row per bank
+engine read in S4, port in S4  1 in      2 in                    shared
+engine bus select, S5          \-        1 in                    per bank
+write enable, lane select      1 in      2 in                    per bank
+write rows and entries         73 in     146 in                  shared
+engine read data               64 out    64 out, zero unless     ORed into one bus
+                                         selected
+engine flags                   \-        2 out                   per bank
+pipe results                   30 out    34 out                  per bank
+total                          210 in,   286 in, 100 out
+                               94 out
+============================== ========= ======================= ==========================
+
+A bank's ports grow, but most of them are now shared: the nets between the banks and the centre fall
+from 292 to 146 for the writes and, once the four read buses are ORed next to their banks, from 256 to 64
+for the engine's read data. Across the middle macro row (row B), where the low words of banks 0 to 2 lie
+south of the engine, the read data fall from 96 nets to 32, the read-data mux and tag match of each bank
+no longer join its two words, and the bank's own nets that crossed row B (270 in run place-25) shrink to
+the collision bit and the flags. The write data grow from 32 to 64 nets there.
+
 
 Clear
 ~~~~~
@@ -121,7 +182,8 @@ Relocation
 When the queue head is a learn with no free candidate, it leaves the queue for one of four relocation
 contexts, and the entries behind it go on. A context reads the candidate rows in one engine read slot.
 If one of them has become free, it writes the new entry there. Otherwise it picks a dynamic resident
-with good parity in a rotating bank, recovers the resident's key from the stored tag and the row in
+with good parity in a rotating bank from the flags in S4, takes the resident's entry from the read bus
+one cycle later, recovers the resident's key from the stored tag and the row in
 one cycle of the shared hash, reads the resident's rows in the other banks in a second read slot and,
 if one of them is free, writes the resident there and the new entry in the resident's old row in one
 write slot. One attempt is made, and a learn that finds no room is dropped and counted in
@@ -201,8 +263,10 @@ Moves, refreshes and limits
 Aging and counts
 ~~~~~~~~~~~~~~~~
 
-* The scanner visits one row of every bank every ``age_tick`` cycles, using one engine read slot and,
-  where an entry changes, one write slot. It raises a dynamic entry's age by one and removes the entry
+* The scanner visits one row of every bank every ``age_tick`` cycles. It reads the row four times, in
+  consecutive engine read slots, and takes one bank's entry from the read bus each time. Each entry
+  that changes is written in a write slot of its own, in bank order, and counted in the same cycle. A
+  visit takes 14 cycles when the slots are free, within the 16 that the interface note allows. It raises a dynamic entry's age by one and removes the entry
   at seven, returning the port's count.
 * A row with bad parity is cleared and counted. The port's count is returned only when word 1's parity is
   good. Otherwise the scanner recounts every port over its next full pass.
@@ -213,8 +277,9 @@ Aging and counts
 Configuration
 ~~~~~~~~~~~~~
 
-Commands reach the engine whole. Add and delete look the key up in all banks through an engine read slot,
-then write. Read by key and read location use a read slot only. Raw write writes the given 64 bits in one
+Commands reach the engine whole. Add, delete and read by key look the key up in all banks through four
+consecutive engine read slots, one bank's entry each, and add and delete then write. Read location
+reads its bank once. The second read of an add that relocates uses only the free flags. Raw write writes the given 64 bits in one
 slot. Settings and counters are registers in the engine. The engine takes a command only when the
 response FIFO has room for its response, so it never waits on cfg_tx.
 
@@ -533,8 +598,8 @@ Rates
   and pipe 0 leaves 2.2 read slots on port 1, plus the port-0 slots that no write takes. The slots
   suffice only when the next write can be chosen in the cycle in which the last one is taken, because
   a write register that is refilled one cycle after each write gives at most one write in 2.85 cycles.
-* A relocation holds its context for at least 11 cycles: the candidate read returns three cycles after
-  its grant, then the hash, the second read, its return and the wait for the write register. At about
+* A relocation holds its context for at least 12 cycles: the candidate read's flags return three cycles
+  after its grant and the resident's entry one cycle later, then the hash, the second read, its return and the wait for the write register. At about
   one relocation attempt in 5 cycles, two to three contexts are busy on average, and four cover the
   bursts.
 * cfg_tx moves one byte a clk_mgmt cycle, 50 MB/s, so nine-byte trap events leave at most 5.56 million a
