@@ -278,7 +278,7 @@ proc data_pin_offset {inst} {
 }
 
 # Rotated, the rings run parallel to the met5 straps and never cross them, so the power grid lays a
-# met5 strap over each ring side along the row. A row therefore stands where those straps keep their
+# met5 strap over the ring sides along the row. A row therefore stands where those straps keep their
 # spacing to the top's straps, with its data pins on met3 tracks. It starts at the lowest (south) or
 # highest (north) place allowed and moves one track at a time towards the band.
 set met3_grid [$block findTrackGrid [$tech findLayer met3]]
@@ -288,17 +288,31 @@ set strap_clearance [expr {round(($met5_strap_width / 2 + [[$tech findLayer met5
 set strap_step [expr {round($met5_strap_pitch / 2 * $dbu)}]
 set core_bottom [expr {round($margin * $dbu)}]
 set core_top [expr {round(($margin + $core_height) * $dbu)}]
-proc row_fits {y slots} {
-    global strap_clearance strap_step core_bottom core_top met3_tracks met3_pitch
+proc spans_clear {y spans} {
+    global strap_clearance strap_step core_bottom core_top
+    foreach span $spans {
+        lassign $span low high
+        for {set strap [expr {$core_bottom + $strap_step}]} {$strap < $core_top} {incr strap $strap_step} {
+            if {$strap + $strap_clearance > $y + $low && $strap - $strap_clearance < $y + $high} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Each end of a macro has a ring side of both nets, so the straps over one end join it fully. A row
+# fits where every macro's end towards the band is clear of the top's straps, since the core's met4
+# straps cross the band fully but stop short of the core's edges.
+proc row_fits {y slots direction} {
+    global met3_tracks met3_pitch rotated_height dbu
     foreach inst $slots {
         set pin [expr {$y + [data_pin_offset $inst]}]
         if {($pin - [lindex $met3_tracks 0]) % $met3_pitch != 0} { return 0 }
+        set band_end {}
         foreach span [ring_spans $inst] {
-            lassign $span low high
-            for {set strap [expr {$core_bottom + $strap_step}]} {$strap < $core_top} {incr strap $strap_step} {
-                if {$strap + $strap_clearance > $y + $low && $strap - $strap_clearance < $y + $high} { return 0 }
-            }
+            set upper [expr {[lindex $span 0] >= $rotated_height * $dbu / 2}]
+            if {$upper == ($direction > 0)} { lappend band_end $span }
         }
+        if {![spans_clear $y $band_end]} { return 0 }
     }
     return 1
 }
@@ -308,7 +322,7 @@ proc row_place {start direction slots} {
     set y [expr {$start - ($pin - [lindex $::met3_tracks 0]) % $met3_pitch}]
     if {$direction > 0 && $y < $start} { incr y $met3_pitch }
     for {set step 0} {$step < 200} {incr step} {
-        if {[row_fits $y $slots]} { return [expr {$y / double($dbu)}] }
+        if {[row_fits $y $slots $direction]} { return [expr {$y / double($dbu)}] }
         incr y [expr {$direction * $met3_pitch}]
     }
     error "no place for a macro row near [expr {$start / double($dbu)}] um"

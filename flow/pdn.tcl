@@ -37,8 +37,9 @@ pdngen
 
 # ROTATED MACRO RINGS
 # A rotated macro's met4 ring sides run along its row, parallel to the met5 straps, so no strap crosses
-# them. Each side gets a met5 strap of its own along the whole row, which the floorplan keeps clear of
-# the top's straps, with vias down to the ring and to every met4 strap of its net that it crosses.
+# them. Each side that keeps the met5 spacing to the top's straps gets a met5 strap of its own along the
+# whole row, with vias down to the ring and to every met4 strap of its net that it crosses. The
+# floorplan places each row so that one end of every macro, with a side of each net, is clear.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -46,8 +47,10 @@ set core [$block getCoreArea]
 set met5 [$tech findLayer met5]
 set via [$tech findVia M4M5_PR]
 set via_pitch [expr {round(10.0 * $dbu)}]
+set via_reach [expr {[[$via getBBox] yMax]}]          ;# half the via's extent, beyond its centre
 set met4_straps {}
-set shape_type {}
+set met5_straps {}
+set met5_spacing [$met5 getSpacing]
 foreach net_name {VPWR VGND} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -56,7 +59,8 @@ foreach net_name {VPWR VGND} {
             if {[$layer getName] eq "met4" && [$box getDY] > [$box getDX]} {
                 lappend met4_straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
             }
-            if {[$layer getName] eq "met5" && $shape_type eq ""} {
+            if {[$layer getName] eq "met5"} {
+                lappend met5_straps [list [$box yMin] [$box yMax]]
                 set shape_type [$box getWireShapeType]
                 set direction [$box getDirection]
             }
@@ -67,6 +71,7 @@ set ring_straps {}
 set ring_vias 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set joined {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
@@ -78,12 +83,19 @@ foreach inst [$block getInsts] {
             set low [$rect yMin]
             set high [$rect yMax]
             set middle [expr {($low + $high) / 2}]
+            set clear 1
+            foreach strap $met5_straps {
+                lassign $strap y0 y1
+                if {$y1 + $met5_spacing > $low && $y0 - $met5_spacing < $high} { set clear 0 }
+            }
+            if {!$clear} continue
+            lappend joined $net_name
             if {[list $net_name $low $high] ni $ring_straps} {
                 lappend ring_straps [list $net_name $low $high]
                 odb::dbSBox_create $swire $met5 [$core xMin] $low [$core xMax] $high $shape_type $direction
                 foreach strap $met4_straps {
                     lassign $strap strap_net x0 x1 y0 y1
-                    if {$strap_net ne $net_name || $y0 > $low || $y1 < $high} continue
+                    if {$strap_net ne $net_name || $y0 > $middle - $via_reach || $y1 < $middle + $via_reach} continue
                     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $middle $shape_type
                     incr ring_vias
                 }
@@ -94,6 +106,7 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    if {[llength [lsort -unique $joined]] < 2} { error "[$inst getName] has no ring side of each net clear of the met5 straps" }
 }
 puts "rotated macro rings: [llength $ring_straps] met5 straps, $ring_vias vias"
 
