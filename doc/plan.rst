@@ -287,23 +287,23 @@ get the same share of their estimate, and the height follows from the utilizatio
 then share its free width in proportion to what they ask for. The north row is wider than its gaps
 ask, and it gives the rest to the gap at the notch, where the band west of the notch meets the taller
 band below it and the router found its tightest spot (run place-26). A row stands where its data pins
-lie on met3 tracks and the met5 straps over its rings (below) keep their spacing to the top's straps,
-as near channel S or the core's north edge as that allows. The stage writes its figures to its
-report. At 46%, run place-29, they are:
+lie on met3 tracks and the met5 straps over the ring sides at its end towards the band (below) keep
+their spacing to the top's straps, as near channel S or the core's north edge as that allows. The
+stage writes its figures to its report. At 46%, run place-32, they are:
 
 ======================== =====================================================
 item                     value
 ======================== =====================================================
 core                     2,322.08 by 1,591.20 um, notch from x 1,512.02 and y 957.44
-die                      2,327.60 by 1,596.64 um, 3,716,351 um2
+die                      2,327.60 by 1,596.64 um, 3,716,339 um2
 L-shaped core area       3,176,380 um2
 macros                   8 x 284,539 um2 = 2,276,312 um2
 standard cells           414,033 um2 with scan flops (60,780 in the banks)
 share of the estimate    71% for the gaps and for the band
-south row                y 46.39 um, gaps 20.9, 58.9, 33.6, 58.9, 33.6, 33.6 um, for 35, 137, 69,
+south row                y 35.51 um, gaps 20.9, 58.9, 33.6, 58.9, 33.6, 33.6 um, for 35, 137, 69,
                          137, 69 and 69 nets
 north row                y 903.19 um, gaps 29.4, 83.1, 65.7, 81.4 um, for 35, 137, 104 and 35 nets
-band                     y 729.49 to 903.19 um west of the notch, to 957.44 um below it
+band                     y 718.61 to 903.19 um west of the notch, to 957.44 um below it
 keep-out                 5.52 um beside each macro, 2.72 um above and below
 ======================== =====================================================
 
@@ -315,10 +315,13 @@ row's gaps. The west half of the south edge has no pin, because the ECO moves pi
 into channel S, whose gaps lead up into the band.
 
 The power grid's met4 straps cross the macros' met4 ring sides in R0, but a rotated macro's met4 ring
-sides run east to west, parallel to the met5 straps. The grid therefore lays a met5 strap of its own
-over each ring side, along the whole row, with vias down to the ring and to every met4 strap of its net
-in the gaps. Those straps must keep the met5 spacing to the top's straps, which fixes where a row may
-stand within each 41.4 um of height.
+sides run east to west, parallel to the met5 straps. Each end of a rotated macro has a ring side of
+each net. The grid therefore lays a met5 strap of its own over every ring side that keeps the met5
+spacing to the top's straps, along the whole row, with vias down to the ring and to every met4 strap
+of its net that it crosses. A row stands where the end towards the band is clear, which bars 11.4 um
+of every 41.4 um of height. That end is used because the core's met4 straps cross the band fully but
+stop short of the core's edges. Requiring both ends clear barred 23 um of every 41.4 um and cost the
+band 18.7 um in run place-29.
 
 The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
 differ from it.
@@ -378,14 +381,17 @@ by the budget the band does not fit at 46%, though it comes nearer than the thre
 46%: four and four or six and two rotated macros leave no height for a band, upright rows hold only
 three and two macros, and mixing upright rows with rotated columns places seven.
 
-Measured at global routing with the routing stage's layer adjustments (runs place-26 to place-29), the
+Measured at global routing with the routing stage's layer adjustments (runs place-26 to place-32), the
 placer fills the gaps as densely as the band (175,000 um2 of the placed cells lie in gaps in run
 place-26), and the band's horizontal demand does not fall as the band grows. About 1,100 to 1,200 nets
 cross the band at x 900 to 1,200 um in both run place-26 and run place-27, against about 485 horizontal
 tracks in 174 um at the routing stage's adjustments. Carrying them would take a band about 420 um high,
 so a core about 1,830 um high and, within the die area, about 2,020 um wide, less than the five macros
 of the south row. So the 46% L does not route with this netlist in one band either, and release 1.0's
-three-row arrangement remains the better of the two at 46% (runs/place_26.rst).
+three-row arrangement remains the better of the two at 46%: 85,691 gcell edges short against 89,213
+for the best band (runs place-28 and place-32). With the narrowed bank interface the order reverses,
+83,976 against 121,781, though neither routes and that netlist's 46% outline is 0.5% over the die
+area limit (runs place-33 and place-34, runs/place_26.rst).
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -582,3 +582,43 @@ extracted parasitics.
      - \-
      - 414,033
      - place_26.rst
+   * - place-30, place-31
+     - a72a0aa (branch fp46c: narrowed bank interface with place-29's floorplan), 46% and 47%
+     - global route
+     - +1.113, +0.821 placed; -4.129, -4.076 (global route)
+     - 0 placed
+     - \-
+     - 219,233 and 238,276; 92,037 and 98,886 edges short
+     - \-
+     - 423,072
+     - place_26.rst
+   * - place-32
+     - 2af5c2f, 46%
+     - global route, one band, straps over the band-side end of each macro
+     - +0.985 placed; -3.586 (global route)
+     - 0 placed
+     - \-
+     - 217,866; 89,213 edges short; 59 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-33, place-35
+     - 009d0db (branch fp46c: narrowed bank interface with place-32's floorplan), 46% and 47%
+     - global route
+     - +1.017, +1.192 placed; -4.018, -3.849 (global route)
+     - 0 placed
+     - \-
+     - 209,245 and 226,167; 83,976 and 94,260 edges short; die over the limit at 46%
+     - \-
+     - 423,072
+     - place_26.rst
+   * - place-34
+     - c3f5542 (narrowed bank interface, release arrangement), 46%
+     - global route
+     - +0.642 placed; -2.663 (global route)
+     - 0 placed
+     - \-
+     - 254,720; 121,781 edges short; 1,274 nets cross row B
+     - \-
+     - 423,072
+     - place_26.rst

@@ -1,12 +1,14 @@
-Placements 26 to 29: one logic band between rotated macro rows
+Placements 26 to 35: one logic band between rotated macro rows
 ===============================================================
 
 Runs on branch fp46 at 46% starting utilization, four threads, each from synthesis to global routing
 with the routing stage's layer adjustments (``make groute``: met1 0.5, met2 0.3, met3 0.1, met4 0.1).
 place-26 is commit 48da598. place-27 is the same with the band's estimate raised by a factor of 1.3, a
 working-tree change that was not kept. place-28 is release 1.0's three-row arrangement (commit 7da9b74)
-run again on the same machine for comparison. It gives the figures of place-25 exactly. place-29 is
-commit 21dc5a4, the fix that was kept.
+run again on the same machine for comparison. It gives the figures of place-25 exactly. place-29
+(commit 21dc5a4) and place-32 (commit 2af5c2f) are the fixes that were kept. place-30, place-31,
+place-33 and place-35 take them with the narrowed bank interface (below), and place-34 is that RTL in
+release 1.0's arrangement.
 
 Cause
 -----
@@ -65,28 +67,70 @@ into that gap (35 nets instead of 69). Every figure improves a little, and the t
 28 um west, still in the band at the north row's east end. Its map shows the same pattern as
 place-26's.
 
-==================================== ============ ============ ============ ============
-figure at 46%, global routing        place-28     place-26     place-27     place-29
-                                     (release)    (one band)   (band x 1.3) (kept)
-==================================== ============ ============ ============ ============
-gcell edges short                    85,691       95,744       90,881       94,147
-tracks over 115%                     156,590      203,811      176,546      201,861
-router's total overflow              203,630      240,249      212,859      236,316
-met1 / met2 / met3 / met4 usage (%)  146 / 110 /  143 / 109 /  138 / 105 /  142 / 105 /
-                                     104 / 83     107 / 87     103 / 83     105 / 83
-nets across a macro row              1,203 (B)    126 (S)      84 (S)       162 (S)
-nets across x 1,200 um in the band   \-           1,162        1,218        1,203
-WNS clk_core after placement (ns)    +0.817       +0.736       +1.172       +1.084
-WNS clk_core after global routing    -3.109       -4.293       -3.786       -3.538
+place-32 wins back band height that the power grid's rule took. Each end of a rotated macro has a ring
+side of each net, yet the rows had to keep both ends' met5 straps clear of the top's straps, which
+barred 23 um of every 41.4 um and pushed the south row up by 10.9 um and the north row down by 7.6 um.
+Now only the end towards the band must be clear (the core's met4 straps stop short of the core's edges,
+so the outer end can lack vias to them), and the grid straps every side that is clear. The south row
+moves down to y 35.51 um and the band grows from 173.7 to 184.4 um. The total falls by 8%.
+
+==================================== ========== ========== ========== ========== ==========
+figure at 46%, global routing        place-28   place-26   place-27   place-29   place-32
+                                     (release)  (one band) (x 1.3)    (kept)     (kept)
+==================================== ========== ========== ========== ========== ==========
+gcell edges short                    85,691     95,744     90,881     94,147     89,213
+tracks over 115%                     156,590    203,811    176,546    201,861    182,670
+router's total overflow              203,630    240,249    212,859    236,316    217,866
+met1 / met2 / met3 / met4 usage (%)  146 / 110  143 / 109  138 / 105  142 / 105  137 / 106
+                                     104 / 83   107 / 87   103 / 83   105 / 83   102 / 84
+nets across a macro row              1,203 (B)  126 (S)    84 (S)     162 (S)    59 (S)
+nets across x 1,200 um in the band   \-         1,162      1,218      1,203      \-
+band height west of the notch (um)   \-         173.7      202.3      173.7      184.4
+WNS clk_core after placement (ns)    +0.817     +0.736     +1.172     +1.084     +0.985
+WNS clk_core after global routing    -3.109     -4.293     -3.786     -3.538     -3.586
 (ns)
-die (um)                             2,279.76 by  2,327.60 by  2,289.42 by  2,327.60 by
-                                     1,632.00     1,596.64     1,623.84     1,596.64
-==================================== ============ ============ ============ ============
+die (um)                             2,279.76   2,327.60   2,289.42   2,327.60   2,327.60
+                                     by         by         by         by         by
+                                     1,632.00   1,596.64   1,623.84   1,596.64   1,596.64
+==================================== ========== ========== ========== ========== ==========
 
 The worst placed endpoints of place-26 are the relocation contexts' candidate rows and the engine's
 single write entry, as in place-28. The 46% L therefore routes in neither topology with this netlist,
 and release 1.0's three-row arrangement (commit 7da9b74) stays the better one at 46% global routing.
-The one-band topology stays on branch fp46 with its floorplan check.
+
+Narrowed bank interface
+-----------------------
+
+The narrowed bank interface (per-word units with registered partial matches, one bank-selected
+engine read bus, one write bus) passed the locked bench at commit 2dace51. It was merged with the
+one-band floorplan on branch fp46c: place-30 and place-31 with place-29's floorplan (commit a72a0aa),
+place-33 and place-35 with place-32's (commit 009d0db). place-34 is that RTL in release 1.0's
+arrangement (commit c3f5542). Its netlist holds 423,072 um2 of cells, 2.2% more, so at 46% the die
+exceeds the 3,720,000 um2 limit by 0.5%. At 47% the outline has the frozen outline's area.
+
+============================== ========== ========== ========== ========== ==========
+figure, global routing         place-34   place-30   place-33   place-31   place-35
+                               (3 rows)   (band)     (band)     (band)     (band)
+============================== ========== ========== ========== ========== ==========
+starting utilization           46%        46%        46%        47%        47%
+die (um2)                      3,742,009  3,739,762  3,739,762  3,717,520  3,717,520
+band height (um)               \-         189.3      200.2      173.7      184.6
+gcell edges short              121,781    92,037     83,976     98,886     94,260
+tracks over 115%               196,997    181,483    174,462    203,591    189,988
+router's total overflow        254,720    219,233    209,245    238,276    226,167
+nets across a macro row        1,274 (B)  126 (S)    83 (S)     74 (S)     73 (S)
+WNS clk_core, placed (ns)      +0.642     +1.113     +1.017     +0.821     +1.192
+WNS clk_core, global route     -2.663     -4.129     -4.018     -4.076     -3.849
+(ns)
+============================== ========== ========== ========== ========== ==========
+
+With the narrowed interface the one band beats the three rows by every congestion figure, the
+reverse of the frozen RTL, because row B is crossed by 1,274 nets against 576 tracks. At equal band
+height the narrowed netlist does worse in the band than the frozen one (98,886 against 94,147 gcell
+edges short for place-31 and place-29, 94,260 against 89,213 for place-35 and place-32), since it
+puts 2.2% more cells into the same area. place-33 is the only run with fewer gcell edges short than release 1.0's
+(83,976 against 85,691), but its die is over the limit, and at the limit (place-35) it has 94,260. No
+run leaves the gcell edges without shortage, so the routing stage was not run.
 
 Checks
 ------
@@ -95,12 +139,12 @@ Checks
   and VGND after the grid stage and after placement. Before the rotated rings are strapped, the grid
   generator's own check warns that the rings are open (PSM-0038 and PSM-0039); these warnings stay in
   the stage's log.
-* ``make ci-flow`` passes at 46% on commits 0b2837c and 21dc5a4: placement, equivalence, early sign-off (SIGNOFF
+* ``make ci-flow`` passes at 46% on commits 0b2837c, 21dc5a4 and 2af5c2f: placement, equivalence, early sign-off (SIGNOFF
   PARTIAL, 5 passed), the floorplan check and both of its fault targets, and the scan shift simulation
   with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
   floorplan check on its orientation, its overlap and the band rule.
 * The kit's KLayout deck (sky130A_mr.drc, back end only) on the power grid stage's GDS of place-26
-  gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's straps, and their
+  and of place-32 gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's straps, and their
   vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so the vias onto the rings
   inside the macros were not checked.
 * place-26 was carried through the clock tree stage and its check (``make cts``, ``make
