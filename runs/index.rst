@@ -583,7 +583,7 @@ extracted parasitics.
      - 414,033
      - place_26.rst
    * - place-30, place-31
-     - a72a0aa (branch fp46c: narrowed bank interface with place-29's floorplan), 46% and 47%
+     - a72a0aa (narrowed bank interface with place-29's floorplan), 46% and 47%
      - global route
      - +1.113, +0.821 placed; -4.129, -4.076 (global route)
      - 0 placed
@@ -603,7 +603,7 @@ extracted parasitics.
      - 414,033
      - place_26.rst
    * - place-33, place-35
-     - 009d0db (branch fp46c: narrowed bank interface with place-32's floorplan), 46% and 47%
+     - 009d0db (narrowed bank interface with place-32's floorplan), 46% and 47%
      - global route
      - +1.017, +1.192 placed; -4.018, -3.849 (global route)
      - 0 placed

@@ -1,7 +1,7 @@
 Placements 26 to 35: one logic band between rotated macro rows
 ===============================================================
 
-Runs on branch fp46 at 46% starting utilization, four threads, each from synthesis to global routing
+Runs at 46% starting utilization unless noted, four threads, each from synthesis to global routing
 with the routing stage's layer adjustments (``make groute``: met1 0.5, met2 0.3, met3 0.1, met4 0.1).
 place-26 is commit 48da598. place-27 is the same with the band's estimate raised by a factor of 1.3, a
 working-tree change that was not kept. place-28 is release 1.0's three-row arrangement (commit 7da9b74)
@@ -24,8 +24,8 @@ any more::
   row 1 (y 903.2 to 1586.3 um): 3 nets cross, 260 um of gaps, 649 tracks (0%)
 
 The 126 nets across the south row reach channel S and the pins on the south edge, and the three
-across the north row reach the strip above it. The budget had already shown that the gaps and the band each get about 71% of their estimate
-at 46%, and global routing confirms it::
+across the north row reach the strip above it. The budget had already shown that the gaps and the
+band each get about 71% of their estimate at 46%, and global routing confirms it::
 
   met1            127555        182588          143.14%            22 /  0 / 88842
   met2            174043        190445          109.42%             0 / 23 / 57746
@@ -103,7 +103,7 @@ Narrowed bank interface
 
 The narrowed bank interface (per-word units with registered partial matches, one bank-selected
 engine read bus, one write bus) passed the locked bench at commit 2dace51. It was merged with the
-one-band floorplan on branch fp46c: place-30 and place-31 with place-29's floorplan (commit a72a0aa),
+one-band floorplan: place-30 and place-31 with place-29's floorplan (commit a72a0aa),
 place-33 and place-35 with place-32's (commit 009d0db). place-34 is that RTL in release 1.0's
 arrangement (commit c3f5542). Its netlist holds 423,072 um2 of cells, 2.2% more, so at 46% the die
 exceeds the 3,720,000 um2 limit by 0.5%. At 47% the outline has the frozen outline's area.
@@ -128,9 +128,9 @@ With the narrowed interface the one band beats the three rows by every congestio
 reverse of the frozen RTL, because row B is crossed by 1,274 nets against 576 tracks. At equal band
 height the narrowed netlist does worse in the band than the frozen one (98,886 against 94,147 gcell
 edges short for place-31 and place-29, 94,260 against 89,213 for place-35 and place-32), since it
-puts 2.2% more cells into the same area. place-33 is the only run with fewer gcell edges short than release 1.0's
-(83,976 against 85,691), but its die is over the limit, and at the limit (place-35) it has 94,260. No
-run leaves the gcell edges without shortage, so the routing stage was not run.
+puts 2.2% more cells into the same area. place-33 is the only run with fewer gcell edges short than
+release 1.0's (83,976 against 85,691), but its die is over the limit, and at the limit (place-35) it
+has 94,260. No run leaves the gcell edges without shortage, so the routing stage was not run.
 
 Checks
 ------
@@ -139,13 +139,13 @@ Checks
   and VGND after the grid stage and after placement. Before the rotated rings are strapped, the grid
   generator's own check warns that the rings are open (PSM-0038 and PSM-0039); these warnings stay in
   the stage's log.
-* ``make ci-flow`` passes at 46% on commits 0b2837c, 21dc5a4 and 2af5c2f: placement, equivalence, early sign-off (SIGNOFF
-  PARTIAL, 5 passed), the floorplan check and both of its fault targets, and the scan shift simulation
-  with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
+* ``make ci-flow`` passes at 46% on commits 0b2837c, 21dc5a4 and 2af5c2f, and with the narrowed
+  interface on commit e2ee09b: placement, equivalence, early sign-off (SIGNOFF PARTIAL, 5 passed), the
+  floorplan check and both of its fault targets, and the scan shift simulation with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
   floorplan check on its orientation, its overlap and the band rule.
 * The kit's KLayout deck (sky130A_mr.drc, back end only) on the power grid stage's GDS of place-26
-  and of place-32 gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's straps, and their
-  vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so the vias onto the rings
+  and of place-32 gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's
+  straps, and their vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so the vias onto the rings
   inside the macros were not checked.
 * place-26 was carried through the clock tree stage and its check (``make cts``, ``make
   clock-check``, placement estimates): 2.84 ns of insertion delay and 0.46 ns of skew at ss, 1.71 and
