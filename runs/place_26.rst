@@ -137,16 +137,17 @@ Checks
 
 * The power grid joins every rotated macro: ``check_power_grid`` reports all shapes connected on VPWR
   and VGND after the grid stage and after placement. Before the rotated rings are strapped, the grid
-  generator's own check warns that the rings are open (PSM-0038 and PSM-0039); these warnings stay in
-  the stage's log.
+  generator's own check warns that the rings are open (PSM-0038 and PSM-0039), and these warnings
+  stay in the stage's log.
 * ``make ci-flow`` passes at 46% on commits 0b2837c, 21dc5a4 and 2af5c2f, and with the narrowed
   interface on commit e2ee09b: placement, equivalence, early sign-off (SIGNOFF PARTIAL, 5 passed), the
-  floorplan check and both of its fault targets, and the scan shift simulation with its fault target. A copy of place-26's layout with one macro turned back to R0 fails the
-  floorplan check on its orientation, its overlap and the band rule.
+  floorplan check and both of its fault targets, and the scan shift simulation with its fault target.
+  A copy of place-26's layout with one macro turned back to R0 fails the floorplan check on its
+  orientation, its overlap and the band rule.
 * The kit's KLayout deck (sky130A_mr.drc, back end only) on the power grid stage's GDS of place-26
   and of place-32 gave no marker: the rotated rings' met5 straps keep the met5 spacing to the top's
-  straps, and their vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so the vias onto the rings
-  inside the macros were not checked.
+  straps, and their vias in the gaps the enclosure rules. The deck leaves the SRAMs' areas out, so
+  the vias onto the rings inside the macros were not checked.
 * place-26 was carried through the clock tree stage and its check (``make cts``, ``make
   clock-check``, placement estimates): 2.84 ns of insertion delay and 0.46 ns of skew at ss, 1.71 and
   0.31 ns at tt, setup +0.685 ns at ss and hold +0.100 ns at ff after repair, against cts-28's 2.98
