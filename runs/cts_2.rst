@@ -14,8 +14,10 @@ The layout tool's tree builder gave clk_core 1,926 buffers, 1,423 of them leaves
 average, and 12 to 16 levels::
 
   [INFO CTS-0102]  Path depth 12 - 16
-  [INFO CTS-0901]  Latency 4807.8 - 5214.7 ps, skew 406.9 ps, largest slew at a register 169.1 ps
-  [INFO CTS-0995] The tree is deep. Paths lose less if cells that lie far apart are joined in twos to fours, so it is built that way.
+  latency 4,807.8 to 5,214.7 ps, skew 406.9 ps, largest slew at a register 169.1 ps
+
+The builder reported that it joined far-apart cells in twos to fours because the tree was deep (its
+own lines are kept in tools/log_excerpts.rst).
 
 The outline is not the cause. The same builder gave 4.96 to 5.35 ns at 46% and 3.94 to 4.34 ns at 20%.
 Each level costs 0.25 to 0.6 ns at ss, so the depth has to come down to about seven cells.

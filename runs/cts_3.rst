@@ -14,7 +14,7 @@ The tree builder's tree at 46% (run cts-21, commit 5251a2f) has 9 to 13 levels b
 clock gates inside it::
 
   [INFO CTS-0102]  Path depth 9 - 13
-  [INFO CTS-0901]  Latency 3787.4 - 4136.5 ps, skew 349.2 ps, largest slew at a register 170.8 ps
+  latency 3,787.4 to 4,136.5 ps, skew 349.2 ps, largest slew at a register 170.8 ps
   ss_100C_1v60     7303     16     4.045     4.343    0.298  u_core.g_bank[2].u_bank.bypass_s3[33]$_DFF_P_/CLK
 
 Each level costs 0.2 to 0.5 ns at ss, so the depth has to come down to about seven cells. The gate

@@ -23,7 +23,8 @@ Global routing at 46%
 94,225 gcell edges short at 75.3% demand; adjusted, 224,072 at 113%. The crowding lies in row B's gaps
 and in channel M1, where the wires of the low words of banks 0 to 2 turn towards the gaps::
 
-  [INFO GRT-9011] Tightest area (1449.0, 1007.4) (1476.6, 1035.0) um: 811% of what detailed routing can fill; 49.5% of the die is above 100%.
+  tightest area (1449.0, 1007.4) to (1476.6, 1035.0) um at 811% of what detailed routing can fill;
+  49.5% of the die above 100% (the router's summary, tools/log_excerpts.rst)
 
 Placed nets that cross row B: 787. Their tracks through row B's gaps at 46% number about 460. By net
 kind, the bank's interface dominates: each bank takes 210 inputs (two rows and tags from the pipes, the

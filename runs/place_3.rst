@@ -51,7 +51,7 @@ clk_mgmt WNS      +5.813 ns        +7.050 ns
 
   channel M2   211 wires, 224104 um2 of cells, 176.4 um asked
   row B gaps crossed by 216 port-0 wires to the engine in M2
-  [INFO GRT-9011] Tightest area (676.2, 883.2) (703.8, 910.8) um: 2386% of what detailed routing can fill
+  tightest area (676.2, 883.2) to (703.8, 910.8) um at 2386% of what detailed routing can fill
 
 The engine's RTL changed between the two runs, so the timing columns are not a like-for-like
 comparison. The hot spots moved to where the gap between columns 0 and 1 meets M2.

@@ -37,7 +37,7 @@ clk_mgmt WNS      +7.050 ns        +7.168 ns        +6.398 ns
 ::
 
   Total           732352        680411           92.91%            92 / 37 / 250662
-  [INFO GRT-9011] Tightest area (745.2, 883.2) (772.8, 910.8) um: 1520% of what detailed routing can fill; 60.3% of the die is above 100%.
+  tightest area (745.2, 883.2) to (772.8, 910.8) um at 1520%; 60.3% of the die above 100%
 
 Where the overflow lies (share of overflowing tracks in the congestion report, 200 um squares):
 

@@ -45,7 +45,7 @@ weights 1/n cubed: 492.7, 162.9                     720                 +0.027  
 =================================================== =================== ==================== =========
 
 With the gaps kept, the final routes have no gcell edge short of tracks; 720 tracks over nominal
-capacity remain, which the router takes off the track grid on met3 and met4 (GRT-9013), and the
+capacity remain, which the router takes off the track grid on met3 and met4, and the
 detailed router leaves no violation. A floorplan model that counted every net between a bank and the
 rest of the core put 1,870 wires across row B, made the core 3,911 by 1,909 um and failed global
 routing outright (28,651); it was not kept.
