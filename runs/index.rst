@@ -652,3 +652,83 @@ extracted parasitics.
      - \-
      - 373,503 (38,024 cells)
      - equiv_1.rst
+   * - place-26
+     - 48da598, 46%
+     - global route, one band between rotated macro rows
+     - +0.736 placed; -4.293 (global route)
+     - 0 placed
+     - \-
+     - 240,249; 95,744 edges short; 126 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-27
+     - 48da598 with the band's estimate times 1.3, not kept
+     - global route at 46%
+     - +1.172 placed; -3.786 (global route)
+     - 0 placed
+     - \-
+     - 212,859; 90,881 edges short
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-28
+     - 7da9b74, 46%, release arrangement run again
+     - global route
+     - +0.817 placed; -3.109 (global route)
+     - 0 placed
+     - \-
+     - 203,630; 85,691 edges short; 1,203 nets cross row B
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-29
+     - 21dc5a4, 46%
+     - global route, one band, north row's spare width to the gap at the notch
+     - +1.084 placed; -3.538 (global route)
+     - 0 placed
+     - \-
+     - 236,316; 94,147 edges short; 162 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-30, place-31
+     - a72a0aa (narrowed bank interface with place-29's floorplan), 46% and 47%
+     - global route
+     - +1.113, +0.821 placed; -4.129, -4.076 (global route)
+     - 0 placed
+     - \-
+     - 219,233 and 238,276; 92,037 and 98,886 edges short
+     - \-
+     - 423,072
+     - place_26.rst
+   * - place-32
+     - 2af5c2f, 46%
+     - global route, one band, straps over the band-side end of each macro
+     - +0.985 placed; -3.586 (global route)
+     - 0 placed
+     - \-
+     - 217,866; 89,213 edges short; 59 nets cross the south row
+     - \-
+     - 414,033
+     - place_26.rst
+   * - place-33, place-35
+     - 009d0db (narrowed bank interface with place-32's floorplan), 46% and 47%
+     - global route
+     - +1.017, +1.192 placed; -4.018, -3.849 (global route)
+     - 0 placed
+     - \-
+     - 209,245 and 226,167; 83,976 and 94,260 edges short; die over the limit at 46%
+     - \-
+     - 423,072
+     - place_26.rst
+   * - place-34
+     - c3f5542 (narrowed bank interface, release arrangement), 46%
+     - global route
+     - +0.642 placed; -2.663 (global route)
+     - 0 placed
+     - \-
+     - 254,720; 121,781 edges short; 1,274 nets cross row B
+     - \-
+     - 423,072
+     - place_26.rst
