@@ -366,12 +366,54 @@ engine held in M2 (place-21)                \-          3,907          4,021
 pipe 0 at M2 (place-22, this arrangement)   1,203       851            856
 =========================================== =========== ============== ===================
 
-Of the 856 nets at 10%, 219 join only engine cells and 229 only one bank's cells. The banks' interface,
-narrowed as far as the relocation allows (it reads all four banks' candidates in one cycle, so the
-engine cannot share one read bus), would remove at most the bank-only nets and two thirds of the read
-data, about 300 nets, and row B would still need about 900 tracks at 46% against 562. So the 46% L
-does not route with this netlist in any arrangement of three macro rows, and the routed build is drawn
-at the densest outline whose routes close (runs/place_17.rst).
+Of the 856 nets at 10%, 219 join only engine cells and 229 only one bank's cells. So the 46% L does not
+route with this netlist in any arrangement of three macro rows (runs/place_17.rst). Three further
+attempts were judged at global routing at 46% with the routing stage's adjustments. None leaves the
+gcell edges within their capacity, and the release keeps the three rows.
+
+========================================== ============ ============= ============== ===========
+attempt (run)                              edges short  router total  row crossings  WNS placed
+========================================== ============ ============= ============== ===========
+three rows, frozen RTL (place-28)          85,691       203,630       1,203 (row B)  +0.817 ns
+one band, frozen RTL (place-32)            89,213       217,866       126 (south)    +0.985 ns
+three rows, narrowed interface (place-34)  121,781      254,720       1,274 (row B)  +0.642 ns
+one band, narrowed interface (place-33)    83,976       209,245       \-             +1.017 ns
+========================================== ============ ============= ============== ===========
+
+One band
+^^^^^^^^
+
+The macros stand rotated (416.54 by 683.1 um), five in a row along the south edge and three along the
+north edge west of the notch, with their data edges facing the gaps, so that every gap opens into one
+band of logic between the rows and no net crosses a macro row. A port-0 edge carries 72 pins and a
+port-1 edge 35, so the south row asks for about 338 um of gaps and the north row for 207 um, at the
+1.90 vertical tracks a micrometre left on met2 and met4 after rails, straps and pin access. The five
+macros of the south row are 2,083 um wide, so within 3,720,000 um2 the core's width trades the gaps
+against the band's height: at the width that balances them, 2,322 um, the gaps and the band each get
+about 71% of their estimate. The budget therefore showed before any run that the band does not fit,
+and no other one-band arrangement holds eight macros in the L (four and four or six and two rotated
+macros leave no band, upright rows hold only three and two). Global routing confirmed it (runs
+place-26 to place-32, runs/place_26.rst): about 1,100 to 1,200 nets run along the band west of the
+notch against about 485 tracks in its 174 um, and the placer fills the gaps as densely as the band.
+Carrying them would need a band about 420 um high, which leaves the core narrower than the south row.
+
+Narrowed bank interface
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine's reads need only each bank's flags and one selected entry, so one bank-selected 64-bit
+read bus with free and movable flags from each bank, each macro word's partial match registered at its
+data edge and one two-entry write bus can replace every bank's 64-bit entry (runs rtl-1 to rtl-3,
+runs/rtl_1.rst). That RTL passed the bench with 3.33 cycles a learn at 82 to 88% fill and 36,679 cells,
+but row B was crossed by more nets, not fewer (1,274): a bank's own crossing nets fell from 270 to 183,
+while the engine's own nets and those joining the engine and pipe 0 grew. Port 1, which the engine
+reads first, leaves the mirrored rows on the side away from the engine, so the read bus still crosses
+row B. With the one band it gives the fewest short edges of all, but its cells need a die 0.5% over
+the area limit at 46% (3,739,762 um2, run place-33), and at 47% it is worse (98,886 edges short, run
+place-35). The change was not taken: it routes no better, it costs 394 cells, and the frozen RTL stays
+as of commit 43f6ba9. Its design review rows are N1 to N13 in doc/design_review.rst.
+
+So the routed build is drawn at the densest outline whose routes close with the three rows
+(runs/route_9.rst).
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
