@@ -22,6 +22,7 @@
     "rtl/fdb_request_stage.sv",
     "rtl/fdb_ingress.sv",
     "rtl/fdb_match.sv",
+    "rtl/fdb_bank_word.sv",
     "rtl/fdb_bank.sv",
     "rtl/fdb_merge.sv",
     "rtl/fdb_result.sv",

@@ -1,4 +1,4 @@
-// One table bank with its two macros, pin and read registers, bypass and S4 matches.
+// One table bank: its two macros, a unit at each macro word, and the port selection they share.
 module fdb_bank
   import fdb_pkg::*;
 (
@@ -14,13 +14,22 @@ module fdb_bank
   input  logic                       engine_read_port1,
   input  logic                       engine_read_port0,
   input  logic [ROW_BITS-1:0]        engine_read_row,
+
+  // S1 WRITE BUS
   input  logic                       write,               // granted engine write into this bank
+  input  logic                       write_moved,         // this bank takes the moved resident
   input  logic [ROW_BITS-1:0]        write_row,
   input  logic [63:0]                write_entry,
+  input  logic [ROW_BITS-1:0]        moved_row,
+  input  logic [63:0]                moved_entry,
 
-  // S4 READ DATA
+  // ENGINE READ
+  input  logic                       engine_read_s4,
   input  logic                       engine_port1_s4,     // the engine read in S4 used port 1
-  output logic [63:0]                engine_entry,        // after the bypass
+  output logic                       engine_free,         // S4, after the bypass
+  output logic                       engine_movable,      // S4, a dynamic entry with good parity
+  input  logic                       engine_select,       // S5
+  output logic [63:0]                engine_data,         // S5, zero unless selected
 
   // S4 COMPARES
   input  logic                       pipe0_compare,
@@ -28,24 +37,23 @@ module fdb_bank
   input  logic                       pipe1_compare,
   input  logic [TAG_BITS-1:0]        pipe1_tag,
 
-  // S5 MATCH RESULTS
-  output logic                       pipe0_hit,
-  output logic                       pipe0_free,
+  // S5 MATCH RESULTS BY WORD
+  output logic [1:0]                 pipe0_match,
+  output logic [1:0]                 pipe0_good,
+  output logic                       pipe0_parity,        // word 0's parity bit
   output logic [31:W1_PORT_LSB]      pipe0_fields,
-  output logic                       pipe0_parity,
-  output logic                       pipe1_hit,
-  output logic                       pipe1_free,
-  output logic [31:W1_PORT_LSB]      pipe1_fields,
-  output logic                       pipe1_parity
+  output logic [1:0]                 pipe1_match,
+  output logic [1:0]                 pipe1_good,
+  output logic                       pipe1_parity,
+  output logic [31:W1_PORT_LSB]      pipe1_fields
 );
-
-  logic [63:0] port1_entry;
-  logic [63:0] port0_entry;
 
   logic port1_read;
   logic [ROW_BITS-1:0] port1_row;
   logic port0_access;
   logic [ROW_BITS-1:0] port0_row;
+  logic [ROW_BITS-1:0] bank_write_row;
+  logic [63:0] write_data;
   logic collide;
 
   logic [1:0] csb0;                                       // macro pins, word 0 in the low macro
@@ -56,8 +64,6 @@ module fdb_bank
   logic [1:0][ROW_BITS-1:0] addr1;
   logic [1:0][31:0] dout0;
   logic [1:0][31:0] dout1;
-  logic [1:0][31:0] read0;                                // bank read registers
-  logic [1:0][31:0] read1;
 
   logic port1_read_s2;
   logic port1_read_s3;
@@ -66,25 +72,25 @@ module fdb_bank
   logic collide_s2;
   logic collide_s3;
   logic collide_s4;
-  logic [63:0] bypass_s3;
-  logic [63:0] bypass_s4;
-  logic bypass_s3_clk;
-  logic bypass_s4_clk;
+  logic [1:0] engine_good;
+  logic [1:0] engine_flags;                               // {static, valid} of word 1
+
+  // S1 WRITE LANE
+  assign bank_write_row = write_moved ? moved_row : write_row;
+  assign write_data = write_moved ? moved_entry : write_entry;
 
   // S1 PORT SELECTION
   assign port1_read = pipe0_read || engine_read_port1;
   assign port1_row = pipe0_read ? pipe0_row : engine_read_row;
   assign port0_access = pipe1_read || engine_read_port0 || write;
-  assign port0_row = pipe1_read ? pipe1_row : (write ? write_row : engine_read_row);
+  assign port0_row = pipe1_read ? pipe1_row : (write ? bank_write_row : engine_read_row);
 
   // A port-0 write and a port-1 read of one row in S2 leave the read data undefined.
-  assign collide = write && port1_read && (port1_row == write_row);
+  assign collide = write && port1_read && (port1_row == bank_write_row);
 
-  // CHIP SELECTS AND ACCESS BITS
+  // ACCESS STAGES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      csb0 <= 2'b11;
-      csb1 <= 2'b11;
       port1_read_s2 <= 1'b0;
       port1_read_s3 <= 1'b0;
       port0_read_s2 <= 1'b0;
@@ -93,8 +99,6 @@ module fdb_bank
       collide_s3 <= 1'b0;
       collide_s4 <= 1'b0;
     end else begin
-      csb0 <= {2{!port0_access}};
-      csb1 <= {2{!port1_read}};
       port1_read_s2 <= port1_read;
       port1_read_s3 <= port1_read_s2;
       port0_read_s2 <= port0_access && !write;
@@ -105,83 +109,97 @@ module fdb_bank
     end
   end
 
-  // PIN AND READ REGISTERS OF EACH MACRO
-  for (genvar w = 0; w < 2; w++) begin : g_word
-    logic port0_clk;
-    logic write_clk;
-    logic port1_clk;
-    logic read0_clk;
-    logic read1_clk;
-    logic web0_pin;
-    logic [ROW_BITS-1:0] addr0_pin;
-    logic [31:0] din0_pin;
-    logic [ROW_BITS-1:0] addr1_pin;
-    logic [31:0] read0_data;
-    logic [31:0] read1_data;
+  // WORD 0 AT THE LOW MACRO
+  fdb_bank_word #(
+    .WORD (0)
+  ) u_word_lo (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .port1_read      (port1_read),
+    .port1_row       (port1_row),
+    .port0_access    (port0_access),
+    .write           (write),
+    .port0_row       (port0_row),
+    .write_data      (write_data[31:0]),
+    .port1_read_s3   (port1_read_s3),
+    .port0_read_s3   (port0_read_s3),
+    .collide_s2      (collide_s2),
+    .collide_s3      (collide_s3),
+    .collide_s4      (collide_s4),
+    .csb0            (csb0[0]),
+    .web0            (web0[0]),
+    .addr0           (addr0[0]),
+    .din0            (din0[0]),
+    .dout0           (dout0[0]),
+    .csb1            (csb1[0]),
+    .addr1           (addr1[0]),
+    .dout1           (dout1[0]),
+    .pipe0_compare   (pipe0_compare),
+    .pipe0_tag       (pipe0_tag[W0_TAG_BITS-1:0]),
+    .pipe1_compare   (pipe1_compare),
+    .pipe1_tag       (pipe1_tag[W0_TAG_BITS-1:0]),
+    .pipe0_match     (pipe0_match[0]),
+    .pipe0_good      (pipe0_good[0]),
+    .pipe0_fields    (pipe0_parity),
+    .pipe1_match     (pipe1_match[0]),
+    .pipe1_good      (pipe1_good[0]),
+    .pipe1_fields    (pipe1_parity),
+    .engine_read_s4  (engine_read_s4),
+    .engine_port1_s4 (engine_port1_s4),
+    .engine_good     (engine_good[0]),
+    .engine_flags    (),
+    .engine_select   (engine_select),
+    .engine_data     (engine_data[31:0])
+  );
 
-    fdb_clock_gate u_port0_gate (
-      .clk     (clk),
-      .enable  (port0_access),
-      .scan_en (scan_en),
-      .gclk    (port0_clk)
-    );
+  // WORD 1 AT THE HIGH MACRO
+  fdb_bank_word #(
+    .WORD (1)
+  ) u_word_hi (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .port1_read      (port1_read),
+    .port1_row       (port1_row),
+    .port0_access    (port0_access),
+    .write           (write),
+    .port0_row       (port0_row),
+    .write_data      (write_data[63:32]),
+    .port1_read_s3   (port1_read_s3),
+    .port0_read_s3   (port0_read_s3),
+    .collide_s2      (collide_s2),
+    .collide_s3      (collide_s3),
+    .collide_s4      (collide_s4),
+    .csb0            (csb0[1]),
+    .web0            (web0[1]),
+    .addr0           (addr0[1]),
+    .din0            (din0[1]),
+    .dout0           (dout0[1]),
+    .csb1            (csb1[1]),
+    .addr1           (addr1[1]),
+    .dout1           (dout1[1]),
+    .pipe0_compare   (pipe0_compare),
+    .pipe0_tag       (pipe0_tag[TAG_BITS-1:W0_TAG_BITS]),
+    .pipe1_compare   (pipe1_compare),
+    .pipe1_tag       (pipe1_tag[TAG_BITS-1:W0_TAG_BITS]),
+    .pipe0_match     (pipe0_match[1]),
+    .pipe0_good      (pipe0_good[1]),
+    .pipe0_fields    (pipe0_fields),
+    .pipe1_match     (pipe1_match[1]),
+    .pipe1_good      (pipe1_good[1]),
+    .pipe1_fields    (pipe1_fields),
+    .engine_read_s4  (engine_read_s4),
+    .engine_port1_s4 (engine_port1_s4),
+    .engine_good     (engine_good[1]),
+    .engine_flags    (engine_flags),
+    .engine_select   (engine_select),
+    .engine_data     (engine_data[63:32])
+  );
 
-    always_ff @(posedge port0_clk) begin
-      web0_pin <= !write;
-      addr0_pin <= port0_row;
-    end
-
-    fdb_clock_gate u_write_gate (
-      .clk     (clk),
-      .enable  (write),
-      .scan_en (scan_en),
-      .gclk    (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      din0_pin <= write_entry[32*w +: 32];
-    end
-
-    fdb_clock_gate u_port1_gate (
-      .clk     (clk),
-      .enable  (port1_read),
-      .scan_en (scan_en),
-      .gclk    (port1_clk)
-    );
-
-    always_ff @(posedge port1_clk) begin
-      addr1_pin <= port1_row;
-    end
-
-    fdb_clock_gate u_read0_gate (
-      .clk     (clk),
-      .enable  (port0_read_s3),
-      .scan_en (scan_en),
-      .gclk    (read0_clk)
-    );
-
-    always_ff @(posedge read0_clk) begin
-      read0_data <= dout0[w];
-    end
-
-    fdb_clock_gate u_read1_gate (
-      .clk     (clk),
-      .enable  (port1_read_s3),
-      .scan_en (scan_en),
-      .gclk    (read1_clk)
-    );
-
-    always_ff @(posedge read1_clk) begin
-      read1_data <= dout1[w];
-    end
-
-    assign web0[w] = web0_pin;
-    assign addr0[w] = addr0_pin;
-    assign din0[w] = din0_pin;
-    assign addr1[w] = addr1_pin;
-    assign read0[w] = read0_data;
-    assign read1[w] = read1_data;
-  end
+  // ENGINE FLAGS
+  assign engine_free = !engine_flags[0] && (&engine_good);
+  assign engine_movable = engine_flags[0] && !engine_flags[1] && (&engine_good);
 
   // MACROS
   fdb_sram u_ram_lo (
@@ -206,61 +224,6 @@ module fdb_bank
     .csb1  (csb1[1]),
     .addr1 (addr1[1]),
     .dout1 (dout1[1])
-  );
-
-  // WRITTEN ENTRY KEPT FOR THE BYPASS
-  fdb_clock_gate u_bypass_s3_gate (
-    .clk     (clk),
-    .enable  (collide_s2),
-    .scan_en (scan_en),
-    .gclk    (bypass_s3_clk)
-  );
-
-  always_ff @(posedge bypass_s3_clk) begin
-    bypass_s3 <= din0;
-  end
-
-  fdb_clock_gate u_bypass_s4_gate (
-    .clk     (clk),
-    .enable  (collide_s3),
-    .scan_en (scan_en),
-    .gclk    (bypass_s4_clk)
-  );
-
-  always_ff @(posedge bypass_s4_clk) begin
-    bypass_s4 <= bypass_s3;
-  end
-
-  // S4 READ DATA
-  assign port1_entry = collide_s4 ? bypass_s4 : read1;
-  assign port0_entry = read0;
-
-  // The engine's port is chosen here, so that one entry and not both leaves the bank.
-  assign engine_entry = engine_port1_s4 ? port1_entry : port0_entry;
-
-  // S4 MATCHES
-  fdb_match u_match_pipe0 (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .compare      (pipe0_compare),
-    .tag          (pipe0_tag),
-    .entry        (port1_entry),
-    .hit          (pipe0_hit),
-    .free         (pipe0_free),
-    .word1_fields (pipe0_fields),
-    .word0_parity (pipe0_parity)
-  );
-
-  fdb_match u_match_pipe1 (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .compare      (pipe1_compare),
-    .tag          (pipe1_tag),
-    .entry        (port0_entry),
-    .hit          (pipe1_hit),
-    .free         (pipe1_free),
-    .word1_fields (pipe1_fields),
-    .word0_parity (pipe1_parity)
   );
 
 endmodule

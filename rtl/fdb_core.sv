@@ -89,6 +89,8 @@ module fdb_core
   logic [1:0][NUM_BANKS-1:0] s5_free;
   logic [1:0][NUM_BANKS-1:0][31:W1_PORT_LSB] s5_fields;
   logic [1:0][NUM_BANKS-1:0] s5_parity;
+  logic [1:0][NUM_BANKS-1:0][1:0] s5_word_match;          // by word
+  logic [1:0][NUM_BANKS-1:0][1:0] s5_word_good;
   logic [1:0] s5_learn;
   logic [1:0] s5_move;
   logic [1:0] s5_refresh;
@@ -108,8 +110,11 @@ module fdb_core
   logic write_valid;
   logic write_granted;
   logic [NUM_BANKS-1:0] write_bank;
-  logic [NUM_BANKS-1:0][ROW_BITS-1:0] write_row;
-  logic [NUM_BANKS-1:0][63:0] write_entry;
+  logic [NUM_BANKS-1:0] write_moved_bank;
+  logic [ROW_BITS-1:0] write_row;
+  logic [63:0] write_entry;
+  logic [ROW_BITS-1:0] moved_row;
+  logic [63:0] moved_entry;
   logic read_slot;
   logic read_valid;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] read_row;
@@ -121,7 +126,11 @@ module fdb_core
   logic engine_port1_s2;
   logic engine_port1_s3;
   logic engine_port1_s4;
-  logic [NUM_BANKS-1:0][63:0] read_entry;
+  logic [NUM_BANKS-1:0] read_free;
+  logic [NUM_BANKS-1:0] read_movable;
+  logic [NUM_BANKS-1:0] read_select;
+  logic [NUM_BANKS-1:0][63:0] read_data;
+  logic [63:0] read_bus;
   logic [NUM_PORTS-1:0] port_authorized;
   logic [NUM_PORTS-1:0] port_at_limit;
 
@@ -327,23 +336,45 @@ module fdb_core
       .engine_read_port0 (engine_read_port0),
       .engine_read_row   (read_row[b]),
       .write             (bank_write),
-      .write_row         (write_row[b]),
-      .write_entry       (write_entry[b]),
+      .write_moved       (write_moved_bank[b]),
+      .write_row         (write_row),
+      .write_entry       (write_entry),
+      .moved_row         (moved_row),
+      .moved_entry       (moved_entry),
+      .engine_read_s4    (read_data_valid),
       .engine_port1_s4   (engine_port1_s4),
-      .engine_entry      (read_entry[b]),
+      .engine_free       (read_free[b]),
+      .engine_movable    (read_movable[b]),
+      .engine_select     (read_select[b]),
+      .engine_data       (read_data[b]),
       .pipe0_compare     (s4_compare[0]),
       .pipe0_tag         (s4_key[0][KEY_BITS-1:9]),
       .pipe1_compare     (s4_compare[1]),
       .pipe1_tag         (s4_key[1][KEY_BITS-1:9]),
-      .pipe0_hit         (s5_hit[0][b]),
-      .pipe0_free        (s5_free[0][b]),
-      .pipe0_fields      (s5_fields[0][b]),
+      .pipe0_match       (s5_word_match[0][b]),
+      .pipe0_good        (s5_word_good[0][b]),
       .pipe0_parity      (s5_parity[0][b]),
-      .pipe1_hit         (s5_hit[1][b]),
-      .pipe1_free        (s5_free[1][b]),
-      .pipe1_fields      (s5_fields[1][b]),
-      .pipe1_parity      (s5_parity[1][b])
+      .pipe0_fields      (s5_fields[0][b]),
+      .pipe1_match       (s5_word_match[1][b]),
+      .pipe1_good        (s5_word_good[1][b]),
+      .pipe1_parity      (s5_parity[1][b]),
+      .pipe1_fields      (s5_fields[1][b])
     );
+
+    // S5 HIT AND FREE FROM BOTH WORDS
+    for (genvar p = 0; p < 2; p++) begin : g_result
+      assign s5_hit[p][b] = &s5_word_match[p][b];
+      assign s5_free[p][b] = (&s5_word_good[p][b]) && !s5_fields[p][b][W1_VALID];
+    end
+  end
+
+  // ENGINE READ BUS
+  // Banks that are not selected drive zeros.
+  always_comb begin
+    read_bus = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      read_bus = read_bus | read_data[b];
+    end
   end
 
   // UPDATE ENGINE
@@ -358,13 +389,19 @@ module fdb_core
     .write_slot      (write_slot),
     .write_valid     (write_valid),
     .write_bank      (write_bank),
+    .write_moved_bank (write_moved_bank),
     .write_row       (write_row),
     .write_entry     (write_entry),
+    .moved_row       (moved_row),
+    .moved_entry     (moved_entry),
     .read_slot       (read_slot),
     .read_valid      (read_valid),
     .read_row        (read_row),
     .read_data_valid (read_data_valid),
-    .read_entry      (read_entry),
+    .read_free       (read_free),
+    .read_movable    (read_movable),
+    .read_select     (read_select),
+    .read_bus        (read_bus),
     .s5_learn        (s5_learn),
     .s5_move         (s5_move),
     .s5_refresh      (s5_refresh),

@@ -18,15 +18,21 @@ module fdb_engine
   input  logic                                 write_slot,        // pipe 1 has no reading request in S1
   output logic                                 write_valid,
   output logic [NUM_BANKS-1:0]                 write_bank,        // banks written in this slot
-  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   write_row,
-  output logic [NUM_BANKS-1:0][63:0]           write_entry,
+  output logic [NUM_BANKS-1:0]                 write_moved_bank,  // banks that take the moved entry
+  output logic [ROW_BITS-1:0]                  write_row,
+  output logic [63:0]                          write_entry,
+  output logic [ROW_BITS-1:0]                  moved_row,
+  output logic [63:0]                          moved_entry,
 
-  // TABLE READ, issued in S1, data back in S4 after the bypass
+  // TABLE READ, issued in S1, flags back in S4 after the bypass, one bank's entry in S5
   input  logic                                 read_slot,         // a macro port is free in S1; depends on write_valid, which wins port 0
   output logic                                 read_valid,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   read_row,
   input  logic                                 read_data_valid,   // S4 of a granted engine read
-  input  logic [NUM_BANKS-1:0][63:0]           read_entry,
+  input  logic [NUM_BANKS-1:0]                 read_free,
+  input  logic [NUM_BANKS-1:0]                 read_movable,
+  output logic [NUM_BANKS-1:0]                 read_select,       // S5, the bank that drives the bus
+  input  logic [63:0]                          read_bus,
 
   // S5 UPDATE REQUESTS, one per pipe, answered combinationally
   input  logic [1:0]                           s5_learn,          // miss: learn the key
@@ -67,6 +73,9 @@ module fdb_engine
 
   // WRITE OF THIS CYCLE
   logic                                 write_taken;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   write_rows;
+  logic [63:0]                          moved_source;
+  logic [2:0]                           moved_age;
   logic [NUM_BANKS-1:0]                 write_free;
   logic                                 write_key_valid;
   logic [KEY_BITS-1:0]                  write_key;
@@ -102,6 +111,7 @@ module fdb_engine
   logic [1:0]                           relocation_s5_match;
   logic                                 relocation_read_valid;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]   relocation_read_row;
+  logic [NUM_BANKS-1:0]                 relocation_read_select;
   logic [TAG_BITS-1:0]                  relocation_hash_tag;
   logic [RELOCATIONS-1:0]               relocation_held;
   logic [RELOCATIONS-1:0]               relocation_written;
@@ -126,6 +136,7 @@ module fdb_engine
   // ENGINE READS
   logic                                 sequencer_read_valid;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]   sequencer_read_row;
+  logic [NUM_BANKS-1:0]                 sequencer_read_select;
 
   // REFRESH QUEUE HEAD
   logic                                 refresh_valid;
@@ -179,8 +190,10 @@ module fdb_engine
   logic                                 scan_waiting;
   logic                                 sequencer_write_valid;
   logic [NUM_BANKS-1:0]                 sequencer_write_bank;
+  logic [NUM_BANKS-1:0]                 sequencer_moved_bank;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]   sequencer_write_row;
-  logic [NUM_BANKS-1:0][63:0]           sequencer_write_entry;
+  logic [63:0]                          sequencer_write_entry;
+  logic [63:0]                          sequencer_moved_entry;
   logic [NUM_BANKS-1:0]                 sequencer_write_free;
   logic                                 sequencer_key_valid;
   logic [KEY_BITS-1:0]                  sequencer_key;
@@ -417,31 +430,64 @@ module fdb_engine
   always_comb begin
     write_valid = 1'b0;
     write_bank = '0;
-    write_row = sequencer_write_row;
+    write_moved_bank = '0;
+    write_rows = sequencer_write_row;
     write_entry = sequencer_write_entry;
+    moved_source = sequencer_moved_entry;
     write_free = '0;
     write_key_valid = 1'b0;
     write_key = sequencer_key;
     if (clearing) begin
       write_valid = 1'b1;
       write_bank = '1;
-      write_row = {NUM_BANKS{clear_count[ROW_BITS-1:0]}};
+      write_rows = {NUM_BANKS{clear_count[ROW_BITS-1:0]}};
       write_entry = '0;
       write_free = '1;
     end else if (single_valid) begin
       write_valid = 1'b1;
       write_bank = single_bank;
-      write_row = single_rows;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        write_entry[b] = single_moved_bank[b] ? single_moved : single_entry;
-      end
+      write_moved_bank = single_moved_bank;
+      write_rows = single_rows;
+      write_entry = single_entry;
+      moved_source = single_moved;
       write_key_valid = single_counts;
       write_key = single_key;
     end else if (sequencer_write_valid) begin
       write_valid = 1'b1;
       write_bank = sequencer_write_bank;
+      write_moved_bank = sequencer_moved_bank;
       write_free = sequencer_write_free;
       write_key_valid = sequencer_key_valid;
+    end
+  end
+
+  // MOVED RESIDENT'S AGE
+  // A resident that moves from a row that the scanner has passed in this pass to one that it has not
+  // reached would be aged twice in the pass, so it is written one age younger.
+  assign moved_age = moved_source[32 + W1_AGE_LSB +: 3];
+
+  always_comb begin
+    logic [2:0] younger;
+    younger = moved_age - 1'b1;
+    moved_entry = moved_source;
+    if ((write_row < scan_row) && (moved_row >= scan_row) && (moved_age != '0)) begin
+      moved_entry[32 + W1_AGE_LSB +: 3] = younger;
+      moved_entry[32 + W_PARITY] = moved_source[32 + W_PARITY] ^ (^(moved_age ^ younger));
+    end
+  end
+
+  // WRITE BUS ROWS
+  // Every bank written from one entry shares its row, so each row is taken from its banks by OR.
+  always_comb begin
+    write_row = '0;
+    moved_row = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (write_bank[b] && !write_moved_bank[b]) begin
+        write_row = write_row | write_rows[b];
+      end
+      if (write_moved_bank[b]) begin
+        moved_row = moved_row | write_rows[b];
+      end
     end
   end
 
@@ -454,21 +500,21 @@ module fdb_engine
   // in its new one, as the sequencer's own do.
   always_comb begin
     logic [ROW_BITS-1:0] new_row;
-    logic [ROW_BITS-1:0] moved_row;
+    logic [ROW_BITS-1:0] resident_row;
     logic                new_visited;
-    logic                moved_visited;
+    logic                resident_visited;
     new_row = '0;
-    moved_row = '0;
+    resident_row = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (single_bank[b] && !single_moved_bank[b]) begin
         new_row = single_rows[b];
       end
       if (single_moved_bank[b]) begin
-        moved_row = single_rows[b];
+        resident_row = single_rows[b];
       end
     end
     new_visited = recount_active && (new_row < scan_row);
-    moved_visited = recount_active && (moved_row < scan_row);
+    resident_visited = recount_active && (resident_row < scan_row);
 
     live_inc_valid = 1'b0;
     live_inc_port = single_inc_port;
@@ -485,8 +531,8 @@ module fdb_engine
       recount_inc_port = single_inc_port;
       recount_dec_port = single_dec_port;
       if (|single_moved_bank) begin
-        recount_inc_valid = new_visited || moved_visited;
-        recount_dec_valid = new_visited && !moved_visited;
+        recount_inc_valid = new_visited || resident_visited;
+        recount_dec_valid = new_visited && !resident_visited;
         recount_dec_port = single_moved[32 + W1_PORT_LSB +: PORT_BITS];
         if (!new_visited) begin
           recount_inc_port = single_moved[32 + W1_PORT_LSB +: PORT_BITS];
@@ -507,7 +553,7 @@ module fdb_engine
     .scan_en           (scan_en),
     .write_taken       (write_taken),
     .write_bank        (write_bank),
-    .write_row         (write_row),
+    .write_row         (write_rows),
     .write_free        (write_free),
     .write_key_valid   (write_key_valid),
     .write_key         (write_key),
@@ -603,7 +649,10 @@ module fdb_engine
     .read_valid        (relocation_read_valid),
     .read_row          (relocation_read_row),
     .read_data_valid   (read_data_valid),
-    .read_entry        (read_entry),
+    .read_free         (read_free),
+    .read_movable      (read_movable),
+    .read_select       (relocation_read_select),
+    .read_bus          (read_bus),
     .hash_free         (!sequencer_hash_use),
     .hash_tag          (relocation_hash_tag),
     .tag_hash          (tag_hash),
@@ -657,6 +706,9 @@ module fdb_engine
   assign read_valid = sequencer_read_valid || relocation_read_valid;
   assign read_row = sequencer_read_valid ? sequencer_read_row : relocation_read_row;
 
+  // One read a cycle returns, so at most one of the two selects is set.
+  assign read_select = sequencer_read_select | relocation_read_select;
+
   // SHARED HASH, the sequencer first
   assign hash_tag = sequencer_hash_use ? sequencer_hash_tag : relocation_hash_tag;
 
@@ -692,13 +744,16 @@ module fdb_engine
     .read_slot             (read_slot),
     .read_valid            (sequencer_read_valid),
     .read_row              (sequencer_read_row),
-    .read_data_valid       (read_data_valid),
-    .read_entry            (read_entry),
+    .read_free             (read_free),
+    .read_select           (sequencer_read_select),
+    .read_bus              (read_bus),
     .write_slot            (write_slot),
     .write_valid           (sequencer_write_valid),
     .write_bank            (sequencer_write_bank),
+    .moved_bank            (sequencer_moved_bank),
     .write_row             (sequencer_write_row),
     .write_entry           (sequencer_write_entry),
+    .moved_entry           (sequencer_moved_entry),
     .write_free            (sequencer_write_free),
     .write_key_valid       (sequencer_key_valid),
     .write_key             (sequencer_key),

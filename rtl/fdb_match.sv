@@ -1,38 +1,38 @@
-// Tag match, parity and free check of one bank's entry for one pipe.
+// Partial tag match and parity of one macro word for one pipe, registered at the word.
 module fdb_match
   import fdb_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 scan_en,
+#(
+  parameter int WORD = 0,
+  localparam int SHARE_BITS = (WORD == 0) ? W0_TAG_BITS : W1_TAG_BITS,
+  localparam int FIELD_BITS = (WORD == 0) ? 1 : 32 - W1_PORT_LSB
+) (
+  input  logic                  clk,
+  input  logic                  scan_en,
 
   // S4
-  input  logic                 compare,         // the pipe read this bank
-  input  logic [TAG_BITS-1:0]  tag,
-  input  logic [63:0]          entry,           // after the bypass
+  input  logic                  compare,        // the pipe read this bank
+  input  logic [SHARE_BITS-1:0] tag_share,
+  input  logic [31:0]           word,           // after the bypass
 
   // S5
-  output logic                 hit,
-  output logic                 free,
-  output logic [31:W1_PORT_LSB] word1_fields,   // port, valid, static, secure, age, parity
-  output logic                 word0_parity
+  output logic                  match,          // tag share equal, parity good, and valid in word 1
+  output logic                  good,           // even parity over the word
+  output logic [FIELD_BITS-1:0] fields          // word 0: its parity bit; word 1: bits 31:20
 );
 
-  logic [31:0] word0;
-  logic [31:0] word1;
-  logic tag0_match;
-  logic tag1_match;
+  logic share_equal;
   logic parity_good;
+  logic qualified;
   logic match_clk;
 
-  assign word0 = entry[31:0];
-  assign word1 = entry[63:32];
+  assign share_equal = word[SHARE_BITS-1:0] == tag_share;
+  assign parity_good = !(^word);
 
-  // PARTIAL MATCHES PER WORD
-  assign tag0_match = word0[W0_TAG_BITS-1:0] == tag[W0_TAG_BITS-1:0];
-  assign tag1_match = word1[W1_VALID] && (word1[W1_TAG_BITS-1:0] == tag[TAG_BITS-1:W0_TAG_BITS]);
-
-  // EVEN PARITY OF BOTH WORDS
-  assign parity_good = !(^word0) && !(^word1);
+  if (WORD == 0) begin : g_low
+    assign qualified = 1'b1;
+  end else begin : g_high
+    assign qualified = word[W1_VALID];
+  end
 
   // S4 REGISTER
   fdb_clock_gate u_match_gate (
@@ -43,10 +43,9 @@ module fdb_match
   );
 
   always_ff @(posedge match_clk) begin
-    hit <= tag0_match && tag1_match && parity_good;
-    free <= !word1[W1_VALID] && parity_good;
-    word1_fields <= word1[31:W1_PORT_LSB];
-    word0_parity <= word0[W_PARITY];
+    match <= share_equal && qualified && parity_good;
+    good <= parity_good;
+    fields <= word[31 -: FIELD_BITS];
   end
 
 endmodule

@@ -33,7 +33,10 @@ module fdb_relocation
   output logic                                 read_valid,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   read_row,
   input  logic                                 read_data_valid,
-  input  logic [NUM_BANKS-1:0][63:0]           read_entry,
+  input  logic [NUM_BANKS-1:0]                 read_free,         // S4
+  input  logic [NUM_BANKS-1:0]                 read_movable,      // S4
+  output logic [NUM_BANKS-1:0]                 read_select,       // S5, the chosen resident's bank
+  input  logic [63:0]                          read_bus,          // S5
 
   // VICTIM HASH
   input  logic                                 hash_free,
@@ -78,6 +81,7 @@ module fdb_relocation
     CONTEXT_EMPTY,
     CONTEXT_CANDIDATE_READ,
     CONTEXT_CANDIDATE_WAIT,
+    CONTEXT_TAKE,
     CONTEXT_HASH,
     CONTEXT_VICTIM_READ,
     CONTEXT_VICTIM_WAIT,
@@ -111,14 +115,10 @@ module fdb_relocation
   logic [CONTEXTS-1:0] owner_s4;
 
   // RETURNED ROWS
-  logic [NUM_BANKS-1:0]    entry_free;
-  logic [NUM_BANKS-1:0]    entry_live;
-  logic [NUM_BANKS-1:0]    entry_static;
   logic                    free_found;
   logic [BANK_BITS-1:0]    free_bank;
   logic                    victim_found;
   logic [BANK_BITS-1:0]    victim_choice;
-  logic [63:0]             victim_choice_entry;
   logic [BANK_BITS-1:0]    owner_victim_bank;
   logic                    place_found;
   logic [BANK_BITS-1:0]    place_bank;
@@ -210,15 +210,6 @@ module fdb_relocation
   end
 
   // RETURNED ROWS: LEFTMOST FREE, VICTIM FROM THE ROTATING BANK, RESIDENT'S NEW BANK
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    fdb_entry_check u_check (
-      .entry     (read_entry[b]),
-      .is_static (entry_static[b]),
-      .free      (entry_free[b]),
-      .live      (entry_live[b])
-    );
-  end
-
   always_comb begin
     owner_victim_bank = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -232,32 +223,36 @@ module fdb_relocation
     place_found = 1'b0;
     place_bank = '0;
     for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (entry_free[b]) begin
+      if (read_free[b]) begin
         free_found = 1'b1;
         free_bank = BANK_BITS'(b);
       end
-      if (entry_free[b] && (owner_victim_bank != BANK_BITS'(b))) begin
+      if (read_free[b] && (owner_victim_bank != BANK_BITS'(b))) begin
         place_found = 1'b1;
         place_bank = BANK_BITS'(b);
       end
     end
 
-    victim_found = |(entry_live & ~entry_static);
+    victim_found = |read_movable;
     victim_choice = '0;
     for (int r = 0; r < NUM_BANKS; r++) begin
       if (rotate == BANK_BITS'(r)) begin
         for (int k = NUM_BANKS - 1; k >= 0; k--) begin
-          if (entry_live[(r + k) % NUM_BANKS] && !entry_static[(r + k) % NUM_BANKS]) begin
+          if (read_movable[(r + k) % NUM_BANKS]) begin
             victim_choice = BANK_BITS'((r + k) % NUM_BANKS);
           end
         end
       end
     end
+  end
 
-    victim_choice_entry = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (victim_choice == BANK_BITS'(b)) begin
-        victim_choice_entry = read_entry[b];
+  // RESIDENT'S BANK ON THE READ BUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_select[b] <= (|candidate_return) && victim_found && (victim_choice == BANK_BITS'(b));
       end
     end
   end
@@ -321,6 +316,7 @@ module fdb_relocation
     logic                 key_clk;
     logic                 rows_clk;
     logic                 victim_clk;
+    logic                 victim_bank_clk;
     logic [KEY_BITS-1:0]  key_q;
     logic [PORT_BITS-1:0] port_q;
     logic [NUM_BANKS-1:0][ROW_BITS-1:0] rows_q;
@@ -434,8 +430,17 @@ module fdb_relocation
                 write_bank_q <= free_bank;
                 state <= CONTEXT_WRITE;
               end else begin
-                state <= victim_found ? CONTEXT_HASH : CONTEXT_EMPTY;
+                state <= victim_found ? CONTEXT_TAKE : CONTEXT_EMPTY;
               end
+            end
+          end
+
+          // The resident's entry arrives on the read bus in this cycle.
+          CONTEXT_TAKE: begin
+            if (key_hit || victim_hit) begin
+              state <= CONTEXT_EMPTY;
+            end else begin
+              state <= CONTEXT_HASH;
             end
           end
 
@@ -473,7 +478,7 @@ module fdb_relocation
         CONTEXT_VICTIM_WAIT: begin
           fail[i] = returning && !cancelled_now && read_data_valid && (dirty_now || !place_found);
         end
-        CONTEXT_HASH, CONTEXT_VICTIM_READ: begin
+        CONTEXT_TAKE, CONTEXT_HASH, CONTEXT_VICTIM_READ: begin
           fail[i] = !key_hit && victim_hit;
         end
         CONTEXT_WRITE: begin
@@ -520,10 +525,25 @@ module fdb_relocation
       end
     end
 
-    // RESIDENT CHOSEN AT THE CANDIDATE READ
-    fdb_clock_gate u_victim_gate (
+    // RESIDENT CHOSEN AT THE CANDIDATE READ, ITS ENTRY ONE CYCLE LATER
+    fdb_clock_gate u_victim_bank_gate (
       .clk     (clk),
       .enable  ((returning && (state == CONTEXT_CANDIDATE_WAIT)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (victim_bank_clk)
+    );
+
+    always_ff @(posedge victim_bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        victim_bank_q <= '0;
+      end else begin
+        victim_bank_q <= victim_choice;
+      end
+    end
+
+    fdb_clock_gate u_victim_gate (
+      .clk     (clk),
+      .enable  ((state == CONTEXT_TAKE) || !rst_n),
       .scan_en (scan_en),
       .gclk    (victim_clk)
     );
@@ -531,10 +551,8 @@ module fdb_relocation
     always_ff @(posedge victim_clk or negedge rst_n) begin
       if (!rst_n) begin
         victim_entry_q <= '0;
-        victim_bank_q <= '0;
       end else begin
-        victim_entry_q <= victim_choice_entry;
-        victim_bank_q <= victim_choice;
+        victim_entry_q <= read_bus;
       end
     end
 

@@ -29,15 +29,18 @@ module fdb_sequencer
   input  logic                                 read_slot,
   output logic                                 read_valid,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   read_row,
-  input  logic                                 read_data_valid,
-  input  logic [NUM_BANKS-1:0][63:0]           read_entry,
+  input  logic [NUM_BANKS-1:0]                 read_free,          // S4
+  output logic [NUM_BANKS-1:0]                 read_select,        // S5, the bank that drives the bus
+  input  logic [63:0]                          read_bus,           // S5
 
   // TABLE WRITE
   input  logic                                 write_slot,
   output logic                                 write_valid,
   output logic [NUM_BANKS-1:0]                 write_bank,
+  output logic [NUM_BANKS-1:0]                 moved_bank,         // bank that takes moved_entry
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   write_row,
-  output logic [NUM_BANKS-1:0][63:0]           write_entry,
+  output logic [63:0]                          write_entry,
+  output logic [63:0]                          moved_entry,
   output logic [NUM_BANKS-1:0]                 write_free,
   output logic                                 write_key_valid,
   output logic [KEY_BITS-1:0]                  write_key,
@@ -100,8 +103,7 @@ module fdb_sequencer
     KIND_COMMAND
   } kind_t;
 
-  typedef enum logic [2:0] {
-    WRITE_SCAN,
+  typedef enum logic [1:0] {
     WRITE_RELOCATE,
     WRITE_NEW,
     WRITE_ZERO,
@@ -129,8 +131,17 @@ module fdb_sequencer
   command_t                           command_reg;
   logic                               discard;
   logic [BANK_BITS-1:0]               rotate;
-  logic [2:0]                         read_pipe;
+  logic [3:0]                         read_pipe;          // own reads in S2 to S5
+  logic [3:0]                         read_pipe_data;     // and whether they take an entry
+  logic [3:0][BANK_BITS-1:0]          read_pipe_bank;
+  logic [BANK_BITS-1:0]               read_bank;          // bank of the next read
+  logic [BANK_BITS-1:0]               read_final;         // bank of the last read
+  logic [NUM_BANKS-1:0]               place_free;         // free flags of the resident's rows
+  logic [NUM_BANKS-1:0]               captured;           // banks of the visit read so far
   logic [BANK_BITS-1:0]               count_index;
+  logic                               count_write;
+  logic                               count_step;
+  logic                               recount_found;      // the counted bank needs a recount
 
   // SCANNER STATE
   logic [23:0]                        age_tick;
@@ -160,9 +171,9 @@ module fdb_sequencer
   logic [NUM_BANKS-1:0]               stored_static;
   logic [NUM_BANKS-1:0]               stored_free;
   logic [NUM_BANKS-1:0]               stored_live;
-  logic [NUM_BANKS-1:0]               read_static;
-  logic [NUM_BANKS-1:0]               read_free;
-  logic [NUM_BANKS-1:0]               read_live;
+  logic                               bus_static;
+  logic                               bus_free;
+  logic                               bus_live;
   logic [NUM_BANKS-1:0]               hit;
 
   logic [NUM_BANKS-1:0]               scan_changed;
@@ -204,9 +215,9 @@ module fdb_sequencer
   logic                               write_taken;
   logic                               discard_now;
   logic                               capture;
+  logic                               last_capture;
   logic                               victim_load;
   logic                               relocating;
-  logic                               entry_clk;
   logic                               victim_clk;
   logic                               command_clk;
   logic                               age_tick_clk;
@@ -281,13 +292,47 @@ module fdb_sequencer
   end
 
   // CAPTURED ROWS
+  // The parity of every captured row is checked before its register, so that the choices
+  // of the next cycle start from flops.
+  fdb_entry_check u_check (
+    .entry     (read_bus),
+    .is_static (bus_static),
+    .free      (bus_free),
+    .live      (bus_live)
+  );
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    fdb_entry_check u_check (
-      .entry     (read_entry[b]),
-      .is_static (read_static[b]),
-      .free      (read_free[b]),
-      .live      (read_live[b])
+    logic        entry_clk;
+    logic [63:0] entry_q;
+    logic        static_q;
+    logic        free_q;
+    logic        live_q;
+
+    fdb_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  ((capture && (read_pipe_bank[3] == BANK_BITS'(b))) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
     );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+        static_q <= 1'b0;
+        free_q <= 1'b0;
+        live_q <= 1'b0;
+      end else begin
+        entry_q <= read_bus;
+        static_q <= bus_static;
+        free_q <= bus_free;
+        live_q <= bus_live;
+      end
+    end
+
+    assign entry_reg[b] = entry_q;
+    assign stored_static[b] = static_q;
+    assign stored_free[b] = free_q;
+    assign stored_live[b] = live_q;
 
     assign stored_tag[b] = {entry_reg[b][32 +: W1_TAG_BITS], entry_reg[b][W0_TAG_BITS-1:0]};
     assign stored_port[b] = entry_reg[b][32 + W1_PORT_LSB +: PORT_BITS];
@@ -328,7 +373,7 @@ module fdb_sequencer
         hit_static = stored_static[b];
         hit_port = stored_port[b];
       end
-      if (stored_free[b] && (victim_bank != BANK_BITS'(b))) begin
+      if (place_free[b] && (victim_bank != BANK_BITS'(b))) begin
         place_found = 1'b1;
         place_choice = BANK_BITS'(b);
       end
@@ -362,78 +407,97 @@ module fdb_sequencer
     .entry     (new_entry)
   );
 
-  // READ
+  // READS, ONE BANK'S ENTRY EACH
+  // Every read reads the rows of all banks. The entry of the read's bank comes back on the bus in
+  // S5, and the free flags of all banks in S4, which the resident's read alone uses.
   assign read_valid = (state == STATE_READ) || (state == STATE_VICTIM_READ);
   assign read_row = (state == STATE_VICTIM_READ) ? victim_rows : op_rows;
-  assign read_done = read_pipe[2];
-  assign capture = read_done && read_data_valid && ((state == STATE_WAIT) || (state == STATE_VICTIM_WAIT));
+  assign capture = read_pipe[3] && read_pipe_data[3];
+  assign last_capture = capture && (read_pipe[2:0] == '0) && (state == STATE_WAIT);
+  assign read_done = read_pipe[2] && (state == STATE_VICTIM_WAIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
+      read_pipe_data <= '0;
+      read_pipe_bank <= '0;
+      read_select <= '0;
     end else begin
-      read_pipe <= {read_pipe[1:0], read_valid && read_slot};
+      read_pipe <= {read_pipe[2:0], read_valid && read_slot};
+      read_pipe_data <= {read_pipe_data[2:0], state == STATE_READ};
+      read_pipe_bank <= {read_pipe_bank[2:0], read_bank};
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        read_select[b] <= read_pipe[2] && read_pipe_data[2] && (read_pipe_bank[2] == BANK_BITS'(b));
+      end
     end
   end
 
-  fdb_clock_gate u_entry_gate (
-    .clk     (clk),
-    .enable  (capture || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (entry_clk)
-  );
-
-  // The parity of every captured row is checked before its register, so that the choices
-  // of the next cycle start from flops.
-  always_ff @(posedge entry_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_reg <= '0;
-      stored_static <= '0;
-      stored_free <= '0;
-      stored_live <= '0;
-    end else begin
-      entry_reg <= read_entry;
-      stored_static <= read_static;
-      stored_free <= read_free;
-      stored_live <= read_live;
+      place_free <= '0;
+    end else if (read_done) begin
+      place_free <= read_free;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else if (idle) begin
+      captured <= '0;
+    end else if (capture) begin
+      captured[read_pipe_bank[3]] <= 1'b1;
     end
   end
 
   // WRITE
+  // The scanner counts each bank as soon as its entry is in, and writes a changed one in a slot of
+  // its own while it counts it.
+  assign count_write = (state == STATE_COUNT) && captured[count_index] && scan_changed[count_index];
+  assign count_step = (state == STATE_COUNT) && captured[count_index] && (!scan_changed[count_index] || write_slot);
+  assign recount_found = scan_recount_needed[count_index] && !recount_active;
+  assign moved_entry = victim_entry;
+
   always_comb begin
     write_valid = 1'b0;
     write_bank = '0;
+    moved_bank = '0;
     write_row = op_rows;
     write_entry = '0;
     write_free = '0;
     write_key_valid = 1'b0;
+    if (count_write) begin
+      write_valid = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (count_index == BANK_BITS'(b)) begin
+          write_bank[b] = 1'b1;
+          write_entry = scan_entry[b];
+          write_free[b] = scan_removed[b];
+        end
+      end
+    end
     if (state == STATE_WRITE) begin
       write_valid = 1'b1;
       case (write_kind)
-        WRITE_SCAN: begin
-          write_bank = scan_changed;
-          write_entry = scan_entry;
-          write_free = scan_removed;
-        end
         WRITE_RELOCATE: begin
           for (int b = 0; b < NUM_BANKS; b++) begin
             if (victim_bank == BANK_BITS'(b)) begin
               write_bank[b] = 1'b1;
-              write_entry[b] = new_entry;
             end
             if (place_bank == BANK_BITS'(b)) begin
               write_bank[b] = 1'b1;
+              moved_bank[b] = 1'b1;
               write_row[b] = victim_rows[b];
-              write_entry[b] = victim_entry;
             end
           end
+          write_entry = new_entry;
           write_key_valid = 1'b1;
         end
         WRITE_NEW: begin
           for (int b = 0; b < NUM_BANKS; b++) begin
             write_bank[b] = place_bank == BANK_BITS'(b);
-            write_entry[b] = new_entry;
           end
+          write_entry = new_entry;
           write_key_valid = 1'b1;
         end
         WRITE_ZERO: begin
@@ -446,9 +510,9 @@ module fdb_sequencer
           for (int b = 0; b < NUM_BANKS; b++) begin
             write_bank[b] = command_bank == BANK_BITS'(b);
             write_row[b] = command_row;
-            write_entry[b] = raw_entry;
             write_free[b] = !raw_entry[32 + W1_VALID] && !(^raw_entry[31:0]) && !(^raw_entry[63:32]);
           end
+          write_entry = raw_entry;
         end
       endcase
     end
@@ -507,7 +571,7 @@ module fdb_sequencer
       endcase
     end
 
-    if (state == STATE_COUNT) begin
+    if (count_step) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (count_index == BANK_BITS'(b)) begin
           live_dec_valid = scan_return[b];
@@ -672,9 +736,9 @@ module fdb_sequencer
     if ((state == STATE_EVALUATE) && (kind == KIND_COMMAND) && (opcode == OP_ADD) && !hit_found && !free_found && !victim_found) begin
       cancel_valid = 1'b1;
     end
-    if ((state == STATE_COUNT) && (count_index == BANK_BITS'(NUM_BANKS - 1)) && (scan_ptr == LAST_ROW)) begin
+    if (count_step && (count_index == BANK_BITS'(NUM_BANKS - 1)) && (scan_ptr == LAST_ROW)) begin
       recount_switch = recount_active;
-      recount_clear = recount_pending;
+      recount_clear = recount_pending || recount_found;
     end
   end
 
@@ -682,8 +746,10 @@ module fdb_sequencer
     if (!rst_n) begin
       state <= STATE_IDLE;
       kind <= KIND_SCAN;
-      write_kind <= WRITE_SCAN;
+      write_kind <= WRITE_NEW;
       op_rows <= '0;
+      read_bank <= '0;
+      read_final <= '0;
       place_bank <= '0;
       victim_bank <= '0;
       old_dynamic <= 1'b0;
@@ -709,6 +775,9 @@ module fdb_sequencer
         STATE_IDLE: begin
           // rows of the visit that may start, whatever the command decides
           op_rows <= {NUM_BANKS{scan_ptr}};
+          count_index <= '0;
+          read_bank <= '0;
+          read_final <= BANK_BITS'(NUM_BANKS - 1);
           if (start_command) begin
             state <= STATE_DECODE;
             kind <= KIND_COMMAND;
@@ -735,6 +804,8 @@ module fdb_sequencer
               OP_READ_LOC: begin
                 op_rows <= {NUM_BANKS{command_row}};
                 place_bank <= command_bank;
+                read_bank <= command_bank;
+                read_final <= command_bank;
                 state <= STATE_READ;
               end
               OP_WRITE_RAW: begin
@@ -749,72 +820,59 @@ module fdb_sequencer
 
         STATE_READ: begin
           if (read_slot) begin
-            state <= STATE_WAIT;
+            read_bank <= read_bank + 1'b1;
+            if (read_bank == read_final) begin
+              state <= (kind == KIND_SCAN) ? STATE_COUNT : STATE_WAIT;
+            end
           end
         end
 
         STATE_WAIT: begin
-          if (read_done) begin
-            state <= read_data_valid ? STATE_EVALUATE : STATE_READ;
+          if (last_capture) begin
+            state <= STATE_EVALUATE;
           end
         end
 
         STATE_EVALUATE: begin
-          case (kind)
-            KIND_SCAN: begin
-              if ((|scan_recount_needed) && !recount_active) begin
-                recount_pending <= 1'b1;
-              end
-              count_index <= '0;
-              if (|scan_changed) begin
-                write_kind <= WRITE_SCAN;
+          // Only commands come here, because a visit counts each bank as its entry arrives.
+          state <= STATE_RESPOND;
+          case (opcode)
+            OP_READ_KEY: begin
+              place_bank <= hit_bank;
+              status <= hit_found ? STATUS_OK : STATUS_NOT_FOUND;
+            end
+            OP_DELETE: begin
+              place_bank <= hit_bank;
+              old_dynamic <= !hit_static;
+              old_port <= hit_port;
+              write_kind <= WRITE_ZERO;
+              status <= hit_found ? STATUS_OK : STATUS_NOT_FOUND;
+              if (hit_found) begin
                 state <= STATE_WRITE;
-              end else begin
-                state <= STATE_COUNT;
               end
             end
-
+            OP_ADD: begin
+              if (hit_found) begin
+                place_bank <= hit_bank;
+                old_dynamic <= !hit_static;
+                old_port <= hit_port;
+                write_kind <= WRITE_NEW;
+                state <= STATE_WRITE;
+              end else if (free_found) begin
+                place_bank <= free_bank;
+                old_dynamic <= 1'b0;
+                write_kind <= WRITE_NEW;
+                state <= STATE_WRITE;
+              end else begin
+                rotate <= rotate_next;
+                victim_bank <= victim_choice;
+                status <= STATUS_TABLE_FULL;
+                if (victim_found) begin
+                  state <= STATE_VICTIM;
+                end
+              end
+            end
             default: begin
-              state <= STATE_RESPOND;
-              case (opcode)
-                OP_READ_KEY: begin
-                  place_bank <= hit_bank;
-                  status <= hit_found ? STATUS_OK : STATUS_NOT_FOUND;
-                end
-                OP_DELETE: begin
-                  place_bank <= hit_bank;
-                  old_dynamic <= !hit_static;
-                  old_port <= hit_port;
-                  write_kind <= WRITE_ZERO;
-                  status <= hit_found ? STATUS_OK : STATUS_NOT_FOUND;
-                  if (hit_found) begin
-                    state <= STATE_WRITE;
-                  end
-                end
-                OP_ADD: begin
-                  if (hit_found) begin
-                    place_bank <= hit_bank;
-                    old_dynamic <= !hit_static;
-                    old_port <= hit_port;
-                    write_kind <= WRITE_NEW;
-                    state <= STATE_WRITE;
-                  end else if (free_found) begin
-                    place_bank <= free_bank;
-                    old_dynamic <= 1'b0;
-                    write_kind <= WRITE_NEW;
-                    state <= STATE_WRITE;
-                  end else begin
-                    rotate <= rotate_next;
-                    victim_bank <= victim_choice;
-                    status <= STATUS_TABLE_FULL;
-                    if (victim_found) begin
-                      state <= STATE_VICTIM;
-                    end
-                  end
-                end
-                default: begin
-                end
-              endcase
             end
           endcase
         end
@@ -831,7 +889,7 @@ module fdb_sequencer
 
         STATE_VICTIM_WAIT: begin
           if (read_done) begin
-            state <= read_data_valid ? STATE_PLACE : STATE_VICTIM_READ;
+            state <= STATE_PLACE;
           end
         end
 
@@ -849,17 +907,22 @@ module fdb_sequencer
 
         STATE_WRITE: begin
           if (write_slot) begin
-            state <= (kind == KIND_SCAN) ? STATE_COUNT : STATE_RESPOND;
+            state <= STATE_RESPOND;
           end
         end
 
         STATE_COUNT: begin
-          count_index <= count_index + 1'b1;
-          if (count_index == BANK_BITS'(NUM_BANKS - 1)) begin
+          if (count_step) begin
+            count_index <= count_index + 1'b1;
+            if (recount_found) begin
+              recount_pending <= 1'b1;
+            end
+          end
+          if (count_step && (count_index == BANK_BITS'(NUM_BANKS - 1))) begin
             state <= STATE_IDLE;
             scan_ptr <= scan_ptr + 1'b1;
             if (scan_ptr == LAST_ROW) begin
-              recount_active <= recount_pending;
+              recount_active <= recount_pending || recount_found;
               recount_pending <= 1'b0;
             end
           end
