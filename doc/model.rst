@@ -47,7 +47,8 @@ source goes first into the write register. The state holds:
 - both pipes from S2 to S5, with the S1 compare result and the read summary
   (hit, hit bank, refresh wanted, free vector)
 - the learn queue of two entries, each a plain learn or a relocation in one of
-  its read phases or its hash cycle, which stands for a relocation context
+  its read phases, the cycle in which the resident's entry arrives on the read
+  bus, or its hash cycle, which stands for a relocation context
 - one refresh register, holding bank and key, and one static add command
 - the write register, and the write taken from it in S1 for the next cycle's S2
 - the history of rows and keys written in the last three cycles
@@ -108,8 +109,9 @@ chosen to write the model.
    target row between its first read and its write. That is its one attempt,
    counted as a drop. It also drops when both candidates hold static entries.
    Relocations overlap each other and every other write. The victim row is
-   watched from the first read on, also in the hash cycle and in the grant
-   cycle of the second read.
+   watched from the first read on, also in the cycle in which the resident's
+   entry arrives on the read bus, in the hash cycle and in the grant cycle of
+   the second read.
 9. A static add reads its candidate rows, writes over its own key where it
    finds it and otherwise into the leftmost free candidate, and makes no
    relocation. It runs alone, so no write reaches its rows between its read
@@ -240,6 +242,9 @@ What the model leaves out
 - Engine read arbitration is fixed (static add, then the slots in order). The
   victim bank is any bank holding a dynamic resident, which covers every
   rotation.
+- A static add reads its candidates in one read. The engine reads them in four,
+  one bank's entry each, and no write can come between them because the add
+  runs alone.
 - The relocation pipeline is shorter than the engine's: read data is used one
   cycle after capture, where the engine uses it two cycles after the read.
   Every snoop window of the engine has a cycle in the model.

@@ -43,6 +43,7 @@ type
     LEARN_EMPTY,
     LEARN_WAIT,
     LEARN_READ1_NEED, LEARN_READ1_SENT, LEARN_READ1_DATA,
+    LEARN_TAKE,                             -- the resident's entry on the read bus
     LEARN_HASH,
     LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA,
     LEARN_MOVE_READY,
@@ -248,7 +249,7 @@ begin
           if candidate(b, n) = r then
             drop_learn(s);
           endif;
-        case LEARN_HASH:
+        case LEARN_TAKE, LEARN_HASH:
           if b = queue[s].victim_bank & r = candidate(b, n) then
             drop_learn(s);
           endif;
@@ -335,13 +336,16 @@ begin
 end;
 
 -- VICTIM HASH
--- The cycle after the first relocation read is used, the resident's other rows follow.
+-- The first read returns flags, the resident's entry follows on the read bus one cycle later, and
+-- the hash takes the cycle after that. The resident's other rows follow.
 
 procedure hash_victims();
 begin
   for s: slot_t do
     if queue[s].phase = LEARN_HASH then
       queue[s].phase := LEARN_READ2_NEED;
+    elsif queue[s].phase = LEARN_TAKE then
+      queue[s].phase := LEARN_HASH;
     endif;
   end;
 end;
@@ -371,7 +375,7 @@ begin
         queue[s].victim_bank := victim;
         queue[s].resident := queue[s].candidate[victim];
         undefine queue[s].candidate;
-        queue[s].phase := LEARN_HASH;
+        queue[s].phase := LEARN_TAKE;
       endif;
     case LEARN_READ2_DATA:
       if queue[s].target_free then
