@@ -129,13 +129,19 @@ total                          210 in,   286 in, 100 out
                                94 out
 ============================== ========= ======================= ==========================
 
+Each pipe gets 17 bits from a bank: word 0's match, parity flag and parity bit, and word 1's match,
+parity flag and bits 31 to 20. The two engine flags are formed between the words from word 0's parity
+flag and word 1's valid, static and parity flag, so four flag nets join the two words of a bank besides
+the rows and access bits that both words take.
+
 A bank's ports grow, but most of them are now shared: the nets between the banks and the centre fall
 from 292 to 146 for the writes and, once the four read buses are ORed next to their banks, from 256 to 64
-for the engine's read data. Across the middle macro row (row B), where the low words of banks 0 to 2 lie
-south of the engine, the read data fall from 96 nets to 32, the read-data mux and tag match of each bank
-no longer join its two words, and the bank's own nets that crossed row B (270 in run place-25) shrink to
-the collision bit and the flags. The write data grow from 32 to 64 nets there.
-
+for the engine's read data. Measured after global placement at 46% (run place-46 against place-25), the
+nets that join one bank's cells alone and cross the middle macro row (row B) fall from 270 to 183, but
+row B is crossed by 1,274 nets in all against 1,203. The engine's own nets (426 against 400) and those
+that join the core, the engine and pipe 0 (90 against 44) grow instead. Port-1 data leave rows A and B
+on the side away from the engine, so the read bus still crosses row B for the engine reads on port 1,
+which they prefer. The narrowed interface does not make the 46% outline route (Floorplan, below).
 
 Clear
 ~~~~~
@@ -180,22 +186,27 @@ Relocation
 ~~~~~~~~~~
 
 When the queue head is a learn with no free candidate, it leaves the queue for one of four relocation
-contexts, and the entries behind it go on. A context reads the candidate rows in one engine read slot.
+contexts, and the entries behind it go on. While all four contexts are busy, the head waits for one,
+and the entries behind it wait with it. A context reads the candidate rows in one engine read slot.
 If one of them has become free, it writes the new entry there. Otherwise it picks a dynamic resident
 with good parity in a rotating bank from the flags in S4, takes the resident's entry from the read bus
-one cycle later, recovers the resident's key from the stored tag and the row in
-one cycle of the shared hash, reads the resident's rows in the other banks in a second read slot and,
-if one of them is free, writes the resident there and the new entry in the resident's old row in one
-write slot. One attempt is made, and a learn that finds no room is dropped and counted in
+one cycle later, recovers the resident's key from the stored tag and the row in one cycle of the shared
+hash, reads the resident's rows in the other banks in a second read slot and, if one of them is free,
+writes the resident into the leftmost free one and the new entry in the resident's old row in one
+write slot. A candidate that becomes free after the first read has returned is not used. One attempt
+is made, and a learn that finds no room is dropped and counted in
 ``relocation_fails``.
 
 Contexts run side by side and overlap every other write. Each one snoops every write from its first
 read to its own write:
 
-* A write of any row that the context has read, from the cycle after its read was granted, drops the
-  learn and counts it. The read sees the write of its own grant cycle through the bypass.
+* A write of any row that a read of the context reads, from the cycle after the read's grant to its
+  return, drops the learn and counts it. The read sees the write of its own grant cycle through the
+  bypass.
 * A write of the resident's row drops the learn in every cycle after the first read, the grant cycle
   of the second read included, because the resident was taken from the first read.
+* While the context waits for the write register, a write of any of the resident's rows drops the
+  learn and counts it.
 * A write that leaves the context's key valid ends the learn without a count.
 * The port's authorization and limit are checked again before the write, as for a queued learn. A
   refusal ends the learn without a count.
@@ -213,7 +224,9 @@ waits in the write register, the entry behind it is offered.
 
 Aging visits and configuration commands stay exclusive. A command that starts withdraws the waiting
 write, and no single write is chosen until the command has answered. An aging visit in its turn stops
-new choices until the waiting write drains. Contexts keep reading while either runs and snoop its
+new choices until the waiting write drains. A visit starts only when no single write waits, and no single
+write is chosen until it has counted its last bank, so no write comes between its reads and its writes.
+Contexts keep reading while either runs and snoop its
 writes. Engine reads go to the sequencer first, then to the lowest-numbered context. The sequencer also
 goes first on the shared hash.
 
@@ -232,12 +245,14 @@ The Murphi model of the update ordering (the model note) needed the rules below.
 #. A refresh or move is dropped at enqueue when the history shows a write to its row.
 #. A write that leaves key K valid, of any kind, cancels a queued learn of K. A cancelled learn is
    neither counted nor reported, because K is in the table.
-#. The snoop of the write taken in a cycle reaches that cycle's grant, so a learn that is cancelled or
-   filled in that cycle is never granted.
+#. A write reaches the snoop in the cycle after it is taken, in which the macros write it, and that
+   cycle's snoop reaches the same cycle's grant, so a learn that the write cancels or fills is never
+   granted.
 #. A learn or refresh that finds no free queue entry is dropped and counted. It is learned again at
    the key's next frame.
-#. A relocation drops its learn, and counts it, when another write reaches its victim row or its
-   target row between its first read and its write. Relocations overlap each other and every other
+#. A relocation drops its learn, and counts it, when another write reaches a row that it watches
+   between its first read and its write: a row that a read of it reads, its victim row, and, while it
+   waits for the write register, every row of the resident. Relocations overlap each other and every other
    write, and each one snoops every write (Relocation above). The write taken in a cycle reaches the
    snoop in the next one, so a write chosen in the same cycle is held back when it shares a row or a
    port with it.
@@ -264,10 +279,15 @@ Aging and counts
 ~~~~~~~~~~~~~~~~
 
 * The scanner visits one row of every bank every ``age_tick`` cycles. It reads the row four times, in
-  consecutive engine read slots, and takes one bank's entry from the read bus each time. Each entry
-  that changes is written in a write slot of its own, in bank order, and counted in the same cycle. A
-  visit takes 14 cycles when the slots are free, within the 16 that the interface note allows. It raises a dynamic entry's age by one and removes the entry
-  at seven, returning the port's count.
+  consecutive engine read slots, and takes one bank's entry from the read bus each time. Each bank is
+  counted in the cycle after its entry arrives, and an entry that changes is written in that cycle, in
+  a write slot of its own. A visit takes 10 cycles when the slots are free (11 to 12 with one read and
+  one write for all banks), within the 16 that the interface note allows. While ``age_tick`` is shorter
+  than a visit, visits and single writes take turns, so a longer visit slows every learn (run rtl-1).
+  It raises a dynamic entry's age by one and removes the entry at seven, returning the port's count.
+* A resident that a relocation moves from a row that the scanner has passed in this pass to one that it
+  has not yet reached is written one age younger, so that it is aged once in the pass. Moved the other
+  way it misses a visit, which the interface note's eighth period allows for.
 * A row with bad parity is cleared and counted. The port's count is returned only when word 1's parity is
   good. Otherwise the scanner recounts every port over its next full pass.
 * The recount builds separate counters. During the pass every write's removals and insertions are applied
@@ -279,7 +299,10 @@ Configuration
 
 Commands reach the engine whole. Add, delete and read by key look the key up in all banks through four
 consecutive engine read slots, one bank's entry each, and add and delete then write. Read location
-reads its bank once. The second read of an add that relocates uses only the free flags. Raw write writes the given 64 bits in one
+reads its bank once. The second read of an add that relocates uses only the free flags. A command
+that looks a key up holds the single writes for about 12 cycles with free slots (8 with one read for
+all banks), so commands at the response rate, one in 14 cycles, leave too few write slots for one
+learn in 4 cycles. The learn rate is specified for the pipes alone. Raw write writes the given 64 bits in one
 slot. Settings and counters are registers in the engine. The engine takes a command only when the
 response FIFO has room for its response, so it never waits on cfg_tx.
 
@@ -594,14 +617,18 @@ Rates
   fill, 156 learns committed and 57 relocations failed, so 1.37 attempts leave the queue for each
   learn that commits. A failed attempt takes one or two reads and no write. A committed learn takes
   exactly one write slot and at most two reads. One learn in 4 cycles therefore needs at most 1 write
-  slot and about 2.7 read slots in 4 cycles. Pipe 1 at line rate leaves 2.2 write slots in 4 cycles,
-  and pipe 0 leaves 2.2 read slots on port 1, plus the port-0 slots that no write takes. The slots
+  slot and about 2.7 read slots in 4 cycles. Pipe 1 at line rate leaves 2.2 write slots in 4 cycles.
+  There is one engine read a cycle at most, and a read slot is lost only when pipe 0 reads and port 0
+  is taken by pipe 1 or a write, so line rate leaves 4 x (1 - 0.457 x (0.457 + 0.25)) = 2.71 read
+  slots in 4 cycles. The read slots leave no margin on paper, and the bench measures the rate. The slots
   suffice only when the next write can be chosen in the cycle in which the last one is taken, because
   a write register that is refilled one cycle after each write gives at most one write in 2.85 cycles.
 * A relocation holds its context for at least 12 cycles: the candidate read's flags return three cycles
-  after its grant and the resident's entry one cycle later, then the hash, the second read, its return and the wait for the write register. At about
-  one relocation attempt in 5 cycles, two to three contexts are busy on average, and four cover the
-  bursts.
+  after its grant and the resident's entry one cycle later, then the hash, the second read, its return
+  and the wait for the write register. A failed attempt holds it for about 10. At one learn in 4
+  cycles, 1.37 attempts a learn are one attempt in 2.9 cycles, so about 3.9 of the four contexts are
+  busy on average. The bench measures one learn in 3.33 cycles at 82 to 88% fill (run rtl-3), against
+  3.76 before the narrowed interface (run signoff-7).
 * cfg_tx moves one byte a clk_mgmt cycle, 50 MB/s, so nine-byte trap events leave at most 5.56 million a
   second.
 
@@ -610,7 +637,8 @@ Table
 
 * Four banks of 512 rows hold 2,048 entries.
 * With ``age_tick`` at its default of 6,540,000 cycles the aging period is 512 x 6,540,000 x 12.8 ns =
-  42.9 s, and an idle entry is removed on the seventh visit, 300 s after its last refresh on average.
+  42.9 s, and an idle entry is removed on the seventh visit, 6 to 7 periods (257 to 300 s) after its
+  last refresh, 279 s on average.
 
 Timing
 ~~~~~~
@@ -631,4 +659,6 @@ The first synthesis of the whole RTL (run synth-1) gave 29,397 cells at 3 banks,
 35,338 at 5, and ``NUM_BANKS`` was set to 5, the count nearest 37,000. The relocation contexts of review
 row S4 then added about 3,500 cells to the engine: at that RTL four banks give 36,311 cells and five
 give 39,793 (place_16.rst), so ``NUM_BANKS`` is now 4, nearest 37,000 again and the eight macros of the
-requirements. The update engine is more than half of the cells, and each bank adds about 1,000.
+requirements. The update engine is more than half of the cells, and each bank adds about 3,000 to 3,500
+by these runs. The narrowed bank interface gives 36,679 cells
+at four banks (run rtl-3), 394 more than before, mostly the engine read register of each macro word.
