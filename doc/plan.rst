@@ -194,8 +194,7 @@ one cycle later, recovers the resident's key from the stored tag and the row in 
 hash, reads the resident's rows in the other banks in a second read slot and, if one of them is free,
 writes the resident into the leftmost free one and the new entry in the resident's old row in one
 write slot. A candidate that becomes free after the first read has returned is not used. One attempt
-is made, and a learn that finds no room is dropped and counted in
-``relocation_fails``.
+is made, and a learn that finds no room is dropped and counted in ``relocation_fails``.
 
 Contexts run side by side and overlap every other write. Each one snoops every write from its first
 read to its own write:
@@ -226,9 +225,8 @@ Aging visits and configuration commands stay exclusive. A command that starts wi
 write, and no single write is chosen until the command has answered. An aging visit in its turn stops
 new choices until the waiting write drains. A visit starts only when no single write waits, and no single
 write is chosen until it has counted its last bank, so no write comes between its reads and its writes.
-Contexts keep reading while either runs and snoop its
-writes. Engine reads go to the sequencer first, then to the lowest-numbered context. The sequencer also
-goes first on the shared hash.
+Contexts keep reading while either runs and snoop its writes. Engine reads go to the sequencer first,
+then to the lowest-numbered context. The sequencer also goes first on the shared hash.
 
 Ordering rules
 ~~~~~~~~~~~~~~

@@ -113,7 +113,13 @@ Equivalence and CI flow
 -----------------------
 
 ``make equivalence`` on the placed netlist of place-46: EQUIVALENT (exit 0), 8 macros compared at their
-pins. ``make ci-flow`` is recorded in runs/index.rst.
+pins. ``make ci-flow`` on the same database passed every step: equivalence, the early sign-off run
+(lock, placement, constrained, exceptions, sdc), the floorplan check at 45.8% utilization with both of
+its fault runs failing as they must, and the scan shift simulation. The chains now hold 8,053 scan flops,
+1,084 or 1,085 on each clk_core chain against 1,041, and 462 on clk_mgmt::
+
+  chain 0: 1084 flops, 1100 bits compared, 0 mismatches, 0 unknown
+  chain 7: 462 flops, 478 bits compared, 0 mismatches, 0 unknown
 
 Not run or open
 ---------------
@@ -122,3 +128,5 @@ Not run or open
 * The wire budget of the Floorplan section still counts the old interface (design review N11).
 * No bench run combines commands at the response rate with line-rate learning (design review N7).
 * The die at 46% of the rtl-3 netlist is over the specification's die area.
+* The flop and chain counts of the Clocking section (7,287 clk_core flops, 1,041 a chain) are those of
+  the release netlist.
