@@ -592,3 +592,23 @@ extracted parasitics.
      - \-
      - 423,072 with scan flops
      - rtl_1.rst
+   * - coverage-4
+     - 2af9388
+     - coverage: lines 98.74%, branches 96.67%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst
+   * - mutants-5
+     - 2af9388, new draw
+     - bench 16 of 16 and mutants: all 25 of 30 (fails, at least 26), control 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst

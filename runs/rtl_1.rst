@@ -121,10 +121,40 @@ its fault runs failing as they must, and the scan shift simulation. The chains n
   chain 0: 1084 flops, 1100 bits compared, 0 mismatches, 0 unknown
   chain 7: 462 flops, 478 bits compared, 0 mismatches, 0 unknown
 
+Coverage and mutants (coverage-4, mutants-5)
+--------------------------------------------
+
+``signoff run signoff/fdb.toml -j 2 --only lock,design,bench,coverage,mutants`` at commit 2af9388 passed
+lock, design, the bench (16 of 16) and coverage, and failed the mutant check::
+
+  FAIL  mutants      1 of 2 items passed, 2278 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+          note: survivor 27 (all): rtl/fdb_entry_check.sv:23: '!(^word0)' stuck at 1 in
+          '!(^word0) && !(^word1)', in the logic of u_core.u_engine.u_sequencer.u_check.parity_good
+
+=================== ============================ ============
+figure              mutants-4 and coverage-3     this change
+=================== ============================ ============
+lines               98.68%                       98.74%
+branches            96.11%                       96.67%
+mutants, all        26 of 30                     25 of 30
+mutants, control    18 of 20                     16 of 20
+=================== ============================ ============
+
+The RTL changed, so the draw is new. Survivor 27 is the narrowed interface's own: the sequencer now checks
+the parity of one bus entry at a time, and with word 0's parity held good an add would take an invalid
+row whose word 0 has bad parity. No bench run writes such a row where an add looks, and the bench is
+locked, so the miss stands in signoff/pending with the test that would catch it. Survivors 1, 5, 18 and
+22 lie in logic that this change did not touch. The control survivors are 101 (a sequencer capture
+register without its reset, which every visit loads before use), 105 (the recount of an add or delete),
+106 (a relocation context's bank register) and 110 (the word's port-0 read register also clocked in
+write cycles, whose data no one then uses).
+
 Not run or open
 ---------------
 
 * The bench on the synthesized and final netlists, and every stage after global routing.
+* The mutant check fails at 25 of 30 (signoff/pending, fdb:mutants:all).
 * The wire budget of the Floorplan section still counts the old interface (design review N11).
 * No bench run combines commands at the response rate with line-rate learning (design review N7).
 * The die at 46% of the rtl-3 netlist is over the specification's die area.
