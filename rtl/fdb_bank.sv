@@ -1,4 +1,4 @@
-// One table bank: its two macros, a unit at each macro word, and the port selection they share.
+// One table bank with its two macros, a unit at each and the port selection that they share.
 module fdb_bank
   import fdb_pkg::*;
 (

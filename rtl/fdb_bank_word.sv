@@ -1,4 +1,4 @@
-// One macro word of a bank: pin and read registers, bypass, partial matches and the engine's read register.
+// One macro word of a table bank with its own registers and partial matches.
 module fdb_bank_word
   import fdb_pkg::*;
 #(

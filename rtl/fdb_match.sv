@@ -1,4 +1,4 @@
-// Partial tag match and parity of one macro word for one pipe, registered at the word.
+// Partial tag match of one macro word for one pipe, registered at the word.
 module fdb_match
   import fdb_pkg::*;
 #(
