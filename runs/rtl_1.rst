@@ -1,5 +1,5 @@
-RTL 1 to 3, model 2 and place 46: the narrowed bank interface
-=============================================================
+Runs rtl-1 to rtl-3, model-2, place-46, coverage-4 and mutants-5: the narrowed bank interface
+=============================================================================================
 
 The 46% outline does not route (place_17.rst). In run place-25 row B was crossed by 1,203 nets against
 562 tracks, and 270 of them joined one bank's cells alone: each bank's interface took 210 inputs and 94
