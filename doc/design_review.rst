@@ -363,9 +363,9 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - Open: the wire budget is to be recounted from the crossings of run place-46.
      - run place-46
    * - N12
-     - Figures: the place-25 die (2,279.76 by 1,632.00 um) is 3,720,568 um2, over the 3,720,000 limit;
-       an idle entry is removed 279 s after its last refresh on average, not 300; a bank adds about
-       3,000 to 3,500 cells, not 1,000; scan_en reaches more pins than the 7,734 given.
+     - Four figures were wrong. The place-25 die (2,279.76 by 1,632.00 um) is 3,720,568 um2, over the
+       3,720,000 limit. An idle entry is removed 279 s after its last refresh on average, not 300. A
+       bank adds about 3,000 to 3,500 cells, not 1,000. scan_en reaches more pins than the 7,734 given.
      - minor
      - The aging time and the cells per bank are corrected in the plan. The die and the scan_en count
        belong to the floorplan and scan sections and stay open.

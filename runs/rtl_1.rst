@@ -36,7 +36,7 @@ passed ``test=mixed +seed=1``.
 A trace of the writes showed the key learned into bank 1 row 0x029 at 28.7 us, aged there at 82.9 us,
 moved by a relocation to bank 3 row 0x054 at 89.3 us, ahead of the scanner, and aged again at 92.1 us.
 It was removed 5.7 periods after its learn, against the interface note's 6 to 8. The engine had no guard
-against this before either; the new timing exposed it. A resident moved from a row that the scanner has
+against this before either, and the new timing exposed it. A resident moved from a row that the scanner has
 passed in this pass to one that it has not reached is now written one age younger (design review N13).
 
 ``rtl-3`` (commit 2af9388) passed all 16 runs:
