@@ -4,7 +4,12 @@ Mweru-FDB design review
 The plan was read against the requirements from three sides before any design work: ordinary operation,
 limits and mode changes, and budgets. Each row below is a fault that could be shown with a concrete case,
 the fix now in the plan and the specification, and what covers it. A second reading of the plan added
-rows S1 to S4, and the implementation rows I1 to I9. Where a row's coverage is a bench check, the bench run that holds it is named.
+rows S1 to S4, and the implementation rows I1 to I9. The plan of the narrowed bank interface was read
+the same way before its RTL was written, which added rows N1 to N12, and its first bench runs added N13.
+That change was not taken (plan, Wire budget), so the fixes of rows N1 to N13 stand in its own plan
+(commit 886d262) and not in the release's. Rows N2 to N5 and N12 name faults of text that the release's
+plan shares, and N13 is a fault of the release's engine as well, which stays open.
+Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
 --------
@@ -272,6 +277,111 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - moderate
      - The routing blockages start 1 um east of the edge; the placement blockage stays on it.
      - run route-2, no router violation left
+
+   * - N1
+     - Four relocation contexts at one learn in 4 cycles and 82 to 88% fill: 1.37 attempts a learn are
+       one attempt in 2.9 cycles, and at 12 cycles a commit and about 10 a failed attempt about 3.9 of
+       the four contexts are busy, more once the waits for slots count. The plan did not say what the
+       queue head does while all contexts are busy.
+     - serious
+     - The plan gives the occupancy, and the head and the entries behind it wait while all four
+       contexts are busy. The rate rests on the measured learn interval, not on the estimate.
+     - bench run ``test=workload``: learn interval 3.33 cycles at 82 to 88% fill (run rtl-3), 3.76
+       before the change (signoff-7), against 4.0
+   * - N2
+     - As written, an aging visit could read bank 1's row before a waiting relocation's write to it and
+       write the stale entry back afterwards, leaving the resident in two rows and the new key lost.
+     - serious
+     - The engine already excludes it: a visit starts only when no single write waits, and none is
+       chosen until its last bank is counted. The plan now says so.
+     - bench runs ``test=mixed`` (age_tick 4 and 2 beside relocations) and ``test=fill``; no directed
+       test of the case, since the bench is locked
+   * - N3
+     - Ordering rule 6 let the snoop see a write in the cycle in which it is taken. A learn enqueued
+       in that cycle would then miss it in both the history and the snoop, and its key could be
+       written twice.
+     - moderate
+     - Rule 6 restated as the engine and the model work: a write reaches the snoop in the cycle after
+       it is taken.
+     - Murphi model (run model-2); bench run ``test=ordering``
+   * - N4
+     - The Relocation section and rule 8 named different rows whose writes drop a relocation, so the
+       count of ``relocation_fails`` and the table after a write to a non-victim candidate could not be
+       predicted.
+     - moderate
+     - Both name the rows the engine watches: every row of a read from its grant to its return, the
+       victim row from the first read on, and every row of the resident while the write waits. A
+       candidate freed after the first read has returned is not used. The hold-back compares all of
+       the resident's rows.
+     - bench run ``test=directed`` (relocation race); Murphi model (run model-2)
+   * - N5
+     - With two of the resident's other rows free, its new bank was not defined.
+     - moderate
+     - The leftmost free bank, as the engine does.
+     - bench runs ``test=directed`` and ``test=fill``; the reference model accepts any free row, so the
+       choice itself is not checked
+   * - N6
+     - The plan counted 2.2 read slots on port 1 plus the free port-0 slots in 4 cycles. With one
+       engine read a cycle, line rate leaves 4 x (1 - 0.457 x (0.457 + 0.25)) = 2.71, against a need of
+       about 2.7.
+     - moderate
+     - The plan gives the formula and rests the rate on the measured learn interval.
+     - bench run ``test=workload`` (run rtl-3)
+   * - N7
+     - A command that looks a key up now takes four reads and holds the single writes for about 12
+       cycles. At the response rate, one command in 14 cycles, too few write slots are left for one
+       learn in 4 cycles.
+     - moderate
+     - None in the RTL. The plan states the cost, and the learn rate is specified for the pipes alone;
+       with one read for all banks a command held the writes for about 8 cycles, also too long at that
+       rate.
+     - not measured: no bench run combines commands at the response rate with line-rate learning
+   * - N8
+     - An aging visit with pipe 1 and pipe 0 reading in every cycle has no slot and takes far more than
+       the 16 cycles cited.
+     - moderate
+     - None: the interface note gives the visit with free slots and adds the waits for slots. A visit
+       is now 10 cycles with free slots, against 11 to 12 before.
+     - bench runs ``test=mixed`` and ``test=aging`` (run rtl-3)
+   * - N9
+     - Engine reads use port 1 first, and port 1's data leave the mirrored rows A and B on the side away
+       from the engine, so the read bus still crosses row B. Counted by interface, about 199 engine nets
+       would cross it against 191 before.
+     - moderate
+     - None found that routes. Measured after global placement at 46% (run place-46), row B is crossed
+       by 1,274 nets against 1,203 in place-25: one bank's own nets fall from 270 to 183, but the
+       engine's own nets grow from 400 to 426 and those joining the core, the engine and pipe 0 from
+       44 to 90. The 46% outline still does not route (signoff/pending, global_route).
+     - run place-46 (crossings.txt, global route)
+   * - N10
+     - The interface table gave two flag nets a bank and 34 pipe results, which the per-word units do
+       not show.
+     - minor
+     - The plan lists the 17 bits a pipe gets from a bank and the four flag nets between its words.
+     - synthesized netlist (run rtl-3)
+   * - N11
+     - The Floorplan section's wire budget still counts every bank's read data to the engine and says
+       that the engine cannot share one read bus.
+     - minor
+     - Open: the wire budget is to be recounted from the crossings of run place-46.
+     - run place-46
+   * - N12
+     - Four figures were wrong. The place-25 die (2,279.76 by 1,632.00 um) is 3,720,568 um2, over the
+       3,720,000 limit. An idle entry is removed 279 s after its last refresh on average, not 300. A
+       bank adds about 3,000 to 3,500 cells, not 1,000. scan_en reaches more pins than the 7,734 given.
+     - minor
+     - The aging time and the cells per bank are corrected in the plan. The die and the scan_en count
+       belong to the floorplan and scan sections and stay open.
+     - \-
+   * - N13
+     - A relocation that moves a resident from a row the scanner has passed in this pass to one it has
+       not reached ages it twice in the pass, so it is removed 5 to 6 periods after its learn, against
+       the interface note's 6 to 8. The narrowed interface's timing showed it (bench run ``test=fill``,
+       run rtl-2); the engine had the same hole before.
+     - serious
+     - The moved resident is written one age younger. Moved the other way it misses a visit, which the
+       eighth period covers. Two relocations of one entry in one pass can still make it 9.
+     - bench run ``test=fill`` (run rtl-3)
 
 Findings not taken
 ------------------

@@ -732,3 +732,73 @@ extracted parasitics.
      - \-
      - 423,072
      - place_26.rst
+   * - rtl-1
+     - fdd6d67 with the first narrowed-interface RTL in the working tree
+     - locked bench 15 of 16 (``test=mixed +seed=1``); synthesis
+     - -1.30 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,523 cells
+     - rtl_1.rst
+   * - rtl-2
+     - rtl-1 with the scanner counting each bank as it arrives
+     - locked bench 15 of 16 (``test=fill``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst
+   * - rtl-3
+     - 2af9388
+     - locked bench 16 of 16; synthesis
+     - -1.45 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 372,292 (36,679 cells)
+     - rtl_1.rst
+   * - model-2
+     - 25b0fb9
+     - Murphi model, both sizes, and model-fault
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst
+   * - place-46
+     - 2af9388, 46%
+     - global route
+     - +0.642 (placement), -2.663 (global route)
+     - 0 (placement)
+     - \-
+     - 254,720; 1,274 nets cross row B against 576 tracks
+     - \-
+     - 423,072 with scan flops
+     - rtl_1.rst
+   * - coverage-4
+     - 2af9388
+     - coverage: lines 98.74%, branches 96.67%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst
+   * - mutants-5
+     - 2af9388, new draw
+     - bench 16 of 16 and mutants: all 25 of 30 (fails, at least 26), control 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl_1.rst
