@@ -75,6 +75,15 @@ if {[llength $row_bottoms] >= 3} {
         lappend mouth_boxes [list [expr {$corner - $half}] [expr {[$notch_box yMin] - $half}] [expr {$corner + $half}] [$notch_box yMin]]
     }
 }
+set mouth_boxes [lmap box $mouth_boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x2 <= $x1 || $y2 <= $y1} continue
+    list $x1 $y1 $x2 $y2
+}]
 set report [open $::env(FDB_REPORTS)/mouths.txt w]
 puts $report "cells kept out of (um):"
 foreach box $mouth_boxes {
@@ -84,17 +93,8 @@ foreach box $mouth_boxes {
 close $report
 
 proc keep_mouths_clear {} {
-    global block core mouth_boxes
-    set blockages {}
-    foreach box $mouth_boxes {
-        lassign $box x1 y1 x2 y2
-        set x1 [expr {max($x1, [$core xMin])}]
-        set y1 [expr {max($y1, [$core yMin])}]
-        set x2 [expr {min($x2, [$core xMax])}]
-        set y2 [expr {min($y2, [$core yMax])}]
-        if {$x2 > $x1 && $y2 > $y1} { lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] }
-    }
-    return $blockages
+    global block mouth_boxes
+    return [lmap box $mouth_boxes { odb::dbBlockage_create $block {*}$box }]
 }
 
 # GLOBAL PLACEMENT

@@ -23,8 +23,11 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(FDB_REPORTS)/route_congestion_repair.rpt
+
+# The repaired netlist is routed again in full. An incremental route reroutes only the nets that
+# repair touched and keeps the overflow of the others, which at 14% left 917 tracks over the adjusted
+# capacity where a full route leaves 228 (route-10).
+global_route -congestion_iterations 50 -congestion_report_file $::env(FDB_REPORTS)/route_congestion_repair.rpt -verbose
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin $antenna_margin
