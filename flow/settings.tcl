@@ -44,7 +44,7 @@ set scan_port_buffer sky130_fd_sc_hd__buf_4
 
 # PLACEMENT
 set place_density 0.62
-set routability_target 0.9            ;# share of the adjusted capacity that placement aims at, so that repair has room
+set routability_target 0.9            ;# share of routing capacity that the placer's route estimate may fill
 set conb_padding 1
 
 # ECO PROVISIONS
