@@ -228,7 +228,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 # runs even when one before it failed, and the target fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
 # goes to sign-off is built at the utilization below, the highest tried whose routes closed.
-ROUTED_UTILIZATION := 0.10
+ROUTED_UTILIZATION := 0.205
 SIGNOFF_OUT := $(BUILD)/signoff/fdb
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
