@@ -542,3 +542,63 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 565,454; 56 cells moved, none added
      - signoff_7.rst
+   * - route-9
+     - b6fa01b, 10%
+     - routing stage and fill; sign-off's timing and electrical groups pass
+     - +0.494 func ss
+     - 0
+     - +0.103
+     - 12 tracks over, 18 after repair, 0 edges short (signoff-7: 1,112 and 1,077)
+     - 0 (router), 0 antenna pins (OpenROAD)
+     - 551,324 placed
+     - route_9.rst
+   * - route-10
+     - 74dd6d6, 14% and 10%
+     - global route, repaired netlist routed again in full
+     - \-
+     - \-
+     - \-
+     - 14%: 228 tracks over (917 incremental); 10%: 10 (18)
+     - \-
+     - \-
+     - route_9.rst
+   * - route-11
+     - 7da9b74 and 74dd6d6, 10% to 24%
+     - global route at each outline
+     - \-
+     - \-
+     - \-
+     - 74dd6d6: 0 edges short up to 20.5%, 242 at 20.75% after repair, 1,080 at 21%; 7da9b74: 550 at 18%
+     - \-
+     - \-
+     - route_9.rst
+   * - route-12
+     - 74dd6d6, 20%
+     - routing stage and fill; sign-off's timing and electrical groups pass
+     - +0.354 func ss
+     - 0
+     - +0.080
+     - 15,743 tracks over, 19,906 after repair, 0 edges short
+     - 0 (router), 0 antenna pins (OpenROAD)
+     - 544,316 placed
+     - route_9.rst
+   * - route-13
+     - 74dd6d6, 20.5%
+     - routing stage and fill; sign-off's timing, electrical, drc and antenna pass; the ECO script and its report pass
+     - +0.475 func ss
+     - 0
+     - +0.073
+     - 20,818 tracks over, 24,563 after repair, 0 edges short
+     - 0 (router), 0 (deck), 0 antenna nets
+     - 549,996 placed
+     - route_9.rst
+   * - route-14
+     - 4631569, 10%
+     - routing stage and fill; sign-off's timing and electrical groups pass
+     - +0.484 func ss
+     - 0
+     - +0.105
+     - 12 tracks over, 10 after repair, 0 edges short
+     - 0 (router), 0 antenna pins (OpenROAD)
+     - 551,324 placed
+     - route_9.rst
