@@ -194,37 +194,78 @@ proc net_length {net} {
     return [expr {($width + $height) / double($dbu) * (1.0 + 0.05 * max(0, [llength $points] - 3))}]
 }
 
+# Pin and wire capacitance of a net at ss, as the timer has it.
+proc net_capacitance {net} {
+    with_output_to_variable text { report_net -scene slow -digits 4 [$net getName] }
+    if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins] || ![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+        error "no load of [$net getName]"
+    }
+    return [expr {$pins + $wire}]
+}
+
+# The first sizing prices each wire at clock_wire_capacitance on its estimated length, the second at
+# the capacitance of its global route, which also sets the load that the balance below may not exceed.
+proc size_by_load {estimate report} {
+    global level_cells size_order clock_leaf_sizes clock_distribution_sizes clock_wire_capacitance net_load
+    foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size_order { list $level $clock_distribution_sizes }]] {
+        if {![info exists level_cells($level)]} continue
+        set lengths {}
+        set loads {}
+        set masters {}
+        foreach cell $level_cells($level) {
+            set net [[output_pin $cell] getNet]
+            set length [net_length $net]
+            if {$estimate eq "placement"} {
+                with_output_to_variable text { report_net -digits 4 [$net getName] }
+                if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
+                set load [expr {$pins + $length * $clock_wire_capacitance}]
+            } else {
+                set load [net_capacitance $net]
+            }
+            set net_load($cell) $load
+            set chosen ""
+            foreach {master limit} $sizes {
+                set chosen $master
+                if {$load <= $limit} break
+            }
+            $cell swapMaster [[ord::get_db] findMaster $chosen]
+            lappend lengths $length
+            lappend loads $load
+            lappend masters [string map {sky130_fd_sc_hd__ {}} $chosen]
+        }
+        puts $report [format "%-9s %-6s %5d %9.0f %9.0f %9.3f %9.3f  %s" $estimate $level [llength $loads] \
+            [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$loads] \
+            [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
+    }
+}
+
 set size_order [lsort -integer -decreasing [array names level_cells -regexp {^[0-9]+$}]]
 lappend size_order trunk
 set report [open $::env(FDB_REPORTS)/clock_distribution.txt w]
-puts $report [format "%-6s %5s %9s %9s %9s %9s  %s" level cells wire_um wire_um load_pf load_pf cells]
-foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size_order { list $level $clock_distribution_sizes }]] {
-    if {![info exists level_cells($level)]} continue
-    set lengths {}
-    set loads {}
-    set masters {}
-    foreach cell $level_cells($level) {
-        set net [[output_pin $cell] getNet]
-        with_output_to_variable text { report_net -digits 4 [$net getName] }
-        if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
-        set length [net_length $net]
-        set load [expr {$pins + $length * $clock_wire_capacitance}]
-        set routed_load($cell) [expr {$pins + $length * $clock_routed_wire_capacitance}]
-        set chosen ""
-        foreach {master limit} $sizes {
-            set chosen $master
-            if {$load <= $limit} break
-        }
-        $cell swapMaster [[ord::get_db] findMaster $chosen]
-        lappend lengths $length
-        lappend loads $load
-        lappend masters [string map {sky130_fd_sc_hd__ {}} $chosen]
-    }
-    puts $report [format "%-6s %5d %9.0f %9.0f %9.3f %9.3f  %s" $level [llength $loads] \
-        [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$loads] \
-        [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
+puts $report [format "%-9s %-6s %5s %9s %9s %9s %9s  %s" estimate level cells wire_um wire_um load_pf load_pf cells]
+size_by_load placement $report
+
+# GLOBAL ROUTES OF THE TREE
+# Routed on the signal layers, the long nets of the tree took met1 and met2 for four fifths of their
+# length at 0.9 ohm/um (run signoff-7), where the estimate had priced met3. Every net of the tree but
+# those into the registers is therefore held to clock_routing_layers, here and in the routing stage,
+# and the tree is sized and balanced again on its global routes, with the routing stage's adjustments.
+detailed_placement
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
 }
+global_route -congestion_iterations 50 -allow_congestion
+
+# An ideal clock's nets carry no wire in the timer, so the clock is propagated before its loads are read.
+set_propagated_clock [get_clocks clk_core]
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+size_by_load global $report
 close $report
+detailed_placement
+global_route -end_incremental
 
 # BALANCE
 # Taps whose registers all switch more than clock_balance_margin before the latest register of the
@@ -254,11 +295,10 @@ proc latest_sink {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins { late_arrival $pin }]]
 }
 
-set_propagated_clock [get_clocks clk_core]
 set taps $level_cells($levels)
 set tap_sinks [lmap tap $taps { sink_pins $tap }]
 set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set settled {}
@@ -267,12 +307,12 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     foreach tap $taps arrival $arrivals {
         set size [lsearch -exact $sizes [[$tap getMaster] getName]]
         if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
-        if {$routed_load($tap) > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
+        if {$net_load($tap) * $clock_load_margin > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
         $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
         lappend smaller $tap
     }
     if {![llength $smaller]} break
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
     set back 0
     foreach tap $taps arrival $arrivals {
@@ -282,7 +322,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         incr back
     }
     if {$back} {
-        estimate_parasitics -placement
+        estimate_parasitics -global_routing
         set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
     }
     puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
