@@ -1,7 +1,7 @@
 set stage_input $::env(FDB_STAGE_IN)
 set clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # GLOBAL ROUTING
 # Pin access on met1 and the straps on met4 take part of each layer, which the adjustments hold back
