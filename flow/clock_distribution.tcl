@@ -261,6 +261,45 @@ global_route -congestion_iterations 50 -allow_congestion
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -global_routing
 
+# SPLIT NODES
+# No inverter is larger than clkinv_16, so a node whose load on its global route exceeds clock_split_load
+# is split in two. The new cell takes the loads on one side of a median cut and stands towards their
+# centre as build_node would put it. Levels are split from the taps up, so that each parent's load
+# includes the new cells' pins and wires.
+set split_cells 0
+foreach level [lsort -integer -decreasing [array names level_cells -regexp {^[0-9]+$}]] {
+    for {set round 0} {$round < $clock_split_rounds} {incr round} {
+        global_route -start_incremental
+        set added {}
+        foreach cell $level_cells($level) {
+            set net [[output_pin $cell] getNet]
+            if {[net_capacitance $net] <= $clock_split_load} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $x $y 1 $iterm]
+            }
+            if {[llength $loads] < 2} continue
+            set moved [lindex [split_sinks $loads] 1]
+            lassign [$cell getLocation] x y
+            lassign [centre $moved] cx cy
+            set pull [expr {$level < $levels ? $clock_node_pull : 1.0}]
+            set half [add_cell [$cell getName]_$round [[$cell getMaster] getName] \
+                [expr {$x + $pull * ($cx - $x)}] [expr {$y + $pull * ($cy - $y)}]]
+            add_net [$net getName]_$round $half [lmap sink $moved { lindex $sink 3 }]
+            [$half findITerm A] connect [[$cell findITerm A] getNet]
+            lappend added $half
+        }
+        lappend level_cells($level) {*}$added
+        incr split_cells [llength $added]
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {![llength $added]} break
+    }
+}
+
 global_route -start_incremental
 size_by_load global $report
 close $report
@@ -329,10 +368,14 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
 }
 
+set register_arrivals [lmap pin [concat {*}$tap_sinks] { late_arrival $pin }]
+puts [format "clk_core on global routes at ss: registers from %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+
 set distribution_cells [concat $trunk_cells_placed {*}[lmap level [array names level_cells] { set level_cells($level) }]]
 foreach cell $distribution_cells {
     $cell setDoNotTouch 1
     [[output_pin $cell] getNet] setDoNotTouch 1
 }
-puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps" \
-    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)]]
+puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps, %d nodes split" \
+    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)] $split_cells]

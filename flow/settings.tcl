@@ -91,6 +91,8 @@ set clock_balance_margin 0.15
 set clock_balance_cell sky130_fd_sc_hd__clkinv_1
 set clock_balance_rounds 6
 set clock_routing_layers met3-met4     ;# every net of clk_core's tree but those into the registers
+set clock_split_load 0.26             ;# pF on a node's global route, above which it is split in two
+set clock_split_rounds 2
 # A tap is made smaller only while its load on its global route, with this margin for the detailed
 # route, stays within the smaller cell's max_capacitance at ss (ss Liberty). A clkinv_1 tap reached
 # 104.4 fF against 102.5 on routed wires (run signoff-6).
