@@ -157,6 +157,36 @@ proc build_node {group level index {parent {}}} {
 }
 set root [build_node $sinks 1 0]
 
+# NEAREST TAP
+# Median cuts by count can leave a load with a group whose other loads lie far off (a gate copy 435 um
+# from its tap, the latest register of run route-36). A gate copy or leaf buffer more than
+# clock_tap_reach from its tap is therefore hung on the nearest tap, if that is at most half as far
+# and its own tap keeps another load.
+set tap_points [lmap tap $level_cells($levels) { $tap getLocation }]
+set moved_loads 0
+foreach tap $level_cells($levels) {
+    set net [[output_pin $tap] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [llength [$net getITerms]] <= 2} continue
+        lassign [$iterm getAvgXY] ok x y
+        set nearest $tap
+        set distance 1e18
+        foreach other $level_cells($levels) point $tap_points {
+            set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $other
+            }
+        }
+        lassign [$tap getLocation] tx ty
+        set own [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$own <= $clock_tap_reach * $dbu || $distance > 0.5 * $own} continue
+        $iterm disconnect
+        $iterm connect [[output_pin $nearest] getNet]
+        incr moved_loads
+    }
+}
+
 # TRUNK
 # The trunk runs from the port to the root, first along the port's edge and then straight to the
 # root, with a cell at most clock_trunk_length apart. Where the path from the port to the taps would
@@ -341,7 +371,17 @@ estimate_parasitics -global_routing
 set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set settled {}
+
+# A smaller tap moves its pins off its global route, so each round of changes is legalized and its
+# nets routed again before the arrivals are read.
+proc route_changes {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    global_route -start_incremental
     set smaller {}
     foreach tap $taps arrival $arrivals {
         set size [lsearch -exact $sizes [[$tap getMaster] getName]]
@@ -350,9 +390,10 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
         lappend smaller $tap
     }
+    route_changes
     if {![llength $smaller]} break
-    estimate_parasitics -global_routing
     set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+    global_route -start_incremental
     set back 0
     foreach tap $taps arrival $arrivals {
         if {$tap ni $smaller || $arrival <= $latest} continue
@@ -360,8 +401,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         lappend settled $tap
         incr back
     }
+    route_changes
     if {$back} {
-        estimate_parasitics -global_routing
         set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
     }
     puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
@@ -377,5 +418,5 @@ foreach cell $distribution_cells {
     $cell setDoNotTouch 1
     [[output_pin $cell] getNet] setDoNotTouch 1
 }
-puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps, %d nodes split" \
-    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)] $split_cells]
+puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps, %d loads to a nearer tap, %d nodes split" \
+    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)] $moved_loads $split_cells]

@@ -79,6 +79,7 @@ set clock_distribution_sizes {
 }
 set clock_grid_step 10
 set clock_tap_sinks 16
+set clock_tap_reach 200               ;# um from a tap beyond which a load looks for a nearer tap
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 # Loads in pF at which each size gives about 0.2 ns of slew at ss, about 0.1 ns at tt
 set clock_leaf_sizes {
