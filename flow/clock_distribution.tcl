@@ -364,14 +364,6 @@ proc latest_sink {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins { late_arrival $pin }]]
 }
 
-set taps $level_cells($levels)
-set tap_sinks [lmap tap $taps { sink_pins $tap }]
-set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
-estimate_parasitics -global_routing
-set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-set latest [tcl::mathfunc::max {*}$arrivals]
-set settled {}
-
 # A smaller tap moves its pins off its global route, so each round of changes is legalized and its
 # nets routed again before the arrivals are read.
 proc route_changes {} {
@@ -380,38 +372,55 @@ proc route_changes {} {
     estimate_parasitics -global_routing
 }
 
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    global_route -start_incremental
-    set smaller {}
-    foreach tap $taps arrival $arrivals {
-        set size [lsearch -exact $sizes [[$tap getMaster] getName]]
-        if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
-        if {$net_load($tap) * $clock_load_margin > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
-        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
-        lappend smaller $tap
-    }
-    route_changes
-    if {![llength $smaller]} break
+# The taps are balanced here on the tree's own global routes, and again by the clock stage on a global
+# route of the repaired design.
+proc balance_taps {} {
+    global level_cells levels clock_balance_cell clock_distribution_sizes clock_balance_rounds clock_balance_margin
+    global net_load clock_load_margin clock_max_load
+    set taps $level_cells($levels)
+    foreach tap $taps { $tap setDoNotTouch 0 }
+    set tap_sinks [lmap tap $taps { sink_pins $tap }]
+    set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
+    estimate_parasitics -global_routing
     set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-    global_route -start_incremental
-    set back 0
-    foreach tap $taps arrival $arrivals {
-        if {$tap ni $smaller || $arrival <= $latest} continue
-        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes [lsearch -exact $sizes [[$tap getMaster] getName]]+1]]
-        lappend settled $tap
-        incr back
-    }
-    route_changes
-    if {$back} {
-        set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-    }
-    puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
-        $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
-}
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set settled {}
 
-set register_arrivals [lmap pin [concat {*}$tap_sinks] { late_arrival $pin }]
-puts [format "clk_core on global routes at ss: registers from %.3f to %.3f ns" \
-    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+    for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+        global_route -start_incremental
+        set smaller {}
+        foreach tap $taps arrival $arrivals {
+            set size [lsearch -exact $sizes [[$tap getMaster] getName]]
+            if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
+            if {$net_load($tap) * $clock_load_margin > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
+            $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
+            lappend smaller $tap
+        }
+        route_changes
+        if {![llength $smaller]} break
+        set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+        global_route -start_incremental
+        set back 0
+        foreach tap $taps arrival $arrivals {
+            if {$tap ni $smaller || $arrival <= $latest} continue
+            $tap swapMaster [[ord::get_db] findMaster [lindex $sizes [lsearch -exact $sizes [[$tap getMaster] getName]]+1]]
+            lappend settled $tap
+            incr back
+        }
+        route_changes
+        if {$back} {
+            set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+        }
+        puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
+            $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
+    }
+
+    set register_arrivals [lmap pin [concat {*}$tap_sinks] { late_arrival $pin }]
+    puts [format "clk_core on global routes at ss: registers from %.3f to %.3f ns" \
+        [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+    foreach tap $taps { $tap setDoNotTouch 1 }
+}
+balance_taps
 
 set distribution_cells [concat $trunk_cells_placed {*}[lmap level [array names level_cells] { set level_cells($level) }]]
 foreach cell $distribution_cells {

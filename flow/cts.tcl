@@ -58,6 +58,15 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
+
+# BALANCE AFTER REPAIR
+# The repairs change the routes of the tree's nets, and the routing stage's global route resembles a
+# route of the whole repaired design more than the tree's first one, so the taps are balanced once more
+# on such a route.
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+balance_taps
+detailed_placement
 check_placement -verbose
 
 # The tree's nets are held only against the repairs above, since the routing stage's antenna repair
