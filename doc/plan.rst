@@ -453,6 +453,17 @@ own. The SRAM's view gives its clock pins no internal delay, so they are balance
 clock pins as plain sinks. clk_mgmt keeps the tree builder's tree, with its gate copies formed the same
 way.
 
+The nets of the tree that reach no register or macro are routed on met3 and met4, since the router
+otherwise gives the long tap nets met1 and met2 at six times the resistance. Once the tree is placed,
+the clock stage routes the design globally and works on those routes:
+
+* every cell is sized again on the capacitance of its net's global route;
+* a node whose net carries more than 0.26 pF is split in two, each cell driving the loads on one side
+  of a median cut, from the taps up and two rounds a level, because no inverter is larger than
+  clkinv_16;
+* a gate copy or leaf buffer more than 200 um from its tap moves to the nearest tap, if that is at
+  most half as far.
+
 The levels and sizes follow from the wire lengths of the floorplan, at the 0.18 fF/um that the placement
 estimate gives clock nets and the cells' ss view:
 
@@ -468,7 +479,8 @@ taps                             2,506 loads at 16 a tap need 157 taps, so 8 med
                                  four-way levels and 256 taps
 cell load limits                 0.25 ns of output slew at ss: clkinv_16 0.23 pF, clkinv_8 0.135,
                                  clkinv_4 0.08, clkinv_2 0.045; each cell gets the smallest that
-                                 covers its pins and wire
+                                 covers its pins and wire, on the placement estimate and then
+                                 on its global route
 trunk                            the pin sits at the middle of the south edge and the sinks'
                                  centre 1,133 um away: one clkinv_16 (0.24 pF)
 root                             driving the centres of its four quarters, it carries 2,046 um of
@@ -481,7 +493,10 @@ polarity                         six inverters from the pin to every gate copy a
 
 The taps absorb what the wires leave unbalanced: a tap whose registers all switch more than 0.15 ns
 before the latest register is made one size smaller, round by round, down to clkinv_1, and one that this
-makes the latest goes back a size. The cells and nets of the tree are held against later repairs. Once
+makes the latest goes back a size. A tap is made smaller only while its load on its global route, with
+15% for the detailed route, stays within the smaller cell's max_capacitance. The balance reads its
+arrivals on the global routes, and runs once more after the stage's repairs on a global route of the
+repaired design. The cells and nets of the tree are held against later repairs. Once
 the tree is built the constraints are read again, so that the port budgets count from the tree's mean
 arrival. Setup is then repaired at ss and hold at ff, with a hold margin of 0.1 ns.
 
@@ -510,8 +525,14 @@ at ff, against the specification's 3.5 and 0.6 ns. The tree builder's tree on th
 delay and 0.64 ns of skew at ss there. In the routed build of run signoff-7, with pipe 0's ports moved
 to channel M2 and the taps held to their max_capacitance on routed wires, it reads 3.61 ns and 0.78 ns
 at ss, 0.41 and 0.28 ns of skew at tt and ff, over both limits, while sign-off's clock check passes it
-(131 ps of clock slew at tt, port registers within 0.32 ns of the mean). The figures of the macro clock
-pins rest on the SRAM's typical view and are estimates.
+(131 ps of clock slew at tt, port registers within 0.32 ns of the mean).
+
+With the tree sized, split and balanced on its global routes and its upper nets on met3 and met4
+(run record Clock tree 4), the routed build of run route-38 at 10% reads 3.22 ns of insertion delay and 0.59 ns
+of skew at ss on sign-off's parasitics, and 0.34 and 0.23 ns of skew at tt and ff, within both limits.
+Sign-off's clock, slack and electrical checks pass on it. The skew is within its limit by 13 ps only.
+The level table above is cts-28's at 46%, from before these changes, and the present tree has not been
+built at 46%. The figures of the macro clock pins rest on the SRAM's typical view and are estimates.
 
 Sizes and margins
 -----------------

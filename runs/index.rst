@@ -542,3 +542,103 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 565,454; 56 cells moved, none added
      - signoff_7.rst
+   * - cts-29
+     - ee7a03e at 10%
+     - clock tree on global routes: latest register 3.88 ns (global-route estimate)
+     - +0.395, +6.201 (after the tree)
+     - 0, 0
+     - +0.100
+     - \-
+     - \-
+     - 36,277 cells, as signoff-7
+     - cts_4.rst
+   * - cts-30 to cts-33
+     - 8828640 at 10% with each change uncommitted
+     - clock tree: node pulls by level, one round of node splits; latest 3.51 to 4.40 ns (global routes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-34
+     - e3bf27f at 10%
+     - clock tree, nodes over 0.26 pF split: 2.78 to 3.15 ns (global routes)
+     - +0.466, +6.461 (after the tree)
+     - 0, 0
+     - +0.101
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-35, cts-36
+     - e3bf27f at 10% with each change uncommitted
+     - clock tree: splits at 0.20 pF, every load on its nearest tap; latest 3.31 to 3.43 ns (global routes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-37
+     - 0e311a2 at 10%
+     - clock tree, nearest tap beyond 200 um: 2.71 to 3.11 ns (global routes)
+     - +0.477, +6.375 (after the tree)
+     - 0, 0
+     - +0.100
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-38
+     - d2b1eca at 10%
+     - clock tree, taps balanced again after repair: 2.79 to 3.24 ns (global routes)
+     - +0.208, +6.375 (after the tree)
+     - 0, 0
+     - +0.012 (the routing stage repairs hold)
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - route-35
+     - 8828640 at 10%, the tree of cts-29
+     - GDS, sign-off's parasitics, clocks, slack and electrical checks; clk_core 3.76 ns, skew 0.86 ns
+     - +0.548 (all modes and clocks)
+     - 0
+     - +0.088
+     - 1,116 tracks over, 0 edges short
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - route-36
+     - e3bf27f at 10%
+     - GDS, the same checks; clk_core 3.25 ns, skew 0.69 ns
+     - +0.605 (all modes and clocks)
+     - 0
+     - +0.109
+     - 1,077 tracks over, 0 edges short
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - route-37
+     - 0e311a2 at 10%
+     - GDS, the same checks; clk_core 3.23 ns, skew 0.65 ns
+     - +0.496 (all modes and clocks)
+     - 0
+     - +0.105
+     - 1,074 tracks over, 0 edges short
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - route-38
+     - d2b1eca at 10%
+     - GDS, the same checks; clk_core 3.22 ns, skew 0.59 ns: own clock check passes
+     - +0.595 (all modes and clocks)
+     - 0
+     - +0.105
+     - 1,064 tracks over, 0 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_4.rst

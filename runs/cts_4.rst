@@ -1,0 +1,141 @@
+Clock tree 4: clk_core's tree on its global routes
+==================================================
+
+Runs ``cts-29`` to ``cts-38`` rebuilt the clock stage on the placement of signoff-7 at 10% (``make cts
+UTILIZATION=0.10``, four threads), and runs ``route-35`` to ``route-38`` took four of them through
+routing to GDS (``make gds UTILIZATION=0.10``). Each routed build then ran ``signoff run
+signoff/fdb.toml --only parasitics,clocks,slack,electrical -j 4`` into a folder of its own, and ``make
+clock-check`` on the final database with those parasitics. Figures are for clk_core at ss_100C_1v60
+unless marked.
+
+Cause
+-----
+
+In signoff-7 the tree missed both limits on sign-off's parasitics (3.613 ns and 0.778 ns). The taps had
+been sized and balanced on placement estimates, which price every clock wire as met3. The router gave
+the tree's nets the signal layers, and the tap nets, up to 1.6 mm long, ran on met1 and met2 for four
+fifths of their length, at about six times met3's resistance. Read from signoff-7's routed DEF and extracted
+capacitance:
+
+======================== ======= ============ ============ ====== ====== ====== ======
+nets                     count   mean (um)    longest (um) met1   met2   met3   met4
+======================== ======= ============ ============ ====== ====== ====== ======
+trunk                    2       911          1,440        0%     1%     23%    75%
+root and next two levels 21      411          1,254        4%     9%     51%    36%
+level 4                  64      589          1,796        8%     14%    45%    33%
+taps                     256     292          1,580        42%    41%    11%    6%
+======================== ======= ============ ============ ====== ====== ====== ======
+
+The extracted capacitance per routed micrometre was not the problem (0.12 fF on met1 and met2, 0.17 on
+met3 and 0.16 on met4, fitted over the 149 clock nets longer than 300 um). The wires were longer than
+the estimate's half perimeters, and resistive where they ran low.
+
+Fix
+---
+
+* Every net of the tree that reaches no register or macro is held to met3 and met4
+  (``clock_routing_layers``), in the clock stage's global route and in the routing stage's.
+* After the tree is built and legalized, the clock stage routes the design globally and sizes every
+  cell of the tree again on the capacitance of its global route (``estimate_parasitics
+  -global_routing``). The balance of the taps reads its arrivals on those routes, and routes the nets
+  that it changes before each new reading.
+* A node whose load on its global route exceeds 0.26 pF is split in two, from the taps up, two rounds
+  a level. No inverter is larger than clkinv_16, and at 10% nodes of the three lowest levels carried
+  up to 0.48 pF.
+* A gate copy or leaf buffer more than 200 um from its tap moves to the nearest tap if that is at most
+  half as far. The median cuts had grouped the gate copy of route-36's latest registers with loads
+  435 um away.
+* After the stage's repairs the taps are balanced once more, on a global route of the repaired design,
+  which resembles the routing stage's route more closely than the tree's first route.
+
+Runs
+----
+
+The clock stage's own figures are read on its global routes, at the end of the balance.
+
+======= ================================================================ ====================
+run     change                                                           global routes (ns)
+======= ================================================================ ====================
+cts-29  sizing and balance on global routes, tree above registers on     latest 3.882,
+        met3-met4 (ee7a03e)                                              earliest tap 3.081
+cts-30  node pulls 0.35, 0.6, 1.0 on levels 2 to 4                       latest 4.195
+cts-31  node pulls 0.5, 0.7, 0.9                                         latest 4.402
+cts-32  node pulls 0.2, 0.5, 1.0                                         latest 3.880
+cts-33  nodes over 0.26 pF split in two, one round a level               latest 3.507
+cts-34  two rounds a level (e3bf27f)                                     2.775 to 3.151
+cts-35  split at 0.20 pF, three rounds (with a balance margin of 0.15    latest 3.310, 3.338
+        and 0.10 ns)
+cts-36  every load on its nearest tap (591 loads moved)                  2.695 to 3.431
+cts-37  nearest tap only beyond 200 um (26 moved), balance rounds        2.709 to 3.109
+        routed again (0e311a2)
+cts-38  taps balanced again after the repairs (d2b1eca)                  2.788 to 3.235
+======= ================================================================ ====================
+
+Larger pulls lengthen the root's and second level's wires, which the splitting cannot reach. Splitting
+at 0.20 pF left the trunk driving seven roots (0.46 pF). Moving every load to its nearest tap left
+taps with very unequal loads. A balance margin of 0.08 ns on cts-34 gave 2.766 to 3.163 ns, no gain.
+
+On sign-off's parasitics (route-35 onwards with the routing stage's clock layers, commit 8828640):
+
+======================================= ============ ============ ============ ============ ============
+routed at 10%                           signoff-7    route-35     route-36     route-37     route-38
+======================================= ============ ============ ============ ============ ============
+tree                                    cts-28       cts-29       cts-34       cts-37       cts-38
+insertion delay, ss                     3.613 ns     3.758 ns     3.250 ns     3.225 ns     3.221 ns
+skew, ss                                0.778 ns     0.856 ns     0.694 ns     0.654 ns     0.587 ns
+skew, tt and ff                         0.41, 0.28   0.52, 0.35   0.44, 0.31   0.38, 0.26   0.34, 0.23
+setup, hold (sign-off, worst)           +0.602,      +0.548,      +0.605,      +0.496,      +0.595,
+                                        +0.108 ns    +0.088 ns    +0.109 ns    +0.105 ns    +0.105 ns
+sign-off clock check                    pass         pass         pass         pass         pass
+first global route, tracks over         1,112        1,116        1,077        1,074        1,064
+======================================= ============ ============ ============ ============ ============
+
+The clock check on route-38 (commit d2b1eca)::
+
+  ss_100C_1v60     7303     16     2.634     3.221    0.587  u_core.g_bank[1].u_bank.g_word[0].read1_data[21]$_DFF_P_/CLK
+  tt_025C_1v80     7303     16     1.520     1.861    0.341  u_core.g_bank[1].u_bank.g_word[0].read1_data[21]$_DFF_P_/CLK
+  ff_n40C_1v95     7303     16     1.032     1.266    0.234  u_core.g_bank[1].u_bank.u_ram_lo.u_macro/clk1
+
+  level cells    min_ns    max_ns  first_ns   last_ns  cells
+  1         1     0.374     0.374     0.374     0.374  clkbuf_16
+  2         1     0.331     0.331     0.705     0.705  clkinv_16
+  3         3     0.458     0.512     1.163     1.217  clkinv_16 clkinv_8
+  4         7     0.254     0.329     1.421     1.514  clkinv_16 clkinv_8
+  5        22     0.259     0.369     1.702     1.850  clkinv_16 clkinv_8
+  6        76     0.198     0.614     1.911     2.404  clkinv_16 clkinv_4 clkinv_8
+  7       256     0.314     0.592     2.268     2.792  clkinv_1 clkinv_2 clkinv_4 clkinv_8
+  8      2745     0.318     0.615     2.634     3.221  clkbuf_4 sdlclkp_4
+
+  PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
+
+Sign-off's own clock check on the same build::
+
+  PASS  clocks       16 of 16 items passed
+  figures: period_ns=12.8 setup_slack_ns=0.59538 hold_slack_ns=0.1048
+
+Against signoff-7 the root is now three cells and the levels below it 7, 22 and 76, so the taps' inputs
+switch by 2.40 ns at the latest instead of 2.59 ns. The trunk still takes two cells at 10% (1,734 um).
+
+Each routed build kept sign-off's slack, electrical, parasitics and clocks checks passing. Against a
+global route of the whole design taken from each clock stage's output, sign-off's extraction read every
+register of route-36 0.133 ns earlier on average (standard deviation 0.032 ns, range 0.012 to 0.368 ns),
+and the taps differed from one another by up to 0.32 ns. The skew therefore rests on a few taps whose
+routed branch differs from its global route, and the clock stage's estimate of skew is 0.1 to 0.3 ns
+short of the routed figure.
+
+What failed or is unchecked
+---------------------------
+
+* The skew of route-38 is within the limit by 13 ps only. Figures of the earlier routed builds show
+  that a change which moves one tap's branch can take that away, so a rebuild at another outline or
+  placement must be checked again with ``make clock-check`` on sign-off's parasitics.
+* ``make clock-check-fault`` still fails on the delayed macro clock pin, as it must (run on cts-38's
+  database).
+
+* The routed builds ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole
+  sign-off and not ``make signoff``. DRC, LVS, antennas and the routing check were not run on them.
+* Everything was measured at 10% only. The 46% outline does not route, and no other outline was built.
+* The second balance runs after the stage's hold repair, so the stage's own hold at ff falls to
+  +0.012 ns (cts-38); the routing stage repairs hold again, and sign-off's hold figure is the one in the
+  table.
+* The macro clock pins' figures rest on the SRAM's typical view and are estimates.
