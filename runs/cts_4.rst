@@ -1,7 +1,7 @@
 Clock tree 4: clk_core's tree on its global routes
 ==================================================
 
-Runs ``cts-29`` to ``cts-38`` rebuilt the clock stage on the placement of signoff-7 at 10% (``make cts
+Runs ``cts-29`` to ``cts-40`` rebuilt the clock stage on the placement of signoff-7 at 10% (``make cts
 UTILIZATION=0.10``, four threads), and runs ``route-35`` to ``route-38`` took four of them through
 routing to GDS (``make gds UTILIZATION=0.10``). Each routed build then ran ``signoff run
 signoff/fdb.toml --only parasitics,clocks,slack,electrical -j 4`` into a folder of its own, and ``make
@@ -70,6 +70,10 @@ cts-37  nearest tap only beyond 200 um (26 moved), balance rounds        2.709 t
         routed again (0e311a2)
 cts-38  taps balanced again after the repairs (d2b1eca)                  2.788 to 3.235
 ======= ================================================================ ====================
+
+Two more settings were judged on cts-38 with a global route of the whole design taken from the stage's
+output, on which cts-38 reads 2.821 to 3.322 ns. A balance margin of 0.10 ns (cts-39) read 2.942 to
+3.446 ns, and a tap reach of 150 um (cts-40, 38 loads moved) 2.848 to 3.430 ns. Neither was kept.
 
 Larger pulls lengthen the root's and second level's wires, which the splitting cannot reach. Splitting
 at 0.20 pF left the trunk driving seven roots (0.46 pF). Moving every load to its nearest tap left

@@ -602,6 +602,16 @@ extracted parasitics.
      - \-
      - 36,277 cells
      - cts_4.rst
+   * - cts-39, cts-40
+     - d2b1eca at 10% with each change uncommitted
+     - clock tree: balance margin 0.10 ns, tap reach 150 um; 2.94 to 3.45 and 2.85 to 3.43 ns on a global route of the stage's output (cts-38: 2.82 to 3.32)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
    * - route-35
      - 8828640 at 10%, the tree of cts-29
      - GDS, sign-off's parasitics, clocks, slack and electrical checks; clk_core 3.76 ns, skew 0.86 ns
