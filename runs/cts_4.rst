@@ -2,7 +2,7 @@ Clock tree 4: clk_core's tree on its global routes
 ==================================================
 
 Runs ``cts-29`` to ``cts-40`` rebuilt the clock stage on the placement of signoff-7 at 10% (``make cts
-UTILIZATION=0.10``, four threads), and runs ``route-35`` to ``route-38`` took four of them through
+UTILIZATION=0.10``, four threads), and runs ``route-35`` to ``route-39`` took five of them through
 routing to GDS (``make gds UTILIZATION=0.10``). Each routed build then ran ``signoff run
 signoff/fdb.toml --only parasitics,clocks,slack,electrical -j 4`` into a folder of its own, and ``make
 clock-check`` on the final database with those parasitics. Figures are for clk_core at ss_100C_1v60
@@ -127,6 +127,23 @@ and the taps differed from one another by up to 0.32 ns. The skew therefore rest
 routed branch differs from its global route, and the clock stage's estimate of skew is 0.1 to 0.3 ns
 short of the routed figure.
 
+Placement with the congestion fix
+---------------------------------
+
+The routing congestion at 10% is being worked on in parallel: placement keeps cells out of the mouths
+of row B's widest gap, and the routing stage routes the repaired netlist again in full. Run route-39
+built the tree of commit 3bae0cc on that placement and routing stage (commits b6fa01b and 74dd6d6 of
+that work, applied to a scratch copy and not committed here) with the same steps as route-38. The
+tree followed the new placement by query (2,807 loads, 59 moved to a nearer tap, 27 nodes split)::
+
+  ss_100C_1v60     7303     16     2.711     3.279    0.568  u_core.g_pipe[0].u_stage2.out_key[52]$_DFF_P_/CLK
+  tt_025C_1v80     7303     16     1.542     1.883    0.340  u_core.g_pipe[1].u_stage1.out_key[14]$_DFF_P_/CLK
+  ff_n40C_1v95     7303     16     1.042     1.290    0.248  u_core.u_engine.u_port_table.recount[113]$_DFF_PP0_/CLK
+  PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
+
+Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns, hold +0.107 ns). The
+first global route ended 10 tracks over the adjusted capacity, and the router left no violation.
+
 What failed or is unchecked
 ---------------------------
 
@@ -139,6 +156,8 @@ What failed or is unchecked
 * The routed builds ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole
   sign-off and not ``make signoff``. DRC, LVS, antennas and the routing check were not run on them.
 * Everything was measured at 10% only. The 46% outline does not route, and no other outline was built.
+  route-39 rests on uncommitted placement changes, so the tree must be measured again once they are
+  merged.
 * The second balance runs after the stage's hold repair, so the stage's own hold at ff falls to
   +0.012 ns (cts-38); the routing stage repairs hold again, and sign-off's hold figure is the one in the
   table.

@@ -652,3 +652,13 @@ extracted parasitics.
      - 0 (router)
      - 36,277 cells
      - cts_4.rst
+   * - route-39
+     - 3bae0cc with b6fa01b and 74dd6d6 applied, uncommitted, at 10%
+     - GDS, the same checks on the congestion fix's placement; clk_core 3.28 ns, skew 0.57 ns: own clock check passes
+     - +0.513 (all modes and clocks)
+     - 0
+     - +0.107
+     - 10 tracks over, 0 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_4.rst
