@@ -144,6 +144,16 @@ tree followed the new placement by query (2,807 loads, 59 moved to a nearer tap,
 Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns, hold +0.107 ns). The
 first global route ended 10 tracks over the adjusted capacity, and the router left no violation.
 
+At 46%
+------
+
+Run cts-41 built the clock stage of commit 89d7bbc at the specification's 46% (``make cts``, 121 s at
+four threads). It completes there, and the tree follows the outline by query: 2,579 loads, the trunk
+in one cell (1,163 um), 74 loads moved to a nearer tap and 44 nodes split. On its global routes it
+reads 2.829 to 3.403 ns at ss, but those routes overflow on 58% of the die (97,496 gcell edges short of
+tracks), so the figure is no more than a rough estimate. The stage's own setup at ss is +0.355 ns and
+hold at ff +0.020 ns.
+
 What failed or is unchecked
 ---------------------------
 
@@ -155,10 +165,11 @@ What failed or is unchecked
 
 * The routed builds ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole
   sign-off and not ``make signoff``. DRC, LVS, antennas and the routing check were not run on them.
-* Everything was measured at 10% only. The 46% outline does not route, and no other outline was built.
+* Everything routed was measured at 10% only. The 46% outline does not route, and at 46% the tree was
+  built and estimated only (cts-41).
   route-39 rests on uncommitted placement changes, so the tree must be measured again once they are
   merged.
 * The second balance runs after the stage's hold repair, so the stage's own hold at ff falls to
-  +0.012 ns (cts-38); the routing stage repairs hold again, and sign-off's hold figure is the one in the
+  +0.012 ns (cts-38, +0.020 ns at 46% in cts-41); the routing stage repairs hold again, and sign-off's hold figure is the one in the
   table.
 * The macro clock pins' figures rest on the SRAM's typical view and are estimates.

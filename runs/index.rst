@@ -662,3 +662,13 @@ extracted parasitics.
      - 0 (router)
      - 36,277 cells
      - cts_4.rst
+   * - cts-41
+     - 89d7bbc at 46%
+     - clock tree: 2.83 to 3.40 ns on global routes that overflow on 58% of the die (rough estimate)
+     - +0.355, +5.625 (after the tree)
+     - 0, 0
+     - +0.020
+     - 97,496 edges short (the stage's global route)
+     - \-
+     - 36,277 cells
+     - cts_4.rst
