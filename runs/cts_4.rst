@@ -157,19 +157,19 @@ hold at ff +0.020 ns.
 What failed or is unchecked
 ---------------------------
 
-* The skew of route-38 is within the limit by 13 ps only. Figures of the earlier routed builds show
-  that a change which moves one tap's branch can take that away, so a rebuild at another outline or
+* The skew of route-38 is within the limit by 13 ps only. The earlier routed builds show that a
+  change which moves one tap's branch can take that away, so a rebuild at another outline or
   placement must be checked again with ``make clock-check`` on sign-off's parasitics.
-* ``make clock-check-fault`` still fails on the delayed macro clock pin, as it must (run on cts-38's
-  database).
-
 * The routed builds ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole
   sign-off and not ``make signoff``. DRC, LVS, antennas and the routing check were not run on them.
 * Everything routed was measured at 10% only. The 46% outline does not route, and at 46% the tree was
   built and estimated only (cts-41).
-  route-39 rests on uncommitted placement changes, so the tree must be measured again once they are
-  merged.
+* route-39 rests on placement changes that are not committed here, so the tree must be measured again
+  once they are merged.
 * The second balance runs after the stage's hold repair, so the stage's own hold at ff falls to
-  +0.012 ns (cts-38, +0.020 ns at 46% in cts-41); the routing stage repairs hold again, and sign-off's hold figure is the one in the
-  table.
+  +0.012 ns (cts-38) and +0.020 ns at 46% (cts-41). The routing stage repairs hold again, and
+  sign-off's hold figure is the one in the table.
 * The macro clock pins' figures rest on the SRAM's typical view and are estimates.
+
+``make clock-check-fault`` still fails on the delayed macro clock pin, as it must (run on cts-38's
+database).
