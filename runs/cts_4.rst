@@ -14,8 +14,8 @@ Cause
 In signoff-7 the tree missed both limits on sign-off's parasitics (3.613 ns and 0.778 ns). The taps had
 been sized and balanced on placement estimates, which price every clock wire as met3. The router gave
 the tree's nets the signal layers, and the tap nets, up to 1.6 mm long, ran on met1 and met2 for four
-fifths of their length, at about six times met3's resistance. Read from signoff-7's routed DEF and extracted
-capacitance:
+fifths of their length, at about six times met3's resistance. Read from signoff-7's routed DEF and
+extracted capacitance:
 
 ======================== ======= ============ ============ ====== ====== ====== ======
 nets                     count   mean (um)    longest (um) met1   met2   met3   met4
