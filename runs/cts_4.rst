@@ -91,6 +91,8 @@ skew, tt and ff                         0.41, 0.28   0.52, 0.35   0.44, 0.31   0
 setup, hold (sign-off, worst)           +0.602,      +0.548,      +0.605,      +0.496,      +0.595,
                                         +0.108 ns    +0.088 ns    +0.109 ns    +0.105 ns    +0.105 ns
 sign-off clock check                    pass         pass         pass         pass         pass
+clock slew at tt (sign-off)             131 ps       129 ps       129 ps       126 ps       128 ps
+port register skew, ss (sign-off)       0.32 ns      0.37 ns      0.27 ns      0.30 ns      0.30 ns
 first global route, tracks over         1,112        1,116        1,077        1,074        1,064
 ======================================= ============ ============ ============ ============ ============
 
@@ -141,8 +143,8 @@ tree followed the new placement by query (2,807 loads, 59 moved to a nearer tap,
   ff_n40C_1v95     7303     16     1.042     1.290    0.248  u_core.u_engine.u_port_table.recount[113]$_DFF_PP0_/CLK
   PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
 
-Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns, hold +0.107 ns). The
-first global route ended 10 tracks over the adjusted capacity, and the router left no violation.
+Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns, hold +0.107 ns, 121 ps
+of clock slew at tt, port registers within 0.31 ns of the mean). The first global route ended 10 tracks over the adjusted capacity, and the router left no violation.
 
 At 46%
 ------
