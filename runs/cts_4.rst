@@ -144,7 +144,8 @@ tree followed the new placement by query (2,807 loads, 59 moved to a nearer tap,
   PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
 
 Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns, hold +0.107 ns, 121 ps
-of clock slew at tt, port registers within 0.31 ns of the mean). The first global route ended 10 tracks over the adjusted capacity, and the router left no violation.
+of clock slew at tt, port registers within 0.31 ns of the mean). The first global route ended 10 tracks
+over the adjusted capacity, and the router left no violation.
 
 At 46%
 ------
