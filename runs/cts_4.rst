@@ -147,6 +147,31 @@ Sign-off's parasitics, clocks, slack and electrical checks pass (setup +0.513 ns
 of clock slew at tt, port registers within 0.31 ns of the mean). The first global route ended 10 tracks
 over the adjusted capacity, and the router left no violation.
 
+At 20.5%
+--------
+
+20.5% is the densest outline at which that placement routes. Run cts-42 built the same tree there
+(``UTILIZATION=0.205``) on the same scratch copy and took it through GDS and the same checks, with no
+name of its own for the routed build. The tree followed the outline (2,507 loads, trunk 1,405 um in two
+cells, 45 loads moved to a nearer tap, 37 nodes split). On the stage's final global route it read 3.012
+to 3.581 ns. On sign-off's parasitics::
+
+  ss_100C_1v60     7303     16     2.781     3.490    0.708  u_core.u_engine.u_relocation.g_context[3].key_q[11]$_DFF_PP0_/CLK
+  tt_025C_1v80     7303     16     1.618     1.973    0.354  u_core.u_engine.u_relocation.g_context[3].key_q[11]$_DFF_PP0_/CLK
+  ff_n40C_1v95     7303     16     1.075     1.321    0.246  u_core.u_engine.u_relocation.g_context[3].key_q[11]$_DFF_PP0_/CLK
+  FAIL ss_100C_1v60 skew 0.708 ns over 0.6 ns, from u_core.u_engine.relocation_fail_q[0]$_DFF_PP0_/CLK to u_core.u_engine.u_relocation.g_context[3].key_q[11]$_DFF_PP0_/CLK
+
+The insertion delay is met by 10 ps and the skew is missed by 0.108 ns. Sign-off's clock check passes,
+but its slack and electrical checks fail::
+
+  fail setup/func/ss_100C_1v60: -0.11268 ns (at least 0), u_core.g_bank[2].u_bank.collide_s4$_DFF_PP0_/Q to
+       u_core.u_engine.relocation_fail_q[2]$_DFF_PP0_/D; 2 of 18232 endpoints miss, by 0.1203 ns in all
+  fail slew/func/ss_100C_1v60: 5 pins over; worst antload31/A 1.549 ns (at most 1.5)
+
+The setup miss ends at the relocation's fail flags, whose gate is among the tree's earliest branches.
+At 20.5% the routing stage's first global route ended 22,632 tracks over the adjusted capacity and the
+router took the violations from 18,480 to 0. The tree was not tuned at this outline.
+
 At 46%
 ------
 
@@ -165,10 +190,11 @@ What failed or is unchecked
   placement must be checked again with ``make clock-check`` on sign-off's parasitics.
 * The routed builds ran only sign-off's parasitics, clocks, slack and electrical checks, not a whole
   sign-off and not ``make signoff``. DRC, LVS, antennas and the routing check were not run on them.
-* Everything routed was measured at 10% only. The 46% outline does not route, and at 46% the tree was
-  built and estimated only (cts-41).
-* route-39 rests on placement changes that are not committed here, so the tree must be measured again
-  once they are merged.
+* The tree meets both limits at 10% only. At 20.5% (cts-42) it misses the skew by 0.108 ns and the
+  build fails sign-off's slack and slew checks. The 46% outline does not route, and at 46% the tree
+  was built and estimated only (cts-41).
+* route-39 and cts-42 rest on placement changes that are not committed here, so the tree must be
+  measured again once they are merged.
 * The second balance runs after the stage's hold repair, so the stage's own hold at ff falls to
   +0.012 ns (cts-38) and +0.020 ns at 46% (cts-41). The routing stage repairs hold again, and
   sign-off's hold figure is the one in the table.

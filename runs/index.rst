@@ -672,3 +672,13 @@ extracted parasitics.
      - \-
      - 36,277 cells
      - cts_4.rst
+   * - cts-42
+     - d2b1eca's tree with b6fa01b and 74dd6d6 applied, uncommitted, at 20.5%
+     - clock tree, GDS, sign-off's parasitics, clocks, slack and electrical checks: slack and slew fail; clk_core 3.49 ns, skew 0.71 ns
+     - -0.113 func ss
+     - -0.120
+     - +0.076
+     - 22,632 tracks over, 0 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_4.rst
