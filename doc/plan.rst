@@ -528,13 +528,14 @@ at ss, 0.41 and 0.28 ns of skew at tt and ff, over both limits, while sign-off's
 (131 ps of clock slew at tt, port registers within 0.32 ns of the mean).
 
 With the tree sized, split and balanced on its global routes and its upper nets on met3 and met4 (run
-record Clock tree 4), the routed build of run route-38 at 10% reads 3.22 ns of insertion delay and 0.59
-ns of skew at ss on sign-off's parasitics, and 0.34 and 0.23 ns of skew at tt and ff, within both
+record Clock tree 4), the routed build of run route-38 at 10% reads 3.22 ns of insertion delay and
+0.59 ns of skew at ss on sign-off's parasitics, and 0.34 and 0.23 ns of skew at tt and ff, within both
 limits. Sign-off's clock, slack and electrical checks pass on it. The skew is within its limit by 13 ps
 only, and at 20.5%, on a placement that keeps cells out of row B's congested gap, the same tree reads
 3.49 ns and 0.71 ns (run cts-42), so the skew is not yet met at that outline. The level table above is
-cts-28's at 46%, from before these changes, and the present tree has not been built at 46%. The figures
-of the macro clock pins rest on the SRAM's typical view and are estimates.
+cts-28's at 46%, from before these changes. At 46% the present tree has been built and estimated only,
+on global routes that overflow (run cts-41). The figures of the macro clock pins rest on the SRAM's
+typical view and are estimates.
 
 Sizes and margins
 -----------------
