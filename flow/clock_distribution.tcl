@@ -157,6 +157,36 @@ proc build_node {group level index {parent {}}} {
 }
 set root [build_node $sinks 1 0]
 
+# NEAREST TAP
+# Median cuts by count can leave a load with a group whose other loads lie far off (a gate copy 435 um
+# from its tap, the latest register of run route-36). A gate copy or leaf buffer more than
+# clock_tap_reach from its tap is therefore hung on the nearest tap, if that is at most half as far
+# and its own tap keeps another load.
+set tap_points [lmap tap $level_cells($levels) { $tap getLocation }]
+set moved_loads 0
+foreach tap $level_cells($levels) {
+    set net [[output_pin $tap] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [llength [$net getITerms]] <= 2} continue
+        lassign [$iterm getAvgXY] ok x y
+        set nearest $tap
+        set distance 1e18
+        foreach other $level_cells($levels) point $tap_points {
+            set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $other
+            }
+        }
+        lassign [$tap getLocation] tx ty
+        set own [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$own <= $clock_tap_reach * $dbu || $distance > 0.5 * $own} continue
+        $iterm disconnect
+        $iterm connect [[output_pin $nearest] getNet]
+        incr moved_loads
+    }
+}
+
 # TRUNK
 # The trunk runs from the port to the root, first along the port's edge and then straight to the
 # root, with a cell at most clock_trunk_length apart. Where the path from the port to the taps would
@@ -194,37 +224,117 @@ proc net_length {net} {
     return [expr {($width + $height) / double($dbu) * (1.0 + 0.05 * max(0, [llength $points] - 3))}]
 }
 
+# Pin and wire capacitance of a net at ss, as the timer has it.
+proc net_capacitance {net} {
+    with_output_to_variable text { report_net -scene slow -digits 4 [$net getName] }
+    if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins] || ![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+        error "no load of [$net getName]"
+    }
+    return [expr {$pins + $wire}]
+}
+
+# The first sizing prices each wire at clock_wire_capacitance on its estimated length, the second at
+# the capacitance of its global route, which also sets the load that the balance below may not exceed.
+proc size_by_load {estimate report} {
+    global level_cells size_order clock_leaf_sizes clock_distribution_sizes clock_wire_capacitance net_load
+    foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size_order { list $level $clock_distribution_sizes }]] {
+        if {![info exists level_cells($level)]} continue
+        set lengths {}
+        set loads {}
+        set masters {}
+        foreach cell $level_cells($level) {
+            set net [[output_pin $cell] getNet]
+            set length [net_length $net]
+            if {$estimate eq "placement"} {
+                with_output_to_variable text { report_net -digits 4 [$net getName] }
+                if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
+                set load [expr {$pins + $length * $clock_wire_capacitance}]
+            } else {
+                set load [net_capacitance $net]
+            }
+            set net_load($cell) $load
+            set chosen ""
+            foreach {master limit} $sizes {
+                set chosen $master
+                if {$load <= $limit} break
+            }
+            $cell swapMaster [[ord::get_db] findMaster $chosen]
+            lappend lengths $length
+            lappend loads $load
+            lappend masters [string map {sky130_fd_sc_hd__ {}} $chosen]
+        }
+        puts $report [format "%-9s %-6s %5d %9.0f %9.0f %9.3f %9.3f  %s" $estimate $level [llength $loads] \
+            [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$loads] \
+            [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
+    }
+}
+
 set size_order [lsort -integer -decreasing [array names level_cells -regexp {^[0-9]+$}]]
 lappend size_order trunk
 set report [open $::env(FDB_REPORTS)/clock_distribution.txt w]
-puts $report [format "%-6s %5s %9s %9s %9s %9s  %s" level cells wire_um wire_um load_pf load_pf cells]
-foreach {level sizes} [concat leaf [list $clock_leaf_sizes] {*}[lmap level $size_order { list $level $clock_distribution_sizes }]] {
-    if {![info exists level_cells($level)]} continue
-    set lengths {}
-    set loads {}
-    set masters {}
-    foreach cell $level_cells($level) {
-        set net [[output_pin $cell] getNet]
-        with_output_to_variable text { report_net -digits 4 [$net getName] }
-        if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins]} { error "no pin load of [$net getName]" }
-        set length [net_length $net]
-        set load [expr {$pins + $length * $clock_wire_capacitance}]
-        set routed_load($cell) [expr {$pins + $length * $clock_routed_wire_capacitance}]
-        set chosen ""
-        foreach {master limit} $sizes {
-            set chosen $master
-            if {$load <= $limit} break
-        }
-        $cell swapMaster [[ord::get_db] findMaster $chosen]
-        lappend lengths $length
-        lappend loads $load
-        lappend masters [string map {sky130_fd_sc_hd__ {}} $chosen]
-    }
-    puts $report [format "%-6s %5d %9.0f %9.0f %9.3f %9.3f  %s" $level [llength $loads] \
-        [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$loads] \
-        [tcl::mathfunc::max {*}$loads] [lsort -unique $masters]]
+puts $report [format "%-9s %-6s %5s %9s %9s %9s %9s  %s" estimate level cells wire_um wire_um load_pf load_pf cells]
+size_by_load placement $report
+
+# GLOBAL ROUTES OF THE TREE
+# Routed on the signal layers, the long nets of the tree took met1 and met2 for four fifths of their
+# length at 0.9 ohm/um (run signoff-7), where the estimate had priced met3. Every net of the tree but
+# those into the registers is therefore held to clock_routing_layers, here and in the routing stage,
+# and the tree is sized and balanced again on its global routes, with the routing stage's adjustments.
+detailed_placement
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
 }
+global_route -congestion_iterations 50 -allow_congestion
+
+# An ideal clock's nets carry no wire in the timer, so the clock is propagated before its loads are read.
+set_propagated_clock [get_clocks clk_core]
+estimate_parasitics -global_routing
+
+# SPLIT NODES
+# No inverter is larger than clkinv_16, so a node whose load on its global route exceeds clock_split_load
+# is split in two. The new cell takes the loads on one side of a median cut and stands towards their
+# centre as build_node would put it. Levels are split from the taps up, so that each parent's load
+# includes the new cells' pins and wires.
+set split_cells 0
+foreach level [lsort -integer -decreasing [array names level_cells -regexp {^[0-9]+$}]] {
+    for {set round 0} {$round < $clock_split_rounds} {incr round} {
+        global_route -start_incremental
+        set added {}
+        foreach cell $level_cells($level) {
+            set net [[output_pin $cell] getNet]
+            if {[net_capacitance $net] <= $clock_split_load} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $x $y 1 $iterm]
+            }
+            if {[llength $loads] < 2} continue
+            set moved [lindex [split_sinks $loads] 1]
+            lassign [$cell getLocation] x y
+            lassign [centre $moved] cx cy
+            set pull [expr {$level < $levels ? $clock_node_pull : 1.0}]
+            set half [add_cell [$cell getName]_$round [[$cell getMaster] getName] \
+                [expr {$x + $pull * ($cx - $x)}] [expr {$y + $pull * ($cy - $y)}]]
+            add_net [$net getName]_$round $half [lmap sink $moved { lindex $sink 3 }]
+            [$half findITerm A] connect [[$cell findITerm A] getNet]
+            lappend added $half
+        }
+        lappend level_cells($level) {*}$added
+        incr split_cells [llength $added]
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {![llength $added]} break
+    }
+}
+
+global_route -start_incremental
+size_by_load global $report
 close $report
+detailed_placement
+global_route -end_incremental
 
 # BALANCE
 # Taps whose registers all switch more than clock_balance_margin before the latest register of the
@@ -254,45 +364,68 @@ proc latest_sink {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins { late_arrival $pin }]]
 }
 
-set_propagated_clock [get_clocks clk_core]
-set taps $level_cells($levels)
-set tap_sinks [lmap tap $taps { sink_pins $tap }]
-set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
-estimate_parasitics -placement
-set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-set latest [tcl::mathfunc::max {*}$arrivals]
-set settled {}
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    set smaller {}
-    foreach tap $taps arrival $arrivals {
-        set size [lsearch -exact $sizes [[$tap getMaster] getName]]
-        if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
-        if {$routed_load($tap) > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
-        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
-        lappend smaller $tap
-    }
-    if {![llength $smaller]} break
-    estimate_parasitics -placement
-    set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-    set back 0
-    foreach tap $taps arrival $arrivals {
-        if {$tap ni $smaller || $arrival <= $latest} continue
-        $tap swapMaster [[ord::get_db] findMaster [lindex $sizes [lsearch -exact $sizes [[$tap getMaster] getName]]+1]]
-        lappend settled $tap
-        incr back
-    }
-    if {$back} {
-        estimate_parasitics -placement
-        set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
-    }
-    puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
-        $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
+# A smaller tap moves its pins off its global route, so each round of changes is legalized and its
+# nets routed again before the arrivals are read.
+proc route_changes {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
+
+# The taps are balanced here on the tree's own global routes, and again by the clock stage on a global
+# route of the repaired design.
+proc balance_taps {} {
+    global level_cells levels clock_balance_cell clock_distribution_sizes clock_balance_rounds clock_balance_margin
+    global net_load clock_load_margin clock_max_load
+    set taps $level_cells($levels)
+    foreach tap $taps { $tap setDoNotTouch 0 }
+    set tap_sinks [lmap tap $taps { sink_pins $tap }]
+    set sizes [concat $clock_balance_cell [dict keys $clock_distribution_sizes]]
+    estimate_parasitics -global_routing
+    set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set settled {}
+
+    for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+        global_route -start_incremental
+        set smaller {}
+        foreach tap $taps arrival $arrivals {
+            set size [lsearch -exact $sizes [[$tap getMaster] getName]]
+            if {$arrival >= $latest - $clock_balance_margin || $size <= 0 || $tap in $settled} continue
+            if {$net_load($tap) * $clock_load_margin > [dict get $clock_max_load [lindex $sizes $size-1]]} continue
+            $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size-1]]
+            lappend smaller $tap
+        }
+        route_changes
+        if {![llength $smaller]} break
+        set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+        global_route -start_incremental
+        set back 0
+        foreach tap $taps arrival $arrivals {
+            if {$tap ni $smaller || $arrival <= $latest} continue
+            $tap swapMaster [[ord::get_db] findMaster [lindex $sizes [lsearch -exact $sizes [[$tap getMaster] getName]]+1]]
+            lappend settled $tap
+            incr back
+        }
+        route_changes
+        if {$back} {
+            set arrivals [lmap pins $tap_sinks { latest_sink $pins }]
+        }
+        puts [format "clk_core balance, round %d: latest register %.3f ns, earliest tap's %.3f ns, %d taps smaller, %d back" \
+            $round $latest [tcl::mathfunc::min {*}$arrivals] [llength $smaller] $back]
+    }
+
+    set register_arrivals [lmap pin [concat {*}$tap_sinks] { late_arrival $pin }]
+    puts [format "clk_core on global routes at ss: registers from %.3f to %.3f ns" \
+        [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+    foreach tap $taps { $tap setDoNotTouch 1 }
+}
+balance_taps
 
 set distribution_cells [concat $trunk_cells_placed {*}[lmap level [array names level_cells] { set level_cells($level) }]]
 foreach cell $distribution_cells {
     $cell setDoNotTouch 1
     [[output_pin $cell] getNet] setDoNotTouch 1
 }
-puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps" \
-    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)]]
+puts [format "clk_core distribution: %d sinks, %d leaf buffers, trunk %.0f um with %d cells, %d levels, %d taps, %d loads to a nearer tap, %d nodes split" \
+    [llength $sinks] [llength $level_cells(leaf)] $trunk_length $trunk_cells $levels [llength $level_cells($levels)] $moved_loads $split_cells]

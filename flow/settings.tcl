@@ -80,6 +80,7 @@ set clock_distribution_sizes {
 }
 set clock_grid_step 10
 set clock_tap_sinks 16
+set clock_tap_reach 200               ;# um from a tap beyond which a load looks for a nearer tap
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 # Loads in pF at which each size gives about 0.2 ns of slew at ss, about 0.1 ns at tt
 set clock_leaf_sizes {
@@ -91,10 +92,13 @@ set clock_node_pull 0.35
 set clock_balance_margin 0.15
 set clock_balance_cell sky130_fd_sc_hd__clkinv_1
 set clock_balance_rounds 6
-# A tap is made smaller only while its load on routed wires stays within the smaller cell's
-# max_capacitance at ss (ss Liberty). Routed clock nets carried up to 0.28 fF/um against the placement
-# estimate's 0.18 (run route-6), and a clkinv_1 tap reached 104.4 fF against 102.5 (run signoff-6).
-set clock_routed_wire_capacitance 0.00028
+set clock_routing_layers met3-met4     ;# every net of clk_core's tree but those into the registers
+set clock_split_load 0.26             ;# pF on a node's global route, above which it is split in two
+set clock_split_rounds 2
+# A tap is made smaller only while its load on its global route, with this margin for the detailed
+# route, stays within the smaller cell's max_capacitance at ss (ss Liberty). A clkinv_1 tap reached
+# 104.4 fF against 102.5 on routed wires (run signoff-6).
+set clock_load_margin 1.15
 set clock_max_load {
     sky130_fd_sc_hd__clkinv_1 0.1025 sky130_fd_sc_hd__clkinv_2 0.2170 sky130_fd_sc_hd__clkinv_4 0.4459
     sky130_fd_sc_hd__clkinv_8 0.8368 sky130_fd_sc_hd__clkinv_16 1.4539
