@@ -227,8 +227,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 # back. The ECO revision follows on the routed base, with its own sign-off, checks and views. Each step
 # runs even when one before it failed, and the target fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
-# goes to sign-off is built at the utilization below, the highest tried whose routes closed.
-ROUTED_UTILIZATION := 0.205
+# goes to sign-off is built at the utilization below. 20.5% routes clean with the tree of run route-13,
+# but with the tree balanced on its global routes setup fails there by 0.113 ns (run cts-42), and 20%
+# closes (route_9.rst, cts_4.rst).
+ROUTED_UTILIZATION := 0.20
 SIGNOFF_OUT := $(BUILD)/signoff/fdb
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
