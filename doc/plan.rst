@@ -438,7 +438,7 @@ starting utilization 46.0%
 
 This outline does not route (Floorplan and Wire budget, above), so the routed build that goes to
 sign-off is drawn at a lower starting utilization by the same scripts (``ROUTED_UTILIZATION`` in
-``make signoff``), 20%, with a die of 2,533.22 by 2,007.36 um (5,085,095 um2) and the notch from
+``make signoff``), 20%, with a die of 2,533.22 by 2,007.36 um (5,085,084 um2) and the notch from
 x 1,645.88 and y 1,204.96 um. It is the densest outline whose routes closed with the present flow
 (runs/route_9.rst): at 20.75% the routes after repair leave gcell edges short of tracks, and at 20.5%
 setup fails once the clock tree is balanced on its global routes (run cts-42). Its die is 1.37 times

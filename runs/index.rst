@@ -565,40 +565,6 @@ extracted parasitics.
    * - equiv-3
      - 7da9b74, signoff-7's final netlist, patience 8
      - sign-off's rtl check: pass, the same 6 points; conflict limit still 3,000
-   * - cts-29
-     - ee7a03e at 10%
-     - clock tree on global routes: latest register 3.88 ns (global-route estimate)
-     - +0.395, +6.201 (after the tree)
-     - 0, 0
-     - +0.100
-     - \-
-     - \-
-     - 36,277 cells, as signoff-7
-     - cts_4.rst
-   * - cts-30 to cts-33
-     - 8828640 at 10% with each change uncommitted
-     - clock tree: node pulls by level, one round of node splits; latest 3.51 to 4.40 ns (global routes)
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - 36,277 cells
-     - cts_4.rst
-   * - cts-34
-     - e3bf27f at 10%
-     - clock tree, nodes over 0.26 pF split: 2.78 to 3.15 ns (global routes)
-     - +0.466, +6.461 (after the tree)
-     - 0, 0
-     - +0.101
-     - \-
-     - \-
-     - 36,277 cells
-     - cts_4.rst
-   * - cts-35, cts-36
-     - e3bf27f at 10% with each change uncommitted
-     - clock tree: splits at 0.20 pF, every load on its nearest tap; latest 3.31 to 3.43 ns (global routes)
-     - \-
      - \-
      - \-
      - \-
@@ -896,6 +862,44 @@ extracted parasitics.
      - 0 (router), 0 antenna pins (OpenROAD)
      - 551,324 placed
      - route_9.rst
+   * - cts-29
+     - ee7a03e at 10%
+     - clock tree on global routes: latest register 3.88 ns (global-route estimate)
+     - +0.395, +6.201 (after the tree)
+     - 0, 0
+     - +0.100
+     - \-
+     - \-
+     - 36,277 cells, as signoff-7
+     - cts_4.rst
+   * - cts-30 to cts-33
+     - 8828640 at 10% with each change uncommitted
+     - clock tree: node pulls by level, one round of node splits; latest 3.51 to 4.40 ns (global routes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-34
+     - e3bf27f at 10%
+     - clock tree, nodes over 0.26 pF split: 2.78 to 3.15 ns (global routes)
+     - +0.466, +6.461 (after the tree)
+     - 0, 0
+     - +0.101
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-35, cts-36
+     - e3bf27f at 10% with each change uncommitted
+     - clock tree: splits at 0.20 pF, every load on its nearest tap; latest 3.31 to 3.43 ns (global routes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - 36,277 cells
      - cts_4.rst
    * - cts-37
@@ -998,3 +1002,13 @@ extracted parasitics.
      - 0 (router)
      - 36,277 cells
      - cts_4.rst
+   * - route-15
+     - 1d67e18, 20%
+     - routing stage and GDS; sign-off's timing, electrical, routing, antenna, IR, LVS and drc groups pass
+     - +0.374 func ss
+     - 0
+     - +0.072
+     - 15,473 tracks over, 18,667 after repair, 0 edges short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna pins
+     - 36,277 cells
+     - route_9.rst

@@ -190,11 +190,28 @@ layout tool's own extraction. Sign-off's drc and antenna checks ran on route-13 
         note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
         note: density was not checked
 
-ROUTED_UTILIZATION in the Makefile is now 0.205. The ECO script ran on route-13's base with its sign-off
+The ECO script ran on route-13's base with its sign-off
 parasitics (``make eco`` and ``make eco-report``): 51 cells moved (0.097%), none resized or added, pipe
 1's result pins on the west half of the south edge, and by the script's own timing setup +0.477 ns, hold
 +0.064 ns, request paths +2.198 ns and result paths +1.879 ns at the 5.8 and 6.4 ns budgets. The ECO's
 sign-off was not run.
+
+The outline with the clock tree balanced on its global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines above were routed with the clock tree of release 1.0. With the tree of runs/cts_4.rst,
+20.5% missed setup by 0.113 ns and slew on 5 pins (run cts-42). Run ``route-15`` took the merged flow
+(the routing fixes above and that tree, commit 1d67e18's flow) through ``make gds UTILIZATION=0.20
+THREADS=4`` and sign-off's groups in two runs of their own: parasitics, clocks, slack and electrical
+passed (setup +0.374 ns, hold +0.072 ns at ff), and routing, antenna, IR, LVS and drc passed (drc in
+1,654 s, the SRAMs as black boxes, density not checked). Its first global route ended 15,473 tracks
+over the adjusted capacity and the full route after repair 18,667, with no gcell edge short of real
+capacity. The later incremental routes of the antenna and routed repairs read up to 718 edges short of
+free tracks near the notch's inner corner, which the detailed router cleared (0 violations). The
+project's clock check read 3.530 ns and 0.771 ns at ss on sign-off's parasitics, over both limits. A
+first run of the second group of checks stopped when the disk filled, and it was run again whole.
+ROUTED_UTILIZATION in the Makefile is therefore 0.20, the densest outline whose routes and timing close
+with the present flow.
 
 What limits the next step
 ~~~~~~~~~~~~~~~~~~~~~~~~~
