@@ -202,3 +202,104 @@ What failed or is unchecked
 
 ``make clock-check-fault`` still fails on the delayed macro clock pin, as it must (run on cts-38's
 database).
+
+Balance above the taps at 20%
+-----------------------------
+
+The integration build at 20% (``UTILIZATION=0.20``) routes main's tree of route-38 to 3.530 ns and
+0.771 ns at ss on sign-off's parasitics, with sign-off's slack, clocks and electrical checks passing
+(setup +0.374 ns, hold +0.072 ns). Runs cts-43 to cts-49 rebuilt the clock stage on that build's
+placement, which the same netlist and flow reproduced exactly, and route-40 and route-41 took two of
+them through routing, GDS, the same four sign-off groups and ``make clock-check``, four threads each.
+
+We read the integration build's tree on sign-off's ss parasitics, cell by cell. The taps' loads lie
+24 to 650 um away, with 67 to 1,123 um of wire, but most of the spread arises above them: their inputs
+switch from 1.870 to 2.372 ns. Branches near the root (level-4 nodes around x 1,120 to 1,300 um, y 1,080 um, with
+200 to 360 um of wire) reach their taps 0.4 to 0.5 ns before the far ones, whose level-4 nodes drive
+1,200 to 1,700 um of wire to taps up to 800 um away. The latest tap's input came 0.12 ns after its
+level-4 node switched. The balance can only slow taps, so it had made 204 of the 256 taps clkinv_1,
+and the three earliest were among them, with nothing left to give::
+
+  node                        cell       input (ns)  delay (ns)  wire (um)  farthest load (um)
+  clk_core_level4_cell_39     clkinv_16  1.684       0.182         334        262
+  clk_core_level4_cell_4      clkinv_16  1.898       0.354       1,658        797
+  clk_core_level5_cell_157    clkinv_1   1.870       0.461         143         50
+  clk_core_level5_cell_16     clkinv_2   2.372       0.623         370        162
+
+The trunk is also uneven. The port lies on the south edge 250 um east of the root, so the port's
+buffer drives 250 um and the trunk's inverter the remaining 1,441 um and four roots (0.722 pF on its
+global route), and the roots switch in 0.43 to 0.55 ns at ss.
+
+The fix tried balances the nodes of the two levels above the taps before the taps, from the top, by the
+same rule (no smaller than clkinv_2 there), in both of the clock stage's balances. Any node that ends
+later than the latest register of the start then goes up one size at a time, because a later round can
+reroute a node after its own check (cts-43 left one register 1.5 ns late without this step).
+
+======= ======================================================== ============= ==============
+run     change                                                   first balance after repair
+======= ======================================================== ============= ==============
+main    tree of route-38 (integration build)                     3.429-3.968   3.005-3.649
+cts-43  taps and the level above balanced, three split rounds    3.637-4.382   3.260-5.161
+cts-44  taps and two levels above, three split rounds            3.658-4.077   not finished
+cts-45  cts-44 and late nodes sized back up                      3.613-4.022   3.272-3.701
+cts-46  cts-45 with two split rounds, as on main                 3.554-3.966   3.229-3.678
+cts-47  cts-46 and trunk cells at equal lengths along the trunk  3.272-3.933   3.056-3.643
+cts-48  cts-46 and the latest taps made larger                   3.554-3.970   3.331-4.226
+cts-49  cts-45 and trunk cells at equal lengths along the trunk  3.352-3.956   3.249-3.852
+======= ======================================================== ============= ==============
+
+Figures are the stage's registers at ss on its global routes (ns). cts-44 stopped when the disk filled.
+In cts-47 the trunk's inverter stood 680 um from the port, and the latest register came 35 ps earlier
+than in cts-46, but the balance left 0.59 ns between the registers. On cts-45's tree the same trunk
+(cts-49) left taps at clkinv_16 that still ended 0.17 ns after the latest register of the start. In
+cts-48 a larger tap loaded its parent more than it gained, and the latest register moved from 3.966 to
+4.133 ns in the first round.
+The routes of cts-47, cts-48 and cts-49 (route-42 to route-44) were stopped before their results.
+
+On sign-off's parasitics (clock check at ss, sign-off's worst setup and hold):
+
+================================ ============== ============== ==============
+routed at 20%                    main's tree    route-40       route-41
+================================ ============== ============== ==============
+tree                             route-38's     cts-45         cts-46
+insertion delay, ss              3.530 ns       3.555 ns       3.552 ns
+skew, ss                         0.771 ns       0.626 ns       0.611 ns
+skew, tt and ff                  0.43, 0.30     0.32, 0.22     0.30, 0.21
+taps' outputs, ss                2.331-2.994    2.596-3.100    2.591-2.987
+setup, hold (sign-off)           +0.374,        +0.489,        +0.548,
+                                 +0.072 ns      +0.088 ns      +0.078 ns
+sign-off clocks, electrical      pass           pass           pass
+================================ ============== ============== ==============
+
+The clock check on route-40::
+
+  ss_100C_1v60     7303     16     2.929     3.555    0.626  u_core.u_engine.u_port_table.live_inc_port_qq[0]$_DFF_PP0_/CLK
+  tt_025C_1v80     7303     16     1.675     1.997    0.323  u_core.g_pipe[0].u_stage1.out_key[14]$_DFF_P_/CLK
+  ff_n40C_1v95     7303     16     1.112     1.336    0.223  u_core.g_bank[0].u_bank.g_word[1].web0_pin$_DFF_P_/CLK
+  FAIL ss_100C_1v60 insertion delay 3.555 ns over 3.5 ns at u_core.u_engine.u_port_table.live_inc_port_qq[0]$_DFF_PP0_/CLK
+  FAIL ss_100C_1v60 skew 0.626 ns over 0.6 ns, from u_core.g_bank[2].u_bank.port1_read_s3$_DFF_PP0_/CLK to u_core.u_engine.u_port_table.live_inc_port_qq[0]$_DFF_PP0_/CLK
+
+Balancing above the taps took 0.145 ns off the skew, and fewer taps are clkinv_1 (96 against 204), but
+the routed tree still misses both limits. The taps' outputs now span 0.50 ns instead of 0.66 ns, while
+their inputs span 2.102 to 2.655 ns, about as wide as before: the early level-4 nodes balanced on
+global routes (clkinv_4 and clkinv_8 now) were read later or earlier on the routed wires by up to 0.2
+ns. The latest registers lie under taps near x 900 um, y 110 to 530 um, whose inputs switch at 2.62 ns.
+The trunk and roots take 1.26 to 1.34 ns before the first split level, 0.1 ns more than at 10%.
+
+2.591-2.987EXT
+
+None of these trees is committed. The flow on main is unchanged, and the figures above are from
+scratch copies of the clock stage's scripts.
+
+What is still open at 20%:
+
+* No tree meets both limits at 20% on sign-off's parasitics. The best is route-41's 3.552 ns and
+  0.611 ns, and main's tree gives 3.530 ns and 0.771 ns.
+* The trunk's cells are placed by leg, not by length, so one inverter drives 1,441 um at 20%. Spacing
+  them by length (cts-47, cts-49) was judged on global routes only, where it widened the spread.
+* Nodes are balanced on global routes, and the routed wires move the level-4 nodes by up to 0.2 ns.
+  The stage's own figure remains 0.1 to 0.3 ns short of sign-off's, as at 10%.
+* None of the 20% builds ran a whole sign-off: DRC, LVS, antennas and the routing check were not run.
+  ``make clock-check-fault`` was run on cts-45's database only, where it fails on the delayed macro
+  clock pin as it must.
+* 10% was not rebuilt with these changes.

@@ -998,3 +998,63 @@ extracted parasitics.
      - 0 (router)
      - 36,277 cells
      - cts_4.rst
+   * - cts-43
+     - e0f39e4 with the taps and the level above balanced, uncommitted, at 20%
+     - clock tree: 3.260 to 5.161 ns on the stage's final global routes, one branch left late
+     - +0.414, +5.257 (after the tree)
+     - 0, 0
+     - +0.027
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - route-40
+     - e0f39e4 with cts-45's tree (taps and two levels above balanced, late nodes sized back), uncommitted, at 20%
+     - clock tree, GDS, sign-off's parasitics, clocks, slack and electrical checks pass; clk_core 3.555 ns, skew 0.626 ns: own clock check fails
+     - +0.489 (all modes and clocks)
+     - 0
+     - +0.088
+     - 23,619 tracks over, 4,067 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_4.rst
+   * - route-41
+     - e0f39e4 with cts-46's tree (route-40's with two split rounds), uncommitted, at 20%
+     - clock tree, GDS, sign-off's parasitics, clocks, slack and electrical checks pass; clk_core 3.552 ns, skew 0.611 ns: own clock check fails
+     - +0.548 (all modes and clocks)
+     - 0
+     - +0.078
+     - 24,067 tracks over, 4,601 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-47
+     - cts-46 with trunk cells at equal lengths, uncommitted, at 20%
+     - clock tree: 3.056 to 3.643 ns on the stage's final global routes
+     - +0.415, +5.208 (after the tree)
+     - 0, 0
+     - +0.013
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-48
+     - cts-46 with the latest taps made larger, uncommitted, at 20%
+     - clock tree: 3.331 to 4.226 ns on the stage's final global routes
+     - +0.423, +5.694 (after the tree)
+     - 0, 0
+     - +0.004
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
+   * - cts-49
+     - cts-45 with trunk cells at equal lengths, uncommitted, at 20%
+     - clock tree: 3.249 to 3.852 ns on the stage's final global routes
+     - +0.340, +5.388 (after the tree)
+     - 0, 0
+     - +0.044
+     - \-
+     - \-
+     - 36,277 cells
+     - cts_4.rst
