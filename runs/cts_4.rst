@@ -214,8 +214,8 @@ them through routing, GDS, the same four sign-off groups and ``make clock-check`
 
 We read the integration build's tree on sign-off's ss parasitics, cell by cell. The taps' loads lie
 24 to 650 um away, with 67 to 1,123 um of wire, but most of the spread arises above them: their inputs
-switch from 1.870 to 2.372 ns. Branches near the root (level-4 nodes around x 1,120 to 1,300 um, y 1,080 um, with
-200 to 360 um of wire) reach their taps 0.4 to 0.5 ns before the far ones, whose level-4 nodes drive
+switch from 1.870 to 2.372 ns. Branches near the root (level-4 nodes around x 1,120 to 1,300 um,
+y 1,080 um, with 200 to 360 um of wire) reach their taps 0.4 to 0.5 ns before the far ones, whose level-4 nodes drive
 1,200 to 1,700 um of wire to taps up to 800 um away. The latest tap's input came 0.12 ns after its
 level-4 node switched. The balance can only slow taps, so it had made 204 of the 256 taps clkinv_1,
 and the three earliest were among them, with nothing left to give::
