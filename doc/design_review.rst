@@ -246,10 +246,14 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        facing the engine's channel with the engine in it, the core logic or the engine held in one
        channel, channels sized for the measured crossing, and pipe 0's ports moved to its own channel,
        which is kept (1,247 to 856 nets across row B at 10%). Earlier: gap sizing, word regions, four
-       banks, bank pairings. A narrowed bank interface would remove about 300 of the crossings, too few.
-       The routed build is drawn at 10%, whose detailed routing closes; its global routing keeps 1,046
-       tracks over the adjusted capacity, none beyond the real one.
-     - runs place-8 to place-25, route-1, route-2, route-8
+       banks, bank pairings. Then one band between rotated macro rows (the budget gives the gaps and
+       the band 71% of their need; 89,213 edges short against 85,691 for the three rows) and the
+       narrowed bank interface (row B crossed by 1,274 nets; rows N1 to N13), neither taken. Cells kept
+       out of row B's gap mouths and a full route after repair let the routed build rise from 10% to
+       20% (die 5,085,084 um2, 1.37 times the frozen one); 20.75% leaves edges short after repair.
+       Its global routes still end 18,667 tracks over the adjusted capacity after repair, none beyond
+       the real one (signoff-8), and 12 at 10%.
+     - runs place-8 to place-35, place-46, route-1, route-2, route-8 to route-15, signoff-8
    * - I7
      - Registers behind one clock gate are spread over the die (a learn-queue entry's 119 flops span
        2 mm), so each gate needs a die-wide subtree, and clk_core's insertion delay reaches 5.5 ns at ss
@@ -260,10 +264,14 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        and port skew). clk_core's tree is now a structure of the flow: a trunk, four-way inverter levels
        whose nodes stand a third of the way towards their sinks, and gate copies of six registers that
        drive them. At 46% it reads 2.98 ns and 0.41 ns of skew at ss on placement estimates. Routed at
-       10% it reads 3.61 ns and 0.78 ns on sign-off's parasitics (signoff-7), against 6.07 and 0.69 ns
-       for the tree builder's tree, and passes sign-off's clock check; still missed, because the taps
-       are balanced on estimates and routed clock wires carry half as much capacitance again.
-     - runs cts-1, signoff-2, cts-2 to cts-20, cts-21 to cts-28, route-6, signoff-7; clock tree check
+       10% it read 3.61 ns and 0.78 ns on sign-off's parasitics (signoff-7), against 6.07 and 0.69 ns
+       for the tree builder's tree. The tree is now sized, split and balanced on its global routes,
+       with its upper nets on met3 and met4: 3.22 ns and 0.59 ns at 10% (route-38). At the routed
+       build's 20% it reads 3.53 ns and 0.77 ns, and balancing the levels above the taps as well gave
+       3.55 ns and 0.61 ns (route-41), so the limits are still missed there; the latest branch and the
+       trunk must be shortened.
+     - runs cts-1, signoff-2, cts-2 to cts-49, route-6, route-35 to route-41, signoff-7, signoff-8;
+       clock tree check
    * - I8
      - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also
        drove scan_out[7], so the stage fed more than its next stage.

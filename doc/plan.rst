@@ -575,8 +575,11 @@ With the tree sized, split and balanced on its global routes and its upper nets 
 record Clock tree 4), the routed build of run route-38 at 10% reads 3.22 ns of insertion delay and
 0.59 ns of skew at ss on sign-off's parasitics, and 0.34 and 0.23 ns of skew at tt and ff, within both
 limits. Sign-off's clock, slack and electrical checks pass on it. The skew is within its limit by 13 ps
-only, and at 20.5%, on a placement that keeps cells out of row B's congested gap, the same tree reads
-3.49 ns and 0.71 ns (run cts-42), so the skew is not yet met at that outline. The level table above is
+only. At the routed build's 20% the same tree reads 3.53 ns and 0.77 ns at ss (runs route-15 and
+signoff-8), so both limits are missed at that outline. There the latest level-4 branches drive 1,200 to
+1,700 um of wire to taps up to 800 um away, and the trunk inverter drives 1,441 um and the four roots
+(0.72 pF). Balancing the two levels above the taps as well brought it to 3.55 ns and 0.61 ns (run
+route-41, not kept), so the latest branch and the trunk must be shortened next. The level table above is
 cts-28's at 46%, from before these changes. At 46% the present tree has been built and estimated only,
 on global routes that overflow (run cts-41). The figures of the macro clock pins rest on the SRAM's
 typical view and are estimates.

@@ -1072,3 +1072,13 @@ extracted parasitics.
      - \-
      - 36,277 cells
      - cts_4.rst
+   * - signoff-8
+     - 3761691, 20%, both revisions
+     - make signoff: GDS, sign-off of base and ECO (OPEN, die area), own checks, views
+     - +0.374 func ss; ECO +0.373
+     - 0
+     - +0.072
+     - 15,473 tracks over, 18,667 after repair, 0 edges short; ECO 9 over, 0 short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 565,597 placed; ECO 62 cells moved, none added
+     - signoff_8.rst
