@@ -584,6 +584,66 @@ cts-28's at 46%, from before these changes. At 46% the present tree has been bui
 on global routes that overflow (run cts-41). The figures of the macro clock pins rest on the SRAM's
 typical view and are estimates.
 
+Clock budget
+~~~~~~~~~~~~
+
+The budget is set at ss on sign-off's parasitics, where both limits bind. It starts from the routed 20%
+build of run signoff-8 (3.530 ns and 0.771 ns), whose delays by level come from ``make clock-check``
+and whose wires and loads come from the clock stage's global routes:
+
+=========================== ================================ =============== ================
+part                        wire and load (signoff-8)        delay (ns),     budget (ns)
+                                                             signoff-8
+=========================== ================================ =============== ================
+port to root                a clkbuf_16 at the pin drives    0.784           0.40
+                            300 um along the south edge, a
+                            clkinv_16 1,410 um and the four
+                            roots (0.68 pF)
+roots, 4 cells              194 to 354 um, 0.13 to 0.22 pF   0.43 to 0.52    as built
+levels 2 and 3, 8 and 22    111 to 743 um, 0.10 to 0.35 pF   0.22 to 0.35    as built
+level 4, 73 cells           156 to 815 um, 0.09 to 0.45 pF   0.19 to 0.38    as built
+taps, 256 cells             59 to 1,242 um, 0.05 to 0.21 pF  0.25 to 0.74    as built
+gate copies and leaves      up to 109 um, 0.03 pF            0.29 to 0.68    as built
+latest register             seven cells from the pin         3.535           3.15, limit 3.5
+=========================== ================================ =============== ================
+
+The trunk is the one part that the outline, not the tree, makes long. The registers' centre lies near
+the L's inner corner (x 980 um, y 1,121 um at 20%), and the south edge's midpoint is 1,422 um from it,
+while the notch's inner corner is about 760 um away. With clk_core entering the notch's west edge next
+to that corner, one clkinv_16 at the pin drives about 760 um of met3 and met4 and the four roots (about
+0.28 pF at 0.17 fF/um and 38 fF a root), which takes about 0.4 ns. That takes about 0.38 ns off every
+register and leaves 0.35 ns of the insertion limit for the ECO and the estimates.
+
+The skew limit is split as follows:
+
+=============================================== ========== =============================================
+share                                           ns         source
+=============================================== ========== =============================================
+window left by the post-route stage             0.47       the stage's own extraction, sign-off's rules
+own extraction against sign-off's               0.03       same rules file and cut resistances
+ECO revision, tree frozen                       0.02       signoff-8: skew alike, insertion 6 ps later
+margin                                          0.08
+limit                                           0.60
+=============================================== ========== =============================================
+
+The tree's structural spread, 0.40 ns at the taps' inputs in signoff-8, and the difference between
+global and routed wires, up to 0.2 to 0.3 ns a tap (Clock tree 4), are both left to the post-route
+stage, since it reads the routed wires themselves. Balancing the levels above the taps on global routes
+took 0.145 ns off the skew in run route-41, but the routed wires moved the level-4 nodes by up to
+0.2 ns again, so the stage that closes the window must come after routing. It delays early taps and
+leaves with delay buffers at their inputs, and sizes up the drivers of the latest registers.
+
+The other changes were judged against this budget and not made:
+
+* Equal legs above the taps would make the structural spread small before the balance, but the
+  post-route stage removes that spread and the routing spread in one step.
+* A non-default rule of double width and spacing on the trunk and the upper levels would halve their
+  wire resistance. The longest of those nets (815 um on met3 and met4, about 0.16 ohm/um) adds about
+  15 ps of RC delay, so the rule would gain well under 0.03 ns along the latest path, and it takes
+  tracks in channels that still end over their adjusted capacity.
+* Routing the clock nets before the signal nets changes which wires the tree gets, but not the need to
+  read them after routing.
+
 Sizes and margins
 -----------------
 
