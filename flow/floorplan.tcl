@@ -488,11 +488,14 @@ foreach entry $channel_ports {
     spread_pins [get_ports $pattern] met3 $side $from $to
 }
 
-# Configuration streams where channel M2 meets the notch, test and core clock on the south edge.
+# Configuration streams where channel M2 meets the notch, test pins on the south edge.
 set half [expr {$die_width / 2.0}]
 spread_pins [get_ports {cfg_rx_* clk_mgmt rst_mgmt_n}] met2 notch_south $notch_x [expr {$notch_x + 0.5 * ($die_width - $notch_x)}]
 spread_pins [get_ports {cfg_tx_*}] met3 notch_west $notch_y [expr {$notch_y + 0.5 * ($die_height - $notch_y)}]
-spread_pins [get_ports {clk_core rst_core_n}] met2 south [expr {$half + 10}] [expr {$half + 20}]
+
+# The registers' centre lies near the L's inner corner, so the core clock enters there and its trunk
+# is about half as long as from the south edge.
+spread_pins [get_ports {clk_core rst_core_n}] met3 notch_west [expr {$notch_y + $clock_pin_offset}] [expr {$notch_y + $clock_pin_offset + 10}]
 spread_pins [get_ports {scan_en test_mode scan_in* scan_out*}] met2 south [expr {$half + 0.5 * $half}] [expr {$half + 0.6 * $half}]
 
 close $report

@@ -28,6 +28,7 @@ set macro_grid 6.9
 set macro_grid_offset 0.8
 set routing_layers met1-met4
 set south_channel_height 30           ;# rows for the ECO's spare cells and pipe 1's result register
+set clock_pin_offset 10                ;# um above the notch's south edge, clear of its routing blockage
 
 # POWER GRID
 set rail_width 0.48

@@ -286,15 +286,16 @@ def main():
             return "notch west"
         return "inside"
     rules = [(r"p[01]_req_", "west"), (r"p[01]_res_", "east"), (r"cfg_rx_|clk_mgmt$|rst_mgmt_n$", "notch south"),
-             (r"cfg_tx_", "notch west"), (r"clk_core$|rst_core_n$|scan_|test_mode$", "south east half")]
+             (r"cfg_tx_|clk_core$|rst_core_n$", "notch west"), (r"scan_|test_mode$", "south east half")]
     for name, (x, y, layer) in sorted(pins.items()):
         if name in ("VPWR", "VGND"):
             continue
         wanted = next((edge for pattern, edge in rules if re.match(pattern, name)), None)
         got = side(x, y)
         check(wanted == got, f"pin {name} on {got} (wanted {wanted})")
-    core_pins = [pins[n][0] for n in ("clk_core", "rst_core_n") if n in pins]
-    check(all(width / 2 <= x <= width / 2 + 0.1 * width for x in core_pins), "clk_core and rst_core_n just east of the south midpoint")
+    core_pins = [pins[n][1] for n in ("clk_core", "rst_core_n") if n in pins]
+    check(len(core_pins) == 2 and all(notch_y <= y <= notch_y + 50 for y in core_pins),
+          "clk_core and rst_core_n within 50 um of the notch's inner corner")
 
     # ECO PROVISIONS
     # Spare cells and pipe 1's result register lie in channel S, below row A; the register near the
