@@ -199,12 +199,21 @@ four-state-fault: $(FLOW_DIR)/6_cts.odb
 # Global routing must finish without overflow before the detailed router starts.
 route: $(FLOW_DIR)/7_route.odb
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl flow/antenna_check.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/route.tcl flow/antenna_check.tcl flow/antenna_repair.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/7_route) $(call stage,route,7_route))
+
+# CLOCK SKEW ON THE ROUTED WIRES
+# clk_core's registers are read on extracted parasitics and brought within the plan's window by delay
+# cells and larger drivers, after which the routed repair and the antenna check run again.
+skew: $(FLOW_DIR)/8_skew.odb
+$(FLOW_DIR)/8_skew.odb: $(FLOW_DIR)/7_route.odb FORCE
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/skew.tcl flow/antenna_check.tcl flow/antenna_repair.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
+	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/8_skew) $(call stage,skew,8_skew))
+	@cat $(REPORTS)/skew_rounds.txt $(REPORTS)/skew_summary.txt
 
 # FILL, DECAP AND THE FINAL VIEWS
 final: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_route.odb FORCE
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_skew.odb FORCE
 	$(call run_if_changed,$(FLOW_COMMON) flow/final.tcl $(TOOLS_DIR)/final_checks.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/final) $(call stage,final,final))
 
@@ -219,7 +228,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
-.PHONY: route final gds
+.PHONY: route skew final gds
 
 # SIGN-OFF, OUTSIDE CI
 # Every result is built again from the sources, then the sign-off command runs whole and records its

@@ -118,3 +118,19 @@ set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# SKEW AFTER ROUTING
+# The window is the share of the skew limit that the plan's clock budget leaves to this stage, on the
+# stage's own extraction, which reads the registers 0.04 ns closer together than sign-off's. The
+# delay masters go in order of the shift that each gives in front of a tap at ss (a first guess, which
+# the rounds correct by a step either way).
+set clock_skew_window 0.44
+set clock_skew_rounds 5
+set clock_skew_aim 0.03               ;# ns inside the window for a unit that is moved
+set clock_skew_guard 0.02             ;# ns kept below the latest register
+set clock_skew_late_band 0.02         ;# ns below the latest register in which drivers grow
+set clock_skew_delays {
+    sky130_fd_sc_hd__clkbuf_16 0.10 sky130_fd_sc_hd__clkbuf_8 0.12 sky130_fd_sc_hd__clkbuf_4 0.15
+    sky130_fd_sc_hd__clkbuf_2 0.20 sky130_fd_sc_hd__clkbuf_1 0.25 sky130_fd_sc_hd__clkdlybuf4s15_1 0.40
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkdlybuf4s50_1 0.88
+}
