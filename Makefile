@@ -207,7 +207,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 # cells and larger drivers, after which the routed repair and the antenna check run again.
 skew: $(FLOW_DIR)/8_skew.odb
 $(FLOW_DIR)/8_skew.odb: $(FLOW_DIR)/7_route.odb FORCE
-	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/skew.tcl flow/antenna_check.tcl flow/antenna_repair.tcl $(TOOLS_DIR)/routed_repair.tcl $<,\
+	$(call run_if_changed,$(FLOW_COMMON) flow/load_corners.tcl flow/skew.tcl flow/antenna_check.tcl flow/antenna_repair.tcl $(TOOLS_DIR)/routed_repair.tcl $(TOOLS_DIR)/timing_extract.tcl $<,\
 	  FDB_STAGE_IN=$(abspath $<) FDB_STAGE_OUT=$(abspath $(FLOW_DIR)/8_skew) $(call stage,skew,8_skew))
 	@cat $(REPORTS)/skew_rounds.txt $(REPORTS)/skew_summary.txt
 

@@ -88,8 +88,7 @@ proc late_arrival {pin} {
 }
 
 proc extract {} {
-    global extraction_rules
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    uplevel #0 { source $::env(FDB_TIMING_EXTRACT) }
 }
 
 # Earliest and latest register of each leaf and tap.
