@@ -56,7 +56,7 @@ p0_res_*                           east                met3  y 1,189 to 1,205 um
 p1_res_*                           east                met3  y 22 to 55 um, channel S
 cfg_rx_*, clk_mgmt, rst_mgmt_n     notch, south edge   met2  x 1,862 to 1,873 um
 cfg_tx_*                           notch, west edge    met3  y 1,399 to 1,412 um
-clk_core, rst_core_n               south               met2  x 1,281 to 1,282 um, east of the midpoint
+clk_core, rst_core_n               notch, west edge    met3  y 1,219 to 1,221 um, next to the inner corner
 scan_en, scan_in, scan_out,        south               met2  x 1,955 to 1,971 um
 test_mode
 none                               south, west half          kept free for the ECO revision

@@ -306,8 +306,9 @@ keep-out                 5.52 um beside each macro, 2.72 um above and below
 
 Both pipes' request pins enter the west end of channel M2, pipe 0's results leave its east end below
 the notch and pipe 1's results leave the east end of channel S. The configuration pins sit on the
-notch's south and west edges. clk_core and rst_core_n sit just east of the south edge's midpoint, the
-test pins further east. The west half of the south edge has no pin, because the ECO moves pipe 1's
+notch's south and west edges. clk_core and rst_core_n enter the notch's west edge about 15 um above its
+inner corner, the point of the edge nearest the registers' centre, and the test pins sit east of the south
+edge's midpoint. The west half of the south edge has no pin, because the ECO moves pipe 1's
 results there.
 
 The block is flat, so its sign-off timing is the flat timing: there is no partition whose views could
@@ -481,7 +482,8 @@ the queue entries, the settings and the FIFO words. Valid bits, chip selects and
 asynchronously and never gated.
 
 clk_core's tree is a structure of the flow's own (``flow/clock_distribution.tcl``), built by query on
-the placed cells, so it follows any outline. Every register is seven cells from the clk_core pin:
+the placed cells, so it follows any outline. Every register is seven cells from the clk_core pin, or
+eight behind a delay cell of the post-route stage (Clock budget):
 
 * a trunk cell at the pin, which drives the trunk up to the centre of the sinks;
 * the root at that centre and four levels of inverters, each node feeding four nodes below it at the
@@ -525,8 +527,9 @@ cell load limits                 0.25 ns of output slew at ss: clkinv_16 0.23 pF
                                  clkinv_4 0.08, clkinv_2 0.045; each cell gets the smallest that
                                  covers its pins and wire, on the placement estimate and then
                                  on its global route
-trunk                            the pin sits at the middle of the south edge and the sinks'
-                                 centre 1,133 um away: one clkinv_16 (0.24 pF)
+trunk                            the pin sits next to the notch's inner corner and the sinks'
+                                 centre about 770 um away at 20%: one clkinv_16 (0.18 pF on
+                                 the placement estimate, 0.50 pF on its global route)
 root                             driving the centres of its four quarters, it carries 2,046 um of
                                  wire (0.51 pF, twice its limit, 0.69 ns in run cts-26); each node
                                  therefore stands a third of the way from its parent to its sinks'
@@ -619,10 +622,11 @@ The skew limit is split as follows:
 =============================================== ========== =============================================
 share                                           ns         source
 =============================================== ========== =============================================
-window left by the post-route stage             0.47       the stage's own extraction, sign-off's rules
-own extraction against sign-off's               0.03       same rules file and cut resistances
+window left by the post-route stage             0.44       the stage's own extraction, sign-off's rules
+own extraction against sign-off's               0.05       0.043 wider at sign-off on signoff-8's routed
+                                                           database, 0.010 on route-47
 ECO revision, tree frozen                       0.02       signoff-8: skew alike, insertion 6 ps later
-margin                                          0.08
+margin                                          0.09
 limit                                           0.60
 =============================================== ========== =============================================
 
@@ -643,6 +647,22 @@ The other changes were judged against this budget and not made:
   tracks in channels that still end over their adjusted capacity.
 * Routing the clock nets before the signal nets changes which wires the tree gets, but not the need to
   read them after routing.
+
+The post-route stage (``flow/skew.tcl``, ``make skew``) reads every register of clk_core at ss on its
+own extraction. A tap whose registers all switch before the window gets a delay cell at its input,
+from clkbuf_16 for about 0.1 ns up to clkdlybuf4s50_1 for about 0.9 ns, or, where the tap's own spread
+is wider than the window, each of its early gate copies and leaf buffers gets one. A delay cell that
+pushes its registers past the latest takes the next shorter master, and the taps and leaf buffers of
+the latest registers go up one size. The changed cells are legalized with every other cell locked,
+their nets are routed again, and the design is extracted again, for at most five rounds or until the
+window is 0.44 ns or less. The routed repair and the antenna check then run once more. The stage lists
+every cell that it touched in ``skew_cells.txt`` and its rounds in ``skew_rounds.txt``.
+
+With the pin at the notch's corner, the routed 20% build (run route-46) read 2.886 ns and 0.695 ns at ss
+on sign-off's parasitics. The trunk took 0.515 ns instead of 0.784 ns, and the roots 0.37 to 0.39 ns.
+The post-route stage then took the window from 0.747 ns to 0.415 ns in two rounds on its own extraction,
+with 23 delay cells and six taps one size larger, and sign-off's parasitics read 2.885 ns and 0.425 ns
+(run route-47, Clock tree 5).
 
 Sizes and margins
 -----------------

@@ -1,7 +1,7 @@
 # PIPE 1 RESULT PINS
 set result_pin_layer met2             ;# the south edge's layer in the floorplan
 set result_pin_count 25               ;# p1_res_data[23:0] and p1_res_valid
-set pin_middle_clearance 10           ;# um kept free west of the die's middle, where the core clock enters
+set pin_middle_clearance 10           ;# um kept free west of the die's middle
 
 # REPAIR
 # Setup is repaired only where it fails, since the base's paths keep the margin that their own repair

@@ -286,8 +286,6 @@ global routes (clkinv_4 and clkinv_8 now) were read later or earlier on the rout
 ns. The latest registers lie under taps near x 900 um, y 110 to 530 um, whose inputs switch at 2.62 ns.
 The trunk and roots take 1.26 to 1.34 ns before the first split level, 0.1 ns more than at 10%.
 
-2.591-2.987EXT
-
 None of these trees is committed. The flow on main is unchanged, and the figures above are from
 scratch copies of the clock stage's scripts.
 
