@@ -451,12 +451,15 @@ puts $report [format "gaps kept free of cells: %.0f um2" $gap_area]
 
 # PINS
 # Pins are spread two tracks apart around the middle of their channel or edge segment, or one track
-# apart where two would reach past the segment.
-proc spread_pins {ports layer side from to} {
+# apart where two would reach past the segment. Spread evenly, they fill the whole segment on the track
+# grid.
+proc spread_pins {ports layer side from to {even 0}} {
     global die_width die_height
     set names [lsort -dictionary [lmap port $ports { get_full_name $port }]]
-    set pitch [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    set track [expr {[[[[ord::get_db] getTech] findLayer $layer] getPitch] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    set pitch [expr {2 * $track}]
     if {$pitch * [llength $names] > $to - $from} { set pitch [expr {$pitch / 2}] }
+    if {$even} { set pitch [expr {max($pitch, floor(($to - $from) / [llength $names] / $track) * $track)}] }
     set middle [expr {($from + $to) / 2.0}]
     set start [expr {$middle - $pitch * ([llength $names] - 1) / 2.0}]
     set position $start
@@ -482,10 +485,16 @@ foreach row $rows {
     set bottom [expr {$row_y + $macro_height}]
 }
 lappend bounds [list $bottom [expr {$margin + $core_height}]]
+# The east edge ends at the notch, so a channel that runs on beside it gets its part below the notch,
+# and its pins are spread over all of that part.
 foreach entry $channel_ports {
     lassign $entry pattern side channel
     lassign [lindex $bounds [lsearch $channel_names $channel]] from to
-    spread_pins [get_ports $pattern] met3 $side $from $to
+    if {$side eq "east" && $to > $notch_y} {
+        spread_pins [get_ports $pattern] met3 $side $from $notch_y 1
+    } else {
+        spread_pins [get_ports $pattern] met3 $side $from $to
+    }
 }
 
 # Configuration streams where channel M2 meets the notch, test pins on the south edge.
