@@ -267,10 +267,12 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        10% it read 3.61 ns and 0.78 ns on sign-off's parasitics (signoff-7), against 6.07 and 0.69 ns
        for the tree builder's tree. The tree is now sized, split and balanced on its global routes,
        with its upper nets on met3 and met4: 3.22 ns and 0.59 ns at 10% (route-38). At the routed
-       build's 20% it reads 3.53 ns and 0.77 ns, and balancing the levels above the taps as well gave
-       3.55 ns and 0.61 ns (route-41), so the limits are still missed there; the latest branch and the
-       trunk must be shortened.
-     - runs cts-1, signoff-2, cts-2 to cts-49, route-6, route-35 to route-41, signoff-7, signoff-8;
+       build's 20% it read 3.53 ns and 0.77 ns, and balancing the levels above the taps as well gave
+       3.55 ns and 0.61 ns (route-41). A clock budget in the plan then moved clk_core's pin to the
+       notch's inner corner, which took the trunk from 0.78 to 0.52 ns (2.89 ns and 0.70 ns, route-46),
+       and added a stage after routing that delays early taps on extracted wires: 2.89 ns and 0.43 ns
+       at ss on sign-off's parasitics (route-47), within both limits.
+     - runs cts-1, signoff-2, cts-2 to cts-49, route-6, route-35 to route-47, signoff-7 to signoff-9;
        clock tree check
    * - I8
      - A scan chain ended on the second stage of a three-stage synchronizer, whose output then also

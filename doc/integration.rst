@@ -4,7 +4,7 @@ Mweru-FDB integration notes
 Mweru-FDB is delivered as a flat hard block for the top of the switch chip, an L-shaped outline in
 sky130hd whose north-east notch holds the management-port block. These notes tell the top what it gets
 with each revision, what it must provide and what it may assume. The ports and their behaviour are
-specified in the interface note. Figures of the layout are those of the routed build of run signoff-8
+specified in the interface note. Figures of the layout are those of the routed build of run signoff-9
 (20% starting utilization, die 2,533.22 by 2,007.36 um, notch from x 1,645.88 and y 1,204.96 um) and of
 the views written from it. Release 1.0 was drawn at 10% (2,901.68 by 2,584.00 um), so every coordinate
 below has moved since then, while the arrangement of macros, channels and pin edges has not. The frozen
@@ -47,7 +47,7 @@ Pins
 Signal pins are on met2 and met3 only, at the die's edges and at the notch's edges.
 
 ================================== =================== ===== ===============================================
-pins                               edge                layer place in signoff-8
+pins                               edge                layer place in signoff-9
 ================================== =================== ===== ===============================================
 p0_req_*, p1_req_*                 west                met3  y 1,241 to 1,332 um, one track apart and
                                                              interleaved, the mouth of channel M2
@@ -102,8 +102,8 @@ supplies       VPWR and VGND for cells, macro vccd1 and vssd1 on the same nets
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload the block takes 122.8 mW at tt, 20.3 mW of it in the clock
-network and 74.9 mW in the macros (run signoff-8). That is about 68 mA on each rail at 1.8 V. These figures rest on the SRAM's
+On the testbench's sustained workload the block takes 123.1 mW at tt, 20.9 mW of it in the clock
+network and 74.9 mW in the macros (run signoff-9). That is about 68 mA on each rail at 1.8 V. These figures rest on the SRAM's
 typical view and on the specification's 5 mW a macro, so they are estimates.
 
 The specification allows 3% of static IR drop on each rail, and the block's drop and the top's add up.
@@ -112,7 +112,7 @@ We share it as follows:
 ================================== ========= ===================================================
 part                               share     measured
 ================================== ========= ===================================================
-block, from its met5 straps down   0.5%      0.093% (1.68 mV) on each rail, signoff-8, estimate
+block, from its met5 straps down   0.5%      0.093% (1.68 mV) on each rail, signoff-9, estimate
 top, from its bumps to the straps  2.5%      not measured here
 ================================== ========= ===================================================
 
@@ -135,9 +135,10 @@ table over the input slew and the output load that the top provides.
 The models give, for each port, the setup and hold constraints against its clock, the clock-to-output
 delay, and the clock tree's delay from the clock port to the registers. The table gives their range at
 the first table entry (smallest slew and load), from run views-1 on the build of signoff-4, whose clock
-tree was the tree builder's. The build of signoff-8 has the flow's own tree, 2.98 ns from the pin to
-the registers' mean at ss by sign-off's clock check, so its models (``make views``) give shorter clock
-tree delays; they were written and read back in that run but not tabulated here.
+tree was the tree builder's. The build of signoff-9 has the flow's own tree with its pin at the notch's
+inner corner, 2.55 ns from the pin to the registers' mean at ss by sign-off's clock check, so its models
+(``make views``) give shorter clock tree delays; they were written and read back in that run but not
+tabulated here.
 
 =============================================== ============= ============= =============
 figure (ns)                                     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
@@ -171,8 +172,9 @@ clk_core minimum period                         12.33         6.79          4.50
 * In scan shift the ports are timed by the shift SDC on the netlist and its parasitics, since the
   models hold only the functional mode. scan_en and test_mode have no arcs in the models, because the
   functional mode holds them low.
-* clk_core's insertion delay at ss is 3.53 ns by the project's own check (run signoff-8), over the
-  specification's 3.5 ns, so the top's tree must allow for it.
+* clk_core's insertion delay at ss is 2.89 ns and its skew 0.43 ns by the project's own check (run
+  signoff-9), within the specification's 3.5 ns and 0.6 ns. The top's tree must allow for that delay
+  from the block's clk_core pin, which now sits on the notch's west edge next to its inner corner.
 
 Port drivers and loads
 ----------------------
@@ -198,7 +200,7 @@ chain    clock     scan input         scan output        flops
 
 Each scan input drives its chain through a buffer at its pin, and each scan output is driven by a
 buffer after the chain's last flop. The SRAMs, the clock gates and the spare cells are not in the
-chains. The lengths are those of run signoff-8, whose scan shift simulation shifted every chain of the
+chains. The lengths are those of run signoff-9, whose scan shift simulation shifted every chain of the
 final netlist of both revisions.
 
 Resets
@@ -240,7 +242,7 @@ Pipe 1's result register is placed in channel S near the middle of the die, with
 edges, so that the move needs no new register. Ten groups of spare cells (two scan flops, two each of
 nand2, nor2, inverter and buffer, a mux2 and an a21oi, with their own tie cell) lie along channel S for
 the ECO's logic changes; the ECO needed none, because no logic changed. Latency stays exactly seven
-cycles. In run signoff-8 the 25 pins of p1_res_* stand on met2 at two-track pitch in sorted order, at x
+cycles. In run signoff-9 the 25 pins of p1_res_* stand on met2 at two-track pitch in sorted order, at x
 1,221 to 1,243 um of the die's 2,533 um on the south edge, just west of its midpoint and below the result
 register, and every other pin keeps its place. The ECO's views are written and read back by ``make
 views-eco`` in the same run.

@@ -662,7 +662,8 @@ With the pin at the notch's corner, the routed 20% build (run route-46) read 2.8
 on sign-off's parasitics. The trunk took 0.515 ns instead of 0.784 ns, and the roots 0.37 to 0.39 ns.
 The post-route stage then took the window from 0.747 ns to 0.415 ns in two rounds on its own extraction,
 with 23 delay cells and six taps one size larger, and sign-off's parasitics read 2.885 ns and 0.425 ns
-(run route-47, Clock tree 5).
+(run route-47, Clock tree 5). The release build of run signoff-9 reads the same on the base and on the
+ECO revision, whose tree is frozen, so both limits hold with 0.61 ns and 0.17 ns to spare.
 
 Sizes and margins
 -----------------

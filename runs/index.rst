@@ -1082,3 +1082,73 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 565,597 placed; ECO 62 cells moved, none added
      - signoff_8.rst
+   * - route-45
+     - effa0cc's pin move with pipe 0's result pins spread below the notch, uncommitted, at 20%
+     - placement, clock tree; the routing stage's first global route stops with congestion
+     - +0.637 (placed, clk_core)
+     - 0
+     - \-
+     - 26,696 tracks over, 1,040 edges short
+     - \-
+     - 36,277 cells
+     - cts_5.rst
+   * - route-46
+     - effa0cc at 20%
+     - GDS, sign-off's parasitics, clocks, slack and electrical checks pass; clk_core 2.886 ns, skew 0.695 ns: own clock check fails
+     - +0.444 (all modes and clocks)
+     - 0
+     - +0.085
+     - 16,578 tracks over, 20,506 after repair, 0 edges short
+     - 0 (router)
+     - 36,277 cells
+     - cts_5.rst
+   * - skew-1
+     - ab49cbf's skew stage before its last fixes, window 0.47 ns, on signoff-8's routed database
+     - skew stage: window 0.728 to 0.466 ns on its own extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56 delay cells
+     - cts_5.rst
+   * - skew-2
+     - ab49cbf on signoff-8's routed database
+     - skew stage: window 0.728 to 0.438 ns on its own extraction in three rounds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 87 delay cells
+     - cts_5.rst
+   * - route-47
+     - 87dfa99 at 20% (b96478f rebuilt the skew stage's database unchanged)
+     - GDS with the skew stage, sign-off's parasitics, clocks, slack and electrical checks pass; clk_core 2.885 ns, skew 0.425 ns: own clock check passes
+     - +0.454 (all modes and clocks)
+     - 0
+     - +0.051
+     - 16,578 tracks over, 20,506 after repair, 0 edges short; skew stage 0 router violations, 0 antenna faults
+     - 0 (router)
+     - 36,277 cells; 23 delay cells, 6 taps larger
+     - cts_5.rst
+   * - route-48
+     - d1f28a4 (pipe 0's result pins spread evenly over M2's part of the east edge), at 20%
+     - GDS with the skew stage; sign-off's slack and electrical checks fail (setup -0.269 ns, scan_in[1] without port buffer); not taken
+     - -0.269 (func ss)
+     - -3.207
+     - +0.059
+     - 19,507 tracks over, 19,318 after repair, 0 edges short
+     - 0 (router)
+     - 36,277 cells; 44 delay cells
+     - cts_5.rst
+   * - signoff-9
+     - 9b7922b, make signoff THREADS=8 in a fresh clone, 20%
+     - make signoff: GDS, sign-off of base and ECO (OPEN, die area), own checks pass but the floorplan check, views; clk_core 2.885 ns, skew 0.425 ns on both revisions
+     - +0.454 func ss; ECO +0.217
+     - 0
+     - +0.051
+     - 16,578 tracks over, 20,506 after repair, 0 edges short; ECO 3 over, 0 short
+     - 0 (router), 0 (deck), LVS clean, 0 antenna nets
+     - 566,916 placed; 23 delay cells; ECO 61 cells moved, none added
+     - signoff_9.rst
