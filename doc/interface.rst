@@ -139,11 +139,23 @@ candidate row.
 Aging
 ~~~~~
 
-The scanner visits every row once per aging period, ``512 * age_tick`` clk_core cycles. It raises the age
-of each valid dynamic entry by one, and removes the entry when the age would reach 7. A source hit on the
-entry's own port sets its age back to 0 through a refresh. So a dynamic entry that sees no traffic is
-removed between 6 and 8 aging periods after its last refresh or learn: the extra period allows for a
-relocation that moves the entry across the scanner's position. ``age_tick`` = 0 stops the scanner. A row visit takes the engine up to about 16 cycles, plus the waits
+The scanner visits every row once per aging period, ``512 * age_tick`` clk_core cycles, in row order
+from 0 to 511. It raises the age of each valid dynamic entry by one, and removes the entry when the age
+would reach 7. A source hit on the entry's own port sets its age back to 0 through a refresh.
+
+A relocation keeps the resident's age, with one exception. A dynamic resident whose age is not 0 is
+written one age younger when its new row comes before its old row in the scanner's order. The order is
+counted from the next row that the scanner will visit, ``s``: row ``r`` is at distance
+``(r - s) mod 512``, and the row at the smaller distance comes first. Without this a resident moved from
+a row that the scanner has passed to one that it has not yet reached would be aged twice in one pass.
+
+So a relocation never brings a removal forward, and delays it by less than one aging period, the
+scanner's time from the old row to the new one. A dynamic entry that sees no traffic is removed no
+earlier than 6 aging periods after its last refresh or learn. It is removed within 7 periods if it stays
+in its row, within 8 if it was relocated once since, and within ``7 + n`` periods if it was relocated
+``n`` times, so two relocations can keep an entry for up to 9 periods.
+
+``age_tick`` = 0 stops the scanner. A row visit takes the engine up to about 16 cycles, plus the waits
 for free read and write slots, so the aging period holds only for an ``age_tick`` of 16 or more with
 slots free. A smaller ``age_tick`` makes every pass as fast as the engine can visit the rows, and a pass
 under traffic takes longer. A verifier of aging should wait for passes by time only with an
