@@ -298,5 +298,8 @@ check-floorplan-chain-fault: $(FLOW_DIR)/5_place.odb
 
 include flow/views.mk
 
+# AGING FIX
+include eco/fix_sources.mk
+
 # ECO REVISION
 include eco/eco.mk
