@@ -179,9 +179,13 @@ clock-check-fault: $(FLOW_DIR)/6_cts.odb
 
 # FOUR-STATE SIMULATION
 # The RTL and the clock tree's netlist start unknown; no control output may stay unknown after reset.
+# FOUR_STATE_RTL and FOUR_STATE_NETLIST name another revision's sources and netlist.
+FOUR_STATE_RTL ?= $(RTL_FILES)
+FOUR_STATE_NETLIST ?= $(FLOW_DIR)/6_cts.v
+FOUR_STATE_DIR ?= $(BUILD)/four_state
 four-state: $(FLOW_DIR)/6_cts.odb
-	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(BUILD)/four_state rtl $(RTL_FILES)
-	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(BUILD)/four_state netlist $(FLOW_DIR)/6_cts.v
+	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_DIR) rtl $(FOUR_STATE_RTL)
+	SIMULATE="$(SIMULATE)" scripts/four_state.sh $(FOUR_STATE_DIR) netlist $(FOUR_STATE_NETLIST)
 
 # Both runs must fail once the transmitter's byte count loses its reset.
 four-state-fault: $(FLOW_DIR)/6_cts.odb
@@ -232,17 +236,21 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 
 # SIGN-OFF, OUTSIDE CI
 # Every result is built again from the sources, then the sign-off command runs whole and records its
-# figures, the project's own checks run on the final views, and the hand-off views are written and read
-# back. The ECO revision follows on the routed base, with its own sign-off, checks and views. Each step
-# runs even when one before it failed, and the target fails when any did.
+# figures and the project's own checks run, for each level in turn: the frozen base (fdb), the aging fix
+# on its routed database (fdb_fix, the delivered base revision), and the neighbour ECO on the fix's
+# routed database (fdb_eco). Each ECO reads its start's sign-off parasitics. The hand-off views of both
+# delivered revisions are written and read back. Each step runs even when one before it failed, and the
+# target fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
 # goes to sign-off is built at the utilization below. 20.5% routes clean with the tree of run route-13,
 # but with the tree balanced on its global routes setup fails there by 0.113 ns (run cts-42), and 20%
 # closes (route_9.rst, cts_4.rst).
 ROUTED_UTILIZATION := 0.20
 SIGNOFF_OUT := $(BUILD)/signoff/fdb
+FIX_SIGNOFF_OUT := $(BUILD)/signoff/fix
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(FIX_DIR) $(FIX_SIGNOFF_OUT) \
+	  $(BUILD)/fix_equivalence $(BUILD)/scan_sim_fix $(BUILD)/four_state_fix $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
 	@failed=""; \
 	$(MAKE) --no-print-directory gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed gds"; \
 	signoff run signoff/fdb.toml -j $(THREADS) --record || failed="$$failed signoff"; \
@@ -250,12 +258,19 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory four-state UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory fix-equivalence UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-equivalence"; \
+	$(MAKE) --no-print-directory fix-gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix"; \
+	signoff run signoff/fdb_fix.toml -j $(THREADS) --record --out $(FIX_SIGNOFF_OUT) || failed="$$failed fix-signoff"; \
+	$(MAKE) --no-print-directory fix-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-report"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FIX_DIR)/fix.v SCAN_CHAINS=$(FIX_DIR)/reports/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-scan-sim"; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(FIX_RTL_FILES)" FOUR_STATE_NETLIST=$(FIX_DIR)/fix.v FOUR_STATE_DIR=$(BUILD)/four_state_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-four-state"; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FIX_DIR)/fix.odb CLOCK_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-clock-check"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory eco-gds || failed="$$failed eco"; \
 	signoff run signoff/fdb_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed eco-signoff"; \
 	$(MAKE) --no-print-directory eco-report || failed="$$failed eco-report"; \
 	$(MAKE) --no-print-directory eco-report-fault || failed="$$failed eco-report-fault"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/eco.v SCAN_SIM=$(BUILD)/scan_sim_eco UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAINS=$(FIX_DIR)/reports/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_eco UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-scan-sim"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-clock-check"; \
 	$(MAKE) --no-print-directory views-eco || failed="$$failed views-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
@@ -272,9 +287,10 @@ scan-timing: $(FLOW_DIR)/5_place.odb
 # Every chain shifts a pattern of its length and more through the kit's functional cell models, with
 # the SRAMs as stubs outside the chains. SCAN_NETLIST=FILE runs it on a later netlist of the flow.
 SCAN_NETLIST ?= $(FLOW_DIR)/5_place.v
-SCAN_SIM := $(BUILD)/scan_sim
+SCAN_SIM ?= $(BUILD)/scan_sim
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-scan_run = $(PYTHON) scripts/scan_sim.py run --chains $(REPORTS)/scan_chains.txt --sram-lef $(FLOW_DIR)/macro/sram.lef \
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+scan_run = $(PYTHON) scripts/scan_sim.py run --chains $(SCAN_CHAINS) --sram-lef $(FLOW_DIR)/macro/sram.lef \
 	--cell-models $(CELL_MODELS) --simulator $(SIMULATE)
 
 scan-sim: $(FLOW_DIR)/5_place.odb

@@ -1,22 +1,35 @@
 # ECO REVISION
-# The ECO works on the routed base at the routed build's utilization, with the parasitics that the
-# base's sign-off extracted. Its database, views and reports go to $(ECO_DIR).
+# The ECO works on a routed start at the routed build's utilization, with the parasitics that the
+# start's sign-off extracted. Its database, views and reports go to $(ECO_DIR). ECO_START names the
+# start: fix, the aging fix's layout (the delivered base revision), or base, the frozen release.
+ECO_START ?= fix
 ECO_DIR := $(BUILD)/eco
 ECO_REPORTS := $(ECO_DIR)/reports
-ECO_BASE := $(FLOW_DIR)/final.odb
 ECO_SDC := constraints/fdb_eco.sdc
+ifeq ($(ECO_START),fix)
+ECO_BASE := $(FIX_DIR)/fix.odb
+ECO_BASE_TARGET := fix
+ECO_SPEF ?= $(FIX_SIGNOFF_OUT)/parasitics
+ECO_BASE_NETLIST := $(FIX_DIR)/fix.v
+ECO_SCAN_ORDER := $(FIX_DIR)/reports/scan_order.txt
+else
+ECO_BASE := $(FLOW_DIR)/final.odb
+ECO_BASE_TARGET := $(FLOW_DIR)/final.odb
 ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics
+ECO_BASE_NETLIST := $(FLOW_DIR)/final.v
+ECO_SCAN_ORDER := $(REPORTS)/scan_order.txt
+endif
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl $(ECO_SDC) \
 	$(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/final_checks.tcl $(ECO_BASE) $(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef
 
 .PHONY: eco eco-base eco-gds eco-report eco-report-fault eco-signoff
 
-# The base is made, or found up to date, at the routed build's utilization.
+# The start is made, or found up to date, at the routed build's utilization.
 eco-base:
-	$(MAKE) --no-print-directory $(ECO_BASE) UTILIZATION=$(ROUTED_UTILIZATION)
+	$(MAKE) --no-print-directory $(ECO_BASE_TARGET) UTILIZATION=$(ROUTED_UTILIZATION)
 	@test -f $(ECO_SPEF)/ss_100C_1v60.spef -a -f $(ECO_SPEF)/ff_n40C_1v95.spef || \
-	  { echo "no base parasitics in $(ECO_SPEF): sign off the base first"; exit 1; }
+	  { echo "no parasitics of the start in $(ECO_SPEF): sign off the start first"; exit 1; }
 
 # The stamp counts the routed build's utilization, whatever the caller's, so that the ECO is made once.
 eco: $(ECO_DIR)/eco.odb
@@ -41,8 +54,8 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
 
 # DISTURBANCE AGAINST THE LIMITS
 # Cells moved, resized, added and removed, new flops with their clock leaf and chain, and moved pins.
-eco_report = $(PYTHON) scripts/eco_report.py --base-def $(FLOW_DIR)/final.def --base-netlist $(FLOW_DIR)/final.v \
-	--scan-order $(REPORTS)/scan_order.txt --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+eco_report = $(PYTHON) scripts/eco_report.py --base-def $(ECO_BASE:.odb=.def) --base-netlist $(ECO_BASE_NETLIST) \
+	--scan-order $(ECO_SCAN_ORDER) --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	--moved-pins 'p1_res_*'
 
 eco-report: $(ECO_DIR)/eco.odb

@@ -9,6 +9,9 @@ FIX_REGISTERS := eco/aging_fix_registers.txt
 FIX_DESIGN := $(FIX_DIR)/design.json
 FIX_RTL_FILES = $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(RTL_FILES))
 FIX_NETLIST := $(FIX_DIR)/fdb.v
+# The sign-off configuration includes the frozen table's exceptions, which the layout stage writes.
+# Until the layout exists the file lists none, so that the function checks can run without it.
+FIX_FROZEN := $(FIX_DIR)/frozen.toml
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 SPLICE_LIBS := --liberty $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	--liberty $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --macro $(SRAM)
@@ -20,6 +23,7 @@ fix-sources: $(FIX_DESIGN)
 $(FIX_DESIGN): FORCE
 	$(call run_if_changed,$(FIX_PATCH) $(DESIGN_JSON) scripts/eco_sources.py $(wildcard rtl/*.sv tb/*.sv tb/*.svh),\
 	  $(PYTHON) scripts/eco_sources.py --design $(DESIGN_JSON) --patch $(FIX_PATCH) --out $(FIX_SRC) > $(FIX_DIR)/sources.log 2>&1 || { cat $(FIX_DIR)/sources.log; exit 1; })
+	@test -f $(FIX_FROZEN) || printf '# No layout of the fix yet: its layout stage writes the exceptions here.\n[frozen]\nexcept = []\n' > $(FIX_FROZEN)
 
 # SYNTHESIS OF THE PATCHED RTL
 fix-synth: $(FIX_DIR)/synth/fdb.v

@@ -1,13 +1,13 @@
 # HAND-OFF VIEWS
 # The views of one revision are written from its routed database, netlist and GDS, the folder of its
 # extracted parasitics (CORNER.spef) and its SDC files, into build/views/REVISION. The defaults name the
-# base revision after make signoff, whose sign-off run extracted the parasitics. The views are written
-# again on every call, and nothing of the flow is rebuilt for them.
+# delivered base revision, the aging fix, after make signoff, whose sign-off run extracted the
+# parasitics. The views are written again on every call, and nothing of the flow is rebuilt for them.
 VIEWS_REVISION ?= base
-VIEWS_DB ?= $(FLOW_DIR)/final.odb
-VIEWS_NETLIST ?= $(FLOW_DIR)/final.v
-VIEWS_GDS ?= $(FLOW_DIR)/final.gds
-VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_DB ?= $(BUILD)/fix/fix.odb
+VIEWS_NETLIST ?= $(BUILD)/fix/fix.v
+VIEWS_GDS ?= $(BUILD)/fix/fix.gds
+VIEWS_SPEF_DIR ?= $(BUILD)/signoff/fix/parasitics
 VIEWS_SDC ?= $(SDC)
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

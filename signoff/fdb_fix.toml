@@ -1,0 +1,161 @@
+# The fix's layout stage writes the frozen table's exceptions with the layout (see below).
+include = ["signoff/fdb_fix.limits.toml", "build/fix/frozen.toml"]
+design = "build/fix/design.json"
+patience = 2
+
+# The design file and the netlist are made by make: the patched copy of rtl/ and tb/, and the base's
+# synthesized netlist with the changed registers' cones spliced in.
+[files]
+synth = "build/fix/fdb.v"
+def = "build/fix/fix.def"
+gds = "build/fix/fix.gds"
+
+# FROZEN BASE
+# The fix starts from the base's final layout. Its clock tree, placement, pins with their order, and
+# outline stay as they are. The exceptions, in build/fix/frozen.toml, are the base's cells that the
+# splice removed, found by the layout stage and listed by name with the reason.
+[frozen]
+start = "build/flow/final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the aging fix replaces the fan-in logic of the table's write registers for the age and parity bits"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fdb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdb.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macro/sram.lef"
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+# Shift mode keeps the functional budgets, so that the ports stay timed while the chains run.
+[[timing.port]]
+name = ["p0_req_*", "p1_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["p0_res_*", "p1_res_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["cfg_rx_*", "cfg_tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# RESET PORTS IN SHIFT MODE
+# The tester changes each reset half a shift period after the rising edge of its clock.
+[[timing.port]]
+name = ["rst_core_n", "rst_mgmt_n"]
+modes = ["shift"]
+input_ns = [20.0, 20.0]
+
+# SCAN PORTS
+# The chains are timed in both modes, since the timer can't see that scan_en deselects them in
+# functional mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+# SRAM INPUT PINS
+[[timing.macro_pin]]
+name = ["u_core.g_bank*.u_bank.u_ram_*.u_macro/addr*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/din0*",
+        "u_core.g_bank*.u_bank.u_ram_*.u_macro/csb*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/web0",
+        "u_core.g_bank*.u_bank.u_ram_*.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns input transition limit is met by no kit cell; the SDC's design limit holds these pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout; functional mode holds scan_en low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.second_stage"]
+to = ["u_cfg.u_core_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized core reset clears the core side of both FIFOs in clk_mgmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_mgmt.second_stage"]
+to = ["u_cfg.u_mgmt_reset_sync.first_stage"]
+modes = ["func"]
+stages = 2
+reason = "the synchronized management reset clears the management side of both FIFOs in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mgmt_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive every register's reset directly, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_engine.clearing"]
+to = ["u_cfg.u_clearing_sync.first_stage"]
+stages = 2
+reason = "the table clear flag is a level that holds for 512 clk_core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.write_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_command_fifo.read_gray"]
+to = ["u_cfg.u_command_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the command FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.write_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_write_to_read.first_stage"]
+stages = 3
+reason = "Gray write pointer of the message FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_message_fifo.read_gray"]
+to = ["u_cfg.u_message_fifo.g_pointer_sync*.u_read_to_write.first_stage"]
+stages = 3
+reason = "Gray read pointer of the message FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_command_fifo.g_word[*].word", "u_cfg.u_message_fifo.g_word[*].word"]
+reason = "FIFO words, read only after the Gray pointer that exposes them has crossed its synchronizer"
