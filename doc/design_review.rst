@@ -392,6 +392,43 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - The moved resident is written one age younger. Moved the other way it misses a visit, which the
        eighth period covers. Two relocations of one entry in one pass can still make it 9.
      - bench run ``test=fill`` (run rtl-3)
+   * - E1
+     - The aging fix's plan added its relocation cases as a thirteenth bench run. The sign-off command
+       takes at most twelve, so the bench check would fail on the run count.
+     - serious
+     - The cases are further steps of the existing aging run, in the bench change that goes with the
+       fix, and all twelve runs stay under the bench's 40 s.
+     - bench run ``test=aging`` (runs aging-1, aging-2)
+   * - E2
+     - The plan compared the fixed layout with a fresh synthesis of the patched RTL. Synthesis reorders
+       the parity and hash XOR networks whenever its input changes, so those compare points stay
+       undecided, and an undecided point fails the equivalence check.
+     - serious
+     - Only the changed registers' cones are taken from the fresh synthesis and spliced into the base's
+       own netlist, which is then ``files.synth`` of both delivered revisions.
+     - ``make fix-equivalence`` (run equiv-7); sign-off's equiv of ``fdb_fix`` and ``fdb_eco``
+   * - E3
+     - The plan met the mutant survivors with internal assertions. Mutants are drawn from the RTL without
+       its assertions and the bench sees only the ports, so an assertion catches no mutant.
+     - moderate
+     - Each survivor gets a port-level sequence as steps of an existing run, or a record of the sequences
+       tried and why none can show it.
+     - record Mutants 4 (run mutants-6)
+   * - E4
+     - The plan kept CI's function job on the frozen base and added a second bench build for the fix. The
+       two builds would take CI well past its 20 minutes.
+     - moderate
+     - CI's function job runs on ``fdb_fix`` alone, whose bench holds all of ``tb/`` with the fix's
+       patch. The frozen base's function checks run in ``make signoff``.
+     - CI at the landing commit
+   * - E5
+     - The plan rebuilt the base with the scan-input buffers held against repair and built the ECO on the
+       rebuilt base. The ECO would then start from a database that was never released or signed off.
+     - moderate
+     - The base's flow stays as released and both ECOs start from release 1.2's database. Both ECO
+       scripts hold the scan-input buffers. Holding them in the base's own flow waits for a later rebuild
+       of the base, listed in the README.
+     - run signoff-10
 
 Findings not taken
 ------------------

@@ -209,6 +209,10 @@ Aging and counts
 * The recount builds separate counters. During the pass every write's removals and insertions are applied
   to them for rows that the pass has already visited, a relocation counting as both. The counters replace
   the live ones when the pass ends, so an entry that moves across the scanner's position is counted once.
+* A relocation writes a dynamic resident one age younger when its new row comes before its old row in
+  the scanner's order from the scanner's next row (the aging fix, below). Both relocating writers apply
+  it, the engine at the write's take and the sequencer in its write state, since the scanner stands
+  still at both.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -664,6 +668,55 @@ The post-route stage then took the window from 0.747 ns to 0.415 ns in two round
 with 23 delay cells and six taps one size larger, and sign-off's parasitics read 2.885 ns and 0.425 ns
 (run route-47, Clock tree 5). The release build of run signoff-9 reads the same on the base and on the
 ECO revision, whose tree is frozen, so both limits hold with 0.61 ns and 0.17 ns to spare.
+
+Aging fix
+---------
+
+Release 1.2 carries the aging hole of design review row N13. A relocation keeps the resident's age, so
+a resident moved from a row that the scanner has passed to one that it has not reached is aged twice in
+the pass and can be removed a period early. The frozen base (level ``fdb``) keeps it. The delivered base
+revision (``fdb_fix``) carries the fix as a functional ECO on the base's routed database, and the ECO
+revision (``fdb_eco``) is the neighbour ECO's unchanged script run on ``fdb_fix``.
+
+The fix
+~~~~~~~
+
+When a relocation writes a dynamic resident whose age is not 0, it compares the two rows' distances
+from the scanner's next row ``s``, ``(row - s) mod 512``. If the new row is nearer, the resident is
+written one age younger, and word 1's parity is corrected for the changed bits. The engine takes ``s``
+at the write's take and the sequencer in its write state. In both the scanner stands still, because a
+visit starts only when no single write waits and a command runs alone. No register is added.
+
+Take an entry's progress toward removal, in periods, as its age plus the part of a period since the
+scanner last passed its row. It grows by one each period, and the entry is removed when it reaches 7.
+Right after a learn or refresh it is below 1, so the removal comes more than 6 periods later. A move
+from row ``x`` to row ``y`` changes the part of a period by the difference of the two rows' times to
+their next visit. That difference is positive exactly when ``y`` comes first, and then the fix takes one
+age off. Each move therefore lowers the progress by less than one period, the scanner's time from ``x``
+to ``y`` in its order, and never raises it. At age 0 the correction is skipped, but the progress is then
+below 1 at a time after the learn, so the removal still comes more than 6 periods after it. An entry
+moved ``n`` times is removed within ``7 + n`` periods, as the interface note states, and two moves can
+keep it for up to 9. A fix with no such tail would have to store the entry's phase, which the 64-bit
+entry has no bit for.
+
+Building the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL and bench change is ``eco/aging_fix.patch``. make applies it to a copy of ``rtl/`` and ``tb/``
+  in ``build/fix/src`` and writes a design file for the copy. The frozen ``rtl/`` and the base's scripts
+  stay as released, so make rebuilds ``fdb`` unchanged.
+* The registers that the patch changes are taken from its diff. The corrected entry reaches only the
+  write data of the moved resident's bank, so they are the banks' word-1 write registers of the age and
+  parity bits, ``din0_pin[28]`` to ``[31]`` of each bank, 16 in all (``eco/aging_fix_registers.txt``).
+* The patched copy is synthesized with the base's settings. Synthesis reorders the parity and hash XOR
+  networks whenever its input changes, so the fresh netlist is not compared with the base's. The 16
+  registers' fan-in cones are copied from it into the base's own synthesized netlist, the cone inputs
+  joined to the base's registers by name, and the base's gates that then drive nothing are swept
+  (``scripts/eco_splice.py``). The cones hold 963 cells (5,911 um2) and the sweep removes 95 (663 um2),
+  because most of the old cones' logic also feeds the other write bits. The spliced netlist is
+  ``files.synth`` of ``fdb_fix`` and ``fdb_eco``, and the equivalence job proves it equal to the patched
+  RTL from reset (``make fix-equivalence``). The same job fails against the frozen RTL.
+* The same splice is applied to the base's routed database by the fix's layout stage (below).
 
 Sizes and margins
 -----------------
