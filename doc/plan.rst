@@ -715,7 +715,9 @@ Building the revision
   (``scripts/eco_splice.py``). The cones hold 963 cells (5,911 um2) and the sweep removes 95 (663 um2),
   because most of the old cones' logic also feeds the other write bits. The spliced netlist is
   ``files.synth`` of ``fdb_fix`` and ``fdb_eco``, and the equivalence job proves it equal to the patched
-  RTL from reset (``make fix-equivalence``). The same job fails against the frozen RTL.
+  RTL from reset (``make fix-equivalence``). Against the frozen RTL the same job does not pass: it
+  names a cell of the new cones as the suspect but finds no trace within its budget, because the
+  designs part only after a relocation at a particular scanner position, and it ends inconclusive.
 * The same splice is applied to the base's routed database by the fix's layout stage (below).
 
 Sizes and margins
