@@ -7,7 +7,7 @@ ECO_BASE := $(FLOW_DIR)/final.odb
 ECO_SDC := constraints/fdb_eco.sdc
 ECO_SPEF ?= $(SIGNOFF_OUT)/parasitics
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl $(ECO_SDC) \
+ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl eco/scan_inputs.tcl $(ECO_SDC) \
 	$(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/final_checks.tcl $(ECO_BASE) $(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef
 
 .PHONY: eco eco-base eco-gds eco-report eco-report-fault eco-signoff

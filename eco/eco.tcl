@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow load_corners.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan_inputs.tcl]
 read_sdc $::env(FDB_ECO_SDC)
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set reports $::env(FDB_ECO_REPORTS)
@@ -159,9 +160,12 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterat
 
 # REPAIR
 # The build's repair on extracted parasitics aims at zero slack here, not at the base's margins, so
-# that it touches only what the ECO broke. Base cells stay locked while it legalizes its changes.
+# that it touches only what the ECO broke. Base cells stay locked while it legalizes its changes, and
+# the scan input buffers are held.
 lock_base_cells
+set scan_held [hold_scan_inputs]
 source $::env(FDB_ECO_REPAIR)
+release_scan_inputs $scan_held
 restore_base_status
 
 # The repair leaves its own working parasitics behind, so the report extracts afresh.
