@@ -142,7 +142,8 @@ parser.add_argument("--eco-def")
 parser.add_argument("--eco-netlist")
 parser.add_argument("--scan-order", help="the base's scan order: chain, position, flop")
 parser.add_argument("--cell-lef", help="the cell library's LEF, for cell areas")
-parser.add_argument("--moved-pins", default="p1_res_*", help="the only pins that may move, to the west half of the south edge")
+parser.add_argument("--moved-pins", default="p1_res_*",
+                    help="the only pins that may move, to the west half of the south edge; empty for none")
 parser.add_argument("--fault-copy", nargs=2, metavar=("DEF", "COPY"))
 parser.add_argument("--fault-pin")
 args = parser.parse_args()
@@ -276,21 +277,25 @@ for name in moved_pins:
         continue
     layer, x_low, y_low, x_high, y_high = eco_pins[name]
     on_south_west = y_low == south_west[1] and x_low >= south_west[0] and x_high <= south_west[2]
-    allowed = fnmatch.fnmatchcase(name, args.moved_pins)
+    allowed = args.moved_pins and fnmatch.fnmatchcase(name, args.moved_pins)
     if allowed and on_south_west:
         continue
     reason = "is on the south edge's west half" if on_south_west else f"is at {x_low / 1000:.2f} {y_low / 1000:.2f} um"
-    print(f"FAIL pin {name} moved and {reason}, but only {args.moved_pins} may move, to the south edge's west half")
+    rule = f"only {args.moved_pins} may move, to the south edge's west half" if args.moved_pins else "no pin may move"
+    print(f"FAIL pin {name} moved and {reason}, but {rule}")
     failures.append(f"pin {name}")
+if not args.moved_pins:
+    print(f"{'FAIL' if moved_pins else 'PASS'} pins: {len(moved_pins)} of {len(base_pins)} moved, none may move")
 stay = sorted(name for name in eco_pins if fnmatch.fnmatchcase(name, args.moved_pins))
 away = [name for name in stay if not (eco_pins[name][2] == south_west[1] and eco_pins[name][1] >= south_west[0]
                                       and eco_pins[name][3] <= south_west[2])]
-verdict = "PASS" if stay and not away else "FAIL"
-print(f"{verdict} pins {args.moved_pins}: {len(stay) - len(away)} of {len(stay)} on the west half of the south edge, "
-      f"x {min(eco_pins[name][1] for name in stay) / 1000:.2f} to {max(eco_pins[name][3] for name in stay) / 1000:.2f} um "
-      f"of {die[2] / 1000:.2f}" if stay else f"FAIL no pin matches {args.moved_pins}")
-if verdict == "FAIL":
-    failures.append(f"pins {args.moved_pins}")
+if args.moved_pins:
+    verdict = "PASS" if stay and not away else "FAIL"
+    print(f"{verdict} pins {args.moved_pins}: {len(stay) - len(away)} of {len(stay)} on the west half of the south edge, "
+          f"x {min(eco_pins[name][1] for name in stay) / 1000:.2f} to {max(eco_pins[name][3] for name in stay) / 1000:.2f} um "
+          f"of {die[2] / 1000:.2f}" if stay else f"FAIL no pin matches {args.moved_pins}")
+    if verdict == "FAIL":
+        failures.append(f"pins {args.moved_pins}")
 if eco_die != die:
     failures.append("die")
     print("FAIL the die changed")
