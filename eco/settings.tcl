@@ -8,3 +8,8 @@ set pin_middle_clearance 10           ;# um kept free west of the die's middle
 # left them. Hold keeps the routing stage's margin.
 set eco_setup_margin 0.0
 set eco_hold_margin 0.05
+
+# FUNCTIONAL FIX
+# A new cell takes a spare of its function only where the spare stands within this distance of the
+# cell's target, so that the wire out to the spare and back stays within the cell's own net lengths.
+set spare_reach 100                   ;# um
