@@ -454,7 +454,32 @@ foreach inst $new_cells {
 }
 close $placed_log
 
+# REPAIR OF THE NEW LOGIC
+# The new cells come at the sizes that synthesis chose on its own wire estimates. Routed as they are,
+# they left the changed registers 7.1 ns short of setup, and the routed repair set those ends apart and
+# mended only 2.2 ns of it. So the new nets are routed globally first, and the new logic is sized and
+# buffered on those routes with every base cell held, before the detailed route.
+global_route -end_incremental
+estimate_parasitics -global_routing
+set held_base {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_base $inst
+    }
+}
+lock_base_cells
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst $held_base { $inst setDoNotTouch 0 }
+report_fix_paths $reports/timing_global_routes.txt
+
 # ROUTING OF THE CHANGED NETS
+global_route -start_incremental
+detailed_placement
+restore_base_status
+check_placement -verbose
+set new_cells [lmap inst [$block getInsts] { if {[dict exists $base_cells [$inst getName]]} continue; set inst }]
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -466,7 +491,7 @@ foreach name $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "routing: [llength $touched] nets changed"
+puts "routing: [llength $touched] nets changed, [llength $new_cells] new cells"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
     -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \

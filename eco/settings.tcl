@@ -11,5 +11,7 @@ set eco_hold_margin 0.05
 
 # FUNCTIONAL FIX
 # A new cell takes a spare of its function only where the spare stands within this distance of the
-# cell's target, so that the wire out to the spare and back stays within the cell's own net lengths.
+# cell's target. The wire out to a spare and back costs setup at the slow corner: in a trial on the
+# routed base, four spares 1,230 to 1,330 um from their targets, three of them in series, cost 4.0 ns
+# after the repair and left 47 pins at their slew or load limits before it.
 set spare_reach 100                   ;# um
