@@ -20,7 +20,7 @@ ECO_BASE_NETLIST := $(FLOW_DIR)/final.v
 ECO_SCAN_ORDER := $(REPORTS)/scan_order.txt
 endif
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl $(ECO_SDC) \
+ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl eco/scan_inputs.tcl $(ECO_SDC) \
 	$(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/final_checks.tcl $(ECO_BASE) $(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef
 
 .PHONY: eco eco-base eco-gds eco-report eco-report-fault eco-signoff
