@@ -316,6 +316,7 @@ include flow/views.mk
 
 # AGING FIX
 include eco/fix_sources.mk
+include eco/fix.mk
 
 # ECO REVISION
 include eco/eco.mk

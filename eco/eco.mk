@@ -54,12 +54,14 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
 
 # DISTURBANCE AGAINST THE LIMITS
 # Cells moved, resized, added and removed, new flops with their clock leaf and chain, and moved pins.
+# The report's own verdict decides the target, and its text is kept.
 eco_report = $(PYTHON) scripts/eco_report.py --base-def $(ECO_BASE:.odb=.def) --base-netlist $(ECO_BASE_NETLIST) \
 	--scan-order $(ECO_SCAN_ORDER) --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	--moved-pins 'p1_res_*'
 
 eco-report: $(ECO_DIR)/eco.odb
-	$(eco_report) --eco-def $(ECO_DIR)/eco.def --eco-netlist $(ECO_DIR)/eco.v | tee $(ECO_REPORTS)/disturbance.txt
+	$(eco_report) --eco-def $(ECO_DIR)/eco.def --eco-netlist $(ECO_DIR)/eco.v > $(ECO_REPORTS)/disturbance.txt; \
+	  status=$$?; cat $(ECO_REPORTS)/disturbance.txt; exit $$status
 
 # The report must fail on a copy of the ECO in which one request pin moved too.
 eco-report-fault: $(ECO_DIR)/eco.odb

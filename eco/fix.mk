@@ -23,7 +23,7 @@ fix-base:
 
 fix: $(FIX_DIR)/fix.odb
 $(FIX_DIR)/fix.odb: UTILIZATION := $(ROUTED_UTILIZATION)
-$(FIX_DIR)/fix.odb: fix-base FORCE
+$(FIX_DIR)/fix.odb: $(FIX_NETLIST) fix-base FORCE
 	$(call run_if_changed,$(FIX_INPUTS),\
 	  FDB_STAGE_IN=$(abspath $(FIX_BASE)) FDB_STAGE_OUT=$(abspath $(FIX_DIR)/fix) FDB_SDC=$(abspath $(FIX_SDC)) \
 	  FDB_FIX_CONE=$(abspath $(FIX_CONE)) FDB_FIX_SPEF=$(abspath $(FIX_SPEF)) FDB_REPORTS=$(abspath $(FIX_REPORTS)) \
