@@ -544,12 +544,18 @@ dict for {name cell} $base_cells {
         lappend moved $name
     }
 }
+# Sign-off's placement compare passes over antenna diodes, as it does over fill, and it fails an
+# exception that matches no change, so removed diodes are left out of the list.
+set removed [lmap name $removed {
+    if {[lindex [dict get $base_cells $name] 1] eq $antenna_diode} continue
+    set name
+}]
 set frozen [open $::env(FDB_FIX_FROZEN) w]
 puts $frozen "# Written by eco/fix.tcl: the base cells that the functional fix removed, moved, resized or took from the spares."
 puts $frozen {[frozen]}
 puts $frozen {except = [}
 foreach {names reason} [list \
-    $removed "logic that fed only the old inputs of the changed registers, swept with its antenna diodes" \
+    $removed "logic that fed only the old inputs of the changed registers, swept" \
     $dropped "removed by the repair" \
     $moved "moved by the legalization of the new cells or by the repair" \
     $resized "resized by the repair" \
