@@ -8,7 +8,10 @@ rows S1 to S4, and the implementation rows I1 to I9. The plan of the narrowed ba
 the same way before its RTL was written, which added rows N1 to N12, and its first bench runs added N13.
 That change was not taken (plan, Wire budget), so the fixes of rows N1 to N13 stand in its own plan
 (commit 886d262) and not in the release's. Rows N2 to N5 and N12 name faults of text that the release's
-plan shares, and N13 is a fault of the release's engine as well, which stays open.
+plan shares, and N13 is a fault of the release's engine as well. The aging fix of release 1.3 closes
+N13 in the delivered revisions. Its plan was read the same way, which added rows E1 to E5, and the fix
+itself with the interface note was read by one more reader, who worked the relocation cases, the clear,
+each reset and an ``age_tick`` change through it, which added rows A1 to A5.
 Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
@@ -387,11 +390,14 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - A relocation that moves a resident from a row the scanner has passed in this pass to one it has
        not reached ages it twice in the pass, so it is removed 5 to 6 periods after its learn, against
        the interface note's 6 to 8. The narrowed interface's timing showed it (bench run ``test=fill``,
-       run rtl-2); the engine had the same hole before.
+       run rtl-2), and the release's engine has the same hole.
      - serious
-     - The moved resident is written one age younger. Moved the other way it misses a visit, which the
-       eighth period covers. Two relocations of one entry in one pass can still make it 9.
-     - bench run ``test=fill`` (run rtl-3)
+     - Fixed in the delivered revisions by the aging fix, a functional ECO on the released base (plan,
+       Aging fix). A moved resident with a non-zero age is written one age younger when its new row
+       comes first in the scanner's order. Removal then comes no earlier than 6 periods, and within
+       ``7 + n`` for ``n`` relocations (rows A1 to A5). The frozen base ``fdb`` keeps the hole.
+     - bench run ``test=aging``: fails on the frozen RTL (run aging-1), passes on ``fdb_fix`` and
+       ``fdb_eco`` (runs aging-2, signoff-10)
    * - E1
      - The aging fix's plan added its relocation cases as a thirteenth bench run. The sign-off command
        takes at most twelve, so the bench check would fail on the run count.
@@ -429,6 +435,43 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        scripts hold the scan-input buffers. Holding them in the base's own flow waits for a later rebuild
        of the base, listed in the README.
      - run signoff-10
+   * - A1
+     - The note said that a relocation never brings a removal forward. A resident of age 0 keeps its
+       age, so learned at row 5 with the scanner at 10 and moved to row 20 it is removed 0.97 periods
+       sooner than if it had stayed.
+     - minor
+     - The note names the age-0 case: the removal can come sooner, never less than 6 periods after
+       the learn or refresh. The RTL comment says up to a period.
+     - bench run ``test=aging`` (a refresh and a move in one pass)
+   * - A2
+     - The bound was given in periods of time. With ``age_tick`` set to 0 for 10 million cycles and
+       back, an entry outlives 7 periods of time. The note also did not say that a setting keeps the
+       scanner's position and restarts its timer, or that ``age_tick`` 0 freezes every age.
+     - moderate
+     - The bound is counted in row visits, and the note states the setting's effect and the first
+       visit after a core reset.
+     - bench run ``test=aging`` (``age_tick`` settings between steps)
+   * - A3
+     - The note did not say when ``s`` is taken. A resident read with the scanner at 199 and written
+       after the visit of its free new row 199 keeps its age, where a verifier that takes ``s`` at the
+       read predicts one younger.
+     - minor
+     - ``s`` is taken when the relocation is written, and a move at the visit of its old or new row may
+       fall on either side of it.
+     - bench run ``test=aging`` (moves swept across the visit window)
+   * - A4
+     - Every relocation delays the removal by the scanner's time from the old row to the new one, so
+       an idle entry that relocations move about twice a pass keeps a constant age and is never
+       removed.
+     - minor
+     - Not fixable with a 3-bit age and no spare bit, since any rule that makes a moved resident
+       younger less often breaks the 6-period minimum. Stated in the note's bound ``7 + n``.
+     - plan, Aging fix
+   * - A5
+     - The plan's sections on relocation and aging and row N13 did not describe the fix.
+     - minor
+     - The plan's aging section and row N13 now do.
+     - \-
 
 Findings not taken
 ------------------

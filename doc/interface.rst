@@ -145,17 +145,27 @@ would reach 7. A source hit on the entry's own port sets its age back to 0 throu
 
 A relocation keeps the resident's age, with one exception. A dynamic resident whose age is not 0 is
 written one age younger when its new row comes before its old row in the scanner's order. The order is
-counted from the next row that the scanner will visit, ``s``: row ``r`` is at distance
-``(r - s) mod 512``, and the row at the smaller distance comes first. Without this a resident moved from
-a row that the scanner has passed to one that it has not yet reached would be aged twice in one pass.
+counted from the next row that the scanner will visit, ``s``, taken when the relocation is written: row
+``r`` is at distance ``(r - s) mod 512``, and the row at the smaller distance comes first. Without this a
+resident moved from a row that the scanner has passed to one that it has not yet reached would be aged
+twice in one pass. No write takes place during a row visit, so a relocation that falls at the visit of
+its old or new row is written either before or after that visit, and a verifier must accept both.
 
-So a relocation never brings a removal forward, and delays it by less than one aging period, the
-scanner's time from the old row to the new one. A dynamic entry that sees no traffic is removed no
-earlier than 6 aging periods after its last refresh or learn. It is removed within 7 periods if it stays
-in its row, within 8 if it was relocated once since, and within ``7 + n`` periods if it was relocated
-``n`` times, so two relocations can keep an entry for up to 9 periods.
+Bounds are counted in row visits, 512 to a period. A dynamic entry that sees no traffic is removed no
+earlier than 6 periods after its last refresh or learn. It is removed within 7 periods if it stays in its
+row, within 8 if it was relocated once since, and within ``7 + n`` periods if it was relocated ``n``
+times, so two relocations can keep an entry for up to 9 periods. A relocation of a resident with a
+non-zero age never brings its removal forward and delays it by less than one period, the scanner's time
+from the old row to the new one. A resident of age 0 keeps its age, so its move can bring the removal
+forward, but never to less than 6 periods after the refresh or learn. The 3-bit age leaves no room to
+record where in a pass an entry was last aged, so every relocation adds its delay: an idle entry that
+relocations move about twice a pass is never removed.
 
-``age_tick`` = 0 stops the scanner. A row visit takes the engine up to about 16 cycles, plus the waits
+A new ``age_tick`` keeps the scanner's position and restarts its timer, so the next visit follows the
+setting by one ``age_tick``, and the first visit after a core reset is of row 0, one ``age_tick`` after
+the clear ends.
+
+``age_tick`` = 0 stops the scanner, and every age stays as it is. A row visit takes the engine up to about 16 cycles, plus the waits
 for free read and write slots, so the aging period holds only for an ``age_tick`` of 16 or more with
 slots free. A smaller ``age_tick`` makes every pass as fast as the engine can visit the rows, and a pass
 under traffic takes longer. A verifier of aging should wait for passes by time only with an
