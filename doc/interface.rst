@@ -176,8 +176,13 @@ Configuration
 
 A command is one packet on cfg_rx, ended by cfg_rx_last. Multi-byte fields are big-endian. A key field is
 eight bytes: the VID in the low 12 bits of two bytes (upper four bits zero), then the six MAC bytes, bit
-47 first. The block takes one command at a time: after the last byte of a command, cfg_rx_ready stays low
-until that command's response has left the response FIFO.
+47 first.
+
+The block takes one command at a time. cfg_rx_ready is low at every rising clk_mgmt edge after the one
+that takes a command's last byte, up to the edge that first samples the first byte of that command's
+response on cfg_tx. That edge samples cfg_rx_ready high, also when cfg_tx_ready holds the byte, and
+cfg_rx_ready then stays high until the next command's last byte is taken. A reset of either side ends
+this sequence, and the section Resets says when cfg_rx_ready is high again.
 
 Commands
 ~~~~~~~~

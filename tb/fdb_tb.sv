@@ -595,6 +595,44 @@ module fdb_tb;
                       core_low_mgmt_edges + 1, core_release_count));
   end
 
+  // cfg_rx_ready between commands
+  // Low from the edge after a command's last byte until the edge that first samples its response's first
+  // byte, high at that edge and from then on until the next last byte. A reset of either side ends both
+  // checks, since an aborted response follows the clear.
+  bit command_open = 0;                         // last byte taken, response not yet presented
+  bit ready_held = 0;                           // response presented, no reset since
+  bit tx_open = 0;                              // cfg_tx shows a message that has not ended
+  always @(posedge clk_mgmt) begin
+    bit starts;
+    bit checking;
+    starts = cfg_tx_valid && !tx_open;
+    checking = check_tx && mgmt_reset_acted && core_reset_acted && rst_mgmt_n && rst_core_n;
+    if (checking && command_open) begin
+      if (starts && cfg_tx_data[7] && !cfg_rx_ready)
+        error($sformatf("cfg_rx_ready low at the edge that first samples response %02h", cfg_tx_data));
+      if (!(starts && cfg_tx_data[7]) && cfg_rx_ready)
+        error("cfg_rx_ready high before the response of the last command");
+    end
+    if (checking && ready_held && !cfg_rx_ready)
+      error("cfg_rx_ready low between a response and the next command's last byte");
+
+    if (!rst_mgmt_n) begin
+      tx_open <= 0;
+    end else if (cfg_tx_valid) begin
+      tx_open <= !(cfg_tx_ready && cfg_tx_last);
+    end
+    if (!checking) begin
+      command_open <= 0;
+      ready_held <= 0;
+    end else if (cfg_rx_valid && cfg_rx_ready && cfg_rx_last) begin
+      command_open <= core_release_count >= CORE_NORMAL_EDGE;
+      ready_held <= 0;
+    end else if (command_open && starts && cfg_tx_data[7]) begin
+      command_open <= 0;
+      ready_held <= 1;
+    end
+  end
+
   // one byte on cfg_rx; returns 0 when a management reset cut the transfer
   task automatic send_byte(logic [7:0] value, bit last, output bit ok, input int generation = -1);
     if (generation < 0)
