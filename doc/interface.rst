@@ -169,7 +169,9 @@ limit is refused. Lowering a limit below the count removes nothing. The check of
 learns committed up to three cycles before it, and the engine checks the limit again, exactly, when it
 commits, so a port never holds more entries than its limit. A read port command takes the count in one
 cycle between its last byte on cfg_rx and the first byte of its response on cfg_tx, and may return it one
-event behind a learn or removal that is committed in the same cycles.
+event behind a learn or removal that is committed in the same cycles. The count is 12 bits. A raw write
+changes no count, so after raw writes a count can exceed the entries of its port and even the size of the
+table. Learns and moves are then taken until the count reaches the port's limit, which is 4,095 at most.
 
 Configuration
 -------------

@@ -363,7 +363,8 @@ package fdb_model_pkg;
       must = 0;
       if (port > 23)
         return;
-      if (limit[port] > MAX_ENTRIES)
+      // Raw writes can leave a count above the entries that the table holds.
+      if (limit[port] > MAX_ENTRIES + count_offset[port])
         return;
       range = count_range(port, cycle);
       may = range.high >= limit[port];

@@ -676,8 +676,30 @@ module fdb_tb;
     last_byte_edge = mgmt_edge;
   endtask
 
+  // a packet with a byte in every cycle that cfg_rx_ready allows
+  task automatic send_burst(bytes_t packet, output bit ok, input int generation);
+    ok = 1;
+    @(negedge clk_mgmt);
+    foreach (packet[i]) begin
+      cfg_rx_valid <= 1'b1;
+      cfg_rx_data <= packet[i];
+      cfg_rx_last <= i == packet.size() - 1;
+      do begin
+        @(posedge clk_mgmt);
+        ok = mgmt_resets == generation;
+      end while (ok && !cfg_rx_ready);
+      @(negedge clk_mgmt);
+      if (!ok)
+        break;
+    end
+    cfg_rx_valid <= 1'b0;
+    cfg_rx_last <= 1'b0;
+    last_byte_edge = mgmt_edge;
+  endtask
+
   // sends a command and waits for the response with its tag
-  task automatic transact(bytes_t packet, output bytes_t response, output bit got, input int timeout = 20000);
+  task automatic transact(bytes_t packet, output bytes_t response, output bit got, input int timeout = 20000,
+                          input bit burst = 0);
     bit ok;
     int generation;
     logic [7:0] tag;
@@ -687,7 +709,10 @@ module fdb_tb;
       packet[1] = tag;
     generation = mgmt_resets;
     got = 0;
-    send_packet(packet, ok, generation);
+    if (burst)
+      send_burst(packet, ok, generation);
+    else
+      send_packet(packet, ok, generation);
     if (!ok)
       return;
     for (int wait_cycles = 0; wait_cycles < timeout; wait_cycles++) begin

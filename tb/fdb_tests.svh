@@ -1766,6 +1766,58 @@ task automatic directed_recount_moves();
   host_read_counters(1, counters);
 endtask
 
+// A port's count up to its largest limit, past what the table can hold: a raw write that clears a learned
+// entry keeps its count, so one key learned again and again into one row raises the count each time.
+task automatic directed_count_ceiling();
+  key_t key;
+  key_t other;
+  bytes_t response;
+  bit got;
+  int count;
+  logic [8:0] row;
+  authorize_all();
+  key = random_key();
+  row = row_of(key, 0);
+
+  // seven eighths of the table on port 12, none in the key's bank-0 row
+  for (int i = 0; i < MAX_ENTRIES * 7 / 8; i++) begin
+    do
+      other = random_key();
+    while (row_of(other, 0) == row);
+    direct0.push_back(lookup(other, 12, 1));
+    repeat (3)
+      direct0.push_back(idle_slot());
+  end
+  settle_pipes();
+  sweep_lookups();
+  host_read_port(12, 1, count);
+
+  // learn and clear until the count reaches the limit
+  // The learn commits long before the command's last byte, which a burst sends in 13 cycles of clk_mgmt.
+  while (count >= 0 && count < 4095) begin
+    direct0.push_back(lookup(key, 12, 1));
+    transact(packet_raw(0, row, '0), response, got, 20000, 1);
+    if (!got || response.size() != 3 || response[2] != STATUS_OK) begin
+      error("count ceiling: raw write not answered ok");
+      break;
+    end
+    model.keys[key].presence = ABSENT;
+    model.keys[key].pending = 0;
+    model.keys[key].loc_known = 0;
+    model.count_offset[12]++;
+    count++;
+  end
+  host_read_port(12, 1, count);
+
+  // at the limit the next learn is dropped
+  direct0.push_back(lookup(key, 12, 1));
+  settle_pipes();
+  host_read_key(key, 1, response);
+  if (response.size() != 3)
+    error("count ceiling: a learn at count 4095 and limit 4095 was stored");
+  host_read_port(12, 1, count);
+endtask
+
 // R1 and R11 run in the resets test, R10 in the reset sweep, R19 also in the mixed runs and R20 in the
 // workload.
 task automatic test_directed();
@@ -1847,7 +1899,7 @@ task automatic test_fill();
   string only;
   only = "";
   void'($value$plusargs("case=%s", only));
-  watchdog_edges = 300000;
+  watchdog_edges = 450000;
   if (only == "" || only == "aging") begin
     start_clean();
     directed_aging_relocation();
@@ -1860,7 +1912,10 @@ task automatic test_fill();
     start_clean();
     directed_recount_moves();
   end
-
+  if (only == "" || only == "count_ceiling") begin
+    start_clean();
+    directed_count_ceiling();
+  end
 endtask
 
 // MODEL COUNTEREXAMPLES
