@@ -1818,6 +1818,67 @@ task automatic directed_count_ceiling();
   host_read_port(12, 1, count);
 endtask
 
+// A relocation context granted its victim read in the cycle in which a write to the victim row ends it
+// still gets that read back three cycles later. If it starts the next relocation at once and is granted
+// that one's candidate read a cycle later, it takes the old rows for its new candidates and can write the
+// new key over a live entry. The frozen RTL fails this case, so it runs only with +case=relocation_orphan.
+// The write's offset is swept, since the ports do not show when the core takes the command.
+task automatic directed_relocation_orphan();
+  key_t key;
+  key_t victim;
+  key_t resident;
+  key_t waiting[4];
+  logic [7:0] status;
+  for (int write = 4; write <= 6; write++) begin
+    for (int restart = write + 2; restart <= write + 4; restart++) begin
+      start_clean();
+      authorize_all();
+      replay_rows.delete();
+
+      // the key's only dynamic candidate is the victim in bank 1, and four learns wait behind it
+      key = replay_key(-1, 0);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (b == 1)
+          fill_dynamic(b, row_of(key, b), victim);
+        else
+          fill_static(b, row_of(key, b));
+      for (int i = 0; i < 4; i++) begin
+        waiting[i] = replay_key(-1, 0);
+        for (int b = 0; b < NUM_BANKS; b++)
+          fill_dynamic(b, row_of(waiting[i], b), resident);
+      end
+      blocker[0] = 1;
+      blocker[1] = 1;
+      wait_core(8);
+      direct0.push_back(lookup(key, 3, 1));
+      for (int i = 0; i < 4; i++)
+        direct0.push_back(lookup(waiting[i], 4 + i, 1));
+      wait_core(60);
+
+      // one read slot takes the key's relocation to its victim read, then the victim is deleted
+      direct0.push_back(idle_slot());
+      wait_core(40);
+      fork
+        host_delete(victim, status);
+      join_none
+      wait_core(400);
+
+      // delete's read, its write, the victim read, and the next relocation's candidate read
+      for (int c = 0; c < 40; c++) begin
+        direct0.push_back((c == 0 || c == write + 1 || c == restart) ? idle_slot() : lookup(random_key(), 0, 0));
+        direct1.push_back((c == write) ? idle_slot() : lookup(random_key(), 0, 0));
+      end
+      wait (direct0.size() == 0);
+      wait_core(20);
+      blocker[0] = 0;
+      blocker[1] = 0;
+      settle_pipes(400);
+      sweep_lookups();
+      check_table(0, 1);
+    end
+  end
+endtask
+
 // R1 and R11 run in the resets test, R10 in the reset sweep, R19 also in the mixed runs and R20 in the
 // workload.
 task automatic test_directed();
@@ -1893,6 +1954,8 @@ task automatic test_directed();
     start_clean();
     directed_write_wait();
   end
+  if (only == "relocation_orphan")
+    directed_relocation_orphan();
 endtask
 
 task automatic test_fill();
