@@ -1152,3 +1152,13 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean, 0 antenna nets
      - 566,916 placed; 23 delay cells; ECO 61 cells moved, none added
      - signoff_9.rst
+   * - mutants-6
+     - 4b2b4ec, tests for the survivors of signoff-9
+     - bench 16 of 16 and mutants: all 27 of 30, control 18 of 20 (lock fails: fdb_fix limits not on the branch)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_4.rst
