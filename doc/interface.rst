@@ -179,15 +179,22 @@ limit is refused. Lowering a limit below the count removes nothing. The check of
 learns committed up to three cycles before it, and the engine checks the limit again, exactly, when it
 commits, so a port never holds more entries than its limit. A read port command takes the count in one
 cycle between its last byte on cfg_rx and the first byte of its response on cfg_tx, and may return it one
-event behind a learn or removal that is committed in the same cycles.
+event behind a learn or removal that is committed in the same cycles. The count is 12 bits. A raw write
+changes no count, so after raw writes a count can exceed the entries of its port and even the size of the
+table. Learns and moves are then taken until the count reaches the port's limit, which is 4,095 at most.
 
 Configuration
 -------------
 
 A command is one packet on cfg_rx, ended by cfg_rx_last. Multi-byte fields are big-endian. A key field is
 eight bytes: the VID in the low 12 bits of two bytes (upper four bits zero), then the six MAC bytes, bit
-47 first. The block takes one command at a time: after the last byte of a command, cfg_rx_ready stays low
-until that command's response has left the response FIFO.
+47 first.
+
+The block takes one command at a time. cfg_rx_ready is low at every rising clk_mgmt edge after the one
+that takes a command's last byte, up to the edge that first samples the first byte of that command's
+response on cfg_tx. That edge samples cfg_rx_ready high, also when cfg_tx_ready holds the byte, and
+cfg_rx_ready then stays high until the next command's last byte is taken. A reset of either side ends
+this sequence, and the section Resets says when cfg_rx_ready is high again.
 
 Commands
 ~~~~~~~~

@@ -1766,6 +1766,119 @@ task automatic directed_recount_moves();
   host_read_counters(1, counters);
 endtask
 
+// A port's count up to its largest limit, past what the table can hold: a raw write that clears a learned
+// entry keeps its count, so one key learned again and again into one row raises the count each time.
+task automatic directed_count_ceiling();
+  key_t key;
+  key_t other;
+  bytes_t response;
+  bit got;
+  int count;
+  logic [8:0] row;
+  authorize_all();
+  key = random_key();
+  row = row_of(key, 0);
+
+  // seven eighths of the table on port 12, none in the key's bank-0 row
+  for (int i = 0; i < MAX_ENTRIES * 7 / 8; i++) begin
+    do
+      other = random_key();
+    while (row_of(other, 0) == row);
+    direct0.push_back(lookup(other, 12, 1));
+    repeat (3)
+      direct0.push_back(idle_slot());
+  end
+  settle_pipes();
+  sweep_lookups();
+  host_read_port(12, 1, count);
+
+  // learn and clear until the count reaches the limit
+  // The learn commits long before the command's last byte, which a burst sends in 13 cycles of clk_mgmt.
+  while (count >= 0 && count < 4095) begin
+    direct0.push_back(lookup(key, 12, 1));
+    transact(packet_raw(0, row, '0), response, got, 20000, 1);
+    if (!got || response.size() != 3 || response[2] != STATUS_OK) begin
+      error("count ceiling: raw write not answered ok");
+      break;
+    end
+    model.keys[key].presence = ABSENT;
+    model.keys[key].pending = 0;
+    model.keys[key].loc_known = 0;
+    model.count_offset[12]++;
+    count++;
+  end
+  host_read_port(12, 1, count);
+
+  // at the limit the next learn is dropped
+  direct0.push_back(lookup(key, 12, 1));
+  settle_pipes();
+  host_read_key(key, 1, response);
+  if (response.size() != 3)
+    error("count ceiling: a learn at count 4095 and limit 4095 was stored");
+  host_read_port(12, 1, count);
+endtask
+
+// A relocation context granted its victim read in the cycle in which a write to the victim row ends it
+// still gets that read back three cycles later. If it starts the next relocation at once and is granted
+// that one's candidate read a cycle later, it takes the old rows for its new candidates and can write the
+// new key over a live entry. The frozen RTL fails this case, so it runs only with +case=relocation_orphan.
+// The write's offset is swept, since the ports do not show when the core takes the command.
+task automatic directed_relocation_orphan();
+  key_t key;
+  key_t victim;
+  key_t resident;
+  key_t waiting[4];
+  logic [7:0] status;
+  for (int write = 4; write <= 6; write++) begin
+    for (int restart = write + 2; restart <= write + 4; restart++) begin
+      start_clean();
+      authorize_all();
+      replay_rows.delete();
+
+      // the key's only dynamic candidate is the victim in bank 1, and four learns wait behind it
+      key = replay_key(-1, 0);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (b == 1)
+          fill_dynamic(b, row_of(key, b), victim);
+        else
+          fill_static(b, row_of(key, b));
+      for (int i = 0; i < 4; i++) begin
+        waiting[i] = replay_key(-1, 0);
+        for (int b = 0; b < NUM_BANKS; b++)
+          fill_dynamic(b, row_of(waiting[i], b), resident);
+      end
+      blocker[0] = 1;
+      blocker[1] = 1;
+      wait_core(8);
+      direct0.push_back(lookup(key, 3, 1));
+      for (int i = 0; i < 4; i++)
+        direct0.push_back(lookup(waiting[i], 4 + i, 1));
+      wait_core(60);
+
+      // one read slot takes the key's relocation to its victim read, then the victim is deleted
+      direct0.push_back(idle_slot());
+      wait_core(40);
+      fork
+        host_delete(victim, status);
+      join_none
+      wait_core(400);
+
+      // delete's read, its write, the victim read, and the next relocation's candidate read
+      for (int c = 0; c < 40; c++) begin
+        direct0.push_back((c == 0 || c == write + 1 || c == restart) ? idle_slot() : lookup(random_key(), 0, 0));
+        direct1.push_back((c == write) ? idle_slot() : lookup(random_key(), 0, 0));
+      end
+      wait (direct0.size() == 0);
+      wait_core(20);
+      blocker[0] = 0;
+      blocker[1] = 0;
+      settle_pipes(400);
+      sweep_lookups();
+      check_table(0, 1);
+    end
+  end
+endtask
+
 // R1 and R11 run in the resets test, R10 in the reset sweep, R19 also in the mixed runs and R20 in the
 // workload.
 task automatic test_directed();
@@ -1841,13 +1954,15 @@ task automatic test_directed();
     start_clean();
     directed_write_wait();
   end
+  if (only == "relocation_orphan")
+    directed_relocation_orphan();
 endtask
 
 task automatic test_fill();
   string only;
   only = "";
   void'($value$plusargs("case=%s", only));
-  watchdog_edges = 300000;
+  watchdog_edges = 450000;
   if (only == "" || only == "aging") begin
     start_clean();
     directed_aging_relocation();
@@ -1860,7 +1975,10 @@ task automatic test_fill();
     start_clean();
     directed_recount_moves();
   end
-
+  if (only == "" || only == "count_ceiling") begin
+    start_clean();
+    directed_count_ceiling();
+  end
 endtask
 
 // MODEL COUNTEREXAMPLES
