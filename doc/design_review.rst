@@ -11,7 +11,8 @@ That change was not taken (plan, Wire budget), so the fixes of rows N1 to N13 st
 plan shares, and N13 is a fault of the release's engine as well. The aging fix of release 1.3 closes
 N13 in the delivered revisions. Its plan was read the same way, which added rows E1 to E5, and the fix
 itself with the interface note was read by one more reader, who worked the relocation cases, the clear,
-each reset and an ``age_tick`` change through it, which added rows A1 to A5.
+each reset and an ``age_tick`` change through it, which added rows A1 to A5. Row T1 is a fault of the
+released engine that a test for a mutant survivor found.
 Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
@@ -472,6 +473,18 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - minor
      - The plan's aging section and row N13 now do.
      - \-
+   * - T1
+     - A relocation context can be granted a read in the cycle in which a write to its victim's row ends
+       its relocation. The read still returns three cycles later. If the context has restarted for the
+       next relocating learn and been granted its candidate read meanwhile, it takes the old read for its
+       new candidates and can write the new key over a live entry. Found while writing a test for
+       mutant 104 (record Mutants 4).
+     - serious
+     - Open. The RTL is frozen and the aging fix does not touch it. Either of two changes would close
+       it: keep a leaving context out of the read choice in that cycle, or accept only the return of a
+       read granted in the context's current state. The failing case stays in the bench, run on its own.
+     - ``+test=directed +case=relocation_orphan``: fails on every revision (2 of 9 timing offsets
+       overwrite a live entry), not among the twelve runs
 
 Findings not taken
 ------------------
