@@ -483,8 +483,9 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - Open. The RTL is frozen and the aging fix does not touch it. Either of two changes would close
        it: keep a leaving context out of the read choice in that cycle, or accept only the return of a
        read granted in the context's current state. The failing case stays in the bench, run on its own.
-     - ``+test=directed +case=relocation_orphan``: fails on every revision (2 of 9 timing offsets
-       overwrite a live entry), not among the twelve runs
+     - ``+test=directed +case=relocation_orphan``: fails on the frozen RTL (2 of 9 timing offsets
+       overwrite a live entry), whose relocation path the aging fix leaves as it is; not among the
+       twelve runs
 
 Findings not taken
 ------------------
