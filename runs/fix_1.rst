@@ -81,7 +81,7 @@ to it. The stage now leaves removed diodes out of the exceptions (commit 94c645c
 signoff-10 judges the frozen check again.
 
 The neighbour ECO on the fix (runs eco-3, signoff-eco-1)
--------------------------------------------------------
+--------------------------------------------------------
 
 The unchanged ECO script on fix-3's database with signoff-fix-1's parasitics moved 61 cells and added
 7 (36.3 um2, 0.006%), moved pipe 1's 25 result pins, and passed its disturbance report. Its sign-off
