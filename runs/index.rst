@@ -1162,3 +1162,73 @@ extracted parasitics.
      - \-
      - \-
      - mutants_4.rst
+   * - aging-1
+     - ae84f38 (bench) on the frozen RTL
+     - bench: the aging run's new steps fail, 17 keys removed before the bound; the other eleven runs pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - aging_1.rst
+   * - aging-2
+     - ae84f38 (bench) on the patched RTL
+     - bench: all twelve runs pass, every removal at the predicted visit, 25.6 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - aging_1.rst
+   * - equiv-7
+     - 66d3133, spliced netlist
+     - equivalence job: spliced netlist equal to the patched RTL from reset; against the frozen RTL inconclusive (exit 2)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 963 cells spliced in, 95 swept
+     - plan, Aging fix
+   * - fix-1
+     - 7a826aa, fix layout on signoff-9's base
+     - fix's layout stage, routed repair only: setup missed at the changed registers
+     - -4.921 (own RC)
+     - \-
+     - +0.061
+     - \-
+     - 0 (router)
+     - \-
+     - fix_1.rst
+   * - fix-2
+     - 351120d, sizing on global routes
+     - fix's layout stage to GDS
+     - +0.234 (own RC)
+     - 0
+     - +0.061
+     - \-
+     - 0 (router), 0 antenna
+     - 1,568 added (1.715%), 124 removed, 0 moved
+     - fix_1.rst
+   * - signoff-fix-1
+     - 67b3b24 (fix-3, the same layout)
+     - sign-off of fdb_fix, layout, timing and logic groups: 23 pass, frozen fails on a removed diode
+     - +0.414 func ss
+     - 0
+     - +0.051
+     - \-
+     - 0 (deck), LVS clean
+     - 575,752 placed
+     - fix_1.rst
+   * - signoff-eco-1
+     - 94c645c (eco-3 on fix-3)
+     - sign-off of fdb_eco on the fix, layout, timing and logic groups: 24 of 24 pass
+     - +0.414 func ss
+     - 0
+     - +0.051
+     - \-
+     - 0 (deck), LVS clean
+     - 61 moved, 7 added
+     - fix_1.rst
