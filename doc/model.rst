@@ -228,7 +228,10 @@ What the model leaves out
 - Preloaded entries are dynamic and aged. Static entries come only from the
   static add.
 - Delete, aging, moves, port limits, authorization, parity and the clear after
-  reset. No write removes an entry, so a free vector only loses bits.
+  reset. No write removes an entry, so a free vector only loses bits. The aging
+  fix of release 1.3 changes only the age that a relocation writes, which the
+  model does not hold, and no order of reads and writes, so the model was not
+  changed or run again for it. The bench's aging run covers the fix.
 - At size one, two relocations at once: two absent keys with full candidates
   need more rows than three keys can fill. Size two covers them, with lookups
   of the two relocating keys only, so refreshes there come only from preloaded
