@@ -718,7 +718,28 @@ Building the revision
   RTL from reset (``make fix-equivalence``). Against the frozen RTL the same job does not pass: it
   names a cell of the new cones as the suspect but finds no trace within its budget, because the
   designs part only after a relocation at a particular scanner position, and it ends inconclusive.
-* The same splice is applied to the base's routed database by the fix's layout stage (below).
+* The fix's layout stage (``eco/fix.tcl``, ``make fix``) applies the same cones to the base's routed
+  database, on the parasitics of the base's sign-off run. Register and port names match between the
+  netlists, gate and net names do not, so each cone input is joined to the net on its register's pin.
+  The stage then sweeps every cell that drives nothing, places the new cells at the centroid of their
+  pins and legalizes them with every other cell locked, routes their nets globally and sizes and
+  buffers only the new logic on those routes, routes the changed nets in detail, and runs the routed
+  repair with the base's cells held, the antenna check and repair, fill, and the wiring checks. The
+  cones at synthesis sizes missed setup by 4.92 ns after routing (run fix-1), which the sizing on global
+  routes cured (run fix-2, record Aging fix 1).
+* The spare cells in channel S were not used. Half of the new cells have a spare of their function,
+  but the nearest lies 278 um from its cell's place and most 1,000 to 1,500 um, while the new logic sits
+  at the banks' write registers. Four far spares on one path cost 4.0 ns of setup in a trial, so the
+  stage takes a spare only within 100 um of its cell, and placed every new cell.
+* No flop is added, so no clock leaf or chain changes. The stage still writes the fix's own chain and
+  order files from its database, which the fix's scan shift and the neighbour ECO's disturbance report
+  read, and the frozen table's exceptions: the base cells that the sweep removed, but for antenna
+  diodes, which sign-off's placement compare passes over. Both the fix's stage and the neighbour ECO's
+  script hold the buffers that scan stitching put at the scan inputs against repair, since the
+  placement's repair once removed one (run route-48). The base's own flow stays as released, so holding
+  them there waits for a later rebuild of the base.
+* The neighbour ECO is the unchanged script, run on the fix's routed database with the parasitics of
+  the fix's sign-off run (``ECO_START`` = fix). Its disturbance is counted against the fix.
 
 Sizes and margins
 -----------------
