@@ -727,7 +727,7 @@ Building the revision
   repair with the base's cells held, the antenna check and repair, fill, and the wiring checks. The
   cones at synthesis sizes missed setup by 4.92 ns after routing (run fix-1), which the sizing on global
   routes cured (run fix-2, record Aging fix 1).
-* The spare cells in channel S were not used. Half of the new cells have a spare of their function,
+* The spare cells in channel S were not used. 454 of the 963 new cells have a spare of their function,
   but the nearest lies 278 um from its cell's place and most 1,000 to 1,500 um, while the new logic sits
   at the banks' write registers. Four far spares on one path cost 4.0 ns of setup in a trial, so the
   stage takes a spare only within 100 um of its cell, and placed every new cell.
