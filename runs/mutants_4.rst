@@ -145,12 +145,22 @@ Mutants 5, 19, 22, 104 and 108 survived, and 15 and 107 were set aside and redra
 The twelve runs took 15.9 s in Verilator, against 21.7 s in ``signoff-9`` on a more loaded machine. The
 fill run went from 149,000 to 264,000 clk_core cycles, and its watchdog from 300,000 to 450,000.
 
-============ ============================= ================================
-run          all modules (26 of 30 needed) control logic (14 of 20 needed)
-============ ============================= ================================
-signoff-9    26 of 30                      18 of 20
-mutants-6    27 of 30                      18 of 20
-============ ============================= ================================
+The same check on the patched revision ran as CI's function job at commit 157e34e (run ``mutants-7``,
+``signoff run signoff/fdb_fix.toml -j 6 --only lock,design,bench,mutants,coverage``, all five passing).
+Its draw, taken from the patched copy of the RTL and bench, holds the same mutants, and the same five
+survive::
+
+  PASS  mutants      2 of 2 items passed, 1526 s
+  all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+  control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+============ ======== ============================= ================================
+run          level    all modules (26 of 30 needed) control logic (14 of 20 needed)
+============ ======== ============================= ================================
+signoff-9    fdb      26 of 30                      18 of 20
+mutants-6    fdb      27 of 30                      18 of 20
+mutants-7    fdb_fix  27 of 30                      18 of 20
+============ ======== ============================= ================================
 
 Not run
 -------
@@ -159,4 +169,5 @@ Not run
   level, is not on this branch. Design, bench and mutants ran.
 * The gate-level runs of the bench were not made, so the new checks have not run on the netlists.
 * The relocation race fails on the frozen RTL and is not fixed here.
-* The same check on the patched revision (``fdb_fix``) is left to a later run.
+* No mutant falls in the aging fix's own lines in this draw, so the draw tests none of them; the aging
+  run's steps fail on the frozen RTL (record Aging 1), which is the fix's absence.
