@@ -9,6 +9,13 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
+# The layout extractor that sign-off runs for LVS crashes at start when HOME is unset (run signoff-10),
+# so a run without HOME gets an empty folder of the build's.
+ifeq ($(origin HOME),undefined)
+export HOME := $(abspath $(BUILD))/home
+$(shell mkdir -p $(HOME))
+endif
+
 include $(TOOLS_DIR)/tools.mk
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
