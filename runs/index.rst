@@ -1232,3 +1232,23 @@ extracted parasitics.
      - 0 (deck), LVS clean
      - 61 moved, 7 added
      - fix_1.rst
+   * - mutants-7
+     - 157e34e, CI's function job on fdb_fix
+     - lock, design, bench, coverage and mutants pass: all 27 of 30, control 18 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_4.rst
+   * - signoff-10
+     - 157e34e (9ad8d0c), make signoff THREADS=8 in a fresh clone, 20%, no HOME
+     - make signoff: fdb, fdb_fix and fdb_eco to GDS with their sign-offs, own checks and views; LVS errors on every level (extractor without HOME), passing when run again
+     - +0.454 fdb, +0.414 fdb_fix, +0.414 fdb_eco (func ss)
+     - 0
+     - +0.051
+     - base 16,578 tracks over, 20,506 after repair; fix 2,986 over; 0 edges short
+     - 0 (router), 0 (deck), LVS clean on the second run, 0 antenna nets
+     - fdb 566,916; fdb_fix 575,752 (1,568 added, 1.715%); fdb_eco 61 moved, 7 added
+     - signoff_10.rst
