@@ -155,6 +155,7 @@ together from 20.6 to 25.6 s.
 Not run
 -------
 
-The gate-level runs and the mutant check were not made. Both repeat the aging run, which is now about
-four times as long, and the aging run has not yet run on a netlist at all. Until the fix is merged, the
-aging run fails on main's RTL.
+Runs aging-1 and aging-2 made no gate-level runs and no mutant check. The release run signoff-10 made
+both on the patched revisions: the aging run passes on fdb_fix's and fdb_eco's spliced and final
+netlists (gatesim 24 of 24 each), and the mutant check of fdb_fix takes 2,716 s with the longer run.
+The new steps are part of the fix's patch, so the frozen base's bench (level fdb) does not hold them.

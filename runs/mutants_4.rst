@@ -167,7 +167,8 @@ Not run
 
 * The lock check failed in ``mutants-6`` because ``signoff/fdb_fix.limits.toml``, locked for the fix's
   level, is not on this branch. Design, bench and mutants ran.
-* The gate-level runs of the bench were not made, so the new checks have not run on the netlists.
+* Runs mutants-6 and mutants-7 made no gate-level runs. The release run signoff-10 ran the new checks
+  on the netlists of all three levels (gatesim 24 of 24 each).
 * The relocation race fails on the frozen RTL and is not fixed here.
 * No mutant falls in the aging fix's own lines in this draw, so the draw tests none of them; the aging
   run's steps fail on the frozen RTL (record Aging 1), which is the fix's absence.
