@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy rtl/ and tb/, apply an ECO's patch to the copy, and write a design file that names the copy."""
+"""Copy rtl/ and tb/, apply an ECO's patches to the copy in order, and write a design file that names the copy."""
 
 import argparse
 import json
@@ -12,7 +12,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="the frozen design file")
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", action="append", required=True, help="applied in the order given")
     parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project")
     args = parser.parse_args()
 
@@ -22,13 +22,14 @@ def main():
     for folder in ("rtl", "tb"):
         shutil.copytree(folder, os.path.join(args.out, folder))
 
-    # PATCH
+    # PATCHES
     # git apply works outside a repository and refuses a patch that does not apply exactly.
-    result = subprocess.run(["git", "apply", "--verbose", os.path.abspath(args.patch)], cwd=args.out,
-                            capture_output=True, text=True)
-    sys.stdout.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        sys.exit(f"{args.patch} does not apply to rtl/ and tb/")
+    for patch in args.patch:
+        result = subprocess.run(["git", "apply", "--verbose", os.path.abspath(patch)], cwd=args.out,
+                                capture_output=True, text=True)
+        sys.stdout.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            sys.exit(f"{patch} does not apply to rtl/ and tb/")
 
     # DESIGN FILE
     def moved(path):

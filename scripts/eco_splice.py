@@ -274,7 +274,7 @@ def cone(args):
             keys[net] = f"iterm:{instance}:{pin}"
         else:
             new_nets += 1
-            keys[net] = f"new:eco_fix_net_{new_nets}"
+            keys[net] = f"new:{args.prefix}net_{new_nets}"
             stack.append(instance)
         return keys[net]
 
@@ -292,11 +292,27 @@ def cone(args):
         pins = {}
         for pin, net in connections.items():
             pins[pin] = key_of(net)
-        cone_cells.append({"name": "eco_fix_" + str(len(cone_cells) + 1), "master": master, "pins": pins,
+        cone_cells.append({"name": args.prefix + str(len(cone_cells) + 1), "master": master, "pins": pins,
                            "from": instance})
+    check_new_names(base, cone_cells)
     result = {"changed": changed_entries, "cells": cone_cells}
     json.dump(result, open(args.out, "w"), indent=1)
     print(f"cone: {len(changed)} registers, {len(cone_cells)} cells, {new_nets} new nets")
+
+
+# NEW NAMES
+# A later stage splices into a netlist that already holds an earlier stage's cells, so a new cell or
+# net that takes a name of its start would silently replace that logic.
+def check_new_names(base, cone_cells):
+    nets = set(base.ports)
+    for master, connections in base.instances.values():
+        nets.update(net for net in connections.values() if isinstance(net, str))
+    for cell in cone_cells:
+        if cell["name"] in base.instances:
+            sys.exit(f"new cell {cell['name']} is already in the start netlist")
+        for key in cell["pins"].values():
+            if key.startswith("new:") and key[4:] in nets:
+                sys.exit(f"new net {key[4:]} is already in the start netlist")
 
 
 # SPLICE INTO THE FROZEN NETLIST
@@ -304,6 +320,7 @@ def splice(args):
     cells = read_liberty(args.liberty)
     base = Netlist(args.base)
     edits = json.load(open(args.cone))
+    check_new_names(base, edits["cells"])
     drivers, loads = base.drivers_and_loads(cells)
 
     def net_of(key):
@@ -361,6 +378,7 @@ def main():
     command.add_argument("--registers", required=True)
     command.add_argument("--liberty", action="append", required=True)
     command.add_argument("--macro", action="append", default=[])
+    command.add_argument("--prefix", default="eco_fix_", help="of the new cells' and nets' names")
     command.add_argument("--out", required=True)
     command = commands.add_parser("netlist")
     command.add_argument("--base", required=True)
