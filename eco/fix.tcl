@@ -39,9 +39,16 @@ foreach entry [dict get $cone changed] {
 }
 puts "cone: [llength [dict get $cone changed]] changed registers, [llength [dict get $cone cells]] cells"
 
-# BASE PARASITICS
-read_spef -corner slow $::env(FDB_FIX_SPEF)/ss_100C_1v60.spef
-read_spef -corner fast $::env(FDB_FIX_SPEF)/ff_n40C_1v95.spef
+# PARASITICS OF THE START
+# A start without sign-off parasitics of its own, a stage of the fix on another stage, is timed on the
+# layout tool's extraction.
+set stage_name [expr {[info exists ::env(FDB_FIX_STAGE)] ? $::env(FDB_FIX_STAGE) : "fix"}]
+if {$::env(FDB_FIX_SPEF) ne ""} {
+    read_spef -corner slow $::env(FDB_FIX_SPEF)/ss_100C_1v60.spef
+    read_spef -corner fast $::env(FDB_FIX_SPEF)/ff_n40C_1v95.spef
+} else {
+    source $::env(FDB_TIMING_EXTRACT)
+}
 
 # TIMING
 # Setup at the slow corner and hold at the fast one, of the whole design and into the changed registers.
@@ -80,7 +87,7 @@ set touched {}
 set new_cells {}
 set tie_count 0
 proc net_of {key} {
-    global block new_nets touched tie_cell tie_count new_cells
+    global block new_nets touched tie_cell tie_count new_cells stage_name
     switch -glob -- $key {
         new:* {
             set name [string range $key 4 end]
@@ -102,8 +109,8 @@ proc net_of {key} {
             if {$net eq "NULL"} { error "$key has no net" }
         }
         const:0 - const:1 {
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] fix_tie_$tie_count]
-            set net [odb::dbNet_create $block fix_tie_net_$tie_count]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] ${stage_name}_tie_$tie_count]
+            set net [odb::dbNet_create $block ${stage_name}_tie_net_$tie_count]
             [$tie findITerm [expr {$key eq "const:0" ? "LO" : "HI"}]] connect $net
             lappend new_cells $tie
             incr tie_count
@@ -468,10 +475,32 @@ foreach inst [$block getInsts] {
         lappend held_base $inst
     }
 }
+# A stage that starts from another stage times its start on the layout tool's extraction, and the
+# global-route estimates then show slew and setup misses on the start's own long nets that its routed
+# repair had closed. Buffering them added 33 cells and cost the reset tree's recovery path 0.24 ns in a
+# trial, so such a stage holds every net that no new cell touches as well.
+set held_nets {}
+if {[info exists ::env(FDB_FIX_HOLD_NETS)] && $::env(FDB_FIX_HOLD_NETS)} {
+    set new_set [dict create]
+    foreach inst $new_cells { dict set new_set [$inst getName] 1 }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set touches_new 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $new_set [[$iterm getInst] getName]]} { set touches_new 1; break }
+        }
+        if {!$touches_new} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "repair on global routes: [llength $held_nets] nets of the start held"
+}
 lock_base_cells
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach inst $held_base { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 report_fix_paths $reports/timing_global_routes.txt
 
 # ROUTING OF THE CHANGED NETS
@@ -513,7 +542,7 @@ foreach inst [$block getInsts] {
     dict set placed_status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
-set antenna_stage fix_antenna
+set antenna_stage ${stage_name}_antenna
 source [file join [file dirname [info script]] .. flow antenna_repair.tcl]
 foreach inst [$block getInsts] {
     if {[dict exists $placed_status [$inst getName]]} { $inst setPlacementStatus [dict get $placed_status [$inst getName]] }

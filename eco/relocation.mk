@@ -1,0 +1,104 @@
+# RELOCATION FIX: SECOND STAGE OF THE DELIVERED BASE REVISION
+# The relocation patch applies after the aging patch to a copy of rtl/ and tb/. Its changed registers'
+# cones, synthesized from that copy with the base's settings, are spliced into the aging stage's netlist
+# and routed database, so the stage's disturbance counts against the aging stage and the revision's in
+# total against the frozen base.
+RELOCATION_DIR := $(BUILD)/relocation
+RELOCATION_SRC := $(RELOCATION_DIR)/src
+RELOCATION_PATCH := eco/relocation_fix.patch
+RELOCATION_REGISTERS := eco/relocation_fix_registers.txt
+RELOCATION_DESIGN := $(RELOCATION_DIR)/design.json
+RELOCATION_RTL_FILES = $(patsubst rtl/%,$(RELOCATION_SRC)/rtl/%,$(RTL_FILES))
+RELOCATION_NETLIST := $(RELOCATION_DIR)/fdb.v
+RELOCATION_CONE := $(RELOCATION_DIR)/cone.json
+RELOCATION_REPORTS := $(RELOCATION_DIR)/reports
+RELOCATION_PREFIX := eco_relocation_
+# The sign-off configuration includes the frozen table's exceptions against the frozen base, which are
+# written once the stage's layout exists. Until then the file lists none.
+RELOCATION_FROZEN := $(RELOCATION_DIR)/frozen.toml
+
+.PHONY: relocation-sources relocation-synth relocation-netlist relocation-equivalence relocation relocation-gds \
+	relocation-frozen relocation-report fix-total-report
+
+# PATCHED COPY
+relocation-sources: $(RELOCATION_DESIGN)
+$(RELOCATION_DESIGN): FORCE
+	$(call run_if_changed,$(FIX_PATCH) $(RELOCATION_PATCH) $(DESIGN_JSON) scripts/eco_sources.py $(wildcard rtl/*.sv tb/*.sv tb/*.svh),\
+	  $(PYTHON) scripts/eco_sources.py --design $(DESIGN_JSON) --patch $(FIX_PATCH) --patch $(RELOCATION_PATCH) \
+	    --out $(RELOCATION_SRC) > $(RELOCATION_DIR)/sources.log 2>&1 || { cat $(RELOCATION_DIR)/sources.log; exit 1; })
+	@test -f $(RELOCATION_FROZEN) || printf '# No layout of the relocation stage yet: make relocation-frozen writes the exceptions here.\n[frozen]\nexcept = []\n' > $(RELOCATION_FROZEN)
+
+# SYNTHESIS OF THE COPY WITH BOTH PATCHES
+relocation-synth: $(RELOCATION_DIR)/synth/fdb.v
+$(RELOCATION_DIR)/synth/fdb.v: $(RELOCATION_DESIGN) FORCE
+	$(call run_if_changed,$(RELOCATION_RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl flow/settings.tcl,\
+	  $(SYNTHESIZE) $(RELOCATION_DIR)/synth $(NUM_BANKS) $(RELOCATION_RTL_FILES) > $(RELOCATION_DIR)/synth/synth.log 2>&1 || { tail -20 $(RELOCATION_DIR)/synth/synth.log; exit 1; })
+
+# SPLICED NETLIST
+# The cones of the registers in eco/relocation_fix_registers.txt go into the aging stage's spliced
+# netlist under the stage's own name prefix, and the gates that then drive nothing are swept.
+relocation-netlist: $(RELOCATION_NETLIST)
+$(RELOCATION_NETLIST): $(FIX_NETLIST) $(RELOCATION_DIR)/synth/fdb.v FORCE
+	$(call run_if_changed,$(FIX_NETLIST) $(RELOCATION_DIR)/synth/fdb.v $(RELOCATION_REGISTERS) scripts/eco_splice.py,\
+	  $(PYTHON) scripts/eco_splice.py cone --fresh $(RELOCATION_DIR)/synth/fdb.v --base $(FIX_NETLIST) \
+	    --registers $(RELOCATION_REGISTERS) --prefix $(RELOCATION_PREFIX) $(SPLICE_LIBS) --out $(RELOCATION_CONE) && \
+	  $(PYTHON) scripts/eco_splice.py netlist --base $(FIX_NETLIST) --cone $(RELOCATION_CONE) \
+	    $(SPLICE_LIBS) --out $@ --removed $(RELOCATION_DIR)/swept.txt)
+
+# The spliced netlist against the RTL with both patches, from reset, with the base synthesis's hints.
+relocation-equivalence: $(RELOCATION_NETLIST)
+	$(EQUIVALENCE) $(abspath $(BUILD))/relocation_equivalence $(abspath $(SYNTH_DIR)) $(abspath $(RELOCATION_NETLIST)) $(NUM_BANKS) $(RELOCATION_RTL_FILES)
+
+# LAYOUT STAGE
+# The aging stage's routed database has no sign-off parasitics of its own, so the stage times its start
+# on the layout tool's extraction. Its database, scan chain files and reports go to $(RELOCATION_DIR).
+RELOCATION_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl flow/antenna_check.tcl flow/antenna_repair.tcl \
+	eco/fix.tcl eco/settings.tcl eco/scan_inputs.tcl $(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/timing_extract.tcl \
+	$(TOOLS_DIR)/final_checks.tcl $(FIX_DIR)/fix.odb $(RELOCATION_CONE)
+
+relocation: $(RELOCATION_DIR)/relocation.odb
+$(RELOCATION_DIR)/relocation.odb: UTILIZATION := $(ROUTED_UTILIZATION)
+$(RELOCATION_DIR)/relocation.odb: $(RELOCATION_NETLIST) FORCE
+	$(MAKE) --no-print-directory fix
+	$(call run_if_changed,$(RELOCATION_INPUTS),\
+	  FDB_STAGE_IN=$(abspath $(FIX_DIR)/fix.odb) FDB_STAGE_OUT=$(abspath $(RELOCATION_DIR)/relocation) FDB_SDC=$(abspath $(FIX_SDC)) \
+	  FDB_FIX_CONE=$(abspath $(RELOCATION_CONE)) FDB_FIX_SPEF= FDB_FIX_STAGE=relocation FDB_FIX_HOLD_NETS=1 FDB_REPORTS=$(abspath $(RELOCATION_REPORTS)) \
+	  FDB_FIX_FROZEN=$(abspath $(RELOCATION_DIR)/stage_frozen.toml) \
+	  $(LAYOUT) eco/fix.tcl > $(RELOCATION_DIR)/relocation.log 2>&1 || \
+	  { grep -E "ERROR|Error" $(RELOCATION_DIR)/relocation.log | tail -5; exit 1; }; \
+	  $(call check_log,$(RELOCATION_DIR)/relocation.log) || { echo "constraint warnings in $(RELOCATION_DIR)/relocation.log"; exit 1; })
+	@head -4 $(RELOCATION_REPORTS)/timing_after.txt
+
+# GDS
+relocation-gds: $(RELOCATION_DIR)/relocation.gds
+$(RELOCATION_DIR)/relocation.gds: $(RELOCATION_DIR)/relocation.odb
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(RELOCATION_DIR)/relocation.def --top fdb \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(FDB_SRAM_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@
+
+# FROZEN EXCEPTIONS AGAINST THE FROZEN BASE
+# The revision's frozen table starts from the base's layout, so its exceptions are the base cells that
+# either stage removed, moved or resized, found by comparing the three layouts in turn.
+relocation-frozen: $(RELOCATION_DIR)/relocation.odb
+	$(PYTHON) scripts/frozen_except.py --start $(FLOW_DIR)/final.def \
+	  --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  --stage "aging fix" $(FIX_DIR)/fix.def --stage "relocation fix" $(RELOCATION_DIR)/relocation.def \
+	  --out $(RELOCATION_FROZEN)
+
+# DISTURBANCE
+# The stage against the aging stage, and the revision in total against the frozen base. Neither moves a
+# pin, and each report's own verdict decides its target.
+cell_lef := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+relocation-report: $(RELOCATION_DIR)/relocation.odb
+	$(PYTHON) scripts/eco_report.py --base-def $(FIX_DIR)/fix.def --base-netlist $(FIX_DIR)/fix.v \
+	  --scan-order $(FIX_REPORTS)/scan_order.txt --cell-lef $(cell_lef) --moved-pins '' \
+	  --eco-def $(RELOCATION_DIR)/relocation.def --eco-netlist $(RELOCATION_DIR)/relocation.v > $(RELOCATION_REPORTS)/disturbance.txt; \
+	  status=$$?; cat $(RELOCATION_REPORTS)/disturbance.txt; exit $$status
+
+fix-total-report: $(RELOCATION_DIR)/relocation.odb
+	$(PYTHON) scripts/eco_report.py --base-def $(FLOW_DIR)/final.def --base-netlist $(FLOW_DIR)/final.v \
+	  --scan-order $(REPORTS)/scan_order.txt --cell-lef $(cell_lef) --moved-pins '' \
+	  --eco-def $(RELOCATION_DIR)/relocation.def --eco-netlist $(RELOCATION_DIR)/relocation.v > $(RELOCATION_REPORTS)/disturbance_total.txt; \
+	  status=$$?; cat $(RELOCATION_REPORTS)/disturbance_total.txt; exit $$status
