@@ -1,12 +1,19 @@
 # ECO REVISION
 # The ECO works on a routed start at the routed build's utilization, with the parasitics that the
 # start's sign-off extracted. Its database, views and reports go to $(ECO_DIR). ECO_START names the
-# start: fix, the aging fix's layout (the delivered base revision), or base, the frozen release.
-ECO_START ?= fix
+# start: relocation, the layout of both stages of the fix (the delivered base revision), fix, the aging
+# stage alone, or base, the frozen release.
+ECO_START ?= relocation
 ECO_DIR := $(BUILD)/eco
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SDC := constraints/fdb_eco.sdc
-ifeq ($(ECO_START),fix)
+ifeq ($(ECO_START),relocation)
+ECO_BASE := $(RELOCATION_DIR)/relocation.odb
+ECO_BASE_TARGET := relocation
+ECO_SPEF ?= $(FIX_SIGNOFF_OUT)/parasitics
+ECO_BASE_NETLIST := $(RELOCATION_DIR)/relocation.v
+ECO_SCAN_ORDER := $(RELOCATION_REPORTS)/scan_order.txt
+else ifeq ($(ECO_START),fix)
 ECO_BASE := $(FIX_DIR)/fix.odb
 ECO_BASE_TARGET := fix
 ECO_SPEF ?= $(FIX_SIGNOFF_OUT)/parasitics

@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
 # The views of one revision are written from its routed database, netlist and GDS, the folder of its
 # extracted parasitics (CORNER.spef) and its SDC files, into build/views/REVISION. The defaults name the
-# delivered base revision, the aging fix, after make signoff, whose sign-off run extracted the
-# parasitics. The views are written again on every call, and nothing of the flow is rebuilt for them.
+# delivered base revision, the fix with both its stages, after make signoff, whose sign-off run
+# extracted the parasitics. The views are written again on every call, and nothing of the flow is rebuilt for them.
 VIEWS_REVISION ?= base
-VIEWS_DB ?= $(BUILD)/fix/fix.odb
-VIEWS_NETLIST ?= $(BUILD)/fix/fix.v
-VIEWS_GDS ?= $(BUILD)/fix/fix.gds
+VIEWS_DB ?= $(BUILD)/relocation/relocation.odb
+VIEWS_NETLIST ?= $(BUILD)/relocation/relocation.v
+VIEWS_GDS ?= $(BUILD)/relocation/relocation.gds
 VIEWS_SPEF_DIR ?= $(BUILD)/signoff/fix/parasitics
 VIEWS_SDC ?= $(SDC)
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)

@@ -21,11 +21,11 @@ step() {
 }
 
 # SIGN-OFF FUNCTION CHECKS AND THE FLOW, SIDE BY SIDE
-# The function checks run on the aging fix, the delivered base revision, whose bench holds all of tb/
-# with the fix's patch; the frozen base's run in make signoff. The sign-off configuration names the
-# run-time macro views and the patched copy, so they are made first.
+# The function checks run on the fix, the delivered base revision, whose bench holds all of tb/ with
+# the aging and the relocation patches; the frozen base's run in make signoff. The sign-off
+# configuration names the run-time macro views and the patched copy, so they are made first.
 start=$(date +%s)
-make build/flow/macro/sram.lib build/flow/macro/sram.lef fix-sources > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
+make build/flow/macro/sram.lib build/flow/macro/sram.lef relocation-sources > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
 signoff run signoff/fdb_fix.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function > build/ci/function.log 2>&1 &
 function_job=$!
 make ci-flow THREADS=8 > build/ci/flow.log 2>&1

@@ -1,19 +1,19 @@
 # The ECO script writes the frozen table's exceptions with the layout (see below).
 include = ["signoff/fdb_eco.limits.toml", "build/eco/frozen.toml"]
-design = "build/fix/design.json"
+design = "build/relocation/design.json"
 patience = 2
 
-# The ECO is built on the aging fix, so its design file and netlist are the fix's.
+# The ECO is built on the fix with both its stages, so its design file and netlist are the fix's.
 [files]
-synth = "build/fix/fdb.v"
+synth = "build/relocation/fdb.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
 # FROZEN BASE
-# The ECO starts from the aging fix's final layout. Its clock tree, macros, logic, outline and every pin
-# but pipe 1's result bus stay as they are.
+# The ECO starts from the final layout of the fix's relocation stage. Its clock tree, macros, logic,
+# outline and every pin but pipe 1's result bus stay as they are.
 [frozen]
-start = "build/fix/fix.def"
+start = "build/relocation/relocation.def"
 # Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
 # keeps its shape under "pins". The exceptions, in build/eco/frozen.toml, are p1_res_* and the buffers and
 # inverters of pipe 1's result paths, which move with the pins. The script finds those cells by query

@@ -1,23 +1,25 @@
-# The fix's layout stage writes the frozen table's exceptions with the layout (see below).
-include = ["signoff/fdb_fix.limits.toml", "build/fix/frozen.toml"]
-design = "build/fix/design.json"
+# make writes the frozen table's exceptions once both stages' layouts exist (see below).
+include = ["signoff/fdb_fix.limits.toml", "build/relocation/frozen.toml"]
+design = "build/relocation/design.json"
 patience = 2
 
-# The design file and the netlist are made by make: the patched copy of rtl/ and tb/, and the base's
-# synthesized netlist with the changed registers' cones spliced in.
+# The design file and the netlist are made by make: the copy of rtl/ and tb/ with the aging and the
+# relocation patches, and the base's synthesized netlist with each stage's changed registers' cones
+# spliced in turn.
 [files]
-synth = "build/fix/fdb.v"
-def = "build/fix/fix.def"
-gds = "build/fix/fix.gds"
+synth = "build/relocation/fdb.v"
+def = "build/relocation/relocation.def"
+gds = "build/relocation/relocation.gds"
 
 # FROZEN BASE
-# The fix starts from the base's final layout. Its clock tree, placement, pins with their order, and
-# outline stay as they are. The exceptions, in build/fix/frozen.toml, are the base's cells that the
-# splice removed, found by the layout stage and listed by name with the reason.
+# The fix starts from the base's final layout, and its two stages run in turn. Its clock tree,
+# placement, pins with their order, and outline stay as they are. The exceptions, in
+# build/relocation/frozen.toml, are the base's cells that either stage removed, moved or resized, found
+# by comparing the base's layout with each stage's and listed by name with the stage and the reason.
 [frozen]
 start = "build/flow/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the aging fix replaces the fan-in logic of the table's write registers for the age and parity bits"
+reason = "the aging fix replaces the fan-in logic of the table's write registers for the age and parity bits, and the relocation fix that of the relocation contexts' stage-3 read owners"
 
 # MODES
 [[mode]]
