@@ -40,7 +40,7 @@ export FDB_SRAM_LEF := $(abspath $(FLOW_DIR)/macro/sram.lef)
 export FDB_REPORTS := $(abspath $(REPORTS))
 export FDB_OPENROAD := $(OPENROAD)
 
-.PHONY: all synth floorplan pdn taps scan place groute ci ci-flow picture early equivalence check-floorplan check-floorplan-fault model model-fault FORCE
+.PHONY: all synth floorplan pdn taps scan place groute ci ci-flow picture early equivalence check-floorplan check-floorplan-fault model model-fault model-frozen FORCE
 all: place
 
 # A stage runs again only when the content of its inputs or settings changes: its stamp holds their hash.
@@ -158,6 +158,9 @@ model:
 
 model-fault:
 	$(MAKE) -C model model-fault
+
+model-frozen:
+	$(MAKE) -C model model-frozen
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb

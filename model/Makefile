@@ -16,6 +16,7 @@ FAULT_no_cancel = 4
 FAULT_short_history = 5
 FAULT_no_grant_compare = 6
 FAULT_no_taken_compare = 7
+FAULT_frozen_owner = 8
 
 # Sizes: keys in the table, keys that lookups and adds carry, source lookups, static adds
 SIZE_one = 3 3 3 1
@@ -26,12 +27,14 @@ fault_number = $(FAULT_$(fault_name))
 size = $(SIZE_$(MODEL_SIZE))
 variant = $(BUILD)/fdb_update_$(MODEL_SIZE)_$(fault_name)
 
-.PHONY: model model-one model-fault
+.PHONY: model model-one model-fault model-frozen
 
-# One relocation at a time with a refresh and a static add, then two relocations at once.
+# One relocation at a time with a refresh and a static add, then two relocations at once,
+# then the frozen read owners at the second size.
 model:
 	$(MAKE) model-one MODEL_SIZE=one
 	$(MAKE) model-one MODEL_SIZE=two
+	$(MAKE) model-frozen
 
 model-one:
 	@test -n "$(fault_number)" || { echo "unknown MODEL_FAULT $(MODEL_FAULT)"; exit 1; }
@@ -54,3 +57,10 @@ model-fault:
 	! $(MAKE) model-one MODEL_FAULT=no_history
 	grep -q 'learn overwrites a live entry' $(BUILD)/fdb_update_one_no_history.log
 	grep -q 'error trace' $(BUILD)/fdb_update_one_no_history.log
+
+# Passes only when the frozen read owners let a restarted slot take the stale return and
+# write its key over a live entry.
+model-frozen:
+	! $(MAKE) model-one MODEL_SIZE=two MODEL_FAULT=frozen_owner
+	grep -q 'relocation overwrites a live entry' $(BUILD)/fdb_update_two_frozen_owner.log
+	grep -q 'error trace' $(BUILD)/fdb_update_two_frozen_owner.log

@@ -18,6 +18,7 @@ type
   input_t: 0..DESTINATION;
   lookup_key_t: 0..LOOKUP_KEYS;
   stage_t: 2..5;
+  read_stage_t: 2..4;             -- engine read from the cycle after its grant to its return
   slot_t: 0..QUEUE_DEPTH - 1;
   history_t: 0..HISTORY_DEPTH - 1;
   source_t: 0..SOURCES - 1;       -- slot 0, slot 1, refresh
@@ -42,9 +43,9 @@ type
   learn_phase_t: enum {
     LEARN_EMPTY,
     LEARN_WAIT,
-    LEARN_READ1_NEED, LEARN_READ1_SENT, LEARN_READ1_DATA,
+    LEARN_READ1_NEED, LEARN_READ1_WAIT,
     LEARN_HASH,
-    LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA,
+    LEARN_READ2_NEED, LEARN_READ2_WAIT,
     LEARN_MOVE_READY,
     LEARN_HELD                              -- in the write register
   };
@@ -53,19 +54,37 @@ type
     phase: learn_phase_t;
     key: key_t;
     free: array [bank_t] of boolean;
-    candidate: array [bank_t] of entry_t;   -- first relocation read
     victim_bank: bank_t;
     resident: entry_t;
-    target_free: boolean;                   -- second relocation read
+    dirty: boolean;                         -- a read row written after the read
+    cancelled: boolean;                     -- the key written while the read is out
   end;
 
-  add_phase_t: enum { ADD_IDLE, ADD_READ_NEED, ADD_READ_SENT, ADD_READ_DATA, ADD_READY };
+  slot_flags_t: array [slot_t] of boolean;
+  entries_t: array [bank_t] of entry_t;
+
+  add_phase_t: enum {
+    ADD_IDLE,
+    ADD_READ_NEED, ADD_READ_WAIT,
+    ADD_HASH,
+    ADD_VICTIM_NEED, ADD_VICTIM_WAIT,
+    ADD_READY
+  };
 
   add_t: record
     phase: add_phase_t;
     key: key_t;
-    candidate: array [bank_t] of entry_t;
-    bank: bank_t;
+    bank: bank_t;                 -- with moves, the victim bank
+    moves: boolean;
+    resident: entry_t;
+  end;
+
+  read_t: record
+    valid: boolean;
+    add: boolean;                 -- owner is the static add
+    slot: slot_t;                 -- else this queue slot
+    key: key_t;                   -- rows read are this key's candidates
+    data: entries_t;              -- from S2 on
   end;
 
   refresh_t: record
@@ -75,14 +94,14 @@ type
     key: key_t;
   end;
 
-  write_kind_t: enum { WRITE_NONE, WRITE_LEARN, WRITE_RELOCATE, WRITE_REFRESH, WRITE_ADD };
+  write_kind_t: enum { WRITE_NONE, WRITE_LEARN, WRITE_RELOCATE, WRITE_REFRESH, WRITE_ADD, WRITE_ADD_MOVE };
 
   write_t: record
     kind: write_kind_t;
     source: source_t;
     key: key_t;
-    bank: bank_t;                 -- relocation: the victim bank
-    resident: entry_t;            -- relocation only
+    bank: bank_t;                 -- relocation and moving add: the victim bank
+    resident: entry_t;            -- relocation and moving add only
   end;
 
   mark_t: record
@@ -100,6 +119,7 @@ var
   chosen: write_t;                -- the write register
   granted: write_t;               -- taken from it in S1, written in this cycle's S2
   history: array [history_t] of array [bank_t] of mark_t;
+  reads: array [read_stage_t] of read_t;   -- owner and data of each engine read in flight
   requests: 0..REQUESTS;
   drain: 0..DRAIN_LIMIT;          -- idle cycles with the engine still busy
   commands: 0..ADDS;
@@ -143,7 +163,7 @@ function leaves_valid(w: write_t; k: key_t): boolean;
 begin
   if w.kind = WRITE_NONE then return false; endif;
   if w.key = k then return true; endif;
-  return w.kind = WRITE_RELOCATE & w.resident.key = k;
+  return (w.kind = WRITE_RELOCATE | w.kind = WRITE_ADD_MOVE) & w.resident.key = k;
 end;
 
 function written_row(b: bank_t; r: row_t): boolean;
@@ -164,7 +184,7 @@ begin
   switch w.kind
   case WRITE_NONE:
     return false;
-  case WRITE_RELOCATE:
+  case WRITE_RELOCATE, WRITE_ADD_MOVE:
     if b = w.bank then
       return candidate(b, w.key) = r;
     else
@@ -181,7 +201,14 @@ begin
        & !refresh.valid
        & command.phase = ADD_IDLE
        & chosen.kind = WRITE_NONE
-       & granted.kind = WRITE_NONE;
+       & granted.kind = WRITE_NONE
+       & (forall t: read_stage_t do !reads[t].valid end);
+end;
+
+-- the queue slot's own read is in S2, where it still sees this cycle's write
+function own_read_in_s2(s: slot_t): boolean;
+begin
+  return reads[2].valid & !reads[2].add & reads[2].slot = s;
 end;
 
 function pipes_idle(): boolean;
@@ -218,7 +245,8 @@ end;
 
 -- SNOOP ONE WRITTEN ROW
 -- Every write in this model leaves its row valid. A write in the register is the only one
--- until it is taken or withdrawn, so no write reaches a held source.
+-- until it is taken or withdrawn, so no write reaches a held source. A slot whose read is out
+-- only marks the write, and leaves when the read returns.
 
 procedure snoop(b: bank_t; r: row_t; k: key_t);
 var
@@ -232,7 +260,11 @@ begin
       if queue[s].phase = LEARN_HELD then
         assert n != k & !writes_row(chosen, b, r) "a write reaches a held learn";
       elsif n = k & FAULT != 4 then
-        clear_slot(s);
+        if queue[s].phase = LEARN_READ1_WAIT | queue[s].phase = LEARN_READ2_WAIT then
+          queue[s].cancelled := true;
+        else
+          clear_slot(s);
+        endif;
       else
         switch queue[s].phase
         case LEARN_WAIT:
@@ -243,16 +275,24 @@ begin
               queue[s].phase := LEARN_READ1_NEED;
             endif;
           endif;
-        case LEARN_READ1_NEED, LEARN_READ1_SENT:
-        case LEARN_READ1_DATA:
-          if candidate(b, n) = r then
-            drop_learn(s);
+        case LEARN_READ1_NEED:
+        case LEARN_READ1_WAIT:
+          if candidate(b, n) = r & !own_read_in_s2(s) then
+            queue[s].dirty := true;
           endif;
-        case LEARN_HASH:
+        case LEARN_HASH, LEARN_READ2_NEED:
           if b = queue[s].victim_bank & r = candidate(b, n) then
             drop_learn(s);
           endif;
-        case LEARN_READ2_NEED, LEARN_READ2_SENT, LEARN_READ2_DATA, LEARN_MOVE_READY:
+        case LEARN_READ2_WAIT:
+          -- The resident was taken from the first read, so its row is watched in S2 too.
+          victim_row := candidate(queue[s].victim_bank, n);
+          target_row := candidate(1 - queue[s].victim_bank, queue[s].resident.key);
+          if (b = queue[s].victim_bank & r = victim_row)
+             | (b != queue[s].victim_bank & r = target_row & !own_read_in_s2(s)) then
+            queue[s].dirty := true;
+          endif;
+        case LEARN_MOVE_READY:
           victim_row := candidate(queue[s].victim_bank, n);
           target_row := candidate(1 - queue[s].victim_bank, queue[s].resident.key);
           if (b = queue[s].victim_bank & r = victim_row) | (b != queue[s].victim_bank & r = target_row) then
@@ -270,11 +310,7 @@ begin
     clear_refresh();
   endif;
 
-  if (command.phase = ADD_READ_DATA | command.phase = ADD_READY) & candidate(b, command.key) = r then
-    undefine command.candidate;
-    undefine command.bank;
-    command.phase := ADD_READ_NEED;
-  endif;
+  assert command.phase = ADD_IDLE | command.phase = ADD_READ_NEED "a write reaches the static add";
 
   if !(FAULT = 3 & granted.kind = WRITE_RELOCATE) then
     history[0][b].valid := true;
@@ -314,8 +350,9 @@ begin
   case WRITE_RELOCATE:
     other := 1 - b;
     target_row := candidate(other, granted.resident.key);
-    assert table[b][r].valid & table[b][r].key = granted.resident.key & !table[b][r].static
-           & table[b][r].aged = granted.resident.aged "relocation moves a stale copy";
+    assert !table[b][r].valid | table[b][r].key = granted.resident.key "relocation overwrites a live entry";
+    assert table[b][r].valid & !table[b][r].static & table[b][r].aged = granted.resident.aged
+           "relocation moves a stale copy";
     assert !table[other][target_row].valid "relocation overwrites a live entry";
     store(other, target_row, granted.resident.key, false, granted.resident.aged);
     store(b, r, k, false, false);
@@ -329,13 +366,24 @@ begin
     assert !table[b][r].valid | table[b][r].key = k "static add overwrites a live entry";
     store(b, r, k, true, false);
     snoop(b, r, k);
+  case WRITE_ADD_MOVE:
+    other := 1 - b;
+    target_row := candidate(other, granted.resident.key);
+    assert !table[b][r].valid | table[b][r].key = granted.resident.key "static add overwrites a live entry";
+    assert table[b][r].valid & !table[b][r].static & table[b][r].aged = granted.resident.aged
+           "static add moves a stale copy";
+    assert !table[other][target_row].valid "static add overwrites a live entry";
+    store(other, target_row, granted.resident.key, false, granted.resident.aged);
+    store(b, r, k, true, false);
+    snoop(other, target_row, granted.resident.key);
+    snoop(b, r, k);
   else
     error "unknown write";
   endswitch;
 end;
 
 -- VICTIM HASH
--- The cycle after the first relocation read is used, the resident's other rows follow.
+-- The cycle after the candidate return is used, the resident's rows are read after it.
 
 procedure hash_victims();
 begin
@@ -344,93 +392,147 @@ begin
       queue[s].phase := LEARN_READ2_NEED;
     endif;
   end;
+  if command.phase = ADD_HASH then
+    command.phase := ADD_VICTIM_NEED;
+  endif;
 end;
 
--- ENGINE READ DATA
--- Data captured in S2 is usable one cycle later, in S3.
+-- ENGINE READ RETURN
+-- Data captured in S2 returns in S4, three cycles after the grant, to the owner of S4. A slot
+-- takes it in either wait phase, whichever read it was granted, as the engine's contexts do.
 
-procedure use_read_data(choice: bank_t);
+procedure candidate_return(s: slot_t; data: entries_t; choice: bank_t);
+var
+  victim: bank_t;
+begin
+  if !data[0].valid | !data[1].valid then
+    queue[s].phase := LEARN_WAIT;
+    queue[s].free[0] := !data[0].valid;
+    queue[s].free[1] := data[0].valid;
+    undefine queue[s].dirty;
+    undefine queue[s].cancelled;
+  elsif data[0].static & data[1].static then
+    drop_learn(s);
+  else
+    if data[0].static then
+      victim := 1;
+    elsif data[1].static then
+      victim := 0;
+    else
+      victim := choice;
+    endif;
+    queue[s].victim_bank := victim;
+    queue[s].resident := data[victim];
+    undefine queue[s].dirty;
+    undefine queue[s].cancelled;
+    queue[s].phase := LEARN_HASH;
+  endif;
+end;
+
+procedure add_return(data: entries_t; choice: bank_t);
 var
   n: key_t;
   victim: bank_t;
 begin
-  for s: slot_t do
-    switch queue[s].phase
-    case LEARN_READ1_DATA:
-      assert queue[s].candidate[0].valid & queue[s].candidate[1].valid "relocation read finds a free candidate";
-      if queue[s].candidate[0].static & queue[s].candidate[1].static then
-        drop_learn(s);
-      else
-        if queue[s].candidate[0].static then
-          victim := 1;
-        elsif queue[s].candidate[1].static then
-          victim := 0;
-        else
-          victim := choice;
-        endif;
-        queue[s].victim_bank := victim;
-        queue[s].resident := queue[s].candidate[victim];
-        undefine queue[s].candidate;
-        queue[s].phase := LEARN_HASH;
-      endif;
-    case LEARN_READ2_DATA:
-      if queue[s].target_free then
-        undefine queue[s].target_free;
-        queue[s].phase := LEARN_MOVE_READY;
-      else
-        drop_learn(s);
-      endif;
+  n := command.key;
+  command.moves := false;
+  if data[0].valid & data[0].key = n then
+    command.bank := 0;
+    command.phase := ADD_READY;
+  elsif data[1].valid & data[1].key = n then
+    command.bank := 1;
+    command.phase := ADD_READY;
+  elsif !data[0].valid then
+    command.bank := 0;
+    command.phase := ADD_READY;
+  elsif !data[1].valid then
+    command.bank := 1;
+    command.phase := ADD_READY;
+  elsif data[0].static & data[1].static then
+    clear_command();
+  else
+    if data[0].static then
+      victim := 1;
+    elsif data[1].static then
+      victim := 0;
     else
-    endswitch;
-  end;
-
-  if command.phase = ADD_READ_DATA then
-    n := command.key;
-    if command.candidate[0].valid & command.candidate[0].key = n then
-      command.bank := 0;
-    elsif command.candidate[1].valid & command.candidate[1].key = n then
-      command.bank := 1;
-    elsif !command.candidate[0].valid then
-      command.bank := 0;
-    elsif !command.candidate[1].valid then
-      command.bank := 1;
-    else
-      clear_command();
+      victim := choice;
     endif;
-    if command.phase = ADD_READ_DATA then
-      undefine command.candidate;
-      command.phase := ADD_READY;
-    endif;
+    command.bank := victim;
+    command.moves := true;
+    command.resident := data[victim];
+    command.phase := ADD_HASH;
   endif;
 end;
 
-procedure capture_read_data();
+procedure take_return(choice: bank_t);
 var
-  n: key_t;
-  other: bank_t;
+  s: slot_t;
+  data: entries_t;
 begin
-  for s: slot_t do
-    switch queue[s].phase
-    case LEARN_READ1_SENT:
-      n := queue[s].key;
-      for b: bank_t do
-        queue[s].candidate[b] := table[b][candidate(b, n)];
-      end;
-      queue[s].phase := LEARN_READ1_DATA;
-    case LEARN_READ2_SENT:
-      other := 1 - queue[s].victim_bank;
-      queue[s].target_free := !table[other][candidate(other, queue[s].resident.key)].valid;
-      queue[s].phase := LEARN_READ2_DATA;
-    else
-    endswitch;
-  end;
+  if !reads[4].valid then return; endif;
+  data := reads[4].data;
 
-  if command.phase = ADD_READ_SENT then
-    for b: bank_t do
-      command.candidate[b] := table[b][candidate(b, command.key)];
-    end;
-    command.phase := ADD_READ_DATA;
+  if reads[4].add then
+    switch command.phase
+    case ADD_READ_WAIT:
+      add_return(data, choice);
+    case ADD_VICTIM_WAIT:
+      if !data[1 - command.bank].valid then
+        command.phase := ADD_READY;
+      else
+        clear_command();
+      endif;
+    else
+      error "a read returns to an idle static add";
+    endswitch;
+    return;
   endif;
+
+  s := reads[4].slot;
+  switch queue[s].phase
+  case LEARN_READ1_WAIT, LEARN_READ2_WAIT:
+    if queue[s].cancelled then
+      clear_slot(s);
+    elsif queue[s].dirty then
+      drop_learn(s);
+    elsif queue[s].phase = LEARN_READ1_WAIT then
+      candidate_return(s, data, choice);
+    elsif !data[1 - queue[s].victim_bank].valid then
+      undefine queue[s].dirty;
+      undefine queue[s].cancelled;
+      queue[s].phase := LEARN_MOVE_READY;
+    else
+      drop_learn(s);
+    endif;
+  else
+  endswitch;
+end;
+
+procedure capture_read();
+var
+  k: key_t;
+begin
+  if !reads[2].valid then return; endif;
+  k := reads[2].key;
+  for b: bank_t do
+    reads[2].data[b] := table[b][candidate(b, k)];
+  end;
+  undefine reads[2].key;
+end;
+
+-- Stage 3 takes the stage-2 owner while it is busy in this cycle, the fix of the engine's
+-- read owners. FAULT 8 passes it on regardless, as the frozen engine does.
+procedure advance_reads(grant: read_t; busy: slot_flags_t);
+begin
+  reads[4] := reads[3];
+  if reads[2].valid & (reads[2].add | FAULT = 8 | busy[reads[2].slot]) then
+    reads[3] := reads[2];
+  else
+    undefine reads[3];
+    reads[3].valid := false;
+  endif;
+  reads[2] := grant;
 end;
 
 -- WRITE REGISTER
@@ -526,29 +628,69 @@ end;
 -- S1 ENGINE READ
 -- The static add goes first, then the queue slots in order.
 
+-- The choice is made from the phases at the start of the cycle, before the snoop. A slot that
+-- the snoop ends in this cycle is still granted, and its read still returns.
+
 function read_ready(op: 0..2): boolean;
 begin
   if op = 0 then
-    return command.phase = ADD_READ_NEED;
+    return command.phase = ADD_READ_NEED | command.phase = ADD_VICTIM_NEED;
   else
     return queue[op - 1].phase = LEARN_READ1_NEED | queue[op - 1].phase = LEARN_READ2_NEED;
   endif;
 end;
 
-procedure issue_read();
+function read_request(): read_t;
 var
   op: 0..2;
+  r: read_t;
 begin
-  if !exists o: 0..2 do read_ready(o) end then return; endif;
+  undefine r;
+  r.valid := false;
+  if !exists o: 0..2 do read_ready(o) end then return r; endif;
   op := 0;
   while !read_ready(op) do op := op + 1; end;
+  r.valid := true;
+  r.add := op = 0;
   if op = 0 then
-    command.phase := ADD_READ_SENT;
-  elsif queue[op - 1].phase = LEARN_READ1_NEED then
-    queue[op - 1].phase := LEARN_READ1_SENT;
+    if command.phase = ADD_READ_NEED then
+      r.key := command.key;
+    else
+      r.key := command.resident.key;
+    endif;
   else
-    queue[op - 1].phase := LEARN_READ2_SENT;
+    r.slot := op - 1;
+    if queue[op - 1].phase = LEARN_READ1_NEED then
+      r.key := queue[op - 1].key;
+    else
+      r.key := queue[op - 1].resident.key;
+    endif;
   endif;
+  return r;
+end;
+
+procedure issue_read(r: read_t);
+var
+  s: slot_t;
+begin
+  if r.add then
+    if command.phase = ADD_READ_NEED then
+      command.phase := ADD_READ_WAIT;
+    else
+      command.phase := ADD_VICTIM_WAIT;
+    endif;
+    return;
+  endif;
+  s := r.slot;
+  if queue[s].phase = LEARN_READ1_NEED then
+    queue[s].phase := LEARN_READ1_WAIT;
+  elsif queue[s].phase = LEARN_READ2_NEED then
+    queue[s].phase := LEARN_READ2_WAIT;
+  else
+    return;
+  endif;
+  queue[s].dirty := false;
+  queue[s].cancelled := false;
 end;
 
 -- S2 LOOKUP READ
@@ -575,7 +717,7 @@ end;
 
 -- S5 LEARN AND REFRESH REQUESTS
 
-procedure enqueue(p: pipe_t);
+procedure enqueue(p: pipe_t; open: slot_flags_t);
 var
   k: key_t;
   b: bank_t;
@@ -609,7 +751,7 @@ begin
 
   found := false;
   for s: slot_t do
-    if !found & queue[s].phase = LEARN_EMPTY then
+    if !found & open[s] & queue[s].phase = LEARN_EMPTY then
       found := true;
       queue[s].key := k;
       expected[k] := true;
@@ -648,6 +790,10 @@ begin
   chosen.kind := WRITE_NONE;
   undefine granted;
   granted.kind := WRITE_NONE;
+  for t: read_stage_t do
+    undefine reads[t];
+    reads[t].valid := false;
+  end;
   for h: history_t do
     for b: bank_t do
       undefine history[h][b];
@@ -693,7 +839,7 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
     & (request0 = 0 | requests < REQUESTS)
     & (request1 = 0 | request1 = DESTINATION | requests < REQUESTS - (request0 = 0 ? 0 : 1))
     & (add_key = 0 | (commands < ADDS & command.phase = ADD_IDLE))
-    & (victim_choice = 0 | exists s: slot_t do queue[s].phase = LEARN_READ1_DATA end)
+    & (victim_choice = 0 | (reads[4].valid & (reads[4].add | queue[reads[4].slot].phase = LEARN_READ1_WAIT)))
     & (first = 0 | ((chosen.kind = WRITE_NONE | request1 = 0) & command.phase = ADD_IDLE & add_key = 0))
   ==>
   var
@@ -701,9 +847,21 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
     request: array [pipe_t] of input_t;
     k: key_t;
     port0_free: boolean;
+    read: read_t;
+    busy: slot_flags_t;
+    open: slot_flags_t;
   begin
     request[0] := request0;
     request[1] := request1;
+
+    -- state at the start of the cycle
+    -- A slot that leaves in this cycle takes a new learn from the next one on, as the engine's
+    -- contexts do, unless its write was taken.
+    read := read_request();
+    for s: slot_t do
+      busy[s] := queue[s].phase != LEARN_EMPTY;
+      open[s] := !busy[s];
+    end;
 
     -- bounded drain
     if request0 = 0 & request1 = 0 & add_key = 0 & pipes_idle() & !engine_idle() then
@@ -731,8 +889,8 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
 
     -- engine reads and the victim hash
     hash_victims();
-    use_read_data(victim_choice);
-    capture_read_data();
+    take_return(victim_choice);
+    capture_read();
 
     -- S1 take from the write register or the static add, and the next load
     -- The add writes alone: no load starts while it runs.
@@ -742,24 +900,35 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
     if request1 = 0 & chosen.kind != WRITE_NONE then
       next := chosen;
       release_source(next);
+      if next.source <= 1 then
+        open[next.source] := true;
+      endif;
       undefine chosen;
       chosen.kind := WRITE_NONE;
     elsif request1 = 0 & command.phase = ADD_READY then
-      next.kind := WRITE_ADD;
       next.source := 0;
       next.key := command.key;
       next.bank := command.bank;
+      if command.moves then
+        next.kind := WRITE_ADD_MOVE;
+        next.resident := command.resident;
+      else
+        next.kind := WRITE_ADD;
+      endif;
       clear_command();
     endif;
     if add_key != 0 then
       withdraw();
-    elsif chosen.kind = WRITE_NONE & command.phase = ADD_IDLE & next.kind != WRITE_ADD then
+    elsif chosen.kind = WRITE_NONE & command.phase = ADD_IDLE & next.kind != WRITE_ADD & next.kind != WRITE_ADD_MOVE then
       load_write(first, next);
     endif;
 
     -- S1 engine read, port 0 only while the write register was empty
-    if request0 = 0 | port0_free then
-      issue_read();
+    if read.valid & (request0 = 0 | port0_free) then
+      issue_read(read);
+    else
+      undefine read;
+      read.valid := false;
     endif;
 
     -- S2 lookup read
@@ -768,8 +937,8 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
     end;
 
     -- S5 requests, pipe 0 first
-    enqueue(0);
-    enqueue(1);
+    enqueue(0, open);
+    enqueue(1, open);
 
     -- static add command
     if add_key != 0 then
@@ -794,6 +963,7 @@ ruleset request0: lookup_key_t; request1: input_t; add_key: lookup_key_t; victim
       endif;
     end;
     granted := next;
+    advance_reads(read, busy);
   end;
 end;
 
