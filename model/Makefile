@@ -59,8 +59,9 @@ model-fault:
 	grep -q 'error trace' $(BUILD)/fdb_update_one_no_history.log
 
 # Passes only when the frozen read owners let a restarted slot take the stale return and
-# write its key over a live entry.
+# write its key over a live entry. The threads report either of two traces of the race: the
+# stale victim read taken as free candidates (learn), or the stale candidate read (relocation).
 model-frozen:
 	! $(MAKE) model-one MODEL_SIZE=two MODEL_FAULT=frozen_owner
-	grep -q 'relocation overwrites a live entry' $(BUILD)/fdb_update_two_frozen_owner.log
+	grep -q -E 'Assertion failed: .*(learn|relocation) overwrites a live entry' $(BUILD)/fdb_update_two_frozen_owner.log
 	grep -q 'error trace' $(BUILD)/fdb_update_two_frozen_owner.log
