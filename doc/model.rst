@@ -5,10 +5,12 @@ The learn engine reads the table through both lookup pipes and writes it
 several cycles later, so the order of reads, writes and queued operations
 decides whether a key can be valid twice or a live entry be overwritten. We
 checked that order with one Murphi model, ``model/fdb_update.m``, before the
-update engine's RTL was written, and again when relocations were made to
-overlap. ``make model`` generates the verifier with rumur at two sizes,
-compiles it and runs it on four threads. It fails on any violation and is not
-part of CI.
+update engine's RTL was written, again when relocations were made to
+overlap, and again with the engine's three-cycle read return for the relocation
+read fix. ``make model`` generates the verifier with rumur at two sizes,
+compiles it and runs it on four threads, then runs the second size with the
+frozen read owners, which must fail. It fails on any violation and is not part
+of CI.
 
 What is modelled
 ----------------
@@ -39,6 +41,10 @@ one        3      1 to 3       3                1
 two        5      1 and 2      3                1
 =========  =====  ===========  ===============  ===========
 
+The frozen read owners (``MODEL_FAULT=frozen_owner``) are run at size two. At
+size one key 2 is the only key that relocates, so no second relocating learn
+can take the context that key 2 has just left.
+
 Each cycle the model chooses the request of each pipe in S1, whether a static
 add arrives, which bank a relocation takes its victim from, and which ready
 source goes first into the write register. The state holds:
@@ -48,35 +54,52 @@ source goes first into the write register. The state holds:
   (hit, hit bank, refresh wanted, free vector)
 - the learn queue of two entries, each a plain learn or a relocation in one of
   its read phases or its hash cycle, which stands for a relocation context
-- one refresh register, holding bank and key, and one static add command
+- one refresh register, holding bank and key, and one static add command with
+  its own relocation
 - the write register, and the write taken from it in S1 for the next cycle's S2
 - the history of rows and keys written in the last three cycles
+- the engine read return: the owner of the read in each stage from the grant to
+  S4 (the static add or one queue slot) and the rows captured in S2
 
 A cycle applies the granted write, snoops it into every queued operation and
-the history, uses engine read data captured in the previous cycle, captures
-this cycle's engine read, grants the next write if pipe 1 has no request in
-S1, issues an engine read if a port is free, reads the table for both pipes'
-S2, enqueues learns and refreshes from S5 (pipe 0 first) and advances the
-pipes. The write register is loaded in the cycle in which its last write is
+the history, hands the engine read in S4 to its owner, captures the rows of
+the engine read in S2, grants the next write if pipe 1 has no request in S1,
+issues an engine read if a port is free, reads the table for both pipes' S2,
+enqueues learns and refreshes from S5 (pipe 0 first) and advances the pipes
+and the read owners. The write register is loaded in the cycle in which its last write is
 taken, except from a source that shares a row with that write. A static add
 runs alone: its arrival withdraws the waiting write, and nothing is loaded until
 its own write is taken. A lookup read and an engine read see the write of their own cycle,
-which is the S4 read-during-write bypass. Engine read data is captured in S2
-and used in S3, so a relocation takes two reads of two cycles each before its
-write is granted.
+which is the S4 read-during-write bypass.
+
+Engine reads follow the engine's timing. The read is granted in S1, its rows
+are captured in S2 and it returns in S4, three cycles after the grant. The
+grant is chosen from the phases at the start of the cycle, before the snoop, so
+a slot that the snoop ends in its grant cycle is still granted and its read
+still returns. The owner bit goes from S2 to S3 only while the slot is busy,
+which is the fixed rule of the engine (``owner_s3 <= owner_s2 & busy``). A slot
+takes the return in S4 whenever it waits for a read, whichever read it was, as
+the engine's contexts do. A waiting slot only marks a write of its rows or its
+key and leaves at the return, so it never empties while its read is out. A slot
+that leaves takes a new learn from the next cycle on, except a slot whose write
+was taken, which is refilled in the same cycle. The static add reads its
+candidates, writes over its own key or into the leftmost free row, or else
+relocates one dynamic resident with a second read, as a learn does.
 
 Every check is an assertion in the rule or an invariant:
 
 - no key is valid in two rows
 - a learn writes only a free row, a static add only a free row or its own
-  key, a refresh only its own dynamic entry, and a relocation moves exactly
-  the resident it read into a free row
+  key, a refresh only its own dynamic entry, and a relocation or a moving
+  static add writes over exactly the resident it read and moves it into a free
+  row
 - no key is queued twice
 - a key whose learn was enqueued and not dropped is in the table once the
   learn has left the queue and the write register
-- a relocation read never finds a free candidate, and no operation is in an
-  unknown phase
-- no write reaches a row or key of the write waiting in the register
+- no operation is in an unknown phase, and no read returns to an idle static
+  add
+- no write reaches a row or key of the write waiting in the register, and no
+  write reaches the static add after its first read
 - with both pipes empty and no input, the engine is empty within 24 cycles
 
 Rules the specification must state
@@ -111,9 +134,11 @@ chosen to write the model.
    watched from the first read on, also in the hash cycle and in the grant
    cycle of the second read.
 9. A static add reads its candidate rows, writes over its own key where it
-   finds it and otherwise into the leftmost free candidate, and makes no
-   relocation. It runs alone, so no write reaches its rows between its read
-   and its write. With no row it completes as table full without a write.
+   finds it and otherwise into the leftmost free candidate. With no free row it
+   relocates one dynamic resident as a learn does, and its write cancels a
+   pending learn of its key (rule 5). It runs alone, so no write reaches its
+   rows between its first read and its write. With no row after that attempt
+   it completes as table full without a write.
 10. Engine reads get the same S4 bypass as pipe 0's lookups.
 11. On port 0 a granted write has priority over an engine read. An engine
     read uses port 1 when pipe 0 has no request in S1.
@@ -121,6 +146,12 @@ chosen to write the model.
     one is taken. A source that shares a row with that write is held back for
     one cycle, until the write has reached the snoop. A learn compares all its
     candidate rows, because its free vector changes with either.
+13. A relocation context takes only the return of a read granted in its
+    current learn. A context that leaves in the cycle in which its read is
+    granted (its key written or cancelled, or its victim row written in the
+    victim read) drops its owner bit between S2 and S3, so nobody takes that
+    return. A context that restarts at once for the next relocating learn owns
+    only the read granted in the new learn.
 
 The S1 compare against the write granted for S2 found nothing that the bypass
 and rule 5 do not already cover: the model passes without it (fault
@@ -132,9 +163,11 @@ Counterexamples
 
 Each fault below is a build variable of ``make model-one``
 (``MODEL_FAULT=name``) and fails with the trace shown. The traces of the first
-five were taken before the write register was modelled. With it, a write is
-chosen one cycle before it is taken, so those writes come a cycle or more later
-than the cycles given, with the same order and the same failure. The traces give the cycle in which a request
+five were taken before the write register and the three-cycle read return were
+modelled. With them, a write is chosen one cycle before it is taken and a
+relocation or static add reads for one cycle more, so those writes come a
+cycle or more later than the cycles given, with the same order. The first
+failure that rumur reports can change with them (table in Runs). The traces give the cycle in which a request
 is in S1, which is one cycle after it is presented at the port. A static add
 is given by the cycle in which its write is granted, because its arrival
 through the configuration crossing is not cycle-exact.
@@ -177,6 +210,50 @@ history. The first learn writes bank 1 row 1 in cycle 17. The second one then
 relocates key 1 and writes key 2 into bank 0 row 0 in cycle 22, and key 2 is
 valid twice. Fixed by rule 5.
 
+``frozen_owner``, the read owners of the frozen engine (``owner_s3 <=
+owner_s2``, design review row T1). Key 5 is preloaded in bank 0 row 0 and key 3
+in bank 1 row 1, both dynamic. Keys 1 and 5 share both rows, and key 2 shares
+bank 0 row 0 with them and bank 1 row 1 with key 3.
+
+- Cycle 1: a static add of key 2 arrives. Its read in cycle 2 finds both
+  candidates full and picks key 5 as the victim. Its second read, in cycle 7,
+  finds bank 1 row 0 free.
+- Cycles 6 and 8: pipe-1 source lookups of keys 2 and 1.
+- Cycle 10: the add's write is taken and key 2's learn is enqueued as a
+  relocation.
+- Cycle 11: the add moves key 5 to bank 1 row 0 and writes key 2 static into
+  bank 0 row 0. The snoop cancels key 2's relocation in the same cycle in which
+  its candidate read is granted.
+- Cycle 12: key 1's learn, which sees key 5's new row in the history, takes the
+  slot at once as a relocation. Its candidate read is granted in cycle 13.
+- Cycle 14: the read of cycle 11 returns. Its owner bit has stayed set, so the
+  slot takes key 2's rows (key 2 static, key 3 dynamic) as key 1's candidates
+  and picks key 3 in bank 1 as the victim. Key 1's own row in bank 1 holds
+  key 5.
+- Cycle 21: the relocation writes key 1 over key 5 in bank 1 row 0.
+
+The model stops at the assertion that a relocation overwrites a live entry.
+The engine rebuilds the resident's key from the new key's row and the stale
+tag, so it writes a phantom entry as well, where the model moves key 3. With
+the fixed rule the owner bit is dropped in cycle 12, the slot takes its own read
+in cycle 16, and key 1's learn is dropped because key 5 has no other free row.
+Run model-3 reported this sequence two cycles later, because pipe-1 lookups in
+cycles 10 and 11 held the add's write back.
+
+The other trace that the threads report ends key 2's relocation in its victim
+read. Key 2 is looked up in cycle 1, together with the add's arrival, so its
+candidate read is granted in cycle 6 and picks key 3 in bank 1 as its victim.
+Its victim read (key 3's rows) is granted in cycle 11, the cycle in which the
+add's write of key 2 cancels it. Key 1, looked up in cycle 8, takes the slot in
+cycle 12 and is granted in cycle 13. The stale return in cycle 14 shows bank 0
+row 1 free, so the slot writes key 1 into its own bank 0 row as a plain learn,
+over the static key 2, in cycle 16 (learn overwrites a live entry).
+
+``make model-frozen`` runs this variant and passes only when it fails with
+one of these two assertions and a trace. The same race ends with a delete of the relocating
+key in the engine, but the model has no write that removes an entry (design
+review row G5), so the static add of the relocating key ends the context here.
+
 ``no_taken_compare``, the write register ignores the write taken in the same
 cycle (rule 12). Key 3 is in bank 0 row 1, and learns of keys 2 and 1 are
 queued with bank 0 row 0 free. The learn of key 2 is taken for bank 0 row 0,
@@ -187,30 +264,47 @@ before key 1 would overwrite key 2.
 Runs
 ----
 
-The model with overlapping relocations (``make model``, four threads, rumur
-2025.02.02) found no error at either size.
+Run model-3 is ``make model`` at commit 37d0541 (four threads, rumur
+2025.02.02), with the engine's read return and the relocating static add. It
+passed: both sizes found no error with the fixed read owners, and the frozen
+read owners failed at size two with an overwrite and a trace. The figures
+before them are those of the model with overlapping relocations, whose engine
+reads returned one cycle after capture.
 
-=================== ============ ============= =======
-run                 states       rules fired   time
-=================== ============ ============= =======
-size one            3,160,686    19,630,921    89 s
-size two            3,148,013    19,769,171    70 s
-=================== ============ ============= =======
+=================== ======================= ============ ============= =======
+size                read owners             states       rules fired   time
+=================== ======================= ============ ============= =======
+one, before         none                    3,160,686    19,630,921    89 s
+two, before         none                    3,148,013    19,769,171    70 s
+one, model-3        fixed                   3,596,342    22,457,155    104 s
+two, model-3        fixed                   5,198,668    31,299,747    119 s
+two, model-3        frozen (error)          3,689,881    21,119,845    80 s
+=================== ======================= ============ ============= =======
 
-The fault variants at size one fail as listed. ``make model-fault`` still
-fails ``no_history`` with the overwrite assertion (888,115 states, 18 s).
+The whole of model-3 took 5 min 21 s. The frozen variant stops at the first
+error that one of the four threads finds, so its figures and its trace change
+from run to run. In three runs it reported the stale candidate read of the
+``frozen_owner`` trace twice (relocation overwrites a live entry, after
+3,190,541 and 3,689,881 states) and once the stale victim read (learn overwrites
+a live entry, after 4,094,731 states). ``make model-frozen`` accepts either.
 
-======================== ============================================ ==========
-fault                    first failure                                states
-======================== ============================================ ==========
-no_history               learn overwrites a live entry                888,115
-short_history            learn overwrites a live entry                58,851
-refresh_no_history       refresh writes a stale copy                  203,413
-relocation_no_history    refresh writes a stale copy                  1,143,998
-no_cancel                no key is valid in two rows                  247,213
-no_taken_compare         a write reaches a held learn                 858,824
-no_grant_compare         passes                                       3,258,843
-======================== ============================================ ==========
+The fault variants at size one fail as listed, run at commit abcde03 with the
+same model file. ``make model-fault`` still fails ``no_history`` with the
+overwrite assertion (1,037,438 states, 21 s). ``short_history`` now fails first
+on the refresh that the same short history lets through, one of the two
+failures that rule 2 prevents.
+
+======================== ============================================ ========== ======
+fault                    first failure                                states     time
+======================== ============================================ ========== ======
+no_history               learn overwrites a live entry                1,043,829  21 s
+short_history            refresh writes a stale copy                  205,505    2 s
+refresh_no_history       refresh writes a stale copy                  471,878    8 s
+relocation_no_history    refresh writes a stale copy                  1,087,368  23 s
+no_cancel                no key is valid in two rows                  860,063    16 s
+no_taken_compare         a write reaches a held learn                 1,059,135  22 s
+no_grant_compare         passes                                       3,599,218  104 s
+======================== ============================================ ========== ======
 
 Size two with three keys looked up and three source lookups had explored 10
 million states when it reached the five-minute limit, so its lookups are cut
@@ -228,10 +322,14 @@ What the model leaves out
 - Preloaded entries are dynamic and aged. Static entries come only from the
   static add.
 - Delete, aging, moves, port limits, authorization, parity and the clear after
-  reset. No write removes an entry, so a free vector only loses bits. The aging
-  fix of release 1.3 changes only the age that a relocation writes, which the
-  model does not hold, and no order of reads and writes, so the model was not
-  changed or run again for it. The bench's aging run covers the fix.
+  reset. No write removes an entry, so a free vector only loses bits and a
+  relocation's candidate read finds a free row only through a stale return
+  (design review row G5). The candidate return follows the engine there: the
+  leftmost free row is written as a plain learn, and the overwrite checks
+  catch it. The aging fix of release 1.3 changes only the age that a
+  relocation writes, which the model does not hold, and no order of reads and
+  writes, so the model was not changed or run again for it. The bench's aging
+  run covers the fix.
 - At size one, two relocations at once: two absent keys with full candidates
   need more rows than three keys can fill. Size two covers them, with lookups
   of the two relocating keys only, so refreshes there come only from preloaded
@@ -243,9 +341,23 @@ What the model leaves out
 - Engine read arbitration is fixed (static add, then the slots in order). The
   victim bank is any bank holding a dynamic resident, which covers every
   rotation.
-- The relocation pipeline is shorter than the engine's: read data is used one
-  cycle after capture, where the engine uses it two cycles after the read.
-  Every snoop window of the engine has a cycle in the model.
+- Up to the relocation read fix, the model's relocation pipeline was shorter
+  than the engine's: read data were used one cycle after capture, where the
+  engine uses them three cycles after the grant, and no owner marked who took
+  them. Design review row T1 lies in that three-cycle return, so those runs
+  could not show it. The return is now modelled with an owner per stage
+  (grant, S2, S3, S4). The model's pipeline is still shorter in two places: a
+  relocating learn enters its read phase from S5, where the engine first moves
+  it from the learn queue to a context, and the static add decides in the
+  cycle of each return and writes in the cycle of its second return, where the
+  sequencer takes one more cycle for each. The add's arrival is free, so only
+  the spacing of its reads differs.
+- A context that takes a stale candidate return in the engine rebuilds the
+  resident's key from its own row and the stale tag. The model keeps whole
+  keys, so it moves the stale resident to that resident's own rows and stops
+  at the overwrite of the live entry.
+- The read slot always returns valid data, because a read is only granted when
+  a port is free. The engine's retry on a missing return is not modelled.
 - Freedom from deadlock is checked as a bounded drain of 24 idle cycles.
   rumur's liveness check took about four times as long as the search itself
   at one lookup per pipe.
