@@ -306,6 +306,16 @@ no_taken_compare         a write reaches a held learn                 1,059,135 
 no_grant_compare         passes                                       3,599,218  104 s
 ======================== ============================================ ========== ======
 
+The checks that came with the relocating static add were each seen to fail
+once on a copy of the generated model with one line changed, which is not
+kept: loading the write register while the add runs fails "a write reaches the
+static add" (size one, 177,945 states), an add that ignores its victim read
+fails "static add overwrites a live entry" (size two, 285,311 states), and an
+add that leaves at its first grant fails "a read returns to an idle static
+add" (size one, 84,526 states). At size one the add's victim read always finds
+a free row, so the second of these needs size two. "static add moves a stale
+copy" was not seen to fail.
+
 Size two with three keys looked up and three source lookups had explored 10
 million states when it reached the five-minute limit, so its lookups are cut
 to keys 1 and 2.
