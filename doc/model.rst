@@ -314,7 +314,9 @@ fails "static add overwrites a live entry" (size two, 285,311 states), and an
 add that leaves at its first grant fails "a read returns to an idle static
 add" (size one, 84,526 states). At size one the add's victim read always finds
 a free row, so the second of these needs size two. "static add moves a stale
-copy" was not seen to fail.
+copy" was not seen to fail, and neither was the half of the relocation's victim
+check that is now separate from the overwrite (a victim row that still holds
+the resident, but static or with another age).
 
 Size two with three keys looked up and three source lookups had explored 10
 million states when it reached the five-minute limit, so its lookups are cut
