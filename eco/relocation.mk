@@ -17,7 +17,7 @@ RELOCATION_PREFIX := eco_relocation_
 # written once the stage's layout exists. Until then the file lists none.
 RELOCATION_FROZEN := $(RELOCATION_DIR)/frozen.toml
 
-.PHONY: relocation-sources relocation-synth relocation-netlist relocation-equivalence relocation relocation-gds \
+.PHONY: relocation-sources relocation-synth relocation-netlist relocation-netlist-fault relocation-equivalence relocation relocation-gds \
 	relocation-frozen relocation-report fix-total-report
 
 # PATCHED COPY
@@ -44,6 +44,16 @@ $(RELOCATION_NETLIST): $(FIX_NETLIST) $(RELOCATION_DIR)/synth/fdb.v FORCE
 	    --registers $(RELOCATION_REGISTERS) --prefix $(RELOCATION_PREFIX) $(SPLICE_LIBS) --out $(RELOCATION_CONE) && \
 	  $(PYTHON) scripts/eco_splice.py netlist --base $(FIX_NETLIST) --cone $(RELOCATION_CONE) \
 	    $(SPLICE_LIBS) --out $@ --removed $(RELOCATION_DIR)/swept.txt)
+
+# The splice must fail when the stage takes the aging stage's prefix, whose names its start holds.
+relocation-netlist-fault: $(RELOCATION_NETLIST)
+	@if $(PYTHON) scripts/eco_splice.py cone --fresh $(RELOCATION_DIR)/synth/fdb.v --base $(FIX_NETLIST) \
+	    --registers $(RELOCATION_REGISTERS) --prefix eco_fix_ $(SPLICE_LIBS) --out $(RELOCATION_DIR)/fault_cone.json \
+	    > $(RELOCATION_DIR)/fault.log 2>&1; then \
+	  echo "the splice took names that its start already holds"; exit 1; \
+	elif grep -q "is already in the start netlist" $(RELOCATION_DIR)/fault.log; then \
+	  cat $(RELOCATION_DIR)/fault.log; echo "the splice failed on a reused name, as it must"; \
+	else cat $(RELOCATION_DIR)/fault.log; echo "the splice failed for another reason"; exit 1; fi
 
 # The spliced netlist against the RTL with both patches, from reset, with the base synthesis's hints.
 relocation-equivalence: $(RELOCATION_NETLIST)
