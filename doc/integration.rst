@@ -4,24 +4,25 @@ Mweru-FDB integration notes
 Mweru-FDB is delivered as a flat hard block for the top of the switch chip, an L-shaped outline in
 sky130hd whose north-east notch holds the management-port block. These notes tell the top what it gets
 with each revision, what it must provide and what it may assume. The ports and their behaviour are
-specified in the interface note. Since release 1.3 the base revision is the aging fix (level
-``fdb_fix``), a functional ECO on the routed database of release 1.2, and the ECO revision is built on
-it. The fix changes no pin, no place of a base cell and no part of the clock tree, so the pins, the
-abstract and the clock figures below hold for both releases. The frozen release 1.2 layout (level
-``fdb``) carries the aging hole of design review row N13 and is not handed off. Figures of the layout are those of the routed build of run signoff-9
-(20% starting utilization, die 2,533.22 by 2,007.36 um, notch from x 1,645.88 and y 1,204.96 um) and of
-the views written from it. Release 1.0 was drawn at 10% (2,901.68 by 2,584.00 um), so every coordinate
-below has moved since then, while the arrangement of macros, channels and pin edges has not. The frozen
-outline is the specification's 46% L, which does not route, so the coordinates will change again if
-the block is ever drawn at it.
+specified in the interface note. Since release 1.4 the base revision (level ``fdb_fix``) carries two
+functional ECOs on the routed database of release 1.2, the aging fix of release 1.3 and the relocation
+fix, and the ECO revision is built on it. Neither fix changes a pin, a place of a base cell or any part
+of the clock tree, so the pins, the abstract and the clock figures below hold for both releases. The
+frozen release 1.2 layout (level ``fdb``) carries the aging hole of design review row N13 and the
+relocation read race of row T1 and is not handed off. Figures of the layout are those of the routed
+build of run signoff-9 (20% starting utilization, die 2,533.22 by 2,007.36 um, notch from x 1,645.88
+and y 1,204.96 um) and of the views written from it. Release 1.0 was drawn at 10% (2,901.68 by
+2,584.00 um), so every coordinate below has moved since then, while the arrangement of macros, channels
+and pin edges has not. The frozen outline is the specification's 46% L, which does not route, so the
+coordinates will change again if the block is ever drawn at it.
 
 Hand-off views
 --------------
 
 Each revision is handed off as one folder of views, written from that revision's routed database,
 netlist, GDS, extracted parasitics and constraints. ``make views`` writes the base revision's into
-``build/views/base`` from the fix's database in ``build/fix`` and the parasitics of its own sign-off
-run, once ``make signoff`` has built and signed it off. ``make views-eco`` writes the
+``build/views/base`` from the relocation stage's database in ``build/relocation`` and the parasitics
+of its own sign-off run, once ``make signoff`` has built and signed it off. ``make views-eco`` writes the
 ECO revision's into ``build/views/eco`` from the ECO script's database in ``build/eco`` and the
 parasitics of the ECO's own sign-off run. Both targets end by reading every view back
 (``make views-check``). The variables ``VIEWS_DB``, ``VIEWS_NETLIST``, ``VIEWS_GDS``,
@@ -229,8 +230,8 @@ ECO revision
 ------------
 
 The ECO revision takes up the two neighbour changes of the specification. It is built by the ECO script
-in ``eco/`` on the base revision's routed database, the aging fix's, with the clock tree and the macros
-frozen, and it is handed off with its own views (``make views-eco``).
+in ``eco/`` on the base revision's routed database, the relocation stage's, with the clock tree and the
+macros frozen, and it is handed off with its own views (``make views-eco``).
 
 =================================== ======================== =========================================
 item                                base revision            ECO revision
@@ -248,8 +249,8 @@ edges, so that the move needs no new register. Ten groups of spare cells (two sc
 nand2, nor2, inverter and buffer, a mux2 and an a21oi, with their own tie cell) lie along channel S for
 the ECO's logic changes; the neighbour ECO needed none, because no logic changed, and the aging fix
 took none, because its logic sits at the banks' write registers, 278 to 1,500 um from the spares
-(run record Aging fix 1). Latency stays exactly seven
-cycles. In run signoff-9 the 25 pins of p1_res_* stand on met2 at two-track pitch in sorted order, at x
+(run record Aging fix 1), nor did the relocation fix, whose logic sits beside the relocation contexts,
+1,490 um from the nearest (run record Relocation fix 1). Latency stays exactly seven cycles. In run signoff-9 the 25 pins of p1_res_* stand on met2 at two-track pitch in sorted order, at x
 1,221 to 1,243 um of the die's 2,533 um on the south edge, just west of its midpoint and below the result
 register, and every other pin keeps its place. The ECO's views are written and read back by ``make
 views-eco`` in the same run.

@@ -134,7 +134,25 @@ A learn writes the key into the leftmost (lowest-numbered) bank whose candidate 
 candidate row is occupied, one dynamic resident may be relocated to its own free candidate row in another
 bank, and the new key takes its place. If that fails the learn is dropped and counted in
 ``relocation_fails``. Which bank a key lands in is otherwise free, and a verifier should accept any
-candidate row.
+candidate row. A relocation never overwrites a live entry.
+
+A relocating learn is dropped and counted in ``relocation_fails`` exactly when one of these happens:
+
+* Its candidate read finds no free row and no dynamic resident with good parity, or the read of the
+  resident's rows finds no free row in another bank.
+* A table write taken after the candidate read's grant cycle and before its return reaches one of the
+  key's candidate rows.
+* From the candidate read's return until the resident's rows are read back, a table write reaches the
+  resident's row. From the cycle after the second read's grant on, a write to any of the resident's
+  candidate rows counts as well.
+* While its write waits to be taken, a table write reaches one of the rows it holds (the key's
+  candidate rows for a free row, the resident's candidate rows for a relocation).
+
+A table write of the key itself ends the learn without a count. That is a static add of the key, and
+an add of the key that finds no room (status table full) as well, which cancels the learn. A delete of
+the key cancels nothing, because a relocating key is not yet in the table. A refusal at the port's
+limit or authorization ends the learn without a count too. A learn that ends in the cycle in which one
+of its reads is granted has no effect on the next learn, whichever context takes it.
 
 Aging
 ~~~~~
@@ -334,9 +352,9 @@ learn and static add, one key    the add wins: the pending learn is cancelled, o
                                  static in place. The key is stored once, static, on the add's port.
 learn and relocation             a relocation never overwrites a live entry. A pending learn whose free row is
                                  taken by the relocation picks another free row or relocates in turn. A
-                                 relocation whose victim row or target row is written by anything else before
-                                 its own write drops its learn and counts it in ``relocation_fails``. Which of
-                                 two such writes comes first is free.
+                                 relocation whose rows are written by anything else before its own write drops
+                                 its learn and counts it in ``relocation_fails``, as Table entries states.
+                                 Which of two such writes comes first is free.
 two relocations                  relocations run side by side. When two of them pick one victim or one target
                                  row, the first to commit wins and the other drops its learn and counts it.
 relocation and its own key       a relocation whose key is written meanwhile (by an add, or by a learn of the

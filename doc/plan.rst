@@ -130,13 +130,25 @@ write slot. One attempt is made, and a learn that finds no room is dropped and c
 Contexts run side by side and overlap every other write. Each one snoops every write from its first
 read to its own write:
 
-* A write of any row that the context has read, from the cycle after its read was granted, drops the
-  learn and counts it. The read sees the write of its own grant cycle through the bypass.
+* A write of a row of the read in flight, from the cycle after its grant, drops the learn and counts
+  it. The read sees the write of its own grant cycle through the bypass. While the write waits, a write
+  of any row that it holds does the same.
 * A write of the resident's row drops the learn in every cycle after the first read, the grant cycle
   of the second read included, because the resident was taken from the first read.
 * A write that leaves the context's key valid ends the learn without a count.
 * The port's authorization and limit are checked again before the write, as for a queued learn. A
   refusal ends the learn without a count.
+
+A context takes only the return of a read granted in its current learn. Engine reads return three
+cycles after the grant, and an owner bit for each context follows the read through the three stages. A
+context can leave a read state in the read's grant cycle (its key written, or its victim row written in
+the victim read), and it is then empty in the next cycle. Its bit is dropped there, between the second
+and the third stage, so the return finds no owner and is discarded. A context that takes the next
+relocating learn at once owns only the read of its new learn. The read slot of the ended learn is spent
+without use, since every granted engine read returns. A wait state is left only on its own return, so
+no other ending needs the rule. The frozen RTL kept the bit, which let a restarted context take the old
+rows for its new candidates (design review row T1), and the relocation fix of the delivered revisions
+adds the rule.
 
 A context keeps its key until its write is taken. The S1 and S5 duplicate compares include the
 context keys, so a key is pending from its enqueue to its write whether it waits in the queue or in a
@@ -738,8 +750,63 @@ Building the revision
   script hold the buffers that scan stitching put at the scan inputs against repair, since the
   placement's repair once removed one (run route-48). The base's own flow stays as released, so holding
   them there waits for a later rebuild of the base.
-* The neighbour ECO is the unchanged script, run on the fix's routed database with the parasitics of
-  the fix's sign-off run (``ECO_START`` = fix). Its disturbance is counted against the fix.
+* At release 1.3 the neighbour ECO ran, as the unchanged script, on the aging stage's routed database
+  with the parasitics of its sign-off run (``ECO_START`` = fix). Since release 1.4 it runs on the
+  relocation stage (Relocation fix).
+
+Relocation fix
+--------------
+
+Release 1.3 still carries the relocation read race of design review row T1. The frozen base keeps it,
+and the delivered revisions close it with a second functional ECO, the relocation stage of ``fdb_fix``,
+on the aging stage's routed database. ``fdb_eco`` is then built on the relocation stage.
+
+The fix
+~~~~~~~
+
+The read owner pipeline takes a context's stage-3 bit from its stage-2 bit only while the context is
+busy, so a context takes only the return of a read granted in its current learn (Relocation, above).
+Four owner registers change and no flop is added. Keeping a leaving context out of the read choice in
+its grant cycle would also close the race, but it puts the key and row compares of the snoop into the
+read request and through it onto the macro pins' grant path, while the chosen change adds a gate in
+front of four flops. The reading of the fix found no case that it misses (rows L1 to L6).
+
+Building the stage
+~~~~~~~~~~~~~~~~~~
+
+* ``eco/relocation_fix.patch`` applies after ``eco/aging_fix.patch`` to the copy in
+  ``build/relocation/src``, with its own design file. The aging stage is built as in release 1.3, and its
+  final DEF is byte-identical to that of run signoff-10.
+* The changed registers come from the diff between the copy with the aging patch and the copy with both
+  patches. Only the context owners' third stage changes, ``owner_s3[0]`` to ``[3]``
+  (``eco/relocation_fix_registers.txt``).
+* The copy with both patches is synthesized with the base's settings, and the four cones are spliced
+  into the aging stage's spliced netlist. They hold 23 cells (92.6 um2), because synthesis rebuilds
+  each context's busy decode from its state register, and the sweep removes none. New cells and nets
+  take the prefix ``eco_relocation_``, and the splice fails on a name that its start already holds
+  (row G2). The netlist is ``files.synth`` of ``fdb_fix`` and ``fdb_eco``, and the equivalence job
+  proves it equal to the RTL with both patches from reset (``make relocation-equivalence``).
+* The layout stage is the aging stage's script (``eco/fix.tcl``, ``make relocation``) on the aging
+  stage's routed database. No sign-off run extracts the aging stage, so the stage times its start on
+  the layout tool's extraction. On global routes the estimates of the start's own long nets showed slew
+  and setup misses that its routed repair had closed, and the repair there buffered 23 of them and six
+  paths in a trial (run reloc-1), which cost the reset tree's recovery path 0.24 ns. The stage therefore
+  holds every net that no new cell touches during that repair. Run reloc-2 then added only the 23
+  cells, moved none, routed 39 nets with no violation and no antenna fault, and kept the start's setup
+  slack (+0.234 ns on the layout tool's extraction).
+* The new cells sit beside the contexts in channel M2 (x 1,213 to 1,288 um, y 1,434 to 1,508 um). The
+  nearest spare of a needed function lies about 1.5 mm away in channel S, far beyond the 100 um reach,
+  so every cell is placed new (row G4).
+* ``signoff/fdb_fix.toml``'s frozen table still starts from ``fdb``'s layout. Its exceptions are
+  written by ``scripts/frozen_except.py``, which compares ``fdb``'s layout with the aging stage's and
+  that with the relocation stage's and lists each base cell that a stage removed, moved or resized, with
+  the stage and the reason (row G3). The aging stage's 123 removed cells are its only entries.
+* The disturbance report runs for the stage against the aging stage and for ``fdb_fix`` in total
+  against ``fdb``. The fix has used 1.731% of the 2% area limit in total, so only a small cone could
+  fit after the aging stage's 1.715% (row G1).
+* The neighbour ECO is the unchanged script, run on the relocation stage's routed database with the
+  parasitics of ``fdb_fix``'s sign-off run (``ECO_START`` = relocation, the default). Its disturbance
+  is counted against the relocation stage, and its frozen table starts from that stage's layout.
 
 Sizes and margins
 -----------------
