@@ -279,6 +279,8 @@ signoff:
 	  if cmp $(FIX_DIR)/fix.def $(FIX_RELEASED_DEF); then echo "aging stage: final DEF equals $(FIX_RELEASED_DEF)"; \
 	  else echo "aging stage: final DEF differs from $(FIX_RELEASED_DEF)"; failed="$$failed fix-released"; fi; fi; \
 	$(MAKE) --no-print-directory relocation-netlist-fault UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-netlist-fault"; \
+	$(MAKE) --no-print-directory relocation-checks || failed="$$failed relocation-checks"; \
+	$(MAKE) --no-print-directory relocation-checks-fault || failed="$$failed relocation-checks-fault"; \
 	$(MAKE) --no-print-directory relocation-equivalence UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-equivalence"; \
 	$(MAKE) --no-print-directory relocation-gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation"; \
 	$(MAKE) --no-print-directory relocation-frozen UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-frozen"; \

@@ -17,7 +17,7 @@ RELOCATION_PREFIX := eco_relocation_
 # written once the stage's layout exists. Until then the file lists none.
 RELOCATION_FROZEN := $(RELOCATION_DIR)/frozen.toml
 
-.PHONY: relocation-sources relocation-synth relocation-netlist relocation-netlist-fault relocation-equivalence relocation relocation-gds \
+.PHONY: relocation-sources relocation-synth relocation-netlist relocation-netlist-fault relocation-checks relocation-checks-fault relocation-equivalence relocation relocation-gds \
 	relocation-frozen relocation-report fix-total-report
 
 # PATCHED COPY
@@ -58,6 +58,17 @@ relocation-netlist-fault: $(RELOCATION_NETLIST)
 # The spliced netlist against the RTL with both patches, from reset, with the base synthesis's hints.
 relocation-equivalence: $(RELOCATION_NETLIST)
 	$(EQUIVALENCE) $(abspath $(BUILD))/relocation_equivalence $(abspath $(SYNTH_DIR)) $(abspath $(RELOCATION_NETLIST)) $(NUM_BANKS) $(RELOCATION_RTL_FILES)
+
+# RELOCATION CONTEXT CHECKS
+# The bench's checks that a context takes only its current learn's read return, and leaves a wait only
+# on it, read the design's hierarchy, so the sign-off bench, which also runs on netlists, leaves them
+# out. These targets run the directed run with them, on the copy's RTL, and on the frozen RTL, where
+# they must fail.
+relocation-checks: $(RELOCATION_DESIGN)
+	SIMULATE="$(SIMULATE)" scripts/relocation_checks.sh $(BUILD)/relocation_checks $(RELOCATION_SRC)/tb $(RELOCATION_RTL_FILES)
+
+relocation-checks-fault: $(RELOCATION_DESIGN)
+	FAULT=1 SIMULATE="$(SIMULATE)" scripts/relocation_checks.sh $(BUILD)/relocation_checks $(RELOCATION_SRC)/tb $(RTL_FILES)
 
 # LAYOUT STAGE
 # The aging stage's routed database has no sign-off parasitics of its own, so the stage times its start

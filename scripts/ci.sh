@@ -33,10 +33,16 @@ flow_status=$?
 wait $function_job
 function_status=$?
 
+# The bench's relocation context checks read the design's hierarchy, so the sign-off bench leaves them
+# out and they run here, on the fix and on the frozen RTL, where they must fail.
+make relocation-checks relocation-checks-fault > build/ci/relocation_checks.log 2>&1
+checks_status=$?
+
 # A verdict of OPEN means that every failure is a listed pending row.
 grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.log > /dev/null || function_status=1
 step "signoff lock, design, bench, coverage, mutants" build/ci/function.log $function_status
 step "flow through placement, equivalence, early sign-off, floorplan check" build/ci/flow.log $flow_status
+step "relocation context checks on the fix, and their failure on the frozen RTL" build/ci/relocation_checks.log $checks_status
 echo "CI took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
