@@ -12,7 +12,10 @@ plan shares, and N13 is a fault of the release's engine as well. The aging fix o
 N13 in the delivered revisions. Its plan was read the same way, which added rows E1 to E5, and the fix
 itself with the interface note was read by one more reader, who worked the relocation cases, the clear,
 each reset and an ``age_tick`` change through it, which added rows A1 to A5. Row T1 is a fault of the
-released engine that a test for a mutant survivor found.
+released engine that a test for a mutant survivor found. The plan of its fix, the relocation stage of
+release 1.4, was read before the work and added rows G1 to G5, and the fix with its note was read by
+one more reader, who worked every ending of a context in and after its grant cycle, two endings at
+once, restarts, the clear and each reset through it, which added rows L1 to L6.
 Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
@@ -480,12 +483,94 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        new candidates and can write the new key over a live entry. Found while writing a test for
        mutant 104 (record Mutants 4).
      - serious
-     - Open. The RTL is frozen and the aging fix does not touch it. Either of two changes would close
-       it: keep a leaving context out of the read choice in that cycle, or accept only the return of a
-       read granted in the context's current state. The failing case stays in the bench, run on its own.
-     - ``+test=directed +case=relocation_orphan``: fails on the frozen RTL (2 of 9 timing offsets
-       overwrite a live entry), whose relocation path the aging fix leaves as it is; not among the
-       twelve runs
+     - Closed in the delivered revisions by the relocation fix (plan, Relocation fix): a context's
+       stage-3 owner bit is taken from stage 2 only while the context is busy, so a context takes only
+       the return of a read granted in its current learn. The frozen RTL keeps the fault, and its bench
+       still runs the original case on its own.
+     - ``+test=directed``: seven orphan steps of nine offsets each, which fail on the frozen and on
+       release 1.3's RTL in 10 of 63 offsets (runs relocation-1 and relocation-2) and pass on the fix
+       (relocation-3, relocation-6); ``make relocation-checks-fault`` (the context checks fail on the
+       frozen RTL); the model's frozen-owner variant gives the race (``make model``, model-3); fdb's
+       bench keeps ``+case=relocation_orphan`` on its own
+   * - G1
+     - The plan of the relocation stage did not count the area that the aging stage left. After its
+       1.715% share only 1,616 um2 of the 2% limit remain, so a fix with a large cone, such as keeping a
+       leaving context out of the read choice, might not fit.
+     - moderate
+     - The fix was chosen for its small cone. The stage adds 23 cells (92.6 um2), and ``fdb_fix`` uses
+       1.731% of ``fdb``'s cell area in total.
+     - ``make fix-total-report`` (runs reloc-2 and signoff-11)
+   * - G2
+     - The splice named its new cells and nets ``eco_fix_1`` on, so a second splice into the aging
+       stage's netlist would have taken the aging stage's names and silently replaced its cells.
+     - serious
+     - Each stage gives its new names a prefix (``eco_relocation_``), and the splice fails on any new
+       cell or net whose name its start already holds.
+     - ``make relocation-netlist-fault`` fails the splice with the aging stage's prefix
+   * - G3
+     - The revision's frozen table starts from ``fdb``'s layout, but the plan took the relocation
+       stage's exceptions from its own start, the aging stage, whose new cells are no base cells.
+     - moderate
+     - The exceptions are computed against ``fdb``'s layout from the three layouts in turn
+       (``scripts/frozen_except.py``), with the stage and the reason of each group. They reproduce
+       release 1.3's 123 entries exactly.
+     - sign-off frozen check of ``fdb_fix`` (signoff-11)
+   * - G4
+     - The plan assumed that the stage could take spare cells. The new logic sits beside the contexts
+       in channel M2, and the nearest spare of its functions lies 1,490 um away in channel S.
+     - minor
+     - Every new cell is placed new, as the spare log of the stage records. Plan, Relocation fix.
+     - ``build/relocation/reports/spare_cells.txt`` (reloc-2)
+   * - G5
+     - The plan asked the model to free a context by a delete of the victim, but the model has no
+       write that removes an entry.
+     - minor
+     - The model ends the context by the static add of the relocating key, which its table can write.
+       The model note says what this leaves out.
+     - ``make model`` (model-3)
+   * - L1
+     - The draft note named a delete of the relocating key as a cancel. A delete cancels nothing,
+       because the key is not in the table while a context holds it. The only cancel is an add of the
+       key that finds no room.
+     - minor
+     - The interface note (Table entries) says so, and the directed run's add-without-room steps end
+       the context by that cancel.
+     - ``+test=directed`` (relocation-3, relocation-4)
+   * - L2
+     - The draft note, the plan and the interface note each described differently which rows a
+       relocation watches, and when. A verifier could predict a count for a write that the engine
+       ignores, or none for one that it counts.
+     - minor
+     - The interface note (Table entries) states the rule once, by phase of the relocation, and the
+       plan's first snoop bullet speaks of the rows of the read in flight.
+     - ``+test=directed``: writes of the key's and of the resident's other rows at swept slots, counted
+       exactly where the note says (relocation-6)
+   * - L3
+     - A context that ends in its read's grant cycle still takes the read slot, and its data are
+       thrown away.
+     - note only
+     - The plan says so. The other remedy of row T1 would put the snoop's compares on the grant path.
+     - \-
+   * - L4
+     - The RTL comment and the draft plan text strung facts together with a colon and a semicolon.
+     - note only
+     - Reworded.
+     - \-
+   * - L5
+     - The retry branch for a return without valid data can never be taken, because every granted
+       engine read returns.
+     - note only
+     - The frozen RTL keeps the branch. The plan states that every granted read returns, which is why
+       the owner bit alone must choose the taker.
+     - \-
+   * - L6
+     - The fix holds only because a wait state is left on its own return alone and a restart comes no
+       earlier than the cycle after the grant. A later change could break that unseen.
+     - note only
+     - The bench checks both on the relocation block. The checks read the design's hierarchy, which the
+       sign-off bench may not, so they are compiled in only by ``make relocation-checks``, which CI and
+       ``make signoff`` run on the fix and, as a fault, on the frozen RTL.
+     - ``make relocation-checks`` and ``relocation-checks-fault`` (relocation-5, relocation-6)
 
 Findings not taken
 ------------------

@@ -9,7 +9,9 @@ is granted that learn's candidate read, the old return is taken for the new key'
 review, row T1). The new key can then be written over a live entry, or dropped and counted in
 ``relocation_fails`` for rows it never read. The fix drops the owner bit between stage 2 and stage 3
 while the context is empty (``owner_s3 <= owner_s2 & busy``, commit c21a8b9 on the aging fix's RTL,
-commit dc9b3ad).
+commit dc9b3ad). The bench commits named below are on branch ``bench``, whose ``rtl/`` and ``tb/`` are
+the copy with both patches. ``eco/relocation_fix.patch`` at commit 51e987e is that branch's difference
+from the aging copy, with the bench of commit 0311be1.
 
 We turned the bench's orphan case into steps of the directed run and added one step for every way in
 which a context in a read state can end in its grant cycle, plus the update model's counterexample. We
