@@ -1252,3 +1252,123 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean on the second run, 0 antenna nets
      - fdb 566,916; fdb_fix 575,752 (1,568 added, 1.715%); fdb_eco 61 moved, 7 added
      - signoff_10.rst
+   * - relocation-1
+     - bench 6b9d08a (branch bench) on the frozen RTL
+     - +test=directed with the seven orphan steps: fails in 10 of 63 offsets (live entries overwritten, learns dropped and counted)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - relocation-2
+     - bench 6b9d08a on release 1.3's aging-only RTL
+     - +test=directed: fails as relocation-1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - relocation-3
+     - bench 6b9d08a on the fixed RTL
+     - +test=directed: all 63 offsets pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - relocation-4
+     - bench 6b9d08a on the fixed RTL
+     - twelve runs in the simulator: 11 pass, power_on core_first fails (trap_drops 250 against 253, as on the frozen RTL); 21.8 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - relocation-5
+     - bench 3a590c8 on the frozen RTL
+     - context checks compiled in: fail in 30 of the 63 orphan offsets
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - relocation-6
+     - bench f1d37e9 on the fixed RTL
+     - twelve runs with the checks and the steps for writes of other rows: 11 pass, no check fires, power_on core_first fails as in relocation-4; 22.7 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_1.rst
+   * - model-3
+     - 37d0541 (branch model), make model
+     - model with the three-cycle read return: sizes one and two pass (3,596,342 and 5,198,668 states), frozen owners overwrite a live entry (3,689,881 states); 5 min 21 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - doc/model.rst
+   * - equiv-8
+     - bde9abf, make relocation-equivalence
+     - relocation stage's spliced netlist against the RTL with both patches: EQUIVALENT
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_fix_1.rst
+   * - reloc-1
+     - bde9abf without the net hold, on signoff-10's aging stage
+     - relocation stage to GDS: 56 cells added (33 on base nets), setup fell by 0.030 ns (own RC); not taken
+     - +0.179 (own RC)
+     - \-
+     - +0.061
+     - 2 tracks over, 0 short
+     - 0 (router)
+     - \-
+     - relocation_fix_1.rst
+   * - reloc-2
+     - bde9abf
+     - relocation stage to GDS, every start net held during the repair: 23 cells added, 0 moved
+     - +0.234 (own RC)
+     - \-
+     - +0.061
+     - 1 track over, 0 short
+     - 0 (router), 0 antennas
+     - 575,845 (fdb_fix, 1.731% added against fdb)
+     - relocation_fix_1.rst
+   * - signoff-fix-2
+     - bde9abf (patch with the aging bench), HOME set
+     - sign-off of fdb_fix on reloc-2: SIGNOFF OPEN, 30 passed, open: goals
+     - +0.414 func ss
+     - \-
+     - +0.051
+     - \-
+     - 0 (deck), LVS clean
+     - 575,845
+     - relocation_fix_1.rst
+   * - signoff-eco-2
+     - bde9abf, ECO on reloc-2
+     - eco stage and disturbance report (61 moved, 7 added, PASS); its sign-off was stopped after the frozen check, to free the machine for the release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - relocation_fix_1.rst

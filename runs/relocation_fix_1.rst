@@ -91,5 +91,6 @@ The neighbour ECO on reloc-2 (``ECO_START`` = relocation, with signoff-fix-2's p
 cells (0.113%) and added 7 (36.3 um2), with the 25 ``p1_res_*`` pins at x 1,220.5 to 1,242.8 um on the
 south edge, as at release 1.3. Its request paths keep +0.515 ns on the stage's extraction.
 
-Not checked here: the release's bench, the ECO's own sign-off and the views, which the release run
-makes.
+This ECO build is run signoff-eco-2. Its sign-off was stopped after the frozen check (6 of 6), to free
+the machine for the release run, so it decided nothing else. Not checked here: the release's bench, the
+ECO's own sign-off and the views, which the release run makes.
