@@ -12,7 +12,7 @@ plan shares, and N13 is a fault of the release's engine as well. The aging fix o
 N13 in the delivered revisions. Its plan was read the same way, which added rows E1 to E5, and the fix
 itself with the interface note was read by one more reader, who worked the relocation cases, the clear,
 each reset and an ``age_tick`` change through it, which added rows A1 to A5. Row T1 is a fault of the
-released engine that a test for a mutant survivor found. The plan of its fix, the relocation stage of
+released engine that a test for a mutant survivor found, and row T2 a fault of the bench. The plan of its fix, the relocation stage of
 release 1.4, was read before the work and added rows G1 to G5, and the fix with its note was read by
 one more reader, who worked every ending of a context in and after its grant cycle, two endings at
 once, restarts, the clear and each reset through it, which added rows L1 to L6.
@@ -492,6 +492,19 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        (relocation-3, relocation-6); ``make relocation-checks-fault`` (the context checks fail on the
        frozen RTL); the model's frozen-owner variant gives the race (``make model``, model-3); fdb's
        bench keeps ``+case=relocation_orphan`` on its own
+   * - T2
+     - The bench's model keeps every trap result that a reset makes optional, and matches the next trap
+       event to the first entry of the same port and key. In ``+test=power_on +order=core_first`` under
+       the project's simulator, whose four-state start leaves the never-reset management side silent
+       until its reset, 359 such entries stay, three events after the second core reset match stale
+       ones, and the model expects 253 trap drops where the engine counts 250. The engine is right.
+       The sign-off bench starts in two states and passes. Found while checking the relocation runs.
+     - minor (bench)
+     - Open. Deleting the entries at a management reset and at the reset event fixes the prediction
+       (all twelve runs pass under both simulators in a scratch copy), but the release run was under
+       way, so the bench is unchanged. A trap loaded one or two edges before the management reset and
+       recorded after it is mispredicted either way.
+     - run poweron-1 (simulator, frozen, aging-only and delivered RTL fail; scratch fix passes)
    * - G1
      - The plan of the relocation stage did not count the area that the aging stage left. After its
        1.715% share only 1,616 um2 of the 2% limit remain, so a fix with a large cone, such as keeping a

@@ -1372,3 +1372,13 @@ extracted parasitics.
      - \-
      - \-
      - relocation_fix_1.rst
+   * - poweron-1
+     - 5e2c035 (frozen bench) and the relocation copy, in the simulator
+     - +test=power_on +order=core_first: trap_drops 250 against the model's 253 on every RTL; cause in the bench model's matching of stale trap entries (design review T2); a scratch fix of the model passes all twelve runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - design_review.rst (T2)
