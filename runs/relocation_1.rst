@@ -380,8 +380,8 @@ simulator on every RTL, before any change of this record:
 
 The same bench built with Verilator, as the sign-off command runs it, passes all twelve runs at commit
 6b9d08a. With the checks and the two new steps (relocation-6) the same eleven runs pass, the same run
-fails on ``trap_drops`` as before, and no check fails. The directed run passes all 84 offsets. Times on a shared machine, against the directed run at commit
-c21a8b9 before these steps:
+fails on ``trap_drops`` as before, and no check fails. The directed run passes all 84 offsets. Times
+on a shared machine, against the directed run at commit c21a8b9 before these steps:
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +454,9 @@ Not run or not checked
 ----------------------
 
 * ``test=power_on,order=core_first`` fails in the simulator on the frozen, aging-only and fixed RTL and
-  with the release's own bench, and passes in Verilator. Its cause is not known yet.
+  with the release's own bench, and passes in Verilator. Run poweron-1 found the cause in the bench's
+  model, which matches trap events to stale entries under this simulator's four-state start (design
+  review row T2). The engine's count is right.
 * The race is hit on one or two offsets of each step. The offsets follow the engine's latencies in this
   RTL (the add's victim read at cycle 7, the write or cancel 5 cycles after it), so a change of those
   latencies moves the hit off the sweep, and the frozen-RTL runs are what shows that the steps hit today.
