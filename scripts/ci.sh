@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Runs the landing checks: the sign-off function checks beside the flow through placement.
+# Runs the landing checks: the flow through placement, the relocation context checks and the sign-off
+# function checks, in turn.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -20,23 +21,24 @@ step() {
     fi
 }
 
-# SIGN-OFF FUNCTION CHECKS AND THE FLOW, SIDE BY SIDE
+# FLOW, CONTEXT CHECKS, THEN THE SIGN-OFF FUNCTION CHECKS
 # The function checks run on the fix, the delivered base revision, whose bench holds all of tb/ with
 # the aging and the relocation patches; the frozen base's run in make signoff. The sign-off
-# configuration names the run-time macro views and the patched copy, so they are made first.
+# configuration names the run-time macro views and the patched copy, so they are made first. The flow
+# takes two minutes at its pinned eight threads and the function checks most of the rest, so they run
+# after it on fourteen of the fifteen cores rather than beside it on six.
 start=$(date +%s)
 make build/flow/macro/sram.lib build/flow/macro/sram.lef relocation-sources > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
-signoff run signoff/fdb_fix.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function > build/ci/function.log 2>&1 &
-function_job=$!
 make ci-flow THREADS=8 > build/ci/flow.log 2>&1
 flow_status=$?
-wait $function_job
-function_status=$?
 
 # The bench's relocation context checks read the design's hierarchy, so the sign-off bench leaves them
 # out and they run here, on the fix and on the frozen RTL, where they must fail.
 make relocation-checks relocation-checks-fault > build/ci/relocation_checks.log 2>&1
 checks_status=$?
+
+signoff run signoff/fdb_fix.toml -j 14 --only lock,design,bench,mutants,coverage --out build/ci/function > build/ci/function.log 2>&1
+function_status=$?
 
 # A verdict of OPEN means that every failure is a listed pending row.
 grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.log > /dev/null || function_status=1
