@@ -1382,3 +1382,23 @@ extracted parasitics.
      - \-
      - \-
      - design_review.rst (T2)
+   * - signoff-11
+     - 51e987e, make signoff THREADS=8 in a fresh clone, 20%, no HOME
+     - make signoff: fdb, both stages of fdb_fix and fdb_eco to GDS with their sign-offs, own checks and views; every level SIGNOFF OPEN (die area), only check-floorplan failed; aging stage's DEF equals signoff-10's; 211 min
+     - +0.454 fdb, +0.414 fdb_fix, +0.414 fdb_eco (func ss)
+     - 0
+     - +0.051
+     - base 16,578 tracks over, 20,506 after repair; aging stage 2,986 over; relocation stage 1; 0 edges short
+     - 0 (router), 0 (deck), LVS clean in the run, 0 antenna nets
+     - fdb 566,916; fdb_fix 575,845 (1,591 added, 1.731%); fdb_eco 61 moved, 7 added
+     - signoff_11.rst
+   * - ci-12
+     - 5655c8d, .ci/run in a fresh clone, empty HOME, beside signoff-11's ECO sign-off
+     - 3 passed, 0 failed; 2,672 s (bench 1,199 s, mutants to 2,648 s on six cores beside the release run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
