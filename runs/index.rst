@@ -1402,3 +1402,13 @@ extracted parasitics.
      - \-
      - \-
      - \-
+   * - ci-13
+     - f31d61b, .ci/run in a fresh clone, empty HOME, alone
+     - 3 passed, 0 failed; 1,396 s (flow first, then the function checks on fourteen cores: bench 1,094 s, mutants to 1,282 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
