@@ -17,7 +17,7 @@ RELOCATION_PREFIX := eco_relocation_
 # written once the stage's layout exists. Until then the file lists none.
 RELOCATION_FROZEN := $(RELOCATION_DIR)/frozen.toml
 
-.PHONY: relocation-sources relocation-synth relocation-netlist relocation-netlist-fault relocation-checks relocation-checks-fault relocation-equivalence relocation relocation-gds \
+.PHONY: sources-fault relocation-sources relocation-synth relocation-netlist relocation-netlist-fault relocation-checks relocation-checks-fault relocation-equivalence relocation relocation-gds \
 	relocation-frozen relocation-report fix-total-report
 
 # PATCHED COPY
@@ -27,6 +27,20 @@ $(RELOCATION_DESIGN): FORCE
 	  $(PYTHON) scripts/eco_sources.py --design $(DESIGN_JSON) --patch $(FIX_PATCH) --patch $(RELOCATION_PATCH) \
 	    --out $(RELOCATION_SRC) > $(RELOCATION_DIR)/sources.log 2>&1 || { cat $(RELOCATION_DIR)/sources.log; exit 1; })
 	@test -f $(RELOCATION_FROZEN) || printf '# No layout of the relocation stage yet: make relocation-frozen writes the exceptions here.\n[frozen]\nexcept = []\n' > $(RELOCATION_FROZEN)
+
+# The copy's check that every file named by a patch was applied must fail where git takes a
+# repository around the copy for its own and skips the patch's files: a copy in a folder of the
+# project's work tree, with the ceiling taken off. It needs the project to be a git work tree.
+SOURCES_FAULT := .sources-fault
+sources-fault:
+	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 || { echo "sources-fault needs a git work tree"; exit 1; }
+	@rm -rf $(SOURCES_FAULT); mkdir -p $(SOURCES_FAULT) $(BUILD)
+	@if $(PYTHON) scripts/eco_sources.py --find-repository --design $(DESIGN_JSON) --patch $(FIX_PATCH) \
+	    --patch $(RELOCATION_PATCH) --out $(SOURCES_FAULT)/src > $(BUILD)/sources_fault.log 2>&1; then \
+	  rm -rf $(SOURCES_FAULT); echo "the copy's check passed a copy whose patches git skipped"; exit 1; \
+	elif grep -q "not applied to" $(BUILD)/sources_fault.log; then \
+	  rm -rf $(SOURCES_FAULT); tail -1 $(BUILD)/sources_fault.log; echo "the copy's check failed on skipped files, as it must"; \
+	else rm -rf $(SOURCES_FAULT); cat $(BUILD)/sources_fault.log; echo "the copy failed for another reason"; exit 1; fi
 
 # SYNTHESIS OF THE COPY WITH BOTH PATCHES
 relocation-synth: $(RELOCATION_DIR)/synth/fdb.v

@@ -32,9 +32,10 @@ make build/flow/macro/sram.lib build/flow/macro/sram.lef relocation-sources > bu
 make ci-flow THREADS=8 > build/ci/flow.log 2>&1
 flow_status=$?
 
-# The bench's relocation context checks read the design's hierarchy, so the sign-off bench leaves them
-# out and they run here, on the fix and on the frozen RTL, where they must fail.
-make relocation-checks relocation-checks-fault > build/ci/relocation_checks.log 2>&1
+# The patched copies' check must fail where git skips a patch's files. The bench's relocation context
+# checks read the design's hierarchy, so the sign-off bench leaves them out and they run here, on the
+# fix and on the frozen RTL, where they must fail.
+make sources-fault relocation-checks relocation-checks-fault > build/ci/relocation_checks.log 2>&1
 checks_status=$?
 
 signoff run signoff/fdb_fix.toml -j 14 --only lock,design,bench,mutants,coverage --out build/ci/function > build/ci/function.log 2>&1
@@ -44,7 +45,7 @@ function_status=$?
 grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" build/ci/function.log > /dev/null || function_status=1
 step "signoff lock, design, bench, coverage, mutants" build/ci/function.log $function_status
 step "flow through placement, equivalence, early sign-off, floorplan check" build/ci/flow.log $flow_status
-step "relocation context checks on the fix, and their failure on the frozen RTL" build/ci/relocation_checks.log $checks_status
+step "patched copies' check fault, relocation context checks on the fix, and their failure on the frozen RTL" build/ci/relocation_checks.log $checks_status
 echo "CI took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
