@@ -15,7 +15,8 @@ each reset and an ``age_tick`` change through it, which added rows A1 to A5. Row
 released engine that a test for a mutant survivor found, and row T2 a fault of the bench. The plan of its fix, the relocation stage of
 release 1.4, was read before the work and added rows G1 to G5, and the fix with its note was read by
 one more reader, who worked every ending of a context in and after its grant cycle, two endings at
-once, restarts, the clear and each reset through it, which added rows L1 to L6.
+once, restarts, the clear and each reset through it, which added rows L1 to L6. Row B1 is a fault of
+the build that the landing check of release 1.4 found.
 Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
@@ -584,6 +585,18 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        sign-off bench may not, so they are compiled in only by ``make relocation-checks``, which CI and
        ``make signoff`` run on the fix and, as a fault, on the frozen RTL.
      - ``make relocation-checks`` and ``relocation-checks-fault`` (relocation-5, relocation-6)
+   * - B1
+     - The step that makes a fix's copy of ``rtl/`` and ``tb/`` ran ``git apply`` in the copy. With
+       ``build/`` as a folder of the clone, git took the project's repository around the copy, skipped
+       every file of the patch and exited 0, so the copy stayed unpatched. CI's function checks on
+       fdb_fix then ran on the frozen RTL and bench, and the relocation context checks passed the
+       frozen RTL. Every earlier run here had ``build/`` as a link out of the clone.
+     - serious (build)
+     - The copy's ``git apply`` looks for no repository above the copy, and the copy fails unless every
+       file that a patch names is applied. Copies made in a build folder of the clone are byte for byte
+       those of the release runs.
+     - ``make sources-fault`` (fails on skipped files, in CI); runs sources-1, sources-2, ci-14
+       (record Patched copies 1)
 
 Findings not taken
 ------------------

@@ -1412,3 +1412,33 @@ extracted parasitics.
      - \-
      - \-
      - \-
+   * - sources-1
+     - 45ab0dc, fresh clone, ``build/`` a folder of the clone, no HOME
+     - the landing check's failure repeated: git skipped all 9 patched files and exited 0, the copies stayed frozen, relocation checks passed the frozen RTL (CI at 45ab0dc: 878 s, 2 passed, 1 failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sources_1.rst
+   * - sources-2
+     - 53eb736's copy script in sources-1's clone
+     - copies with both patches and with the aging patch byte for byte signoff-11's (and signoff-10's aging copy); relocation checks pass on the fix and fail 15 times on the frozen RTL; ``make sources-fault`` fails as it must
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sources_1.rst
+   * - ci-14
+     - 53eb736, .ci/run in a fresh clone, ``build/`` a folder of the clone, empty HOME, beside signoff-12
+     - 3 passed, 0 failed; 1,238 s (bench 941 s, mutants to 1,134 s); copies applied every file
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sources_1.rst
