@@ -1442,3 +1442,13 @@ extracted parasitics.
      - \-
      - \-
      - sources_1.rst
+   * - signoff-12
+     - 53eb736, make signoff THREADS=8 in a fresh clone with build/ a folder of the clone, 20%, no HOME
+     - make signoff: every level SIGNOFF OPEN (die area; lock N/A, no locked limits beside the clone), only check-floorplan failed; final DEFs and netlists of all levels equal signoff-11's byte for byte; aging stage's DEF equals signoff-10's; 199 min
+     - +0.454 fdb, +0.414 fdb_fix, +0.414 fdb_eco (func ss)
+     - 0
+     - +0.051
+     - as signoff-11
+     - 0 (router), 0 (deck), LVS clean in the run, 0 antenna nets
+     - fdb 566,916; fdb_fix 575,845 (1,591 added, 1.731%); fdb_eco 61 moved, 7 added
+     - signoff_12.rst

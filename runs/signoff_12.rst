@@ -1,0 +1,145 @@
+Sign-off 12: release 1.4 rebuilt with the build folder inside the clone
+========================================================================
+
+Run ``signoff-12``: ``make signoff THREADS=8 FIX_RELEASED_DEF=/var/cache/fdb-so10/fix/fix.def`` at
+commit 53eb736, in a fresh clone whose ``build/`` was an empty folder of the clone itself (not a link
+out of it), with HOME unset (make gave the run an empty HOME of its build). It is the release run of
+1.4 after the patched copies' fault (design review B1, runs/sources_1.rst): the same steps as signoff-11
+(runs/signoff_11.rst), now with the copies made inside the clone. It took 199 minutes and gave every
+verdict below itself, with no check run again by hand. The released aging stage's DEF named on the
+command line is that of run signoff-10.
+
+The clone lay where no locked limits lie beside it, so the sign-off command's lock check had nothing to
+compare and reads N/A on each level (``there is no ../shared/lock``); each level has one passed check
+fewer than in signoff-11 for that reason. The lock comparison of the sign-off command (``signoff
+lock``), run in the project's working clone at the landing commit, gave ``LOCK PASS`` (0 of 2 locked
+files missing or changed); it is not part of this run.
+
+Every layout and netlist is the one that signoff-11 built: the final DEFs of fdb, of the aging stage
+and of the relocation stage, and the synthesized and both spliced netlists, equal signoff-11's byte for
+byte (``cmp``). The GDS files have the same size and differ only in the library and structure date
+stamps (compared record by record with those two record types left out).
+
+The frozen base, fdb
+--------------------
+
+::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  drc          3 of 3 items passed, 2416 s
+  PASS  bench        16 of 16 items passed, 1596 s
+  PASS  gatesim      24 of 24 items passed, 2521 s
+  PASS  mutants      2 of 2 items passed, 2616 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN fdb (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.454 ns at ss, hold +0.051 ns at ff, 36,277 cells at synthesis, 566,916 um2, 123.1 mW;
+coverage 98.679% of lines and 96.319% of branches; mutants 27 of 30 and 18 of 20 (survivors 5, 19, 22,
+104 and 108); 7 of 23,780 RTL-check points on random cycles. Its own checks: scan shift 8 of 8 chains,
+four-state passes on the RTL and the clock tree's netlist, clk_core 2.885 ns and 0.425 ns at ss, and the
+floorplan check fails on utilization alone (19.9% against 46%).
+
+The aging stage
+---------------
+
+The spliced netlist was proved equal to the RTL with the aging patch (``Verdict: EQUIVALENT (exit 0)``),
+the stage took 477 s, and its final DEF is release 1.3's::
+
+  aging stage: final DEF equals /var/cache/fdb-so10/fix/fix.def
+  PASS moved or resized: 0 cells, 0.000% of standard cells, limit 3% (1575)
+  PASS added area: 9721.8 um2, 1.715% of the base's cell area, limit 2% (11338.3 um2)
+  PASS netlists agree with the DEFs: 1568 added, 124 removed, 0 resized
+  PASS pins: 0 of 228 moved, none may move
+
+The relocation stage and the base revision, fdb_fix
+---------------------------------------------------
+
+::
+
+  the splice failed on a reused name, as it must
+  relocation checks: directed run passed with the checks compiled in
+  relocation checks failed 15 times on the frozen RTL, as they must
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  build/relocation/relocation.odb took 98 s
+
+Sign-off of fdb_fix::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  frozen       6 of 6 items passed, 215 s
+          note: placement: frozen.except allows 123 changes
+  PASS  lvs          10 of 10 items passed, 1291 s
+  PASS  bench        16 of 16 items passed, 2039 s
+  PASS  rtl          7 of 7 items passed, 2313 s
+          note: not a full proof: 3 of 23780 compare points rest on 20000 random cycles (u_core.g_bank[2].u_bank.collide_s2, u_core.u_engine.single_entry[31], u_core.u_engine.single_entry[63])
+  PASS  gatesim      24 of 24 items passed, 3606 s
+  PASS  mutants      2 of 2 items passed, 3735 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN fdb_fix (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.414 ns at ss in the functional mode, hold +0.051 ns at ff; 37,168 cells at synthesis,
+575,845 um2; 123.4 mW. The twelve bench runs took 28.1 s in the simulator of the sign-off command (sum
+of the runs' wall times). Coverage 99.134% of lines and 97.183% of branches. Mutants 27 of 30 and 19 of
+20: 5, 19, 22 and 108 survive. Learn interval 2.28 cycles empty to half full and 3.76 at 82 to 88%.
+
+The project's checks on fdb_fix::
+
+  stage:  PASS moved or resized: 0 cells, 0.000% of standard cells, limit 3% (1619)
+  stage:  PASS added area: 92.6 um2, 0.016% of the base's cell area, limit 2% (11515.0 um2)
+  stage:  PASS netlists agree with the DEFs: 23 added, 0 removed, 0 resized
+  total:  PASS moved or resized: 0 cells, 0.000% of standard cells, limit 3% (1575)
+  total:  PASS added area: 9814.4 um2, 1.731% of the base's cell area, limit 2% (11338.3 um2)
+  total:  PASS netlists agree with the DEFs: 1591 added, 124 removed, 0 resized
+  both:   PASS pins: 0 of 228 moved, none may move
+  scan shift passed on all 8 chains
+  four-state rtl passed
+  four-state netlist passed
+  ss_100C_1v60     7303     16     2.485     2.950    0.464  ...read1_data[24]$_DFF_P_/CLK
+  PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
+  PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
+
+The neighbour ECO, fdb_eco
+--------------------------
+
+The unchanged ECO script ran on the relocation stage's routed database with fdb_fix's sign-off
+parasitics (``ECO_START`` = relocation) in 15 s. Its own timing report on its extraction: setup +0.234 ns
+over all paths, +0.515 ns on the request paths and +2.340 ns on the result paths, hold +0.061 ns. Its
+final DEF and netlist equal signoff-11's byte for byte. Sign-off::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  frozen       6 of 6 items passed, 254 s
+          note: placement: frozen.except allows 61 changes
+  PASS  lvs          10 of 10 items passed, 1387 s
+  PASS  bench        16 of 16 items passed, 3204 s
+  PASS  gatesim      24 of 24 items passed, 3734 s
+  PASS  mutants      2 of 2 items passed, 3964 s
+  PASS  drc          3 of 3 items passed, 4170 s
+  SIGNOFF OPEN fdb_eco (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.414 ns at ss with the ECO's 5.8 and 6.4 ns budgets, hold +0.051 ns at ff, 575,881 um2,
+123.3 mW; the twelve bench runs took 25.9 s. The project's checks::
+
+  PASS moved or resized: 61 cells, 0.113% of standard cells, limit 3% (1619)
+  PASS added area: 36.3 um2, 0.006% of the base's cell area, limit 2% (11516.9 um2)
+  PASS netlists agree with the DEFs: 7 added, 0 removed, 0 resized
+  PASS pins p1_res_*: 25 of 25 on the west half of the south edge, x 1220.54 to 1242.76 um of 2533.22
+  PASS eco-report: every limit met
+  FAIL eco-report: pin p0_req_valid
+  eco-report failed on the moved request pin, as it must
+  scan shift passed on all 8 chains
+  ss_100C_1v60     7303     16     2.485     2.950    0.464  ...read1_data[24]$_DFF_P_/CLK
+  PASS insertion delay within 3.5 ns and skew within 0.6 ns at every corner
+  PASS views: 228 pins alike in LEF, netlist and three models; met1 to met4 obstructed, met5 open
+
+The run ended with ``make signoff: failed: check-floorplan``, the only failing step (utilization 19.9%
+against 46%, listed as pending), after 199 minutes (11,923 s). The sign-off command's record,
+runs/signoff.csv, came out as committed from signoff-11.
+
+Not run or not checked
+----------------------
+
+* The sign-off command's lock check, on every level (see above).
+* The density rules of the DRC deck and the SRAMs' insides (black boxes), and every SRAM timing figure
+  beyond the macro's typical view, as at release 1.3.
+* The frozen base's bench runs ``+case=relocation_orphan`` only on its own; it is not among the twelve.
+* The relocation context checks run in the project's own simulation, not in the sign-off command's bench
+  or on the netlists.
