@@ -10,10 +10,10 @@ verdict below itself, with no check run again by hand. The released aging stage'
 command line is that of run signoff-10.
 
 The clone lay where no locked limits lie beside it, so the sign-off command's lock check had nothing to
-compare and reads N/A on each level (``there is no ../shared/lock``); each level has one passed check
-fewer than in signoff-11 for that reason. The lock comparison of the sign-off command (``signoff
-lock``), run in the project's working clone at the landing commit, gave ``LOCK PASS`` (0 of 2 locked
-files missing or changed); it is not part of this run.
+compare and reads N/A on each level (those lines are left out of the excerpts below), and each level
+has one passed check fewer than in signoff-11. The sign-off command's own lock comparison (``signoff
+lock``), run in the project's working clone at commit efb68a0, gave ``LOCK PASS`` (0 of 2 locked files
+missing or changed); it is not part of this run.
 
 Every layout and netlist is the one that signoff-11 built: the final DEFs of fdb, of the aging stage
 and of the relocation stage, and the synthesized and both spliced netlists, equal signoff-11's byte for
@@ -25,7 +25,6 @@ The frozen base, fdb
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  drc          3 of 3 items passed, 2416 s
   PASS  bench        16 of 16 items passed, 1596 s
   PASS  gatesim      24 of 24 items passed, 2521 s
@@ -64,7 +63,6 @@ The relocation stage and the base revision, fdb_fix
 
 Sign-off of fdb_fix::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  frozen       6 of 6 items passed, 215 s
           note: placement: frozen.except allows 123 changes
   PASS  lvs          10 of 10 items passed, 1291 s
@@ -105,7 +103,6 @@ parasitics (``ECO_START`` = relocation) in 15 s. Its own timing report on its ex
 over all paths, +0.515 ns on the request paths and +2.340 ns on the result paths, hold +0.061 ns. Its
 final DEF and netlist equal signoff-11's byte for byte. Sign-off::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  frozen       6 of 6 items passed, 254 s
           note: placement: frozen.except allows 61 changes
   PASS  lvs          10 of 10 items passed, 1387 s
