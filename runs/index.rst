@@ -1452,3 +1452,13 @@ extracted parasitics.
      - 0 (router), 0 (deck), LVS clean in the run, 0 antenna nets
      - fdb 566,916; fdb_fix 575,845 (1,591 added, 1.731%); fdb_eco 61 moved, 7 added
      - signoff_12.rst
+   * - ci-15
+     - c8c8414, .ci/run in a fresh clone, ``build/`` a folder of the clone, empty HOME, alone
+     - 3 passed, 0 failed; 1,347 s (bench 1,033 s, mutants to 1,239 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sources_1.rst

@@ -78,3 +78,6 @@ as in signoff-11)::
   PASS patched copies' check fault, relocation context checks on the fix, and their failure on the frozen RTL
   CI took 1238 s
   3 passed, 0 failed
+
+Run ``ci-15``: the same at commit c8c8414, alone on the machine: 1,347 s, 3 passed and 0 failed (bench
+16 of 16 at 1,033 s, mutants passed at 1,239 s).
