@@ -58,11 +58,23 @@ endef
 check_log = ! grep -E "WARNING STA-|Warning: .*(sdc|SDC)" $(1) | grep -v "STA-0469"
 
 # MACRO VIEWS FOR THE FLOW
-# The run-time Liberty drops the SRAM's 0.04 ns input transition limit, which no cell meets; the SDC's
-# limit replaces it. The run-time LEF gives each input pin a gate area, so antenna repair sees them.
+# The run-time Liberty of the base's flow and of the fix's two stages drops the SRAM's 0.04 ns input
+# transition limit, which no cell meets, so that the SDC's design limit holds those pins: the view with
+# which they were built. The timer takes a max transition only on clocks, ports and the design, so the
+# pins' own limit, the SDC's sram_input_max_transition, is put on every address, data, chip-select,
+# write-enable and mask pin in a second view, which the macro pin stage and every stage after it read.
+# The clock pins get none. The run-time LEF gives each input pin a gate area, so antenna repair sees
+# them.
+SRAM_INPUT_MAX_TRANSITION := $(shell sed -n 's/^set sram_input_max_transition \([0-9.]*\).*/\1/p' $(SDC))
+SRAM_PINS_LIB := $(abspath $(FLOW_DIR)/macro/sram_pins.lib)
 $(FLOW_DIR)/macro/sram.lib: FORCE
 	$(call run_if_changed,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib,\
 	  sed -E '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $@)
+$(FLOW_DIR)/macro/sram_pins.lib: FORCE
+	@test -n "$(SRAM_INPUT_MAX_TRANSITION)" || { echo "no sram_input_max_transition in $(SDC)"; exit 1; }
+	$(call run_if_changed,$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SDC) scripts/sram_view.awk,\
+	  awk -v limit=$(SRAM_INPUT_MAX_TRANSITION) -f scripts/sram_view.awk $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib > $@ && \
+	  test "$$(grep -c 'max_transition : $(SRAM_INPUT_MAX_TRANSITION) ;' $@)" = 7 || { echo "$@: not every input pin group got its limit"; exit 1; })
 $(FLOW_DIR)/macro/sram.lef: FORCE
 	$(call run_if_changed,$(SRAM_DIR)/lef/$(SRAM).lef,\
 	  awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_DIR)/lef/$(SRAM).lef > $@)

@@ -52,10 +52,14 @@ if {$role eq "slow"} {
     set_timing_derate -cell_delay -early 0.9 $sram
 }
 
-# TRANSITION LIMIT
-# No kit cell meets the SRAM's 0.04 ns input transition limit, so its input pins are held to the
-# cells' own 1.5 ns limit in its place. Each of those pins is driven by a register beside it.
+# TRANSITION LIMITS
+# The cells are held to their own 1.5 ns limit. The SRAM's input pins are held to 0.5 ns, the macro
+# library's default: its timing tables reach 0.04 ns of input transition, a limit that no kit cell
+# meets, and setup and hold read beyond them are extrapolated. The timer takes a max transition only on
+# clocks, ports and the design, so the flow puts this one on the pins in its run-time view of the macro,
+# and the project's macro pin check judges it on the sign-off parasitics.
 set_max_transition 1.5 [current_design]
+set sram_input_max_transition 0.5
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -121,10 +125,13 @@ if {$mode eq "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mgmt_n}] -to $first_stages
 }
 
-# FIFO words are written at least one source cycle before the pointer that exposes them moves,
-# and are read only after that pointer has crossed through three synchronizer stages, so a bound equal
-# to the pointer's keeps each word settled before it is used. Synthesis names the storage flops by
-# hierarchy and the layout by flat path, so each set is looked up in both forms.
+# A FIFO word and the write pointer that exposes it change at the same write-clock edge. The reader
+# takes the word no earlier than the fourth destination edge counted from the one at which the
+# pointer's first synchronizer stage takes the new value (three synchronizer stages, then the register
+# that takes the word), so the word has at least three destination periods, 38.4 ns in clk_core and
+# 60 ns in clk_mgmt, and a bound of one clk_core period keeps it settled before it is used. Synthesis
+# names the storage flops by hierarchy and the layout by flat path, so each set is looked up in both
+# forms.
 set command_words [get_cells -quiet {u_cfg/u_command_fifo/g_word[*].word[*]*}]
 if {![llength $command_words]} { set command_words [get_cells {u_cfg.u_command_fifo.g_word[*].word[*]*}] }
 set message_words [get_cells -quiet {u_cfg/u_message_fifo/g_word[*].word[*]*}]

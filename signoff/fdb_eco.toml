@@ -81,11 +81,12 @@ modes = ["func", "shift"]
 output_ns = [0.0, 8.0]
 
 # SRAM INPUT PINS
+# The macro's own 0.04 ns limit on its address and mask pins is met by no kit cell. The sign-off command
+# holds listed pins to the SDC's design limit; every SRAM input pin's 0.5 ns is judged by the project's
+# macro pin check (make macro-pin-slew), since the timer takes no limit on a pin.
 [[timing.macro_pin]]
-name = ["u_core.g_bank*.u_bank.u_ram_*.u_macro/addr*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/din0*",
-        "u_core.g_bank*.u_bank.u_ram_*.u_macro/csb*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/web0",
-        "u_core.g_bank*.u_bank.u_ram_*.u_macro/wmask0*"]
-reason = "the macro's 0.04 ns input transition limit is met by no kit cell; the SDC's design limit holds these pins"
+name = ["u_core.g_bank*.u_bank.u_ram_*.u_macro/addr*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns transition limit on address and mask pins is met by no kit cell; the pins' 0.5 ns is the project's macro pin check's"
 
 # SCAN
 [[inserted]]
