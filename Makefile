@@ -199,6 +199,27 @@ clock-check-fault: $(FLOW_DIR)/6_cts.odb
 	else echo "clock-check failed for another reason"; tail -5 $(FLOW_DIR)/clock_fault_check.log; exit 1; fi
 .PHONY: cts clock-check clock-check-fault
 
+# MACRO PIN CHECK
+# The transition at every SRAM input pin but the clocks, at every corner, against the SDC's
+# sram_input_max_transition. MACRO_PIN_SPEF names a folder of extracted parasitics (CORNER.spef) for a
+# routed database; without it the placement's estimates are used.
+MACRO_PIN_DB ?= $(FLOW_DIR)/5_place.odb
+MACRO_PIN_SPEF ?=
+macro_pin_run = FDB_SRAM_LIB=$(SRAM_PINS_LIB) MACRO_PIN_DB=$(abspath $(MACRO_PIN_DB)) MACRO_PIN_SPEF=$(MACRO_PIN_SPEF) \
+	$(LAYOUT) scripts/macro_pin_slew.tcl
+macro-pin-slew: $(MACRO_PIN_DB) $(FLOW_DIR)/macro/sram_pins.lib
+	$(macro_pin_run)
+
+# The check must fail on the same database once one address pin's net carries 2 pF more.
+macro-pin-slew-fault: $(MACRO_PIN_DB) $(FLOW_DIR)/macro/sram_pins.lib
+	@mkdir -p $(BUILD)/macro_pin
+	@if MACRO_PIN_FAULT=1 $(macro_pin_run) > $(BUILD)/macro_pin/fault.log 2>&1; then \
+	  tail -5 $(BUILD)/macro_pin/fault.log; echo "macro-pin-slew passed a loaded address pin"; exit 1; \
+	elif grep -q "^FAIL ss_100C_1v60 .*u_ram_lo.u_macro/addr0\[0\] " $(BUILD)/macro_pin/fault.log; then \
+	  grep -E "^fault|^FAIL" $(BUILD)/macro_pin/fault.log | head -4; echo "macro-pin-slew failed on the loaded pin, as it must"; \
+	else tail -5 $(BUILD)/macro_pin/fault.log; echo "macro-pin-slew failed for another reason"; exit 1; fi
+.PHONY: macro-pin-slew macro-pin-slew-fault
+
 # FOUR-STATE SIMULATION
 # The RTL and the clock tree's netlist start unknown; no control output may stay unknown after reset.
 # FOUR_STATE_RTL and FOUR_STATE_NETLIST name another revision's sources and netlist.
