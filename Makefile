@@ -280,11 +280,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 # SIGN-OFF, OUTSIDE CI
 # Every result is built again from the sources, then the sign-off command runs whole and records its
 # figures and the project's own checks run, for each level in turn: the frozen base (fdb), the fix on
-# its routed database in two stages, aging then relocation (fdb_fix, the delivered base revision), and
-# the neighbour ECO on the fix's routed database (fdb_eco). Each ECO reads its start's sign-off
-# parasitics, but for the relocation stage, which starts from the aging stage's layout and times it on
-# the layout tool's extraction. The hand-off views of both delivered revisions are written and read
-# back. Each step runs even when one before it failed, and the target fails when any did.
+# its routed database in three stages, aging, relocation and the macro pin repair (fdb_fix, the
+# delivered base revision), and the neighbour ECO on the fix's routed database (fdb_eco). Each ECO reads
+# its start's sign-off parasitics, but for the relocation and macro pin stages, which start from the
+# stage before and time it on the layout tool's extraction. The hand-off views of both delivered
+# revisions are written and read back. Each step runs even when one before it failed, and the target
+# fails when any did.
 # At the specification's 46% the global routes overflow (design review row I6), so the layout that
 # goes to sign-off is built at the utilization below. 20.5% routes clean with the tree of run route-13,
 # but with the tree balanced on its global routes setup fails there by 0.113 ns (run cts-42), and 20%
@@ -297,7 +298,7 @@ FIX_RELEASED_DEF ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(FIX_DIR) $(FIX_SIGNOFF_OUT) \
 	  $(BUILD)/fix_equivalence $(RELOCATION_DIR) $(BUILD)/relocation_equivalence $(BUILD)/scan_sim_fix $(BUILD)/four_state_fix \
-	  $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
+	  $(PINS_DIR) $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco $(BUILD)/macro_pin
 	@failed=""; \
 	$(MAKE) --no-print-directory gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed gds"; \
 	signoff run signoff/fdb.toml -j $(THREADS) --record || failed="$$failed signoff"; \
@@ -305,6 +306,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory four-state UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(FLOW_DIR)/final.odb MACRO_PIN_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed macro-pin-slew"; \
 	$(MAKE) --no-print-directory fix-equivalence UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-equivalence"; \
 	$(MAKE) --no-print-directory fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix"; \
 	$(MAKE) --no-print-directory fix-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-report"; \
@@ -316,13 +318,17 @@ signoff:
 	$(MAKE) --no-print-directory relocation-checks-fault || failed="$$failed relocation-checks-fault"; \
 	$(MAKE) --no-print-directory relocation-equivalence UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-equivalence"; \
 	$(MAKE) --no-print-directory relocation-gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation"; \
+	$(MAKE) --no-print-directory pins-gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed pins"; \
 	$(MAKE) --no-print-directory relocation-frozen UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-frozen"; \
 	signoff run signoff/fdb_fix.toml -j $(THREADS) --record --out $(FIX_SIGNOFF_OUT) || failed="$$failed fix-signoff"; \
 	$(MAKE) --no-print-directory relocation-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed relocation-report"; \
+	$(MAKE) --no-print-directory pins-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed pins-report"; \
 	$(MAKE) --no-print-directory fix-total-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-total-report"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RELOCATION_DIR)/relocation.v SCAN_CHAINS=$(RELOCATION_REPORTS)/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-scan-sim"; \
-	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(RELOCATION_RTL_FILES)" FOUR_STATE_NETLIST=$(RELOCATION_DIR)/relocation.v FOUR_STATE_DIR=$(BUILD)/four_state_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-four-state"; \
-	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(RELOCATION_DIR)/relocation.odb CLOCK_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-clock-check"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PINS_DIR)/pins.v SCAN_CHAINS=$(RELOCATION_REPORTS)/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-scan-sim"; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(RELOCATION_RTL_FILES)" FOUR_STATE_NETLIST=$(PINS_DIR)/pins.v FOUR_STATE_DIR=$(BUILD)/four_state_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-four-state"; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(PINS_DIR)/pins.odb CLOCK_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-clock-check"; \
+	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(PINS_DIR)/pins.odb MACRO_PIN_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-macro-pin-slew"; \
+	$(MAKE) --no-print-directory macro-pin-slew-fault MACRO_PIN_DB=$(PINS_DIR)/pins.odb MACRO_PIN_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed macro-pin-slew-fault"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory eco-gds || failed="$$failed eco"; \
 	signoff run signoff/fdb_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed eco-signoff"; \
@@ -330,6 +336,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-report-fault || failed="$$failed eco-report-fault"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAINS=$(RELOCATION_REPORTS)/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_eco UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-scan-sim"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-clock-check"; \
+	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(ECO_DIR)/eco.odb MACRO_PIN_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-macro-pin-slew"; \
 	$(MAKE) --no-print-directory views-eco || failed="$$failed views-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 .PHONY: signoff
@@ -375,6 +382,7 @@ include flow/views.mk
 # AGING FIX
 include eco/fix_sources.mk
 include eco/fix.mk
+include eco/macro_pins.mk
 include eco/relocation.mk
 
 # ECO REVISION

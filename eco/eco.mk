@@ -1,13 +1,20 @@
 # ECO REVISION
 # The ECO works on a routed start at the routed build's utilization, with the parasitics that the
 # start's sign-off extracted. Its database, views and reports go to $(ECO_DIR). ECO_START names the
-# start: relocation, the layout of both stages of the fix (the delivered base revision), fix, the aging
-# stage alone, or base, the frozen release.
-ECO_START ?= relocation
+# start: pins, the layout of all three stages of the delivered base revision, relocation, its first two
+# stages, fix, the aging stage alone, or base, the frozen release. The ECO reads the SRAM view with the
+# pins' own transition limit.
+ECO_START ?= pins
 ECO_DIR := $(BUILD)/eco
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SDC := constraints/fdb_eco.sdc
-ifeq ($(ECO_START),relocation)
+ifeq ($(ECO_START),pins)
+ECO_BASE := $(PINS_DIR)/pins.odb
+ECO_BASE_TARGET := pins
+ECO_SPEF ?= $(FIX_SIGNOFF_OUT)/parasitics
+ECO_BASE_NETLIST := $(PINS_DIR)/pins.v
+ECO_SCAN_ORDER := $(RELOCATION_REPORTS)/scan_order.txt
+else ifeq ($(ECO_START),relocation)
 ECO_BASE := $(RELOCATION_DIR)/relocation.odb
 ECO_BASE_TARGET := relocation
 ECO_SPEF ?= $(FIX_SIGNOFF_OUT)/parasitics
@@ -27,7 +34,7 @@ ECO_BASE_NETLIST := $(FLOW_DIR)/final.v
 ECO_SCAN_ORDER := $(REPORTS)/scan_order.txt
 endif
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-ECO_INPUTS := $(FLOW_COMMON) flow/load_corners.tcl eco/eco.tcl eco/settings.tcl eco/scan_inputs.tcl $(ECO_SDC) \
+ECO_INPUTS := $(FLOW_COMMON) $(FLOW_DIR)/macro/sram_pins.lib flow/load_corners.tcl eco/eco.tcl eco/settings.tcl eco/scan_inputs.tcl $(ECO_SDC) \
 	$(TOOLS_DIR)/eco_repair.tcl $(TOOLS_DIR)/final_checks.tcl $(ECO_BASE) $(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef
 
 .PHONY: eco eco-base eco-gds eco-report eco-report-fault eco-signoff
@@ -41,9 +48,9 @@ eco-base:
 # The stamp counts the routed build's utilization, whatever the caller's, so that the ECO is made once.
 eco: $(ECO_DIR)/eco.odb
 $(ECO_DIR)/eco.odb: UTILIZATION := $(ROUTED_UTILIZATION)
-$(ECO_DIR)/eco.odb: eco-base
+$(ECO_DIR)/eco.odb: eco-base $(FLOW_DIR)/macro/sram_pins.lib
 	$(call run_if_changed,$(ECO_INPUTS),\
-	  FDB_STAGE_IN=$(abspath $(ECO_BASE)) FDB_STAGE_OUT=$(abspath $(ECO_DIR)/eco) FDB_ECO_SDC=$(abspath $(ECO_SDC)) \
+	  FDB_STAGE_IN=$(abspath $(ECO_BASE)) FDB_STAGE_OUT=$(abspath $(ECO_DIR)/eco) FDB_ECO_SDC=$(abspath $(ECO_SDC)) FDB_SRAM_LIB=$(SRAM_PINS_LIB) \
 	  FDB_ECO_SPEF=$(abspath $(ECO_SPEF)) FDB_ECO_REPORTS=$(abspath $(ECO_REPORTS)) FDB_ECO_FROZEN=$(abspath $(ECO_DIR)/frozen.toml) \
 	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 	  { grep -E "ERROR|Error" $(ECO_DIR)/eco.log | tail -5; exit 1; }; \

@@ -115,16 +115,16 @@ $(RELOCATION_DIR)/relocation.gds: $(RELOCATION_DIR)/relocation.odb
 
 # FROZEN EXCEPTIONS AGAINST THE FROZEN BASE
 # The revision's frozen table starts from the base's layout, so its exceptions are the base cells that
-# either stage removed, moved or resized, found by comparing the three layouts in turn.
-relocation-frozen: $(RELOCATION_DIR)/relocation.odb
+# any of its three stages removed, moved or resized, found by comparing the four layouts in turn.
+relocation-frozen: $(PINS_DIR)/pins.odb
 	$(PYTHON) scripts/frozen_except.py --start $(FLOW_DIR)/final.def \
 	  --cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  --stage "aging fix" $(FIX_DIR)/fix.def --stage "relocation fix" $(RELOCATION_DIR)/relocation.def \
-	  --out $(RELOCATION_FROZEN)
+	  --stage "macro pin repair" $(PINS_DIR)/pins.def --out $(RELOCATION_FROZEN)
 
 # DISTURBANCE
-# The stage against the aging stage, and the revision in total against the frozen base. Neither moves a
-# pin, and each report's own verdict decides its target.
+# The stage against the aging stage, and the revision, with the macro pin stage, in total against the
+# frozen base. Neither moves a pin, and each report's own verdict decides its target.
 cell_lef := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 relocation-report: $(RELOCATION_DIR)/relocation.odb
 	$(PYTHON) scripts/eco_report.py --base-def $(FIX_DIR)/fix.def --base-netlist $(FIX_DIR)/fix.v \
@@ -132,8 +132,8 @@ relocation-report: $(RELOCATION_DIR)/relocation.odb
 	  --eco-def $(RELOCATION_DIR)/relocation.def --eco-netlist $(RELOCATION_DIR)/relocation.v > $(RELOCATION_REPORTS)/disturbance.txt; \
 	  status=$$?; cat $(RELOCATION_REPORTS)/disturbance.txt; exit $$status
 
-fix-total-report: $(RELOCATION_DIR)/relocation.odb
+fix-total-report: $(PINS_DIR)/pins.odb
 	$(PYTHON) scripts/eco_report.py --base-def $(FLOW_DIR)/final.def --base-netlist $(FLOW_DIR)/final.v \
 	  --scan-order $(REPORTS)/scan_order.txt --cell-lef $(cell_lef) --moved-pins '' \
-	  --eco-def $(RELOCATION_DIR)/relocation.def --eco-netlist $(RELOCATION_DIR)/relocation.v > $(RELOCATION_REPORTS)/disturbance_total.txt; \
-	  status=$$?; cat $(RELOCATION_REPORTS)/disturbance_total.txt; exit $$status
+	  --eco-def $(PINS_DIR)/pins.def --eco-netlist $(PINS_DIR)/pins.v > $(PINS_REPORTS)/disturbance_total.txt; \
+	  status=$$?; cat $(PINS_REPORTS)/disturbance_total.txt; exit $$status

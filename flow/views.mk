@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
 # The views of one revision are written from its routed database, netlist and GDS, the folder of its
 # extracted parasitics (CORNER.spef) and its SDC files, into build/views/REVISION. The defaults name the
-# delivered base revision, the fix with both its stages, after make signoff, whose sign-off run
+# delivered base revision, the fix with its three stages, after make signoff, whose sign-off run
 # extracted the parasitics. The views are written again on every call, and nothing of the flow is rebuilt for them.
 VIEWS_REVISION ?= base
-VIEWS_DB ?= $(BUILD)/relocation/relocation.odb
-VIEWS_NETLIST ?= $(BUILD)/relocation/relocation.v
-VIEWS_GDS ?= $(BUILD)/relocation/relocation.gds
+VIEWS_DB ?= $(BUILD)/pins/pins.odb
+VIEWS_NETLIST ?= $(BUILD)/pins/pins.v
+VIEWS_GDS ?= $(BUILD)/pins/pins.gds
 VIEWS_SPEF_DIR ?= $(BUILD)/signoff/fix/parasitics
 VIEWS_SDC ?= $(SDC)
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)

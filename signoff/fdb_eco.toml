@@ -3,17 +3,17 @@ include = ["signoff/fdb_eco.limits.toml", "build/eco/frozen.toml"]
 design = "build/relocation/design.json"
 patience = 2
 
-# The ECO is built on the fix with both its stages, so its design file and netlist are the fix's.
+# The ECO is built on the fix with its three stages, so its design file and netlist are the fix's.
 [files]
 synth = "build/relocation/fdb.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
 # FROZEN BASE
-# The ECO starts from the final layout of the fix's relocation stage. Its clock tree, macros, logic,
+# The ECO starts from the final layout of the fix's macro pin stage. Its clock tree, macros, logic,
 # outline and every pin but pipe 1's result bus stay as they are.
 [frozen]
-start = "build/relocation/relocation.def"
+start = "build/pins/pins.def"
 # Pin order is left out because the pins beside the moved bus get new neighbours, while every other pin
 # keeps its shape under "pins". The exceptions, in build/eco/frozen.toml, are p1_res_* and the buffers and
 # inverters of pipe 1's result paths, which move with the pins. The script finds those cells by query

@@ -1,4 +1,4 @@
-# make writes the frozen table's exceptions once both stages' layouts exist (see below).
+# make writes the frozen table's exceptions once the three stages' layouts exist (see below).
 include = ["signoff/fdb_fix.limits.toml", "build/relocation/frozen.toml"]
 design = "build/relocation/design.json"
 patience = 2
@@ -8,18 +8,18 @@ patience = 2
 # spliced in turn.
 [files]
 synth = "build/relocation/fdb.v"
-def = "build/relocation/relocation.def"
-gds = "build/relocation/relocation.gds"
+def = "build/pins/pins.def"
+gds = "build/pins/pins.gds"
 
 # FROZEN BASE
-# The fix starts from the base's final layout, and its two stages run in turn. Its clock tree,
+# The fix starts from the base's final layout, and its three stages run in turn. Its clock tree,
 # placement, pins with their order, and outline stay as they are. The exceptions, in
-# build/relocation/frozen.toml, are the base's cells that either stage removed, moved or resized, found
-# by comparing the base's layout with each stage's and listed by name with the stage and the reason.
+# build/relocation/frozen.toml, are the base's cells that any stage removed, moved or resized, found by
+# comparing the base's layout with each stage's and listed by name with the stage and the reason.
 [frozen]
 start = "build/flow/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the aging fix replaces the fan-in logic of the table's write registers for the age and parity bits, and the relocation fix that of the relocation contexts' stage-3 read owners"
+reason = "the aging fix replaces the fan-in logic of the table's write registers for the age and parity bits, the relocation fix that of the relocation contexts' stage-3 read owners, and the macro pin repair sizes and buffers the nets into SRAM input pins over their transition limit"
 
 # MODES
 [[mode]]
