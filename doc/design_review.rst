@@ -16,7 +16,8 @@ released engine that a test for a mutant survivor found, and row T2 a fault of t
 release 1.4, was read before the work and added rows G1 to G5, and the fix with its note was read by
 one more reader, who worked every ending of a context in and after its grant cycle, two endings at
 once, restarts, the clear and each reset through it, which added rows L1 to L6. Row B1 is a fault of
-the build that the landing check of release 1.4 found.
+the build that the landing check of release 1.4 found, and rows C1 to C3 are faults of the sign-off's
+inputs found after release 1.4.
 Where a row's coverage is a bench check, the bench run that holds it is named.
 
 Findings
@@ -76,8 +77,8 @@ Findings
      - SRAM address and mask pins have a 0.04 ns transition limit that no kit cell meets, and port 1's
        address pins lie on three edges of the macro.
      - serious
-     - A driver placed at every SRAM input pin, the pins listed as macro pins in the sign-off
-       configuration, and pipe 0's row registers split between both channels of a macro.
+     - A driver placed at every SRAM input pin, the address and mask pins listed as macro pins in the
+       sign-off configuration, and pipe 0's row registers split between both channels of a macro.
      - sign-off timing electrical; floorplan check
    * - R8
      - The S1 compares need the queue's eight keys beside both pipes' S1, which crossing row B's gaps
@@ -230,8 +231,7 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - A design transition limit of 0.5 ns made repair insert 14,264 buffers on long channel wires,
        which filled the channels and cost 7 ns of slack.
      - moderate
-     - The design limit is the cells' 1.5 ns. The SRAM input pins are held to it, each driven by a
-       register beside it.
+     - The design limit is the cells' 1.5 ns. The SRAM input pins have their own 0.5 ns (row C1).
      - runs place-1 and place-2
 
    * - I5
@@ -597,6 +597,34 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
        those of the release runs.
      - ``make sources-fault`` (fails on skipped files, in CI); runs sources-1, sources-2, ci-14
        (record Patched copies 1)
+   * - C1
+     - The SDC's design limit of 1.5 ns held the SRAM's address, data, chip-select, write-enable and
+       mask pins, whose timing tables reach 0.04 ns of input transition, so their setup and hold at
+       the half-cycle read path were read far past the tables. The routed base had 280 pins over the
+       macro library's default of 0.5 ns at ss, worst 1.399 ns. The pins were not driven by registers
+       beside them, as the constraints said: three in four of those drivers were buffers and inverters,
+       and three in four lay 100 um or more away.
+     - serious
+     - The SDC sets 0.5 ns for these pins, which the flow's view of the macro puts on the pins
+       themselves, since the timer takes no limit on a pin. A third stage of the base revision sizes up
+       each driver or buffers the pins on the routed database. The frozen base keeps the miss.
+     - ``make macro-pin-slew`` on each level (fails on fdb), ``macro-pin-slew-fault``; run pins-1,
+       signoff-13
+   * - C2
+     - The reason of the FIFO words' max-delay said a word is written one source cycle before the pointer
+       that exposes it moves. Both change at the same write edge, so a later change judged against that
+       text could keep the bound on a premise that does not hold.
+     - moderate
+     - The reason states the margin that holds: the reader takes a word no earlier than the fourth
+       destination edge after the pointer's first synchronizer stage takes it, at least three
+       destination periods after the write.
+     - the SDC's comment, read against ``fdb_async_fifo`` and ``fdb_sync3``
+   * - C3
+     - Every level's limits planned 74,000 cells, so sign-off's size check passed up to 111,000, three
+       times the planned size on which area, power and the outline rest.
+     - moderate
+     - The limits plan the specification's 37,000 cells on every level, a bar of 55,500.
+     - sign-off's size check; signoff-13
 
 Findings not taken
 ------------------

@@ -6,8 +6,10 @@ sky130hd whose north-east notch holds the management-port block. These notes tel
 with each revision, what it must provide and what it may assume. The ports and their behaviour are
 specified in the interface note. Since release 1.4 the base revision (level ``fdb_fix``) carries two
 functional ECOs on the routed database of release 1.2, the aging fix of release 1.3 and the relocation
-fix, and the ECO revision is built on it. Neither fix changes a pin, a place of a base cell or any part
-of the clock tree, so the pins, the abstract and the clock figures below hold for both releases. The
+fix, and since release 1.5 a third stage that sizes up or buffers the drivers of SRAM input pins over
+their 0.5 ns transition limit. The ECO revision is built on it. None of the three changes a pin or any
+part of the clock tree, and only the third resizes base cells, so the pins, the abstract and the clock
+figures below hold for these releases. The
 frozen release 1.2 layout (level ``fdb``) carries the aging hole of design review row N13 and the
 relocation read race of row T1 and is not handed off. Figures of the layout are those of the routed
 build of run signoff-9 (20% starting utilization, die 2,533.22 by 2,007.36 um, notch from x 1,645.88
@@ -21,7 +23,7 @@ Hand-off views
 
 Each revision is handed off as one folder of views, written from that revision's routed database,
 netlist, GDS, extracted parasitics and constraints. ``make views`` writes the base revision's into
-``build/views/base`` from the relocation stage's database in ``build/relocation`` and the parasitics
+``build/views/base`` from the macro pin stage's database in ``build/pins`` and the parasitics
 of its own sign-off run, once ``make signoff`` has built and signed it off. ``make views-eco`` writes the
 ECO revision's into ``build/views/eco`` from the ECO script's database in ``build/eco`` and the
 parasitics of the ECO's own sign-off run. Both targets end by reading every view back
@@ -230,7 +232,7 @@ ECO revision
 ------------
 
 The ECO revision takes up the two neighbour changes of the specification. It is built by the ECO script
-in ``eco/`` on the base revision's routed database, the relocation stage's, with the clock tree and the
+in ``eco/`` on the base revision's routed database, the macro pin stage's, with the clock tree and the
 macros frozen, and it is handed off with its own views (``make views-eco``).
 
 =================================== ======================== =========================================

@@ -804,9 +804,43 @@ Building the stage
 * The disturbance report runs for the stage against the aging stage and for ``fdb_fix`` in total
   against ``fdb``. The fix has used 1.731% of the 2% area limit in total, so only a small cone could
   fit after the aging stage's 1.715% (row G1).
-* The neighbour ECO is the unchanged script, run on the relocation stage's routed database with the
-  parasitics of ``fdb_fix``'s sign-off run (``ECO_START`` = relocation, the default). Its disturbance
-  is counted against the relocation stage, and its frozen table starts from that stage's layout.
+
+Macro pin limit
+---------------
+
+The SRAM's timing tables reach 0.04 ns of input transition, and the macro library's default limit is
+0.5 ns. Release 1.4 held the address, data, chip-select, write-enable and mask pins only to the cells'
+1.5 ns, so setup and hold at those pins, on the half-cycle read path, were read far past the tables. The
+SDC now sets ``sram_input_max_transition`` to 0.5 ns. The timer takes a max transition only on clocks,
+ports and the design, so the flow puts the limit on the pins themselves in a second run-time view of
+the macro, made from the kit's view by ``scripts/sram_view.awk``, and the project's macro pin check
+(``make macro-pin-slew``) judges it on each level's sign-off parasitics at every corner, where the
+sign-off command holds these pins to the design's limit (design review row C1).
+
+The frozen base, and both stages of the fix, were built with the earlier view and are rebuilt as they
+were. The frozen base's routed database had 280 pins over 0.5 ns at ss, worst 1.399 ns, 65 at tt and 4
+at ff (run pins-1). Three in four of their drivers were buffers and inverters of the placement's
+repair, and three in four lay 100 um or more away. The delivered revisions get the limit from a third
+stage of ``fdb_fix`` on the relocation stage's routed database (``eco/macro_pins.tcl``, ``make pins``):
+
+* The stage times on the layout tool's extraction, and aims 25% under the limit: in trials sign-off's
+  extraction read up to 19% more than the layout tool's at these pins, median 2% less.
+* Each net into a pin over the aim gets, where it can, a larger driver of its own function, smallest
+  first, with every load of the net and of the nets into the driver within its limit. Scan flops may
+  grow to their stronger twins. A larger driver adds no cell, and resizes count against the 3% limit,
+  of which the fix had used none, while the 2% area limit had 0.27% left.
+* Where the wire itself makes the transition, each macro's pins still over the aim get a ``buf_2`` at
+  the macro's nearest edge, which leaves the long wire to the buffer's input.
+* The router's repair, with every other net and cell held, takes what is left, and the stage fails if a
+  pin or any other net misses its limit at the end. No register is added or removed, so the relocation
+  stage's scan chain files stand.
+* ``fdb_fix``'s layout and hand-off views are the stage's. Its frozen exceptions come from the three
+  stages in turn, and the disturbance report runs for the stage against the relocation stage and for
+  ``fdb_fix`` in total against ``fdb``.
+* The neighbour ECO is the unchanged script, run on the macro pin stage's routed database with the
+  parasitics of ``fdb_fix``'s sign-off run (``ECO_START`` = pins, the default), and reads the view with
+  the pins' limit. Its disturbance is counted against the macro pin stage, and its frozen table starts
+  from that stage's layout.
 
 Sizes and margins
 -----------------
@@ -849,7 +883,9 @@ Timing
   from S6, counted from the mean clock arrival. The ECO's 5.8 and 6.4 ns leave 6.62 and 6.02 ns.
 * S3 has half a cycle, 6.4 ns. The macro's data follow the falling edge by up to 0.53 ns in its typical
   view, 1.11 ns with the 2.1 derate at ss, so the read register sits at the data pins. This figure rests
-  on the typical view and is an estimate.
+  on the typical view and is an estimate. The macro's input pins are held to 0.5 ns of transition (Macro
+  pin limit), the library's default. Its setup and hold tables reach only 0.04 ns, so the checks at
+  those pins are still read past them and are estimates too.
 * Each reset lasts at least 8 cycles of both clocks, 160 ns. The configuration side needs 4 clk_mgmt
   cycles for a core reset and 4 clk_core cycles for a management reset, so the pointers of both FIFO
   halves are cleared and settled before release.
