@@ -1462,3 +1462,63 @@ extracted parasitics.
      - \-
      - \-
      - sources_1.rst
+   * - pins-1
+     - 8120a7b, the frozen base's routed database (build linked out of the clone), sign-off's parasitics
+     - macro pin check at 0.5 ns: 280 SRAM input pins over at ss (worst 1.399 ns), 65 at tt, 4 at ff
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pins_1.rst
+   * - pins-2
+     - draft stage on pins-1's database: the router's repair alone at the limit
+     - every pin within 0.5 ns on the layout tool's extraction; 328 cells added, 1,955.6 um2: too much for the 2% limit
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - +1,955.6
+     - pins_1.rst
+   * - pins-3
+     - draft: drivers sized up first (aim 10% under), then the repair
+     - 232 drivers sized up, 90 cells added; sign-off's parasitics 5 pins over (worst 0.569 ns): its extraction reads up to 19% more
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - +499.2
+     - pins_1.rst
+   * - pins-4
+     - draft: as pins-3, aim 25% under
+     - 264 sized up, 99 added; one pin 0.501 ns on sign-off's parasitics (a 357 um wire)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pins_1.rst
+   * - pins-5
+     - 2f102f9's stage on the frozen base: sizes, then a buf_2 at the pins of each long wire
+     - 264 sized up, 72 buffers at pins, 77 added; sign-off's parasitics: every pin within 0.415 ns at ss
+     - +0.512 (layout tool)
+     - \-
+     - +0.061
+     - \-
+     - 0 (router)
+     - +374.1
+     - pins_1.rst
+   * - pins-6
+     - 2f102f9's stage on the relocation stage (the committed chain)
+     - 267 sized up, 64 buffers, 72 added (355.3 um2); fdb_fix against fdb 1.808% added, 254 resized, none moved
+     - +0.233 (layout tool)
+     - \-
+     - +0.062
+     - \-
+     - 0 (router)
+     - +355.3
+     - pins_1.rst
