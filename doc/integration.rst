@@ -221,8 +221,12 @@ port takes a transfer while the logic behind it is in reset.
   lookups during the 512-cycle table clear that follows get the clear's results. The top must therefore
   reset the ingress pipes that feed the block, and the queue manager that takes its results, together
   with the block, so that no frame waits for a result that never comes.
-* cfg_rx_ready falls within three clk_mgmt cycles of rst_core_n falling, and stays low until the clear
-  after the core reset has ended.
+* cfg_rx_ready is low in every cycle sampled from the fourth rising clk_mgmt edge after rst_core_n falls
+  (the fifth when the fall is in the synchronizer's setup window), and stays low until the clear after the
+  core reset has ended. It is first high at the fourth rising clk_mgmt edge after the clear ends (the
+  fifth when the end falls in the synchronizer's setup window), and, when the reset made an outstanding
+  command's response the aborted one, no earlier than the edge that first samples that response's first
+  byte, so a host that holds cfg_tx_ready low keeps it low.
 * rst_mgmt_n may be asserted alone, for example by the management port's own reset. It clears the
   configuration side and leaves the table and the lookups running.
 

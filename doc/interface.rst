@@ -99,7 +99,7 @@ Source lookup (``sa`` = 1), in order of precedence:
    clear too, where every port is unauthorized because the settings are at their defaults.
 #. In the clear (authorized port): flood, reason init. Nothing is learned.
 #. Hit on the same port: hit, port and location, reason none. A dynamic entry with non-zero age also
-   queues a refresh, which may be dropped.
+   queues a refresh, which may be dropped without a count.
 #. Hit on another port: hit, port and location of the old entry, and
 
    * secure entry: trap, reason secure;
@@ -107,9 +107,10 @@ Source lookup (``sa`` = 1), in order of precedence:
    * dynamic entry, new port at its limit: drop, reason limit;
    * dynamic entry, learn queue full: reason queue full, counted in ``learn_drops``;
    * dynamic entry otherwise: learn, reason move;
-   * dynamic entry whose move is dropped as a duplicate of a pending one: nothing beyond the hit.
+   * dynamic entry that pipe 0 moves in the same cycle (pipe 1's lookup): nothing beyond the hit.
 #. Miss, source port at its limit (count not below limit): drop, reason limit.
-#. Miss with a learn of the same key already pending: nothing set, reason none.
+#. Miss with a learn of the same key already pending (a queued move is not a pending learn), or with the
+   key written valid since the lookup's read: nothing set, reason none.
 #. Miss, learn queue full: reason queue full, counted in ``learn_drops``.
 #. Miss otherwise: learn, reason none.
 
@@ -120,15 +121,17 @@ floods outside the clear.
 Parity
 ~~~~~~
 
-An entry with bad parity in either word is a miss for lookups, counts as occupied for learning, is never
-relocated, and is cleared by the aging scanner, which counts it in ``parity_errors``.
+An entry with bad parity in either word is a miss for lookups and for commands, counts as occupied for
+learning, is never relocated, and is cleared by the aging scanner, which counts it in ``parity_errors``.
 
 Table entries
 -------------
 
 The table holds ``NUM_BANKS`` x 512 entries. A key has one candidate row in each bank, given by the bank's
 hash in the plan. An entry is dynamic (learned), or static (added by command). A static entry may also be
-secure. Dynamic entries carry an age from 0 to 6. Every key is valid in at most one row at any time.
+secure. Dynamic entries carry an age from 0 to 6, and static entries hold 0. An age of 7, which only a
+raw write can store, is removed at the entry's next visit. Every key is valid in at most one row at any
+time. A delete, a removal and a parity clear write the row to all zeros.
 
 A learn writes the key into the leftmost (lowest-numbered) bank whose candidate row is free. When every
 candidate row is occupied, one dynamic resident may be relocated to its own free candidate row in another
@@ -159,7 +162,8 @@ Aging
 
 The scanner visits every row once per aging period, ``512 * age_tick`` clk_core cycles, in row order
 from 0 to 511. It raises the age of each valid dynamic entry by one, and removes the entry when the age
-would reach 7. A source hit on the entry's own port sets its age back to 0 through a refresh.
+would reach 7. A source hit on the entry's own port sets its age back to 0 through a refresh, and a
+station move writes the entry on its new port with age 0.
 
 A relocation keeps the resident's age, with one exception. A dynamic resident whose age is not 0 is
 written one age younger when its new row comes before its old row in the scanner's order. The order is
@@ -200,6 +204,7 @@ cycle between its last byte on cfg_rx and the first byte of its response on cfg_
 event behind a learn or removal that is committed in the same cycles. The count is 12 bits. A raw write
 changes no count, so after raw writes a count can exceed the entries of its port and even the size of the
 table. Learns and moves are then taken until the count reaches the port's limit, which is 4,095 at most.
+A removal that finds the count at 0 leaves it there.
 
 Configuration
 -------------
@@ -211,8 +216,9 @@ eight bytes: the VID in the low 12 bits of two bytes (upper four bits zero), the
 The block takes one command at a time. cfg_rx_ready is low at every rising clk_mgmt edge after the one
 that takes a command's last byte, up to the edge that first samples the first byte of that command's
 response on cfg_tx. That edge samples cfg_rx_ready high, also when cfg_tx_ready holds the byte, and
-cfg_rx_ready then stays high until the next command's last byte is taken. A reset of either side ends
-this sequence, and the section Resets says when cfg_rx_ready is high again.
+cfg_rx_ready then stays high until the next command's last byte is taken. A management reset ends this
+sequence. After a core reset an outstanding command's response is the aborted one, and the sequence ends
+as for any response. The section Resets says when cfg_rx_ready is high again.
 
 Commands
 ~~~~~~~~
@@ -220,12 +226,14 @@ Commands
 ====== ================ ======================================================= ========
 opcode command          bytes after the opcode and sequence tag                 length
 ====== ================ ======================================================= ========
-0x01   add              key (8), port (1), flags (1: bit 0 secure)              12
+0x01   add              key (8), port (1), flags (1: bit 0 secure, others       12
+                        ignored)
 0x02   delete           key (8)                                                 10
 0x03   read by key      key (8)                                                 10
 0x04   read location    bank (1), row (2)                                       5
 0x05   raw write        bank (1), row (2), entry (8, word 1 first)              13
-0x06   set port         port (1), authorized (1: bit 0), limit (2)              6
+0x06   set port         port (1), authorized (1: bit 0, others ignored),        6
+                        limit (2)
 0x07   set aging        age_tick (3)                                            5
 0x08   read port        port (1)                                                3
 0x09   read counters    none                                                    2
@@ -238,14 +246,15 @@ status bad command and changes nothing.
 * add writes a static entry. If the key is present it is made static on the given port in place, and a
   dynamic entry's count is returned to its port. Otherwise it takes the leftmost free candidate row, or
   relocates one dynamic resident as a learn does. A pending learn of the key is cancelled. Status table
-  full if no candidate row is free after that one relocation attempt.
+  full if no candidate row is free after that one relocation attempt, which ``relocation_fails`` does not
+  count.
 * delete removes the key, static or dynamic. Status not found if absent.
 * read by key returns the entry of a valid key. Status not found if absent.
 * read location returns the stored 64 bits of one row as they are, parity included.
 * raw write stores the 64 bits as given, parity included, so that parity faults can be tested. It changes
   no count.
-* set port sets a port's authorization and address limit. A setting holds for every request sampled
-  after the first byte of its response leaves on cfg_tx.
+* set port sets a port's authorization and address limit. A limit above 4095 is taken as 4095. A
+  setting holds for every request sampled after the first byte of its response leaves on cfg_tx.
 
 Responses and events
 ~~~~~~~~~~~~~~~~~~~~
@@ -305,16 +314,20 @@ Core reset alone
   once. Let edge 1 be the first rising clk_core edge after rst_core_n rises. Requests sampled at edges 1 and
   2 are ignored. The first request accepted is sampled at edge 3.
 * The table is then cleared, one row a cycle for 512 cycles. Requests sampled at edges 3 to 514 get the
-  clear's results above. Requests sampled from edge 515 on are looked up normally.
+  clear's results above. Requests sampled from edge 515 on are looked up normally. The clear ends at
+  edge 514.
 * Settings and counters return to their defaults, so every port is unauthorized.
-* A command in flight is lost, and the host receives its response with status aborted. A message already
-  being sent on cfg_tx is completed.
+* A command whose last byte has been taken and whose response has not started on cfg_tx is lost, and the
+  host receives its response with status aborted. A command whose last byte is taken after the clear
+  executes as usual, wherever its first bytes fell. A message already being sent on cfg_tx is completed.
 * When the clear ends, the reset event is sent.
-* cfg_rx_ready falls by the third rising clk_mgmt edge after rst_core_n falls. A command byte taken in that
-  gap is harmless, because a command completed then is answered as aborted.
+* cfg_rx_ready is low in every cycle sampled from the fourth rising clk_mgmt edge after rst_core_n falls
+  (the fifth when the fall is in the synchronizer's setup window). A command byte taken before that is
+  harmless, because a command completed then is answered as aborted.
 * cfg_rx_ready stays low until the clear has ended. It is first high in the cycle sampled at the fourth
   rising clk_mgmt edge after the clear ends (the fifth when the end falls in the synchronizer's setup
-  window).
+  window), and, when the reset made an outstanding command's response the aborted one, no earlier than
+  the edge that first samples that response's first byte.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +354,9 @@ case                             outcome
 ================================ ==============================================================================
 both pipes, one new key, same    one learn. Pipe 0's request gets learn, pipe 1's gets neither learn nor a
 cycle                            reason (the learn is pending). If pipe 0's learn finds the queue full,
-                                 pipe 0's result says queue full and pipe 1's still sets nothing.
+                                 pipe 0's result says queue full and pipe 1's still sets nothing. This
+                                 holds when both lookups would learn. If pipe 0's is trapped or dropped,
+                                 pipe 1's is decided alone.
 one key on both pipes, different a later source lookup of a key whose learn is pending sets nothing (pending
 cycles                           learn), and the key is stored once.
 lookup and table write, one row  a lookup sees every write committed before its read. A write committed in the
@@ -368,8 +383,9 @@ delete and pending learn         order is free: a learn queued before the delete
                                  the key again.
 command and learn                commands and learns share one write path. Their order is free, except that an
                                  add cancels a pending learn of its key.
-trap events and responses        a response never waits behind trap events, and the core never waits on
-                                 cfg_tx.
+trap events and responses        trap events never take the response FIFO's room for one largest response,
+                                 so a command is never held back by them. A response leaves after the
+                                 events queued before it, and the core never waits on cfg_tx.
 ================================ ==============================================================================
 
 Rates and waits
@@ -380,7 +396,8 @@ Rates and waits
   request one stage after S0. While pipe 1 sends a request every cycle, all of them wait. At line rate
   (12 ports of 64-byte frames a pipe, 0.457 requests a cycle) 54% of the cycles are free.
 * With both pipes at line rate and new sources, one new address is learned at least every 4 cycles, also
-  when the table is nearly full and learns relocate. Up to four relocations are in flight at once, and
+  when the table is nearly full and learns relocate. The interval is a mean over the workload: the cycles
+  of its window at 82 to 88% fill over the learns committed in it. Up to four relocations are in flight at once, and
   learns, moves and refreshes keep committing meanwhile.
 * A single write can take every free write slot. An aging visit or a command runs alone: a command waits
   for no write, and while it runs no learn, move, relocation or refresh commits.

@@ -124,9 +124,9 @@ chosen to write the model.
    key has been granted but not written.
 6. The snoop of the write in cycle n reaches the S1 grant of cycle n, so a
    learn cancelled or filled in that cycle is never granted.
-7. A learn or refresh that finds no free queue entry or refresh register at
-   enqueue is dropped and counted. A dropped learn is learned again at the
-   key's next frame.
+7. A learn or move that finds no free queue entry at enqueue is dropped and
+   counted in ``learn_drops``. A refresh that finds the refresh queue full is
+   dropped without a count. Either is asked again at the key's next frame.
 8. A relocation drops its learn when any write reaches the victim row or the
    target row between its first read and its write. That is its one attempt,
    counted as a drop. It also drops when both candidates hold static entries.

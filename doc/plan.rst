@@ -99,9 +99,11 @@ Learn
 * Rows written between the lookup's read (S2) and its enqueue are corrected at enqueue from a history of
   the rows written in the last four write slots. From then on the engine snoops every write and keeps
   each queued free vector and resident copy current.
-* The learn queue holds 8 learns. At enqueue the request is compared with every queued key, with the
-  other pipe's request of the same cycle (pipe 0 wins) and with the keys written since the read. A match
-  drops the request as a duplicate.
+* The learn queue holds 8 learns and moves. A learn is compared at enqueue with every queued learn and
+  relocating key, with the other pipe's request of the same cycle (pipe 0 wins) and with the keys
+  written since the read. A move is compared only with pipe 0's request of the same cycle. A match drops
+  the request as a duplicate. A move of a key whose move is already queued is queued as well, and is
+  dropped when the first move writes the row.
 * A learn writes the leftmost free candidate. Authorization and the port's limit are checked again at
   commit. A learn that fails there is dropped silently.
 
@@ -173,7 +175,8 @@ Ordering rules
 The Murphi model of the update ordering (the model note) needed the rules below. The engine keeps them.
 
 #. When both pipes learn one key in one cycle, pipe 0 enqueues it, and pipe 1's learn is suppressed
-   whether or not pipe 0's was accepted.
+   whether or not pipe 0's was accepted. This holds when both lookups would learn: if pipe 0's lookup is
+   trapped or dropped, pipe 1's is decided alone.
 #. The history correction covers the writes of the three cycles in which the lookup is in S3, S4 and
    S5. The write of the read's own cycle is seen through the bypass, and from the cycle after the
    enqueue the engine's snoop keeps the entry current.
@@ -184,8 +187,9 @@ The Murphi model of the update ordering (the model note) needed the rules below.
    neither counted nor reported, because K is in the table.
 #. The snoop of the write taken in a cycle reaches that cycle's grant, so a learn that is cancelled or
    filled in that cycle is never granted.
-#. A learn or refresh that finds no free queue entry is dropped and counted. It is learned again at
-   the key's next frame.
+#. A learn or move that finds no free queue entry is dropped and counted in ``learn_drops``. A refresh
+   that finds the refresh queue full is dropped without a count. Either is asked again at the key's next
+   frame.
 #. A relocation drops its learn, and counts it, when another write reaches its victim row or its
    target row between its first read and its write. Relocations overlap each other and every other
    write, and each one snoops every write (Relocation above). The write taken in a cycle reaches the
