@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a frozen table's exceptions: the start layout's cells that later stages removed, moved or resized."""
+"""Write a frozen table's exceptions: the start layout's cells that later stages removed, moved, or resized and
+moved."""
 
 import argparse
 import re
@@ -84,17 +85,19 @@ def main():
             changes.append((stage, kind, sorted(names)))
         previous = layout
 
-    # Only changes that the last layout still shows are exceptions.
+    # Only changes that the last layout still shows are exceptions. Sign-off's placement compare reads a
+    # cell's place and not its master, and fails an exception that matches no change, so a cell resized
+    # in place is not listed.
     final = previous
     with open(args.out, "w") as out:
         out.write("# Written by scripts/frozen_except.py from the layouts of the start and of each stage.\n")
         out.write("[frozen]\nexcept = [\n")
         for stage, kind, names in changes:
-            names = [name for name in names if final.get(name) != start[name]]
+            names = [name for name in names if final.get(name) is None or final[name][1:] != start[name][1:]]
             if not names:
                 continue
             reason = {"removed": "removed (logic swept after the splice, or by the repair)",
-                      "resized": "resized by the repair", "moved": "moved by the legalization or the repair"}[kind]
+                      "resized": "resized and moved by the repair", "moved": "moved by the legalization or the repair"}[kind]
             out.write(f"    # {stage}: {len(names)} {reason}\n")
             for name in names:
                 out.write(f'    "{name}",\n')
