@@ -8,8 +8,9 @@ specified in the interface note. Since release 1.4 the base revision (level ``fd
 functional ECOs on the routed database of release 1.2, the aging fix of release 1.3 and the relocation
 fix, and since release 1.5 a third stage that sizes up or buffers the drivers of SRAM input pins over
 their 0.5 ns transition limit. The ECO revision is built on it. None of the three changes a pin or any
-part of the clock tree, and only the third resizes base cells, so the pins, the abstract and the clock
-figures below hold for these releases. The
+part of the clock tree, and only the third resizes base cells, so the pins and the abstract below hold
+for these releases, while the clock tree's figures move by hundredths of a nanosecond as the third
+stage's larger scan flops load its leaves. The
 frozen release 1.2 layout (level ``fdb``) carries the aging hole of design review row N13 and the
 relocation read race of row T1 and is not handed off. Figures of the layout are those of the routed
 build of run signoff-9 (20% starting utilization, die 2,533.22 by 2,007.36 um, notch from x 1,645.88
@@ -180,8 +181,9 @@ clk_core minimum period                         12.33         6.79          4.50
 * In scan shift the ports are timed by the shift SDC on the netlist and its parasitics, since the
   models hold only the functional mode. scan_en and test_mode have no arcs in the models, because the
   functional mode holds them low.
-* clk_core's insertion delay at ss is 2.89 ns and its skew 0.43 ns by the project's own check (run
-  signoff-9), within the specification's 3.5 ns and 0.6 ns. The top's tree must allow for that delay
+* clk_core's insertion delay at ss is 2.92 ns and its skew 0.44 ns on the base revision by the
+  project's own check (run signoff-13; 2.89 ns and 0.43 ns on the frozen base), within the
+  specification's 3.5 ns and 0.6 ns. The top's tree must allow for that delay
   from the block's clk_core pin, which now sits on the notch's west edge next to its inner corner.
 
 Port drivers and loads

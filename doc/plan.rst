@@ -838,6 +838,10 @@ stage of ``fdb_fix`` on the relocation stage's routed database (``eco/macro_pins
 * The router's repair, with every other net and cell held, takes what is left, and the stage fails if a
   pin or any other net misses its limit at the end. No register is added or removed, so the relocation
   stage's scan chain files stand.
+* In run signoff-13 the stage found 321 pins over its aim, sized up 267 drivers (53 of them scan flops),
+  put buffers at 64 pins, added 72 cells (355.3 um2) and left every pin within 0.396 ns at ss on
+  sign-off's parasitics. ``fdb_fix`` in total then has 1.808% of the base's cell area added and 0.484%
+  of its cells resized.
 * ``fdb_fix``'s layout and hand-off views are the stage's. Its frozen exceptions come from the three
   stages in turn, and the disturbance report runs for the stage against the relocation stage and for
   ``fdb_fix`` in total against ``fdb``.

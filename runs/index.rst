@@ -1522,3 +1522,23 @@ extracted parasitics.
      - 0 (router)
      - +355.3
      - pins_1.rst
+   * - signoff-13
+     - 87f8953, make signoff THREADS=8 in a fresh clone beside the locked limits, build/ a folder of the clone, 20%, no HOME
+     - make signoff: every level SIGNOFF OPEN (die area), lock PASS on each; failed: check-floorplan and the macro pin check on fdb (both pending); macro pin check 0.396 ns at ss on fdb_fix and fdb_eco; 221 min
+     - +0.454 fdb, +0.421 fdb_fix, +0.421 fdb_eco (func ss)
+     - 0
+     - +0.051
+     - macro pin stage 273 and 2 tracks over the adjusted capacity, 0 short
+     - 0 (router), 0 (deck), LVS clean in the run, 0 antenna nets
+     - fdb 566,916; fdb_fix 577,655 (1,663 added, 1.808%; 254 resized); fdb_eco 61 moved, 7 added
+     - signoff_13.rst
+   * - ci-16
+     - 87f8953, .ci/run in a fresh clone, ``build/`` a folder of the clone, empty HOME, on seven cores beside signoff-13
+     - 3 passed, 0 failed; 1,458 s (bench 1,114 s, mutants to 1,353 s); lock N/A (clone away from the locked limits)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - signoff_13.rst
