@@ -396,9 +396,11 @@ Rates and waits
   request one stage after S0. While pipe 1 sends a request every cycle, all of them wait. At line rate
   (12 ports of 64-byte frames a pipe, 0.457 requests a cycle) 54% of the cycles are free.
 * With both pipes at line rate and new sources, one new address is learned at least every 4 cycles, also
-  when the table is nearly full and learns relocate. The interval is a mean over the workload: the cycles
-  of its window at 82 to 88% fill over the learns committed in it. Up to four relocations are in flight at once, and
-  learns, moves and refreshes keep committing meanwhile.
+  when the table is nearly full and learns relocate. The interval is a mean over many windows at 82 to 88%
+  fill, each with its own keys: the cycles of the windows over the learns committed in them. A window
+  from 82 to 88% fill holds about 120 learns at four banks, and its interval scatters by about 0.2 cycles
+  from one set of keys to another, so a single window can read above 4. Up to four relocations are in
+  flight at once, and learns, moves and refreshes keep committing meanwhile.
 * A single write can take every free write slot. An aging visit or a command runs alone: a command waits
   for no write, and while it runs no learn, move, relocation or refresh commits.
 * The learn queue holds 8 learns and moves. A learn that relocates leaves the queue for a relocation and
