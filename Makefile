@@ -62,9 +62,10 @@ check_log = ! grep -E "WARNING STA-|Warning: .*(sdc|SDC)" $(1) | grep -v "STA-04
 # transition limit, which no cell meets, so that the SDC's design limit holds those pins: the view with
 # which they were built. The timer takes a max transition only on clocks, ports and the design, so the
 # pins' own limit, the SDC's sram_input_max_transition, is put on every address, data, chip-select,
-# write-enable and mask pin in a second view, which the macro pin stage and every stage after it read.
-# The clock pins get none. The run-time LEF gives each input pin a gate area, so antenna repair sees
-# them.
+# write-enable and mask pin in a second view, which the macro pin stage and every stage after it read,
+# and which the sign-off configurations give as the macro's timing view, so that the sign-off command's
+# electrical check holds those pins to it on every level. The clock pins get none. The run-time LEF
+# gives each input pin a gate area, so antenna repair sees them.
 SRAM_INPUT_MAX_TRANSITION := $(shell sed -n 's/^set sram_input_max_transition \([0-9.]*\).*/\1/p' $(SDC))
 SRAM_PINS_LIB := $(abspath $(FLOW_DIR)/macro/sram_pins.lib)
 $(FLOW_DIR)/macro/sram.lib: FORCE
@@ -132,7 +133,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_place.odb
 	scripts/layout_picture $(FLOW_DIR)/5_place.def $(FLOW_DIR)/placed_small.png 3.6
 
 # CHECKS
-early: $(FLOW_DIR)/5_place.odb
+early: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/macro/sram_pins.lib
 	signoff run signoff/fdb.toml --early $(FLOW_DIR)/5_place.def
 
 check-floorplan: $(FLOW_DIR)/5_place.odb
@@ -198,27 +199,6 @@ clock-check-fault: $(FLOW_DIR)/6_cts.odb
 	  grep "^FAIL" $(FLOW_DIR)/clock_fault_check.log; echo "clock-check failed on the delayed sink, as it must"; \
 	else echo "clock-check failed for another reason"; tail -5 $(FLOW_DIR)/clock_fault_check.log; exit 1; fi
 .PHONY: cts clock-check clock-check-fault
-
-# MACRO PIN CHECK
-# The transition at every SRAM input pin but the clocks, at every corner, against the SDC's
-# sram_input_max_transition. MACRO_PIN_SPEF names a folder of extracted parasitics (CORNER.spef) for a
-# routed database; without it the placement's estimates are used.
-MACRO_PIN_DB ?= $(FLOW_DIR)/5_place.odb
-MACRO_PIN_SPEF ?=
-macro_pin_run = FDB_SRAM_LIB=$(SRAM_PINS_LIB) MACRO_PIN_DB=$(abspath $(MACRO_PIN_DB)) MACRO_PIN_SPEF=$(MACRO_PIN_SPEF) \
-	$(LAYOUT) scripts/macro_pin_slew.tcl
-macro-pin-slew: $(MACRO_PIN_DB) $(FLOW_DIR)/macro/sram_pins.lib
-	$(macro_pin_run)
-
-# The check must fail on the same database once one address pin's net carries 2 pF more.
-macro-pin-slew-fault: $(MACRO_PIN_DB) $(FLOW_DIR)/macro/sram_pins.lib
-	@mkdir -p $(BUILD)/macro_pin
-	@if MACRO_PIN_FAULT=1 $(macro_pin_run) > $(BUILD)/macro_pin/fault.log 2>&1; then \
-	  tail -5 $(BUILD)/macro_pin/fault.log; echo "macro-pin-slew passed a loaded address pin"; exit 1; \
-	elif grep -q "^FAIL ss_100C_1v60 .*u_ram_lo.u_macro/addr0\[0\] " $(BUILD)/macro_pin/fault.log; then \
-	  grep -E "^fault|^FAIL" $(BUILD)/macro_pin/fault.log | head -4; echo "macro-pin-slew failed on the loaded pin, as it must"; \
-	else tail -5 $(BUILD)/macro_pin/fault.log; echo "macro-pin-slew failed for another reason"; exit 1; fi
-.PHONY: macro-pin-slew macro-pin-slew-fault
 
 # FOUR-STATE SIMULATION
 # The RTL and the clock tree's netlist start unknown; no control output may stay unknown after reset.
@@ -298,15 +278,15 @@ FIX_RELEASED_DEF ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SIGNOFF_OUT) $(BUILD)/scan_sim $(BUILD)/four_state $(FIX_DIR) $(FIX_SIGNOFF_OUT) \
 	  $(BUILD)/fix_equivalence $(RELOCATION_DIR) $(BUILD)/relocation_equivalence $(BUILD)/scan_sim_fix $(BUILD)/four_state_fix \
-	  $(PINS_DIR) $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco $(BUILD)/macro_pin
+	  $(PINS_DIR) $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(BUILD)/scan_sim_eco
 	@failed=""; \
 	$(MAKE) --no-print-directory gds UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed gds"; \
+	$(MAKE) --no-print-directory $(FLOW_DIR)/macro/sram_pins.lib || failed="$$failed macro-views"; \
 	signoff run signoff/fdb.toml -j $(THREADS) --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory four-state UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed clock-check"; \
-	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(FLOW_DIR)/final.odb MACRO_PIN_SPEF=$(SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed macro-pin-slew"; \
 	$(MAKE) --no-print-directory fix-equivalence UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-equivalence"; \
 	$(MAKE) --no-print-directory fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix"; \
 	$(MAKE) --no-print-directory fix-report UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-report"; \
@@ -327,8 +307,6 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PINS_DIR)/pins.v SCAN_CHAINS=$(RELOCATION_REPORTS)/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-scan-sim"; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(RELOCATION_RTL_FILES)" FOUR_STATE_NETLIST=$(PINS_DIR)/pins.v FOUR_STATE_DIR=$(BUILD)/four_state_fix UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-four-state"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(PINS_DIR)/pins.odb CLOCK_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-clock-check"; \
-	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(PINS_DIR)/pins.odb MACRO_PIN_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed fix-macro-pin-slew"; \
-	$(MAKE) --no-print-directory macro-pin-slew-fault MACRO_PIN_DB=$(PINS_DIR)/pins.odb MACRO_PIN_SPEF=$(FIX_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed macro-pin-slew-fault"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory eco-gds || failed="$$failed eco"; \
 	signoff run signoff/fdb_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed eco-signoff"; \
@@ -336,7 +314,6 @@ signoff:
 	$(MAKE) --no-print-directory eco-report-fault || failed="$$failed eco-report-fault"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/eco.v SCAN_CHAINS=$(RELOCATION_REPORTS)/scan_chains.txt SCAN_SIM=$(BUILD)/scan_sim_eco UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-scan-sim"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(ECO_DIR)/eco.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-clock-check"; \
-	$(MAKE) --no-print-directory macro-pin-slew MACRO_PIN_DB=$(ECO_DIR)/eco.odb MACRO_PIN_SPEF=$(ECO_SIGNOFF_OUT)/parasitics UTILIZATION=$(ROUTED_UTILIZATION) || failed="$$failed eco-macro-pin-slew"; \
 	$(MAKE) --no-print-directory views-eco || failed="$$failed views-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 .PHONY: signoff

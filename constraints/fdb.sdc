@@ -57,7 +57,7 @@ if {$role eq "slow"} {
 # library's default: its timing tables reach 0.04 ns of input transition, a limit that no kit cell
 # meets, and setup and hold read beyond them are extrapolated. The timer takes a max transition only on
 # clocks, ports and the design, so the flow puts this one on the pins in its run-time view of the macro,
-# and the project's macro pin check judges it on the sign-off parasitics.
+# which the sign-off configurations also name, so that sign-off's electrical check judges it.
 set_max_transition 1.5 [current_design]
 set sram_input_max_transition 0.5
 

@@ -28,7 +28,7 @@ step() {
 # takes two minutes at its pinned eight threads and the function checks most of the rest, so they run
 # after it on fourteen of the fifteen cores rather than beside it on six.
 start=$(date +%s)
-make build/flow/macro/sram.lib build/flow/macro/sram.lef relocation-sources > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
+make build/flow/macro/sram.lib build/flow/macro/sram_pins.lib build/flow/macro/sram.lef relocation-sources > build/ci/views.log 2>&1 || { cat build/ci/views.log; exit 1; }
 make ci-flow THREADS=8 > build/ci/flow.log 2>&1
 flow_status=$?
 

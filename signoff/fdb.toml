@@ -17,9 +17,15 @@ name = "shift"
 sdc = ["constraints/fdb.sdc"]
 
 # MACROS
+# The SRAM's timing view is the delivered levels' one: the kit's view with its 0.04 ns limit on
+# address and mask pins, which no cell meets, replaced by the SDC's sram_input_max_transition on every
+# address, data, chip-select, write-enable and mask pin (make writes it, see the Makefile's macro
+# views). The electrical check holds those pins to it. The frozen base was built with a view that
+# gives them no limit of their own, and misses it (signoff/pending).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/macro/sram.lef"
+lib = "build/flow/macro/sram_pins.lib"
 
 # DRIVERS AND LOADS
 [[timing.port]]
@@ -64,14 +70,6 @@ input_ns = [0.0, 8.0]
 name = ["scan_out*"]
 modes = ["func", "shift"]
 output_ns = [0.0, 8.0]
-
-# SRAM INPUT PINS
-# The macro's own 0.04 ns limit on its address and mask pins is met by no kit cell. The sign-off command
-# holds listed pins to the SDC's design limit; every SRAM input pin's 0.5 ns is judged by the project's
-# macro pin check (make macro-pin-slew), since the timer takes no limit on a pin.
-[[timing.macro_pin]]
-name = ["u_core.g_bank*.u_bank.u_ram_*.u_macro/addr*", "u_core.g_bank*.u_bank.u_ram_*.u_macro/wmask0*"]
-reason = "the macro's 0.04 ns transition limit on address and mask pins is met by no kit cell; the pins' 0.5 ns is the project's macro pin check's"
 
 # SCAN
 [[inserted]]
