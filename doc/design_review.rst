@@ -608,8 +608,8 @@ Work on the RTL and the layout showed seven more faults of the plan, each shown 
      - The SDC sets 0.5 ns for these pins, which the flow's view of the macro puts on the pins
        themselves, since the timer takes no limit on a pin. A third stage of the base revision sizes up
        each driver or buffers the pins on the routed database. The frozen base keeps the miss.
-     - ``make macro-pin-slew`` on each level (fails on fdb), ``macro-pin-slew-fault``; run pins-1,
-       signoff-13
+     - the sign-off command's electrical check on each level, reading the view with the pins' limit
+       (fails on fdb, a pending row); runs pins-1, macro-view-1, macro-view-2, signoff-14
    * - C2
      - The reason of the FIFO words' max-delay said a word is written one source cycle before the pointer
        that exposes it moves. Both change at the same write edge, so a later change judged against that

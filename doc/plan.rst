@@ -817,9 +817,9 @@ The SRAM's timing tables reach 0.04 ns of input transition, and the macro librar
 1.5 ns, so setup and hold at those pins, on the half-cycle read path, were read far past the tables. The
 SDC now sets ``sram_input_max_transition`` to 0.5 ns. The timer takes a max transition only on clocks,
 ports and the design, so the flow puts the limit on the pins themselves in a second run-time view of
-the macro, made from the kit's view by ``scripts/sram_view.awk``, and the project's macro pin check
-(``make macro-pin-slew``) judges it on each level's sign-off parasitics at every corner, where the
-sign-off command holds these pins to the design's limit (design review row C1).
+the macro, made from the kit's view by ``scripts/sram_view.awk``. The sign-off configurations name
+that view as the macro's timing view, so the sign-off command's electrical check holds every such pin
+to it on each level's parasitics, at every corner and in both modes (design review row C1).
 
 The frozen base, and both stages of the fix, were built with the earlier view and are rebuilt as they
 were. The frozen base's routed database had 280 pins over 0.5 ns at ss, worst 1.399 ns, 65 at tt and 4
@@ -838,10 +838,10 @@ stage of ``fdb_fix`` on the relocation stage's routed database (``eco/macro_pins
 * The router's repair, with every other net and cell held, takes what is left, and the stage fails if a
   pin or any other net misses its limit at the end. No register is added or removed, so the relocation
   stage's scan chain files stand.
-* In run signoff-13 the stage found 321 pins over its aim, sized up 267 drivers (53 of them scan flops),
-  put buffers at 64 pins, added 72 cells (355.3 um2) and left every pin within 0.396 ns at ss on
-  sign-off's parasitics. ``fdb_fix`` in total then has 1.808% of the base's cell area added and 0.484%
-  of its cells resized.
+* In runs signoff-13 and signoff-14 the stage found 321 pins over its aim, sized up 267 drivers (53 of
+  them scan flops), put buffers at 64 pins and added 72 cells (355.3 um2); the sign-off command's
+  electrical check finds every pin within 0.397 ns at ss (signoff-14). ``fdb_fix`` in total then has
+  1.808% of the base's cell area added and 0.484% of its cells resized.
 * ``fdb_fix``'s layout and hand-off views are the stage's. Its frozen exceptions come from the three
   stages in turn, and the disturbance report runs for the stage against the relocation stage and for
   ``fdb_fix`` in total against ``fdb``.

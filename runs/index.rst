@@ -1542,3 +1542,63 @@ extracted parasitics.
      - \-
      - \-
      - signoff_13.rst
+   * - macro-view-1
+     - a9c3ea6's layouts; copy of signoff/fdb_fix.toml naming the pins view of the SRAM, --only electrical
+     - electrical PASS, 19 of 19: worst SRAM input pin 0.3967 ns at ss, 0.2447 tt, 0.1751 ff (at most 0.5)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - macro_view_1.rst
+   * - macro-view-2
+     - a9c3ea6's layouts; copy of signoff/fdb.toml naming the pins view, --only electrical
+     - electrical FAIL: slew in both modes, 280 pins over at ss (worst 1.399 ns), 65 at tt, 4 at ff
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - macro_view_1.rst
+   * - macro-view-3
+     - be8b3ff's signoff/fdb.toml and pending row on the same layout, --only electrical
+     - electrical OPEN: the same six slew items, under fdb:electrical:slew/*
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - macro_view_1.rst
+   * - ci-17
+     - be8b3ff, .ci/run in a fresh clone beside the locked limits, ``build/`` a folder of the clone, empty HOME, on seven cores beside signoff-14
+     - 3 passed, 0 failed; 1,408 s (bench 1,052 s, mutants to 1,302 s); lock PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - signoff_14.rst
+   * - m104-1
+     - ci-17's mutant bench build at be8b3ff, its twelve runs with +signoff_mutant=104
+     - all twelve pass with mutant 104 on; with +signoff_mutant=103 test=fill fails, as in ci-17
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_104_1.rst
+   * - signoff-14
+     - be8b3ff, make signoff THREADS=8 in a fresh clone beside the locked limits, build/ a folder of the clone, 20%, no HOME
+     - make signoff: every level SIGNOFF OPEN, lock PASS on each; fdb open on electrical (280 SRAM pins over 0.5 ns at ss) and die area, fdb_fix and fdb_eco on die area; worst SRAM input pin 0.3967 ns at ss; failed: check-floorplan (pending); 213 min
+     - +0.454 fdb, +0.421 fdb_fix, +0.421 fdb_eco (func ss)
+     - 0
+     - +0.051
+     - not read in this run
+     - 0 (router), 0 (deck), LVS clean in the run, 0 antenna nets
+     - fdb 566,916; fdb_fix 577,655 (1,663 added, 1.808%; 254 resized); fdb_eco 61 moved, 7 added
+     - signoff_14.rst
