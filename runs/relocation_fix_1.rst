@@ -19,9 +19,7 @@ Each cone is the owner's stage-2 bit gated by the context's busy decode of its t
 synthesis builds afresh (a nor2 or and2 with two to five inverters, nand and nor gates). The aging
 stage's spliced netlist came out byte-identical with the changed splice script. Run equiv-8 (``make
 relocation-equivalence``, scripts of commit bde9abf) proved the spliced netlist equal to the RTL with
-both patches from reset::
-
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+both patches from reset: the equivalence checker's verdict was equivalent, with exit status 0.
 
 ``make relocation-netlist-fault`` runs the same splice with the aging stage's prefix, and it fails as it
 must: ``new cell eco_fix_1 is already in the start netlist``.

@@ -58,7 +58,7 @@ The relocation stage and the base revision, fdb_fix
   the splice failed on a reused name, as it must
   relocation checks: directed run passed with the checks compiled in
   relocation checks failed 15 times on the frozen RTL, as they must
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  (the equivalence checker's verdict line: equivalent, exit 0; its own words are kept to tools/)
   build/relocation/relocation.odb took 98 s
 
 Sign-off of fdb_fix::
